@@ -1,0 +1,128 @@
+Bulkhead-PPM specification
+==========================
+
+Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep-space optical ground receiver. An external time-to-digital converter streams photon time tags (24 bits, 8 ps LSB) over a source-synchronous link. The chip folds each tag onto a slot grid that a photon-driven delay-locked loop keeps locked to the received pulses, accumulates the tags of a window of symbols into a histogram, estimates the signal and background flux from the histogram, and writes one 3-bit log-likelihood ratio (LLR) for every data slot to the decoder link. It is one flat chip in IHP SG13G2, timed at 115.2 MHz, with 81 pads, about 31,000 cells and eight RM_IHPSG13_2P_512x32_c2_bm_bist macros.
+
+The pins, registers, link formats, resets and the outcome of colliding requests are in the interface note (Bulkhead-PPM interface). This note covers the units, the arithmetic, and the sizes that follow from them. The floorplan, clocking and power plan are in the floorplan note (Bulkhead-PPM floorplan and clocking).
+
+Symbol format
+-------------
+
+A symbol has S = 1.25 M slots: M data slots (16, 32 or 64) followed by G = M/4 guard slots. The transmitter sends one pulse per symbol, in one of the data slots, and nothing in the guard slots. Slot s of a symbol is a data slot for s < M and a guard slot for M <= s < S. Each slot is divided into eight bins for the histogram.
+
+At the fastest slot rate the slot period P is 217.0 LSB (1.736 ns), so the M data slots of a symbol arrive at 460.8 M slots/s, which is the LLR link's capacity. The full-load workload is 96 M photons/s.
+
+Units
+-----
+
+Data flows from the west pads to the east pads through these units.
+
+================= ========================= =====================================================================
+unit              module                    function
+================= ========================= =====================================================================
+link receiver     link_rx                   captures tag words on tag_clk, crosses them in an asynchronous FIFO, extends tags with the epoch count, separates configuration words
+control registers ctrl_regs                 configuration and status registers, the TAP's register read
+slot tracker      slot_tracker              fold onto the slot grid, early-late detector, loop filter, phase and rate accumulators, window boundaries, pacer
+symbol folder     symbol_folder             histogram read-modify-write in the active copy, event stream
+flux estimator    flux_estimator            reads and clears the closed copy, rates, LLR table, acquisition search
+event buffer      event_buffer              six banks in a ring, admission, fill level, window queue
+LLR expander      llr_expander              counts events per slot, looks up LLRs in LANES lanes, packs link words
+LLR transmitter   llr_tx                    llr_clk divider, output registers
+memory BIST       mbist_seq, mbist_collar   March C- sequencer and one collar at each macro
+test access port  jtag_tap                  IEEE 1149.1 TAP
+================= ========================= =====================================================================
+
+Arithmetic
+----------
+
+This section defines every figure that the LLR stream depends on, at the widths of the RTL. The reference model computes exactly these values. Integers are unbounded here unless a width is given. ``>>`` is an arithmetic shift (floor), and ``round(x)`` is ``floor(x + 1/2)``.
+
+Formats
+~~~~~~~
+
+============== =========================== ========================================================================
+quantity       format                      meaning
+============== =========================== ========================================================================
+tag time t     unsigned 40 bits            {epoch[15:0], tag[23:0]}, in LSB (8 ps)
+P              unsigned, 12.20 (32 bits)   slot period in LSB; Pq = P * 2^20 is the register value
+R              unsigned 34 bits            reciprocal operand, R = round(2^60 / Pq), about 2^40 / P
+Racc           unsigned 50 bits            reciprocal accumulator, Racc = round(2^76 / Pq); R = (Racc + 2^15) >> 16
+B              unsigned, 40.16 (56 bits)   start time of the reference symbol N, without phase correction
+C              signed, 24.16 (40 bits)     phase correction in LSB, saturating at +-(2^39 - 1) units of 2^-16
+N              unsigned 24 bits            reference symbol number (wraps; compares are modulo 2^24)
+e              signed 16 bits              early-late error, in units of 2^-16 slot
+============== =========================== ========================================================================
+
+Fold
+~~~~
+
+For a photon with tag time t that enters the fold while the tracker holds N, B, C, R and Pq:
+
+1. ``off = t * 2^16 - B - C`` (signed). If ``off < -2^39`` or ``off >= 2^40`` (outside -2^23 to 2^24 LSB) the photon is a range error.
+2. ``off8 = off >> 8`` (signed, 8 fraction bits).
+3. ``pos = (off8 * R) >> 32``: the position in slots with 16 fraction bits.
+4. ``sa = pos >> 16`` (integer slot, may be negative), ``f = pos mod 2^16`` (fraction).
+5. ``k = floor(sa / S)``, ``s = sa - k * S`` (slot in symbol, 0 to S - 1), ``n = (N + k) mod 2^24`` (the photon's symbol).
+6. ``bin = f >> 13`` (0 to 7), ``e = f - 2^15``.
+7. The photon's symbol start is ``Bs = B + ((k * S * Pq) >> 4)``.
+
+The photon is late, and dropped, if n lies before the start of the open window (modulo 2^24, a difference of up to 2^23 symbols counts as before).
+
+Loop update
+~~~~~~~~~~~
+
+Every photon that is not dropped updates the tracker once, in one cycle. With ``d = n - N`` modulo 2^24 taken as signed:
+
+- if ``d > 0``: ``N = n`` and ``B = Bs``
+- if TRACK is set and s < M (a data slot), with ``u = e * Pq``:
+
+  - ``C = sat(C + (u >> (20 + KP)))`` when KP is not 0
+  - ``Pq = clamp(Pq + (u >> (16 + KI)), 217 * 2^20, 2^32 - 1)`` when KI is not 0
+  - ``Racc = Racc - ((e * R) >> KI)`` when KI is not 0
+
+Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker recomputes ``round(2^76 / Pq)`` from the Pq of that moment by a serial divide outside the loop and writes it to Racc when the divide ends (50 cycles later), replacing that cycle's step.
+
+A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 6, so it reaches every photon entering at c + 7 or later, one cycle inside the 8-cycle requirement.
+
+The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``. The acquisition's grid move (below) adds its step to C in the cycle that it arrives, together with any photon update of that cycle.
+
+Histogram
+~~~~~~~~~
+
+Every photon that is not dropped, in a data or guard slot, adds one to the 16-bit count of (s, bin) in the active copy, saturating at 65,535, unless the window is frozen. Count (s, bin) is in word ``s * 4 + (bin >> 1)``, bits 15:0 for an even bin and bits 31:16 for an odd bin. M = 64 uses words 0 to 319, and every pass clears words 0 to 319.
+
+Events
+~~~~~~
+
+A photon in a data slot (s < M) gives the 16-bit event ``{n[8:0], s[6:0]}``. Events are packed two per 32-bit word, the first in bits 15:0. When a window closes with one half of a word filled, the other half is written as 0xFFFF, which no event can equal (slot 127).
+
+Flux estimate and LLR table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a closed window of W = 2^w symbols, with count[s][b] read from its copy:
+
+- ``D`` = sum of counts over s < M, ``Gs`` = sum over M <= s < S, ``Gp = max(Gs, 1)``
+- ``Ds = D - 4 * Gp``. If ``Ds <= 0`` the window has no signal and takes the latest table.
+- ``rho = min((G * Ds * 256) div Gp, 2^24 - 1)`` (signal per pulse over background per slot, 8 fraction bits; ``div`` truncates)
+- ``x = rho + 256``; ``p`` = position of the leading one of x (8 to 24); ``m = (x >> (p - 4)) mod 16``
+- ``lg = (p - 8) * 256 + LOG2[m]``, with LOG2 = 0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244 (``round(256 * log2(1 + m/16))``)
+- ``A = (lg * 177) >> 8`` (the natural logarithm of 1 + rho, 8 fraction bits; 177/256 approximates ln 2)
+- ``Ns = (Ds * 256) >> w`` (signal photons per symbol, 8 fraction bits)
+- for k = 0 to 7: ``L = k * A - Ns`` and ``llr[k] = clamp((L * 2^scale + 128) >> 8, -4, 3)``
+
+The table is ``{llr[7], ..., llr[0]}``, 3 bits each, entry k in bits 3k+2:3k. With FIXED set the window takes the TABLE register instead. The LLR of a data slot with c photons in the symbol is ``llr[min(c, 7)]`` of its window's table.
+
+Acquisition search
+~~~~~~~~~~~~~~~~~~
+
+The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. The grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
+
+- ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
+- ``C = sat(C + ((a16 * Pq) >> 8))``
+
+Window sizes
+------------
+
+A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.0 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
+
+At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x 0.8 x (W_time + 3.4 us) events. 6,144 events allow W_time up to about 76 us, so every window length at M = 16 fits at full load, and at M = 64 the 512-symbol window (71 us) is the longest that fits with a small margin.
