@@ -67,8 +67,8 @@ address name       reset  kind     fields
 0x00    CONTROL    0x0000 live     bit 0 ENABLE (fold photons), bit 1 TRACK (loop filter on), bit 2 ACQUIRE (search the symbol grid before expanding), bit 3 FREEZE (histograms frozen), bit 4 FIXED (use the TABLE register as the LLR table), bit 5 PACER (close symbols during photon gaps)
 0x01    FORMAT     0x0000 shadow   bits 1:0 M (0: 16, 1: 32, 2: 64 data slots; 3 is refused), bits 5:4 window length (0: 128, 1: 256, 2: 512 symbols; 3 is refused), bits 10:8 LLR scale s (0 to 7)
 0x02    PERIOD_LO  0x0000 shadow   slot period P, bits 15:0 (P in LSB, unsigned, 12 integer and 20 fraction bits)
-0x03    PERIOD_HI  0x0000 shadow   slot period P, bits 31:16; a set with P below 217.0 LSB (0x0D90_0000) is refused
-0x04    GAIN       0x0000 live     bits 3:0 KP, bits 7:4 KI: loop gains 2^-KP and 2^-KI; 0 turns the term off
+0x03    PERIOD_HI  0x0000 shadow   slot period P, bits 31:16; a set with P below 217.015625 LSB (0x0D90_4000) is refused
+0x04    GAIN       0x0000 live     bits 3:0 KP, bits 7:4 KI: loop gains 2^-KP and 2^-KI; 0 turns the term off; KI must be 12 or more (specification, section Loop update)
 0x05    ORIGIN_LO  0x0000 shadow   start time of symbol 0 in LSB, bits 15:0
 0x06    ORIGIN_MID 0x0000 shadow   bits 31:16
 0x07    ORIGIN_HI  0x0000 shadow   bits 39:32 in bits 7:0
@@ -108,7 +108,7 @@ address name         fields
 0x21    TRACK_R_2    bits 33:32 in bits 1:0
 0x22    ACQ_RESULT   bits 6:0 guard start slot g, bits 10:8 peak bin
 0x23    LLR_WORDS    LLR words sent, bits 15:0 (wraps)
-0x24    MBIST_MAP    bits 7:0 failing macro map (hist0, hist1, event0 to event5)
+0x24    MBIST_MAP    failing macro map: bit 0 hist0, bit 1 hist1, bits 7:2 event0 to event5
 ======= ============ =====================================================================
 
 TRACK_P, TRACK_R and TABLE are each read as a coherent value only while the tracker is idle or between windows; the bench reads them after the photons stop.
@@ -116,7 +116,7 @@ TRACK_P, TRACK_R and TABLE are each read as a coherent value only while the trac
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1. The instruction register has four bits and captures 0b0001. Test-Logic-Reset selects IDCODE.
+The TAP follows IEEE 1149.1 in its state machine, instruction register, IDCODE and BYPASS. The chip has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not implemented; their codes select BYPASS. The instruction register has four bits and captures 0b0001. Test-Logic-Reset selects IDCODE.
 
 ==== ============ ======== ===================================================================
 code instruction  DR bits  function
@@ -134,7 +134,7 @@ A register read needs at least four TCK cycles between Update-DR of REG_SELECT a
 Memory BIST
 -----------
 
-A run tests all eight macros in parallel with a March C- sequence (11 N operations, 5,632 cycles per macro at 512 words) on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, exactly as after rst_n; the configuration registers keep their values, and the tracker returns to the not-started state. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. trst_n does not affect a run.
+A run tests all eight macros in parallel with a March C- sequence (10 N operations, 5,120 cycles at 512 words, plus the entry and exit sequence) on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, exactly as after rst_n; the configuration registers keep their values, and the tracker returns to the not-started state. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. trst_n does not affect a run.
 
 Resets
 ------
@@ -156,7 +156,7 @@ Symbols are numbered from 0 at ORIGIN. A window is W consecutive symbols (W from
 
 A pending set is loaded at the next window boundary. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
 
-With FREEZE set at a window's start, that window's histogram is not written, its copy is not read, and the window is released to the expander with the latest table. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
+With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
 With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and moves the slot grid. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
 
@@ -178,7 +178,7 @@ an event whose symbol precedes the expander's       dropped by the expander, cou
 configuration word against the loop's own update    GAIN applies to photons that reach the loop filter after the write; PERIOD changes only through APPLY, and the loaded P replaces the tracked one
 TABLE written while FIXED is set                    each window uses the TABLE value present when the window closes
 event ring full                                     a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
-window queue full (four windows)                    the photons of the window that cannot be queued are dropped and counted in LATE
+window queue full (four windows)                    the closing window is merged into the newest queued window and its symbols use that window's table
 memory BIST against functional access               the functional units are idle during a run; a run ends with the clear after rst_n
 register read against a register update             the value of one core cycle, never a mix of two
 two configuration words in one link word period     impossible: one word per tag_clk edge

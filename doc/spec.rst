@@ -10,7 +10,7 @@ Symbol format
 
 A symbol has S = 1.25 M slots: M data slots (16, 32 or 64) followed by G = M/4 guard slots. The transmitter sends one pulse per symbol, in one of the data slots, and nothing in the guard slots. Slot s of a symbol is a data slot for s < M and a guard slot for M <= s < S. Each slot is divided into eight bins for the histogram.
 
-At the fastest slot rate the slot period P is 217.0 LSB (1.736 ns), so the M data slots of a symbol arrive at 460.8 M slots/s, which is the LLR link's capacity. The full-load workload is 96 M photons/s.
+The LLR link carries 460.8 M slots/s, which the data slots reach at P = 217.0139 LSB (1.7361 ns), since 0.8 / (217.0139 x 8 ps) = 460.8 M/s. The smallest slot period that a set may load is therefore 217.015625 LSB (0x0D90_4000), 7 ppm slower than the link; at 217.0 LSB the data slots would arrive 64 ppm faster than the link sends them, and the event ring would overflow within about a second. The full-load workload is 96 M photons/s.
 
 Units
 -----
@@ -66,7 +66,7 @@ For a photon with tag time t that enters the fold while the tracker holds N, B, 
 6. ``bin = f >> 13`` (0 to 7), ``e = f - 2^15``.
 7. The photon's symbol start is ``Bs = B + ((k * S * Pq) >> 4)``.
 
-The photon is late, and dropped, if n lies before the start of the open window (modulo 2^24, a difference of up to 2^23 symbols counts as before).
+The photon is late, and dropped, if n lies before the start of the window that is open in its update cycle (modulo 2^24, a difference of up to 2^23 symbols counts as before). The offset is formed modulo 2^56 as a signed number before the range check. The update uses the Pq and R of its own cycle.
 
 Loop update
 ~~~~~~~~~~~
@@ -77,14 +77,13 @@ Every photon that is not dropped updates the tracker once, in one cycle. With ``
 - if TRACK is set and s < M (a data slot), with ``u = e * Pq``:
 
   - ``C = sat(C + (u >> (20 + KP)))`` when KP is not 0
-  - ``Pq = clamp(Pq + (u >> (16 + KI)), 217 * 2^20, 2^32 - 1)`` when KI is not 0
-  - ``Racc = Racc - ((e * R) >> KI)`` when KI is not 0
+  - ``Pq = Pq + (u >> (16 + KI))`` and ``Racc = Racc - ((e * R) >> KI)`` when KI is not 0, unless the new Pq would leave the range 0x0D90_4000 to 2^32 - 1, in which case neither takes the step
 
-Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker recomputes ``round(2^76 / Pq)`` from the Pq of that moment by a serial divide outside the loop and writes it to Racc when the divide ends (50 cycles later), replacing that cycle's step.
+Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker latches Pq and Racc and computes ``round(2^76 / Pq)`` from the latched Pq by a serial divide outside the loop. When the divide ends (50 cycles later) it adds the difference between the quotient and the latched Racc to Racc, together with that cycle's step, so that the steps taken during the divide are kept. The drift within a window grows as the number of updates times 2^(-2 KI), so KI must be at least 12 for the longest windows at full load (8,192 updates).
 
 A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 6, so it reaches every photon entering at c + 7 or later, one cycle inside the 8-cycle requirement.
 
-The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``. The acquisition's grid move (below) adds its step to C in the cycle that it arrives, together with any photon update of that cycle.
+The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The acquisition's grid move (below) adds its step to C in the cycle that it arrives, together with any photon update of that cycle, under one saturation. A range error restarts the grid with ``B = t * 2^16 - (Pq >> 5)`` (half a slot before the photon) and ``C = 0``. A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN.
 
 Histogram
 ~~~~~~~~~
@@ -110,7 +109,7 @@ For a closed window of W = 2^w symbols, with count[s][b] read from its copy:
 - ``Ns = (Ds * 256) >> w`` (signal photons per symbol, 8 fraction bits)
 - for k = 0 to 7: ``L = k * A - Ns`` and ``llr[k] = clamp((L * 2^scale + 128) >> 8, -4, 3)``
 
-The table is ``{llr[7], ..., llr[0]}``, 3 bits each, entry k in bits 3k+2:3k. With FIXED set the window takes the TABLE register instead. The LLR of a data slot with c photons in the symbol is ``llr[min(c, 7)]`` of its window's table.
+The latest table is that of the last window whose estimate had signal; FIXED windows do not change it. The table is ``{llr[7], ..., llr[0]}``, 3 bits each, entry k in bits 3k+2:3k. With FIXED set the window takes the TABLE register instead. The LLR of a data slot with c photons in the symbol is ``llr[min(c, 7)]`` of its window's table.
 
 Acquisition search
 ~~~~~~~~~~~~~~~~~~
@@ -123,6 +122,6 @@ The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` 
 Window sizes
 ------------
 
-A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.0 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
+A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.016 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
 
-At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x 0.8 x (W_time + 3.4 us) events. 6,144 events allow W_time up to about 76 us, so every window length at M = 16 fits at full load, and at M = 64 the 512-symbol window (71 us) is the longest that fits with a small margin.
+At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x f x (W_time + 3.4 us) events, where f is the share of photons in data slots: 0.8 for background alone and more with signal, since every signal photon lies in a data slot. With f = 0.8, the 6,080 entries below the admission margin allow W_time up to about 76 us, so every window length at M = 16 fits at full load. At M = 64 the 512-symbol window lasts 71 us and fits only while fewer than about a quarter of the photons are signal; the 256-symbol window (35.5 us) fits for any signal share up to f = 1.

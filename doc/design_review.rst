@@ -1,0 +1,146 @@
+Bulkhead-PPM design review
+==========================
+
+Bulkhead-PPM folds photon time tags onto a tracked slot grid, counts them into ping-pong histograms, estimates the flux and writes a 3-bit LLR for every data slot to the decoder link. Before design work started, the plan was reviewed by reading only. Concrete cases were worked through it, its budgets were recomputed, and only faults that could be shown with a failing case were kept. The plan was then fixed. The interface note (Bulkhead-PPM interface) and the specification give the design as fixed, and they take precedence over this table wherever a detail has moved since.
+
+The last column names the run that covers each finding: a bench run (``test=NAME``), the model checks (``make model``), sign-off timing in a named mode, ``signoff run --early``, or the floorplan check (``make check-floorplan``). The verification plan (Bulkhead-PPM verification plan) says what each of them checks.
+
+Plan review
+-----------
+
+DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At M = 64 and full load about five photons are in the fold while a symbol advance is in flight (96 M/s x 6 cycles x 8.68 ns), and each sees an offset of 80 to 115 slots. At M = 16 and 10 M photons/s the mean gap of 100 ns is 2.9 symbols of 34.7 ns, so most photons land two or more symbols past the reference. A gap over 8.4 us (2\ :sup:`20` LSB) wrapped the planned 20-bit offset and put the photon into the wrong symbol.
+     - serious
+     - The fold computes each photon's absolute symbol number, and the reference advances only by a positive difference, so photons in flight never advance it twice. The offset covers -2\ :sup:`23` to 2\ :sup:`24` LSB. A photon beyond it is dropped, sets RANGE and restarts the grid on its own tag (the interface note, section Windows).
+     - test=partial, test=full_m64
+   * - DR-2
+     - At full load the data-slot rate equals the link's 4 slots per core cycle. At M = 16 one lost cycle at each symbol change gives 16 slots in 5 cycles, 3.2 slots per cycle. Poisson bursts of nine or more events in a symbol add 0.1 to 0.2 M lost cycles a second. Either way the event ring overflows within tens of milliseconds.
+     - serious
+     - Counting is decoupled from emission by a queue of counted symbols. The count stage prefetches the next window's first event words, and a FIFO of a few link words sits before the transmitter, so no cycle is lost at a symbol, bank or window change. LANES goes above 4 where the cell count allows.
+     - test=workload, test=full_m64
+   * - DR-3
+     - With one LLR table, the table of window k+1 was written at (k+2)W + Te while the expander was still emitting the end of window k, so the last symbols of every window took the next window's table.
+     - serious
+     - Every closed window is queued with its own table, and the expander uses the table of the window that it emits (see also DR-18).
+     - test=histogram
+   * - DR-4
+     - From an all-ones state after rst_n, every histogram count read 0xFFFF and saturated, so the first two windows gave flat estimates and a random acquisition result. An rst_n during the estimator's pass left old counts in half of a copy.
+     - serious
+     - After rst_n and after every MBIST run both copies are cleared through port B in 512 cycles, and the event ring, window queue and tables are reset before READY rises. LLR output stays invalid until the first expanded window.
+     - test=histogram (rst_n during a pass), gate-level runs from all ones
+   * - DR-5
+     - M changed from 64 to 16 at symbol 100 of a window left words 80 to 319 uncleared, put data slots into the words of the old guard slots and moved the reference by 80-slot symbols. At M = 64 a window shortened from 512 to 128 symbols at symbol 200 waited for its counter to wrap and closed at symbol 640 (89 us), longer than the ring holds at full load.
+     - serious
+     - P, M and the window length load as one set from shadow registers after APPLY, at a window boundary, once the fold and histogram pipelines are empty. A change of M or P restarts acquisition. Every pass clears words 0 to 319 whatever M is, and a window closes on a greater-or-equal compare.
+     - test=config
+   * - DR-6
+     - On a tester the tag link is idle, and with BIST_CLK behind the unit clock gates the macros saw no clock edge during MBIST. BIST_EN held in the TAP stayed set after rst_n alone, which made every functional access a no-operation. trst_n during a March changed BIST_EN while BIST_MEN was high.
+     - serious
+     - BIST_EN is a core_clk register of the sequencer, set from a synchronized TAP request and cleared by rst_n. It changes only with MEN and BIST_MEN low for one cycle on each side, as the macro datasheet requires, and every macro clock gate is enabled while MBIST is active. trst_n does not affect a run.
+     - test=mbist
+   * - DR-7
+     - P and R take the same relative step in the loop, which leaves R x P off by the square of the step plus rounding, and nothing pulls it back. With R truncated to 24 bits the error reached half a bin at slot 79 (7.9e-4 relative) after about 0.3 ms of tracking.
+     - serious
+     - R is held in a 50-bit accumulator, 16 bits beyond the 34-bit operand, and rounded. At every window close a serial divide outside the loop recomputes it from P and adds the correction, so that the steps taken during the divide are kept, and KI must be 12 or more (the specification, section Loop update).
+     - make model (\|R x P - 1\| below 1e-4 over 10\ :sup:`10` updates)
+   * - DR-8
+     - Tag data is valid from 4.7 to 11.2 ns after the tag_clk edge at the pads. One balanced tag_clk tree for the 26 capture registers and the FIFO write side needs about four levels and 1.2 ns of insertion, which fails hold by about 0.3 ns at the slow corner. Timing the ports against the mean clock arrival would have hidden the miss.
+     - serious
+     - The capture registers sit at their pads on a branch of at most two levels and are timed against the tag_clk pin. A fixed delay on the data inputs centres the window if needed. The FIFO write side has its own branch.
+     - signoff timing, func hold at slow and fast on the tag ports
+   * - DR-9
+     - A launch at the middle of the llr_clk period leaves 8.68 - 7.0 - 0.52 = 1.16 ns for the difference between data and clock delay. The output pads into 10 pF alone differ by 0.4 ns (30 mA) to 0.9 ns (4 mA) with OCV, before register spread and the route from the middle of the core.
+     - serious
+     - The output registers and the llr_clk divider sit beside the east pads on one short core_clk branch. Data launch on the edge at which llr_clk rises, with a fixed delay sized for hold at the fast corner, which leaves 17.36 - 7.0 - 0.52 = 9.84 ns less that delay for setup. All LLR pads are 16 mA or 30 mA, and their outside pins are listed under ``[[timing.macro_pin]]`` for the 10 pF load.
+     - signoff timing, func setup and hold on the LLR ports at slow and fast, and port skew
+   * - DR-10
+     - TDO is launched on the falling edge of tck. With its 50 ns output delay taken against the rising edge, the budget was 100 - 50 - 50 - 3.0 ns less the path delay, about -6.9 ns of slack in jtag mode.
+     - serious
+     - The half-period output delay is given against the falling launch edge, with its reason in the SDC, which leaves 47 ns less the path delay.
+     - signoff timing, jtag setup at slow on tdo
+   * - DR-11
+     - In the mbist and jtag modes the registers of a stopped clock had neither a clock nor a held value, so the constrained and crossings checks failed.
+     - minor
+     - Case analysis of 0 on the stopped clock ports (tag_clk in mbist, core_clk and tag_clk in jtag), each with a comment that gives its reason.
+     - signoff --early, every mode
+   * - DR-12
+     - The old copy's last two read-modify-writes land at the ends of the swap cycle and the cycle after it, on top of the estimator's first reads and clears. A 16-symbol window at M = 64 lasts 2.2 us at the fastest slot rate, less than the 320-word pass and its table (3.4 us).
+     - minor
+     - The pass starts three cycles after the swap, after the last write. FORMAT offers only 128, 256 and 512 symbols and a set with P below 217.016 LSB is refused, so no window is shorter than 4.44 us.
+     - test=histogram
+   * - DR-13
+     - The SRAM data inputs need 1.03 to 1.09 ns of hold at the slow corner. That is about one delay cell for each of some 1,170 driven macro pins, and no line of the cell budget held them.
+     - minor
+     - A budget line of about 1,200 delay cells, and room for them at the pin edges (the floorplan note, section Macro rows).
+     - signoff timing, hold at slow and fast on every SRAM input
+   * - DR-14
+     - An expander that walks events skips a symbol that has none (no photon, or all its events dropped by a full ring), so every later symbol reaches the decoder one place early.
+     - minor
+     - The expander walks every symbol number of a window, with or without events.
+     - test=overflow
+   * - DR-15
+     - Two macro strips of 685.49 um and three channels of 40, 100 and 40 um need 1,550.98 um against a planned core width of 1,550 um. Row 4 must also stay clear of the 300 um keep-out in the east column.
+     - minor
+     - The macro rows set the core width (1,552.8 um on the site grid, with a middle channel of 101 um), and 52% utilization sets its height. Band D is at least the keep-out plus a 40 um halo, so row 4 ends at least 40 um below the keep-out, and the floorplan script stops if it would not (the floorplan note, sections Core outline and Macro rows).
+     - floorplan check
+
+Second reading
+--------------
+
+A second reading of the fixed plan worked six more cases through it. Each is settled by the interface note or the specification as written, except DR-19, which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - How it is settled
+     - Covered by
+   * - DR-16
+     - At M = 16 and the full slot rate a symbol lasts 34.7 ns and a 256-symbol window 8.9 us. During a 40 us photon gap the reference does not move, so no window closes for 4.5 window times, the LLR stream stops, and the next photon carries the reference across four window ends at once.
+     - serious
+     - With PACER set the tracker advances the reference by one symbol without a photon once its estimate of the present time passes the next symbol's start by 16,384 LSB (131 ns). Windows close during the gap and are expanded with the latest table (the interface note, section Windows). The pacer can advance one symbol per cycle, and the fastest symbol lasts four cycles.
+     - test=gap
+   * - DR-17
+     - After APPLY changes M from 64 to 16 at a window boundary, the window before it may still be in the estimator's pass or waiting in the ring. Read with the new M, it would be estimated with 20-slot symbols and expanded as 2 link words per symbol instead of 8.
+     - serious
+     - Each closed window is queued with its own M, length, event end pointer and LLR table. The estimator and the expander use only these stored values, so a new set never changes a closed window (the interface note, section Windows).
+     - test=config
+   * - DR-18
+     - With two tables chosen by window parity, the estimator waits while the expander still reads the table that it would write. At full load the expander lags by a window plus 3.4 us, so the wait can run past the next swap, and the folder then writes into a copy that the pass has not cleared.
+     - serious
+     - There is one table per queued window, so the estimator never waits. The copies swap only after a window that received photons. The shortest window (128 symbols at M = 16 and P = 217.016 LSB, 4.44 us) is longer than a pass and its table (390 cycles, 3.4 us), so every pass ends before its copy becomes active again (the specification, section Window sizes).
+     - test=histogram, test=config
+   * - DR-19
+     - The 300 x 300 um keep-out at the core's northeast corner is reserved for the process monitor that wafer test reads on every part, but the monitor is never placed or connected, and metal fill could cover its area.
+     - serious
+     - The keep-out is blocked for cells, signal routing, the power grid and fill on every layer. The monitor's layout, its probing and its supply details are not available to the project, so it is not placed. The item stays open, because wafer test needs the monitor.
+     - floorplan check (keep-out only); open
+   * - DR-20
+     - With the histograms frozen at partial load no estimate forms, so the events of every window wait for a table that never comes. At 10 M photons/s about 8 M events a second fill the 6,144-entry ring in under 1 ms.
+     - serious
+     - FREEZE is defined. It takes effect at a window's start, windows still close, and each frozen window is released to the expander with the latest table (the interface note, section Windows).
+     - test=partial
+   * - DR-21
+     - The one-cycle loop update advanced the reference by (n - N) whole symbols. That is a multiply of a signed symbol count of up to 13 bits (3,866 symbols of 4,340 LSB in the 2\ :sup:`24` LSB range at M = 16) by a symbol period of up to 39 bits, and an add into the 56-bit B, in the same 8.68 ns cycle as the phase step. No stage was budgeted for it.
+     - serious
+     - The photon's symbol start Bs is computed in stages 5 and 6 of the fold, and the update only selects Bs and adds the phase step (the specification, sections Fold and Loop update).
+     - signoff timing, func setup of the slot loop after placement; test=exact
+
+Open items
+----------
+
+- DR-19: the process monitor is not placed. Its keep-out is reserved and blocked, and wafer test cannot read the monitor until its layout, probe access and supply connection are supplied and placed in the keep-out.

@@ -1,0 +1,182 @@
+Bulkhead-PPM floorplan and clocking
+===================================
+
+Bulkhead-PPM is one flat chip. The tag link enters on the west edge and the LLR link leaves on the east edge, so the logic is laid out along one west-to-east data flow: link receiver, slot tracker, symbol folder, flux estimator, event buffer, LLR expander and LLR transmitter. The eight RM_IHPSG13_2P_512x32_c2_bm_bist macros stand in four rows of two strips, and the logic bands between the rows face their pin edges. The 300 x 300 um keep-out for the process monitor takes the core's northeast corner.
+
+The sizes below come from the kit's LEF and Liberty files and from the cell estimate of the plan. Figures that rest on the cell estimate are marked as estimates, and the first synthesis sets them again. Positions are in um from the core's southwest corner unless they say otherwise.
+
+Pad ring
+--------
+
+Every pad cell of the kit's I/O library (sg13g2_io) is 80 um wide and 180 um deep, and the corner cell is 180 x 180 um. We place a 70 x 70 um bond pad outside each pad cell and keep 70 um between the bond pads and the die edge for the seal ring.
+
+======= ==== ====== ====== ===========================================================
+edge    pads signal supply signals
+======= ==== ====== ====== ===========================================================
+west    29   27     2      tag_clk, tag_kind[1:0], tag_data[23:0]; VDD, VSS
+east    29   27     2      llr_clk, llr_valid, llr_sof, llr_data[23:0]; VDD, VSS
+south   11   9      2      core_clk, rst_n, test_mode, scan_en, tck, tms, tdi, trst_n, tdo; VDD, VSS
+north   12   0      12     2 VDD, 2 VSS, 4 IOVDD, 4 IOVSS
+total   81   63     18
+======= ==== ====== ====== ===========================================================
+
+The west edge sets the die height. With the pads abutted it would need
+
+  2 x 70 (seal ring) + 2 x 70 (bond pads) + 2 x 180 (corners) + 29 x 80 = 640 + 2,320 = 2,960 um.
+
+Some of the kit's supply pads break its rules where they abut another pad, so we keep at least 5 um between neighbouring pads, which always leaves room for an I/O filler (sg13g2_Filler1000 or wider). With a pad pitch of 85 um the edge needs
+
+  29 x 85 + 2 x (180 + 140) = 2,465 + 640 = 3,105 um,
+
+and the die is 3,105 um tall. The east edge has the same count. The south and north edges need 11 x 85 + 640 = 1,575 um and 12 x 85 + 640 = 1,660 um, well inside the die width below.
+
+Core outline
+------------
+
+The core is 2 x (70 + 70 + 180 + 70) = 780 um smaller than the die in each direction at least. The last 70 um lie between the pad cells and the core and hold the core ring and the pad connections.
+
+The macro rows set the core width. Two strips of 685.49 um, the middle channel of at least 100 um, 40 um to each core edge and one 0.48 um site for each of the three snaps to the site grid need
+
+  2 x 685.49 + 100 + 2 x 40 + 3 x 0.48 = 1,552.42 um, on the site grid 1,552.8 um.
+
+The die is then 1,552.8 + 780 = 2,333 um wide. The starting utilization counts standard cells and macros over the core less the keep-out,
+
+  U = (A_cells + 8 x A_macro) / (W_core x H_core - A_keepout),
+
+with A_macro = 685.49 x 219.77 = 150,650 um\ :sup:`2` (8 x A_macro = 1.2052 mm\ :sup:`2`) and A_keepout = 0.09 mm\ :sup:`2`. At U = 0.52 the core height is
+
+  H_core = ((A_cells + 1.2052 mm\ :sup:`2`) / 0.52 + 0.09 mm\ :sup:`2`) / 1.5528 mm,
+
+rounded up to whole rows of 3.78 um. A_cells is the standard-cell area of the synthesized and scan-replaced netlist, which the floorplan script reads. Until the full RTL is synthesized we use the plan's estimate of 0.60 mm\ :sup:`2` (31,000 cells at about 19 um\ :sup:`2`, estimate), which gives H_core = 3.5615 / 1.5528 = 2,293.6 um, or 607 rows (2,294.5 um). Note that a scan flop with reset (sg13g2_sdfrbp_1) is 68.9 um\ :sup:`2`, so the flop count moves this figure more than the gate count does.
+
+The die height is the larger of the west edge's 3,105 um and H_core + 780 um. With the estimate the core needs 3,074.5 um, so the west edge binds, and the core sits in the middle of a die of 2,333 x 3,105 um (7.24 mm\ :sup:`2`, estimate) with 85 um instead of 70 um to the pads on the north and south sides. The west edge binds up to A_cells = 0.625 mm\ :sup:`2`. Beyond that, each further 0.1 mm\ :sup:`2` of cells adds 0.1 / (0.52 x 1.5528) = 124 um to the core and the die height.
+
+Macro rows
+----------
+
+The macro is 685.49 x 219.77 um. Its signal pins lie on its south edge in R0, it blocks Metal1 to Metal4, and its supply pins run upright on Metal4. The west column starts 40.32 um from the west core edge and the east column ends 40.27 um from the east edge, both on the site grid, which leaves a middle channel of 1,552.8 - 80.59 - 2 x 685.49 = 101.23 um.
+
+Rows 1 and 2 are MX, which turns their pins north, and rows 3 and 4 are R0 with their pins south:
+
+============ ================= =========== ===============================================
+row          west, east        orientation pins face
+============ ================= =========== ===============================================
+row 4        event4, event5    R0          band C
+row 3        hist1, event1     R0          band B
+row 2        hist0, event0     MX          band B
+row 1        event2, event3    MX          band A
+============ ================= =========== ===============================================
+
+The space between the rows goes to bands A to D in the weights 1 : 2 : 1 : 0.6, from south to north. Band D must also clear the keep-out (x from W_core - 300, y from H_core - 300) and a 40 um halo, so it is at least 340 um, and row 4 ends at least 40 um below the keep-out. Each band between two rows must be wider than two halos, which makes the least core height 4 x 219.77 + 40 + 300 + 40 + 6 x 40 = 1,499 um. With the estimate the free height is 2,294.5 - 40 - 4 x 219.77 = 1,375.4 um:
+
+========== =========== ==================================================================
+band       height (um) contents
+========== =========== ==================================================================
+band A     258.8       event2 and event3 collars, write pipeline, TAP
+band B     517.7       link_rx, slot_tracker, symbol_folder, flux_estimator, event_buffer, llr_expander, llr_tx
+band C     258.8       event4 and event5 collars, read pipeline
+band D     340         estimator arithmetic, MBIST sequencer, the keep-out in its east 300 um
+========== =========== ==================================================================
+
+Band D takes max(340, 1,375.4 x 0.6 / 4.6 = 179.4) = 340 um, and A, B and C share the remaining 1,035.4 um as 1 : 2 : 1. Each row then moves down to the row grid by less than 3.78 um. These heights are estimates and follow the cell area.
+
+No rows lie under a macro or within 40 um of it, so the edge channels stay free of cells, and cells may fill at most 30% of the strip left between the halos in the middle channel. Band B therefore has 517.7 - 80 = 437.7 um of rows across the core. In the plan's budget it holds about 20,000 of the 31,000 cells (about 0.39 mm\ :sup:`2`, 57% of its rows, estimate), among them about 600 of the SRAM input hold cells, and it takes the pin escape of four macros (about 370 signal pins each). Bands A and C hold about 3,500 cells each (about 0.07 mm\ :sup:`2`, 25% of their rows, estimate) and the pins of two macros each.
+
+Metal5 is the only signal layer over a strip, and it runs west to east. North-south wires therefore cross a macro row only through the three channels (40 + 101 + 40 = 181 um), which stay open at both ends. On Metal2 and Metal4 at 0.48 um pitch that is about 750 tracks per row, before the power straps. West-to-east wiring runs in band B on Metal3 and Metal5 at 0.42 um pitch, about 2,450 tracks over its 518 um, and on Metal5 over the strips.
+
+The keep-out is blocked for cells, signal routing, the power grid and fill on every layer. It is 1.2% of the die, so leaving it without fill does not move the global density of any layer. The process monitor itself is not placed, because its layout, probing and supply details are not available to the project. This is an open item of the design review (Bulkhead-PPM design review, DR-19).
+
+Power grid
+----------
+
+The core supply comes from the ten core pads (one VDD and VSS pair each on the west, east and south edges, two pairs on the north edge). TopMetal1 and TopMetal2 carry the ring and the grid, and signals use only Metal1 to Metal5.
+
+- Ring: TopMetal1 on the west and east sides and TopMetal2 on the south and north sides, VDD and VSS rails 10 um wide and 5 um apart, 5 um from the core edge, connected to the pads.
+- TopMetal1 straps run north-south, 5 um wide, with one VDD and one VSS strap in every 75.6 um (37.8 um apart).
+- TopMetal2 straps run west-east with the same width and pitch.
+- Metal1 rails (0.44 um) follow every row and are tied to the TopMetal1 straps by via stacks where they cross.
+- Over each macro, Metal5 straps of 2.2 um run west-east every 18.9 um, VDD and VSS in turn, across its Metal4 pins, and are tied to the TopMetal1 straps above them.
+
+The kit's TM2.bR rule needs 5 um between TopMetal2 lines when one of them is wider than 5 um and they run side by side for more than 50 um. The ring rails are 10 um wide and run side by side along the whole core, so they are exactly 5 um apart. The straps are 5 um wide, no wider than the rule's width, and neighbouring straps are 32.8 um apart edge to edge. The straps nearest the north and south ring sides start 18.9 um inside the core, so they stay more than 5 um from the ring, and the pad connections of the two nets are more than 5 um apart as well. Straps cover about 13% of each top layer, and fill brings both to the kit's global density of 25 to 70%.
+
+The macro's supply pins decide where its Metal5 straps must run. The 40 VSS! pins run the full height of the macro. Of the 40 VDD! pins, 8 run the full height and 32 end 47.0 um from the pin edge, and the 32 VDDARRAY! pins run from 53.4 um to the far edge. A VDD strap must therefore lie within 47 um of the pin edge to reach every VDD! pin. VDD straps repeat every 37.8 um and are 2.2 um wide, so any 47 um of the macro's height holds at least one whole VDD strap, in either orientation. The straps take 12 x 2.2 = 26.4 um, 12%, of the Metal5 tracks over a macro.
+
+IR budget
+---------
+
+The specification allows 2% of static drop per rail at 1.25 times the full-load power, measured from the core pads. Static drop is the solution of G v = i for a fixed grid conductance G, with each instance drawing its average power over VDD. Scaling every current by 1.25 scales every node's drop by 1.25, so the limit at full-load power is 2% / 1.25 = 1.6%, which is 19.2 mV per rail at 1.2 V. The chip is one level, so none of this budget goes to a block below it.
+
+A resistive estimate of this grid (TopMetal1 0.021 and TopMetal2 0.0145 ohm per square, the straps spread evenly over the core, a uniform draw outside the keep-out, the pads as fixed points) gives about 4.3 mV per 100 mA of rail current (estimate). Most of it is in the ring, which reaches 3.9 mV at its point farthest from the five pads of the rail, because a 10 um TopMetal2 rail has 1.45 ohm per mm. The budget would hold up to about 450 mA per rail, several times what 31,000 cells and eight macros are expected to draw at 115.2 MHz (estimate). Should the first power run come near it, wider ring rails are the cheapest fix, and they must then keep TM2.bR. Sign-off's ir check on the full-load workload gives the figure that counts, and our own report scales it by 1.25 for each of the three workloads.
+
+Clocks
+------
+
+=========== ======================== =========== ===============================================================
+clock       source                   period (ns) tree
+=========== ======================== =========== ===============================================================
+core_clk    south pad, centre        8.6806      main tree, one clock gate per unit near the root
+tag_clk     west pad, centre         10.4167     capture branch of at most two levels, FIFO write branch
+llr_clk     core_clk / 2, east pad   17.3611     divider and output registers on one short core_clk branch
+tck         south pad                100         TAP
+=========== ======================== =========== ===============================================================
+
+The three pad clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty 50 ps, at the slow corner (1.08 V, 125 C) and at the fast corner for hold, with 5% OCV.
+
+core_clk
+~~~~~~~~
+
+The core_clk pad sits at the centre of the south edge. One sg13g2_slgcp_1 per unit sits near the root, so that the idle workload stops most of the tree, and every macro's clock gate enable includes MBIST active. Any difference in insertion between two branches costs setup on the paths between them, and two groups cannot afford it:
+
+- The slot loop. A photon's correction must reach the fold of a photon 8 cycles later, the phase update takes one cycle, and the multiply by R sits in the loop. All its registers are on one gated branch.
+- Each histogram read path. The SRAM's A_CLK to A_DOUT delay is 6.56 ns at the slow corner (Liberty), so the read data reach the capture register with 8.68 - 0.26 - 6.56 - 0.20 = 1.66 ns to spare, and the 5% late derate on the macro takes 0.33 ns of that. The remaining 1.3 ns covers the route from the pins and any skew. Each macro's clock pin, its read-modify-write pipeline and its capture registers are therefore on one gated branch, balanced at the leaves. BIST_CLK is on the same net as CLK.
+
+We estimate about 400 flops outside any clock gate: the 26 tag capture registers, the link FIFO's write side, the TAP, the reset synchronizers, and the llr_clk divider with its 26 output registers (estimate). At least 90% of the flops must sit behind a gate, so the design needs more than about 4,000 flops in all, a count that the first synthesis will confirm.
+
+tag_clk
+~~~~~~~
+
+Data launched by the TDC at tag_clk edge N are valid at the pads from 4.7 ns to 10.42 + 0.8 = 11.2 ns after edge N. A capture register samples at edge N+1 after the insertion of the tag_clk pad (L_pad) and of its branch (L). Hold at the register needs
+
+  0.8 + d_data >= L_pad + L + t_hold + 0.05 ns,
+
+with d_data the data pad's delay. From the kit's Liberty at the slow corner, d_data is 0.10 ns (rising), L_pad 0.10 to 0.15 ns, and t_hold is -0.24 ns for sg13g2_sdfrbp_1 and -0.10 ns for sg13g2_dfrbp_1. That gives L at most 0.8 + 0.10 - 0.15 + 0.24 - 0.05 = 0.94 ns for a scan flop and 0.80 ns for a plain one, and the 5% derates take about 0.05 ns more. With the pad delays' spread over input slew, the capture insertion must stay under about 0.6 to 0.9 ns, and we build the branch for 0.6 ns. At the fast corner the bound is 0.8 + 0.04 - 0.06 + 0.10 - 0.05 = 0.83 ns against about half the slow insertion, so the slow corner binds. Setup has about 4 ns to spare.
+
+The 26 capture registers (tag_kind and tag_data) sit beside their pads along 2.4 mm of the west edge. With tag_clk at the centre, a root buffer at its pad drives a spine of 1.2 mm to the north and to the south, and four leaf buffers drive up to eight registers each (the kit's fanout limit of 8). With the platform's clock-wire figures (2.49 ohm/um, 0.145 fF/um) each spine adds 0.5 x 2.98 kOhm x 174 fF = 0.26 ns, so the branch comes to about 0.6 to 0.7 ns at the slow corner (estimate). From a pad at the end of the edge the spine would be 2.4 mm, and the wire alone about 1.0 ns, which breaks hold. If the built branch exceeds the window, a fixed delay on the data inputs shifts it, each 0.1 ns of delay taking 0.1 ns from the setup margin.
+
+The ports are timed against the tag_clk pin, not against the mean clock arrival. The FIFO write side is a separate, longer branch. The path from the capture registers into the FIFO then sees the difference of the two insertions as hold, which the flow repairs.
+
+llr_clk
+~~~~~~~
+
+The divider is a core_clk register that toggles every cycle and drives the llr_clk output pad. It sits beside the east pads with the 26 output registers (llr_valid, llr_sof, llr_data), on one short core_clk branch. The registers load only at the core_clk edge at which llr_clk rises, and the decoder samples them at the next rising edge of llr_clk. The ports are constrained against llr_clk at its output port, as a generated clock. Because the registers are core_clk registers that load on alternate edges, the SDC gives the launch-to-capture distance of one llr_clk period as a multicycle path with its reason.
+
+The setup window is one llr_clk period less the output delay and the setup uncertainty:
+
+  17.36 - 7.0 - 0.52 = 9.84 ns,
+
+less the data path's delay beyond the clock path's. Hold needs the data to reach the pads at least 0.05 ns after llr_clk (the receiver's hold is 0). Both paths run from a register through an output pad into 10 pF. At the fast corner a 30 mA pad rises in 1.91 ns and falls in 1.47 ns (Liberty), so a falling data bit can beat the rising clock by 0.44 ns. With the derates and the branch skew, the fixed delay on each data path comes to about 0.8 ns at the fast corner and about 1.6 ns at the slow corner (estimate), which leaves about 7.5 ns of setup margin. A launch at the middle of the period would leave 8.68 - 7.0 - 0.52 = 1.16 ns for all of that, which is too little.
+
+tck
+~~~
+
+tdo changes on the falling edge of tck and the tester samples it on the next rising edge. Its half-period output delay is given against the falling edge, so the chip has 100 - 50 - 3.0 = 47 ns for the insertion, the register and the tri-state pad into 10 pF (about 5 ns at the slow corner). tms and tdi have the same 47 ns against the rising edge. The crossings between tck and core_clk (register read, MBIST start and status) go through synchronizers and are bounded by set_max_delay with hold cut, in the func mode where all clocks run.
+
+Modes
+-----
+
+=========== ===================================== =========================================================
+mode        clocks                                case analysis
+=========== ===================================== =========================================================
+func        core_clk, tag_clk, llr_clk, tck       test_mode 0, scan_en 0
+shift       core_clk, tag_clk, tck at 50 ns;      test_mode 1, scan_en 1
+            llr_clk at 100 ns
+mbist       core_clk at speed, tck                test_mode 0, scan_en 0, tag_clk 0
+jtag        tck                                   test_mode 0, scan_en 0, core_clk 0, tag_clk 0
+=========== ===================================== =========================================================
+
+- func times the chip in operation. test_mode at 0 sets the test muxes to pass the functional clocks and resets, and scan_en at 0 makes every scan flop take its functional input and every clock gate follow its enable, so no test path is timed as if it could switch in operation.
+- shift times the chains at 20 MHz. Each chain holds one clock domain, so no lockup latch is needed, and each clock is driven from its own pad. Chain k enters on tag_data[k] and leaves on llr_data[k], and the ports have 40% of the 50 ns period outside the chip, which leaves 50 - 20 - 1.5 = 28.5 ns for each port path. The case analysis keeps only the shift paths and opens every clock gate through its scan enable, so every flop sees its clock.
+- mbist times the March at speed on core_clk. On a tester the tag link is idle, and tag_clk is held at 0 so that the link domain's registers have a fixed value instead of no clock. The link domain is timed in func.
+- jtag times the TAP alone, as a tester runs it before the core clocks start, with tdo's half-period budget. core_clk and tag_clk are held at 0 for the same reason as tag_clk in mbist.
+
+The flow repairs timing with scan_en free, so that the shift paths get hold repair as well, and only the sign-off SDC of each mode fixes its value.

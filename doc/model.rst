@@ -1,0 +1,109 @@
+Bulkhead-PPM reference model
+============================
+
+The reference model computes every figure of the specification, section Arithmetic, at the widths of the RTL. It was written from the specification alone, before the RTL, and the testbench compares the chip against it. It lives in ``model/`` and consists of:
+
+- ``bulkhead_model.py``: fold, loop update, pacer, histogram, events, flux estimate and LLR table, acquisition search, window bookkeeping and the LLR stream of every window
+- ``test_model.py``: pytest tests of the model and of the two long checks
+- ``rp_drift.c``: the R x P drift check
+- ``ring_fill.py``: the event ring fill at full load
+- ``model.mk``: the ``model`` target, included by the top Makefile
+
+Using the model
+---------------
+
+A ``Tracker`` holds one running set (``Settings``: M, window length, LLR scale, slot period, origin) and the live controls (``Control``: TRACK, ACQUIRE, FREEZE, FIXED, PACER, KP, KI, TABLE, CYCLE). Photons are fed in order as 40-bit tags with the core cycle in which they enter the fold, at most one per cycle. The model then applies each photon's loop update six cycles later, so a photon sees the updates of every photon that entered seven or more cycles before it. The renewal of Racc, the acquisition's grid move and the pacer's advances are applied in their own cycles. ``run_until`` and ``drain`` let time pass without photons, and ``write`` and ``apply`` change controls and load a set.
+
+Without cycles the tracker runs open loop, with TRACK, ACQUIRE and PACER off, and every photon sees the updates of every earlier one. That matches the RTL exactly when photons enter at least seven cycles apart. Otherwise a photon can fold against an older reference, so the model marks as ``uncertain`` any photon whose symbol, slot or bin would differ against the states left by the six photons before it.
+
+Each photon record gives its fold (offset, symbol, slot, bin, error) and its fate (folded, late or range). Each closed window gives its histogram, events, estimate, acquisition result, table and whether it is expanded. ``llr_stream`` gives the LLRs of every expanded window as symbols by data slots, and ``llr_words`` packs them as the link sends them.
+
+Decisions beyond the specification
+----------------------------------
+
+Where the specification, section Arithmetic, leaves a choice open or gives a rule that fails its own bound, the model settles it as follows. The RTL must do the same, or the specification must say otherwise.
+
+- The offset ``t * 2^16 - B - C`` is taken modulo 2^56 as a signed number before its range check, because B is 56 bits wide and wraps with the epoch.
+- A photon is late when its symbol lies before the window that is open in its update cycle, not in its fold cycle.
+- The update uses Pq and R of its own cycle, after the updates of every earlier cycle.
+- A rate step that would take Pq outside 217.0 to 4096 LSB is taken by neither Pq nor Racc. A clamp on Pq alone lets R x P run off by the size of every clamped step until the next renewal, and at P = 217.0 LSB the loop sits on that limit.
+- At a window close the tracker latches Pq and Racc after that cycle's update. When the divide ends 50 cycles later it adds ``round(2^76 / Pq) - Racc`` of the latched pair to Racc, on top of that cycle's step. Writing the quotient itself, as the specification states, throws away the steps taken during the divide, and that breaks the bound (table below). A close during a running divide starts no new one.
+- The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass). When it meets a photon update in one cycle both steps are added to C before one saturation.
+- An acquisition window without photons is followed by another acquisition window.
+- A range error restarts the grid with ``B = t * 2^16 - (Pq >> 5)``.
+- The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
+- The latest table is that of the last estimated window with signal, acquisition windows included. FIXED windows take TABLE without changing it.
+- A set that loads after the start keeps N, B and C, sets Racc exactly from the new period and cancels a running divide. ORIGIN counts only at the start.
+
+The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move.
+
+Running it
+----------
+
+We run everything with ``make model`` from the top of the checkout. It builds ``build/model/rp_drift`` with ``gcc -O2`` and runs the tests and both long checks, with their logs in ``build/model/``. The tests need Python 3.11 with NumPy and pytest. The drift check uses two threads, and the whole target takes about three minutes.
+
+======================================== ===============
+step                                     time
+======================================== ===============
+pytest, 68 tests                         6 s
+R x P drift, five runs                   1 min 45 s
+ring fill, three one-second runs         45 s
+======================================== ===============
+
+R x P drift
+-----------
+
+``rp_drift`` runs the loop update of the specification at the RTL's widths: Pq 32 bits, Racc 50 bits, ``R = (Racc + 2^15) >> 16``, ``Pq += (e * Pq) >> (16 + KI)`` and ``Racc -= (e * R) >> KI``. It renews Racc at every window close with the divide latency of 50 updates, which is one update per cycle. The error e is uniform over its 16 bits, the worst case of a background photon. A weak pull toward the nominal period, 1/16 of the relative period error, stands in for the loop's feedback so that Pq does not wander to its limits over 10^10 steps. Each thread runs four independent streams. The check computes ``|R * Pq / 2^60 - 1|`` after every update and fails when any window exceeds 1e-4.
+
+A window is the longest one at its period (512 symbols at M = 64) with one update in every core cycle. That is 8,192 updates at 217.0 LSB, 37,768 at 1000.5 LSB and 151,000 at 4000 LSB.
+
+=============== ============= ======= ===== ============ ============= ========
+renewal         P (LSB)       window  KI    updates      worst error   result
+=============== ============= ======= ===== ============ ============= ========
+model's         217.0         8,192   12    10^10        6.09e-5       pass
+model's         1000.5        37,768  14    2.5 x 10^9   3.04e-5       pass
+model's         4000.0        151,000 15    2.5 x 10^9   3.01e-5       pass
+none            217.0         8,192   12    10^8         8.52e-2       fails, as required
+quotient late   217.0         8,192   15    10^8         2.43e-4       fails, as required
+=============== ============= ======= ===== ============ ============= ========
+
+The run of 10^10 updates takes 70 s at two threads. The figures come from::
+
+    make model
+    build/model/rp_drift --updates 1e10 --ki 12 --period 217.0 --window 8192
+
+Within a window R x P falls by the sum of the squared relative steps, about ``N * 2^(-2 KI) / 12`` for N updates, so the gain sets a floor on KI. KI 11 at 8,192 updates reaches 1.9e-4, and KI 12 is the smallest gain that holds the bound for the longest window at 217.0 LSB. At KI 15 the largest part is the floor of the Pq step, which lowers Pq by half a unit per update, 1.9e-5 over 8,192 updates at 217.0 LSB.
+
+Event ring fill
+---------------
+
+``ring_fill.py`` runs one second of full load (96 M photons/s, 0.8 of them in data slots, as the specification assumes) at M = 16, symbol by symbol, with Poisson event counts. A window closes at its first photon after its end plus 7 cycles, and its table is ready 3.4 us later. The expander then sends the window's symbols, one 8-slot word every two core cycles, and a symbol's events leave the ring with its last word. Freeing at the link, not at the count stage, puts the figure slightly above the real fill. The check fails at 6,080 events (6,144 less the 64-event admission margin) or at more than four closed windows waiting.
+
+=============== ======= ============= =========== ============== ========
+P (LSB)         window  largest fill  growth      windows queued result
+=============== ======= ============= =========== ============== ========
+217.0           128     5,753         4,915 /s    17             fails
+217.0           256     6,103         4,915 /s    9              fails
+217.015625      128     743           none        2              pass
+217.015625      256     1,097         none        2              pass
+1% above link   128     761,795       760,000 /s  2,252          fails, as required
+=============== ======= ============= =========== ============== ========
+
+The figures come from::
+
+    python3 model/ring_fill.py --period 217.0
+    python3 model/ring_fill.py --period 217.015625
+    python3 model/ring_fill.py --rate-excess 0.01
+
+At 217.0 LSB the data slots arrive at 460.83 M slots/s, 64 ppm above the link's 460.8 M, so the expander falls behind by 64 us every second and the ring never settles. The window queue passes four windows after about 0.15 s and the ring passes the admission margin after about one second. The link rate is matched at 217.0139 LSB. The specification therefore sets 0x0D90_4000 (217.015625 LSB) as the smallest period that APPLY accepts, and there the fill stays near one window plus the estimate time. ``RING_PERIOD`` in ``model.mk`` is that period, and the run at 217.0 LSB is kept in the table only as the case that led to it.
+
+Window sizes
+------------
+
+We recomputed the sizes of the specification, section Window sizes, in ``test_window_sizes``:
+
+- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends long before the shortest window, 128 symbols at M = 16 and 217.0 LSB, which lasts 4.44 us.
+- The fill estimate 96 M/s x 0.8 x (W_time + 3.4 us) reaches 6,144 events at W_time = 76.6 us, or 75.8 us against the admission margin.
+- The longest window at M = 16 lasts 17.8 us. At M = 64 the 512-symbol window lasts 71.1 us and needs about 5,722 events, 358 below the margin.
+
+These hold only while the expander keeps up with the slot rate, which at 217.0 LSB it cannot (see above).

@@ -1,0 +1,121 @@
+Bulkhead-PPM verification plan
+==============================
+
+Bulkhead-PPM is verified against the interface note (Bulkhead-PPM interface) and the specification. A reference model computes every figure of the specification at the RTL's widths, and a self-checking top-level testbench drives the chip's pins and checks what comes out. Both are written from the specification, not from the RTL. Sign-off runs the testbench on the RTL and on both netlists, and the layout is held to the floorplan note (Bulkhead-PPM floorplan and clocking) by sign-off and by our own checks.
+
+This note is the plan. The run records under runs/ say what was run, with which result, and what was not run.
+
+Reference model
+---------------
+
+The reference model (Bulkhead-PPM reference model) computes the specification's section Arithmetic at the RTL's widths: the fold, every loop update, the pacer, the histogram, the events, the flux estimate and LLR table, the acquisition search, the window bookkeeping and the LLR stream of every window. Photons enter it with the core cycle at which they enter the fold, because with TRACK set the updates that a photon sees depend on that cycle. Without cycles it runs open loop and marks the photons whose fold could differ. Where the specification left a choice open, the model's note lists how it settles it, and the RTL must follow. The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST or the estimator's cycle timing. The testbench checks those against the interface note itself.
+
+Testbench
+---------
+
+The testbench (tb/) builds each session from the specification: it plants photons in known symbols, slots and bins with a known grid offset, keeps the settings of every window, and computes the LLR that every data slot must carry. It compares every received symbol with that, reads the status registers through the TAP after the photons stop, and checks the counters. A run is selected by ``test=NAME`` and ends with ``BENCH PASS`` only if it made checks and none failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - stimulus and checks
+   * - test=workload
+     - Full load at M = 16, 128-symbol windows and the fastest slot rate: 96 M photons/s with a random grid offset, acquisition and tracking on, the LLR link saturated, long enough for the ring's fill level to settle. Every symbol of the stream is checked. The run prints ``FIGURE llr_slots_per_cycle`` (at least 3.96, the specification's goal) and ``FIGURE photons_lost`` (0), and checks DROP_SYMBOLS and LINK_DROP at 0, LLR_WORDS against the words seen, and that the data slot holds the largest LLR in at least 95% of the symbols with signal. It gives the full-load activity for power and IR.
+   * - test=full_m64
+     - The same at M = 64, where about five photons are in the fold during each symbol advance.
+   * - test=partial
+     - 10 M photons/s at M = 16 with tracking and the pacer, FREEZE from symbol 192 on, and photon gaps of 0.5, 1, 2 and 60 symbols and of 200 us. Frozen windows still close and are sent with the latest table. It gives the partial-load activity for power.
+   * - test=idle
+     - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power.
+   * - test=exact
+     - M = 32 at P = 230.75 LSB with random idle words and the pacer. FIXED with a counting table makes every slot's LLR show its photon count, so every photon's symbol, slot and bin is checked, across a table change. Then Poisson photons with estimated windows, WINDOWS, and TABLE of the last window against the specification's flux estimate.
+   * - test=config
+     - FORMAT and APPLY inside a window followed by a shadow write that must not count, two APPLYs with the second a few photons before the swap, refused sets (M code 3, window code 3, P below the smallest period) with REFUSED, live writes of CONTROL (FIXED), TABLE, GAIN and CYCLE, and a change of M, P and ORIGIN behind a photon gap that the pacer closes. Every window is checked under its own settings, and LATE stays at 0.
+   * - test=overflow
+     - 512-symbol windows at P = 880 LSB with full-rate events, then a set at the fastest slot rate, so the event ring overflows. DROP_SYMBOLS and DROP_EVENTS match the symbols that arrive without their events, OVERFLOW is set, FILL returns to 0, and the stream keeps every symbol in place, empty or dropped.
+   * - test=resets
+     - rst_n alone in mid-traffic with words before READY discarded, trst_n alone in mid-traffic followed at once by a TAP access, tag_clk stopped, rst_n alone at its minimum length at a random point, trst_n at its minimum length inside a register read, both together at their minimum length, and rst_n swept across a link FIFO write against both clocks. A short session after each is checked slot by slot.
+   * - test=mbist
+     - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, and rst_n during a run, which leaves MBIST_DONE at 0.
+   * - test=acquire
+     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the right window, and the tracked period follows the drift.
+   * - test=gap
+     - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included.
+   * - test=histogram
+     - Windows planned so that each holds exactly D = 4 Gs + Ds photons, at LLR scale 7, where one count more or less anywhere changes llr[0] of every empty slot. Bursts on one word at the end of a window, a photon held past its window's close (LATE = 1), and rst_n during the estimator's pass, followed by a new session whose windows must estimate exactly.
+
+Two checks that the design review (Bulkhead-PPM design review) names are not in the testbench yet: an assertion at every macro that MEN and BIST_MEN are low in the cycle on each side of every BIST_EN edge (DR-6), and a run with a stuck bit forced in one macro's model that must set MBIST_FAIL and its map bit. Until they are added, test=mbist covers DR-6 only through the traffic after each run.
+
+Model checks
+------------
+
+``make model`` runs two long checks of the reference model outside CI.
+
+- R x P drift. The loop update of Pq and Racc at the RTL's widths, with the renewal at every window close, runs for 10\ :sup:`10` updates with the early-late error uniform over its 16 bits (the worst case, a background photon) at KI = 12 and the fastest slot rate, and \|R x Pq / 2\ :sup:`60` - 1\| must stay below 1e-4 in every window.
+- Ring fill. One second of the full-load workload at M = 16, symbol by symbol with Poisson event counts, runs through the expander's link rate. The check fails when the fill passes 6,080 events (6,144 less the 64 kept free by the admission rule) or more than four closed windows wait.
+
+The model note gives the run times and the figures of the last run, and it also holds the model's own tests, which ``make model`` runs first.
+
+Gate-level simulation, coverage and mutants
+-------------------------------------------
+
+Sign-off's gatesim check runs the bench on the synthesized and on the final netlist, from three random start states and from all ones, with the kit's SRAM and pad models. test=mbist on the final netlist is the simulation in which MBIST and the test access port must pass.
+
+Coverage must reach 90% of the RTL's lines and branches, or 85% of the toggles of emitted Verilog. The mutant check plants 30 mutants over all modules, of which 85% must be caught, and 20 more in control logic, of which 70% must be caught. CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants from the first landing whose bench passes and coverage from RTL freeze on. A surviving mutant gets a better test.
+
+Timing and layout
+-----------------
+
+- Sign-off timing in every mode (func, shift, mbist, jtag) at the slow and fast corners, with extracted parasitics and 5% OCV: setup, hold, port budgets, skew at the port registers, slew, capacitance and fanout.
+- ``signoff run --early`` in CI on the placed database, for the constraints and taps of every mode.
+- The floorplan check (``make check-floorplan``) in CI holds the placed design and the flow's settings to the floorplan note: utilization, the keep-out's blockages, pin sides, macro orientation and pin edges, channel widths, scan chains and their ports, and the routing layers.
+- The CI flow through global placement fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+
+Our own checks
+--------------
+
+Sign-off does not measure the following, so short scripts of the project do. Until one passes on the final database it stands in signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - check
+     - what it measures
+     - bar
+   * - scan shift
+     - A simulation of the final netlist with test_mode and scan_en at 1 that shifts a pattern through every chain, from tag_data[k] to llr_data[k], at 20 MHz.
+     - every chain returns the pattern after its own length
+   * - four-state reset
+     - A short Icarus simulation of the final netlist from an unknown state through rst_n and trst_n. No control output (llr_valid, llr_sof, llr_clk, the tdo enable, and each macro's MEN, BIST_EN and clock gate enable) may be unknown after reset.
+     - no X
+   * - clock gating share
+     - Flops behind an sg13g2_slgcp_1 over all flops of the final netlist.
+     - at least 90%
+   * - workload power
+     - Power of the final netlist with its parasitics on the activity of test=workload, test=partial and test=idle, with the SRAM deselects checked in each.
+     - idle standard-cell power at most 15% of full load's; partial at most 40% of full load
+   * - IR at 1.25 times
+     - Static drop per rail for each of the three workloads, scaled by 1.25.
+     - at most 2%
+   * - TM2.bR spacing
+     - TopMetal2 lines wider than 5 um that run beside another for over 50 um, in straps and rings too, measured on the final layout.
+     - at least 5 um apart
+   * - utilization
+     - Standard cells and macros over the core less the keep-out, at the floorplan.
+     - 52% at the start
+   * - clock skew and insertion
+     - Insertion delay and skew of each clock and branch at each corner and mode: the tag_clk capture branch, the slot-loop branch, each histogram branch and the LLR branch.
+     - tag_clk capture insertion within the hold window of the floorplan note
+   * - clock-path slew
+     - If the SDC sets a maximum transition on clock paths, the slew at every pin of every clock tree (buffers, gates, muxes and clock pins) at each corner and mode.
+     - at most the SDC's limit
+   * - floorplan check
+     - As above, on the final database as well as in CI.
+     - as the floorplan note gives
+
+Flat timing across a hierarchy does not apply, because the chip is one level.
+
+The design review (Bulkhead-PPM design review) names, for each of its findings, the run above that covers it.
