@@ -21,58 +21,60 @@ Each photon record gives its fold (offset, symbol, slot, bin, error) and its fat
 Decisions beyond the specification
 ----------------------------------
 
-Where the specification, section Arithmetic, leaves a choice open or gives a rule that fails its own bound, the model settles it as follows. The RTL must do the same, or the specification must say otherwise.
+The model follows the rules of the specification, section Arithmetic, for the offset, late photons, the rate clamp (0x0D90_4000 to 2^32 - 1, taken by neither Pq nor Racc), the renewal that keeps the steps taken during the divide, the range restart, the pacer's advance, set loads and the latest table. Where the specification leaves a detail open, the model settles it as follows. The RTL must do the same, or the specification must say otherwise.
 
-- The offset ``t * 2^16 - B - C`` is taken modulo 2^56 as a signed number before its range check, because B is 56 bits wide and wraps with the epoch.
-- A photon is late when its symbol lies before the window that is open in its update cycle, not in its fold cycle.
-- The update uses Pq and R of its own cycle, after the updates of every earlier cycle.
-- A rate step that would take Pq outside 217.0 to 4096 LSB is taken by neither Pq nor Racc. A clamp on Pq alone lets R x P run off by the size of every clamped step until the next renewal, and at P = 217.0 LSB the loop sits on that limit.
-- At a window close the tracker latches Pq and Racc after that cycle's update. When the divide ends 50 cycles later it adds ``round(2^76 / Pq) - Racc`` of the latched pair to Racc, on top of that cycle's step. Writing the quotient itself, as the specification states, throws away the steps taken during the divide, and that breaks the bound (table below). A close during a running divide starts no new one.
-- The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass). When it meets a photon update in one cycle both steps are added to C before one saturation.
+- At a window close the tracker latches Pq and Racc after that cycle's update. A close during a running divide starts no new one.
+- The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass).
 - An acquisition window without photons is followed by another acquisition window.
-- A range error restarts the grid with ``B = t * 2^16 - (Pq >> 5)``.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
-- The latest table is that of the last estimated window with signal, acquisition windows included. FIXED windows take TABLE without changing it.
-- A set that loads after the start keeps N, B and C, sets Racc exactly from the new period and cancels a running divide. ORIGIN counts only at the start.
+- Acquisition windows with signal count for the latest table.
+- A set that loads after the start cancels a running divide.
 
-The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move.
+The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move. It refuses a period outside 0x0D90_4000 to 2^32 - 1 only in the first set of a ``Tracker``. A set given to ``apply`` is loaded without that check, so a refused APPLY is not modelled.
 
 Running it
 ----------
 
-We run everything with ``make model`` from the top of the checkout. It builds ``build/model/rp_drift`` with ``gcc -O2`` and runs the tests and both long checks, with their logs in ``build/model/``. The tests need Python 3.11 with NumPy and pytest. The drift check uses two threads, and the whole target takes about three minutes.
+We run everything with ``make -f model/model.mk model`` from the top of the checkout. It builds ``build/model/rp_drift`` with ``gcc -O2`` and runs the tests and both long checks, with their logs in ``build/model/``. The tests need Python 3.11 with NumPy and pytest. The drift check uses two threads, and the whole target took 2 min 54 s.
 
 ======================================== ===============
 step                                     time
 ======================================== ===============
-pytest, 68 tests                         6 s
-R x P drift, five runs                   1 min 45 s
-ring fill, three one-second runs         45 s
+pytest, 75 tests                         6 s
+R x P drift, five runs                   2 min 8 s
+ring fill, three one-second runs         40 s
 ======================================== ===============
+
+Every test that builds a ``Tracker`` or takes a loop step runs at a period that a set may load, mostly the smallest one (217.015625 LSB). The tests of the fold, the reciprocal, the pacer step, the grid move and the ring's fill levels stay at 217.0 LSB, because that arithmetic holds for any period. Two more tests keep 217.0 LSB on purpose: a set at that period is refused, and its data slots arrive 64 ppm above the link rate, against 8 ppm below it at 217.015625 LSB.
 
 R x P drift
 -----------
 
-``rp_drift`` runs the loop update of the specification at the RTL's widths: Pq 32 bits, Racc 50 bits, ``R = (Racc + 2^15) >> 16``, ``Pq += (e * Pq) >> (16 + KI)`` and ``Racc -= (e * R) >> KI``. It renews Racc at every window close with the divide latency of 50 updates, which is one update per cycle. The error e is uniform over its 16 bits, the worst case of a background photon. A weak pull toward the nominal period, 1/16 of the relative period error, stands in for the loop's feedback so that Pq does not wander to its limits over 10^10 steps. Each thread runs four independent streams. The check computes ``|R * Pq / 2^60 - 1|`` after every update and fails when any window exceeds 1e-4.
+``rp_drift`` runs the loop update of the specification at the RTL's widths: Pq 32 bits, Racc 50 bits, ``R = (Racc + 2^15) >> 16``, ``Pq += (e * Pq) >> (16 + KI)`` and ``Racc -= (e * R) >> KI``. It renews Racc at every window close with the divide latency of 50 updates, which is one update per cycle. The error e is uniform over its 16 bits, the worst case of a background photon. A weak pull toward the nominal period, 1/16 of the relative period error, stands in for the loop's feedback so that Pq does not wander off over 10^10 steps. At the smallest period the pull holds Pq against the lower limit, and 0.2% of the steps (19.6 million of 10^10) are held there. Each thread runs four independent streams. The check computes ``|R * Pq / 2^60 - 1|`` after every update and fails when any window exceeds 1e-4.
 
-A window is the longest one at its period (512 symbols at M = 64) with one update in every core cycle. That is 8,192 updates at 217.0 LSB, 37,768 at 1000.5 LSB and 151,000 at 4000 LSB.
+A window is the longest one at its period (512 symbols at M = 64) with one update in every core cycle. That is 8,192 updates at 217.015625 LSB, 37,768 at 1000.5 LSB and 151,000 at 4000 LSB.
 
 =============== ============= ======= ===== ============ ============= ========
 renewal         P (LSB)       window  KI    updates      worst error   result
 =============== ============= ======= ===== ============ ============= ========
-model's         217.0         8,192   12    10^10        6.09e-5       pass
+model's         217.015625    8,192   12    10^10        6.07e-5       pass
 model's         1000.5        37,768  14    2.5 x 10^9   3.04e-5       pass
 model's         4000.0        151,000 15    2.5 x 10^9   3.01e-5       pass
-none            217.0         8,192   12    10^8         8.52e-2       fails, as required
-quotient late   217.0         8,192   15    10^8         2.43e-4       fails, as required
+none            217.015625    8,192   12    10^8         8.52e-2       fails, as required
+quotient late   217.015625    8,192   15    10^8         2.43e-4       fails, as required
 =============== ============= ======= ===== ============ ============= ========
 
-The run of 10^10 updates takes 70 s at two threads. The figures come from::
+The run of 10^10 updates takes 63 s at two threads. The figures come from ``make -f model/model.mk model``, whose drift runs are::
 
-    make model
-    build/model/rp_drift --updates 1e10 --ki 12 --period 217.0 --window 8192
+    build/model/rp_drift --updates 1e10 --ki 12 --period 217.015625 --window 8192
+    build/model/rp_drift --updates 2.5e9 --ki 14 --period 1000.5 --window 37768
+    build/model/rp_drift --updates 2.5e9 --ki 15 --period 4000.0 --window 151000
+    build/model/rp_drift --updates 1e8 --ki 12 --period 217.015625 --renewal none
+    build/model/rp_drift --updates 1e8 --ki 15 --period 217.015625 --renewal late
 
-Within a window R x P falls by the sum of the squared relative steps, about ``N * 2^(-2 KI) / 12`` for N updates, so the gain sets a floor on KI. KI 11 at 8,192 updates reaches 1.9e-4, and KI 12 is the smallest gain that holds the bound for the longest window at 217.0 LSB. At KI 15 the largest part is the floor of the Pq step, which lowers Pq by half a unit per update, 1.9e-5 over 8,192 updates at 217.0 LSB.
+Every run names its period, because the program's default is 217.0 LSB. There Pq starts below the clamp range, and at KI 15 no step can reach the range, so the late quotient would pass unseen.
+
+Within a window R x P falls by the sum of the squared relative steps, about ``N * 2^(-2 KI) / 12`` for N updates, so the gain sets a floor on KI. KI 11 at 8,192 updates reaches 1.87e-4, and KI 12 is the smallest gain that holds the bound for the longest window at 217.015625 LSB. At KI 15 the largest part is the floor of the Pq step, which lowers Pq by half a unit per update, 1.9e-5 over 8,192 updates (``--updates 1e8 --ki 11`` and ``--ki 15`` at 217.015625 LSB).
 
 Event ring fill
 ---------------
@@ -84,26 +86,30 @@ P (LSB)         window  largest fill  growth      windows queued result
 =============== ======= ============= =========== ============== ========
 217.0           128     5,753         4,915 /s    17             fails
 217.0           256     6,103         4,915 /s    9              fails
+217.0139        128     750           none        2              pass
+217.0139        256     1,104         none        2              pass
 217.015625      128     743           none        2              pass
 217.015625      256     1,097         none        2              pass
 1% above link   128     761,795       760,000 /s  2,252          fails, as required
 =============== ======= ============= =========== ============== ========
 
-The figures come from::
+The last five rows come from ``make -f model/model.mk model``, which runs::
 
-    python3 model/ring_fill.py --period 217.0
-    python3 model/ring_fill.py --period 217.015625
     python3 model/ring_fill.py --rate-excess 0.01
+    python3 model/ring_fill.py --rate-excess 0
+    python3 model/ring_fill.py --period 217.015625
 
-At 217.0 LSB the data slots arrive at 460.83 M slots/s, 64 ppm above the link's 460.8 M, so the expander falls behind by 64 us every second and the ring never settles. The window queue passes four windows after about 0.15 s and the ring passes the admission margin after about one second. The link rate is matched at 217.0139 LSB. The specification therefore sets 0x0D90_4000 (217.015625 LSB) as the smallest period that APPLY accepts, and there the fill stays near one window plus the estimate time. ``RING_PERIOD`` in ``model.mk`` is that period, and the run at 217.0 LSB is kept in the table only as the case that led to it.
+The rows at 217.0 LSB come from ``python3 model/ring_fill.py --period 217.0``, which is not part of the target.
+
+At 217.0 LSB the data slots arrive at 460.83 M slots/s, 64 ppm above the link's 460.8 M, so the expander falls behind by 64 us every second and the ring never settles. The window queue passes four windows after about 0.15 s and the ring passes the admission margin after about one second. The link rate is matched at 217.0139 LSB (``--rate-excess 0``), the reference run. The specification therefore sets 0x0D90_4000 (217.015625 LSB) as the smallest period that a set may load. There the data slots arrive 8 ppm below the link rate, and the fill stays near one window plus the estimate time. ``RING_PERIOD`` in ``model.mk`` is that period, and the run at 217.0 LSB is kept in the table only as the case that led to it.
 
 Window sizes
 ------------
 
 We recomputed the sizes of the specification, section Window sizes, in ``test_window_sizes``:
 
-- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends long before the shortest window, 128 symbols at M = 16 and 217.0 LSB, which lasts 4.44 us.
+- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends long before the shortest window, 128 symbols at M = 16 and 217.015625 LSB, which lasts 4.44 us.
 - The fill estimate 96 M/s x 0.8 x (W_time + 3.4 us) reaches 6,144 events at W_time = 76.6 us, or 75.8 us against the admission margin.
 - The longest window at M = 16 lasts 17.8 us. At M = 64 the 512-symbol window lasts 71.1 us and needs about 5,722 events, 358 below the margin.
 
-These hold only while the expander keeps up with the slot rate, which at 217.0 LSB it cannot (see above).
+These hold only while the expander keeps up with the slot rate, which it does at every period that a set may load (see above).

@@ -10,7 +10,7 @@ Symbol format
 
 A symbol has S = 1.25 M slots: M data slots (16, 32 or 64) followed by G = M/4 guard slots. The transmitter sends one pulse per symbol, in one of the data slots, and nothing in the guard slots. Slot s of a symbol is a data slot for s < M and a guard slot for M <= s < S. Each slot is divided into eight bins for the histogram.
 
-The LLR link carries 460.8 M slots/s, which the data slots reach at P = 217.0139 LSB (1.7361 ns), since 0.8 / (217.0139 x 8 ps) = 460.8 M/s. The smallest slot period that a set may load is therefore 217.015625 LSB (0x0D90_4000), 7 ppm slower than the link; at 217.0 LSB the data slots would arrive 64 ppm faster than the link sends them, and the event ring would overflow within about a second. The full-load workload is 96 M photons/s.
+The LLR link carries 460.8 M slots/s, which the data slots reach at P = 217.0139 LSB (1.7361 ns), since 0.8 / (217.0139 x 8 ps) = 460.8 M/s. The smallest slot period that a set may load is therefore 217.015625 LSB (0x0D90_4000), 8 ppm slower than the link; at 217.0 LSB the data slots would arrive 64 ppm faster than the link sends them, and the event ring would overflow within about a second. The full-load workload is 96 M photons/s.
 
 Units
 -----
