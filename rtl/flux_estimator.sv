@@ -1,0 +1,529 @@
+// Flux estimator: reads and clears the closed histogram copy and builds its LLR table.
+module flux_estimator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        func_hold,
+
+  // window closes from the folder
+  input  logic        fold_close_taken,
+  input  logic        fold_close_pass,
+  input  logic        fold_close_acq,
+  input  logic [1:0]  fold_close_m,
+  input  logic [1:0]  fold_close_w,
+  input  logic [2:0]  fold_close_scale,
+  output logic        est_ready_pass,
+  output logic        est_ready_close,
+  output logic        est_busy,
+
+  // fixed table
+  input  logic        ctl_fixed,
+  input  logic [23:0] table_fixed,
+
+  // closed copy access through the folder
+  output logic        est_read,
+  output logic [8:0]  est_read_addr,
+  output logic        est_clear,
+  output logic [8:0]  est_clear_addr,
+  input  logic [31:0] est_rdata,
+
+  // table stream
+  output logic        tab_valid,
+  output logic [23:0] tab_value,
+
+  // acquisition result
+  output logic        acq_valid,
+  output logic [15:0] acq_a16,
+
+  // status
+  output logic [23:0] table_last,
+  output logic [6:0]  acq_guard,
+  output logic [2:0]  acq_bin,
+  output logic        window_closed
+);
+
+  // CLOCK GATE
+  logic est_clk;
+  logic est_en;
+  logic flush;
+
+  clock_gate u_est_gate (
+    .clk     (clk),
+    .en      (est_en),
+    .test_en (scan_en),
+    .gclk    (est_clk)
+  );
+
+  assign flush = func_hold;
+
+  // PASS PARAMETERS
+  logic        pass_start;
+  logic        pass_pending;        // a pass whose table has not been sent
+  logic [1:0]  pass_m;
+  logic [1:0]  pass_w;
+  logic [2:0]  pass_scale;
+  logic        pass_acq;
+  logic        pass_fixed;
+  logic [23:0] pass_fixed_table;
+  logic [6:0]  data_slots;          // M
+  logic [6:0]  guard_slots;         // G
+  logic [6:0]  symbol_slots;        // S
+
+  assign pass_start = fold_close_taken & fold_close_pass;
+  assign data_slots = 7'd16 << pass_m;
+  assign guard_slots = 7'd4 << pass_m;
+  assign symbol_slots = 7'd20 << pass_m;
+
+  // READ AND CLEAR SEQUENCE
+  logic [1:0]  launch;              // idle cycles before the first read
+  logic        reading;
+  logic [8:0]  read_index;
+  logic        fetch_valid;         // word on its way to the capture register
+  logic [8:0]  fetch_index;
+  logic        word_valid;          // est_rdata holds the word
+  logic [8:0]  word_index;
+  logic        last_word;
+
+  assign est_read = reading;
+  assign est_read_addr = read_index;
+  assign est_clear = fetch_valid;
+  assign est_clear_addr = fetch_index;
+  assign est_busy = (launch != 2'd0) | reading | fetch_valid | word_valid;
+  assign last_word = word_valid & (word_index == 9'd319);
+
+  // ACCUMULATION
+  logic [6:0]  word_slot;
+  logic [1:0]  word_quarter;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic [16:0] count_pair;
+  logic        word_data;
+  logic        word_symbol;
+  logic [24:0] data_sum;            // D
+  logic [22:0] guard_sum;           // Gs
+  logic [22:0] bin_sum [8];         // Z
+  logic [18:0] slot_partial;
+  logic [18:0] slot_total;
+  logic        slot_push;
+  logic [18:0] slot_value;
+
+  assign word_slot = word_index[8:2];
+  assign word_quarter = word_index[1:0];
+  assign count_low = est_rdata[15:0];
+  assign count_high = est_rdata[31:16];
+  assign count_pair = {1'b0, count_low} + {1'b0, count_high};
+  assign word_data = word_slot < data_slots;
+  assign word_symbol = word_slot < symbol_slots;
+  assign slot_total = ((word_quarter == 2'd0) ? 19'd0 : slot_partial) + {2'b00, count_pair};
+
+  // GUARD SEARCH
+  logic [6:0]  push_count;
+  logic        replay;
+  logic        push;
+  logic [18:0] push_value;
+  logic [18:0] lag [16];            // last sixteen slot sums, newest first
+  logic [18:0] head [15];           // first slot sums, replayed for the wrap
+  logic [18:0] leaving;
+  logic [22:0] window_sum;
+  logic [22:0] window_next;
+  logic [22:0] best_sum;
+  logic [6:0]  best_start;
+  logic        candidate;
+  logic        search_done;
+
+  assign replay = pass_pending & (push_count >= symbol_slots) & (push_count < symbol_slots + guard_slots - 7'd1);
+  assign push = slot_push | replay;
+  assign push_value = replay ? head[0] : slot_value;
+  assign search_done = push_count == symbol_slots + guard_slots - 7'd1;
+
+  always_comb begin
+    leaving = 19'd0;
+    if (push_count >= guard_slots) begin
+      case (pass_m)
+        2'd0:    leaving = lag[3];
+        2'd1:    leaving = lag[7];
+        default: leaving = lag[15];
+      endcase
+    end
+  end
+
+  assign window_next = window_sum + {4'd0, push_value} - {4'd0, leaving};
+  assign candidate = push_count >= guard_slots - 7'd1;
+
+  // PEAK BIN
+  logic [3:0]  peak_index;
+  logic [22:0] peak_sum;
+  logic [2:0]  peak_bin;
+  logic        data_done;
+  logic        sums_ready;          // cycle after the last word: D and Gs final
+  logic        peak_done;
+
+  assign peak_done = peak_index == 4'd8;
+
+  // RHO DIVIDE
+  logic [22:0] guard_floor;         // Gp
+  logic [25:0] signal_sum;          // Ds
+  logic        signal;
+  logic [5:0]  div_count;
+  logic        dividing;
+  logic [37:0] div_shift;           // dividend, then quotient
+  logic [22:0] div_rem;
+  logic [23:0] div_trial;
+  logic        div_take;
+  logic [37:0] numerator;
+
+  assign div_trial = {div_rem, div_shift[37]};
+  assign div_take = div_trial >= {1'b0, guard_floor};
+
+  // LOGARITHM AND TABLE
+  logic [2:0]  table_step;          // 0 idle, 1 log, 2 scale, 3 entries, 4 done
+  logic [23:0] rho;
+  logic [24:0] rho_one;
+  logic [4:0]  lead;
+  logic [3:0]  mantissa;
+  logic [12:0] log_value;
+  logic [12:0] log_reg;
+  logic [19:0] ln_product;
+  logic [11:0] ln_value;            // A
+  logic [27:0] llr_sum;             // L
+  logic [26:0] signal_rate;         // Ns
+  logic [2:0]  entry_index;
+  logic [23:0] table_new;
+  logic [34:0] llr_scaled;
+  logic [26:0] llr_round;
+  logic [2:0]  llr_entry;
+
+  assign rho = (div_shift[37:24] != 14'd0) ? 24'hFF_FFFF : div_shift[23:0];
+  assign rho_one = {1'b0, rho} + 25'd256;
+
+  always_comb begin
+    lead = 5'd8;
+    for (int i = 9; i <= 24; i++) begin
+      if (rho_one[i]) begin
+        lead = 5'(i);
+      end
+    end
+  end
+
+  assign mantissa = 4'(rho_one >> (lead - 5'd4));
+  assign log_value = {lead - 5'd8, log2_fraction(mantissa)};
+
+  // A = lg * 177 / 256 with 177 = 128 + 32 + 16 + 1
+  assign ln_product = 20'({log_reg, 7'd0} + {2'd0, log_reg, 5'd0} + {3'd0, log_reg, 4'd0} + {8'd0, log_reg});
+
+  assign llr_scaled = {{7{llr_sum[27]}}, llr_sum} << pass_scale;
+  assign llr_round = 27'(($signed(llr_scaled) + 35'sd128) >>> 8);
+
+  always_comb begin
+    if ($signed(llr_round) < -27'sd4) begin
+      llr_entry = 3'b100;
+    end else if ($signed(llr_round) > 27'sd3) begin
+      llr_entry = 3'b011;
+    end else begin
+      llr_entry = llr_round[2:0];
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Windows without a pass wait here behind the pass ahead of them, because
+  // tables leave in close order.
+  logic        queue_fixed [4];
+  logic [23:0] queue_table [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        pass_send;
+  logic [23:0] latest;
+
+  assign queue_push = fold_close_taken & ~fold_close_pass;
+  assign queue_pop = ~pass_pending & (queue_count != 3'd0);
+  assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done;
+  assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
+  assign est_ready_close = queue_count != 3'd4;
+  assign table_last = latest;
+
+  assign est_en = flush | pass_pending | (queue_count != 3'd0) | fold_close_taken | tab_valid | acq_valid
+                | window_closed;
+
+  // CONTROL REGISTERS
+  always_ff @(posedge est_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_pending <= 1'b0;
+      launch <= 2'd0;
+      reading <= 1'b0;
+      fetch_valid <= 1'b0;
+      word_valid <= 1'b0;
+      slot_push <= 1'b0;
+      data_done <= 1'b0;
+      sums_ready <= 1'b0;
+      dividing <= 1'b0;
+      table_step <= 3'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+      tab_valid <= 1'b0;
+      acq_valid <= 1'b0;
+      window_closed <= 1'b0;
+      latest <= 24'd0;
+    end else if (flush) begin
+      pass_pending <= 1'b0;
+      launch <= 2'd0;
+      reading <= 1'b0;
+      fetch_valid <= 1'b0;
+      word_valid <= 1'b0;
+      slot_push <= 1'b0;
+      data_done <= 1'b0;
+      sums_ready <= 1'b0;
+      dividing <= 1'b0;
+      table_step <= 3'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+      tab_valid <= 1'b0;
+      acq_valid <= 1'b0;
+      window_closed <= 1'b0;
+      latest <= 24'd0;
+    end else begin
+      window_closed <= fold_close_taken;
+
+      // pass sequence
+      if (pass_start) begin
+        pass_pending <= 1'b1;
+      end else if (pass_send) begin
+        pass_pending <= 1'b0;
+      end
+      if (pass_start) begin
+        launch <= 2'd2;
+      end else if (launch != 2'd0) begin
+        launch <= launch - 2'd1;
+      end
+      if (launch == 2'd1) begin
+        reading <= 1'b1;
+      end else if (reading & (read_index == 9'd319)) begin
+        reading <= 1'b0;
+      end
+      fetch_valid <= reading;
+      word_valid <= fetch_valid;
+      slot_push <= word_valid & (word_quarter == 2'd3) & word_symbol;
+      if (pass_start) begin
+        data_done <= 1'b0;
+      end else if (last_word) begin
+        data_done <= 1'b1;
+      end
+      sums_ready <= last_word;
+
+      // table sequence
+      if (sums_ready) begin
+        dividing <= 1'b1;
+      end else if (dividing & (div_count == 6'd37)) begin
+        dividing <= 1'b0;
+      end
+      if (pass_start) begin
+        table_step <= 3'd0;
+      end else if (dividing & (div_count == 6'd37)) begin
+        table_step <= 3'd1;
+      end else if ((table_step == 3'd1) | (table_step == 3'd2)) begin
+        table_step <= table_step + 3'd1;
+      end else if ((table_step == 3'd3) & (entry_index == 3'd7)) begin
+        table_step <= 3'd4;
+      end else if (pass_send) begin
+        table_step <= 3'd0;
+      end
+
+      // output queue
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      if (queue_push & ~queue_pop) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (queue_pop & ~queue_push) begin
+        queue_count <= queue_count - 3'd1;
+      end
+
+      // table and acquisition outputs
+      tab_valid <= pass_send | queue_pop;
+      acq_valid <= pass_send & pass_acq;
+      if (pass_send & signal) begin
+        latest <= table_new;
+      end
+    end
+  end
+
+  // DATAPATH REGISTERS
+  always_ff @(posedge est_clk) begin
+    // parameters
+    if (pass_start) begin
+      pass_m <= fold_close_m;
+      pass_w <= fold_close_w;
+      pass_scale <= fold_close_scale;
+      pass_acq <= fold_close_acq;
+      pass_fixed <= ctl_fixed;
+      pass_fixed_table <= table_fixed;
+    end
+
+    // addresses
+    if (launch == 2'd1) begin
+      read_index <= 9'd0;
+    end else if (reading) begin
+      read_index <= read_index + 9'd1;
+    end
+    fetch_index <= read_index;
+    word_index <= fetch_index;
+
+    // sums
+    if (pass_start) begin
+      data_sum <= 25'd0;
+      guard_sum <= 23'd0;
+      for (int b = 0; b < 8; b++) begin
+        bin_sum[b] <= 23'd0;
+      end
+    end else if (word_valid & word_symbol) begin
+      if (word_data) begin
+        data_sum <= data_sum + {8'd0, count_pair};
+      end else begin
+        guard_sum <= guard_sum + {6'd0, count_pair};
+      end
+      bin_sum[{word_quarter, 1'b0}] <= bin_sum[{word_quarter, 1'b0}] + {7'd0, count_low};
+      bin_sum[{word_quarter, 1'b1}] <= bin_sum[{word_quarter, 1'b1}] + {7'd0, count_high};
+    end
+    if (word_valid) begin
+      slot_partial <= slot_total;
+    end
+    slot_value <= slot_total;
+
+    // guard search
+    if (pass_start) begin
+      push_count <= 7'd0;
+    end else if (push) begin
+      push_count <= push_count + 7'd1;
+      window_sum <= window_next;
+      for (int i = 15; i > 0; i--) begin
+        lag[i] <= lag[i-1];
+      end
+      lag[0] <= push_value;
+      if (replay) begin
+        for (int i = 0; i < 14; i++) begin
+          head[i] <= head[i+1];
+        end
+      end else begin
+        for (int i = 0; i < 15; i++) begin
+          if (push_count == 7'(i)) begin
+            head[i] <= push_value;
+          end
+        end
+      end
+      if (candidate & ((push_count == guard_slots - 7'd1) | (window_next < best_sum))) begin
+        best_sum <= window_next;
+        best_start <= push_count - (guard_slots - 7'd1);
+      end
+    end
+    if (pass_start) begin
+      window_sum <= 23'd0;
+    end
+
+    // peak bin
+    if (pass_start) begin
+      peak_index <= 4'd0;
+    end else if (data_done & ~peak_done) begin
+      peak_index <= peak_index + 4'd1;
+      if ((peak_index == 4'd0) | (bin_sum[peak_index[2:0]] > peak_sum)) begin
+        peak_sum <= bin_sum[peak_index[2:0]];
+        peak_bin <= peak_index[2:0];
+      end
+    end
+
+    // rho divide
+    if (sums_ready) begin
+      div_count <= 6'd0;
+      div_rem <= 23'd0;
+      div_shift <= numerator;
+    end else if (dividing) begin
+      div_count <= div_count + 6'd1;
+      div_rem <= div_take ? 23'(div_trial - {1'b0, guard_floor}) : div_trial[22:0];
+      div_shift <= {div_shift[36:0], div_take};
+    end
+
+    // logarithm, scale and entries
+    if (table_step == 3'd1) begin
+      log_reg <= log_value;
+    end
+    if (table_step == 3'd2) begin
+      ln_value <= 12'(ln_product >> 8);
+      llr_sum <= -{1'b0, signal_rate};
+      entry_index <= 3'd0;
+    end
+    if (table_step == 3'd3) begin
+      llr_sum <= llr_sum + {16'd0, ln_value};
+      entry_index <= entry_index + 3'd1;
+      table_new <= {llr_entry, table_new[23:3]};
+    end
+
+    // outputs
+    if (pass_send) begin
+      tab_value <= pass_fixed ? pass_fixed_table : (signal ? table_new : latest);
+      acq_guard <= best_start;
+      acq_bin <= peak_bin;
+      acq_a16 <= grid_move(best_start, peak_bin);
+    end else if (queue_pop) begin
+      tab_value <= queue_fixed[queue_read] ? queue_table[queue_read] : latest;
+    end
+    if (queue_push) begin
+      queue_fixed[queue_write] <= ctl_fixed;
+      queue_table[queue_write] <= table_fixed;
+    end
+  end
+
+  // SIGNAL ESTIMATE
+  logic [25:0] guard_times4;
+
+  always_comb begin
+    guard_floor = (guard_sum == 23'd0) ? 23'd1 : guard_sum;
+    guard_times4 = {1'b0, guard_floor, 2'b00};
+    signal_sum = {1'b0, data_sum} - guard_times4;
+    signal = ~signal_sum[25] & (signal_sum != 26'd0);
+    numerator = {12'd0, signal_sum} << (4'd10 + {2'b00, pass_m});
+    case (pass_w)
+      2'd0:    signal_rate = {signal_sum, 1'b0};
+      2'd1:    signal_rate = {1'b0, signal_sum};
+      default: signal_rate = {2'b00, signal_sum[25:1]};
+    endcase
+  end
+
+  // round(256 * log2(1 + m / 16))
+  function automatic logic [7:0] log2_fraction(input logic [3:0] value);
+    case (value)
+      4'd0:    log2_fraction = 8'd0;
+      4'd1:    log2_fraction = 8'd22;
+      4'd2:    log2_fraction = 8'd44;
+      4'd3:    log2_fraction = 8'd63;
+      4'd4:    log2_fraction = 8'd82;
+      4'd5:    log2_fraction = 8'd100;
+      4'd6:    log2_fraction = 8'd118;
+      4'd7:    log2_fraction = 8'd134;
+      4'd8:    log2_fraction = 8'd150;
+      4'd9:    log2_fraction = 8'd165;
+      4'd10:   log2_fraction = 8'd179;
+      4'd11:   log2_fraction = 8'd193;
+      4'd12:   log2_fraction = 8'd207;
+      4'd13:   log2_fraction = 8'd220;
+      4'd14:   log2_fraction = 8'd232;
+      default: log2_fraction = 8'd244;
+    endcase
+  endfunction
+
+  // a16 = ((g + G) mod S) * 16 + 2 * h - 7
+  function automatic logic [15:0] grid_move(input logic [6:0] guard, input logic [2:0] bin);
+    logic [7:0] after;
+    after = {1'b0, guard} + {1'b0, guard_slots};
+    if (after >= {1'b0, symbol_slots}) begin
+      after = after - {1'b0, symbol_slots};
+    end
+    grid_move = {4'd0, after, 4'd0} + {12'd0, bin, 1'b0} - 16'd7;
+  endfunction
+
+endmodule

@@ -1,0 +1,1017 @@
+// Slot tracker: folds photon tags onto the slot grid and closes the slot loop.
+module slot_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // link receiver
+  input  logic        word_valid,
+  input  logic [1:0]  word_kind,
+  input  logic [39:0] word_time,
+  input  logic        rollover,
+  output logic        pop_ready,
+
+  // control registers
+  input  logic        ctl_enable,
+  input  logic        ctl_track,
+  input  logic        ctl_acquire,
+  input  logic        ctl_freeze,
+  input  logic        ctl_pacer,
+  input  logic [3:0]  gain_kp,
+  input  logic [3:0]  gain_ki,
+  input  logic [15:0] cycle_lsb,
+  input  logic        apply,
+  input  logic [1:0]  set_m,
+  input  logic [1:0]  set_w,
+  input  logic [2:0]  set_scale,
+  input  logic [31:0] set_period,
+  input  logic [39:0] set_origin,
+
+  // memory BIST hold and folder state
+  input  logic        func_hold,
+  input  logic        fold_ready,
+  input  logic        pipe_empty,
+
+  // folded photons and window closes
+  output logic        fold_valid,
+  output logic [23:0] fold_symbol,
+  output logic [6:0]  fold_slot,
+  output logic [2:0]  fold_bin,
+  output logic        fold_event,
+  output logic        fold_hist,
+  output logic        fold_close,
+  output logic [23:0] fold_close_end,
+  output logic [1:0]  fold_close_m,
+  output logic [1:0]  fold_close_w,
+  output logic [2:0]  fold_close_scale,
+  output logic        fold_close_expand,
+  output logic        fold_close_empty,
+  output logic        fold_close_pass,
+  output logic        fold_close_acq,
+  input  logic        fold_hold,
+  input  logic        fold_close_taken,
+
+  // acquisition result
+  input  logic        acq_valid,
+  input  logic [15:0] acq_a16,
+
+  // status
+  output logic        started,
+  output logic        locked,
+  output logic        range,
+  output logic        late,
+  output logic        photon,
+  output logic [23:0] symbol,
+  output logic [31:0] track_p,
+  output logic [33:0] track_r
+);
+
+  localparam logic [1:0] EMPTY   = 2'd0;
+  localparam logic [1:0] PHOTON  = 2'd1;
+  localparam logic [1:0] RESTART = 2'd2;
+  localparam logic [1:0] GRID    = 2'd3;
+
+  localparam logic [31:0] PERIOD_MIN = 32'h0D90_0000;
+
+  // CLOCK GATES
+  logic pipe_clk;
+  logic ctrl_clk;
+  logic pace_clk;
+  logic pipe_en;
+  logic ctrl_en;
+  logic pace_en;
+
+  clock_gate u_pipe_gate (
+    .clk     (clk),
+    .en      (pipe_en),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  clock_gate u_ctrl_gate (
+    .clk     (clk),
+    .en      (ctrl_en),
+    .test_en (scan_en),
+    .gclk    (ctrl_clk)
+  );
+
+  clock_gate u_pace_gate (
+    .clk     (clk),
+    .en      (pace_en),
+    .test_en (scan_en),
+    .gclk    (pace_clk)
+  );
+
+  // LOOP STATE
+  logic [23:0] ref_symbol;          // N
+  logic [55:0] ref_start;           // B
+  logic [39:0] phase;               // C
+  logic [31:0] period;              // Pq
+  logic [49:0] racc;                // Racc
+  logic [33:0] reciprocal;          // R
+
+  assign reciprocal = 34'((racc + 50'd32768) >> 16);
+
+  // RUNNING SET AND WINDOW
+  logic [1:0]  set_m_run;
+  logic [1:0]  set_w_run;
+  logic [2:0]  set_scale_run;
+  logic [31:0] set_period_run;
+  logic [23:0] window_start;
+  logic [23:0] window_end;
+  logic        window_frozen;
+  logic        window_acq;
+  logic        window_expand;
+  logic        window_photons;
+  logic [23:0] window_length;
+
+  assign window_length = 24'd128 << set_w_run;
+
+  // CONTROL STATE
+  logic        pending;
+  logic        drain;
+  logic        restart_wait;
+  logic        cfg_gap;
+  logic        searching;
+  logic        grid_wait;
+  logic        grid_armed;
+  logic        grid_pending;
+  logic [15:0] grid_step;
+  logic        flush;
+  logic        advance;
+  logic        loop_change;
+
+  // RECIPROCAL DIVIDER STATE
+  logic        div_busy;
+  logic        div_pending_job;
+  logic [5:0]  div_count;
+  logic [32:0] div_rem;
+  logic [32:0] div_divisor;
+  logic [48:0] div_quotient;
+  logic        div_done;
+  logic        div_done_job;
+  logic        renew_req;
+  logic        pend_req;
+  logic        pend_done;
+  logic [49:0] pend_racc;
+  logic        div_start;
+  logic        div_start_job;
+  logic [31:0] div_source;
+  logic [33:0] div_trial;
+  logic [33:0] div_diff;
+  logic        div_take;
+  logic [33:0] start_diff;
+  logic        start_take;
+  logic        racc_renew;
+
+  assign flush = func_hold;
+  assign advance = ~fold_hold;
+
+  // PIPELINE STAGE REGISTERS
+  logic [1:0]  s1_kind;
+  logic [32:0] s1_offset;
+  logic [33:0] s1_reciprocal;
+  logic [23:0] s1_symbol;
+  logic [55:0] s1_start;
+  logic [31:0] s1_period;
+
+  logic [1:0]  s2_kind;
+  logic [66:0] s2_sum;
+  logic [66:0] s2_carry;
+  logic [33:0] s2_reciprocal;
+  logic [23:0] s2_symbol;
+  logic [55:0] s2_start;
+  logic [31:0] s2_period;
+
+  logic [1:0]  s3_kind;
+  logic [34:0] s3_position;
+  logic [33:0] s3_reciprocal;
+  logic [23:0] s3_symbol;
+  logic [55:0] s3_start;
+  logic [31:0] s3_period;
+
+  logic [1:0]  s4_kind;
+  logic [15:0] s4_symbols5;
+  logic [14:0] s4_biased;
+  logic [6:0]  s4_slot;
+  logic [2:0]  s4_bin;
+  logic        s4_data;
+  logic [47:0] s4_error_period;
+  logic [49:0] s4_error_reciprocal;
+  logic [23:0] s4_symbol;
+  logic [55:0] s4_start;
+  logic [33:0] s4_period;           // Pq * 2^m
+
+  logic [1:0]  s5_kind;
+  logic [12:0] s5_symbols;
+  logic [6:0]  s5_slot;
+  logic [2:0]  s5_bin;
+  logic        s5_data;
+  logic [57:0] s5_start_sum;        // 4 * Bs in carry-save form
+  logic [57:0] s5_start_carry;
+  logic [39:0] s5_phase_step;
+  logic [31:0] s5_period_step;
+  logic [49:0] s5_racc_step;
+  logic        s5_phase_on;
+  logic        s5_rate_on;
+  logic [23:0] s5_symbol;
+
+  logic [1:0]  s6_kind;
+  logic [23:0] s6_symbol;
+  logic [6:0]  s6_slot;
+  logic [2:0]  s6_bin;
+  logic        s6_data;
+  logic [55:0] s6_start;
+  logic [39:0] s6_phase_step;
+  logic [31:0] s6_period_step;
+  logic [49:0] s6_racc_step;
+  logic        s6_phase_on;
+  logic        s6_rate_on;
+
+  logic pipeline_busy;
+
+  assign pipeline_busy = (s1_kind != EMPTY) | (s2_kind != EMPTY) | (s3_kind != EMPTY)
+                       | (s4_kind != EMPTY) | (s5_kind != EMPTY) | (s6_kind != EMPTY);
+
+  // POP CONTROL
+  logic pop;
+  logic take_photon;
+  logic grid_insert;
+  logic start_wait;
+
+  assign start_wait = ~started & pending & ctl_enable;
+  assign pop_ready = fold_ready & advance & ~flush & ~cfg_gap & ~drain & ~restart_wait
+                   & ~grid_pending & ~start_wait;
+  assign pop = word_valid & pop_ready;
+  assign take_photon = pop & (word_kind == 2'd1) & started & ctl_enable;
+  assign grid_insert = grid_pending & advance & fold_ready & ~flush & ~drain & ~restart_wait;
+
+  // STAGE 1: OFFSET AND RANGE CHECK
+  logic [49:0] offset;              // off >> 8
+  logic        in_range;
+  logic [55:0] restart_start;
+  logic [1:0]  s1_kind_next;
+
+  assign offset = 50'(($signed({2'b00, word_time, 16'h0000}) - $signed({2'b00, ref_start})
+                     - $signed({{18{phase[39]}}, phase})) >>> 8);
+  assign in_range = (offset[49:32] == 18'd0) | (&offset[49:31]);
+  assign restart_start = {word_time, 16'h0000} - {29'd0, period[31:5]};
+
+  always_comb begin
+    s1_kind_next = EMPTY;
+    if (grid_insert) begin
+      s1_kind_next = GRID;
+    end else if (take_photon) begin
+      s1_kind_next = in_range ? PHOTON : RESTART;
+    end
+  end
+
+  // STAGE 2: PARTIAL PRODUCTS AND COMPRESSION
+  logic [66:0] fold_sum;
+  logic [66:0] fold_carry;
+
+  booth_multiplier #(
+    .AW (33),
+    .BW (34),
+    .PW (67)
+  ) u_fold_multiplier (
+    .a      (s1_offset),
+    .b      (s1_reciprocal),
+    .addend (67'd0),
+    .sum    (fold_sum),
+    .carry  (fold_carry)
+  );
+
+  // STAGE 3: FINAL ADD
+  logic [34:0] fold_position;
+
+  assign fold_position = 35'((s2_sum + s2_carry) >> 32);
+
+  // STAGE 4: SLOT SPLIT AND ERROR PRODUCTS
+  logic [18:0] slots;
+  logic [15:0] fraction;
+  logic [16:0] slots_q;
+  logic [14:0] slots_q_biased;
+  logic [2:0]  remainder5;
+  logic [15:0] symbols5;
+  logic [3:0]  slot_low;
+  logic [6:0]  slot;
+  logic [15:0] error;
+  logic [15:0] period_factor;
+  logic [47:0] error_period_sum;
+  logic [47:0] error_period_carry;
+  logic [49:0] error_reciprocal_sum;
+  logic [49:0] error_reciprocal_carry;
+
+  assign slots = s3_position[34:16];
+  assign fraction = s3_position[15:0];
+  assign error = {~fraction[15], fraction[14:0]};
+
+  always_comb begin
+    case (set_m_run)
+      2'd0:    slots_q = slots[18:2];
+      2'd1:    slots_q = {slots[18], slots[18:3]};
+      default: slots_q = {{2{slots[18]}}, slots[18:4]};
+    endcase
+  end
+
+  // The bias of 5 * 2048 keeps the quotient positive for the reciprocal multiply.
+  assign slots_q_biased = 15'(slots_q + 17'd10240);
+  // All three remainders are formed before the select, which keeps the
+  // wide fan-out of the running M off this path.
+  always_comb begin
+    case (set_m_run)
+      2'd0:    remainder5 = mod5(slots[18:2]);
+      2'd1:    remainder5 = mod5({slots[18], slots[18:3]});
+      default: remainder5 = mod5({{2{slots[18]}}, slots[18:4]});
+    endcase
+  end
+  assign symbols5 = 16'(slots_q - {14'd0, remainder5});
+
+  always_comb begin
+    case (set_m_run)
+      2'd0:    slot_low = {2'b00, slots[1:0]};
+      2'd1:    slot_low = {1'b0, slots[2:0]};
+      default: slot_low = slots[3:0];
+    endcase
+    case (set_m_run)
+      2'd0:    slot = {2'b00, remainder5, slot_low[1:0]};
+      2'd1:    slot = {1'b0, remainder5, slot_low[2:0]};
+      default: slot = {remainder5, slot_low};
+    endcase
+  end
+
+  assign period_factor = (s3_kind == GRID) ? grid_step : error;
+
+  booth_multiplier #(
+    .AW (16),
+    .BW (32),
+    .PW (48)
+  ) u_error_period (
+    .a      (period_factor),
+    .b      (s3_period),
+    .addend (48'd0),
+    .sum    (error_period_sum),
+    .carry  (error_period_carry)
+  );
+
+  booth_multiplier #(
+    .AW (16),
+    .BW (34),
+    .PW (50)
+  ) u_error_reciprocal (
+    .a      (error),
+    .b      (s3_reciprocal),
+    .addend (50'd0),
+    .sum    (error_reciprocal_sum),
+    .carry  (error_reciprocal_carry)
+  );
+
+  // STAGE 5: SYMBOL START, SYMBOL COUNT AND LOOP STEPS
+  logic [57:0] start_addend;
+  logic [57:0] start_sum;
+  logic [57:0] start_carry;
+  logic [29:0] fifth_sum;
+  logic [29:0] fifth_carry;
+  logic [12:0] symbols;
+  logic [39:0] phase_shifted;
+  logic [31:0] period_shifted;
+  logic [49:0] racc_shifted;
+
+  // Bs = B + ((k * S * Pq) >> 4) = (4 * B + 5k * Pq * 2^m) >> 2. A restart
+  // token enters with 5k = 0, so its start passes through unchanged.
+  assign start_addend = {s4_start, 2'b00};
+
+  booth_multiplier #(
+    .AW (16),
+    .BW (34),
+    .PW (58)
+  ) u_symbol_start (
+    .a      (s4_symbols5),
+    .b      (s4_period),
+    .addend (start_addend),
+    .sum    (start_sum),
+    .carry  (start_carry)
+  );
+
+
+
+  // k = floor(q / 5) as (q + 10240) * 26215 >> 17, less the bias of 2048.
+  csa_tree #(
+    .ROWS  (9),
+    .WIDTH (30)
+  ) u_fifth (
+    .rows  ({30'(s4_biased) << 14, 30'(s4_biased) << 13, 30'(s4_biased) << 10,
+             30'(s4_biased) << 9, 30'(s4_biased) << 6, 30'(s4_biased) << 5,
+             30'(s4_biased) << 2, 30'(s4_biased) << 1, 30'(s4_biased)}),
+    .sum   (fifth_sum),
+    .carry (fifth_carry)
+  );
+
+  assign symbols = 13'((fifth_sum + fifth_carry) >> 17) - 13'd2048;
+
+  assign phase_shifted = (s4_kind == GRID) ? 40'($signed(s4_error_period) >>> 8)
+                                           : 40'($signed(s4_error_period) >>> (6'd20 + {2'b00, gain_kp}));
+  assign period_shifted = 32'($signed(s4_error_period) >>> (6'd16 + {2'b00, gain_ki}));
+  assign racc_shifted = 50'($signed(s4_error_reciprocal) >>> gain_ki);
+
+  // STAGE 6: PHOTON SYMBOL AND SYMBOL START
+  logic [23:0] photon_symbol;
+  logic [55:0] symbol_start;
+
+  assign symbol_start = 56'((s5_start_sum + s5_start_carry) >> 2);
+
+  assign photon_symbol = s5_symbol + {{11{s5_symbols[12]}}, s5_symbols};
+
+  // STAGE 7: LOOP UPDATE
+  logic [23:0] to_end;
+  logic [23:0] to_ref;
+  logic        is_photon;
+  logic        is_restart;
+  logic        is_grid;
+  logic        photon_late;
+  logic        accept;
+  logic        ahead;
+  logic        crossing;
+  logic [23:0] skip_span;
+  logic [23:0] skip_windows;
+  logic [23:0] crossing_start;
+  logic        loop_on;
+  logic        phase_write;
+  logic        rate_write;
+
+  assign to_end = s6_symbol - window_end;
+  assign to_ref = s6_symbol - ref_symbol;
+  assign is_photon = advance & (s6_kind == PHOTON);
+  assign is_restart = advance & (s6_kind == RESTART);
+  assign is_grid = advance & (s6_kind == GRID);
+  assign photon_late = earlier(s6_symbol, window_start);
+  assign accept = is_photon & ~photon_late;
+  assign ahead = (to_ref != 24'd0) & ~to_ref[23];
+  assign crossing = accept & ~to_end[23];
+  assign skip_span = to_end & ~(window_length - 24'd1);
+  assign skip_windows = skip_span >> (5'd7 + {3'b000, set_w_run});
+  assign crossing_start = window_end + skip_span;
+  assign loop_on = accept & ctl_track & s6_data;
+  assign phase_write = (loop_on & s6_phase_on) | is_grid;
+  assign rate_write = loop_on & s6_rate_on;
+
+  // phase and rate sums
+  logic [40:0] phase_sum;
+  logic [39:0] phase_next;
+  logic [33:0] period_sum;
+  logic [31:0] period_next;
+  logic [49:0] racc_next;
+
+  assign phase_sum = {phase[39], phase} + {s6_phase_step[39], s6_phase_step};
+  assign period_sum = {2'b00, period} + {{2{s6_period_step[31]}}, s6_period_step};
+  assign racc_next = racc - s6_racc_step;
+
+  always_comb begin
+    if (~phase_sum[40] & (phase_sum[39] | (&phase_sum[38:0]))) begin
+      phase_next = {1'b0, {39{1'b1}}};
+    end else if (phase_sum[40] & (~phase_sum[39] | (phase_sum[38:0] == 39'd0))) begin
+      phase_next = {1'b1, {38{1'b0}}, 1'b1};
+    end else begin
+      phase_next = phase_sum[39:0];
+    end
+  end
+
+  always_comb begin
+    if (period_sum[33]) begin
+      period_next = PERIOD_MIN;
+    end else if (period_sum[32]) begin
+      period_next = 32'hFFFF_FFFF;
+    end else if (period_sum[31:0] < PERIOD_MIN) begin
+      period_next = PERIOD_MIN;
+    end else begin
+      period_next = period_sum[31:0];
+    end
+  end
+
+  // PACER
+  logic [43:0] present;             // present time, 40.4 LSB
+  logic [15:0] epoch;
+  logic [34:0] symbol_span;         // (S * Pq) >> 4
+  logic [55:0] next_start;
+  logic        pace_ahead;
+  logic [1:0]  pace_fresh;
+  logic        pace_fire;
+  logic [34:0] period5;
+  logic [57:0] pace_diff;
+  logic [43:0] present_step;
+  logic [43:0] epoch_start;
+
+  assign period5 = {3'b000, period} + {1'b0, period, 2'b00};
+  assign pace_diff = {2'b00, present, 12'h000} - {2'b00, next_start} - {{18{phase[39]}}, phase}
+                   - 58'h0_0000_4000_0000;
+  assign present_step = (take_photon ? {word_time, 4'h0} : present) + {28'd0, cycle_lsb};
+  assign epoch_start = {epoch + 16'd1, 28'd0};
+  assign pace_fire = started & ctl_pacer & pace_ahead & (pace_fresh == 2'd3) & advance & ~flush
+                   & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait;
+  assign pace_en = flush | (started & ctl_pacer);
+
+  always_ff @(posedge pace_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace_ahead <= 1'b0;
+      pace_fresh <= 2'd0;
+      present <= 44'd0;
+      epoch <= 16'd0;
+    end else if (flush) begin
+      pace_ahead <= 1'b0;
+      pace_fresh <= 2'd0;
+      present <= 44'd0;
+      epoch <= 16'd0;
+    end else begin
+      if (take_photon) begin
+        epoch <= word_time[39:24];
+      end else if (rollover) begin
+        epoch <= epoch + 16'd1;
+      end
+      if (rollover & ~take_photon & (present_step < epoch_start)) begin
+        present <= epoch_start;
+      end else begin
+        present <= present_step;
+      end
+      pace_ahead <= ~pace_diff[57] & (pace_diff != 58'd0);
+      if (loop_change | pace_fire) begin
+        pace_fresh <= 2'd0;
+      end else if (pace_fresh != 2'd3) begin
+        pace_fresh <= pace_fresh + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge pace_clk) begin
+    case (set_m_run)
+      2'd0:    symbol_span <= {2'b00, period5[34:2]};
+      2'd1:    symbol_span <= {1'b0, period5[34:1]};
+      default: symbol_span <= period5;
+    endcase
+    next_start <= ref_start + {21'd0, symbol_span};
+  end
+
+  // SET LOAD
+  logic all_empty;
+  logic load_set;
+  logic start_set;
+  logic set_change;
+  logic close_idle;
+
+  assign all_empty = ~pipeline_busy & ~fold_valid & ~fold_close & ~restart_wait & pipe_empty;
+  assign load_set = started & drain & all_empty & pend_done & advance & ~flush;
+  assign start_set = ~started & pending & ctl_enable & all_empty & pend_done & advance & ~flush;
+  assign set_change = (set_m != set_m_run) | (set_period != set_period_run) | ~started;
+  assign close_idle = started & advance & ~flush & ~pipeline_busy & ~pace_fire & ~load_set
+                    & ~earlier(ref_symbol, window_end);
+
+  // RECIPROCAL DIVIDER
+
+  assign div_start = ~div_busy & (pend_req | renew_req);
+  assign div_start_job = pend_req;
+  // The first step divides 2^77 + Pq by 2 * Pq from a remainder of 2^28, and
+  // the dividend bits that follow are Pq itself, shifted in from the top of
+  // the quotient register.
+  assign div_source = pend_req ? set_period : period;
+  assign start_diff = 34'h0_2000_0000 - {1'b0, div_source, 1'b0};
+  assign start_take = ~start_diff[33];
+  assign div_trial = {div_rem, div_quotient[48]};
+  assign div_diff = div_trial - {1'b0, div_divisor};
+  assign div_take = ~div_diff[33];
+  assign racc_renew = div_done & ~div_done_job;
+
+  // WINDOW CLOSE
+  logic        close_now;
+  logic [23:0] close_count_next;
+  logic [23:0] next_window_start;
+  logic        close_pass_now;
+  logic        searching_next;
+  logic        grid_wait_next;
+  logic        restart_search;
+  logic [23:0] close_count;
+
+  assign close_now = crossing | is_restart | (pace_fire & ~earlier(ref_symbol + 24'd1, window_end)) | close_idle;
+  assign close_pass_now = window_photons & ~window_frozen;
+  assign restart_search = is_restart & ctl_acquire;
+  assign close_count_next = crossing ? skip_windows + 24'd1 : 24'd1;
+  assign next_window_start = crossing ? crossing_start : window_end;
+  assign searching_next = restart_search | (searching & ~(window_acq & close_pass_now));
+  assign grid_wait_next = ~restart_search & (grid_wait | (window_acq & close_pass_now));
+
+  assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew;
+
+  // CONTROL GATE ENABLE
+  assign ctrl_en = flush | apply | pending | drain | restart_wait | cfg_gap | grid_pending | acq_valid
+                 | div_busy | div_done | renew_req | pend_req | fold_close | pipeline_busy | late | photon
+                 | (word_valid & fold_ready) | (started & ctl_pacer);
+
+  // PIPELINE GATE ENABLE
+  assign pipe_en = flush | (advance & (take_photon | grid_insert | pipeline_busy | fold_valid));
+
+  // CONTROL REGISTERS
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      locked <= 1'b0;
+      pending <= 1'b0;
+      drain <= 1'b0;
+      restart_wait <= 1'b0;
+      cfg_gap <= 1'b0;
+      searching <= 1'b0;
+      grid_wait <= 1'b0;
+      grid_armed <= 1'b0;
+      grid_pending <= 1'b0;
+      fold_close <= 1'b0;
+      div_busy <= 1'b0;
+      div_done <= 1'b0;
+      renew_req <= 1'b0;
+      pend_req <= 1'b0;
+      pend_done <= 1'b0;
+      late <= 1'b0;
+      photon <= 1'b0;
+    end else if (flush) begin
+      started <= 1'b0;
+      locked <= 1'b0;
+      pending <= 1'b0;
+      drain <= 1'b0;
+      restart_wait <= 1'b0;
+      cfg_gap <= 1'b0;
+      searching <= 1'b0;
+      grid_wait <= 1'b0;
+      grid_armed <= 1'b0;
+      grid_pending <= 1'b0;
+      fold_close <= 1'b0;
+      div_busy <= 1'b0;
+      div_done <= 1'b0;
+      renew_req <= 1'b0;
+      pend_req <= 1'b0;
+      pend_done <= 1'b0;
+      late <= 1'b0;
+      photon <= 1'b0;
+    end else begin
+      cfg_gap <= pop & (word_kind == 2'd3);
+      late <= is_photon & photon_late;
+      photon <= accept;
+
+      // pending set
+      if (apply) begin
+        pending <= 1'b1;
+      end else if (load_set | start_set) begin
+        pending <= 1'b0;
+      end
+      if (start_set) begin
+        started <= 1'b1;
+      end
+      if (close_now & pending & started) begin
+        drain <= 1'b1;
+      end else if (load_set) begin
+        drain <= 1'b0;
+      end
+
+      // range restart
+      if (take_photon & ~in_range) begin
+        restart_wait <= 1'b1;
+      end else if (is_restart) begin
+        restart_wait <= 1'b0;
+      end
+
+      // acquisition
+      if (start_set | (load_set & set_change)) begin
+        searching <= ctl_acquire;
+        grid_wait <= 1'b0;
+        locked <= ~ctl_acquire;
+      end else if (load_set & ~ctl_acquire) begin
+        searching <= 1'b0;
+        grid_wait <= 1'b0;
+        locked <= 1'b1;
+      end else if (close_now) begin
+        searching <= searching_next;
+        grid_wait <= grid_wait_next;
+        if (restart_search) begin
+          locked <= 1'b0;
+        end
+      end else if (is_grid) begin
+        grid_wait <= 1'b0;
+        locked <= 1'b1;
+      end
+      if (restart_search | start_set | (load_set & (set_change | ~ctl_acquire))) begin
+        grid_armed <= 1'b0;
+      end else if (fold_close_taken & fold_close_pass & fold_close_acq) begin
+        grid_armed <= 1'b1;
+      end else if (acq_valid & grid_armed) begin
+        grid_armed <= 1'b0;
+      end
+      if (restart_search | start_set | (load_set & (set_change | ~ctl_acquire))) begin
+        grid_pending <= 1'b0;
+      end else if (acq_valid & grid_armed & grid_wait) begin
+        grid_pending <= 1'b1;
+      end else if (grid_insert) begin
+        grid_pending <= 1'b0;
+      end
+
+      // close token
+      if (advance & close_now) begin
+        fold_close <= 1'b1;
+      end else if (fold_close_taken & (close_count == 24'd1)) begin
+        fold_close <= 1'b0;
+      end
+
+      // divider
+      if (div_start) begin
+        div_busy <= 1'b1;
+      end else if (div_busy & (div_count == 6'd48)) begin
+        div_busy <= 1'b0;
+      end else if (div_busy & ((apply & div_pending_job) | (load_set & ~div_pending_job))) begin
+        div_busy <= 1'b0;
+      end
+      div_done <= div_busy & (div_count == 6'd48) & ~(apply & div_pending_job) & ~(load_set & ~div_pending_job);
+      if (apply) begin
+        pend_req <= 1'b1;
+      end else if (div_start & div_start_job) begin
+        pend_req <= 1'b0;
+      end
+      if (load_set | start_set) begin
+        renew_req <= 1'b0;
+      end else if (close_now) begin
+        renew_req <= 1'b1;
+      end else if (div_start & ~div_start_job) begin
+        renew_req <= 1'b0;
+      end
+      if (apply) begin
+        pend_done <= 1'b0;
+      end else if (div_done & div_done_job) begin
+        pend_done <= 1'b1;
+      end
+    end
+  end
+
+  // divider datapath
+  always_ff @(posedge ctrl_clk) begin
+    if (div_start | div_busy) begin
+      if (div_busy) begin
+        div_rem <= div_take ? div_diff[32:0] : div_trial[32:0];
+        div_quotient <= {div_quotient[47:0], div_take};
+      end else begin
+        div_rem <= start_take ? start_diff[32:0] : 33'h0_2000_0000;
+        div_quotient <= {16'd0, div_source, start_take};
+      end
+      div_count <= div_busy ? div_count + 6'd1 : 6'd1;
+    end
+    if (div_start) begin
+      div_divisor <= {div_source, 1'b0};
+      div_pending_job <= div_start_job;
+    end
+    div_done_job <= div_pending_job;
+    if (div_done & div_done_job) begin
+      pend_racc <= {1'b0, div_quotient};
+    end
+    if (acq_valid & grid_armed) begin
+      grid_step <= acq_a16;
+    end
+  end
+
+  // loop state and window
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_symbol <= 24'd0;
+      ref_start <= 56'd0;
+      phase <= 40'd0;
+      period <= PERIOD_MIN;
+      racc <= 50'd0;
+      set_m_run <= 2'd0;
+      set_w_run <= 2'd0;
+      set_scale_run <= 3'd0;
+      set_period_run <= 32'd0;
+      window_start <= 24'd0;
+      window_end <= 24'd0;
+      window_frozen <= 1'b0;
+      window_acq <= 1'b0;
+      window_expand <= 1'b0;
+      window_photons <= 1'b0;
+      range <= 1'b0;
+    end else begin
+      if (take_photon & ~in_range) begin
+        range <= 1'b1;
+      end
+
+      // reference symbol and start
+      if (start_set) begin
+        ref_symbol <= 24'd0;
+        ref_start <= {set_origin, 16'h0000};
+      end else if (is_restart) begin
+        ref_symbol <= window_end;
+        ref_start <= s6_start;
+      end else if (accept & ahead) begin
+        ref_symbol <= s6_symbol;
+        ref_start <= s6_start;
+      end else if (pace_fire) begin
+        ref_symbol <= ref_symbol + 24'd1;
+        ref_start <= next_start;
+      end
+
+      // phase correction
+      if (start_set | is_restart) begin
+        phase <= 40'd0;
+      end else if (phase_write) begin
+        phase <= phase_next;
+      end
+
+      // period and reciprocal
+      if (start_set | load_set) begin
+        period <= set_period;
+        racc <= pend_racc;
+      end else begin
+        if (rate_write) begin
+          period <= period_next;
+        end
+        if (racc_renew) begin
+          racc <= {1'b0, div_quotient};
+        end else if (rate_write) begin
+          racc <= racc_next;
+        end
+      end
+
+      // running set
+      if (start_set | load_set) begin
+        set_m_run <= set_m;
+        set_w_run <= set_w;
+        set_scale_run <= set_scale;
+        set_period_run <= set_period;
+      end
+
+      // window bounds and flags
+      if (start_set) begin
+        window_start <= 24'd0;
+        window_end <= 24'd128 << set_w;
+        window_frozen <= ctl_freeze;
+        window_acq <= ctl_acquire;
+        window_expand <= ~ctl_acquire;
+        window_photons <= 1'b0;
+      end else if (load_set) begin
+        window_end <= window_start + (24'd128 << set_w);
+        window_frozen <= ctl_freeze;
+        window_acq <= set_change ? ctl_acquire : (ctl_acquire & searching);
+        window_expand <= set_change ? ~ctl_acquire : (~ctl_acquire | locked);
+      end else if (close_now) begin
+        window_start <= next_window_start;
+        window_end <= next_window_start + window_length;
+        window_frozen <= ctl_freeze;
+        window_acq <= searching_next;
+        window_expand <= locked & ~restart_search;
+        window_photons <= crossing;
+      end else if (accept) begin
+        window_photons <= 1'b1;
+      end
+    end
+  end
+
+  // close token fields
+  always_ff @(posedge ctrl_clk) begin
+    if (advance & close_now) begin
+      close_count <= close_count_next;
+      fold_close_end <= window_end;
+      fold_close_m <= set_m_run;
+      fold_close_w <= set_w_run;
+      fold_close_scale <= set_scale_run;
+      fold_close_expand <= window_expand;
+      fold_close_empty <= ~window_photons;
+      fold_close_pass <= close_pass_now;
+      fold_close_acq <= window_acq;
+    end else if (fold_close_taken) begin
+      close_count <= close_count - 24'd1;
+      fold_close_end <= fold_close_end + window_length;
+      fold_close_expand <= window_expand;
+      fold_close_empty <= 1'b1;
+      fold_close_pass <= 1'b0;
+      fold_close_acq <= window_acq;
+    end
+  end
+
+  // PIPELINE REGISTERS
+  // The gate stops this clock while the folder holds its input, so the
+  // stages need no enable of their own.
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_kind <= EMPTY;
+      s2_kind <= EMPTY;
+      s3_kind <= EMPTY;
+      s4_kind <= EMPTY;
+      s5_kind <= EMPTY;
+      s6_kind <= EMPTY;
+      fold_valid <= 1'b0;
+    end else if (flush) begin
+      s1_kind <= EMPTY;
+      s2_kind <= EMPTY;
+      s3_kind <= EMPTY;
+      s4_kind <= EMPTY;
+      s5_kind <= EMPTY;
+      s6_kind <= EMPTY;
+      fold_valid <= 1'b0;
+    end else begin
+      s1_kind <= s1_kind_next;
+      s2_kind <= s1_kind;
+      s3_kind <= s2_kind;
+      s4_kind <= s3_kind;
+      s5_kind <= s4_kind;
+      s6_kind <= s5_kind;
+      fold_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    // stage 1
+    s1_offset <= offset[32:0];
+    s1_reciprocal <= reciprocal;
+    s1_symbol <= ref_symbol;
+    s1_start <= (take_photon & ~in_range) ? restart_start : ref_start;
+    s1_period <= period;
+
+    // stage 2
+    s2_sum <= fold_sum;
+    s2_carry <= fold_carry;
+    s2_reciprocal <= s1_reciprocal;
+    s2_symbol <= s1_symbol;
+    s2_start <= s1_start;
+    s2_period <= s1_period;
+
+    // stage 3
+    s3_position <= fold_position;
+    s3_reciprocal <= s2_reciprocal;
+    s3_symbol <= s2_symbol;
+    s3_start <= s2_start;
+    s3_period <= s2_period;
+
+    // stage 4
+    s4_symbols5 <= (s3_kind == RESTART) ? 16'd0 : symbols5;
+    s4_biased <= slots_q_biased;
+    s4_slot <= slot;
+    s4_bin <= fraction[15:13];
+    s4_data <= slot < (7'd16 << set_m_run);
+    s4_error_period <= error_period_sum + error_period_carry;
+    s4_error_reciprocal <= error_reciprocal_sum + error_reciprocal_carry;
+    s4_symbol <= s3_symbol;
+    s4_start <= s3_start;
+    s4_period <= {2'b00, s3_period} << set_m_run;
+
+    // stage 5
+    s5_symbols <= symbols;
+    s5_slot <= s4_slot;
+    s5_bin <= s4_bin;
+    s5_data <= s4_data;
+    s5_start_sum <= start_sum;
+    s5_start_carry <= start_carry;
+    s5_phase_step <= phase_shifted;
+    s5_period_step <= period_shifted;
+    s5_racc_step <= racc_shifted;
+    s5_phase_on <= (s4_kind == GRID) | (gain_kp != 4'd0);
+    s5_rate_on <= (s4_kind == PHOTON) & (gain_ki != 4'd0);
+    s5_symbol <= s4_symbol;
+
+    // stage 6
+    s6_symbol <= photon_symbol;
+    s6_slot <= s5_slot;
+    s6_bin <= s5_bin;
+    s6_data <= s5_data;
+    s6_start <= symbol_start;
+    s6_phase_step <= s5_phase_step;
+    s6_period_step <= s5_period_step;
+    s6_racc_step <= s5_racc_step;
+    s6_phase_on <= s5_phase_on;
+    s6_rate_on <= s5_rate_on;
+
+    // folder input
+    fold_symbol <= s6_symbol;
+    fold_slot <= s6_slot;
+    fold_bin <= s6_bin;
+    fold_event <= s6_data;
+    fold_hist <= crossing ? ~ctl_freeze : ~window_frozen;
+  end
+
+  // STATUS
+  assign symbol = ref_symbol;
+  assign track_p = period;
+  assign track_r = reciprocal;
+
+  // symbol a lies before symbol b, modulo 2^24
+  function automatic logic earlier(input logic [23:0] a, input logic [23:0] b);
+    return 1'((a - b) >> 23);
+  endfunction
+
+  // q mod 5 from the sum of its hexadecimal digits, because 16 is 1 modulo 5,
+  // and 4 for the sign bit, because -2^16 is 4 modulo 5
+  function automatic logic [2:0] mod5(input logic [16:0] value);
+    logic [6:0] digits;
+    logic [4:0] folded;
+    digits = {3'b000, value[3:0]} + {3'b000, value[7:4]} + {3'b000, value[11:8]} + {3'b000, value[15:12]}
+           + {4'b0000, value[16], 2'b00};
+    folded = {2'b00, digits[6:4]} + {1'b0, digits[3:0]};
+    case (folded)
+      5'd0, 5'd5, 5'd10, 5'd15: mod5 = 3'd0;
+      5'd1, 5'd6, 5'd11, 5'd16: mod5 = 3'd1;
+      5'd2, 5'd7, 5'd12, 5'd17: mod5 = 3'd2;
+      5'd3, 5'd8, 5'd13, 5'd18: mod5 = 3'd3;
+      default:                  mod5 = 3'd4;
+    endcase
+  endfunction
+
+endmodule
