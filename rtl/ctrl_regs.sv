@@ -273,7 +273,10 @@ module ctrl_regs (
 
   // READ MULTIPLEXER
   logic [15:0] status_word;
+  logic [15:0] config_read;
   logic [15:0] read_value;
+
+  assign config_read = config_word[reg_addr_tck[3:0]];
 
   assign status_word = {
     6'd0,
@@ -291,7 +294,7 @@ module ctrl_regs (
 
   always_comb begin
     case (reg_addr_tck)
-      8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A: read_value = config_word[reg_addr_tck[3:0]];
+      8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A: read_value = config_read;
       8'h10: read_value = status_word;
       8'h11: read_value = status_symbol[15:0];
       8'h12: read_value = {8'd0, status_symbol[23:16]};

@@ -8,8 +8,8 @@ module link_rx (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        accept,      // link may take words
-  input  logic        pop_ready,   // tracker takes a word next cycle
-  output logic        word_valid,
+  input  logic        pop_ready,   // tracker takes the word on offer
+  output logic        word_valid,  // a word is taken in this cycle
   output logic [1:0]  word_kind,
   output logic [39:0] word_time,
   output logic [7:0]  cfg_addr,
@@ -181,7 +181,9 @@ module link_rx (
   // READ CONTROL
   logic        adopt;           // discard: read pointer follows write pointer
   logic        fifo_empty;
-  logic        pop;
+  logic        held;            // output register holds a word
+  logic        transfer;
+  logic        load;
   logic [4:0]  read_pointer;
   logic [4:0]  read_next;
   logic [4:0]  write_pointer_core;
@@ -192,7 +194,8 @@ module link_rx (
 
   assign adopt = !core_open | !alive_core;
   assign fifo_empty = read_gray == write_gray_core;
-  assign pop = pop_ready & !fifo_empty & !adopt;
+  assign transfer = held & pop_ready;
+  assign load = (!held | pop_ready) & !fifo_empty & !adopt;
   assign read_next = read_pointer + 5'd1;
   assign write_pointer_core = gray_to_binary(write_gray_core);
   assign head = storage[read_pointer[3:0]];
@@ -201,7 +204,7 @@ module link_rx (
 
   clock_gate u_read_gate (
     .clk     (clk),
-    .en      (pop | adopt | !rst_n),
+    .en      (load | adopt | !rst_n),
     .test_en (scan_en),
     .gclk    (read_clk)
   );
@@ -247,7 +250,7 @@ module link_rx (
 
   clock_gate u_control_gate (
     .clk     (clk),
-    .en      (pop | word_valid | adopt | !accept | drop_pending | !rst_n),
+    .en      (load | transfer | adopt | !accept | drop_pending | !rst_n),
     .test_en (scan_en),
     .gclk    (control_clk)
   );
@@ -256,12 +259,12 @@ module link_rx (
     if (!rst_n) begin
       core_open <= 1'b0;
       quiet <= '0;
-      word_valid <= 1'b0;
+      held <= 1'b0;
       drop_seen <= '0;
     end else begin
       core_open <= open_next;
       quiet <= quiet_next;
-      word_valid <= pop;
+      held <= load | (held & !pop_ready & !adopt);
       if (adopt) begin
         drop_seen <= drop_count_core;
       end else if (drop_pending) begin
@@ -273,15 +276,23 @@ module link_rx (
   assign link_drop = drop_pending & !adopt;
 
   // WORD OUTPUT
+  // The word on offer waits in the output register until the tracker takes
+  // it. A rollover counts into the epoch when it is taken, and shows the new
+  // epoch while it waits.
   logic [1:0]  out_kind;
   logic [23:0] out_data;
+  logic        out_rollover;
   logic [15:0] epoch;
+  logic [15:0] epoch_next;
   logic        output_clk;
   logic        epoch_clk;
 
+  assign out_rollover = out_kind == KIND_ROLLOVER;
+  assign epoch_next = epoch + 16'd1;
+
   clock_gate u_output_gate (
     .clk     (clk),
-    .en      (pop | !rst_n),
+    .en      (load | !rst_n),
     .test_en (scan_en),
     .gclk    (output_clk)
   );
@@ -298,7 +309,7 @@ module link_rx (
 
   clock_gate u_epoch_gate (
     .clk     (clk),
-    .en      ((pop & head_rollover) | !rst_n),
+    .en      ((transfer & out_rollover) | !rst_n),
     .test_en (scan_en),
     .gclk    (epoch_clk)
   );
@@ -307,14 +318,15 @@ module link_rx (
     if (!rst_n) begin
       epoch <= '0;
     end else begin
-      epoch <= epoch + 16'd1;
+      epoch <= epoch_next;
     end
   end
 
+  assign word_valid = transfer;
   assign word_kind = out_kind;
-  assign word_time = {epoch, out_data};
+  assign word_time = {out_rollover ? epoch_next : epoch, out_data};
   assign cfg_addr = out_data[23:16];
   assign cfg_data = out_data[15:0];
-  assign rollover = word_valid & (out_kind == KIND_ROLLOVER);
+  assign rollover = transfer & out_rollover;
 
 endmodule
