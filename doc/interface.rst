@@ -178,7 +178,7 @@ an event whose symbol precedes the expander's       dropped by the expander, cou
 configuration word against the loop's own update    GAIN applies to photons that reach the loop filter after the write; PERIOD changes only through APPLY, and the loaded P replaces the tracked one
 TABLE written while FIXED is set                    each window uses the TABLE value present when the window closes
 event ring full                                     a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
-window queue full (four windows)                    the closing window is merged into the newest queued window and its symbols use that window's table
+window queue full (four windows)                    events that arrive while four closed windows wait are dropped and counted in LATE; a window that closes then is merged into the newest queued window, whose M and table its symbols use
 memory BIST against functional access               the functional units are idle during a run; a run ends with the clear after rst_n
 register read against a register update             the value of one core cycle, never a mix of two
 two configuration words in one link word period     impossible: one word per tag_clk edge

@@ -79,7 +79,7 @@ Every photon that is not dropped updates the tracker once, in one cycle. With ``
   - ``C = sat(C + (u >> (20 + KP)))`` when KP is not 0
   - ``Pq = Pq + (u >> (16 + KI))`` and ``Racc = Racc - ((e * R) >> KI)`` when KI is not 0, unless the new Pq would leave the range 0x0D90_4000 to 2^32 - 1, in which case neither takes the step
 
-Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker latches Pq and Racc and computes ``round(2^76 / Pq)`` from the latched Pq by a serial divide outside the loop. When the divide ends (50 cycles later) it adds the difference between the quotient and the latched Racc to Racc, together with that cycle's step, so that the steps taken during the divide are kept. The drift within a window grows as the number of updates times 2^(-2 KI), so KI must be at least 12 for the longest windows at full load (8,192 updates).
+Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker starts a serial divide outside the loop (as soon as the divider is free), latches Pq and Racc when it starts, and computes ``round(2^76 / Pq)`` from the latched Pq. When the divide ends (50 cycles later) it adds the difference between the quotient and the latched Racc to Racc, together with that cycle's step, so that the steps taken during the divide are kept. The drift within a window grows as the number of updates times 2^(-2 KI), so KI must be at least 12 for the longest windows at full load (8,192 updates).
 
 A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 6, so it reaches every photon entering at c + 7 or later, one cycle inside the 8-cycle requirement.
 

@@ -67,7 +67,7 @@ module ctrl_regs (
 
   localparam int CONFIG_WORDS = 11;
   localparam logic [7:0] ADDR_APPLY = 8'h0F;
-  localparam logic [31:0] PERIOD_MIN = 32'h0D90_0000;
+  localparam logic [31:0] PERIOD_MIN = 32'h0D90_4000;
 
   // Bits outside a register's fields are never stored and read as 0.
   localparam logic [16*CONFIG_WORDS-1:0] CONFIG_MASK = {

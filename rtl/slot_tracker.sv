@@ -71,7 +71,7 @@ module slot_tracker (
   localparam logic [1:0] RESTART = 2'd2;
   localparam logic [1:0] GRID    = 2'd3;
 
-  localparam logic [31:0] PERIOD_MIN = 32'h0D90_0000;
+  localparam logic [31:0] PERIOD_MIN = 32'h0D90_4000;
 
   // CLOCK GATES
   logic pipe_clk;
@@ -163,6 +163,9 @@ module slot_tracker (
   logic [33:0] start_diff;
   logic        start_take;
   logic        racc_renew;
+  logic        renew_apply;
+  logic [49:0] renew_base;
+  logic [49:0] renew_delta;
 
   assign flush = func_hold;
   assign advance = ~fold_hold;
@@ -462,10 +465,13 @@ module slot_tracker (
   logic [33:0] period_sum;
   logic [31:0] period_next;
   logic [49:0] racc_next;
+  logic        period_inside;
+  logic        rate_take;
 
   assign phase_sum = {phase[39], phase} + {s6_phase_step[39], s6_phase_step};
   assign period_sum = {2'b00, period} + {{2{s6_period_step[31]}}, s6_period_step};
-  assign racc_next = racc - s6_racc_step;
+  assign period_inside = ~period_sum[33] & ~period_sum[32] & (period_sum[31:0] >= PERIOD_MIN);
+  assign racc_next = racc - (rate_take ? s6_racc_step : 50'd0) + (renew_apply ? renew_delta : 50'd0);
 
   always_comb begin
     if (~phase_sum[40] & (phase_sum[39] | (&phase_sum[38:0]))) begin
@@ -477,17 +483,10 @@ module slot_tracker (
     end
   end
 
-  always_comb begin
-    if (period_sum[33]) begin
-      period_next = PERIOD_MIN;
-    end else if (period_sum[32]) begin
-      period_next = 32'hFFFF_FFFF;
-    end else if (period_sum[31:0] < PERIOD_MIN) begin
-      period_next = PERIOD_MIN;
-    end else begin
-      period_next = period_sum[31:0];
-    end
-  end
+  // A step that would leave the period range is taken by neither Pq nor Racc,
+  // so that the clamp never pulls the two apart.
+  assign rate_take = rate_write & period_inside;
+  assign period_next = period_sum[31:0];
 
   // PACER
   logic [43:0] present;             // present time, 40.4 LSB
@@ -598,11 +597,11 @@ module slot_tracker (
   assign searching_next = restart_search | (searching & ~(window_acq & close_pass_now));
   assign grid_wait_next = ~restart_search & (grid_wait | (window_acq & close_pass_now));
 
-  assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew;
+  assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew | renew_apply;
 
   // CONTROL GATE ENABLE
   assign ctrl_en = flush | apply | pending | drain | restart_wait | cfg_gap | grid_pending | acq_valid
-                 | div_busy | div_done | renew_req | pend_req | fold_close | pipeline_busy | late | photon
+                 | div_busy | div_done | renew_req | renew_apply | pend_req | fold_close | pipeline_busy | late | photon
                  | (word_valid & fold_ready) | (started & ctl_pacer);
 
   // PIPELINE GATE ENABLE
@@ -760,6 +759,12 @@ module slot_tracker (
     if (div_start) begin
       div_divisor <= {div_source, 1'b0};
       div_pending_job <= div_start_job;
+      renew_base <= racc;
+    end
+    // The renewal adds the quotient's difference from the Racc latched with
+    // its Pq, so the steps taken during the divide are kept.
+    if (racc_renew) begin
+      renew_delta <= {1'b0, div_quotient} - renew_base;
     end
     div_done_job <= div_pending_job;
     if (div_done & div_done_job) begin
@@ -778,6 +783,7 @@ module slot_tracker (
       phase <= 40'd0;
       period <= PERIOD_MIN;
       racc <= 50'd0;
+      renew_apply <= 1'b0;
       set_m_run <= 2'd0;
       set_w_run <= 2'd0;
       set_scale_run <= 3'd0;
@@ -790,6 +796,7 @@ module slot_tracker (
       window_photons <= 1'b0;
       range <= 1'b0;
     end else begin
+      renew_apply <= racc_renew & ~load_set & ~start_set;
       if (take_photon & ~in_range) begin
         range <= 1'b1;
       end
@@ -821,12 +828,10 @@ module slot_tracker (
         period <= set_period;
         racc <= pend_racc;
       end else begin
-        if (rate_write) begin
+        if (rate_take) begin
           period <= period_next;
         end
-        if (racc_renew) begin
-          racc <= {1'b0, div_quotient};
-        end else if (rate_write) begin
+        if (rate_take | renew_apply) begin
           racc <= racc_next;
         end
       end
