@@ -78,7 +78,7 @@ address name       reset  kind     fields
 0x0F    APPLY      --     command  any data: copy the shadow registers into the pending set
 ======= ========== ====== ======== =====================================================================
 
-Before the tracker has started, APPLY with ENABLE set loads the pending set at once and starts symbol 0 at ORIGIN. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set. Writes to the shadow registers after an APPLY do not change the pending set.
+Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set. Writes to the shadow registers after an APPLY do not change the pending set.
 
 Status registers
 ----------------
@@ -106,7 +106,7 @@ address name         fields
 0x1F    TRACK_R_0    reciprocal operand R, bits 15:0
 0x20    TRACK_R_1    bits 31:16
 0x21    TRACK_R_2    bits 33:32 in bits 1:0
-0x22    ACQ_RESULT   bits 6:0 guard start slot g, bits 10:8 peak bin
+0x22    ACQ_RESULT   result of the last acquisition window: bits 6:0 guard start slot g, bits 10:8 peak bin
 0x23    LLR_WORDS    LLR words sent, bits 15:0 (wraps)
 0x24    MBIST_MAP    failing macro map: bit 0 hist0, bit 1 hist1, bits 7:2 event0 to event5
 ======= ============ =====================================================================

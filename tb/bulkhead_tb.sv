@@ -1,0 +1,2209 @@
+`timescale 1ns / 1ps
+
+module bulkhead_tb;
+  import bulkhead_tb_pkg::*;
+
+  // PINS
+  logic core_clk = 1'b0;
+  logic tag_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic [1:0] tag_kind = 2'd0;
+  logic [23:0] tag_data = 24'd0;
+  wire llr_clk;
+  wire llr_valid;
+  wire llr_sof;
+  wire [23:0] llr_data;
+  wire tdo;
+
+  pullup (tdo);
+
+  bulkhead_chip dut (
+    .tag_clk(tag_clk),
+    .tag_kind(tag_kind),
+    .tag_data(tag_data),
+    .llr_clk(llr_clk),
+    .llr_valid(llr_valid),
+    .llr_sof(llr_sof),
+    .llr_data(llr_data),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo)
+  );
+
+  // RUN SETTINGS
+  localparam int MAXSYM = 16384;
+  localparam int SLOTS = 80;
+  localparam real TDC_LATENCY = 2000.0;         // LSB from a photon to its link word
+  localparam real LOOKAHEAD = 40000.0;
+  localparam real TAG_DRIVE_NS = 2.0;           // inside the 0.8 to 4.7 ns input window
+  localparam int MAX_REPORTS = 12;
+  // Photons start this long after the first configuration word, except in
+  // the full-load runs and the histogram run's second session, which send
+  // them right behind APPLY.
+  localparam real PHOTON_LEAD_NS = 2000.0;
+
+  string test_name;
+  int seed;
+  real core_period;
+  bit period_ready = 1'b0;
+  int errors = 0;
+  int checks = 0;
+  int reports = 0;
+  int jtag_reads = 0;
+
+  // ERROR REPORTING
+  task automatic fail(string what, string rule);
+    errors++;
+    if (reports < 60) begin
+      reports++;
+      $display("CHECK FAILED run=%s t=%0.1f ns: %s [%s]", test_name, $realtime, what, rule);
+    end
+  endtask
+
+  task automatic expect_equal(string what, longint seen, longint expected, string rule);
+    checks++;
+    if (seen != expected)
+      fail($sformatf("%s: expected %0d (0x%0h), seen %0d (0x%0h)", what, expected, expected, seen, seen), rule);
+  endtask
+
+  task automatic expect_true(bit condition, string what, string rule);
+    checks++;
+    if (!condition)
+      fail(what, rule);
+  endtask
+
+  // RANDOM NUMBERS
+  function automatic real urand();
+    return real'($urandom()) / 4294967296.0;
+  endfunction
+
+  function automatic int poisson(real lambda);
+    real limit;
+    real product;
+    int k;
+    if (lambda <= 0.0)
+      return 0;
+    limit = $exp(-lambda);
+    product = urand();
+    k = 0;
+    while (product > limit) begin
+      product = product * urand();
+      k++;
+    end
+    return k;
+  endfunction
+
+  // CLOCKS
+  bit tag_run = 1'b1;
+  real tag_phase_ns = 3.3;
+
+  initial begin : core_clock_gen
+    real next_edge;
+    wait (period_ready);
+    next_edge = 0.0;
+    forever begin
+      next_edge = next_edge + core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : tag_clock_gen
+    real next_edge;
+    wait (period_ready);
+    next_edge = tag_phase_ns;
+    forever begin
+      next_edge = next_edge + TAG_PERIOD_NS / 2.0;
+      #(next_edge - $realtime);
+      if (tag_run || tag_clk)
+        tag_clk = ~tag_clk;
+    end
+  end
+
+  initial begin : tck_gen
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // TDC TIME
+  real tdc_offset = 0.0;
+
+  function automatic real tdc_now();
+    return tdc_offset + $realtime * LSB_PER_NS;
+  endfunction
+
+  function automatic real tdc_to_ns(real t);
+    return (t - tdc_offset) / LSB_PER_NS;
+  endfunction
+
+  // SESSION MODEL
+  // A session runs from one configuration to the next reset. Symbols are
+  // numbered as the chip numbers them, from 0 at ORIGIN.
+  int session = 0;
+  int seg_count;
+  longint seg_n0 [8];
+  real seg_t0 [8];
+  int seg_m [8];
+  int seg_w [8];
+  int seg_scale [8];
+  longint seg_pq [8];
+  real seg_p [8];
+  bit seg_acq [8];
+  real ctl_x [$];
+  int ctl_v [$];
+  real tab_x [$];
+  logic [23:0] tab_v [$];
+  longint first_expanded;
+  real epoch_base;
+  longint origin_reg;
+
+  byte unsigned cnt [];
+  byte unsigned sym_sig [];
+  byte unsigned sym_data [];
+  real sym_t [];
+
+  // PHOTON SOURCE
+  localparam int BUILD_POISSON = 0;
+  localparam int BUILD_COUNTS = 1;
+  localparam int BUILD_PLAN = 2;
+
+  bit gen_on = 1'b0;
+  int build_mode = BUILD_POISSON;
+  bit bin_exact = 1'b0;
+  longint gen_n;
+  real gen_t;
+  int gen_seg;
+  real gen_end_t;
+  real drift_per_symbol = 0.0;
+  real gap_lo [$];
+  real gap_hi [$];
+
+  real sp_t [$];
+  real sp_rel [$];
+  int sp_gap [$];
+  bit sp_fold [$];
+  bit sp_sig [$];
+
+  real pl_t [$];
+  real pl_rel [$];
+  int pl_gap [$];
+  bit pl_fold [$];
+  longint pl_n [$];
+
+  // LINK DRIVER
+  logic [25:0] raw_word [$];
+  real raw_after [$];
+  real tw_x [$];
+  logic [25:0] tw_word [$];
+  longint ph_tag [$];
+  real ph_rel [$];
+  int ph_gap [$];
+  int idle_run = 0;
+  longint photons_sent = 0;
+  longint words_sent = 0;
+  bit rollover_on = 1'b1;
+  real next_rollover = EPOCH_LSB;
+  bit random_idle = 1'b0;
+
+  function automatic logic [25:0] config_word(logic [7:0] addr, logic [15:0] data);
+    return {2'd3, addr, data};
+  endfunction
+
+  function automatic int seg_of(longint n);
+    int g;
+    g = 0;
+    for (int i = 1; i < seg_count; i++)
+      if (n >= seg_n0[i])
+        g = i;
+    return g;
+  endfunction
+
+  function automatic int seg_slots(int g);
+    return seg_m[g] + seg_m[g] / 4;
+  endfunction
+
+  function automatic real period_of(longint n);
+    int g;
+    g = seg_of(n);
+    return seg_p[g] * (1.0 + drift_per_symbol * real'(n - seg_n0[g]));
+  endfunction
+
+  function automatic real sym_start(longint n);
+    int g;
+    if (n < gen_n && n < MAXSYM)
+      return sym_t[n];
+    g = seg_of(n);
+    if (g == gen_seg && gen_n > seg_n0[g])
+      return gen_t + real'(n - gen_n) * real'(seg_slots(g)) * period_of(gen_n);
+    return seg_t0[g] + real'(n - seg_n0[g]) * real'(seg_slots(g)) * seg_p[g];
+  endfunction
+
+  function automatic bit in_gap(real t);
+    for (int i = 0; i < gap_lo.size(); i++)
+      if (t >= gap_lo[i] && t < gap_hi[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void add_photon(real t, real release_at, int gap, bit fold, bit signal);
+    sp_t.push_back(t);
+    sp_rel.push_back(release_at);
+    sp_gap.push_back(gap);
+    sp_fold.push_back(fold);
+    sp_sig.push_back(signal);
+  endfunction
+
+  function automatic real signal_position();
+    if (bin_exact)
+      return (real'(2 + $urandom % 4) + 0.2 + 0.6 * urand()) / 8.0;
+    return 0.40 + 0.20 * urand();
+  endfunction
+
+  function automatic real background_position();
+    if (bin_exact)
+      return (real'($urandom % 8) + 0.2 + 0.6 * urand()) / 8.0;
+    return 0.15 + 0.70 * urand();
+  endfunction
+
+  // Signal photons per pulse and background per data and guard slot.
+  real flux_ns = 1.0;
+  real flux_nbd = 0.02;
+  real flux_nbg = 0.02;
+
+  function automatic void flux_for(longint n, output real ns, output real nbd, output real nbg);
+    longint k;
+    ns = flux_ns;
+    nbd = flux_nbd;
+    nbg = flux_nbg;
+    k = n / 128;
+    if (test_name == "config") begin
+      ns = ((n / 64) % 2 == 1) ? 2.5 : 0.8;
+    end else if (test_name == "exact") begin
+      case (k)
+        2, 3: begin ns = 1.5; nbd = 0.02; nbg = 0.02; end
+        4: begin ns = 3.5; nbd = 0.06; nbg = 0.06; end
+        5: begin ns = 0.0; nbd = 0.03; nbg = 0.15; end
+        6: begin ns = 0.0; nbd = 0.0; nbg = 0.0; end
+        default: begin ns = 1.0; nbd = 0.01; nbg = 0.01; end
+      endcase
+    end else if (test_name == "overflow") begin
+      if (n >= 512) begin
+        ns = (n % 3 == 0) ? 1.5 : 0.0;
+        nbd = 0.0;
+        nbg = 0.0;
+      end
+    end
+  endfunction
+
+  function automatic void build_symbol(longint n, real t0, real p, int m);
+    int slots;
+    int d;
+    int k;
+    int s;
+    int c;
+    real ns;
+    real nbd;
+    real nbg;
+    slots = m + m / 4;
+    case (build_mode)
+      BUILD_POISSON: begin
+        flux_for(n, ns, nbd, nbg);
+        d = $urandom % m;
+        sym_data[n] = byte'(d);
+        k = poisson(ns);
+        for (int i = 0; i < k; i++) begin
+          real t;
+          t = t0 + (real'(d) + signal_position()) * p;
+          add_photon(t, t, 0, 1'b1, 1'b1);
+        end
+        k = poisson(nbd * real'(m));
+        for (int i = 0; i < k; i++) begin
+          real t;
+          t = t0 + (real'($urandom % m) + background_position()) * p;
+          add_photon(t, t, 0, 1'b1, 1'b0);
+        end
+        k = poisson(nbg * real'(slots - m));
+        for (int i = 0; i < k; i++) begin
+          real t;
+          t = t0 + (real'(m + $urandom % (slots - m)) + background_position()) * p;
+          add_photon(t, t, 0, 1'b1, 1'b0);
+        end
+      end
+      BUILD_COUNTS: begin
+        if (urand() < 0.45) begin
+          s = $urandom % slots;
+          c = 1 + $urandom % 9;
+          for (int i = 0; i < c; i++) begin
+            real t;
+            t = t0 + (real'(s) + (real'($urandom % 8) + 0.2 + 0.6 * urand()) / 8.0) * p;
+            add_photon(t, t, 0, 1'b1, 1'b0);
+          end
+        end
+        if (urand() < 0.5) begin
+          real t;
+          t = t0 + (real'($urandom % slots) + (real'($urandom % 8) + 0.2 + 0.6 * urand()) / 8.0) * p;
+          add_photon(t, t, 0, 1'b1, 1'b0);
+        end
+      end
+      default: begin
+        while (pl_n.size() > 0 && pl_n[0] == n) begin
+          add_photon(pl_t[0], pl_rel[0], pl_gap[0], pl_fold[0], 1'b0);
+          void'(pl_t.pop_front());
+          void'(pl_rel.pop_front());
+          void'(pl_gap.pop_front());
+          void'(pl_fold.pop_front());
+          void'(pl_n.pop_front());
+        end
+      end
+    endcase
+  endfunction
+
+  // Walk one symbol: build its photons, sort them by time and queue them.
+  function automatic void generate_symbol();
+    int g;
+    int m;
+    int slots;
+    real p;
+    real t0;
+    int order [$];
+    if (gen_seg + 1 < seg_count && gen_n >= seg_n0[gen_seg + 1]) begin
+      gen_seg++;
+      gen_t = seg_t0[gen_seg];
+    end
+    g = gen_seg;
+    m = seg_m[g];
+    slots = seg_slots(g);
+    p = seg_p[g] * (1.0 + drift_per_symbol * real'(gen_n - seg_n0[g]));
+    t0 = gen_t;
+    sym_t[gen_n] = t0;
+    sp_t.delete();
+    sp_rel.delete();
+    sp_gap.delete();
+    sp_fold.delete();
+    sp_sig.delete();
+    build_symbol(gen_n, t0, p, m);
+    for (int i = 0; i < sp_t.size(); i++) begin
+      int j;
+      j = order.size();
+      order.push_back(i);
+      while (j > 0 && sp_t[order[j - 1]] > sp_t[i]) begin
+        order[j] = order[j - 1];
+        j--;
+      end
+      order[j] = i;
+    end
+    foreach (order[q]) begin
+      int i;
+      longint tag;
+      int s;
+      i = order[q];
+      tag = longint'($floor(sp_t[i] + 0.5));
+      if (in_gap(sp_t[i]) || sp_t[i] >= gen_end_t)
+        continue;
+      s = int'($floor((real'(tag) - t0) / p));
+      if (s < 0 || s >= slots)
+        $display("BENCH NOTE photon outside its symbol: symbol %0d slot %0d", gen_n, s);
+      ph_tag.push_back(tag);
+      ph_rel.push_back((sp_rel[i] > real'(tag)) ? sp_rel[i] : real'(tag));
+      ph_gap.push_back(sp_gap[i]);
+      if (sp_fold[i] && s >= 0 && s < slots) begin
+        if (cnt[gen_n * SLOTS + s] < 255)
+          cnt[gen_n * SLOTS + s]++;
+        if (sp_sig[i] && sym_sig[gen_n] < 255)
+          sym_sig[gen_n]++;
+      end
+    end
+    gen_t = t0 + real'(slots) * p;
+    gen_n++;
+  endfunction
+
+  function automatic void generate_ahead(real horizon);
+    while (gen_on && gen_n < MAXSYM && gen_t < horizon && gen_t < gen_end_t)
+      generate_symbol();
+  endfunction
+
+  function automatic logic [25:0] link_choose();
+    real lat_now;
+    real head;
+    logic [25:0] w;
+    lat_now = tdc_now() - TDC_LATENCY;
+    generate_ahead(lat_now + LOOKAHEAD);
+    head = (ph_tag.size() > 0) ? real'(ph_tag[0]) : 1.0e30;
+    if (raw_word.size() > 0 && raw_after[0] <= $realtime + TAG_PERIOD_NS * 0.9) begin
+      w = raw_word.pop_front();
+      void'(raw_after.pop_front());
+      return w;
+    end
+    if (raw_word.size() > 0)
+      return {2'd0, random_idle ? 24'($urandom) : 24'd0};
+    if (rollover_on && next_rollover <= lat_now && head >= next_rollover
+        && !(tw_x.size() > 0 && tw_x[0] < next_rollover)) begin
+      next_rollover = next_rollover + EPOCH_LSB;
+      return {2'd2, random_idle ? 24'($urandom) : 24'd0};
+    end
+    if (tw_x.size() > 0 && tw_x[0] <= lat_now && head >= tw_x[0]) begin
+      void'(tw_x.pop_front());
+      return tw_word.pop_front();
+    end
+    if (ph_tag.size() > 0 && ph_rel[0] <= lat_now && idle_run >= ph_gap[0]) begin
+      w = {2'd1, ph_tag[0][23:0]};
+      void'(ph_tag.pop_front());
+      void'(ph_rel.pop_front());
+      void'(ph_gap.pop_front());
+      idle_run = 0;
+      photons_sent++;
+      return w;
+    end
+    idle_run++;
+    return {2'd0, random_idle ? 24'($urandom) : 24'd0};
+  endfunction
+
+  initial begin : link_driver
+    logic [25:0] w;
+    forever begin
+      @(posedge tag_clk);
+      w = link_choose();
+      if (w[25:24] != 2'd0)
+        words_sent++;
+      #(TAG_DRIVE_NS);
+      tag_kind = w[25:24];
+      tag_data = w[23:0];
+    end
+  end
+
+  // CONFIGURATION WRITER
+  task automatic cfg_now(logic [7:0] addr, logic [15:0] data, real after_ns = 0.0);
+    raw_word.push_back(config_word(addr, data));
+    raw_after.push_back(after_ns);
+  endtask
+
+  // Queue a configuration word behind every photon earlier than x (TDC time).
+  task automatic cfg_at(real x, logic [7:0] addr, logic [15:0] data);
+    int i;
+    i = tw_x.size();
+    while (i > 0 && tw_x[i - 1] > x)
+      i--;
+    tw_x.insert(i, x);
+    tw_word.insert(i, config_word(addr, data));
+  endtask
+
+  task automatic note_control(real x, int value);
+    ctl_x.push_back(x);
+    ctl_v.push_back(value);
+  endtask
+
+  task automatic note_table(real x, logic [23:0] value);
+    tab_x.push_back(x);
+    tab_v.push_back(value);
+  endtask
+
+  task automatic control_at(real x, int value);
+    cfg_at(x, REG_CONTROL, 16'(value));
+    note_control(x, value);
+  endtask
+
+  task automatic table_at(real x, logic [23:0] value);
+    cfg_at(x, REG_TABLE_LO, value[15:0]);
+    cfg_at(x, REG_TABLE_HI, {8'd0, value[23:16]});
+    note_table(x, value);
+  endtask
+
+  // Position in the link order of a word that is queued now.
+  function automatic real link_position_now();
+    if (ph_tag.size() > 0)
+      return real'(ph_tag[0]) - 0.5;
+    return tdc_now() - TDC_LATENCY;
+  endfunction
+
+  function automatic int control_at_time(real t);
+    int v;
+    v = 0;
+    for (int i = 0; i < ctl_x.size(); i++)
+      if (ctl_x[i] <= t)
+        v = ctl_v[i];
+    return v;
+  endfunction
+
+  function automatic logic [23:0] table_at_time(real t);
+    logic [23:0] v;
+    v = 24'd0;
+    for (int i = 0; i < tab_x.size(); i++)
+      if (tab_x[i] <= t)
+        v = tab_v[i];
+    return v;
+  endfunction
+
+  // LLR LINK MONITOR
+  bit mon_on = 1'b0;
+  logic cap_valid;
+  logic cap_sof;
+  logic [23:0] cap_data;
+  logic llr_clk_before = 1'b0;
+  real core_rise_ns = -1.0;
+  logic [191:0] rx_llr [$];
+  int rx_nw [$];
+  real rx_t0 [$];
+  logic [191:0] cur_llr;
+  int cur_words = 0;
+  real cur_t0;
+  longint rx_words_total = 0;
+  longint rx_words_session = 0;
+
+  always @(posedge core_clk) begin
+    core_rise_ns = $realtime;
+    llr_clk_before = llr_clk;
+  end
+
+  always @(negedge llr_clk) begin
+    cap_valid = llr_valid;
+    cap_sof = llr_sof;
+    cap_data = llr_data;
+  end
+
+  // Outputs may move only at the core_clk edge at which llr_clk rises.
+  always @(llr_valid or llr_sof or llr_data) begin
+    if (mon_on && rst_n && !($realtime == core_rise_ns && llr_clk_before == 1'b0))
+      fail($sformatf("llr_valid/llr_sof/llr_data changed away from a rising edge of llr_clk (valid %0b sof %0b)",
+                     llr_valid, llr_sof), "interface, LLR link: outputs change only at the core_clk edge at which llr_clk rises");
+  end
+
+  always @(negedge rst_n) begin
+    #1;
+    if (mon_on && (llr_valid !== 1'b0))
+      fail("llr_valid not 0 during rst_n", "interface, Resets: the LLR link is invalid from rst_n low");
+  end
+
+  bit session_open = 1'b0;
+  int stray_words = 0;
+
+  // The first expanded window closes at the earliest at its end.
+  function automatic bit window_can_close();
+    longint n;
+    if (!session_open)
+      return 1'b0;
+    n = first_expanded + seg_w[seg_of(first_expanded)];
+    return $realtime >= tdc_to_ns(sym_start(n));
+  endfunction
+
+  function automatic int words_of(longint n);
+    return seg_m[seg_of(n)] / 8;
+  endfunction
+
+  always @(posedge llr_clk) begin
+    if (mon_on && rst_n) begin
+      if (!cap_valid) begin
+        if (cap_sof || cap_data != 24'd0)
+          fail("llr_sof or llr_data not 0 while llr_valid is 0", "interface, LLR link: llr_data and llr_sof are 0 while llr_valid is 0");
+      end else begin
+        rx_words_total++;
+        rx_words_session++;
+        if (cap_sof && cur_words == 0 && rx_llr.size() == 0 && !window_can_close()) begin
+          fail($sformatf("LLR word (sof) at %0.1f ns before the first expanded window of the session could close", $realtime),
+               "interface, Resets: the LLR link is invalid from rst_n low until the first expanded window");
+          stray_words = 1;
+        end else if (stray_words > 0 && !cap_sof) begin
+          stray_words++;
+        end else if (cap_sof) begin
+          stray_words = 0;
+          if (cur_words > 0) begin
+            rx_llr.push_back(cur_llr);
+            rx_nw.push_back(cur_words);
+            rx_t0.push_back(cur_t0);
+          end
+          cur_words = 0;
+          cur_llr = '0;
+          cur_t0 = $realtime;
+        end
+        if (stray_words > 0) begin
+        end else if (!cap_sof && cur_words == 0) begin
+          fail("LLR word without a preceding llr_sof", "interface, LLR link: llr_sof is 1 in word 0 of every symbol");
+        end else begin
+          if (cur_words < 8)
+            cur_llr[cur_words * 24 +: 24] = cap_data;
+          cur_words++;
+          if (cur_words == words_of(first_expanded + rx_llr.size())) begin
+            rx_llr.push_back(cur_llr);
+            rx_nw.push_back(cur_words);
+            rx_t0.push_back(cur_t0);
+            cur_words = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // JTAG DRIVER
+  bit tap_at_reset = 1'b1;
+  bit tap_check_capture = 1'b1;
+
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit b;
+    for (int i = 0; i < 5; i++)
+      tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_at_reset = 1'b0;
+  endtask
+
+  task automatic tap_shift_body(bit is_ir, int bits, logic [63:0] din, output logic [63:0] dout);
+    bit b;
+    dout = '0;
+    if (tap_at_reset) begin
+      tap_step(1'b0, 1'b0, b);
+      tap_at_reset = 1'b0;
+    end
+    tap_step(1'b1, 1'b0, b);
+    if (is_ir)
+      tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, din[i], b);
+      dout[i] = b;
+    end
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+  endtask
+
+  // The simulator copies a task into every caller, so the long ones run in a
+  // process of their own and are called through events.
+  event tap_request;
+  event tap_done;
+  bit tap_req_ir;
+  int tap_req_bits;
+  logic [63:0] tap_req_din;
+  logic [63:0] tap_req_dout;
+
+  initial begin : tap_server
+    forever begin
+      @(tap_request);
+      tap_shift_body(tap_req_ir, tap_req_bits, tap_req_din, tap_req_dout);
+      ->tap_done;
+    end
+  end
+
+  task automatic tap_shift(bit is_ir, int bits, logic [63:0] din, output logic [63:0] dout);
+    tap_req_ir = is_ir;
+    tap_req_bits = bits;
+    tap_req_din = din;
+    ->tap_request;
+    @(tap_done);
+    dout = tap_req_dout;
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, {60'd0, code}, captured);
+    checks++;
+    if (tap_check_capture && captured[3:0] != 4'b0001)
+      fail($sformatf("IR capture 0x%0h, expected 0x1", captured[3:0]), "interface, Test access port: the instruction register captures 0b0001");
+  endtask
+
+  task automatic tap_dr(int bits, logic [63:0] din, output logic [63:0] dout);
+    tap_shift(1'b0, bits, din, dout);
+  endtask
+
+  event read_request;
+  event read_done;
+  logic [7:0] read_addr;
+  logic [15:0] read_value;
+
+  initial begin : read_server
+    logic [63:0] d;
+    forever begin
+      @(read_request);
+      tap_ir(IR_REG_SELECT);
+      tap_dr(8, {56'd0, read_addr}, d);
+      tap_ir(IR_REG_READ);
+      tap_dr(16, 64'd0, d);
+      read_value = d[15:0];
+      jtag_reads++;
+      ->read_done;
+    end
+  end
+
+  task automatic reg_read(logic [7:0] addr, output logic [15:0] value);
+    read_addr = addr;
+    ->read_request;
+    @(read_done);
+    value = read_value;
+  endtask
+
+  task automatic reg_read32(logic [7:0] addr_lo, output logic [31:0] value);
+    logic [15:0] lo;
+    logic [15:0] hi;
+    reg_read(addr_lo, lo);
+    reg_read(addr_lo + 8'd1, hi);
+    value = {hi, lo};
+  endtask
+
+  task automatic read_idcode(string when);
+    logic [63:0] d;
+    tap_dr(32, 64'd0, d);
+    expect_equal({"IDCODE ", when}, d[31:0], IDCODE_VALUE, "interface, Test access port: Test-Logic-Reset selects IDCODE, 0x1B4D_5001");
+  endtask
+
+  task automatic mbist_status(output logic [9:0] value);
+    logic [63:0] d;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(10, 64'd0, d);
+    value = d[9:0];
+  endtask
+
+  task automatic mbist_start();
+    logic [63:0] d;
+    tap_ir(IR_MBIST_START);
+    tap_dr(1, 64'd1, d);
+  endtask
+
+  task automatic pulse_trst(real low_ns);
+    trst_n = 1'b0;
+    #(low_ns);
+    trst_n = 1'b1;
+    tap_at_reset = 1'b1;
+  endtask
+
+  // RESETS
+  real rst_rise_ns = 0.0;
+
+  // The chip counts rollover words from READY on, so its epoch 0 is the TDC
+  // epoch at the READY bound.
+  real reset_epoch = 0.0;
+
+  task automatic pulse_rst(real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    rst_rise_ns = $realtime;
+    reset_epoch = $floor((tdc_now() + real'(READY_CYCLES) * core_period * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
+  endtask
+
+  function automatic real ready_bound_ns();
+    return rst_rise_ns + real'(READY_CYCLES) * core_period;
+  endfunction
+
+  // Drop every queued word and photon, as a TDC does when its link restarts.
+  task automatic link_flush();
+    raw_word.delete();
+    raw_after.delete();
+    tw_x.delete();
+    tw_word.delete();
+    ph_tag.delete();
+    ph_rel.delete();
+    ph_gap.delete();
+    pl_t.delete();
+    pl_rel.delete();
+    pl_gap.delete();
+    pl_fold.delete();
+    pl_n.delete();
+    gen_on = 1'b0;
+    session_open = 1'b0;
+  endtask
+
+  task automatic wait_until_ns(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // SESSION SET-UP
+  // The first configuration word reaches the chip at the first tag_clk edge
+  // after first_word_ns.
+  task automatic session_begin_body(int m, int w, int scale, longint pq, int control, int gain,
+                               logic [23:0] table_value, real origin_tdc, real first_word_ns,
+                               real origin_shift = 0.0);
+    real lat_first;
+    logic [15:0] format_value;
+    session++;
+    for (int i = 0; i < cnt.size(); i++)
+      cnt[i] = 0;
+    for (int i = 0; i < MAXSYM; i++) begin
+      sym_sig[i] = 0;
+      sym_data[i] = 0;
+    end
+    seg_count = 1;
+    seg_n0[0] = 0;
+    seg_t0[0] = origin_tdc;
+    seg_m[0] = m;
+    seg_w[0] = w;
+    seg_scale[0] = scale;
+    seg_pq[0] = pq;
+    seg_p[0] = real'(pq) / 1048576.0;
+    seg_acq[0] = (control & CTL_ACQUIRE) != 0;
+    ctl_x.delete();
+    ctl_v.delete();
+    tab_x.delete();
+    tab_v.delete();
+    note_control(-1.0e30, control);
+    note_table(-1.0e30, table_value);
+    first_expanded = seg_acq[0] ? 2 * w : 0;
+    gap_lo.delete();
+    gap_hi.delete();
+    drift_per_symbol = 0.0;
+
+    lat_first = tdc_offset + first_word_ns * LSB_PER_NS - TDC_LATENCY;
+    epoch_base = reset_epoch;
+    next_rollover = ($floor(lat_first / EPOCH_LSB) + 1.0) * EPOCH_LSB;
+    origin_reg = longint'($floor(origin_tdc - origin_shift - epoch_base * EPOCH_LSB + 0.5));
+
+    rx_llr.delete();
+    rx_nw.delete();
+    rx_t0.delete();
+    cur_words = 0;
+    rx_words_session = 0;
+    photons_sent = 0;
+
+    format_value = 16'((m == 16) ? 0 : (m == 32) ? 1 : 2);
+    format_value |= 16'(((w == 128) ? 0 : (w == 256) ? 1 : 2) << 4);
+    format_value |= 16'(scale << 8);
+    cfg_now(REG_FORMAT, format_value, first_word_ns);
+    cfg_now(REG_PERIOD_LO, pq[15:0], first_word_ns);
+    cfg_now(REG_PERIOD_HI, pq[31:16], first_word_ns);
+    cfg_now(REG_ORIGIN_LO, origin_reg[15:0], first_word_ns);
+    cfg_now(REG_ORIGIN_MID, origin_reg[31:16], first_word_ns);
+    cfg_now(REG_ORIGIN_HI, {8'd0, origin_reg[39:32]}, first_word_ns);
+    cfg_now(REG_GAIN, 16'(gain), first_word_ns);
+    cfg_now(REG_TABLE_LO, table_value[15:0], first_word_ns);
+    cfg_now(REG_TABLE_HI, {8'd0, table_value[23:16]}, first_word_ns);
+    cfg_now(REG_CONTROL, 16'(control), first_word_ns);
+    cfg_now(REG_APPLY, 16'h0001, first_word_ns);
+
+    gen_n = 0;
+    gen_t = origin_tdc;
+    gen_seg = 0;
+    $display("BENCH NOTE session %0d at %0.1f ns: first word after %0.1f ns, symbol 0 at %0.1f ns, M %0d, W %0d, control 0x%02h",
+             session, $realtime, first_word_ns, tdc_to_ns(origin_tdc), m, w, control);
+    gen_end_t = 1.0e30;
+    mon_on = 1'b1;
+    session_open = 1'b1;
+    stray_words = 0;
+  endtask
+
+  event session_request;
+  event session_done;
+  int sb_m;
+  int sb_w;
+  int sb_scale;
+  longint sb_pq;
+  int sb_control;
+  int sb_gain;
+  logic [23:0] sb_table;
+  real sb_origin;
+  real sb_first;
+  real sb_shift;
+
+  initial begin : session_server
+    forever begin
+      @(session_request);
+      session_begin_body(sb_m, sb_w, sb_scale, sb_pq, sb_control, sb_gain, sb_table, sb_origin, sb_first, sb_shift);
+      ->session_done;
+    end
+  end
+
+  task automatic session_begin(int m, int w, int scale, longint pq, int control, int gain,
+                               logic [23:0] table_value, real origin_tdc, real first_word_ns,
+                               real origin_shift = 0.0);
+    sb_m = m;
+    sb_w = w;
+    sb_scale = scale;
+    sb_pq = pq;
+    sb_control = control;
+    sb_gain = gain;
+    sb_table = table_value;
+    sb_origin = origin_tdc;
+    sb_first = first_word_ns;
+    sb_shift = origin_shift;
+    ->session_request;
+    @(session_done);
+  endtask
+
+  task automatic photons_start();
+    gen_on = 1'b1;
+  endtask
+
+  function automatic real ns_of_symbol(longint n);
+    return tdc_to_ns(sym_start(n));
+  endfunction
+
+  task automatic wait_symbols(longint count, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (rx_llr.size() < count && $realtime < deadline)
+      #200;
+    checks++;
+    if (rx_llr.size() < count)
+      fail($sformatf("%s: %0d symbols received on the LLR link by the time-out, expected at least %0d",
+                     what, rx_llr.size(), count),
+           "interface, LLR link: every symbol number from the first expanded window onwards is sent, in order");
+  endtask
+
+  // EXPECTED LLR STREAM
+  longint wl_start [$];
+  longint wl_end [$];
+  int wl_seg [$];
+  bit wl_expand [$];
+  logic [23:0] wl_table [$];
+  bit wl_fixed [$];
+  longint wl_d [$];
+  longint wl_gs [$];
+
+  task automatic compute_windows(longint upto);
+    logic [23:0] latest;
+    logic [24:0] estimate;
+    longint n;
+    longint stop;
+    longint e;
+    longint d;
+    longint gs;
+    int m;
+    int slots;
+    int ctl_close;
+    int ctl_open;
+    int index;
+    logic [23:0] t;
+    latest = 24'd0;
+    wl_start.delete();
+    wl_end.delete();
+    wl_seg.delete();
+    wl_expand.delete();
+    wl_table.delete();
+    wl_fixed.delete();
+    wl_d.delete();
+    wl_gs.delete();
+    for (int g = 0; g < seg_count; g++) begin
+      n = seg_n0[g];
+      stop = (g + 1 < seg_count) ? seg_n0[g + 1] : upto;
+      m = seg_m[g];
+      slots = seg_slots(g);
+      index = 0;
+      while (n < stop) begin
+        e = n + seg_w[g];
+        d = 0;
+        gs = 0;
+        for (longint q = n; q < e && q < MAXSYM; q++)
+          for (int s = 0; s < slots; s++)
+            if (s < m)
+              d += cnt[q * SLOTS + s];
+            else
+              gs += cnt[q * SLOTS + s];
+        ctl_close = control_at_time(sym_start(e));
+        ctl_open = control_at_time(sym_start(n));
+        if ((ctl_close & CTL_FIXED) != 0) begin
+          t = table_at_time(sym_start(e));
+        end else if ((ctl_open & CTL_FREEZE) != 0) begin
+          t = latest;
+        end else begin
+          estimate = flux_table(d, gs, m, seg_w[g], seg_scale[g]);
+          if (estimate[24])
+            latest = estimate[23:0];
+          t = latest;
+        end
+        wl_start.push_back(n);
+        wl_end.push_back(e);
+        wl_seg.push_back(g);
+        wl_expand.push_back(!(seg_acq[g] && index < 2));
+        wl_table.push_back(t);
+        wl_fixed.push_back((ctl_close & CTL_FIXED) != 0);
+        wl_d.push_back(d);
+        wl_gs.push_back(gs);
+        n = e;
+        index++;
+      end
+    end
+  endtask
+
+  // Compare every received symbol with the model. With drop_ok a symbol may
+  // also arrive with all its events dropped (every slot at entry 0).
+  int dropped_symbols;
+  longint dropped_events;
+  int decoded_right;
+  int decoded_checked;
+  int dump_symbols = 0;
+
+  task automatic check_stream_body(string what, bit end_check, longint min_symbols, bit drop_ok, bit lag_check);
+    int nrx;
+    int wi;
+    int bad;
+    int shown;
+    longint n;
+    int g;
+    int m;
+    logic [23:0] t;
+    nrx = rx_llr.size();
+    compute_windows(first_expanded + nrx + 1);
+    wi = 0;
+    bad = 0;
+    shown = 0;
+    dropped_symbols = 0;
+    dropped_events = 0;
+    decoded_right = 0;
+    decoded_checked = 0;
+    for (int i = 0; i < nrx; i++) begin
+      int mismatch;
+      int first_slot;
+      int seen_v;
+      int want_v;
+      int want_c;
+      bit all_zero_entry;
+      longint events;
+      int best;
+      n = first_expanded + i;
+      while (wi < wl_start.size() && wl_end[wi] <= n)
+        wi++;
+      if (wi >= wl_start.size()) begin
+        fail($sformatf("%s: symbol %0d beyond the model", what, n), "bench");
+        break;
+      end
+      if (!wl_expand[wi]) begin
+        fail($sformatf("%s: symbol %0d of a window that is not expanded arrived", what, n),
+             "interface, Windows: the acquisition window and the window in which the grid moves are not expanded");
+        bad++;
+        continue;
+      end
+      g = wl_seg[wi];
+      m = seg_m[g];
+      t = wl_table[wi];
+      checks++;
+      if (rx_nw[i] != m / 8) begin
+        bad++;
+        if (shown < MAX_REPORTS) begin
+          shown++;
+          fail($sformatf("%s: symbol %0d (arrived %0.1f ns) has %0d LLR words, expected %0d (M = %0d)",
+                         what, n, rx_t0[i], rx_nw[i], m / 8, m),
+               "interface, LLR link: each symbol is M/8 words");
+        end
+        continue;
+      end
+      mismatch = 0;
+      first_slot = -1;
+      all_zero_entry = 1'b1;
+      events = 0;
+      best = -5;
+      for (int s = 0; s < m; s++) begin
+        int c;
+        logic [2:0] raw;
+        c = cnt[n * SLOTS + s];
+        events += c;
+        raw = rx_llr[i][s * 3 +: 3];
+        seen_v = raw[2] ? int'(raw) - 8 : int'(raw);
+        if (seen_v > best)
+          best = seen_v;
+        if (seen_v != table_entry(t, 0))
+          all_zero_entry = 1'b0;
+        if (seen_v != table_entry(t, (c > 7) ? 7 : c)) begin
+          mismatch++;
+          if (first_slot < 0)
+            first_slot = s;
+        end
+      end
+      if (sym_sig[n] > 0) begin
+        logic [2:0] raw_d;
+        int v_d;
+        raw_d = rx_llr[i][sym_data[n] * 3 +: 3];
+        v_d = raw_d[2] ? int'(raw_d) - 8 : int'(raw_d);
+        decoded_checked++;
+        if (v_d == best)
+          decoded_right++;
+      end
+      if (i < dump_symbols) begin
+        string line_seen;
+        string line_want;
+        line_seen = "";
+        line_want = "";
+        for (int s = 0; s < m; s++) begin
+          logic [2:0] raw;
+          int c;
+          raw = rx_llr[i][s * 3 +: 3];
+          c = cnt[n * SLOTS + s];
+          line_seen = {line_seen, $sformatf(" %2d", raw[2] ? int'(raw) - 8 : int'(raw))};
+          line_want = {line_want, $sformatf(" %2d", table_entry(t, (c > 7) ? 7 : c))};
+        end
+        $display("BENCH DUMP symbol %0d at %0.1f ns seen%s", n, rx_t0[i], line_seen);
+        $display("BENCH DUMP symbol %0d expected     %s", n, line_want);
+      end
+      if (mismatch > 0 && drop_ok && all_zero_entry && events > 0) begin
+        dropped_symbols++;
+        dropped_events += events;
+        continue;
+      end
+      if (mismatch > 0) begin
+        logic [2:0] raw;
+        bad++;
+        want_c = cnt[n * SLOTS + first_slot];
+        want_v = table_entry(t, (want_c > 7) ? 7 : want_c);
+        raw = rx_llr[i][first_slot * 3 +: 3];
+        seen_v = raw[2] ? int'(raw) - 8 : int'(raw);
+        if (shown < MAX_REPORTS) begin
+          shown++;
+          fail($sformatf("%s: symbol %0d (window %0d..%0d, arrived %0.1f ns) slot %0d: expected LLR %0d (count %0d, table %s%s, D %0d Gs %0d), seen %0d; %0d of %0d slots differ",
+                         what, n, wl_start[wi], wl_end[wi] - 1, rx_t0[i], first_slot, want_v, want_c,
+                         table_text(t), wl_fixed[wi] ? " FIXED" : "", wl_d[wi], wl_gs[wi], seen_v, mismatch, m),
+               "specification, Flux estimate and LLR table: the LLR of a data slot with c photons is llr[min(c, 7)] of its window's table");
+        end
+      end
+      if (lag_check) begin
+        real close_ns;
+        real lag_limit;
+        close_ns = ns_of_symbol(wl_end[wi]);
+        lag_limit = close_ns + real'(PACER_MARGIN_LSB) / LSB_PER_NS + 4400.0
+                    + real'(n - wl_start[wi]) * real'(m / 4) * core_period;
+        checks++;
+        if (rx_t0[i] > lag_limit) begin
+          bad++;
+          if (shown < MAX_REPORTS) begin
+            shown++;
+            fail($sformatf("%s: symbol %0d arrived at %0.1f ns, %0.1f ns after its window closed (limit %0.1f ns)",
+                           what, n, rx_t0[i], rx_t0[i] - close_ns, lag_limit - close_ns),
+                 "interface, Windows: with PACER set, windows close during photon gaps and their symbols are expanded");
+          end
+        end
+      end
+    end
+    checks++;
+    if (nrx < min_symbols)
+      fail($sformatf("%s: %0d symbols on the LLR link, expected at least %0d", what, nrx, min_symbols),
+           "interface, LLR link: every symbol number from the first expanded window onwards is sent, in order");
+    if (end_check) begin
+      if (cur_words != 0)
+        fail($sformatf("%s: the link stopped inside a symbol (%0d words)", what, cur_words),
+             "interface, LLR link: each valid word carries eight slots of one symbol");
+      if (nrx > 0 && wi < wl_end.size() && first_expanded + nrx != wl_end[wi])
+        fail($sformatf("%s: the LLR stream stopped at symbol %0d, inside window %0d..%0d",
+                       what, first_expanded + nrx, wl_start[wi], wl_end[wi] - 1),
+             "interface, Windows: a window is released to the expander as a whole");
+    end
+    $display("BENCH SUMMARY %s: %0d symbols checked, %0d bad, %0d dropped, decoded %0d of %0d with signal",
+             what, nrx, bad, dropped_symbols, decoded_right, decoded_checked);
+  endtask
+
+  event check_request;
+  event check_done;
+  string chk_what;
+  bit chk_end;
+  longint chk_min;
+  bit chk_drop;
+  bit chk_lag;
+
+  initial begin : check_server
+    forever begin
+      @(check_request);
+      check_stream_body(chk_what, chk_end, chk_min, chk_drop, chk_lag);
+      ->check_done;
+    end
+  end
+
+  task automatic check_stream(string what, bit end_check, longint min_symbols, bit drop_ok, bit lag_check);
+    chk_what = what;
+    chk_end = end_check;
+    chk_min = min_symbols;
+    chk_drop = drop_ok;
+    chk_lag = lag_check;
+    ->check_request;
+    @(check_done);
+  endtask
+
+  // STATUS HELPERS
+  task automatic read_status(output logic [15:0] st);
+    reg_read(REG_STATUS, st);
+  endtask
+
+  task automatic expect_status(string when, logic [15:0] st, logic [15:0] mask, logic [15:0] value);
+    checks++;
+    if ((st & mask) != (value & mask))
+      fail($sformatf("STATUS %s: 0x%04h, expected 0x%04h under mask 0x%04h", when, st, value, mask),
+           "interface, Status registers: STATUS bits");
+  endtask
+
+  task automatic expect_register(string name, logic [7:0] addr, longint expected, string rule);
+    logic [15:0] v;
+    reg_read(addr, v);
+    expect_equal(name, v, expected, rule);
+  endtask
+
+  task automatic check_track_registers(string when, real true_period, real tolerance_ppm);
+    logic [31:0] p;
+    logic [15:0] r0;
+    logic [15:0] r1;
+    logic [15:0] r2;
+    longint r;
+    real ideal;
+    real ppm;
+    reg_read32(REG_TRACK_P_LO, p);
+    reg_read(REG_TRACK_R_0, r0);
+    reg_read(REG_TRACK_R_1, r1);
+    reg_read(REG_TRACK_R_2, r2);
+    r = {r2[1:0], r1, r0};
+    ideal = 1152921504606846976.0 / real'(p);
+    checks++;
+    if (p == 0 || (real'(r) - ideal) > 1.0 || (ideal - real'(r)) > 1.0)
+      fail($sformatf("%s: TRACK_R %0d, TRACK_P 0x%08h gives round(2^60 / Pq) = %0.1f", when, r, p, ideal),
+           "specification, Formats: R = round(2^60 / Pq), recomputed at every window close");
+    ppm = (real'(p) / 1048576.0 - true_period) / true_period * 1.0e6;
+    $display("BENCH SUMMARY %s: TRACK_P %0.6f LSB, true %0.6f LSB (%0.2f ppm), TRACK_R %0d", when,
+             real'(p) / 1048576.0, true_period, ppm, r);
+    checks++;
+    if (ppm > tolerance_ppm || ppm < -tolerance_ppm)
+      fail($sformatf("%s: tracked slot period %0.6f LSB is %0.2f ppm from the true %0.6f LSB (bench limit %0.0f ppm)",
+                     when, real'(p) / 1048576.0, ppm, true_period, tolerance_ppm),
+           "requirements, Function: the delay-locked loop follows Doppler drift");
+  endtask
+
+  // Counters of a session, read after the photons stop.
+  logic [15:0] r_status;
+  logic [31:0] r_photons;
+  logic [15:0] r_late;
+  logic [15:0] r_drop_events;
+  logic [15:0] r_drop_symbols;
+  logic [15:0] r_link_drop;
+  logic [15:0] r_fill;
+  logic [15:0] r_llr_words;
+
+  task automatic read_counters(bit full);
+    read_status(r_status);
+    reg_read32(REG_PHOTONS_LO, r_photons);
+    reg_read(REG_LATE, r_late);
+    reg_read(REG_DROP_EVENTS, r_drop_events);
+    reg_read(REG_LINK_DROP, r_link_drop);
+    if (full) begin
+      reg_read(REG_DROP_SYMBOLS, r_drop_symbols);
+      reg_read(REG_LLR_WORDS, r_llr_words);
+    end
+    $display("BENCH SUMMARY counters: STATUS 0x%04h PHOTONS %0d (sent %0d) LATE %0d DROP_EVENTS %0d LINK_DROP %0d",
+             r_status, r_photons, photons_sent, r_late, r_drop_events, r_link_drop);
+  endtask
+
+  task automatic expect_clean_counters(string when);
+    expect_equal({when, ": PHOTONS against photon words sent"}, r_photons, photons_sent,
+                 "interface, Status registers: PHOTONS counts photons folded");
+    expect_equal({when, ": LATE"}, r_late, 0, "interface, Requests that meet: a photon is late only if its symbol lies in a closed window");
+    expect_equal({when, ": DROP_EVENTS"}, r_drop_events, 0, "interface, Requests that meet: event ring full");
+    expect_equal({when, ": LINK_DROP"}, r_link_drop, 0, "interface, Status registers: LINK_DROP counts words discarded after READY");
+    expect_status(when, r_status, 16'h0071, 16'h0001);
+  endtask
+
+  // Switch the pacer on behind the last photon, wait for the windows, then stop it.
+  task automatic flush_session(int control, longint needed, real timeout_ns, string what);
+    control_at(gen_end_t, control | CTL_PACER);
+    wait_symbols(needed, timeout_ns, what);
+    if ((control & CTL_PACER) == 0) begin
+      cfg_now(REG_CONTROL, 16'(control));
+      note_control(link_position_now(), control);
+    end
+  endtask
+
+  // TESTS
+  real steady_from_ns;
+  real steady_to_ns;
+
+  // rst_n falls twice. Outputs of the reset synchronizers start at 0 in a
+  // two-state simulation, so only the second fall reaches the flops behind
+  // clock gates that are off during reset.
+  task automatic start_up();
+    #(0.001);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    #(60);
+    mon_on = 1'b1;
+    #(140);
+    rst_n = 1'b1;
+    #(50);
+    rst_n = 1'b0;
+    #(150);
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    rst_rise_ns = $realtime;
+    reset_epoch = $floor((tdc_now() + real'(READY_CYCLES) * core_period * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
+    tap_at_reset = 1'b1;
+  endtask
+
+  // Full load with acquisition and tracking at the fastest slot rate that a set may load.
+  task automatic test_full_load(int m);
+    int w;
+    int slots;
+    int windows;
+    real delta;
+    real origin_true;
+    real symbol_lsb;
+    real rate;
+    real lost;
+    logic [15:0] v;
+    longint needed;
+    longint from_index;
+    longint to_index;
+    int control;
+    // At M = 64 the guard search needs a strong pulse and 256 symbols to
+    // find the gap reliably, so that run sends 8 signal photons per pulse.
+    w = (m == 16) ? 128 : 256;
+    slots = m + m / 4;
+    windows = (m == 16) ? 22 : 5;
+    symbol_lsb = real'(slots) * P_FULL;
+    flux_ns = (m == 16) ? 2.5 : 8.0;
+    flux_nbd = (96.0e6 * real'(slots) * P_FULL * 8.0e-12 - flux_ns) / real'(slots);
+    flux_nbg = flux_nbd;
+    tdc_offset = EPOCH_LSB - 45000.0 * LSB_PER_NS;
+    start_up();
+    delta = real'(2 + $urandom % (slots - 5)) + 0.05 + 0.2 * urand();
+    origin_true = tdc_offset + (ready_bound_ns() + 400.0) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+    session_begin(m, w, 3, PQ_FULL, control, 16'hF6, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
+    $display("BENCH NOTE %s: M %0d, grid offset %0.3f slots, %0.2f signal photons per pulse, %0.4f background per slot",
+             test_name, m, delta, flux_ns, flux_nbd);
+    gen_end_t = origin_true + real'(windows * w) * symbol_lsb;
+    photons_start();
+    needed = longint'((windows - 2) * w);
+    flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 80000.0, test_name);
+    #(3000);
+    read_counters(1'b1);
+    check_stream(test_name, 1'b1, needed, 1'b0, 1'b0);
+
+    from_index = (needed >= 4 * w) ? w : 0;
+    // The last window waits for the pacer, so the steady state ends one
+    // window earlier.
+    to_index = ((rx_llr.size() - w < needed - 2 * w) ? rx_llr.size() - w : needed - 2 * w);
+    if (rx_llr.size() > to_index) begin
+      steady_from_ns = rx_t0[from_index];
+      steady_to_ns = rx_t0[to_index];
+      rate = real'((to_index - from_index) * m) * core_period / (steady_to_ns - steady_from_ns);
+    end else begin
+      rate = 0.0;
+    end
+    reg_read(REG_ACQ_RESULT, v);
+    $display("BENCH SUMMARY %s: ACQ_RESULT guard start %0d, peak bin %0d (expected slot after the guard %0d)",
+             test_name, v[6:0], v[10:8], int'($floor(delta)));
+    lost = real'(photons_sent) - real'(r_photons) + real'(r_drop_events) + real'(r_late);
+    if (lost < 0.0)
+      lost = -lost;
+    if (m == 16) begin
+      $display("FIGURE llr_slots_per_cycle %0.4f", rate);
+      $display("FIGURE photons_lost %0d", longint'(lost));
+      $display("FIGURE steady_from_ns %0.0f", steady_from_ns);
+      $display("FIGURE steady_to_ns %0.0f", steady_to_ns);
+    end else begin
+      $display("BENCH SUMMARY %s: llr_slots_per_cycle %0.4f photons_lost %0d", test_name, rate, longint'(lost));
+    end
+    expect_true(rate >= 3.96, $sformatf("LLR slots per core cycle %0.4f over the steady state (%0.0f to %0.0f ns), goal 3.96",
+                                        rate, steady_from_ns, steady_to_ns),
+                "requirements, Function: slot throughput is lanes x 115.2 M slots/s, up to the link's 460.8 M");
+    expect_true(lost == 0.0, $sformatf("photons lost %0.0f (sent %0d, PHOTONS %0d, DROP_EVENTS %0d, LATE %0d)",
+                                      lost, photons_sent, r_photons, r_drop_events, r_late),
+                "requirements, Function: the core takes one photon per cycle, sustained");
+    expect_equal("DROP_SYMBOLS", r_drop_symbols, 0, "interface, Requests that meet: event ring full");
+    expect_equal("LINK_DROP", r_link_drop, 0, "interface, Status registers: LINK_DROP");
+    expect_status("after full load", r_status, 16'h007D, 16'h000D);
+    expect_equal("LLR_WORDS against words seen", r_llr_words, rx_words_session & 16'hFFFF,
+                 "interface, Status registers: LLR_WORDS counts LLR words sent");
+    expect_true(decoded_checked > 0 && real'(decoded_right) >= 0.95 * real'(decoded_checked),
+                $sformatf("decoded symbols: the data slot holds the largest LLR in %0d of %0d symbols with signal",
+                          decoded_right, decoded_checked),
+                "requirements, Function: the chip is a PPM demapper");
+  endtask
+
+  task automatic test_partial();
+    int control;
+    real origin_true;
+    real t_gap;
+    longint resume;
+    longint stop;
+    longint needed;
+    real symbol_lsb;
+    symbol_lsb = 20.0 * P_FULL;
+    flux_ns = 0.25;
+    flux_nbd = (10.0e6 * symbol_lsb * 8.0e-12 - flux_ns) / 20.0;
+    flux_nbg = flux_nbd;
+    tdc_offset = 1000000.0;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_PACER;
+    session_begin(16, 128, 3, PQ_FULL, control, 16'h06, 24'd0, origin_true, ready_bound_ns());
+
+    // gaps of 0.5, 1, 2 and 60 symbols, then one of 200 us
+    gap_lo.push_back(sym_start(420) + 0.25 * symbol_lsb);
+    gap_hi.push_back(sym_start(420) + 0.75 * symbol_lsb);
+    gap_lo.push_back(sym_start(440));
+    gap_hi.push_back(sym_start(441));
+    gap_lo.push_back(sym_start(460));
+    gap_hi.push_back(sym_start(462));
+    gap_lo.push_back(sym_start(480));
+    gap_hi.push_back(sym_start(540));
+    t_gap = sym_start(640);
+    gap_lo.push_back(t_gap);
+    gap_hi.push_back(t_gap + 200000.0 * LSB_PER_NS);
+    resume = 640 + longint'($ceil(200000.0 * LSB_PER_NS / symbol_lsb));
+    stop = (resume / 128 + 3) * 128;
+    gen_end_t = sym_start(stop);
+    control_at(sym_start(192), control | CTL_FREEZE);
+    photons_start();
+    wait_until_ns(tdc_to_ns(sym_start(700)));
+    needed = stop;
+    wait_symbols(needed, tdc_to_ns(gen_end_t) - $realtime + 12000.0, "partial");
+    cfg_now(REG_CONTROL, 16'(control | CTL_FREEZE) & ~16'(CTL_PACER));
+    note_control(link_position_now(), (control | CTL_FREEZE) & ~CTL_PACER);
+    #(6000);
+    read_counters(1'b0);
+    check_stream("partial", 1'b1, needed, 1'b0, 1'b1);
+    expect_clean_counters("partial");
+    expect_status("partial", r_status, 16'h000E, 16'h000E);
+  endtask
+
+  task automatic test_idle();
+    int control;
+    real origin_true;
+    logic [15:0] v;
+    tdc_offset = EPOCH_LSB - 12000.0 * LSB_PER_NS;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + 400.0) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+    session_begin(16, 128, 3, PQ_FULL, control, 16'hF6, 24'd0, origin_true, ready_bound_ns());
+    #(25000);
+    read_status(v);
+    expect_status("idle", v, 16'h03FF, 16'h0003);
+    expect_register("WINDOWS idle", REG_WINDOWS, 0, "interface, Windows: no window closes without photons or PACER");
+    expect_register("PHOTONS_LO idle", REG_PHOTONS_LO, 0, "interface, Status registers: PHOTONS");
+    expect_register("LATE idle", REG_LATE, 0, "interface, Status registers: LATE");
+    expect_register("DROP_EVENTS idle", REG_DROP_EVENTS, 0, "interface, Status registers: DROP_EVENTS");
+    expect_register("LINK_DROP idle", REG_LINK_DROP, 0, "interface, Status registers: LINK_DROP");
+    expect_register("FILL idle", REG_FILL, 0, "interface, Status registers: FILL");
+    expect_register("LLR_WORDS idle", REG_LLR_WORDS, 0, "interface, Status registers: LLR_WORDS");
+    expect_register("SYMBOL_LO idle", REG_SYMBOL_LO, 0, "interface, Windows: symbols are numbered from 0 at ORIGIN");
+    expect_register("CYCLE reset value", REG_CYCLE, 16'h43D1, "interface, Configuration registers: CYCLE resets to 0x43D1");
+    expect_register("FORMAT read back", REG_FORMAT, 16'h0300, "interface, Configuration registers: configuration registers read their contents");
+    check_track_registers("idle", P_FULL, 0.001);
+    expect_equal("LLR words while idle", rx_words_session, 0, "interface, LLR link: the link is invalid until the first expanded window");
+  endtask
+
+  task automatic test_exact();
+    int control;
+    real origin_true;
+    logic [23:0] t1;
+    logic [23:0] t2;
+    logic [15:0] v;
+    logic [24:0] last_est;
+    longint pq;
+    pq = longint'(230.75 * 1048576.0);
+    t1 = counting_table(1'b0);
+    t2 = counting_table(1'b1);
+    tdc_offset = 3000000.0;
+    random_idle = 1'b1;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED | CTL_PACER;
+    session_begin(32, 128, 5, pq, control, 0, t1, origin_true, ready_bound_ns());
+    bin_exact = 1'b1;
+    build_mode = BUILD_COUNTS;
+    table_at(sym_start(192), t2);
+    control_at(sym_start(320), CTL_ENABLE | CTL_PACER);
+    gen_end_t = sym_start(256);
+    photons_start();
+    wait_until_ns(tdc_to_ns(sym_start(250)));
+    // switch to Poisson photons for the estimated windows
+    build_mode = BUILD_POISSON;
+    gen_end_t = sym_start(1024);
+    wait_symbols(1024, tdc_to_ns(sym_start(1024)) - $realtime + 20000.0, "exact");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE));
+    note_control(link_position_now(), CTL_ENABLE);
+    #(12000);
+    read_counters(1'b0);
+    check_stream("exact", 1'b1, 1024, 1'b0, 1'b0);
+    expect_clean_counters("exact");
+    expect_register("WINDOWS after exact", REG_WINDOWS, rx_llr.size() / 128,
+                    "interface, Status registers: WINDOWS counts windows closed");
+    compute_windows(1024);
+    last_est = flux_table(wl_d[7], wl_gs[7], 32, 128, 5);
+    reg_read(REG_STAT_TABLE_LO, v);
+    expect_equal("TABLE_LO status after the last window", v, last_est[15:0], "interface, Status registers: TABLE is the table of the last window estimated");
+    reg_read(REG_STAT_TABLE_HI, v);
+    expect_equal("TABLE_HI status after the last window", v, last_est[23:16], "interface, Status registers: TABLE is the table of the last window estimated");
+  endtask
+
+  task automatic test_config();
+    int control;
+    real origin_true;
+    real x;
+    real tb;
+    longint pq_new;
+    longint origin_new;
+    logic [15:0] st;
+    logic [15:0] v;
+    real gap_start;
+    longint first_w1;
+    longint near_end;
+    tdc_offset = 9000000.0;
+    random_idle = 1'b1;
+    bin_exact = 1'b1;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_PACER;
+    session_begin(16, 128, 4, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns());
+    flux_nbd = 0.03;
+    flux_nbg = 0.03;
+
+    // window 1: FORMAT and APPLY, then a shadow write that must not count
+    first_w1 = 128 + 20 + $urandom % 80;
+    x = sym_start(first_w1) + 37.0;
+    cfg_at(x, REG_FORMAT, 16'h0610);
+    cfg_at(x, REG_APPLY, 16'h0000);
+    cfg_at(x + 500.0, REG_FORMAT, 16'h0101);
+    seg_t0[1] = sym_start(256);
+    seg_count = 2;
+    seg_n0[1] = 256;
+    seg_m[1] = 16;
+    seg_w[1] = 256;
+    seg_scale[1] = 6;
+    seg_pq[1] = seg_pq[0];
+    seg_p[1] = seg_p[0];
+    seg_acq[1] = 1'b0;
+
+    // window 256..511: two APPLYs, the second one a few photons before the swap
+    x = sym_start(256 + 10 + $urandom % 100);
+    cfg_at(x, REG_FORMAT, 16'h0320);
+    cfg_at(x, REG_APPLY, 16'h0000);
+    near_end = 509;
+    x = sym_start(near_end);
+    cfg_at(x, REG_FORMAT, 16'h0200);
+    cfg_at(x, REG_APPLY, 16'h0000);
+    seg_count = 3;
+    seg_n0[2] = 512;
+    seg_t0[2] = seg_t0[1] + 256.0 * 20.0 * P_FULL;
+    seg_m[2] = 16;
+    seg_w[2] = 128;
+    seg_scale[2] = 2;
+    seg_pq[2] = seg_pq[0];
+    seg_p[2] = seg_p[0];
+    seg_acq[2] = 1'b0;
+
+    // refused sets in window 512..639
+    cfg_at(sym_start(530), REG_FORMAT, 16'h0003);
+    cfg_at(sym_start(530), REG_APPLY, 16'h0000);
+    cfg_at(sym_start(560), REG_FORMAT, 16'h0030);
+    cfg_at(sym_start(560), REG_APPLY, 16'h0000);
+    cfg_at(sym_start(590), REG_FORMAT, 16'h0200);
+    cfg_at(sym_start(590), REG_PERIOD_LO, 16'h3FFF);
+    cfg_at(sym_start(590), REG_PERIOD_HI, 16'h0D90);
+    cfg_at(sym_start(590), REG_APPLY, 16'h0000);
+
+    // live registers in window 640..767: FIXED with a table, GAIN and CYCLE
+    table_at(sym_start(645), counting_table(1'b0));
+    control_at(sym_start(650), control | CTL_FIXED);
+    cfg_at(sym_start(660), REG_GAIN, 16'h0055);
+    cfg_at(sym_start(670), REG_CYCLE, 16'h43D1);
+
+    // M and P change at symbol 768 behind a photon gap that the pacer closes
+    pq_new = longint'(230.25 * 1048576.0);
+    tb = seg_t0[2] + 256.0 * 20.0 * P_FULL;
+    origin_new = longint'($floor(tb - 768.0 * 40.0 * 230.25 - epoch_base * EPOCH_LSB + 0.5));
+    x = sym_start(700);
+    cfg_at(x, REG_FORMAT, 16'h0501);
+    cfg_at(x, REG_PERIOD_LO, pq_new[15:0]);
+    cfg_at(x, REG_PERIOD_HI, pq_new[31:16]);
+    cfg_at(x, REG_ORIGIN_LO, origin_new[15:0]);
+    cfg_at(x, REG_ORIGIN_MID, origin_new[31:16]);
+    cfg_at(x, REG_ORIGIN_HI, {8'd0, origin_new[39:32]});
+    cfg_at(x, REG_APPLY, 16'h0000);
+    gap_start = tb - 200.0;
+    gap_lo.push_back(gap_start);
+    gap_hi.push_back(tb + real'(PACER_MARGIN_LSB) + 12000.0);
+    seg_count = 4;
+    seg_n0[3] = 768;
+    seg_t0[3] = tb;
+    seg_m[3] = 32;
+    seg_w[3] = 128;
+    seg_scale[3] = 5;
+    seg_pq[3] = pq_new;
+    seg_p[3] = real'(pq_new) / 1048576.0;
+    seg_acq[3] = 1'b0;
+    control_at(sym_start(800), control);
+    gen_end_t = sym_start(1024);
+    photons_start();
+
+    // STATUS before and after the refused sets
+    wait_until_ns(tdc_to_ns(sym_start(330)));
+    read_status(st);
+    expect_status("before the refused sets", st, 16'h0010, 16'h0000);
+    wait_until_ns(tdc_to_ns(sym_start(600)));
+    read_status(st);
+    expect_status("after the refused sets", st, 16'h0010, 16'h0010);
+
+    wait_symbols(1024, tdc_to_ns(sym_start(1024)) - $realtime + 20000.0, "config");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE));
+    note_control(link_position_now(), CTL_ENABLE);
+    #(12000);
+    reg_read(REG_FORMAT, v);
+    expect_equal("FORMAT read back", v, 16'h0501, "interface, Configuration registers: configuration registers read their shadow contents");
+    read_counters(1'b0);
+    check_stream("config", 1'b1, 1024, 1'b0, 1'b0);
+    expect_equal("config: PHOTONS against photon words sent", r_photons, photons_sent, "interface, Status registers: PHOTONS");
+    expect_equal("config: LATE", r_late, 0, "interface, Windows: a pending set loads at a window boundary");
+  endtask
+
+  task automatic test_overflow();
+    int control;
+    real origin_true;
+    real tb;
+    longint pq;
+    pq = 64'(880) << 20;
+    tdc_offset = 2000000.0;
+    bin_exact = 1'b1;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED | CTL_PACER;
+    session_begin(16, 512, 0, pq, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    flux_ns = 3.0;
+    flux_nbd = (96.0e6 * 20.0 * 880.0 * 8.0e-12 - flux_ns) / 16.0;
+    flux_nbg = 0.0;
+    tb = origin_true + 512.0 * 20.0 * 880.0;
+    cfg_at(sym_start(400), REG_FORMAT, 16'h0000);
+    cfg_at(sym_start(400), REG_APPLY, 16'h0000);
+    seg_count = 2;
+    seg_n0[1] = 512;
+    seg_t0[1] = tb;
+    seg_m[1] = 16;
+    seg_w[1] = 128;
+    seg_scale[1] = 0;
+    seg_pq[1] = pq;
+    seg_p[1] = 880.0;
+    seg_acq[1] = 1'b0;
+    gen_end_t = tb + 256.0 * 20.0 * 880.0;
+    photons_start();
+    wait_symbols(512 + 256, tdc_to_ns(gen_end_t) - $realtime + 30000.0, "overflow");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE | CTL_FIXED));
+    note_control(link_position_now(), CTL_ENABLE | CTL_FIXED);
+    #(6000);
+    read_counters(1'b1);
+    reg_read(REG_FILL, r_fill);
+    check_stream("overflow", 1'b1, 512 + 256, 1'b1, 1'b0);
+    expect_true(dropped_symbols > 0, "no symbol lost its events although the ring was overfilled",
+                "specification, Window sizes: 6,144 events");
+    expect_equal("DROP_SYMBOLS against symbols seen without their events", r_drop_symbols, dropped_symbols,
+                 "interface, Requests that meet: a symbol's events are stored only if, at its first event, 64 entries are free");
+    expect_equal("DROP_EVENTS against the events of those symbols", r_drop_events, dropped_events,
+                 "interface, Requests that meet: all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW)");
+    expect_status("after overflow", r_status, 16'h0020, 16'h0020);
+    expect_equal("overflow: PHOTONS against photon words sent", r_photons, photons_sent, "interface, Status registers: PHOTONS");
+    expect_equal("overflow: LATE", r_late, 0, "interface, Status registers: LATE");
+    expect_equal("overflow: FILL after the drain", r_fill, 0, "interface, Status registers: FILL");
+  endtask
+
+  // A short open-loop session with a counting table, checked slot by slot.
+  task automatic quick_session(real first_word_ns);
+    real origin_true;
+    origin_true = tdc_offset + (first_word_ns + PHOTON_LEAD_NS) * LSB_PER_NS;
+    session_begin(16, 128, 0, PQ_FULL, CTL_ENABLE | CTL_FIXED | CTL_PACER, 0,
+                  counting_table(1'b0), origin_true, first_word_ns);
+    build_mode = BUILD_POISSON;
+    bin_exact = 1'b1;
+    flux_ns = 1.2;
+    flux_nbd = 0.03;
+    flux_nbg = 0.03;
+    gen_end_t = sym_start(256);
+    photons_start();
+  endtask
+
+  task automatic junk_words(real from_ns, real to_ns, logic [15:0] marker);
+    real t;
+    t = from_ns;
+    while (t < to_ns) begin
+      cfg_now(REG_CYCLE, marker, t);
+      raw_word.push_back({2'd1, 24'($urandom)});
+      raw_after.push_back(t);
+      t = t + 2.0 * TAG_PERIOD_NS;
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] st;
+    logic [15:0] v;
+    real phase;
+    real restart_ns;
+    tdc_offset = 5000000.0;
+    random_idle = 1'b1;
+    start_up();
+
+    // rst_n alone in mid-traffic, words before READY discarded
+    quick_session(ready_bound_ns());
+    wait_until_ns(tdc_to_ns(sym_start(160)));
+    pulse_rst(100.0);
+    check_stream("resets: session cut by rst_n", 1'b0, 0, 1'b0, 1'b0);
+    link_flush();
+    junk_words($realtime, rst_rise_ns + 480.0 * core_period, 16'h005A);
+    quick_session(ready_bound_ns());
+
+    // trst_n alone in mid-traffic, then a TAP access at once
+    wait_until_ns(tdc_to_ns(sym_start(120)));
+    pulse_trst(100.0);
+    read_idcode("right after trst_n");
+    wait_symbols(256, 40000.0, "resets: session across trst_n");
+    reg_read(REG_CYCLE, v);
+    expect_equal("CYCLE after words sent before READY", v, 16'h43D1,
+                 "interface, Resets: a word that arrives before READY is discarded, configuration words too");
+    read_counters(1'b0);
+    check_stream("resets: session across trst_n", 1'b0, 256, 1'b0, 1'b0);
+    expect_clean_counters("resets: after rst_n and trst_n");
+
+    // tag_clk stopped: the link domain stays in reset alone
+    tag_run = 1'b0;
+    #(500);
+    pulse_rst(100.0);
+    check_stream("resets: session cut by rst_n with tag_clk stopped", 1'b0, 0, 1'b0, 1'b0);
+    link_flush();
+    wait_until_ns(ready_bound_ns() + 500.0);
+    read_status(st);
+    expect_status("tag_clk stopped after rst_n", st, 16'h03FF, 16'h0000);
+    tag_run = 1'b1;
+    @(posedge tag_clk);
+    restart_ns = $realtime;
+    quick_session(restart_ns + 64.0 * TAG_PERIOD_NS);
+    wait_symbols(256, 40000.0, "resets: session after tag_clk restarts");
+
+    // rst_n alone at minimum length at a random point
+    wait_until_ns($realtime + 200.0 + 4000.0 * urand());
+    pulse_rst(100.0);
+    check_stream("resets: session after tag_clk restart, cut by rst_n", 1'b0, 256, 1'b0, 1'b0);
+    link_flush();
+    quick_session(ready_bound_ns());
+
+    // trst_n alone at minimum length inside a register read
+    wait_until_ns(tdc_to_ns(sym_start(100)));
+    phase = 100.0 + 2000.0 * urand();
+    fork
+      begin
+        #(phase);
+        pulse_trst(100.0);
+      end
+    join_none
+    tap_check_capture = 1'b0;
+    reg_read(REG_PHOTONS_LO, v);
+    tap_check_capture = 1'b1;
+    wait_until_ns($realtime + 200.0);
+    tap_reset();
+    read_idcode("after trst_n inside a read");
+    wait_symbols(256, 40000.0, "resets: session across trst_n in a read");
+    check_stream("resets: session across trst_n in a read", 1'b0, 256, 1'b0, 1'b0);
+
+    // rst_n and trst_n together at minimum length
+    phase = 60.0 * urand();
+    fork
+      pulse_rst(100.0);
+      begin
+        #(phase);
+        pulse_trst(100.0);
+      end
+    join
+    check_stream("resets: session cut by rst_n and trst_n", 1'b0, 0, 1'b0, 1'b0);
+    link_flush();
+    read_idcode("after rst_n and trst_n together");
+    quick_session(ready_bound_ns());
+    wait_symbols(256, 40000.0, "resets: session after rst_n and trst_n");
+    check_stream("resets: session after rst_n and trst_n", 1'b0, 256, 1'b0, 1'b0);
+
+    // rst_n across the link FIFO write, swept against both clocks
+    for (int i = 0; i < 5; i++) begin
+      link_flush();
+      junk_words($realtime, $realtime + 400.0, 16'h00A5);
+      #(200);
+      @(posedge tag_clk);
+      #(-0.8 + 0.4 * real'(i) + 0.8);
+      pulse_rst(100.0 + 1.9 * real'(i));
+      link_flush();
+      junk_words($realtime, rst_rise_ns + 480.0 * core_period, 16'h005A);
+      cfg_now(REG_TABLE_LO, 16'h0100 + 16'(i), ready_bound_ns());
+      wait_until_ns(ready_bound_ns() + 200.0);
+      reg_read(REG_TABLE_LO, v);
+      expect_equal($sformatf("sweep %0d: word at the first tag_clk edge after the READY bound", i), v, 16'h0100 + i,
+                   "interface, Resets: READY rises at most 560 core cycles after rst_n rises");
+      reg_read(REG_CYCLE, v);
+      expect_equal($sformatf("sweep %0d: CYCLE after words around the reset", i), v, 16'h43D1,
+                   "interface, Resets: a word that arrives before READY is discarded");
+    end
+    link_flush();
+    quick_session($realtime + 100.0);
+    wait_symbols(256, 40000.0, "resets: session after the sweep");
+    read_counters(1'b0);
+    check_stream("resets: session after the sweep", 1'b0, 256, 1'b0, 1'b0);
+    expect_clean_counters("resets: after the sweep");
+  endtask
+
+  task automatic test_mbist();
+    logic [15:0] st;
+    logic [9:0] ms;
+    logic [63:0] d;
+    real t_start;
+    real march_ns;
+    march_ns = real'(MBIST_CYCLES) * core_period;
+    tdc_offset = 4000000.0;
+    start_up();
+
+    // TAP: IDCODE after Test-Logic-Reset, BYPASS and unlisted codes
+    read_idcode("after trst_n");
+    tap_ir(IR_BYPASS);
+    tap_dr(16, 64'h0000_0000_0000_B5A3, d);
+    expect_equal("BYPASS shifts through one flop", d[15:0], 16'h6B46, "interface, Test access port: BYPASS is 1 bit");
+    tap_ir(4'h7);
+    tap_dr(8, 64'h0000_0000_0000_00C3, d);
+    expect_equal("unlisted code 0x7 selects BYPASS", d[7:0], 8'h86, "interface, Test access port: every code that the table does not list selects BYPASS");
+    tap_ir(4'h0);
+    tap_dr(8, 64'h0000_0000_0000_0055, d);
+    expect_equal("unlisted code 0x0 selects BYPASS", d[7:0], 8'hAA, "interface, Test access port: every code that the table does not list selects BYPASS");
+    tap_ir(IR_IDCODE);
+    read_idcode("selected by instruction");
+    checks++;
+    if (tdo !== 1'b1)
+      fail("tdo driven outside Shift-IR and Shift-DR", "interface, Pins: tdo is high impedance outside Shift-IR and Shift-DR");
+
+    // configuration kept over a run
+    wait_until_ns(ready_bound_ns());
+    cfg_now(REG_TABLE_LO, 16'h1357, ready_bound_ns());
+    #(500);
+
+    // run with tag_clk stopped, trst_n and a second start during the March
+    tag_run = 1'b0;
+    #(200);
+    mbist_start();
+    t_start = $realtime;
+    read_status(st);
+    expect_status("during MBIST", st, 16'h0380, 16'h0080);
+    pulse_trst(100.0);
+    read_idcode("after trst_n during MBIST");
+    mbist_start();
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS during the run after trst_n", ms[0], 0, "interface, Memory BIST: trst_n does not affect a run");
+    wait_until_ns(t_start + 0.85 * march_ns);
+    read_status(st);
+    expect_status("MBIST still running before 10,246 cycles", st, 16'h0180, 16'h0080);
+    wait_until_ns(t_start + march_ns + 2000.0);
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS 2 us after 10,246 cycles", ms, 10'h001, "interface, Memory BIST: MBIST_BUSY is high for 10,246 cycles; a new MBIST_START during a run is ignored");
+    while (ms[0] == 1'b0 && $realtime < t_start + 3.0 * march_ns)
+      mbist_status(ms);
+    $display("BENCH SUMMARY mbist: MBIST_STATUS 0x%03h at %0.1f us after MBIST_START (10,246 cycles are %0.1f us)",
+             ms, ($realtime - t_start) / 1000.0, march_ns / 1000.0);
+    expect_equal("MBIST_STATUS at the end of the run", ms, 10'h001, "interface, Memory BIST: MBIST_DONE set, MBIST_FAIL and MBIST_MAP 0 on good macros");
+    read_status(st);
+    expect_status("after MBIST", st, 16'h0386, 16'h0100);
+    expect_register("MBIST_MAP", REG_MBIST_MAP, 0, "interface, Memory BIST: MBIST_MAP gives the failing macros");
+    expect_register("TABLE_LO kept over MBIST", REG_TABLE_LO, 16'h1357, "interface, Memory BIST: the configuration registers keep their values");
+
+    // traffic after the run, tag_clk back
+    tag_run = 1'b1;
+    #(1000);
+    read_status(st);
+    expect_status("after MBIST with tag_clk running again", st, 16'h0387, 16'h0101);
+    quick_session($realtime + 50.0);
+    wait_symbols(256, 40000.0, "mbist: session after the run");
+    read_counters(1'b0);
+    check_stream("mbist: session after the run", 1'b0, 256, 1'b0, 1'b0);
+    expect_clean_counters("mbist: after the run");
+
+    // rst_n alone after MBIST, then traffic
+    pulse_rst(100.0);
+    check_stream("mbist: session cut by rst_n", 1'b0, 0, 1'b0, 1'b0);
+    link_flush();
+    quick_session(ready_bound_ns());
+    wait_symbols(256, 40000.0, "mbist: session after rst_n");
+    read_counters(1'b0);
+    check_stream("mbist: session after rst_n", 1'b0, 256, 1'b0, 1'b0);
+    expect_clean_counters("mbist: after rst_n");
+    expect_status("MBIST bits after rst_n", r_status, 16'h0380, 16'h0000);
+
+    // rst_n during a run ends it with MBIST_DONE at 0
+    link_flush();
+    mbist_start();
+    #(8000);
+    pulse_rst(100.0);
+    check_stream("mbist: session cut by rst_n", 1'b0, 0, 1'b0, 1'b0);
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS after rst_n during a run", ms, 10'h000, "interface, Memory BIST: rst_n during a run ends it and leaves MBIST_DONE at 0");
+    quick_session(ready_bound_ns());
+    wait_symbols(256, 40000.0, "mbist: session after rst_n during a run");
+    read_status(st);
+    expect_status("after rst_n during a run", st, 16'h0380, 16'h0000);
+    check_stream("mbist: session after rst_n during a run", 1'b0, 256, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_acquire();
+    int control;
+    real delta;
+    real origin_true;
+    real symbol_lsb;
+    logic [15:0] v;
+    longint pq;
+    int g;
+    int h;
+    pq = 64'(230) << 20;
+    symbol_lsb = 40.0 * 230.0;
+    flux_ns = 3.5;
+    flux_nbd = (60.0e6 * symbol_lsb * 8.0e-12 - flux_ns) / 40.0;
+    flux_nbg = flux_nbd;
+    tdc_offset = 7000000.0;
+    start_up();
+    delta = real'(2 + $urandom % 36) + 0.05 + 0.2 * urand();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+    session_begin(32, 128, 3, pq, control, 16'hF6, 24'd0, origin_true, ready_bound_ns(), delta * 230.0);
+    drift_per_symbol = 4.0e-6 / 768.0;
+    $display("BENCH NOTE acquire: grid offset %0.3f slots, drift to +4 ppm over 768 symbols", delta);
+    gen_end_t = sym_start(768);
+    photons_start();
+    flush_session(control, 512, tdc_to_ns(sym_start(768)) - $realtime + 40000.0, "acquire");
+    #(3000);
+    read_counters(1'b0);
+    check_stream("acquire", 1'b1, 512, 1'b0, 1'b0);
+    expect_clean_counters("acquire");
+    expect_status("acquire", r_status, 16'h000E, 16'h000E);
+    reg_read(REG_ACQ_RESULT, v);
+    g = v[6:0];
+    h = v[10:8];
+    $display("BENCH SUMMARY acquire: ACQ_RESULT guard start %0d, peak bin %0d", g, h);
+    expect_equal("ACQ_RESULT: slot after the guard gap", (g + 8) % 40, int'($floor(delta)),
+                 "specification, Acquisition search: the slot after the guard gap becomes slot 0");
+    expect_true(h >= 3 && h <= 6, $sformatf("ACQ_RESULT peak bin %0d for pulses 0.45 to 0.85 of a slot into the initial grid", h),
+                "specification, Acquisition search: the peak bin h is the b with the largest Z[b]");
+    check_track_registers("acquire", period_of(767), 60.0);
+  endtask
+
+  task automatic test_gap();
+    int control;
+    real origin_true;
+    real symbol_lsb;
+    symbol_lsb = 20.0 * P_FULL;
+    flux_ns = 1.5;
+    flux_nbd = (50.0e6 * symbol_lsb * 8.0e-12 - flux_ns) / 20.0;
+    flux_nbg = flux_nbd;
+    tdc_offset = 6000000.0;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_PACER;
+    session_begin(16, 256, 3, PQ_FULL, control, 16'h06, 24'd0, origin_true, ready_bound_ns());
+    gap_lo.push_back(sym_start(700));
+    gap_hi.push_back(sym_start(700) + 40000.0 * LSB_PER_NS);
+    gen_end_t = sym_start(2304);
+    photons_start();
+    wait_symbols(2304, tdc_to_ns(gen_end_t) - $realtime + 15000.0, "gap");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE | CTL_TRACK));
+    note_control(link_position_now(), CTL_ENABLE | CTL_TRACK);
+    #(6000);
+    read_counters(1'b0);
+    check_stream("gap", 1'b1, 2304, 1'b0, 1'b1);
+    expect_clean_counters("gap");
+  endtask
+
+  // HISTOGRAM PLANS
+  // Each window holds exactly D = 4 Gs + Ds photons in data slots and Gs in
+  // guard slots. With scale 7 one count more or less anywhere in the window
+  // changes llr[0], which every empty slot shows.
+  task automatic plan_entry(longint n, int s, real position, real release_at, int gap, bit fold);
+    real t;
+    int i;
+    t = sym_start(n) + (real'(s) + position) * P_FULL;
+    i = pl_t.size();
+    while (i > 0 && pl_t[i - 1] > t)
+      i--;
+    pl_t.insert(i, t);
+    pl_rel.insert(i, (release_at > t) ? release_at : t);
+    pl_gap.insert(i, gap);
+    pl_fold.insert(i, fold);
+    pl_n.insert(i, n);
+  endtask
+
+  function automatic real bin_centre(int b);
+    return (real'(b) + 0.5) / 8.0;
+  endfunction
+
+  task automatic plan_window_body(longint k, bit burst_at_end, bit late_at_end, int gs_target, int ds_target);
+    longint a;
+    int d;
+    int gs;
+    real t_next;
+    real t;
+    real rel;
+    a = 128 * k;
+    d = 0;
+    gs = 0;
+    plan_entry(a, 0, bin_centre(0), 0.0, 0, 1'b1);
+    d++;
+    for (int i = 0; i < 6; i++)
+      plan_entry(a + 10, 5, bin_centre(2), 0.0, 0, 1'b1);
+    d += 6;
+    for (int i = 0; i < 5; i++)
+      plan_entry(a + 20, 7, bin_centre(2 + i % 2) + 0.001 * real'(i), 0.0, 0, 1'b1);
+    d += 5;
+    for (int i = 0; i < 4; i++)
+      plan_entry(a + 30, 9, bin_centre(4), 0.0, 1, 1'b1);
+    d += 4;
+    for (int i = 0; i < 4; i++)
+      plan_entry(a + 40, 3, bin_centre(6), 0.0, 2, 1'b1);
+    d += 4;
+    rel = sym_start(a + 53) + (11.0 + bin_centre(1)) * P_FULL;
+    for (int i = 0; i < 4; i++)
+      plan_entry(a + 50 + i, 11, bin_centre(1), rel, 0, 1'b1);
+    d += 4;
+    for (int i = 0; i < 5; i++)
+      plan_entry(a + 60, 17, bin_centre(5), 0.0, 0, 1'b1);
+    gs += 5;
+    if (burst_at_end) begin
+      t_next = sym_start(a + 128) + bin_centre(0) * P_FULL;
+      for (int b = 0; b < 6; b++)
+        plan_entry(a + 127, 0, bin_centre(b), t_next, 0, 1'b1);
+      plan_entry(a + 127, 0, bin_centre(0) + 0.01, t_next, 0, 1'b1);
+      d += 7;
+    end
+    if (late_at_end) begin
+      t = sym_start(a + 127) + (8.0 + bin_centre(3)) * P_FULL;
+      plan_entry(a + 127, 8, bin_centre(3), t + 1500.0 * LSB_PER_NS, 0, 1'b0);
+    end
+    while (d < 4 * gs_target + ds_target) begin
+      plan_entry(a + 1 + $urandom % 126, $urandom % 16, (real'($urandom % 8) + 0.2 + 0.6 * urand()) / 8.0, 0.0, 0, 1'b1);
+      d++;
+    end
+    while (gs < gs_target) begin
+      plan_entry(a + 1 + $urandom % 126, 16 + $urandom % 4, (real'($urandom % 8) + 0.2 + 0.6 * urand()) / 8.0, 0.0, 0, 1'b1);
+      gs++;
+    end
+  endtask
+
+  event plan_request;
+  event plan_done;
+  longint pw_k;
+  bit pw_burst;
+  bit pw_late;
+  int pw_gs;
+  int pw_ds;
+
+  initial begin : plan_server
+    forever begin
+      @(plan_request);
+      plan_window_body(pw_k, pw_burst, pw_late, pw_gs, pw_ds);
+      ->plan_done;
+    end
+  end
+
+  task automatic plan_window(longint k, bit burst_at_end, bit late_at_end, int gs_target, int ds_target);
+    pw_k = k;
+    pw_burst = burst_at_end;
+    pw_late = late_at_end;
+    pw_gs = gs_target;
+    pw_ds = ds_target;
+    ->plan_request;
+    @(plan_done);
+  endtask
+
+  task automatic test_histogram();
+    int control;
+    real origin_true;
+    logic [15:0] v;
+    longint planned;
+    tdc_offset = 8000000.0;
+    bin_exact = 1'b1;
+    start_up();
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_PACER;
+    session_begin(16, 128, 7, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    for (int k = 0; k < 6; k++)
+      plan_window(k, k != 3, k == 3, 48 + k % 3, (k % 2 == 0) ? 2 : 3);
+    plan_entry(768, 0, bin_centre(0), 0.0, 0, 1'b1);
+    planned = pl_t.size();
+    gen_end_t = sym_start(770);
+    photons_start();
+    wait_until_ns(tdc_to_ns(sym_start(4 * 128 + 60)));
+    reg_read(REG_LATE, v);
+    expect_equal("LATE after a photon held past its window's close", v, 1,
+                 "interface, Requests that meet: a photon whose symbol lies in a closed window is counted in LATE");
+    while (photons_sent < planned)
+      @(posedge tag_clk);
+
+    // rst_n during the estimator pass of the window that the last photon closed
+    #(80.0 * core_period);
+    pulse_rst(100.0);
+    check_stream("histogram: session cut during an estimator pass", 1'b0, 512, 1'b0, 1'b0);
+    link_flush();
+    origin_true = tdc_offset + ready_bound_ns() * LSB_PER_NS - TDC_LATENCY - 500.0;
+    session_begin(16, 128, 7, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    for (int k = 0; k < 3; k++)
+      plan_window(k, k != 2, 1'b0, 49 + k, (k % 2 == 0) ? 3 : 2);
+    gen_end_t = sym_start(384);
+    photons_start();
+    wait_symbols(384, 30000.0, "histogram: session after rst_n");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE));
+    note_control(link_position_now(), CTL_ENABLE);
+    #(3000);
+    read_counters(1'b0);
+    check_stream("histogram: session after rst_n", 1'b1, 384, 1'b0, 1'b0);
+    expect_clean_counters("histogram: after rst_n");
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns = 2000000.0;
+
+  initial begin : watchdog
+    wait (period_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_ns / 1000.0), "bench");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin : main
+    cnt = new[MAXSYM * SLOTS];
+    sym_sig = new[MAXSYM];
+    sym_data = new[MAXSYM];
+    sym_t = new[MAXSYM];
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("dump=%d", dump_symbols));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.6806;
+    void'($urandom(seed));
+    tag_phase_ns = 1.0 + 7.0 * urand();
+    period_ready = 1'b1;
+    $display("BENCH START run %s seed %0d core_clk %0.4f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "workload": test_full_load(16);
+      "full_m64": test_full_load(64);
+      "partial": test_partial();
+      "idle": test_idle();
+      "exact": test_exact();
+      "config": test_config();
+      "overflow": test_overflow();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "acquire": test_acquire();
+      "gap": test_gap();
+      "histogram": test_histogram();
+      default: fail({"unknown test ", test_name}, "bench");
+    endcase
+
+    $display("BENCH SUMMARY run %s: %0d checks, %0d failed, %0d photon words sent, %0d LLR words seen, %0d register reads, %0.1f us",
+             test_name, checks, errors, photons_sent, rx_words_total, jtag_reads, $realtime / 1000.0);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
