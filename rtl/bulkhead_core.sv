@@ -121,6 +121,7 @@ module bulkhead_core (
   logic        rollover;
   logic        link_drop;
   logic        clear_busy;
+  logic        link_open;
 
   // The link opens only once the histogram clear after a reset or a BIST run has ended.
   assign accept = ~clear_busy & ~func_hold;
@@ -141,7 +142,8 @@ module bulkhead_core (
     .cfg_addr   (cfg_addr),
     .cfg_data   (cfg_data),
     .rollover   (rollover),
-    .link_drop  (link_drop)
+    .link_drop  (link_drop),
+    .link_open  (link_open)
   );
 
   // CONTROL REGISTERS
@@ -206,7 +208,7 @@ module bulkhead_core (
     .set_scale           (set_scale),
     .set_period          (set_period),
     .set_origin          (set_origin),
-    .status_ready        (accept),
+    .status_ready        (link_open),
     .status_started      (started),
     .status_locked       (locked),
     .status_llr_on       (llr_on),

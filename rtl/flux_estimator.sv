@@ -466,11 +466,13 @@ module flux_estimator (
     // outputs
     if (pass_send) begin
       tab_value <= pass_fixed ? pass_fixed_table : (signal ? table_new : latest);
-      acq_guard <= best_start;
-      acq_bin <= peak_bin;
       acq_a16 <= grid_move(best_start, peak_bin);
     end else if (queue_pop) begin
       tab_value <= queue_fixed[queue_read] ? queue_table[queue_read] : latest;
+    end
+    if (pass_send & pass_acq) begin
+      acq_guard <= best_start;
+      acq_bin <= peak_bin;
     end
     if (queue_push) begin
       queue_fixed[queue_write] <= ctl_fixed;

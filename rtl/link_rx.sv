@@ -15,7 +15,8 @@ module link_rx (
   output logic [7:0]  cfg_addr,
   output logic [15:0] cfg_data,
   output logic        rollover,
-  output logic        link_drop
+  output logic        link_drop,
+  output logic        link_open    // read side takes words, READY status
 );
 
   localparam int DEPTH = 16;
@@ -274,6 +275,7 @@ module link_rx (
   end
 
   assign link_drop = drop_pending & !adopt;
+  assign link_open = core_open;
 
   // WORD OUTPUT
   // The word on offer waits in the output register until the tracker takes

@@ -17,11 +17,13 @@ module llr_tx (
 
   // DIVIDER
   // The toggle flop drives the llr_clk pad directly and runs on the ungated branch.
+  // It rests high in reset, so the first llr_clk edge after a reset falls and the
+  // decoder's next rising edge finds the cleared outputs, not a word cut by the reset.
   logic toggle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle <= 1'b0;
+      toggle <= 1'b1;
     end else begin
       toggle <= ~toggle;
     end

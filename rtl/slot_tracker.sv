@@ -153,6 +153,8 @@ module slot_tracker (
   logic        renew_req;
   logic        pend_req;
   logic        pend_done;
+  logic        racc_kept;
+  logic        period_kept;
   logic [49:0] pend_racc;
   logic        div_start;
   logic        div_start_job;
@@ -242,7 +244,9 @@ module slot_tracker (
   logic grid_insert;
   logic start_wait;
 
-  assign start_wait = ~started & pending & ctl_enable;
+  // Before the start only configuration words wait for the first set. Photon
+  // words are taken and dropped, so the link FIFO never fills during the divide.
+  assign start_wait = ~started & pending & ctl_enable & (word_kind == 2'd3);
   assign pop_ready = fold_ready & advance & ~flush & ~cfg_gap & ~drain & ~restart_wait
                    & ~grid_pending & ~start_wait;
   assign pop = word_valid & pop_ready;
@@ -490,7 +494,6 @@ module slot_tracker (
 
   // PACER
   logic [43:0] present;             // present time, 40.4 LSB
-  logic [15:0] epoch;
   logic [34:0] symbol_span;         // (S * Pq) >> 4
   logic [55:0] next_start;
   logic        pace_ahead;
@@ -505,29 +508,24 @@ module slot_tracker (
   assign pace_diff = {2'b00, present, 12'h000} - {2'b00, next_start} - {{18{phase[39]}}, phase}
                    - 58'h0_0000_4000_0000;
   assign present_step = (take_photon ? {word_time, 4'h0} : present) + {28'd0, cycle_lsb};
-  assign epoch_start = {epoch + 16'd1, 28'd0};
+  assign epoch_start = {word_time, 4'h0};
   assign pace_fire = started & ctl_pacer & pace_ahead & (pace_fresh == 2'd3) & advance & ~flush
                    & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait;
-  assign pace_en = flush | (started & ctl_pacer);
+  // The estimate runs from the start with PACER clear too, so that it is
+  // right when PACER is set after the photons stop.
+  assign pace_en = flush | started;
 
   always_ff @(posedge pace_clk or negedge rst_n) begin
     if (!rst_n) begin
       pace_ahead <= 1'b0;
       pace_fresh <= 2'd0;
       present <= 44'd0;
-      epoch <= 16'd0;
     end else if (flush) begin
       pace_ahead <= 1'b0;
       pace_fresh <= 2'd0;
       present <= 44'd0;
-      epoch <= 16'd0;
     end else begin
-      if (take_photon) begin
-        epoch <= word_time[39:24];
-      end else if (rollover) begin
-        epoch <= epoch + 16'd1;
-      end
-      if (rollover & ~take_photon & (present_step < epoch_start)) begin
+      if (rollover & (present_step < epoch_start)) begin
         present <= epoch_start;
       end else begin
         present <= present_step;
@@ -555,12 +553,14 @@ module slot_tracker (
   logic load_set;
   logic start_set;
   logic set_change;
+  logic period_same;
   logic close_idle;
 
   assign all_empty = ~pipeline_busy & ~fold_valid & ~fold_close & ~restart_wait & pipe_empty;
   assign load_set = started & drain & all_empty & pend_done & advance & ~flush;
   assign start_set = ~started & pending & ctl_enable & all_empty & pend_done & advance & ~flush;
-  assign set_change = (set_m != set_m_run) | (set_period != set_period_run) | ~started;
+  assign period_same = set_period == set_period_run;
+  assign set_change = (set_m != set_m_run) | ~period_same | ~started;
   assign close_idle = started & advance & ~flush & ~pipeline_busy & ~pace_fire & ~load_set
                     & ~earlier(ref_symbol, window_end);
 
@@ -578,6 +578,10 @@ module slot_tracker (
   assign div_diff = div_trial - {1'b0, div_divisor};
   assign div_take = ~div_diff[33];
   assign racc_renew = div_done & ~div_done_job;
+  // A set with the running period takes the running set's quotient, still
+  // held in pend_racc, and skips the divide. An APPLY just before a boundary
+  // then costs no wait on the link.
+  assign period_kept = started & racc_kept & period_same & ~(div_done & div_done_job);
 
   // WINDOW CLOSE
   logic        close_now;
@@ -626,6 +630,7 @@ module slot_tracker (
       renew_req <= 1'b0;
       pend_req <= 1'b0;
       pend_done <= 1'b0;
+      racc_kept <= 1'b0;
       late <= 1'b0;
       photon <= 1'b0;
     end else if (flush) begin
@@ -645,6 +650,7 @@ module slot_tracker (
       renew_req <= 1'b0;
       pend_req <= 1'b0;
       pend_done <= 1'b0;
+      racc_kept <= 1'b0;
       late <= 1'b0;
       photon <= 1'b0;
     end else begin
@@ -725,7 +731,7 @@ module slot_tracker (
       end
       div_done <= div_busy & (div_count == 6'd48) & ~(apply & div_pending_job) & ~(load_set & ~div_pending_job);
       if (apply) begin
-        pend_req <= 1'b1;
+        pend_req <= ~period_kept;
       end else if (div_start & div_start_job) begin
         pend_req <= 1'b0;
       end
@@ -737,9 +743,14 @@ module slot_tracker (
         renew_req <= 1'b0;
       end
       if (apply) begin
-        pend_done <= 1'b0;
+        pend_done <= period_kept;
       end else if (div_done & div_done_job) begin
         pend_done <= 1'b1;
+      end
+      if (start_set | load_set) begin
+        racc_kept <= 1'b1;
+      end else if (div_done & div_done_job) begin
+        racc_kept <= 1'b0;
       end
     end
   end
