@@ -1,0 +1,105 @@
+source flow/load.tcl
+read_libraries
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(DESIGN_TOP)
+
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+# Flops become scan flops here, before the outline is sized and before the grid is built: scan_replace
+# crashes on IHP once the grid exists.
+set_dft_config -clock_mixing no_mix
+scan_replace
+
+# Until the chains are stitched, every scan flop shifts its own output: SCE is on the scan_en pad's net
+# and SCD on the flop's own Q, so no scan pin floats and the function is unchanged.
+proc pad_output {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isPad]} { return [[$inst findITerm p2c] getNet] }
+  }
+  fail "port $port has no input pad"
+}
+set scan_enable [pad_output scan_en]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  set data [$inst findITerm SCD]
+  if {$enable eq "NULL" || $data eq "NULL" || [$enable getNet] ne "NULL"} continue
+  $enable connect $scan_enable
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "[$inst getName]_scan_loop"]
+  }
+  $data connect [$output getNet]
+  incr scan_flops
+}
+puts "SCAN $scan_flops scan flops"
+
+# OUTLINE
+set cell_area 0.0
+set macro_area 0.0
+set macro_master ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($um * $um)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    set macro_master $master
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$macro_master eq ""} { fail "no macro in the netlist" }
+set macro_width  [expr {double([$macro_master getWidth]) / $um}]
+set macro_height [expr {double([$macro_master getHeight]) / $um}]
+
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# The 29 pads of the west edge, each with a filler gap on both sides, set the die height. The core
+# keeps the ring margin inside the pad ring, and its width holds cells and macros at the starting
+# utilization over the core less the keep-out. Two macros, the channel between them and the edge
+# margins set the least width, with a site for each snap to the grid.
+set keepout $::env(KEEPOUT_SIZE)
+set offset [expr {$::env(BONDPAD_SIZE) + $::env(SEALRING_OFFSET)}]
+set margin [expr {$offset + $::env(IO_HEIGHT) + $::env(CORE_TO_IO)}]
+proc edge_length {pads} {
+  global offset
+  return [expr {$pads * $::env(IO_PAD_WIDTH) + ($pads + 1) * $::env(IO_PAD_GAP) + 2 * ($::env(IO_CORNER) + $offset)}]
+}
+set stack_height [expr {$::env(MACRO_EDGE) + 4 * $macro_height + $::env(BAND_A_HEIGHT) + $::env(BAND_B_MIN) \
+  + $::env(BAND_C_HEIGHT) + $keepout + $::env(MACRO_HALO)}]
+set die_height [snap [expr {max([edge_length 29], $stack_height + 2 * $margin)}] 1.0]
+set core_height [expr {floor(($die_height - 2 * $margin) / $::env(ROW_HEIGHT)) * $::env(ROW_HEIGHT)}]
+
+set min_width [expr {2 * $macro_width + $::env(MACRO_CHANNEL) + 2 * $::env(MACRO_EDGE) + 3 * $::env(SITE_WIDTH)}]
+set area_width [expr {(($cell_area + $macro_area) / $::env(CORE_UTILIZATION) + $keepout * $keepout) / $core_height}]
+set core_width [snap [expr {max($min_width, $area_width)}] $::env(SITE_WIDTH)]
+set die_width [snap [expr {max($core_width + 2 * $margin, [edge_length 12])}] 1.0]
+
+set core_x [expr {floor(($die_width - $core_width) / 2 / $::env(SITE_WIDTH)) * $::env(SITE_WIDTH)}]
+set core_y [expr {floor(($die_height - $core_height) / 2 / $::env(ROW_HEIGHT)) * $::env(ROW_HEIGHT)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout * $keepout)}]
+puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f x %.0f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# TRACKS
+# Metal1 to Metal5 on the cells' own grid: the platform's tracks miss it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# PADS AND MACROS
+source flow/pads.tcl
+source flow/macros.tcl
+
+save_stage 2_1_floorplan

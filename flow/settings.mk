@@ -1,0 +1,91 @@
+# PLATFORM
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL     := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export IO_LEF       := $(PLATFORM_DIR)/lef/sg13g2_io.lef
+export BONDPAD_LEF  := $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM_CELL).lef
+export SRAM_CELL
+
+export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                    $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                    $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                    $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+export RC_TCL    := $(PLATFORM_DIR)/setRC.tcl
+
+export THREADS ?= 4
+
+# DESIGN
+export DESIGN_TOP := bulkhead_chip
+DESIGN_JSON       ?= design.json
+RTL_FILES         ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+export RTL_FILES RTL_INCLUDES
+
+# SYNTHESIS
+# ABC maps for delay at 80% of the core_clk period, because wires, scan muxes and derates take the rest.
+export ABC_DELAY_PS   ?= 7000
+export ADDER_MAP      := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                         sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+export KEEP_CELLS     := sg13g2_IOPad* sg13g2_slgcp_1 $(SRAM_CELL)
+export TIE_HI         := sg13g2_tiehi L_HI
+export TIE_LO         := sg13g2_tielo L_LO
+
+# FLOORPLAN
+export CORE_UTILIZATION := 0.52
+export KEEPOUT_SIZE     := 300
+export MACRO_HALO       := 40
+export MACRO_CHANNEL    := 100
+export MACRO_EDGE       := 40
+# Largest cell density in the channel beside a macro row, in percent.
+export CHANNEL_DENSITY  := 40
+# Bands A and C, between rows 1 and 2 and between rows 3 and 4, get a fixed height; band B takes the rest.
+export BAND_A_HEIGHT    := 200
+export BAND_C_HEIGHT    := 200
+export BAND_B_MIN       := 400
+export SITE             := CoreSite
+export SITE_WIDTH       := 0.48
+export ROW_HEIGHT       := 3.78
+# Room between the pad ring and the core for the core ring and the pad connections.
+export CORE_TO_IO       := 70
+export IO_HEIGHT        := 180
+export IO_CORNER        := 180
+export IO_PAD_WIDTH     := 80
+export BONDPAD_SIZE     := 70
+export SEALRING_OFFSET  := 70
+# Gap at each end of every pad, so that an I/O filler (sg13g2_Filler400) sits between any two pads.
+export IO_PAD_GAP       := 2
+export IO_FILLERS       := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+
+# POWER GRID
+# TopMetal2 lines wider than 5 um stay 5 um apart where they run side by side (TM2.bR): the ring rails
+# are 6 um apart and neighbouring straps 40 um.
+export RING_WIDTH     := 20
+export RING_SPACING   := 6
+export RING_OFFSET    := 10
+export STRAP_WIDTH    := 10
+export STRAP_PITCH    := 100
+# Six Metal5 straps cross each macro. The first one from the pin edge is VDD and lies within 47 um of
+# it, because 32 of the 40 VDD! pins end there.
+export M5_MACRO_WIDTH  := 5
+export M5_MACRO_PITCH  := 73
+export M5_MACRO_OFFSET := 20
+
+# PLACEMENT
+export PLACE_DENSITY  := 0.60
+export TIMING_DRIVEN  ?= 1
+export FLOW_SDC       := constraints/func.sdc
+export MODES          := func shift mbist jtag

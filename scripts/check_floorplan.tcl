@@ -1,0 +1,259 @@
+# Targets from the specification and the floorplan note.
+set target_utilization 0.52
+set keepout_size       300
+set least_channel      100
+set least_edge         40
+set top_signal_layer   Metal5
+set planned_rows {
+  {MX event2 event3}
+  {MX hist0  event0}
+  {R0 hist1  event1}
+  {R0 event4 event5}
+}
+set edge_ports {
+  west  {tag_clk tag_kind* tag_data*}
+  east  {llr_clk llr_valid llr_sof llr_data*}
+  south {core_clk rst_n test_mode scan_en tck tms tdi trst_n tdo}
+}
+set edge_pad_counts {west 29 east 29 south 11 north 12}
+
+foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(IO_LEF) $::env(BONDPAD_LEF) $::env(SRAM_LEF)] {
+  read_lef $lef
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set tech [$block getTech]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "  ok    $message"
+  } else {
+    puts "  FAIL  $message"
+    incr failures
+  }
+}
+proc um {value} {
+  global um
+  return [expr {$value / $um}]
+}
+proc overlap {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
+  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set die [$block getDieArea]
+
+# SETTINGS
+puts "settings"
+check [expr {abs($::env(CORE_UTILIZATION) - $target_utilization) < 1e-6}] "starting utilization $::env(CORE_UTILIZATION)"
+check [expr {$::env(KEEPOUT_SIZE) == $keepout_size}] "keep-out size $::env(KEEPOUT_SIZE) um"
+check [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "macro channel setting $::env(MACRO_CHANNEL) um"
+check [expr {$::env(MACRO_EDGE) >= $least_edge}] "macro edge setting $::env(MACRO_EDGE) um"
+check [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal_layer}] "top signal layer setting $::env(MAX_ROUTING_LAYER)"
+set limits [open signoff/bulkhead.limits.toml]
+set limits_text [read $limits]
+close $limits
+check [regexp "top_layer = \"$top_signal_layer\"" $limits_text] "locked routing.top_layer is $top_signal_layer"
+
+# UTILIZATION
+puts "utilization"
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly) - $keepout_size ** 2)}]
+check [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.08}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), starting target %.0f%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}]]
+
+# KEEP-OUT
+puts "keep-out"
+set keepout [list [expr {$core_ux - $keepout_size}] [expr {$core_uy - $keepout_size}] $core_ux $core_uy]
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [um [$box xMin]] <= [lindex $keepout 0] + 0.01
+      && [um [$box yMin]] <= [lindex $keepout 1] + 0.01 && [um [$box xMax]] >= $core_ux - 0.01 && [um [$box yMax]] >= $core_uy - 0.01} {
+    set covered 1
+  }
+}
+check $covered "hard placement blockage over the northeast [format %.0f $keepout_size] um square"
+set intruders {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlap [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] {*}$keepout]} {
+    lappend intruders [$inst getName]
+  }
+}
+check [expr {[llength $intruders] == 0}] "no instance in the keep-out [lrange $intruders 0 4]"
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[um [$box xMin]] <= [lindex $keepout 0] + 0.01 && [um [$box yMin]] <= [lindex $keepout 1] + 0.01
+      && [um [$box xMax]] >= $core_ux - 0.01 && [um [$box yMax]] >= $core_uy - 0.01} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > 0 && [lsearch -exact $blocked_layers [$layer getName]] < 0} {
+    lappend open_layers [$layer getName]
+  }
+}
+check [expr {[llength $open_layers] == 0}] "routing blockage on every routing layer $open_layers"
+set grid_shapes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlap [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] {*}$keepout]} {
+        incr grid_shapes
+      }
+    }
+  }
+}
+check [expr {$grid_shapes == 0}] "no power grid shape in the keep-out ($grid_shapes found)"
+
+# PADS
+puts "pads"
+# A pad belongs to the die edge nearest to its centre.
+proc edge_of {inst} {
+  global die
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                      south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  return [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+}
+set pad_edges {}
+foreach inst [$block getInsts] {
+  if {![$inst isPad]} continue
+  set class [[$inst getMaster] getType]
+  if {$class in {PAD_SPACER}} continue
+  dict lappend pad_edges [edge_of $inst] $inst
+}
+dict for {edge count} $edge_pad_counts {
+  set found [expr {[dict exists $pad_edges $edge] ? [llength [dict get $pad_edges $edge]] : 0}]
+  check [expr {$found == $count}] "$found pads on the $edge edge, planned $count"
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set planned ""
+  dict for {edge patterns} $edge_ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} { set planned $edge }
+    }
+  }
+  set pad ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] isPad] && [[$iterm getMTerm] getName] eq "pad"} { set pad [$iterm getInst] }
+  }
+  if {$pad eq ""} {
+    check 0 "port $port has a pad"
+    incr misplaced
+  } elseif {[edge_of $pad] ne $planned} {
+    check 0 "port $port is on the [edge_of $pad] edge, planned $planned"
+    incr misplaced
+  }
+}
+check [expr {$misplaced == 0}] "every signal pad on its planned edge"
+set io_supply_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
+    lappend io_supply_edges [edge_of $inst]
+  }
+}
+check [expr {[llength $io_supply_edges] == 8 && [lsort -unique $io_supply_edges] eq "north"}] \
+  "I/O supply pads [llength $io_supply_edges], all on the north edge"
+foreach {edge names} {west {u_pad_vdd_w u_pad_vss_w} east {u_pad_vdd_e u_pad_vss_e} south {u_pad_vdd_s u_pad_vss_s}
+                      north {u_pad_vdd_n0 u_pad_vdd_n1 u_pad_vss_n0 u_pad_vss_n1}} {
+  foreach name $names {
+    set inst [$block findInst $name]
+    check [expr {$inst ne "NULL" && [edge_of $inst] eq $edge}] "core supply pad $name on the $edge edge"
+  }
+}
+
+# MACROS
+puts "macros"
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set by_row [lsort -real -index 1 [lmap inst $macros {list $inst [um [[$inst getBBox] yMin]]}]]
+check [expr {[llength $macros] == 8}] "[llength $macros] macros"
+set row_index 0
+set columns {}
+foreach {west east} [lmap item $by_row {lindex $item 0}] {
+  lassign [lindex $planned_rows $row_index] orientation west_unit east_unit
+  incr row_index
+  if {[um [[$west getBBox] xMin]] > [um [[$east getBBox] xMin]]} { lassign [list $east $west] west east }
+  foreach inst [list $west $east] unit [list $west_unit $east_unit] {
+    set name [$inst getName]
+    check [string match "*u_$unit\[./\]u_macro" $name] "row $row_index holds $unit ($name)"
+    check [expr {[$inst getOrient] eq $orientation}] "$unit is [$inst getOrient], planned $orientation"
+  }
+  check [expr {abs([um [[$west getBBox] yMin]] - [um [[$east getBBox] yMin]]) < 0.01}] "row $row_index is level"
+  set channel [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+  check [expr {$channel >= $least_channel}] [format "row %d channel %.2f um" $row_index $channel]
+  set west_edge [expr {[um [[$west getBBox] xMin]] - $core_lx}]
+  set east_edge [expr {$core_ux - [um [[$east getBBox] xMax]]}]
+  check [expr {$west_edge >= $least_edge && $east_edge >= $least_edge}] \
+    [format "row %d edge channels %.2f and %.2f um" $row_index $west_edge $east_edge]
+}
+set south_edge [expr {[lindex $by_row 0 1] - $core_ly}]
+check [expr {$south_edge >= $least_edge}] [format "row 1 to the south core edge %.2f um" $south_edge]
+set top [um [[[lindex $by_row end 0] getBBox] yMax]]
+set clearance [expr {[lindex $keepout 1] - $top}]
+check [expr {$clearance >= $least_edge}] [format "row 4 ends %.2f um below the keep-out" $clearance]
+
+# SIGNAL LAYERS
+puts "signal layers"
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+check [expr {[$block getMaxRoutingLayer] <= $top_level}] "routing layers of the database end at level [$block getMaxRoutingLayer]"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+  }
+}
+check [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires found)"
+
+# SCAN
+puts "scan"
+set plain_flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  if {[$master findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  } elseif {[$master findMTerm GCLK] eq "NULL"} {
+    lappend plain_flops [$inst getName]
+  }
+}
+check [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
+  "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+
+if {$failures} {
+  puts "FAIL: $failures floorplan checks failed on $::env(ODB)"
+  exit 1
+}
+puts "PASS: floorplan, pads, macros, keep-out, layers and scan flops as planned in $::env(ODB)"
