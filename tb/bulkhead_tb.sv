@@ -49,10 +49,12 @@ module bulkhead_tb;
   localparam real LOOKAHEAD = 40000.0;
   localparam real TAG_DRIVE_NS = 2.0;           // inside the 0.8 to 4.7 ns input window
   localparam int MAX_REPORTS = 12;
-  // Photons start this long after the first configuration word, except in
-  // the full-load runs and the histogram run's second session, which send
-  // them right behind APPLY.
+  // ORIGIN lies this long after the first configuration word, so at least
+  // 1 us after APPLY, because photons that reach the tracker before it has
+  // started are discarded without being counted.
   localparam real PHOTON_LEAD_NS = 2000.0;
+  localparam real ORIGIN_AFTER_APPLY_NS = 1000.0;
+  localparam int START_CYCLES = 64;             // APPLY to the tracker's start, at most
 
   string test_name;
   int seed;
@@ -218,10 +220,45 @@ module bulkhead_tb;
   bit rollover_on = 1'b1;
   real next_rollover = EPOCH_LSB;
   bit random_idle = 1'b0;
+  real link_delay_max = 0.0;
+  real gap_entry_delay = 0.0;                   // delay of the newest photon before the first gap
+  longint photons_early = 0;
+  bit apply_seen = 1'b0;
+  real start_bound_ns = 1.0e30;
+
+  // FULL-LOAD STREAM
+  // At 96 M photons/s the TDC sends one photon on every tag_clk edge. Each
+  // symbol gets exactly as many photons as edges fall in it, sorted by time,
+  // so tags never decrease and the word delay stays within a symbol.
+  bit stream_on = 1'b0;
+  real edge_ns = 0.0;
+  real stream_lag = 0.0;
+  real stream_share = 0.0;
+  int stream_dropped = 0;
+  int data_deck [$];
+  longint st_tag [$];
+  longint st_n [$];
+  int st_slot [$];
+  bit st_sig [$];
 
   function automatic logic [25:0] config_word(logic [7:0] addr, logic [15:0] data);
     return {2'd3, addr, data};
   endfunction
+
+  // The tracker can start at most START_CYCLES after the first APPLY, plus
+  // the link's own crossing, so photon words before that are not counted.
+  real origin_cfg_tdc;
+
+  task automatic note_first_apply();
+    real origin_ns;
+    apply_seen = 1'b1;
+    start_bound_ns = $realtime + TAG_DRIVE_NS + real'(START_CYCLES + 16) * core_period + 4.0 * TAG_PERIOD_NS;
+    origin_ns = tdc_to_ns(origin_cfg_tdc);
+    checks++;
+    if (origin_ns - $realtime < ORIGIN_AFTER_APPLY_NS)
+      fail($sformatf("bench: ORIGIN at %0.1f ns is less than 1 us after the APPLY word at %0.1f ns", origin_ns, $realtime),
+           "interface, Configuration registers: ORIGIN should lie at least 1 us after the APPLY word");
+  endtask
 
   function automatic int seg_of(longint n);
     int g;
@@ -436,13 +473,138 @@ module bulkhead_tb;
       generate_symbol();
   endfunction
 
+  // Photons of the symbol that starts at or before x, one for every tag_clk
+  // edge from x to the end of the symbol.
+  function automatic void stream_symbol(real x);
+    int g;
+    int m;
+    int slots;
+    int d;
+    int words;
+    real p;
+    real t0;
+    real t1;
+    real tw;
+    longint tags [$];
+    bit sig [$];
+    if (gen_seg + 1 < seg_count && gen_n >= seg_n0[gen_seg + 1]) begin
+      gen_seg++;
+      gen_t = seg_t0[gen_seg];
+    end
+    g = gen_seg;
+    m = seg_m[g];
+    slots = seg_slots(g);
+    p = seg_p[g] * (1.0 + drift_per_symbol * real'(gen_n - seg_n0[g]));
+    t0 = gen_t;
+    t1 = t0 + real'(slots) * p;
+    sym_t[gen_n] = t0;
+
+    // Data slots are dealt from a shuffled deck of all M, so that every
+    // acquisition window has pulses in every data slot. With random data a
+    // window can miss the last data slot, and the guard search then rightly
+    // finds a gap one slot early.
+    if (data_deck.size() == 0) begin
+      for (int i = 0; i < m; i++)
+        data_deck.push_back(i);
+      for (int i = m - 1; i > 0; i--) begin
+        int j;
+        int v;
+        j = $urandom % (i + 1);
+        v = data_deck[i];
+        data_deck[i] = data_deck[j];
+        data_deck[j] = v;
+      end
+    end
+    d = data_deck.pop_front();
+    sym_data[gen_n] = byte'(d);
+    tw = TAG_PERIOD_NS * LSB_PER_NS;
+    words = (x < t1) ? int'($ceil((t1 - x) / tw)) : 0;
+    for (int i = 0; i < words; i++) begin
+      real t;
+      bit signal;
+      int j;
+      longint tag;
+      signal = urand() < stream_share;
+      if (signal)
+        t = t0 + (real'(d) + signal_position()) * p;
+      else
+        t = t0 + (real'($urandom % slots) + background_position()) * p;
+      tag = longint'($floor(t + 0.5));
+      j = tags.size();
+      tags.push_back(tag);
+      sig.push_back(signal);
+      while (j > 0 && tags[j - 1] > tag) begin
+        tags[j] = tags[j - 1];
+        sig[j] = sig[j - 1];
+        j--;
+      end
+      tags[j] = tag;
+      sig[j] = signal;
+    end
+    foreach (tags[i]) begin
+      st_tag.push_back(tags[i]);
+      st_n.push_back(gen_n);
+      st_slot.push_back(int'($floor((real'(tags[i]) - t0) / p)));
+      st_sig.push_back(sig[i]);
+    end
+    gen_t = t1;
+    gen_n++;
+  endfunction
+
+  // A photon left over from the last symbol, behind a word that another
+  // word displaced, is dropped as a saturated TDC would drop it.
+  function automatic void stream_ahead(real x);
+    while (gen_on && gen_n < MAXSYM && gen_t < gen_end_t && x >= gen_t) begin
+      while (st_tag.size() > 0) begin
+        stream_pop();
+        stream_dropped++;
+      end
+      stream_symbol(x);
+    end
+  endfunction
+
+  function automatic real stream_head();
+    if (st_tag.size() > 0)
+      return real'(st_tag[0]);
+    if (gen_on && gen_t < gen_end_t)
+      return gen_t;
+    return 1.0e30;
+  endfunction
+
+  function automatic void stream_pop();
+    void'(st_tag.pop_front());
+    void'(st_n.pop_front());
+    void'(st_slot.pop_front());
+    void'(st_sig.pop_front());
+  endfunction
+
+  function automatic void note_photon_sent(longint tag);
+    real delay;
+    photons_sent++;
+    if (edge_ns < start_bound_ns)
+      photons_early++;
+    delay = tdc_offset + edge_ns * LSB_PER_NS - real'(tag);
+    if (delay > link_delay_max)
+      link_delay_max = delay;
+    if (gap_lo.size() > 0 && real'(tag) < gap_lo[0])
+      gap_entry_delay = delay;
+  endfunction
+
   function automatic logic [25:0] link_choose();
     real lat_now;
     real head;
     logic [25:0] w;
     lat_now = tdc_now() - TDC_LATENCY;
-    generate_ahead(lat_now + LOOKAHEAD);
-    head = (ph_tag.size() > 0) ? real'(ph_tag[0]) : 1.0e30;
+    // Inside a function the simulator drops the fraction of a ns from
+    // $realtime, which would miscount the edges of a symbol, so the stream
+    // uses the edge time that the driver records.
+    if (stream_on) begin
+      stream_ahead(tdc_offset + edge_ns * LSB_PER_NS - TDC_LATENCY - stream_lag);
+      head = stream_head();
+    end else begin
+      generate_ahead(lat_now + LOOKAHEAD);
+      head = (ph_tag.size() > 0) ? real'(ph_tag[0]) : 1.0e30;
+    end
     if (raw_word.size() > 0 && raw_after[0] <= $realtime + TAG_PERIOD_NS * 0.9) begin
       w = raw_word.pop_front();
       void'(raw_after.pop_front());
@@ -453,19 +615,43 @@ module bulkhead_tb;
     if (rollover_on && next_rollover <= lat_now && head >= next_rollover
         && !(tw_x.size() > 0 && tw_x[0] < next_rollover)) begin
       next_rollover = next_rollover + EPOCH_LSB;
+      // the rollover word takes the place of this edge's photon
+      if (stream_on && st_tag.size() > 0) begin
+        stream_pop();
+        stream_dropped++;
+      end
       return {2'd2, random_idle ? 24'($urandom) : 24'd0};
     end
     if (tw_x.size() > 0 && tw_x[0] <= lat_now && head >= tw_x[0]) begin
       void'(tw_x.pop_front());
       return tw_word.pop_front();
     end
+    if (stream_on) begin
+      if (st_tag.size() == 0) begin
+        idle_run++;
+        return {2'd0, random_idle ? 24'($urandom) : 24'd0};
+      end
+      w = {2'd1, st_tag[0][23:0]};
+      if (st_slot[0] >= 0 && st_slot[0] < seg_slots(seg_of(st_n[0]))) begin
+        if (cnt[st_n[0] * SLOTS + st_slot[0]] < 255)
+          cnt[st_n[0] * SLOTS + st_slot[0]]++;
+        if (st_sig[0] && sym_sig[st_n[0]] < 255)
+          sym_sig[st_n[0]]++;
+      end else begin
+        $display("BENCH NOTE photon outside its symbol: symbol %0d slot %0d", st_n[0], st_slot[0]);
+      end
+      note_photon_sent(st_tag[0]);
+      stream_pop();
+      idle_run = 0;
+      return w;
+    end
     if (ph_tag.size() > 0 && ph_rel[0] <= lat_now && idle_run >= ph_gap[0]) begin
       w = {2'd1, ph_tag[0][23:0]};
+      note_photon_sent(ph_tag[0]);
       void'(ph_tag.pop_front());
       void'(ph_rel.pop_front());
       void'(ph_gap.pop_front());
       idle_run = 0;
-      photons_sent++;
       return w;
     end
     idle_run++;
@@ -476,9 +662,12 @@ module bulkhead_tb;
     logic [25:0] w;
     forever begin
       @(posedge tag_clk);
+      edge_ns = $realtime;
       w = link_choose();
       if (w[25:24] != 2'd0)
         words_sent++;
+      if (w[25:24] == 2'd3 && w[23:16] == REG_APPLY && !apply_seen && session_open)
+        note_first_apply();
       #(TAG_DRIVE_NS);
       tag_kind = w[25:24];
       tag_data = w[23:0];
@@ -579,6 +768,32 @@ module bulkhead_tb;
     if (mon_on && rst_n && !($realtime == core_rise_ns && llr_clk_before == 1'b0))
       fail($sformatf("llr_valid/llr_sof/llr_data changed away from a rising edge of llr_clk (valid %0b sof %0b)",
                      llr_valid, llr_sof), "interface, LLR link: outputs change only at the core_clk edge at which llr_clk rises");
+  end
+
+  // The LLR outputs are timed as a two-cycle path from core_clk, which holds
+  // only if they are stable across every falling edge of llr_clk.
+  bit fall_pending = 1'b0;
+  logic fall_valid;
+  logic fall_sof;
+  logic [23:0] fall_data;
+  longint fall_edges = 0;
+
+  always @(posedge core_clk) begin
+    fall_pending = mon_on && rst_n && test_mode == 1'b0 && llr_clk === 1'b1;
+    fall_valid = llr_valid;
+    fall_sof = llr_sof;
+    fall_data = llr_data;
+  end
+
+  always @(negedge core_clk) begin
+    if (fall_pending && rst_n) begin
+      fall_edges++;
+      if ({llr_valid, llr_sof, llr_data} !== {fall_valid, fall_sof, fall_data})
+        fail($sformatf("llr_valid/llr_sof/llr_data changed at a falling edge of llr_clk (valid %0b->%0b sof %0b->%0b data 0x%06h->0x%06h)",
+                       fall_valid, llr_valid, fall_sof, llr_sof, fall_data, llr_data),
+             "interface, LLR link: outputs change only at the core_clk edge at which llr_clk rises");
+    end
+    fall_pending = 1'b0;
   end
 
   always @(negedge rst_n) begin
@@ -817,6 +1032,12 @@ module bulkhead_tb;
     pl_gap.delete();
     pl_fold.delete();
     pl_n.delete();
+    st_tag.delete();
+    st_n.delete();
+    st_slot.delete();
+    st_sig.delete();
+    data_deck.delete();
+    stream_on = 1'b0;
     gen_on = 1'b0;
     session_open = 1'b0;
   endtask
@@ -865,6 +1086,12 @@ module bulkhead_tb;
     epoch_base = reset_epoch;
     next_rollover = ($floor(lat_first / EPOCH_LSB) + 1.0) * EPOCH_LSB;
     origin_reg = longint'($floor(origin_tdc - origin_shift - epoch_base * EPOCH_LSB + 0.5));
+    origin_cfg_tdc = origin_tdc - origin_shift;
+    apply_seen = 1'b0;
+    start_bound_ns = 1.0e30;
+    photons_early = 0;
+    link_delay_max = 0.0;
+    gap_entry_delay = 0.0;
 
     rx_llr.delete();
     rx_nw.delete();
@@ -1288,11 +1515,13 @@ module bulkhead_tb;
       reg_read(REG_DROP_SYMBOLS, r_drop_symbols);
       reg_read(REG_LLR_WORDS, r_llr_words);
     end
-    $display("BENCH SUMMARY counters: STATUS 0x%04h PHOTONS %0d (sent %0d) LATE %0d DROP_EVENTS %0d LINK_DROP %0d",
-             r_status, r_photons, photons_sent, r_late, r_drop_events, r_link_drop);
+    $display("BENCH SUMMARY counters: STATUS 0x%04h PHOTONS %0d (sent %0d, %0d before the tracker could start) LATE %0d DROP_EVENTS %0d LINK_DROP %0d, link delay up to %0.0f LSB",
+             r_status, r_photons, photons_sent, photons_early, r_late, r_drop_events, r_link_drop, link_delay_max);
   endtask
 
   task automatic expect_clean_counters(string when);
+    expect_equal({when, ": photon words sent before the tracker could start"}, photons_early, 0,
+                 "interface, Configuration registers: photon words that reach the tracker before it has started are discarded");
     expect_equal({when, ": PHOTONS against photon words sent"}, r_photons, photons_sent,
                  "interface, Status registers: PHOTONS counts photons folded");
     expect_equal({when, ": LATE"}, r_late, 0, "interface, Requests that meet: a photon is late only if its symbol lies in a closed window");
@@ -1358,16 +1587,21 @@ module bulkhead_tb;
     windows = (m == 16) ? 22 : 5;
     symbol_lsb = real'(slots) * P_FULL;
     flux_ns = (m == 16) ? 2.5 : 8.0;
-    flux_nbd = (96.0e6 * real'(slots) * P_FULL * 8.0e-12 - flux_ns) / real'(slots);
+    flux_nbd = (symbol_lsb / (TAG_PERIOD_NS * LSB_PER_NS) - flux_ns) / real'(slots);
     flux_nbg = flux_nbd;
     tdc_offset = EPOCH_LSB - 45000.0 * LSB_PER_NS;
     start_up();
     delta = real'(2 + $urandom % (slots - 5)) + 0.05 + 0.2 * urand();
-    origin_true = tdc_offset + (ready_bound_ns() + 400.0) * LSB_PER_NS;
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
     session_begin(m, w, 3, PQ_FULL, control, 16'hF6, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
-    $display("BENCH NOTE %s: M %0d, grid offset %0.3f slots, %0.2f signal photons per pulse, %0.4f background per slot",
-             test_name, m, delta, flux_ns, flux_nbd);
+
+    // one photon per tag_clk edge, each a signal photon with this share
+    stream_share = flux_ns * TAG_PERIOD_NS * LSB_PER_NS / symbol_lsb;
+    stream_lag = symbol_lsb;
+    stream_on = 1'b1;
+    $display("BENCH NOTE %s: M %0d, grid offset %0.3f slots, %0.2f signal photons per pulse (share %0.3f), %0.4f background per slot",
+             test_name, m, delta, flux_ns, stream_share, flux_nbd);
     gen_end_t = origin_true + real'(windows * w) * symbol_lsb;
     photons_start();
     needed = longint'((windows - 2) * w);
@@ -1387,10 +1621,12 @@ module bulkhead_tb;
     end else begin
       rate = 0.0;
     end
+    $display("BENCH SUMMARY %s: one photon word per tag_clk edge, %0d photons displaced by other words, link delay up to %0.0f LSB",
+             test_name, stream_dropped, link_delay_max);
     reg_read(REG_ACQ_RESULT, v);
     $display("BENCH SUMMARY %s: ACQ_RESULT guard start %0d, peak bin %0d (expected slot after the guard %0d)",
              test_name, v[6:0], v[10:8], int'($floor(delta)));
-    lost = real'(photons_sent) - real'(r_photons) + real'(r_drop_events) + real'(r_late);
+    lost = real'(photons_sent - photons_early) - real'(r_photons) + real'(r_drop_events) + real'(r_late);
     if (lost < 0.0)
       lost = -lost;
     if (m == 16) begin
@@ -1407,6 +1643,8 @@ module bulkhead_tb;
     expect_true(lost == 0.0, $sformatf("photons lost %0.0f (sent %0d, PHOTONS %0d, DROP_EVENTS %0d, LATE %0d)",
                                       lost, photons_sent, r_photons, r_drop_events, r_late),
                 "requirements, Function: the core takes one photon per cycle, sustained");
+    expect_equal("photon words sent before the tracker could start", photons_early, 0,
+                 "interface, Configuration registers: photon words that reach the tracker before it has started are discarded");
     expect_equal("DROP_SYMBOLS", r_drop_symbols, 0, "interface, Requests that meet: event ring full");
     expect_equal("LINK_DROP", r_link_drop, 0, "interface, Status registers: LINK_DROP");
     expect_status("after full load", r_status, 16'h007D, 16'h000D);
@@ -1471,7 +1709,7 @@ module bulkhead_tb;
     logic [15:0] v;
     tdc_offset = EPOCH_LSB - 12000.0 * LSB_PER_NS;
     start_up();
-    origin_true = tdc_offset + (ready_bound_ns() + 400.0) * LSB_PER_NS;
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
     session_begin(16, 128, 3, PQ_FULL, control, 16'hF6, 24'd0, origin_true, ready_bound_ns());
     #(25000);
@@ -1546,6 +1784,7 @@ module bulkhead_tb;
     logic [15:0] v;
     real gap_start;
     longint first_w1;
+    localparam real CONFIG_GAP_SLACK = 160000.0;
     longint near_end;
     tdc_offset = 9000000.0;
     random_idle = 1'b1;
@@ -1619,9 +1858,13 @@ module bulkhead_tb;
     cfg_at(x, REG_ORIGIN_MID, origin_new[31:16]);
     cfg_at(x, REG_ORIGIN_HI, {8'd0, origin_new[39:32]});
     cfg_at(x, REG_APPLY, 16'h0000);
+    // The pacer counts from the newest photon that reached the tracker, so
+    // the gap covers its margin plus the bench's own link delay. The pulses
+    // before the gap load the link to about 93%, and its queue then holds a
+    // photon for up to about 70,000 LSB.
     gap_start = tb - 200.0;
     gap_lo.push_back(gap_start);
-    gap_hi.push_back(tb + real'(PACER_MARGIN_LSB) + 12000.0);
+    gap_hi.push_back(tb + real'(PACER_MARGIN_LSB) + CONFIG_GAP_SLACK);
     seg_count = 4;
     seg_n0[3] = 768;
     seg_t0[3] = tb;
@@ -1653,6 +1896,12 @@ module bulkhead_tb;
     check_stream("config", 1'b1, 1024, 1'b0, 1'b0);
     expect_equal("config: PHOTONS against photon words sent", r_photons, photons_sent, "interface, Status registers: PHOTONS");
     expect_equal("config: LATE", r_late, 0, "interface, Windows: a pending set loads at a window boundary");
+    $display("BENCH SUMMARY config: the last photon before the gap was sent %0.0f LSB after its tag; the gap ends %0.0f LSB after the pacer margin",
+             gap_entry_delay, CONFIG_GAP_SLACK);
+    expect_true(gap_entry_delay + 16000.0 < CONFIG_GAP_SLACK,
+                $sformatf("bench: the last photon before the gap was sent %0.0f LSB late, against a gap of %0.0f LSB beyond the pacer margin",
+                          gap_entry_delay, CONFIG_GAP_SLACK),
+                "interface, Windows: the pacer's present is the newest photon's tag plus CYCLE per core cycle");
   endtask
 
   task automatic test_overflow();
@@ -2136,7 +2385,7 @@ module bulkhead_tb;
     pulse_rst(100.0);
     check_stream("histogram: session cut during an estimator pass", 1'b0, 512, 1'b0, 1'b0);
     link_flush();
-    origin_true = tdc_offset + ready_bound_ns() * LSB_PER_NS - TDC_LATENCY - 500.0;
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     session_begin(16, 128, 7, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns());
     build_mode = BUILD_PLAN;
     for (int k = 0; k < 3; k++)
@@ -2197,8 +2446,11 @@ module bulkhead_tb;
       default: fail({"unknown test ", test_name}, "bench");
     endcase
 
-    $display("BENCH SUMMARY run %s: %0d checks, %0d failed, %0d photon words sent, %0d LLR words seen, %0d register reads, %0.1f us",
-             test_name, checks, errors, photons_sent, rx_words_total, jtag_reads, $realtime / 1000.0);
+    checks++;
+    if (fall_edges == 0)
+      fail("no falling edge of llr_clk was checked", "interface, LLR link: outputs change only at the core_clk edge at which llr_clk rises");
+    $display("BENCH SUMMARY run %s: %0d checks, %0d failed, %0d photon words sent, %0d LLR words seen, %0d register reads, %0d falling edges of llr_clk checked, %0.1f us",
+             test_name, checks, errors, photons_sent, rx_words_total, jtag_reads, fall_edges, $realtime / 1000.0);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else
