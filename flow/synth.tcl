@@ -30,7 +30,9 @@ foreach cell $::env(KEEP_CELLS) {
 # Adders get a Kogge-Stone carry tree: the default one ripples, and the slot loop's 50-bit sums took
 # twice the core_clk period with it.
 synth -top $::env(DESIGN_TOP) -run :fine
-synth -top $::env(DESIGN_TOP) -run fine:check -extra-map $::env(ADDER_MAP)
+# Without -noabc the generic ABC pass inside synth flattens that tree back into a ripple chain before
+# the delay-driven mapping below sees it.
+synth -top $::env(DESIGN_TOP) -run fine:check -noabc -extra-map $::env(ADDER_MAP)
 opt -purge
 renames -wire
 

@@ -82,6 +82,9 @@ check [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $targ
 # KEEP-OUT
 puts "keep-out"
 set keepout [list [expr {$core_ux - $keepout_size}] [expr {$core_uy - $keepout_size}] $core_ux $core_uy]
+# The same square in database units, so that a cell abutting it does not count as inside.
+set keepout_dbu [list [expr {[$core xMax] - round($keepout_size * $um)}] [expr {[$core yMax] - round($keepout_size * $um)}] \
+  [$core xMax] [$core yMax]]
 set covered 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -94,7 +97,7 @@ check $covered "hard placement blockage over the northeast [format %.0f $keepout
 set intruders {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[overlap [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] {*}$keepout]} {
+  if {[overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$keepout_dbu]} {
     lappend intruders [$inst getName]
   }
 }
@@ -119,7 +122,7 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[overlap [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] {*}$keepout]} {
+      if {[overlap [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] {*}$keepout_dbu]} {
         incr grid_shapes
       }
     }
