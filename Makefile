@@ -62,6 +62,12 @@ flow-ci: check-place timing check-floorplan
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+# LAYOUT PICTURE
+PICTURE_ODB ?= $(BUILD_DIR)/3_place.odb
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
 # MODEL
 include model/model.mk
 
@@ -69,7 +75,7 @@ include model/model.mk
 SIGNOFF      := signoff run signoff/bulkhead.toml -j $(THREADS)
 # signoff exits 0 for PASS, OPEN and PARTIAL; a FAIL or ERROR stops make.
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early

@@ -20,7 +20,7 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
      - Fix
      - Covered by
    * - DR-1
-     - At M = 64 and full load about five photons are in the fold while a symbol advance is in flight (96 M/s x 6 cycles x 8.68 ns), and each sees an offset of 80 to 115 slots. At M = 16 and 10 M photons/s the mean gap of 100 ns is 2.9 symbols of 34.7 ns, so most photons land two or more symbols past the reference. A gap over 8.4 us (2\ :sup:`20` LSB) wrapped the planned 20-bit offset and put the photon into the wrong symbol.
+     - At M = 64 and full load about six photons are in the fold while a symbol advance is in flight (96 M/s x 7 cycles x 8.68 ns), and each sees an offset of 80 to 115 slots. At M = 16 and 10 M photons/s the mean gap of 100 ns is 2.9 symbols of 34.7 ns, so most photons land two or more symbols past the reference. A gap over 8.4 us (2\ :sup:`20` LSB) wrapped the planned 20-bit offset and put the photon into the wrong symbol.
      - serious
      - The fold computes each photon's absolute symbol number, and the reference advances only by a positive difference, so photons in flight never advance it twice. The offset covers -2\ :sup:`23` to 2\ :sup:`24` LSB. A photon beyond it is dropped, sets RANGE and restarts the grid on its own tag (the interface note, section Windows).
      - test=partial, test=full_m64

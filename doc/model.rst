@@ -12,7 +12,7 @@ The reference model computes every figure of the specification, section Arithmet
 Using the model
 ---------------
 
-A ``Tracker`` holds one running set (``Settings``: M, window length, LLR scale, slot period, origin) and the live controls (``Control``: TRACK, ACQUIRE, FREEZE, FIXED, PACER, KP, KI, TABLE, CYCLE). Photons are fed in order as 40-bit tags with the core cycle in which they enter the fold, at most one per cycle. The model then applies each photon's loop update six cycles later, so a photon sees the updates of every photon that entered seven or more cycles before it. The renewal of Racc, the acquisition's grid move and the pacer's advances are applied in their own cycles. ``run_until`` and ``drain`` let time pass without photons, and ``write`` and ``apply`` change controls and load a set.
+A ``Tracker`` holds one running set (``Settings``: M, window length, LLR scale, slot period, origin) and the live controls (``Control``: TRACK, ACQUIRE, FREEZE, FIXED, PACER, KP, KI, TABLE, CYCLE). Photons are fed in order as 40-bit tags with the core cycle in which they enter the fold, at most one per cycle. The model then applies each photon's loop update seven cycles later, so a photon sees the updates of every photon that entered eight or more cycles before it. The renewal of Racc, the acquisition's grid move and the pacer's advances are applied in their own cycles. ``run_until`` and ``drain`` let time pass without photons, and ``write`` and ``apply`` change controls and load a set.
 
 Without cycles the tracker runs open loop, with TRACK, ACQUIRE and PACER off, and every photon sees the updates of every earlier one. That matches the RTL exactly when photons enter at least seven cycles apart. Otherwise a photon can fold against an older reference, so the model marks as ``uncertain`` any photon whose symbol, slot or bin would differ against the states left by the six photons before it.
 

@@ -81,7 +81,7 @@ Every photon that is not dropped updates the tracker once, in one cycle. With ``
 
 Pq and Racc thus take the same relative step, and their product drifts from 2^76 by the square of the step. At every window close the tracker starts a serial divide outside the loop (as soon as the divider is free), latches Pq and Racc when it starts, and computes ``round(2^76 / Pq)`` from the latched Pq. When the divide ends (50 cycles later) it adds the difference between the quotient and the latched Racc to Racc, together with that cycle's step, so that the steps taken during the divide are kept. The drift within a window grows as the number of updates times 2^(-2 KI), so KI must be at least 12 for the longest windows at full load (8,192 updates).
 
-A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 6, so it reaches every photon entering at c + 7 or later, one cycle inside the 8-cycle requirement.
+A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 7, so it reaches every photon entering at c + 8 or later, exactly at the 8-cycle requirement. The error products and the gain shifts take the extra cycle, which leaves the update cycle with only the select and the add of each sum.
 
 The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The acquisition's grid move (below) adds its step to C in the cycle that it arrives, together with any photon update of that cycle, under one saturation. A range error restarts the grid with ``B = t * 2^16 - (Pq >> 5)`` (half a slot before the photon) and ``C = 0``. A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN.
 

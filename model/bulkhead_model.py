@@ -17,7 +17,7 @@ HISTOGRAM_WORDS = 320
 PAD_EVENT = 0xFFFF
 
 # TIMING IN CORE CYCLES
-UPDATE_DELAY = 6          # fold entry to loop update
+UPDATE_DELAY = 7          # fold entry to loop update
 DIVIDE_LATENCY = 50       # window close to the reciprocal write
 ACQUISITION_LATENCY = 333  # window close to the grid move: 3 + 330
 PACER_MARGIN = 16384 << 16

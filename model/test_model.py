@@ -495,7 +495,7 @@ def test_range_error_restarts_grid():
 
 # CYCLE-EXACT LOOP
 
-def test_update_reaches_seventh_cycle():
+def test_update_reaches_eighth_cycle():
     control = bm.Control(track=True, kp=4, ki=0)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST), control)
 
@@ -503,8 +503,8 @@ def test_update_reaches_seventh_cycle():
     first = tracker.photon(584, cycle=10)
     assert (first.fold.slot, first.fold.fraction, first.fold.error) == (2, 45288, 12520)
     step = 169814                          # 12520 * 13889 / 1024 = 169814.73
-    blind = tracker.photon(751, cycle=16)
-    seen = tracker.photon(968, cycle=17)
+    blind = tracker.photon(751, cycle=17)
+    seen = tracker.photon(968, cycle=18)
     assert blind.fold.offset == 751 << 16
     assert seen.fold.offset == (968 << 16) - step
     tracker.drain()
@@ -516,9 +516,9 @@ def test_in_flight_photons_advance_once():
     b = tracker.photon(int((5 * 20 + 9.5) * P_SMALLEST), cycle=1)
     c = tracker.photon(int((6 * 20 + 1.5) * P_SMALLEST), cycle=2)
     assert a.fold.symbol == b.fold.symbol == 5 and c.fold.symbol == 6
-    tracker.run_until(7)
-    assert tracker.n_ref == 5 and tracker.b == a.fold.symbol_start
     tracker.run_until(8)
+    assert tracker.n_ref == 5 and tracker.b == a.fold.symbol_start
+    tracker.run_until(9)
     assert tracker.n_ref == 5 and tracker.b == a.fold.symbol_start
     tracker.drain()
     assert tracker.n_ref == 6 and tracker.b == c.fold.symbol_start == 1706680320   # 120 Pq / 16
@@ -532,7 +532,7 @@ def test_cycle_mode_matches_open_loop_for_sparse_photons():
     timed = bm.Tracker(settings)
     for index, (tag, *_) in enumerate(truth):
         a = open_loop.photon(tag)
-        b = timed.photon(tag, cycle=index * 7)
+        b = timed.photon(tag, cycle=index * 8)
         assert (a.fold.symbol, a.fold.slot, a.fold.bin) == (b.fold.symbol, b.fold.slot, b.fold.bin)
     timed.drain()
     assert [w.table for w in open_loop.closed_windows()] == [w.table for w in timed.closed_windows()]
@@ -569,9 +569,9 @@ def test_renewal_after_divide_latency():
     cycles = cycles_of(tags)
     for tag, cycle in zip(tags, cycles):
         tracker.photon(tag, cycle)
-    tracker.run_until(cycles[-1] + 7)
+    tracker.run_until(cycles[-1] + bm.UPDATE_DELAY + 1)
     window = tracker.windows[0]
-    assert window.closed and window.close_cycle == cycles[-1] + 6
+    assert window.closed and window.close_cycle == cycles[-1] + bm.UPDATE_DELAY
     close = window.close_cycle
     before = tracker.racc
     assert before != bm.racc_of(tracker.pq)
@@ -590,7 +590,7 @@ def test_renewal_keeps_steps_during_divide():
     cycles = cycles_of(tags)
     for tag, cycle in zip(tags, cycles):
         tracker.photon(tag, cycle)
-    close = cycles[-1] + 6
+    close = cycles[-1] + bm.UPDATE_DELAY
     tracker.run_until(close + 1)
     assert tracker.windows[0].close_cycle == close
     pq_close, racc_close = tracker.pq, tracker.racc

@@ -178,6 +178,7 @@ module slot_tracker (
   logic [33:0] s1_reciprocal;
   logic [23:0] s1_symbol;
   logic [55:0] s1_start;
+  logic [55:0] s1_restart_start;
   logic [31:0] s1_period;
 
   logic [1:0]  s2_kind;
@@ -201,8 +202,10 @@ module slot_tracker (
   logic [6:0]  s4_slot;
   logic [2:0]  s4_bin;
   logic        s4_data;
-  logic [47:0] s4_error_period;
-  logic [49:0] s4_error_reciprocal;
+  logic [47:0] s4_error_period_sum;
+  logic [47:0] s4_error_period_carry;
+  logic [49:0] s4_error_reciprocal_sum;
+  logic [49:0] s4_error_reciprocal_carry;
   logic [23:0] s4_symbol;
   logic [55:0] s4_start;
   logic [33:0] s4_period;           // Pq * 2^m
@@ -214,11 +217,8 @@ module slot_tracker (
   logic        s5_data;
   logic [57:0] s5_start_sum;        // 4 * Bs in carry-save form
   logic [57:0] s5_start_carry;
-  logic [39:0] s5_phase_step;
-  logic [31:0] s5_period_step;
-  logic [49:0] s5_racc_step;
-  logic        s5_phase_on;
-  logic        s5_rate_on;
+  logic [47:0] s5_error_period;
+  logic [49:0] s5_error_reciprocal;
   logic [23:0] s5_symbol;
 
   logic [1:0]  s6_kind;
@@ -233,10 +233,23 @@ module slot_tracker (
   logic        s6_phase_on;
   logic        s6_rate_on;
 
+  logic [1:0]  s7_kind;
+  logic [23:0] s7_symbol;
+  logic [6:0]  s7_slot;
+  logic [2:0]  s7_bin;
+  logic        s7_data;
+  logic [55:0] s7_start;
+  logic [39:0] s7_phase_step;
+  logic [31:0] s7_period_step;
+  logic [49:0] s7_racc_step;
+  logic        s7_phase_on;
+  logic        s7_rate_on;
+
   logic pipeline_busy;
 
   assign pipeline_busy = (s1_kind != EMPTY) | (s2_kind != EMPTY) | (s3_kind != EMPTY)
-                       | (s4_kind != EMPTY) | (s5_kind != EMPTY) | (s6_kind != EMPTY);
+                       | (s4_kind != EMPTY) | (s5_kind != EMPTY) | (s6_kind != EMPTY)
+                       | (s7_kind != EMPTY);
 
   // POP CONTROL
   logic pop;
@@ -254,14 +267,35 @@ module slot_tracker (
   assign grid_insert = grid_pending & advance & fold_ready & ~flush & ~drain & ~restart_wait;
 
   // STAGE 1: OFFSET AND RANGE CHECK
-  logic [49:0] offset;              // off >> 8
+  logic [32:0] offset;              // off >> 8, low bits
+  logic [57:0] range_sum;
+  logic [57:0] range_carry;
+  logic        carry_40;
+  logic        carry_39;
+  logic        high_zero;
+  logic        high_ones;
   logic        in_range;
   logic [55:0] restart_start;
   logic [1:0]  s1_kind_next;
 
-  assign offset = 50'(($signed({2'b00, word_time, 16'h0000}) - $signed({2'b00, ref_start})
+  assign offset = 33'(($signed({2'b00, word_time, 16'h0000}) - $signed({2'b00, ref_start})
                      - $signed({{18{phase[39]}}, phase})) >>> 8);
-  assign in_range = (offset[49:32] == 18'd0) | (&offset[49:31]);
+
+  // The range check tests the top bits of t * 2^16 + ~B + ~C + 2 in carry-save
+  // form, without the full carry chain. A bit pair (a, b) takes the carry
+  // a | b towards an all-zero sum and a & b towards an all-one sum, so only
+  // the carries into bits 40 and 39 need an adder.
+  assign range_sum = {2'b00, word_time, 16'h0000} ^ ~{2'b00, ref_start} ^ ~{{18{phase[39]}}, phase};
+  assign range_carry = {({1'b0, word_time, 16'h0000} & ~{1'b0, ref_start})
+                        | ({1'b0, word_time, 16'h0000} & ~{{17{phase[39]}}, phase})
+                        | (~{1'b0, ref_start} & ~{{17{phase[39]}}, phase}), 1'b1};
+  assign carry_40 = 1'(({1'b0, range_sum[39:0]} + {1'b0, range_carry[39:0]} + 41'd1) >> 40);
+  assign carry_39 = 1'(({1'b0, range_sum[38:0]} + {1'b0, range_carry[38:0]} + 40'd1) >> 39);
+  assign high_zero = (&((range_sum[57:41] ^ range_carry[57:41]) ~^ (range_sum[56:40] | range_carry[56:40])))
+                   & ((range_sum[40] ^ range_carry[40]) == carry_40);
+  assign high_ones = (&((range_sum[57:40] ^ range_carry[57:40]) ~^ ~(range_sum[56:39] & range_carry[56:39])))
+                   & ((range_sum[39] ~^ range_carry[39]) == carry_39);
+  assign in_range = high_zero | high_ones;
   assign restart_start = {word_time, 16'h0000} - {29'd0, period[31:5]};
 
   always_comb begin
@@ -374,16 +408,13 @@ module slot_tracker (
     .carry  (error_reciprocal_carry)
   );
 
-  // STAGE 5: SYMBOL START, SYMBOL COUNT AND LOOP STEPS
+  // STAGE 5: SYMBOL START, SYMBOL COUNT AND ERROR ADDS
   logic [57:0] start_addend;
   logic [57:0] start_sum;
   logic [57:0] start_carry;
   logic [29:0] fifth_sum;
   logic [29:0] fifth_carry;
   logic [12:0] symbols;
-  logic [39:0] phase_shifted;
-  logic [31:0] period_shifted;
-  logic [49:0] racc_shifted;
 
   // Bs = B + ((k * S * Pq) >> 4) = (4 * B + 5k * Pq * 2^m) >> 2. A restart
   // token enters with 5k = 0, so its start passes through unchanged.
@@ -417,20 +448,23 @@ module slot_tracker (
 
   assign symbols = 13'((fifth_sum + fifth_carry) >> 17) - 13'd2048;
 
-  assign phase_shifted = (s4_kind == GRID) ? 40'($signed(s4_error_period) >>> 8)
-                                           : 40'($signed(s4_error_period) >>> (6'd20 + {2'b00, gain_kp}));
-  assign period_shifted = 32'($signed(s4_error_period) >>> (6'd16 + {2'b00, gain_ki}));
-  assign racc_shifted = 50'($signed(s4_error_reciprocal) >>> gain_ki);
-
-  // STAGE 6: PHOTON SYMBOL AND SYMBOL START
+  // STAGE 6: PHOTON SYMBOL, SYMBOL START AND LOOP STEPS
   logic [23:0] photon_symbol;
   logic [55:0] symbol_start;
+  logic [39:0] phase_shifted;
+  logic [31:0] period_shifted;
+  logic [49:0] racc_shifted;
 
   assign symbol_start = 56'((s5_start_sum + s5_start_carry) >> 2);
 
   assign photon_symbol = s5_symbol + {{11{s5_symbols[12]}}, s5_symbols};
 
-  // STAGE 7: LOOP UPDATE
+  assign phase_shifted = (s5_kind == GRID) ? 40'($signed(s5_error_period) >>> 8)
+                                           : 40'($signed(s5_error_period) >>> (6'd20 + {2'b00, gain_kp}));
+  assign period_shifted = 32'($signed(s5_error_period) >>> (6'd16 + {2'b00, gain_ki}));
+  assign racc_shifted = 50'($signed(s5_error_reciprocal) >>> gain_ki);
+
+  // STAGE 8: LOOP UPDATE
   logic [23:0] to_end;
   logic [23:0] to_ref;
   logic        is_photon;
@@ -447,21 +481,21 @@ module slot_tracker (
   logic        phase_write;
   logic        rate_write;
 
-  assign to_end = s6_symbol - window_end;
-  assign to_ref = s6_symbol - ref_symbol;
-  assign is_photon = advance & (s6_kind == PHOTON);
-  assign is_restart = advance & (s6_kind == RESTART);
-  assign is_grid = advance & (s6_kind == GRID);
-  assign photon_late = earlier(s6_symbol, window_start);
+  assign to_end = s7_symbol - window_end;
+  assign to_ref = s7_symbol - ref_symbol;
+  assign is_photon = advance & (s7_kind == PHOTON);
+  assign is_restart = advance & (s7_kind == RESTART);
+  assign is_grid = advance & (s7_kind == GRID);
+  assign photon_late = earlier(s7_symbol, window_start);
   assign accept = is_photon & ~photon_late;
   assign ahead = (to_ref != 24'd0) & ~to_ref[23];
   assign crossing = accept & ~to_end[23];
   assign skip_span = to_end & ~(window_length - 24'd1);
   assign skip_windows = skip_span >> (5'd7 + {3'b000, set_w_run});
   assign crossing_start = window_end + skip_span;
-  assign loop_on = accept & ctl_track & s6_data;
-  assign phase_write = (loop_on & s6_phase_on) | is_grid;
-  assign rate_write = loop_on & s6_rate_on;
+  assign loop_on = accept & ctl_track & s7_data;
+  assign phase_write = (loop_on & s7_phase_on) | is_grid;
+  assign rate_write = loop_on & s7_rate_on;
 
   // phase and rate sums
   logic [40:0] phase_sum;
@@ -469,13 +503,17 @@ module slot_tracker (
   logic [33:0] period_sum;
   logic [31:0] period_next;
   logic [49:0] racc_next;
+  logic [49:0] racc_renewed;
+  logic [49:0] racc_stepped;
   logic        period_inside;
   logic        rate_take;
 
-  assign phase_sum = {phase[39], phase} + {s6_phase_step[39], s6_phase_step};
-  assign period_sum = {2'b00, period} + {{2{s6_period_step[31]}}, s6_period_step};
+  assign phase_sum = {phase[39], phase} + {s7_phase_step[39], s7_phase_step};
+  assign period_sum = {2'b00, period} + {{2{s7_period_step[31]}}, s7_period_step};
   assign period_inside = ~period_sum[33] & ~period_sum[32] & (period_sum[31:0] >= PERIOD_MIN);
-  assign racc_next = racc - (rate_take ? s6_racc_step : 50'd0) + (renew_apply ? renew_delta : 50'd0);
+  assign racc_renewed = racc + (renew_apply ? renew_delta : 50'd0);
+  assign racc_stepped = racc - s7_racc_step + (renew_apply ? renew_delta : 50'd0);
+  assign racc_next = rate_take ? racc_stepped : racc_renewed;
 
   always_comb begin
     if (~phase_sum[40] & (phase_sum[39] | (&phase_sum[38:0]))) begin
@@ -496,6 +534,9 @@ module slot_tracker (
   logic [43:0] present;             // present time, 40.4 LSB
   logic [34:0] symbol_span;         // (S * Pq) >> 4
   logic [55:0] next_start;
+  logic [57:0] pace_target;         // next start, with C and half a slot's margin
+  logic [57:0] pace_sum;
+  logic        span_wrap;
   logic        pace_ahead;
   logic [1:0]  pace_fresh;
   logic        pace_fire;
@@ -503,12 +544,26 @@ module slot_tracker (
   logic [57:0] pace_diff;
   logic [43:0] present_step;
   logic [43:0] epoch_start;
+  logic [43:0] word_step;
+  logic [43:0] hold_step;
+  logic        hold_wrap;
+  logic [1:0]  hold_lead;           // top of present + cycle - epoch start
+  logic        present_behind;
 
   assign period5 = {3'b000, period} + {1'b0, period, 2'b00};
-  assign pace_diff = {2'b00, present, 12'h000} - {2'b00, next_start} - {{18{phase[39]}}, phase}
-                   - 58'h0_0000_4000_0000;
-  assign present_step = (take_photon ? {word_time, 4'h0} : present) + {28'd0, cycle_lsb};
+  assign pace_diff = {2'b00, present, 12'h000} - pace_target;
+
+  // next_start wraps at 2^56, so its carry is taken off the top bits after one wide add
+  assign pace_sum = {2'b00, ref_start} + {23'd0, symbol_span} + {{18{phase[39]}}, phase} + 58'h0_0000_4000_0000;
+  assign span_wrap = 1'(({1'b0, ref_start} + {22'd0, symbol_span}) >> 56);
   assign epoch_start = {word_time, 4'h0};
+  // Both steps and their compares are formed before the late take_photon select.
+  assign word_step = epoch_start + {28'd0, cycle_lsb};
+  assign {hold_wrap, hold_step} = {1'b0, present} + {29'd0, cycle_lsb};
+  assign hold_lead = 2'(({2'b00, present} + {30'd0, cycle_lsb} - {2'b00, epoch_start}) >> 44);
+  assign present_step = take_photon ? word_step : hold_step;
+  assign present_behind = take_photon ? (word_step < epoch_start)
+                                      : (hold_wrap ? (hold_lead[1] | ~hold_lead[0]) : hold_lead[1]);
   assign pace_fire = started & ctl_pacer & pace_ahead & (pace_fresh == 2'd3) & advance & ~flush
                    & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait;
   // The estimate runs from the start with PACER clear too, so that it is
@@ -525,7 +580,7 @@ module slot_tracker (
       pace_fresh <= 2'd0;
       present <= 44'd0;
     end else begin
-      if (rollover & (present_step < epoch_start)) begin
+      if (rollover & present_behind) begin
         present <= epoch_start;
       end else begin
         present <= present_step;
@@ -546,6 +601,9 @@ module slot_tracker (
       default: symbol_span <= period5;
     endcase
     next_start <= ref_start + {21'd0, symbol_span};
+    // The target holds the C of the cycle before. A change of C is a loop
+    // change, and pace_fresh holds the pacer for three cycles after it.
+    pace_target <= {pace_sum[57:56] - {1'b0, span_wrap}, pace_sum[55:0]};
   end
 
   // SET LOAD
@@ -818,10 +876,10 @@ module slot_tracker (
         ref_start <= {set_origin, 16'h0000};
       end else if (is_restart) begin
         ref_symbol <= window_end;
-        ref_start <= s6_start;
+        ref_start <= s7_start;
       end else if (accept & ahead) begin
-        ref_symbol <= s6_symbol;
-        ref_start <= s6_start;
+        ref_symbol <= s7_symbol;
+        ref_start <= s7_start;
       end else if (pace_fire) begin
         ref_symbol <= ref_symbol + 24'd1;
         ref_start <= next_start;
@@ -914,6 +972,7 @@ module slot_tracker (
       s4_kind <= EMPTY;
       s5_kind <= EMPTY;
       s6_kind <= EMPTY;
+      s7_kind <= EMPTY;
       fold_valid <= 1'b0;
     end else if (flush) begin
       s1_kind <= EMPTY;
@@ -922,6 +981,7 @@ module slot_tracker (
       s4_kind <= EMPTY;
       s5_kind <= EMPTY;
       s6_kind <= EMPTY;
+      s7_kind <= EMPTY;
       fold_valid <= 1'b0;
     end else begin
       s1_kind <= s1_kind_next;
@@ -930,16 +990,18 @@ module slot_tracker (
       s4_kind <= s3_kind;
       s5_kind <= s4_kind;
       s6_kind <= s5_kind;
+      s7_kind <= s6_kind;
       fold_valid <= accept;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     // stage 1
-    s1_offset <= offset[32:0];
+    s1_offset <= offset;
     s1_reciprocal <= reciprocal;
     s1_symbol <= ref_symbol;
-    s1_start <= (take_photon & ~in_range) ? restart_start : ref_start;
+    s1_start <= ref_start;
+    s1_restart_start <= restart_start;
     s1_period <= period;
 
     // stage 2
@@ -947,7 +1009,7 @@ module slot_tracker (
     s2_carry <= fold_carry;
     s2_reciprocal <= s1_reciprocal;
     s2_symbol <= s1_symbol;
-    s2_start <= s1_start;
+    s2_start <= (s1_kind == RESTART) ? s1_restart_start : s1_start;
     s2_period <= s1_period;
 
     // stage 3
@@ -963,8 +1025,10 @@ module slot_tracker (
     s4_slot <= slot;
     s4_bin <= fraction[15:13];
     s4_data <= slot < (7'd16 << set_m_run);
-    s4_error_period <= error_period_sum + error_period_carry;
-    s4_error_reciprocal <= error_reciprocal_sum + error_reciprocal_carry;
+    s4_error_period_sum <= error_period_sum;
+    s4_error_period_carry <= error_period_carry;
+    s4_error_reciprocal_sum <= error_reciprocal_sum;
+    s4_error_reciprocal_carry <= error_reciprocal_carry;
     s4_symbol <= s3_symbol;
     s4_start <= s3_start;
     s4_period <= {2'b00, s3_period} << set_m_run;
@@ -976,11 +1040,8 @@ module slot_tracker (
     s5_data <= s4_data;
     s5_start_sum <= start_sum;
     s5_start_carry <= start_carry;
-    s5_phase_step <= phase_shifted;
-    s5_period_step <= period_shifted;
-    s5_racc_step <= racc_shifted;
-    s5_phase_on <= (s4_kind == GRID) | (gain_kp != 4'd0);
-    s5_rate_on <= (s4_kind == PHOTON) & (gain_ki != 4'd0);
+    s5_error_period <= s4_error_period_sum + s4_error_period_carry;
+    s5_error_reciprocal <= s4_error_reciprocal_sum + s4_error_reciprocal_carry;
     s5_symbol <= s4_symbol;
 
     // stage 6
@@ -989,17 +1050,29 @@ module slot_tracker (
     s6_bin <= s5_bin;
     s6_data <= s5_data;
     s6_start <= symbol_start;
-    s6_phase_step <= s5_phase_step;
-    s6_period_step <= s5_period_step;
-    s6_racc_step <= s5_racc_step;
-    s6_phase_on <= s5_phase_on;
-    s6_rate_on <= s5_rate_on;
+    s6_phase_step <= phase_shifted;
+    s6_period_step <= period_shifted;
+    s6_racc_step <= racc_shifted;
+    s6_phase_on <= (s5_kind == GRID) | (gain_kp != 4'd0);
+    s6_rate_on <= (s5_kind == PHOTON) & (gain_ki != 4'd0);
+
+    // stage 7
+    s7_symbol <= s6_symbol;
+    s7_slot <= s6_slot;
+    s7_bin <= s6_bin;
+    s7_data <= s6_data;
+    s7_start <= s6_start;
+    s7_phase_step <= s6_phase_step;
+    s7_period_step <= s6_period_step;
+    s7_racc_step <= s6_racc_step;
+    s7_phase_on <= s6_phase_on;
+    s7_rate_on <= s6_rate_on;
 
     // folder input
-    fold_symbol <= s6_symbol;
-    fold_slot <= s6_slot;
-    fold_bin <= s6_bin;
-    fold_event <= s6_data;
+    fold_symbol <= s7_symbol;
+    fold_slot <= s7_slot;
+    fold_bin <= s7_bin;
+    fold_event <= s7_data;
     fold_hist <= crossing ? ~ctl_freeze : ~window_frozen;
   end
 

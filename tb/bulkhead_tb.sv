@@ -864,6 +864,7 @@ module bulkhead_tb;
   // JTAG DRIVER
   bit tap_at_reset = 1'b1;
   bit tap_check_capture = 1'b1;
+  bit tap_pause = 1'b0;  // split every scan through Pause and Exit2
 
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
@@ -894,8 +895,16 @@ module bulkhead_tb;
     tap_step(1'b0, 1'b0, b);
     tap_step(1'b0, 1'b0, b);
     for (int i = 0; i < bits; i++) begin
-      tap_step(i == bits - 1, din[i], b);
+      tap_step(i == bits - 1 || (tap_pause && i == bits / 2 - 1), din[i], b);
       dout[i] = b;
+
+      // Exit1, Pause twice, Exit2, back to Shift
+      if (tap_pause && i == bits / 2 - 1 && i != bits - 1) begin
+        tap_step(1'b0, 1'b0, b);
+        tap_step(1'b0, 1'b0, b);
+        tap_step(1'b1, 1'b0, b);
+        tap_step(1'b0, 1'b0, b);
+      end
     end
     tap_step(1'b1, 1'b0, b);
     tap_step(1'b0, 1'b0, b);
@@ -1723,8 +1732,14 @@ module bulkhead_tb;
     expect_register("FILL idle", REG_FILL, 0, "interface, Status registers: FILL");
     expect_register("LLR_WORDS idle", REG_LLR_WORDS, 0, "interface, Status registers: LLR_WORDS");
     expect_register("SYMBOL_LO idle", REG_SYMBOL_LO, 0, "interface, Windows: symbols are numbered from 0 at ORIGIN");
+
+    // scans through Pause-IR, Exit2-IR, Pause-DR and Exit2-DR
+    tap_pause = 1'b1;
     expect_register("CYCLE reset value", REG_CYCLE, 16'h43D1, "interface, Configuration registers: CYCLE resets to 0x43D1");
     expect_register("FORMAT read back", REG_FORMAT, 16'h0300, "interface, Configuration registers: configuration registers read their contents");
+    tap_ir(IR_IDCODE);
+    read_idcode("through Pause-DR");
+    tap_pause = 1'b0;
     check_track_registers("idle", P_FULL, 0.001);
     expect_equal("LLR words while idle", rx_words_session, 0, "interface, LLR link: the link is invalid until the first expanded window");
   endtask
@@ -2097,6 +2112,8 @@ module bulkhead_tb;
     logic [63:0] d;
     real t_start;
     real march_ns;
+    logic [15:0] cycle_before;
+    logic [31:0] photons_after;
     march_ns = real'(MBIST_CYCLES) * core_period;
     tdc_offset = 4000000.0;
     start_up();
@@ -2162,6 +2179,23 @@ module bulkhead_tb;
     check_stream("mbist: session after the run", 1'b0, 256, 1'b0, 1'b0);
     expect_clean_counters("mbist: after the run");
 
+    // link words during a run with tag_clk running
+    reg_read(REG_CYCLE, cycle_before);
+    link_flush();
+    mbist_start();
+    t_start = $realtime;
+    junk_words($realtime + 200.0, $realtime + 6000.0, 16'h3C3C);
+    wait_until_ns(t_start + march_ns + 2000.0);
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS after a run with link words", ms, 10'h001, "interface, Memory BIST: MBIST_DONE is set at the end of the run");
+    expect_register("CYCLE after configuration words during MBIST", REG_CYCLE, cycle_before,
+                    "interface, Memory BIST: while the run lasts the link receiver discards every word");
+    expect_register("LINK_DROP after words during MBIST", REG_LINK_DROP, 0,
+                    "interface, Memory BIST: while the run lasts the link receiver discards every word, so none overflows the FIFO");
+    reg_read32(REG_PHOTONS_LO, photons_after);
+    expect_equal("PHOTONS after photon words during MBIST", photons_after, r_photons,
+                 "interface, Memory BIST: while the run lasts the link receiver discards every word");
+
     // rst_n alone after MBIST, then traffic
     pulse_rst(100.0);
     check_stream("mbist: session cut by rst_n", 1'b0, 0, 1'b0, 1'b0);
@@ -2188,6 +2222,15 @@ module bulkhead_tb;
     check_stream("mbist: session after rst_n during a run", 1'b0, 256, 1'b0, 1'b0);
   endtask
 
+  // Part of bin b that the pulses cover, for pulses over 1.6 bins from lo
+  function automatic real bin_overlap(int b, real lo);
+    real a;
+    real z;
+    a = (lo > real'(b)) ? lo : real'(b);
+    z = (lo + 1.6 < real'(b + 1)) ? lo + 1.6 : real'(b + 1);
+    return (z > a) ? z - a : 0.0;
+  endfunction
+
   task automatic test_acquire();
     int control;
     real delta;
@@ -2197,6 +2240,8 @@ module bulkhead_tb;
     longint pq;
     int g;
     int h;
+    real pulse_lo;
+    real best_overlap;
     pq = 64'(230) << 20;
     symbol_lsb = 40.0 * 230.0;
     flux_ns = 3.5;
@@ -2204,13 +2249,18 @@ module bulkhead_tb;
     flux_nbg = flux_nbd;
     tdc_offset = 7000000.0;
     start_up();
-    delta = real'(2 + $urandom % 36) + 0.05 + 0.2 * urand();
+    delta = real'(2 + $urandom % 36) + 0.05 + 0.1 * urand();
     origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
-    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+
+    // The loop stays off until the grid has moved, so that the pulses keep
+    // their place in the initial grid and the peak bin is known.
+    control = CTL_ENABLE | CTL_ACQUIRE;
     session_begin(32, 128, 3, pq, control, 16'hF6, 24'd0, origin_true, ready_bound_ns(), delta * 230.0);
     drift_per_symbol = 4.0e-6 / 768.0;
     $display("BENCH NOTE acquire: grid offset %0.3f slots, drift to +4 ppm over 768 symbols", delta);
     gen_end_t = sym_start(768);
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+    control_at(sym_start(256), control);
     photons_start();
     flush_session(control, 512, tdc_to_ns(sym_start(768)) - $realtime + 40000.0, "acquire");
     #(3000);
@@ -2224,8 +2274,17 @@ module bulkhead_tb;
     $display("BENCH SUMMARY acquire: ACQ_RESULT guard start %0d, peak bin %0d", g, h);
     expect_equal("ACQ_RESULT: slot after the guard gap", (g + 8) % 40, int'($floor(delta)),
                  "specification, Acquisition search: the slot after the guard gap becomes slot 0");
-    expect_true(h >= 3 && h <= 6, $sformatf("ACQ_RESULT peak bin %0d for pulses 0.45 to 0.85 of a slot into the initial grid", h),
+    // pulses 0.45 to 0.75 of a slot into the initial grid
+    pulse_lo = 8.0 * (0.40 + delta - $floor(delta));
+    best_overlap = 0.0;
+    for (int b = 0; b < 8; b++)
+      best_overlap = (bin_overlap(b, pulse_lo) > best_overlap) ? bin_overlap(b, pulse_lo) : best_overlap;
+    expect_true(bin_overlap(h, pulse_lo) >= best_overlap - 0.3,
+                $sformatf("ACQ_RESULT peak bin %0d for pulses over bins %0.2f to %0.2f of the initial grid", h, pulse_lo, pulse_lo + 1.6),
                 "specification, Acquisition search: the peak bin h is the b with the largest Z[b]");
+    reg_read(REG_LLR_WORDS, v);
+    expect_equal("LLR_WORDS against words seen", v, rx_words_session & 16'hFFFF,
+                 "interface, Status registers: LLR_WORDS counts LLR words sent");
     check_track_registers("acquire", period_of(767), 60.0);
   endtask
 

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row for each run that decided something. Timing is the slow corner, func mode, setup, with placement parasitics and ideal clocks unless the stage says otherwise. A dash means that the stage did not produce the figure.
+
+===== ======================== ========= ========== ========== ========== ======== ===== ============
+run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overflow DRC   area (um2)
+===== ======================== ========= ========== ========== ========== ======== ===== ============
+001   synthesis                9cf711f   --         --         --         --       --    2,001,996
+002   global placement         0a91cf2   -6.461     -1430.6    -0.322     --       --    2,209,228
+003   bench (RTL)              3075db8   --         --         --         --       --    --
+===== ======================== ========= ========== ========== ========== ======== ===== ============
+
+Area is the core's cells and macros as the flow reports them. Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``, ``003-bench-first-pass.rst``.
