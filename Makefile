@@ -62,11 +62,21 @@ flow-ci: check-place timing check-floorplan
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+# CLOCK GATING SHARE
+# The second run hides every clock gate from the check, which must then fail.
+check-gating: $(BUILD_DIR)/1_synth.v
+	python3 scripts/check_gating.py $(BUILD_DIR)/1_synth.v
+	sed 's/sg13g2_slgcp_1 /sg13g2_hidden_gate /' $(BUILD_DIR)/1_synth.v > $(BUILD_DIR)/ungated.v
+	! python3 scripts/check_gating.py $(BUILD_DIR)/ungated.v
+
 # LAYOUT PICTURE
+# The picture of the placed design is drawn from its DEF; the PNG is committed under runs/.
 PICTURE_ODB ?= $(BUILD_DIR)/3_place.odb
 picture:
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=$(BUILD_DIR)/picture.def $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD_DIR)/picture.def PICTURE_PNG=runs/placed.png \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF)" \
+	  $(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
 
 # MODEL
 include model/model.mk
@@ -85,7 +95,7 @@ signoff: $(BUILD_DIR)/3_place.odb
 
 # CONTINUOUS INTEGRATION
 # Each step runs even if an earlier one failed, and the summary line counts them.
-CI_STEPS := bench flow-ci early
+CI_STEPS := bench flow-ci early check-gating
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

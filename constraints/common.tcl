@@ -26,7 +26,8 @@ if {$sdc_mode ne "shift"} {
   set_output_delay -clock llr_clk -max 7.0 $llr_outputs
   set_output_delay -clock llr_clk -min 0.0 $llr_outputs
   # The LLR words are launched only at the core_clk edge at which llr_clk rises, and the decoder samples
-  # them at the next rise of llr_clk, so setup gets the whole llr_clk period.
+  # them at the next rise of llr_clk, so setup gets the whole llr_clk period. The bench's LLR monitor
+  # asserts in every run that the outputs hold across each falling edge of llr_clk.
   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to $llr_outputs
   # Hold stays against the llr_clk rise at which the word is launched, where the decoder holds for zero.
   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to $llr_outputs

@@ -5,6 +5,8 @@ Bulkhead-PPM is one flat chip. The tag link enters on the west edge and the LLR 
 
 The sizes below come from the kit's LEF and Liberty files and from the cell estimate of the plan. Figures that rest on the cell estimate are marked as estimates, and the first synthesis sets them again. Positions are in um from the core's southwest corner unless they say otherwise.
 
+At the first synthesis the design came to about 50,000 cells, and its scan-replaced cell area of 0.917 mm\ :sup:`2` set the outline that the flow builds from the formulas below: a core of 1,864.32 x 2,237.76 um and a die of 2,645 x 3,020 um, 52.0% utilized at the floorplan and 53.8% after global placement (run 002). The core is wider than the macro rows need, because the floorplan script spreads the extra cell area over width and height, which leaves a middle channel of 412.75 um. The derivation that follows keeps the plan's estimate where the text says so.
+
 Pad ring
 --------
 

@@ -8,26 +8,26 @@ Pins
 
 All signal pins are 3.3 V pad cells of the IHP SG13G2 I/O library. Inputs are sampled on rising edges unless the table says otherwise.
 
-============= ===== ===== ===========================================================
-pin           dir   edge  function
-============= ===== ===== ===========================================================
-tag_clk       in    west  link clock, 96 MHz, forwarded by the TDC with the tag words
-tag_kind[1:0] in    west  word kind, sampled on the rising edge of tag_clk
-tag_data[23:0] in   west  word data, sampled with tag_kind; scan input k on tag_data[k]
-llr_clk       out   east  core_clk / 2 (57.6 MHz), forwarded with the LLR words
-llr_valid     out   east  the LLR word on llr_data is valid
-llr_sof       out   east  the word holds slots 0 to 7 of a symbol
-llr_data[23:0] out  east  eight 3-bit LLRs; scan output k on llr_data[k]
-core_clk      in    south core clock, 115.2 MHz
-rst_n         in    south chip reset, active low, asynchronous assertion
-test_mode     in    south 0 in operation; 1 selects scan test
-scan_en       in    south scan shift enable (only with test_mode 1)
-tck           in    south JTAG test clock, up to 10 MHz
-tms           in    south JTAG mode select
-tdi           in    south JTAG data in
-trst_n        in    south JTAG reset, active low, asynchronous
-tdo           out   south JTAG data out, changes on the falling edge of tck, high impedance outside Shift-IR and Shift-DR
-============= ===== ===== ===========================================================
+============== ===== ===== ===========================================================
+pin            dir   edge  function
+============== ===== ===== ===========================================================
+tag_clk        in    west  link clock, 96 MHz, forwarded by the TDC with the tag words
+tag_kind[1:0]  in    west  word kind, sampled on the rising edge of tag_clk
+tag_data[23:0] in    west  word data, sampled with tag_kind; scan input k on tag_data[k]
+llr_clk        out   east  core_clk / 2 (57.6 MHz), forwarded with the LLR words
+llr_valid      out   east  the LLR word on llr_data is valid
+llr_sof        out   east  the word holds slots 0 to 7 of a symbol
+llr_data[23:0] out   east  eight 3-bit LLRs; scan output k on llr_data[k]
+core_clk       in    south core clock, 115.2 MHz
+rst_n          in    south chip reset, active low, asynchronous assertion
+test_mode      in    south 0 in operation; 1 selects scan test
+scan_en        in    south scan shift enable (only with test_mode 1)
+tck            in    south JTAG test clock, up to 10 MHz
+tms            in    south JTAG mode select
+tdi            in    south JTAG data in
+trst_n         in    south JTAG reset, active low, asynchronous
+tdo            out   south JTAG data out, changes on the falling edge of tck, high impedance outside Shift-IR and Shift-DR
+============== ===== ===== ===========================================================
 
 The supply pads are five VDD and five VSS core pads (one pair each on the west, east and south edges, two pairs on the north edge) and four IOVDD and four IOVSS pads on the north edge.
 
@@ -36,14 +36,14 @@ Tag link
 
 The TDC sends one 26-bit word on every rising edge of tag_clk. The tag is the photon's arrival time in units of 8 ps (one LSB), modulo 2\ :sup:`24`.
 
-==== ============ =====================================================================
-kind name         tag_data
-==== ============ =====================================================================
-0    idle         ignored
-1    photon       arrival time, bits 23:0
-2    rollover     ignored; the TDC's 24-bit time counter has wrapped
+==== ============= =====================================================================
+kind name          tag_data
+==== ============= =====================================================================
+0    idle          ignored
+1    photon        arrival time, bits 23:0
+2    rollover      ignored; the TDC's 24-bit time counter has wrapped
 3    configuration bits 23:16 register address, bits 15:0 register data
-==== ============ =====================================================================
+==== ============= =====================================================================
 
 The chip counts rollover words in a 16-bit epoch counter and extends every photon tag to 40 bits as {epoch, tag}. A photon word that follows a rollover word belongs to the new epoch. Photon tags must not decrease within an epoch.
 
@@ -167,19 +167,19 @@ A photon whose offset from the reference is outside -2\ :sup:`23` to 2\ :sup:`24
 Requests that meet
 ------------------
 
-=================================================== ==================================================================================
-case                                                outcome
-=================================================== ==================================================================================
-photons on one histogram word 1, 2 or 3 cycles apart every photon adds exactly one to its count (forwarding for 1 and 2, a fresh read for 3)
-a count at 65,535                                   stays at 65,535
-estimator clear against the old copy's last writes  the pass starts three cycles after the swap, after the last write; the copy reads 0 afterwards
-a photon whose symbol lies in a closed window       dropped from histogram and events, counted in LATE
-an event whose symbol precedes the expander's       dropped by the expander, counted in LATE
-configuration word against the loop's own update    GAIN applies to photons that reach the loop filter after the write; PERIOD changes only through APPLY, and the loaded P replaces the tracked one
-TABLE written while FIXED is set                    each window uses the TABLE value present when the window closes
-event ring full                                     a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
-window queue full (four windows)                    events that arrive while four closed windows wait are dropped and counted in LATE; a window that closes then is merged into the newest queued window, whose M and table its symbols use
-memory BIST against functional access               the functional units are idle during a run; a run ends with the clear after rst_n
-register read against a register update             the value of one core cycle, never a mix of two
-two configuration words in one link word period     impossible: one word per tag_clk edge
-=================================================== ==================================================================================
+===================================================== ==================================================================================
+case                                                  outcome
+===================================================== ==================================================================================
+photons on one histogram word 1, 2 or 3 cycles apart  every photon adds exactly one to its count (forwarding for 1 and 2, a fresh read for 3)
+a count at 65,535                                     stays at 65,535
+estimator clear against the old copy's last writes    the pass starts three cycles after the swap, after the last write; the copy reads 0 afterwards
+a photon whose symbol lies in a closed window         dropped from histogram and events, counted in LATE
+an event whose symbol precedes the expander's         dropped by the expander, counted in LATE
+configuration word against the loop's own update      GAIN applies to photons that reach the loop filter after the write; PERIOD changes only through APPLY, and the loaded P replaces the tracked one
+TABLE written while FIXED is set                      each window uses the TABLE value present when the window closes
+event ring full                                       a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
+window queue full (four windows)                      events that arrive while four closed windows wait are dropped and counted in LATE; a window that closes then is merged into the newest queued window, whose M and table its symbols use
+memory BIST against functional access                 the functional units are idle during a run; a run ends with the clear after rst_n
+register read against a register update               the value of one core cycle, never a mix of two
+two configuration words in one link word period       impossible: one word per tag_clk edge
+===================================================== ==================================================================================

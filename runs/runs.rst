@@ -9,6 +9,7 @@ run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overfl
 001   synthesis                9cf711f   --         --         --         --       --    2,001,996
 002   global placement         0a91cf2   -6.461     -1430.6    -0.322     --       --    2,209,228
 003   bench (RTL)              3075db8   --         --         --         --       --    --
+004   global placement         f8d4e11   -1.390     -73.0      -0.406     --       --    2,219,685
 ===== ======================== ========= ========== ========== ========== ======== ===== ============
 
-Area is the core's cells and macros as the flow reports them. Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``, ``003-bench-first-pass.rst``.
+Area is the core's cells and macros as the flow reports them. Each run has a record of its own beside this table, under the same number.

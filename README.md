@@ -10,7 +10,23 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 | target (specification) | measured | run |
 |---|---|---|
-@@TARGETS@@
+| core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | func WNS -1.390 ns, TNS -73.0 ns at global placement: misses by 0.96 ns | run 004, commit f8d4e11 |
+| hold met at slow and fast | not measured (no clock trees) | -- |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 | bench test=workload, run 003, commit 3075db8 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, run 003 |
+| every bench run passes on the RTL | 12 of 12 (seeds 1 to 3) | run 003 |
+| coverage of lines and branches >= 90% | passed | signoff coverage, run 003 |
+| mutants caught >= 85% (all), >= 70% (control) | 77% (23 of 30), control share passed | signoff mutants in CI, commit f8d4e11 |
+| gate-level simulation of the synthesized netlist | every run passes from three random starts and all ones, on the netlist of run 002 (RTL before commit 77af547) | signoff gatesim |
+| at least 90% of flops behind clock gates | 98.3% (7,900 of 8,035) in the synthesized netlist | `make check-gating` on the netlist of run 004 |
+| starting utilization 52% | 52% placed | run 004 |
+| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 52,374 (the slot tracker is 30,965) | run 004 |
+| static IR drop within 2% per rail at 1.25 x full-load power | not measured | -- |
+| idle standard-cell power <= 15% of full load | not measured | -- |
+| partial-load power <= 40% of full load | not measured | -- |
+| memory BIST and TAP pass on the final netlist | passed on the synthesized netlist of run 002 only | signoff gatesim |
+| R x P within 1e-4 over 10^10 updates (model) | 6.07e-5 | `make model` |
+| event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
 ## Using the repository
 
@@ -36,4 +52,6 @@ The project needs the installed tools of the IHP SG13G2 machine image: `signoff`
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Checks that this revision does not run at all: clock tree synthesis, routing, GDS, DRC, LVS, extracted timing, power, IR drop, gate-level simulation, coverage and mutants, the scan shift simulation and the four-state simulation. The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project.
+Every miss stands in `signoff/pending` with its figure. Not built or not run in this revision: scan chain stitching, clock tree synthesis, routing, GDS, DRC, LVS, extracted timing at both corners, power of the three workloads, static IR drop, TM2.bR spacing, gate-level simulation of a final netlist, and the project's own scan shift and four-state simulations (not written yet). Coverage, mutants and gate-level simulation of a synthesized netlist were run (see the table). The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project.
+
+Checks of our own: `scripts/check_floorplan.tcl` (floorplan and scan targets on the placed database; it failed as it must on a database with hist0 turned to R0 and a cell moved into the keep-out) and `scripts/check_gating.py` (share of flops behind clock gates; `make check-gating` also runs it on a copy with the gates hidden, where it must fail).
