@@ -43,7 +43,7 @@ VARS_cts       := DONT_USE_CELLS FLOW_SDC CTS_ROOT_BUF CTS_BUFFERS CTS_CLUSTER_S
 VARS_grt       := DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
                   HOLD_MARGIN REPAIR_PASSES
 VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL FILL_CELLS MIN_CLOCK_LAYER
-VARS_eco       := DONT_USE_CELLS FLOW_SDC ECO_ROUNDS RCX_RULES HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER
+VARS_eco       := DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL MIN_CLOCK_LAYER TIE_HI TIE_LO
 VARS_final     := FLOW_SDC RCX_RULES
 
 COMMON   := flow/load.tcl
@@ -57,7 +57,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/1_synth.v: $(HASH)/vars/synth $(call hashed,flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON))
@@ -89,11 +89,27 @@ $(BUILD_DIR)/5_1_grt.odb: $(HASH)/vars/grt $(call hashed,$(BUILD_DIR)/4_cts.odb 
 $(BUILD_DIR)/5_2_route.odb: $(HASH)/vars/route $(call hashed,$(BUILD_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl)
 	@$(call logged,$(OPENROAD) flow/route.tcl,$(LOGS)/5_2_route.log)
 
-$(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.odb $(COMMON) $(SDC_DEPS) flow/eco.tcl)
-	@$(call logged,$(OPENROAD) flow/eco.tcl,$(LOGS)/5_3_eco.log)
+# ECO ROUNDS
+# Each round repairs a routed stage against sign-off's parasitics of that stage, which signoff's
+# parasitics group writes, one SPEF per corner.
+SPEF_OUT = build/signoff/spef_$(1)
+define eco_round
+$(call SPEF_OUT,$(1))/parasitics/fast_1p32V_m40C.spef: $(call hashed,$(BUILD_DIR)/$(1).odb)
+	@mkdir -p $(LOGS)
+	@signoff run signoff/bulkhead.toml --only parasitics -D stage=$(1) --out $(call SPEF_OUT,$(1)) -j $(THREADS) > $(LOGS)/spef_$(1).log 2>&1; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(call SPEF_OUT,$(1))/parasitics/$$$$corner.spef || { tail -n 20 $(LOGS)/spef_$(1).log; echo "no $$$$corner SPEF of $(1)"; exit 1; }; \
+	  done
+$(BUILD_DIR)/$(2).odb: $(HASH)/vars/eco $(call SPEF_OUT,$(1))/parasitics/fast_1p32V_m40C.spef \
+    $(call hashed,$(BUILD_DIR)/$(1).odb $(COMMON) $(SDC_DEPS) flow/eco.tcl)
+	@$(call logged,ECO_IN=$(1) ECO_OUT=$(2) ECO_SPEF=$(call SPEF_OUT,$(1))/parasitics $(OPENROAD) flow/eco.tcl,$(LOGS)/$(2).log)
+	@grep "^ECO" $(LOGS)/$(2).log
+endef
+$(eval $(call eco_round,5_2_route,5_3_eco))
+$(eval $(call eco_round,5_3_eco,5_4_eco))
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_3_eco.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
+$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_4_eco.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
 	@$(call logged,$(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
 	@grep "^FINAL" $(LOGS)/6_final.log
 

@@ -5,8 +5,17 @@ unset_case_analysis [get_ports scan_en]
 
 # SCAN INPUTS
 # A chain's first flop takes its scan input from a tag_data pad, which the shift mode times at 20 MHz. In
-# mission mode that path is closed by scan_en, so the flow does not repair it against the tag link's budget.
-set_false_path -from $tag_inputs -to [get_pins -hierarchical */SCD]
+# mission mode that path is closed by scan_en, so the flow does not repair its setup against the tag
+# link's budget.
+set_false_path -setup -from $tag_inputs -to [get_pins -hierarchical */SCD]
+# The shift mode drives the tag pads with no hold margin: its lowest input delay is 0 ns against each of
+# the three pad clocks. The flow gives the tag inputs the same lowest delay against all three, so that the
+# chain heads and the tag capture registers get the hold repair that the shift mode needs. That is
+# tighter than mission mode's 0.8 ns, and costs the tag link's setup only the added delay.
+unset_path_exceptions -hold -from $tag_inputs -to [get_pins u_core.u_tap.*/SCD]
+set_input_delay -clock tag_clk -min 0.0 $tag_inputs
+set_input_delay -clock core_clk -min 0.0 -add_delay $tag_inputs
+set_input_delay -clock tck -min 0.0 -add_delay $tag_inputs
 
 # LLR OUTPUT HOLD
 # With both corners loaded in one session, the forwarded llr_clk takes slow-corner delays up to its

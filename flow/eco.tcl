@@ -1,5 +1,7 @@
 source flow/load.tcl
-load_stage $::env(BUILD_DIR)/5_2_route.odb
+# One ECO round on a routed database: ECO_IN is the stage read, ECO_OUT the stage written, and ECO_SPEF the
+# folder of sign-off's parasitics of ECO_IN, one SPEF per corner.
+load_stage $::env(BUILD_DIR)/$::env(ECO_IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -7,68 +9,111 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
+set out $::env(ECO_OUT)
 
-proc extracted_slack {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $setup \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
-  return [list $setup $hold]
+# PARASITICS
+# The round repairs against sign-off's own extraction, one SPEF per corner, so that it sees the
+# capacitance and via resistance that sign-off times with.
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set spef $::env(ECO_SPEF)/$name.spef
+  if {![file exists $spef]} { fail "no parasitics for corner $corner: $spef" }
+  read_spef -corner $corner $spef
+}
+proc slack_line {label} {
+  puts [format "ECO %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+slack_line "$::env(ECO_IN) extracted"
+report_check_types -max_slew -max_capacitance -violators > $reports/${out}_electrical_before.txt
+
+# REPAIR
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+remove_fillers
+global_route -start_incremental
+# Each tie cell drives at most eight pins, the kit's fanout limit, from beside its loads.
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+  repair_tie_fanout -separation 2 -max_fanout 8 [join $tie /]
+}
+repair_design
+slack_line "after repair_design"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+slack_line "after setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+slack_line "after hold repair"
+
+# Only new and resized cells move: every other cell is locked while the placer legalizes.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
-# ROUNDS ON THE ROUTED DATABASE
-# Each round repairs on extracted parasitics, legalizes only the new and resized cells, and reroutes the
-# nets whose pins changed.
-# Extraction drops the router's patches, so the database is written before each extraction, and the
-# last one written is the stage's result.
-save_stage 5_3_eco
-lassign [extracted_slack routed] setup hold
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ($setup < 0 || $hold < 0)} {incr round} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Nets of new, resized or moved cells, and nets whose pins changed, lose their wires and are routed again.
+set touched 0
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || ![dict exists $pins_before $name]} continue
+  if {[dict get $pins_before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "ECO $changed cells new, resized or moved; $touched nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_$out.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again; diodes go in as after the first detailed route.
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-  repair_timing -setup -setup_margin 0 -max_passes $::env(REPAIR_PASSES)
-
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # Nets of new, resized or moved cells lose their wires and are routed again.
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-      }
-    }
-  }
-  puts "ECO round $round: $touched nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/5_3_eco_drc_$round.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-  save_stage 5_3_eco
-  lassign [extracted_slack "round $round"] setup hold
+  detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/5_3_antenna.rpt
+check_antennas -report_file $reports/${out}_antenna.rpt
+
+# The database is written before any extraction, which would drop the router's patches.
+save_stage $out

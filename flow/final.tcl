@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage $::env(BUILD_DIR)/5_3_eco.odb
+load_stage $::env(BUILD_DIR)/5_4_eco.odb
 set ::clock_tree_built 1
 set build $::env(BUILD_DIR)
 set reports $build/reports

@@ -77,6 +77,15 @@ foreach inst [$block getInsts] {
   dict set followers $next 1
 }
 
+# Falling-edge chains come last: the shift mode strobes the last chain's pad, llr_data[23], against the
+# falling edge of tck.
+set rising {}
+set falling {}
+dict for {domain insts} $domains {
+  if {[string match *_fall $domain]} { dict set falling $domain $insts } else { dict set rising $domain $insts }
+}
+set domains [dict merge $rising $falling]
+
 # CHAINS PER CLOCK
 # Every clock gets a chain, and each further chain goes to the clock whose chains are longest.
 set shares {}
@@ -166,6 +175,9 @@ dict for {domain insts} $domains {
     $input connect $previous
 
     regsub {^u_pad_} $domain {} clock
+    if {[string match *_fall $clock] && $chain != $chain_count - 1} {
+      fail "falling-edge chain $chain is not the last chain, whose output the shift mode times against the falling edge"
+    }
     puts $report "chain $chain clock $clock length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
     incr chain
   }

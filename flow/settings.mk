@@ -121,7 +121,6 @@ export ANTENNA_ROUNDS  := 3
 export FILL_CELLS      := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITER := 64
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_ROUNDS := 2
 
 # Registers that capture the tag link at its pads, on their own short tag_clk branch.
 export TAG_CAPTURE_FLOPS := u_core.u_link.capture_*
