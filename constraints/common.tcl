@@ -40,14 +40,6 @@ if {$sdc_mode ne "shift"} {
   set_output_delay -clock tck -clock_fall -max 50.0 [get_ports tdo]
   set_output_delay -clock tck -clock_fall -min 0.0 [get_ports tdo]
 
-  # SCAN INPUTS
-  # The TAP's chains start at tag_data pads like every other chain. With scan_en at 0 in these modes no scan
-  # input is ever captured, so the pad-to-scan-input paths into the tck registers only keep the crossings'
-  # bound of one core_clk period; the shift mode times them.
-  set_max_delay 8.68 -ignore_clock_latency -from $tag_inputs -to [get_pins u_core.u_tap.*/SCD]
-  # Those scan inputs have no hold relation to tag_clk, for the same reason.
-  set_false_path -hold -from $tag_inputs -to [get_pins u_core.u_tap.*/SCD]
-
   # ASYNCHRONOUS INPUTS
   # rst_n is asserted at any time and released through a synchronizer in each domain, so only its delay
   # to those synchronizers and reset pins is bounded, by one core_clk period.

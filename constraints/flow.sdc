@@ -12,10 +12,15 @@ set_false_path -setup -from $tag_inputs -to [get_pins -hierarchical */SCD]
 # the three pad clocks. The flow gives the tag inputs the same lowest delay against all three, so that the
 # chain heads and the tag capture registers get the hold repair that the shift mode needs. That is
 # tighter than mission mode's 0.8 ns, and costs the tag link's setup only the added delay.
-unset_path_exceptions -hold -from $tag_inputs -to [get_pins u_core.u_tap.*/SCD]
 set_input_delay -clock tag_clk -min 0.0 $tag_inputs
 set_input_delay -clock core_clk -min 0.0 -add_delay $tag_inputs
 set_input_delay -clock tck -min 0.0 -add_delay $tag_inputs
+# Those added delays stand for the shift mode, where the three clocks share one waveform. Against the
+# mission-mode periods, tck's 100 ns and tag_clk's 10.4167 ns edges give the tck-referenced delay a hold
+# requirement of nanoseconds at the tag capture registers, which hold repair met with delay cells that
+# broke the tag link's setup (run 007, first ECO round). tck and tag_clk share no mission-mode path, so
+# hold from tck to tag_clk is cut here; the tag_clk-referenced delay keeps the capture registers' hold.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks tag_clk]
 
 # LLR OUTPUT HOLD
 # With both corners loaded in one session, the forwarded llr_clk takes slow-corner delays up to its

@@ -44,9 +44,29 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-# Each tie cell drives at most eight pins, the kit's fanout limit, from beside its loads.
+# A database stitched before the scan-in gates were part of the scan stage gets them here.
+source flow/scan_heads.tcl
+puts "ECO [add_missing_scan_heads $block $::env(BUILD_DIR)/scan_chains.txt] scan-in gates added"
+# Delay cells that an earlier round put on a tag input for hold, where the capture register now misses
+# setup, come out before repair, which places them again against the constraints as they are now.
+source flow/eco_tag_hold.tcl
+set hold_chains [tag_hold_chains $block]
+if {[llength $hold_chains]} {
+  puts "ECO [llength $hold_chains] delay cells taken off tag inputs that miss setup"
+  remove_buffers {*}$hold_chains
+}
+
+# Synthesis leaves one tie cell for each constant, with up to 2,311 loads across the die: each load gets a
+# tie cell beside it. A round after the first finds every tie cell with one load and leaves them.
 foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
-  repair_tie_fanout -separation 2 -max_fanout 8 [join $tie /]
+  lassign $tie tie_master tie_port
+  set shared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set net [[$inst findITerm $tie_port] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 2} { incr shared }
+  }
+  if {$shared} { repair_tie_fanout -separation 2 [join $tie /] }
 }
 repair_design
 slack_line "after repair_design"
@@ -99,8 +119,7 @@ puts "ECO $changed cells new, resized or moved; $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_$out.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
+set route_args [list -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -1,6 +1,8 @@
 source flow/load.tcl
-load_stage $::env(BUILD_DIR)/5_4_eco.odb
+# The last ECO round's database; FINAL_IN names another stage.
+load_stage $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "5_4_eco"}].odb
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 

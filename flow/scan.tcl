@@ -3,6 +3,7 @@ load_stage $::env(BUILD_DIR)/3_1_global_place.odb
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
+source flow/scan_heads.tcl
 
 # CLOCK OF EACH SCAN FLOP
 # The clock pin is traced back through buffers, inverters and clock gates to its pad. An odd number of
@@ -161,10 +162,16 @@ dict for {domain insts} $domains {
   # STITCH
   foreach members $parts {
     set previous [[[dict get $pads in $chain] findITerm p2c] getNet]
+    set first 1
     foreach inst $members {
       set data [$inst findITerm SCD]
-      $data disconnect
-      $data connect $previous
+      if {$first} {
+        set previous [insert_scan_head $block $chain $previous $data]
+        set first 0
+      } else {
+        $data disconnect
+        $data connect $previous
+      }
       set previous [[$inst findITerm Q] getNet]
     }
     set tail [$block findInst "g_scan\[$chain\].u_scan_tail"]

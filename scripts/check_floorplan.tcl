@@ -256,8 +256,8 @@ check [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
   "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
 
 # SCAN CHAINS
-# Each chain is followed from its tag_data pad through scan inputs and repair buffers to its tail buffer
-# before the llr_data mux.
+# Each chain is followed from its tag_data pad through its scan-in gate, scan inputs and repair buffers to
+# its tail buffer before the llr_data mux.
 puts "scan chains"
 set max_chains 24
 proc scan_sinks {net} {
@@ -271,7 +271,7 @@ proc scan_sinks {net} {
       lappend sinks [list flop $inst]
     } elseif {[string match *u_scan_tail [$inst getName]]} {
       lappend sinks [list tail $inst]
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([string match g_scan_head_* [$inst getName]] && $pin eq "A")} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} { lappend sinks {*}[scan_sinks $output] }
     }

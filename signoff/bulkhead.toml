@@ -1,14 +1,16 @@
 include = "signoff/bulkhead.limits.toml"
 design = "design.json"
 
-# A stage's database can stand in for the final one while work goes on: -D stage=3_place.
+# A stage's database can stand in for the final one while work goes on: -D stage=3_place. Another flow
+# folder, with its own final database and GDS, is read with -D flow=FOLDER.
 [vars]
 stage = "final"
+flow = "build/flow"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
