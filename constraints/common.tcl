@@ -91,9 +91,12 @@ if {$sdc_mode ne "shift"} {
     set_output_delay -clock $clock -min 0.0 -add_delay $shift_outputs
   }
 
-  # The falling-edge TAP flops form the last chain, which leaves on llr_data[23]. Its word changes after
-  # the falling edge of tck, so the tester strobes that pad against the falling edge, with the same 40%
-  # of the period outside, in place of the rising-edge budgets above.
+  # The falling-edge TAP flops form the last chain, which enters on tag_data[23] and leaves on
+  # llr_data[23]. It shifts on the falling edge of tck, so the tester drives and strobes those two pads
+  # against the falling edge, with the same 40% of the period outside, in place of the rising-edge
+  # budgets above.
+  set_input_delay -clock tck -clock_fall -max 20.0 [get_ports {tag_data[23]}]
+  set_input_delay -clock tck -clock_fall -min 0.0 [get_ports {tag_data[23]}]
   set_output_delay -clock tck -clock_fall -max 20.0 [get_ports {llr_data[23]}]
   set_output_delay -clock tck -clock_fall -min 0.0 [get_ports {llr_data[23]}]
 
