@@ -48,7 +48,7 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
      - On a tester the tag link is idle, and with BIST_CLK behind the unit clock gates the macros saw no clock edge during MBIST. BIST_EN held in the TAP stayed set after rst_n alone, which made every functional access a no-operation. trst_n during a March changed BIST_EN while BIST_MEN was high.
      - serious
      - BIST_EN is a core_clk register of the sequencer, set from a synchronized TAP request and cleared by rst_n. It changes only with MEN and BIST_MEN low for one cycle on each side, as the macro datasheet requires, and every macro clock gate is enabled while MBIST is active. trst_n does not affect a run.
-     - test=mbist
+     - test=mbist; on the final netlist of run 007 under signoff gatesim (every run passes)
    * - DR-7
      - P and R take the same relative step in the loop, which leaves R x P off by the square of the step plus rounding, and nothing pulls it back. With R truncated to 24 bits the error reached half a bin at slot 79 (7.9e-4 relative) after about 0.3 ms of tracking.
      - serious
@@ -58,17 +58,17 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
      - Tag data is valid from 4.7 to 11.2 ns after the tag_clk edge at the pads. One balanced tag_clk tree for the 26 capture registers and the FIFO write side needs about four levels and 1.2 ns of insertion, which fails hold by about 0.3 ns at the slow corner. Timing the ports against the mean clock arrival would have hidden the miss.
      - serious
      - The capture registers sit at their pads on a branch of at most two levels and are timed against the tag_clk pin. A fixed delay on the data inputs centres the window if needed. The FIFO write side has its own branch.
-     - signoff timing, func hold at slow and fast on the tag ports
+     - signoff timing, func hold at slow and fast on the tag ports: met on the final database of run 007, with the capture branch at two buffers and 0.475 ns below the pad (check-clocks); tag_data[5]'s setup misses by 1.32 ns there, through delay cells left from the first ECO round (signoff/pending)
    * - DR-9
      - A launch at the middle of the llr_clk period leaves 8.68 - 7.0 - 0.52 = 1.16 ns for the difference between data and clock delay. The output pads into 10 pF alone differ by 0.4 ns (30 mA) to 0.9 ns (4 mA) with OCV, before register spread and the route from the middle of the core.
      - serious
      - The output registers and the llr_clk divider sit beside the east pads on one short core_clk branch. Data launch on the edge at which llr_clk rises, with a fixed delay sized for hold at the fast corner, which leaves 17.36 - 7.0 - 0.52 = 9.84 ns less that delay for setup. All LLR pads are 16 mA or 30 mA, and their outside pins are listed under ``[[timing.macro_pin]]`` for the 10 pF load.
-     - signoff timing, func setup and hold on the LLR ports at slow and fast, and port skew
+     - signoff timing, func setup and hold on the LLR ports at slow and fast, and port skew: run 007's final database, setup +5.16 ns (slow), hold +0.51 ns (slow) and +0.15 ns (fast)
    * - DR-10
      - TDO is launched on the falling edge of tck. With its 50 ns output delay taken against the rising edge, the budget was 100 - 50 - 50 - 3.0 ns less the path delay, about -6.9 ns of slack in jtag mode.
      - serious
      - The half-period output delay is given against the falling launch edge, with its reason in the SDC, which leaves 47 ns less the path delay.
-     - signoff timing, jtag setup at slow on tdo
+     - signoff timing, jtag setup at slow on tdo: +39.4 ns on run 007's final database
    * - DR-11
      - In the mbist and jtag modes the registers of a stopped clock had neither a clock nor a held value, so the constrained and crossings checks failed.
      - minor
@@ -83,7 +83,7 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
      - The SRAM data inputs need 1.03 to 1.09 ns of hold at the slow corner. That is about one delay cell for each of some 1,170 driven macro pins, and no line of the cell budget held them.
      - minor
      - A budget line of about 1,200 delay cells, and room for them at the pin edges (the floorplan note, section Macro rows).
-     - signoff timing, hold at slow and fast on every SRAM input
+     - signoff timing, hold at slow and fast on every SRAM input: run 007's final database, +0.042 ns at slow (the worst func hold, bank_a_din[9] into u_event0) after -0.315 ns before the second ECO round
    * - DR-14
      - An expander that walks events skips a symbol that has none (no photon, or all its events dropped by a full ring), so every later symbol reaches the decoder one place early.
      - minor

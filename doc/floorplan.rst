@@ -200,7 +200,8 @@ detail           electrical repair of the scan nets, detailed placement
 cts              clock trees, the tag capture branch, the SDC read again, setup and hold repair at both corners
 grt              global route, setup repair on global routes, antenna repair, fillers (no decap cells)
 route            detailed route, antenna rounds
-eco              hold and setup repair on extracted parasitics, with only new and resized cells moving
+eco              two rounds (5_3_eco, 5_4_eco), each on sign-off's extraction of the stage before: tie cells
+                 split, electrical, setup and hold repair, only new and resized cells moving, antenna rounds
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
 gds              stream, seal ring, fill and the density deck
 ================ ==============================================================================================
@@ -208,7 +209,7 @@ gds              stream, seal ring, fill and the density deck
 Scan
 ~~~~
 
-Every flop is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on, and the chains are stitched after global placement. The flops of each clock (core_clk, tag_clk, tck and the two falling-edge TAP flops on tck) are taken in a snake through 60 um bands, and each further chain goes to the clock whose chains are longest, so that 24 chains come out at 378 flops or fewer. A synchronizer's second stage always follows its first stage in the chain, so a first stage feeds nothing but its second stage and no chain ends on one. Chain k takes its scan input from the core side of the tag_data[k] pad and ends on a buffer in front of the scan mux of llr_data[k], which test_mode and scan_en select. The stitching stage writes the chains to build/flow/scan_chains.txt, and the floorplan check traces each chain from pad to pad in the database.
+Every flop is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on, and the chains are stitched after global placement. The flops of each clock (core_clk, tag_clk, tck and the two falling-edge TAP flops on tck) are taken in a snake through 60 um bands, and each further chain goes to the clock whose chains are longest, so that 24 chains come out at 378 flops or fewer. A synchronizer's second stage always follows its first stage in the chain, so a first stage feeds nothing but its second stage and no chain ends on one. Chain k takes its scan input from the core side of the tag_data[k] pad, through an sg13g2_and2_1 with scan_en (g_scan_head_k), and ends on a buffer in front of the scan mux of llr_data[k], which test_mode and scan_en select. The gate holds the first scan input at 0 while scan_en is low, so in mission mode no path runs from the tag link into a chain, and the hold delay that the shift mode needs at each chain head (up to 3.1 ns at the slow corner, where the core_clk tree is slowest) costs the tag link nothing. Falling-edge chains are stitched last, so the falling-edge TAP chain is chain 23, whose pads the shift mode times against the falling edge of tck. The stitching stage writes the chains to build/flow/scan_chains.txt, and the floorplan check traces each chain from pad to pad in the database.
 
 Clock trees
 ~~~~~~~~~~~
@@ -223,4 +224,6 @@ A trial tree (placed design of commit b30928a, one corner loaded at a time) show
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers, and then runs the kit's density deck, which must find nothing.
+Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs.
+
+Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Synthesis leaves one tie cell for each constant, with up to 2,311 loads across the die, so the first round gives each load a tie cell of its own (10,822 in run 007). Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers, and then runs the kit's density deck, which must find nothing.

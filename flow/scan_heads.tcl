@@ -2,11 +2,13 @@
 # Each chain takes its scan input from a tag_data pad through an AND gate with scan_en. While scan_en is
 # low, in mission mode and in capture, the gate holds the first scan input at 0, so no path runs from the
 # tag link into the chains, and the hold delay that the shift mode needs at each chain head costs the tag
-# link nothing. The flow leaves scan_en free, so it still repairs that hold.
-proc scan_shift_net {block} {
-  set pad [$block findInst u_pad_scan_en]
-  if {$pad eq "NULL"} { fail "no scan_en pad" }
-  return [[$pad findITerm p2c] getNet]
+# link nothing. The flow leaves scan_en free, so it still repairs that hold. The gate takes scan_en from
+# the first flop's own scan-enable net, which repair has buffered near it: hung on the pad's net, the 24
+# gates gave 306 pins a slew of up to 4.9 ns at the slow corner (run 007).
+proc scan_shift_net {block flop} {
+  set enable [$flop findITerm SCE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} { fail "scan flop [$flop getName] has no scan-enable net" }
+  return [$enable getNet]
 }
 
 # Puts chain k's gate in front of the scan input pin data_pin, fed from in_net, beside the flop.
@@ -15,7 +17,7 @@ proc insert_scan_head {block k in_net data_pin} {
   set gate [odb::dbInst_create $block $master "g_scan_head_$k"]
   set out [odb::dbNet_create $block "scan_in_$k"]
   [$gate findITerm A] connect $in_net
-  [$gate findITerm B] connect [scan_shift_net $block]
+  [$gate findITerm B] connect [scan_shift_net $block [$data_pin getInst]]
   [$gate findITerm X] connect $out
   $data_pin disconnect
   $data_pin connect $out

@@ -232,9 +232,11 @@ check [expr {[$block getMaxRoutingLayer] <= $top_level}] "routing layers of the 
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires }
   }
 }
 check [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires found)"

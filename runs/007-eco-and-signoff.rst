@@ -1,0 +1,104 @@
+ECO rounds on sign-off's extraction, scan-in gates, and the whole sign-off run
+================================================================================
+
+Run: run 006's routed database (``5_2_route``, RTL of commit 5873bd4, router's patches kept), two ECO rounds, the final stage, the timing views, the GDS and the whole sign-off run. The ECO rounds, the final stage and the own checks ran by hand at 8 threads (final at 4) with the scripts of commits 81fb89b to 5dc4787, because make would have rebuilt the stages that run 006 ran by hand; the sign-off run read the committed constraints of commit 5dc4787. Every figure below is from this run.
+
+ECO round 1 (5_3_eco)
+---------------------
+
+The round read sign-off's SPEF of ``5_2_route`` for each corner (``signoff run --only parasitics -D stage=5_2_route``). The flow then read what sign-off read, where run 006's flow had never read its own extraction back::
+
+    ECO 5_2_route extracted setup WNS -2.224 ns TNS -358.292 ns, hold WNS -3.144 ns TNS -61.842 ns
+    [INFO RSZ-0042] Inserted 7073 tie sg13g2_tiehi instances.
+    [INFO RSZ-0042] Inserted 3749 tie sg13g2_tielo instances.
+    ECO after repair_design setup WNS -2.053 ns TNS -342.282 ns, hold WNS -3.144 ns TNS -61.901 ns
+    ECO after setup repair setup WNS -1.073 ns TNS -12.966 ns, hold WNS -3.144 ns TNS -61.901 ns
+    ECO after hold repair setup WNS -1.073 ns TNS -14.784 ns, hold WNS 0.050 ns TNS 0.000 ns
+    ECO 11531 cells new, resized or moved; 1244 nets rerouted
+
+The hold of -3.144 ns is the shift mode's, at the chain heads, which the flow SDC now times (tag inputs at 0 ns against all three clocks). Synthesis had left one tie cell for each constant, with up to 2,311 loads across the die (the largest on RESET_B of flops without a reset, at a slew of 44 ns); each load now has a tie cell beside it. Setup repair resized 376 gates and swapped pins on 129; hold repair added 280 buffers. Detailed routing ended with no violation; check_antennas found 66 nets, then 6, then none after two rounds of diodes. The round took 68 minutes.
+
+Sign-off's timing of round 1 (``signoff run --only parasitics -D stage=5_3_eco``, which times every mode and corner) showed two faults of the flow's constraints:
+
+- func setup -7.21 ns from tag_data[18] to the first flop of chain 18, and four more chain heads from -4.5 to -5.5 ns. Hold repair had put up to 3 ns of delay cells on each chain head for the shift mode, and the func mode times the same pad-to-scan-input path against the tag link's crossing bound (8.68 ns including the 4.7 ns input delay).
+- func setup -0.56 ns on the tag capture registers, which had each got four delay cells (about 4.5 ns at slow). The tck-referenced hold delay, against the mission-mode periods of tck (100 ns) and tag_clk (10.4167 ns), gave a hold requirement of nanoseconds there.
+- shift setup -1.06 ns from tag_data[23] to u_tap.tdo: the falling-edge chain's input was timed against the rising edge, leaving 5 ns to the falling edge that captures.
+
+Fixes before round 2 (commits 76f712b and 5dc4787): an sg13g2_and2_1 with scan_en in front of each chain's first scan input (flow/scan_heads.tcl, added to this database by the ECO stage), so that no path runs from the tag link into a chain while scan_en is low; the pad-to-TAP-scan-input bound in common.tcl removed with the path; hold from tck to tag_clk cut in the flow SDC only; in shift mode tag_data[23] and llr_data[23] timed against the falling edge of tck; the ECO stage takes delay cells off a tag input whose capture register misses setup.
+
+ECO round 2 (5_4_eco)
+---------------------
+
+::
+
+    ECO 5_3_eco extracted setup WNS -2.336 ns TNS -128.357 ns, hold WNS -0.315 ns TNS -0.343 ns
+    ECO 24 scan-in gates added
+    ECO after repair_design setup WNS -2.257 ns TNS -127.071 ns, hold WNS -0.315 ns TNS -0.343 ns
+    ECO after setup repair setup WNS -1.181 ns TNS -12.825 ns, hold WNS -0.315 ns TNS -0.343 ns
+    ECO after hold repair setup WNS -1.181 ns TNS -12.825 ns, hold WNS 0.050 ns TNS 0.000 ns
+    ECO 10970 cells new, resized or moved; 408 nets rerouted
+
+The hold of -0.315 ns was at the SRAM data inputs (u_event0.u_macro/A_DIN[31]). The round split the tie cells once more (the check that skips single-load tie cells was added to the script while it ran, and the session's script reader took part of the edit: the round stopped on a fragment of it after writing its database, and the edit must not be repeated on a running script). Setup repair resized 94 gates and swapped pins on 88; hold repair added 19 buffers. Detailed routing ended with no violation; antennas 11, 2, then none. The round took 62 minutes.
+
+The final stage, now with propagated clocks, reported::
+
+    FINAL setup WNS -1.017 ns TNS -16.771 ns, hold WNS 0.003 ns
+
+Utilization of the core is 66.6% (2,866,154 um2 of cells and macros; check-clocks), against 52% at the floorplan: the clock trees, repair buffers, hold buffers, antenna diodes and 10,822 tie cells.
+
+GDS
+---
+
+Stream 24 s, seal ring 5 s, fill 239 s, density deck 927 s. The density deck leaves 30 markers, so ``make gds`` stops before it copies the filled layout to final.gds; the filled layout was copied by hand for sign-off, to let DRC and LVS run:
+
+===================== ========== =========== ===================================
+layer                 global     limit       markers
+===================== ========== =========== ===================================
+Activ                 42.95%     35 to 55%   none
+Metal1                39.41%     35 to 60%   none
+Metal2                26.68%     35 to 60%   M2.j (global), 15 windows M2Fil.h
+Metal3                43.89%     35 to 60%   9 windows M3Fil.h (25% in 800 um)
+Metal4                44.99%     35 to 60%   5 windows M4Fil.h
+Metal5                49.17%     35 to 60%   none
+TopMetal1, TopMetal2  53.13%,    25 to 70%   none
+                      45.46%
+===================== ========== =========== ===================================
+
+The fill keeps 1 um from other metal and 1.2 um between its own squares of 2 to 4 um, and stays off the pads (2.13 mm2, 26% of the die) and off the SRAMs on Metal1 to Metal4 (1.21 mm2). In the routed core, gaps wide enough for a 2 um square 1 um from every wire are rare on Metal2 to Metal4, so the core's windows stay under 25%. A trial with 0.5 um clearance and 1.2 um squares had not finished its Metal2 step after 15 minutes and was stopped; the fill needs a faster method for narrow gaps (the kit allows fill 1 um wide, 0.42 um from metal).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bulkhead.toml -j 10 --record --out build/signoff/full``, at commit 5dc4787's constraints, on the final database of round 2 and the filled GDS.
+
+SIGNOFF_RESULTS
+
+Own checks on the final database
+--------------------------------
+
+=================== ======= ==========================================================================
+check               result  figure
+=================== ======= ==========================================================================
+check-floorplan     pass    final.odb: floorplan, pads, macros, keep-out, layers, 24 chains pad to pad
+check-gating        pass    98.3% (8,043 of 8,178 flops), synthesized netlist
+check-clocks        pass    core_clk insertion 1.598 to 4.032 ns (skew 2.435 ns) at slow; tag capture
+                            branch 2 buffers, 0.475 ns below the pad; the spoilt database is refused
+check-scan          pass    24 chains shift on final.v (165 s)
+check-xreset        pass    RTL and final.v
+check-power         pass    full load 202.0 mW (core 175.7 mW); idle cells 9.6% (limit 15%), partial
+                            core 37.0% (limit 40%)
+check-ir            FAIL    VDD 3.17% at full load (limit 2%); VSS 6.51 to 6.71% in every workload
+check-tm2           pass    final.gds
+=================== ======= ==========================================================================
+
+check-floorplan first stopped on the final database: its test for signal wires above Metal5 called a method that the database does not have, which only a routed database reaches. It now reads the wires through odb's wire decoder and passes.
+
+check-power annotates 10,585 of 238,513 pins from the bench's activity (the registers' outputs, whose names the netlist keeps); the rest is propagated, so the figures are estimates.
+
+check-ir's VSS figure does not follow the load (78 mV at 20 mW idle, 80.5 mV at 220 mW): the worst 120 nodes sit at x = 1,981 um, y = 2,441 um on average, in the rows that end at the keep-out's west edge, where the rails reach no strap. sign-off's own ir check, which feeds each rail at the pads' TopMetal2 pins, passes. VDD's 3.17% at full load is spread over the core.
+
+Not run or not done
+-------------------
+
+- ``make signoff`` was not timed end to end; the stages ran by hand as above.
+- No third ECO round: the func setup misses and the shift-mode misses listed in signoff/pending are on the final database.

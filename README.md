@@ -4,31 +4,31 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** The RTL is frozen (commit 5873bd4). The flow now runs through scan stitching, clock trees, global and detailed routing, an ECO stage, the final views and a sealed, filled GDS, and run 006 is the first full pass on the frozen RTL. Detailed routing ends with no router violation and one antenna net left. signoff's timing of the routed database misses func setup by 2.22 ns (709 endpoints, expander event-word path) and func hold by 0.46 ns at slow, and the shift mode misses at the chains' ends and heads; the whole sign-off run of the routed chip has not run yet. The figures below say which run made them; `signoff/pending` lists every open sign-off item with its figure.
+**The design is not signed off.** The RTL is frozen (commit 5873bd4). Run 007 took run 006's routed chip through two ECO rounds on sign-off's own extraction, the final stage, the GDS and the whole sign-off run (runs/007-eco-and-signoff.rst). Routing, antennas, power, gate-level simulation of the final netlist, equivalence, crossings and the bench pass; the routed chip misses func setup by 1.53 ns at slow (102 endpoints, tracker stage 2 to 3), shift-mode hold and setup on three paths, the slew limit on the scan_en pad's net, the density of Metal2 to Metal4, and the own IR check. `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets against measured results
 
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
-| setup met at slow after the tree and after routing | -1.18 ns after the tree; -1.60 ns on global routes; routed, signoff slack: func -2.224 ns (709 endpoints), shift output -9.19 ns (llr_data[23]) | run 006, commit 5873bd4 |
-| hold met at slow and fast | routed, signoff slack: func -0.457 ns slow, -0.101 ns fast (about 70 endpoints, scan inputs); shift -3.14 ns (tag_data pads to first scan inputs); no routed hold repair yet | run 006 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 | bench test=workload, run 003, commit 3075db8 |
-| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, run 003 |
-| every bench run passes on the RTL | 12 of 12 | signoff bench on commit 5873bd4 (freeze run) |
-| coverage of lines and branches >= 90% | passed (3 of 3 items) | signoff coverage on commit 5873bd4 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20) | signoff mutants on commit 0e26dc4 |
-| gate-level simulation | every run passes from three random starts and all ones on the synthesized netlist and on the netlist after clock trees (24 of 25 items; the 25th was the stale pending row) | signoff gatesim with the clock-tree database standing in for the final one, run 006 |
-| at least 90% of flops behind clock gates | 98.3% (8,043 of 8,178) | `make check-gating` on the synthesized netlist of run 006 |
-| starting utilization 52% | 52.0% at the floorplan and after detailed placement; 55% after the tree, repair and hold buffers | run 006 |
+| setup met at slow after the tree and after routing | -1.18 ns after the tree, -1.60 ns on global routes (run 006); on the final database, signoff slack func -1.533 ns (102 endpoints, TNS -40.0 ns, tracker stage 2 to 3; tag_data[5] -1.318 ns), shift -0.291 ns (one endpoint); jtag +5.79 ns | run 007, signoff at commit 5dc4787 |
+| hold met at slow and fast | func, mbist and jtag met at every corner on the final database (func worst +0.042 ns slow, +0.0007 ns fast); shift -0.076 ns slow and -0.115 ns fast on the TAP's MBIST request into its synchronizer (14 endpoints at fast) | run 007 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 | bench test=workload, signoff run of run 007 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff run of run 007 |
+| every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 007 |
+| coverage of lines and branches >= 90% | passed (3 of 3 items) | signoff coverage, run 007 |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); survivors listed in runs/007 | signoff mutants, run 007 |
+| gate-level simulation, memory BIST and TAP on the final netlist | every run passes on the synthesized and the final netlist (test=mbist included) | signoff gatesim, run 007 |
+| at least 90% of flops behind clock gates | 98.3% (8,043 of 8,178) | check-gating on the synthesized netlist, run 007 |
+| starting utilization 52% | 52.0% at the floorplan; 66.6% on the final database (trees, repair and hold buffers, diodes, 10,822 tie cells) | run 006 floorplan, check-clocks of run 007 |
 | about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 52,376 synthesized (the slot tracker about 30,700) | run 006 |
-| static IR drop within 2% per rail at 1.25 x full-load power | estimate only: 7.84% (VDD) and 10.08% (VSS) with the north and south supply pads still unconnected, on a placed database of a pre-freeze netlist with placement parasitics; the pads are connected since, and the final database is not measured | `make check-ir` during development |
-| idle standard-cell power <= 15% of full load | estimate only: 8.7%, every SRAM deselected (same database) | `make check-power` during development |
-| partial-load power <= 40% of full load | estimate only: 26.0%, one event bank selected (same database) | `make check-power` during development |
-| scan shift through every chain | passes: 24 chains, 8,178 flops, on the netlist after clock trees | `make check-scan`, run 006 |
-| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the netlist after clock trees | `make check-xreset`, run 006 |
-| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.559 ns (slow), 0.295 ns (fast), placement parasitics | `make check-clocks` on the clock-tree database, run 006 |
-| memory BIST and TAP pass on the final netlist | test=mbist passes on the netlist after clock trees; the routed netlist is not simulated yet | signoff gatesim, run 006 |
+| static IR drop within 2% per rail at 1.25 x full-load power | own check fails: VDD 3.17% (full load); VSS 6.5 to 6.7% in every workload, at rows ending on the keep-out's west edge; signoff's ir check passes | check-ir and signoff ir, run 007 |
+| idle standard-cell power <= 15% of full load | 9.6%, every SRAM deselected (16.1 of 167.6 mW) | check-power, run 007 |
+| partial-load power <= 40% of full load | 37.0%, one event bank selected (65.1 of 175.7 mW core) | check-power, run 007 |
+| scan shift through every chain | passes: 24 chains, 8,178 flops, on the final netlist | check-scan, run 007 |
+| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 007 |
+| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.475 ns below the pad at slow, extracted | check-clocks, run 007 |
+| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS | check-tm2, run 007 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.12e-5 | `make model` |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
@@ -88,11 +88,15 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. In this revision:
+Every sign-off miss stands in `signoff/pending` with its figure. In this revision (run 007):
 
-- Setup misses by 1.60 ns on global routes (tracker stage-3 and error paths, estimator window sum) and signoff reads -2.22 ns on the routed database (expander event-word path). The tracker's gated pipeline tree has about 20 buffer levels and 4 ns of insertion, fanout repair uses sg13g2_buf_1, and synthesis leaves 2,183 cells with a tied input because the hierarchy is kept through ABC (run 005). These are the next changes to the flow.
-- Hold is not repaired on routed parasitics yet (func -0.46 ns); in shift, the chains' first scan inputs miss hold from the tag_data pads by up to 3.1 ns and the falling-edge TAP chain's tail misses output setup by 9.2 ns, both from the stitching and the flow SDC's scan-input exception. The ECO stage ran without a repair round in run 006. One net into a clock buffer still breaks the antenna rule after three rounds.
-- The final views, the GDS of the routed chip, the whole sign-off run, and the final-netlist runs of the own checks (scan shift, four-state reset, power, IR, TopMetal2 spacing), are run 006's next step; until they have run, their rows in `signoff/pending` stay open.
+- Setup misses by 1.53 ns at slow on the final database (102 endpoints, tracker stage 2 to 3). Fanout repair strings sg13g2_buf_1 cells on high-fanout selects, and the tracker's gated pipeline tree has 4 ns of insertion; synthesis keeps the hierarchy through ABC, which leaves constants unpropagated and one tie cell per constant. These are the next run's flow changes, judged at placement first.
+- Delay cells that the first ECO round put on four tag inputs remain on tag_data[5] (func setup -1.32 ns) and tag_data[23] (shift setup -0.29 ns). In shift mode, the TAP's MBIST request misses hold into its synchronizer (-0.115 ns fast), because the flow's SDC cuts hold on that crossing for mission mode.
+- The 24 scan-in gates hang on the scan_en pad's net, which puts 306 pins over the slew limit at slow; the scan stage now takes scan_en from the first flop's own buffered net, from the next run on. tdo's pad sees 10.25 pF against its tables' 10 pF, and 58 clock pins exceed 150 ps of slew at typical.
+- Density: Metal2 reaches 26.7% against 35% globally, and 29 windows of Metal2 to Metal4 stay under 25% in the routed core; `make gds` stops on these markers, and the filled layout went to sign-off by hand. The fill needs a method for the narrow gaps of the routed core.
+- The own IR check fails (VSS 6.7% at the keep-out's west edge, VDD 3.17% at full load); the grid needs a strap along the keep-out and more strap width.
+- The routing check's top_layer limit counts the 63 bond-pad ports on TopMetal2; the requirements route signals on Metal1 to Metal5, which the chip does, so the row in `signoff/pending` says that the locked limit misstates them for a padded chip.
+- signoff's rtl check leaves 77 registers of the estimator's head array unmatched to the RTL (naming of an unpacked array); equivalence and the final netlist's gate-level runs pass.
+- `make signoff` has not been timed end to end: run 007's ECO rounds, final stage, GDS and own checks ran by hand with the committed scripts, because make would have rebuilt the stages that run 006 ran by hand.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing and fill.
-- The stages from global route on were run by hand at 12 threads in run 006, with the same scripts, to save time; `make signoff` runs them at the pinned 4 threads and has not been timed end to end yet.
 - A GAIN write in the cycle of an update is taken one cycle apart by the RTL (KP and KI at c + 6) and by the model (c + 7); the specification leaves that cycle open.
