@@ -44,7 +44,7 @@ The final stage, now with propagated clocks, reported::
 
     FINAL setup WNS -1.017 ns TNS -16.771 ns, hold WNS 0.003 ns
 
-Utilization of the core is 66.6% (2,866,154 um2 of cells and macros; check-clocks), against 52% at the floorplan: the clock trees, repair buffers, hold buffers, antenna diodes and 10,822 tie cells.
+Utilization of the core is 57.4% (2,469,254 um2 of cells and macros; check-clocks, 57.5% by sign-off), against 52% at the floorplan: the clock trees, repair and hold buffers and 10,822 tie cells. check-clocks first read 66.6%, because it counted the 81 bond pads (LEF class COVER) as cells; it now leaves them out.
 
 GDS
 ---
@@ -69,9 +69,51 @@ The fill keeps 1 um from other metal and 1.2 um between its own squares of 2 to 
 Whole sign-off run
 ------------------
 
-``signoff run signoff/bulkhead.toml -j 10 --record --out build/signoff/full``, at commit 5dc4787's constraints, on the final database of round 2 and the filled GDS.
+``signoff run signoff/bulkhead.toml -j 10 --record --out build/signoff/full``, at commit 5dc4787's constraints, on the final database of round 2 and the filled GDS, 12:47 to 14:46 (the DRC was stopped, see below). Verdict SIGNOFF FAIL: 8 passed, and most failures are pending rows written before a final database existed. runs/signoff.csv holds its 18 main figures (--record). Sign-off's own figures: power 113.3 mW at typical with its activity (clock 35.4 mW, pads 26.4 mW), static IR 0.30%, clock latency 3.11 ns and skew 2.37 ns at slow, port skew 1.01 ns, lines 97.4% and branches 95.5% covered, 74,718 placed cells.
 
-SIGNOFF_RESULTS
+=============== ======== =====================================================================================
+check           result   what it found
+=============== ======== =====================================================================================
+lock, design    pass
+size            pass
+structure       pass     (its pending row, from before a final netlist, was stale)
+placement       pass     (stale row)
+macros, grid    pass     (stale rows)
+routing         open     Min_Area markers gone (the ECO stage now writes its database before any extraction);
+                         top_layer: 63 signal ports on TopMetal2, the bond pads
+antenna         pass     (stale row); the last antenna net of run 006 is gone
+parasitics,     pass
+corners
+slack           open     func and mbist setup -1.533 ns at slow (102 endpoints, TNS -40.0 ns, tracker s2_sum
+                         to s3_position; tag_data[5] -1.318 ns); shift setup -0.291 ns (tag_data[23] to
+                         capture_data[23]/D); shift hold -0.076 ns slow, -0.095 typical, -0.115 fast
+                         (u_tap.mbist_req to the MBIST request synchronizer); func, mbist and jtag hold met
+electrical      open     slew: 306 pins over 2.507 ns at slow on the scan_en pad's net (g_scan_head_21/B
+                         4.891 ns); capacitance: u_pad_tdo/pad 10.25 pF (tables to 10 pF), wire56689/X 540 fF
+clocks          open     clock-pin slew at typical up to 321 ps at 58 pins (limit 150 ps)
+sdc,            pass     (stale rows)
+constrained,
+exceptions
+crossings       pass     (stale row): no chain ends on a synchronizer's first stage
+equiv           pass     (stale row)
+rtl             open     77 registers of u_estimator.head[1] not matched; 150 RTL and 152 netlist registers
+                         without a partner (head[0][19] and up in the netlist)
+gatesim         pass     synthesized and final netlists, every run (stale row for final)
+bench           pass     17 of 17 items
+coverage        pass     3 of 3 items
+mutants         pass     26 of 30 caught (one more equivalent), control 16 of 20
+power           pass     (stale row)
+ir              pass     (stale row); fed at the pads' TopMetal2 pins
+lvs             pass     (stale row); macros, pads and fillers as black boxes
+drc             open     gds/wires and gds/cells pass; the kit's maximal deck in flat mode on one thread (its
+                         wells, Activ, GatPoly and implant part) was stopped after 108 minutes, so sign-off
+                         judged no marker. Read from the decks' own reports: density 30 markers; TopMetal2
+                         supply links 70 um wide (Slt.c.TM2, 3) with 30 spacing markers (TM2.b); TopVia2
+                         arrays of the VSS pad links (TV2.a 168, TV2.b 618); recommended pad exit lengths
+                         (Pad.fR, 945); the front-end and well decks found nothing
+=============== ======== =====================================================================================
+
+A check marked "stale row" passed, but its row in signoff/pending, written before a final database existed, made it fail as such a row must; the rows are now rewritten from this run. Surviving mutants, as signoff listed them: 12 (queue_has_table never reset), 17 (expander_late stuck at 0 in the late pulse), 18 (est_busy stuck at 1 in the fold's hist1 clock enable), 20 (the running-link synchronizer's first stage stuck at 1) in the whole draw; 95, 96, 106 and 109 in the control draw.
 
 Own checks on the final database
 --------------------------------

@@ -37,11 +37,13 @@ proc check {ok message} {
 }
 
 # UTILIZATION
-# Cells and macros over the core, fillers and antenna diodes left out.
+# Cells and macros over the core, fillers and antenna diodes left out, and so are pads and the bond pads
+# above them (LEF class COVER), which lie outside the core.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst isPad] || [string match sg13g2_fill_* [$master getName]] || [$master getName] eq "sg13g2_antennanp"} continue
+  if {[$inst isPad] || [string match COVER* [$master getType]] || [string match PAD* [$master getType]]} continue
+  if {[string match sg13g2_fill_* [$master getName]] || [$master getName] eq "sg13g2_antennanp"} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$block getCoreArea]

@@ -4,7 +4,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** The RTL is frozen (commit 5873bd4). Run 007 took run 006's routed chip through two ECO rounds on sign-off's own extraction, the final stage, the GDS and the whole sign-off run (runs/007-eco-and-signoff.rst). Routing, antennas, power, gate-level simulation of the final netlist, equivalence, crossings and the bench pass; the routed chip misses func setup by 1.53 ns at slow (102 endpoints, tracker stage 2 to 3), shift-mode hold and setup on three paths, the slew limit on the scan_en pad's net, the density of Metal2 to Metal4, and the own IR check. `signoff/pending` lists every open sign-off item with its figure.
+**The design is not signed off.** The RTL is frozen (commit 5873bd4). Run 007 took run 006's routed chip through two ECO rounds on sign-off's own extraction, the final stage, the GDS and the whole sign-off run (runs/007-eco-and-signoff.rst). LVS, routing, antennas, power, gate-level simulation of the final netlist, equivalence, crossings and the bench pass; the routed chip misses func setup by 1.53 ns at slow (102 endpoints, tracker stage 2 to 3), shift-mode hold and setup on three paths, the slew limit on the scan_en pad's net, DRC (density of Metal2 to Metal4, the supply pads' TopMetal2 links), and the own IR check. `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets against measured results
 
@@ -13,14 +13,14 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
 | setup met at slow after the tree and after routing | -1.18 ns after the tree, -1.60 ns on global routes (run 006); on the final database, signoff slack func -1.533 ns (102 endpoints, TNS -40.0 ns, tracker stage 2 to 3; tag_data[5] -1.318 ns), shift -0.291 ns (one endpoint); jtag +5.79 ns | run 007, signoff at commit 5dc4787 |
 | hold met at slow and fast | func, mbist and jtag met at every corner on the final database (func worst +0.042 ns slow, +0.0007 ns fast); shift -0.076 ns slow and -0.115 ns fast on the TAP's MBIST request into its synchronizer (14 endpoints at fast) | run 007 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 | bench test=workload, signoff run of run 007 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff run of run 007 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff run of run 007 |
 | every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 007 |
 | coverage of lines and branches >= 90% | passed (3 of 3 items) | signoff coverage, run 007 |
 | mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); survivors listed in runs/007 | signoff mutants, run 007 |
 | gate-level simulation, memory BIST and TAP on the final netlist | every run passes on the synthesized and the final netlist (test=mbist included) | signoff gatesim, run 007 |
 | at least 90% of flops behind clock gates | 98.3% (8,043 of 8,178) | check-gating on the synthesized netlist, run 007 |
-| starting utilization 52% | 52.0% at the floorplan; 66.6% on the final database (trees, repair and hold buffers, diodes, 10,822 tie cells) | run 006 floorplan, check-clocks of run 007 |
+| starting utilization 52% | 52.0% at the floorplan; 57.4% on the final database (trees, repair and hold buffers, 10,822 tie cells) | run 006 floorplan, check-clocks of run 007 |
 | about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 52,376 synthesized (the slot tracker about 30,700) | run 006 |
 | static IR drop within 2% per rail at 1.25 x full-load power | own check fails: VDD 3.17% (full load); VSS 6.5 to 6.7% in every workload, at rows ending on the keep-out's west edge; signoff's ir check passes | check-ir and signoff ir, run 007 |
 | idle standard-cell power <= 15% of full load | 9.6%, every SRAM deselected (16.1 of 167.6 mW) | check-power, run 007 |
@@ -29,6 +29,8 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 | no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 007 |
 | tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.475 ns below the pad at slow, extracted | check-clocks, run 007 |
 | TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS | check-tm2, run 007 |
+| LVS of the final GDS against the final netlist | passes (macros, pads and fillers as black boxes) | signoff lvs, run 007 |
+| DRC of the final GDS | fails: 30 density markers, and markers at the pad supply links (TopMetal2 width and spacing, TopVia2 arrays) and the pads' recommended exit lengths, read from the decks' reports; the maximal deck's front-end part was stopped after 108 minutes, so sign-off judged no marker | signoff drc, run 007 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.12e-5 | `make model` |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
@@ -93,6 +95,7 @@ Every sign-off miss stands in `signoff/pending` with its figure. In this revisio
 - Setup misses by 1.53 ns at slow on the final database (102 endpoints, tracker stage 2 to 3). Fanout repair strings sg13g2_buf_1 cells on high-fanout selects, and the tracker's gated pipeline tree has 4 ns of insertion; synthesis keeps the hierarchy through ABC, which leaves constants unpropagated and one tie cell per constant. These are the next run's flow changes, judged at placement first.
 - Delay cells that the first ECO round put on four tag inputs remain on tag_data[5] (func setup -1.32 ns) and tag_data[23] (shift setup -0.29 ns). In shift mode, the TAP's MBIST request misses hold into its synchronizer (-0.115 ns fast), because the flow's SDC cuts hold on that crossing for mission mode.
 - The 24 scan-in gates hang on the scan_en pad's net, which puts 306 pins over the slew limit at slow; the scan stage now takes scan_en from the first flop's own buffered net, from the next run on. tdo's pad sees 10.25 pF against its tables' 10 pF, and 58 clock pins exceed 150 ps of slew at typical.
+- DRC: the TopMetal2 supply links to the north and south pads are 70 um wide (30 um is the most without slits) and their TopVia2 arrays break the via's width and spacing; the grid script draws them and needs both fixed. The pads' recommended 7 um exit lengths are not kept by the router.
 - Density: Metal2 reaches 26.7% against 35% globally, and 29 windows of Metal2 to Metal4 stay under 25% in the routed core; `make gds` stops on these markers, and the filled layout went to sign-off by hand. The fill needs a method for the narrow gaps of the routed core.
 - The own IR check fails (VSS 6.7% at the keep-out's west edge, VDD 3.17% at full load); the grid needs a strap along the keep-out and more strap width.
 - The routing check's top_layer limit counts the 63 bond-pad ports on TopMetal2; the requirements route signals on Metal1 to Metal5, which the chip does, so the row in `signoff/pending` says that the locked limit misstates them for a padded chip.
