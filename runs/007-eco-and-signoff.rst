@@ -18,7 +18,7 @@ The round read sign-off's SPEF of ``5_2_route`` for each corner (``signoff run -
 
 The hold of -3.144 ns is the shift mode's, at the chain heads, which the flow SDC now times (tag inputs at 0 ns against all three clocks). Synthesis had left one tie cell for each constant, with up to 2,311 loads across the die (the largest on RESET_B of flops without a reset, at a slew of 44 ns); each load now has a tie cell beside it. Setup repair resized 376 gates and swapped pins on 129; hold repair added 280 buffers. Detailed routing ended with no violation; check_antennas found 66 nets, then 6, then none after two rounds of diodes. The round took 68 minutes.
 
-Sign-off's timing of round 1 (``signoff run --only parasitics -D stage=5_3_eco``, which times every mode and corner) showed two faults of the flow's constraints:
+Sign-off's timing of round 1 (``signoff run --only parasitics -D stage=5_3_eco``, which times every mode and corner) showed three faults of the flow's constraints:
 
 - func setup -7.21 ns from tag_data[18] to the first flop of chain 18, and four more chain heads from -4.5 to -5.5 ns. Hold repair had put up to 3 ns of delay cells on each chain head for the shift mode, and the func mode times the same pad-to-scan-input path against the tag link's crossing bound (8.68 ns including the 4.7 ns input delay).
 - func setup -0.56 ns on the tag capture registers, which had each got four delay cells (about 4.5 ns at slow). The tck-referenced hold delay, against the mission-mode periods of tck (100 ns) and tag_clk (10.4167 ns), gave a hold requirement of nanoseconds there.
@@ -144,3 +144,6 @@ Not run or not done
 
 - ``make signoff`` was not timed end to end; the stages ran by hand as above.
 - No third ECO round: the func setup misses and the shift-mode misses listed in signoff/pending are on the final database.
+- The DRC's maximal deck in flat mode on one thread (its wells, Activ, GatPoly and implant rules) was stopped after 108 minutes, so that the run could end and be recorded within the session; sign-off therefore judged no DRC marker, and the markers above were read from the decks that had finished.
+- The own checks' power (202.0 mW at full load, from the bench's register activity with the rest propagated) and sign-off's (113.3 mW, its own activity) differ by a factor of 1.8; the reason is not found yet.
+- The flow changes that this run points to (synthesis flattened before mapping, no sg13g2_buf_1 in fanout repair, a strap along the keep-out, TopMetal2 supply links under 30 um with valid TopVia2 arrays, a fill for narrow gaps, the tdo pad's load) are for the next run; only the scan-in gates' scan_en source changed after this run.
