@@ -102,4 +102,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source flow/pads.tcl
 source flow/macros.tcl
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant; RESET_B of every flop without a reset is tied high, so
+# one net has thousands of loads. Each load gets a tie cell of its own here, which global placement puts
+# beside it, instead of after routing in the ECO stage.
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+  repair_tie_fanout -separation 2 [join $tie /]
+}
+
 save_stage 2_1_floorplan

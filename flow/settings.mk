@@ -36,8 +36,10 @@ export ABC_DELAY_PS   ?= 7000
 export ADDER_MAP      := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Delay cells are kept for hold repair only.
 export SYNTH_DONT_USE := sg13g2_dlygate4sd*
+# The smallest buffer is kept out of mapping and repair: in run 007 fanout repair left it on long nets
+# (up to 540 fF against its 300 fF tables). The chain tails that the RTL instantiates keep theirs.
 export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
-                         sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+                         sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_buf_1
 export KEEP_CELLS     := sg13g2_IOPad* sg13g2_slgcp_1 $(SRAM_CELL)
 export TIE_HI         := sg13g2_tiehi L_HI
 export TIE_LO         := sg13g2_tielo L_LO
