@@ -41,9 +41,16 @@ $(GDS_WORK)/sealring.gds: $(GDS_DEF)
 $(GDS_WORK)/filled.gds: $(GDS_WORK)/streamed.gds $(GDS_WORK)/sealring.gds flow/gds_fill.py
 	@$(call gds_step,fill,$(PYTHON_EXE) flow/gds_fill.py $(GDS_WORK)/streamed.gds $(GDS_WORK)/sealring.gds $@)
 
+# GDS
+# The filled layout is the hand-off GDS; sign-off's DRC judges its density with the rest of the kit's rules.
+$(GDS_OUT): $(GDS_WORK)/filled.gds
+	@cp $(GDS_WORK)/filled.gds $@
+
 # DENSITY
-# The kit's density deck runs on the filled layout, and any marker it leaves stops the stage.
-$(GDS_OUT): $(GDS_WORK)/filled.gds flow/gds_density.py
+# For work on the fill: the kit's density deck on the filled layout, with its table and markers; any marker
+# fails the target. make gds does not wait for it, so that a density miss still leaves a GDS for sign-off.
+.PHONY: gds-density
+gds-density: $(GDS_WORK)/filled.gds flow/gds_density.py
 	@rm -f $(GDS_WORK)/density.lyrdb
 	@$(call gds_step,density,klayout -b -r $(KIT_DRC)/rule_decks/density.drc \
 	  -rd input=$(abspath $(GDS_WORK)/filled.gds) -rd topcell=$(DESIGN_TOP) -rd report=$(abspath $(GDS_WORK)/density.lyrdb) \
@@ -51,4 +58,3 @@ $(GDS_OUT): $(GDS_WORK)/filled.gds flow/gds_density.py
 	  -rd drc_json=$(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
 	  -rd drc_json_default=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json)
 	@$(PYTHON_EXE) flow/gds_density.py $(GDS_WORK)/density.log $(GDS_WORK)/density.lyrdb
-	@cp $(GDS_WORK)/filled.gds $@
