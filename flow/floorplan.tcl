@@ -109,5 +109,16 @@ source flow/macros.tcl
 foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
   repair_tie_fanout -separation 2 [join $tie /]
 }
+# With their loads still unplaced, the new tie cells stand at the core's corner; global placement places
+# them with the rest.
+set tie_masters [lmap tie [list $::env(TIE_HI) $::env(TIE_LO)] {lindex $tie 0}]
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $tie_masters} {
+    $inst setPlacementStatus NONE
+    incr ties
+  }
+}
+puts "TIES $ties tie cells, one for each constant load"
 
 save_stage 2_1_floorplan

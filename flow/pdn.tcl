@@ -22,9 +22,28 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $::env(RING_WIDTH) \
   -spacings $::env(RING_SPACING) -core_offsets $::env(RING_OFFSET) -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-foreach layer {TopMetal1 TopMetal2} {
-  add_pdn_stripe -grid core_grid -layer $layer -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
-    -offset [expr {$::env(STRAP_PITCH) / 5}] -extend_to_core_ring
+# The rows beside the keep-out end on its west edge. A TopMetal1 strap that meets that edge is cut at the
+# keep-out's south edge, and in run 007 the VSS rails of those rows reached their nearest strap 98 um
+# away (6.7% static drop at the keep-out's west edge). The TopMetal1 straps are therefore set so that a
+# VSS strap ends 8 um west of the keep-out and a VDD strap half a pitch further west.
+set um [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepout_x ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} { set keepout_x [$box xMin] }
+}
+if {$keepout_x eq ""} { fail "no keep-out blockage at the core's northeast corner" }
+set strap_width $::env(STRAP_WIDTH)
+set strap_pitch $::env(STRAP_PITCH)
+set vss_centre [expr {($keepout_x - [$core xMin]) / double($um) - 8.0 - $strap_width / 2.0}]
+set tm1_offset [expr {fmod($vss_centre, $strap_pitch)}]
+if {$tm1_offset < $strap_width} { set tm1_offset [expr {$tm1_offset + $strap_pitch}] }
+set tm1_offset [expr {round($tm1_offset * 200) / 200.0}]
+puts [format "STRAPS TopMetal1 offset %.3f um, keep-out west edge at %.2f um" $tm1_offset [expr {$keepout_x / double($um)}]]
+foreach layer {TopMetal1 TopMetal2} offset [list $tm1_offset [expr {$strap_pitch / 5}]] {
+  add_pdn_stripe -grid core_grid -layer $layer -width $strap_width -pitch $strap_pitch \
+    -offset $offset -extend_to_core_ring
 }
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
@@ -53,8 +72,6 @@ pdngen
 # pad ring's VSS rail lies between the core and its VDD rail on TopMetal1, so VDD comes in on TopMetal2,
 # which the VSS rail does not use, and VSS comes in on TopMetal1 across the outer VDD ring rail, between
 # the core grid's TopMetal1 straps, dropping to the inner VSS ring rail through a TopVia2 array.
-set um [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set tech [[ord::get_db] getTech]
 
 proc pin_boxes {inst pin layer} {
@@ -89,9 +106,11 @@ proc ring_rail {net layer north} {
   return $best
 }
 
-# x ranges of the core grid's VDD straps on TopMetal1, which a VSS link must keep clear of.
+# x ranges of the core grid's straps on TopMetal1, which a VSS link must keep clear of: a VDD strap is
+# another net, and a VSS strap already has its own TopVia2 array on the ring, which a second array would
+# overlap (run 007: TV2.a and TV2.b markers where a link lay over a VSS strap).
 set straps {}
-foreach net_name {VDD} {
+foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
@@ -117,15 +136,26 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$master eq "sg13g2_IOPadVdd"} {
+    # The pad's core-side TopMetal2 rail is the pin box nearest the core. The link runs from the ring
+    # rail to that box's far edge in fingers no wider than the kit's 30 um limit without slits
+    # (Slt.c.TM2), with a gap of at least 5 um between them (TM2.bR).
     set net [$block findNet VDD]
     set rail [ring_rail $net TopMetal2 $north]
-    set pin [lindex [lsort -integer -index 1 [pin_boxes $inst vdd TopMetal2]] [expr {$north ? "end" : 0}]]
+    set pin [lindex [lsort -integer -index 1 [pin_boxes $inst vdd TopMetal2]] [expr {$north ? 0 : "end"}]]
     lassign $pin x1 y1 x2 y2
+    set gap [expr {9 * $um}]
+    set fingers [expr {int(ceil(($x2 - $x1 + $gap) / double(28 * $um + $gap)))}]
+    set finger [expr {($x2 - $x1 - ($fingers - 1) * $gap) / $fingers}]
+    if {$finger > 28 * $um || $finger < 5 * $um} { fail "VDD link fingers of [expr {$finger / double($um)}] um at [$inst getName]" }
     set swire [odb::dbSWire_create $net ROUTED]
-    if {$north} {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x1 [$rail yMin] $x2 $y2 STRIPE
-    } else {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x1 $y1 $x2 [$rail yMax] STRIPE
+    for {set i 0} {$i < $fingers} {incr i} {
+      set fx1 [expr {$x1 + $i * ($finger + $gap)}]
+      set fx2 [expr {$i == $fingers - 1 ? $x2 : $fx1 + $finger}]
+      if {$north} {
+        odb::dbSBox_create $swire [$tech findLayer TopMetal2] $fx1 [$rail yMin] $fx2 $y2 STRIPE
+      } else {
+        odb::dbSBox_create $swire [$tech findLayer TopMetal2] $fx1 $y1 $fx2 [$rail yMax] STRIPE
+      }
     }
   } else {
     set net [$block findNet VSS]

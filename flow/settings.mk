@@ -87,8 +87,9 @@ export STRAP_PITCH    := 100
 export M5_MACRO_WIDTH  := 5
 export M5_MACRO_PITCH  := 73
 export M5_MACRO_OFFSET := 20
-# Width of the TopMetal1 link from the ring's VSS rail to each north and south VSS pad.
-export PAD_LINK_WIDTH  := 30
+# Width of the TopMetal1 link from the ring's VSS rail to each north and south VSS pad: it must fit, with
+# 5 um clearance, in the 40 um between two TopMetal1 straps.
+export PAD_LINK_WIDTH  := 25
 
 # PLACEMENT
 export PLACE_DENSITY  := 0.60
