@@ -1,9 +1,10 @@
 # POWER AND STATIC IR DROP
-# The three bench runs give the activity, annotated on the final database at the typical corner, where
-# sign-off also judges power. A missing database or SPEF fails; POWER_ESTIMATE=1 accepts placement
-# parasitics while the flow does not reach a SPEF yet.
+# The three bench runs on the final netlist give the activity of every net, annotated on the final
+# database at the typical corner, where sign-off also judges power. A missing database, netlist or SPEF
+# fails; POWER_ESTIMATE=1 accepts placement parasitics while the flow does not reach a SPEF yet.
 POWER_ODB      ?= $(BUILD_DIR)/final.odb
 POWER_SPEF     ?= $(BUILD_DIR)/final.spef
+POWER_NETLIST  ?= $(BUILD_DIR)/final.v
 POWER_ESTIMATE ?= 0
 POWER_SDC      ?= constraints/func.sdc
 POWER_DIR      := build/power
@@ -13,6 +14,7 @@ POWER_OPENROAD := openroad -no_init -no_splash -exit -threads 3
 POWER_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 SRAM_MODELS    := $(SRAM_DIR)/verilog/$(SRAM_CELL).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+POWER_LIBERTY  := $(firstword $(TYP_LIBS))
 
 # Steady windows in ns. The workload run prints its own. In the partial run the histograms freeze at
 # symbol 192 (13.9 us) and the first photon gap opens at symbol 420 (21.8 us). The idle run has
@@ -28,17 +30,24 @@ IR_SCALE   := 1.25
 .SECONDARY: $(POWER_RUNS:%=$(POWER_DIR)/%.run.log) $(POWER_RUNS:%=$(POWER_DIR)/%.window)
 
 # ACTIVITY SIMULATION
-$(POWER_DIR)/sim/bench: $(RTL_FILES) $(BENCH_FILES) scripts/power_cells.sv scripts/power_dump.sv
-	@test -n "$(RTL_FILES)" -a -n "$(BENCH_FILES)" || { echo "FAIL: $(DESIGN_JSON) lists no RTL or bench files"; exit 1; }
+# The bench drives the final netlist, with zero-delay models of the standard cells generated from the
+# Liberty, and Verilator writes the toggles of every net (names with a leading underscore too) as SAIF.
+$(POWER_DIR)/models.sv: scripts/power_models.py $(POWER_LIBERTY)
+	@mkdir -p $(POWER_DIR)
+	@python3 -B scripts/power_models.py $(POWER_LIBERTY) $@
+
+$(POWER_DIR)/sim/bench: $(wildcard $(POWER_NETLIST)) $(BENCH_FILES) scripts/power_cells.sv $(POWER_DIR)/models.sv scripts/power_dump.sv
+	@test -f $(POWER_NETLIST) || { echo "FAIL: $(POWER_NETLIST) is missing"; exit 1; }
+	@test -n "$(BENCH_FILES)" || { echo "FAIL: $(DESIGN_JSON) lists no bench files"; exit 1; }
 	@mkdir -p $(POWER_DIR)/sim
-	@$(call logged,verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-	  --Mdir $(POWER_DIR)/sim --prefix Vbench --top-module bulkhead_tb -o bench -j 3 -Itb -Irtl \
-	  $(SRAM_MODELS) scripts/power_cells.sv $(RTL_FILES) $(BENCH_FILES) scripts/power_dump.sv,$(POWER_DIR)/sim/build.log)
+	@$(call logged,verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  --Mdir $(POWER_DIR)/sim --prefix Vbench --top-module bulkhead_tb -o bench -j 3 -Itb \
+	  $(SRAM_MODELS) scripts/power_cells.sv $(POWER_DIR)/models.sv $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump.sv,$(POWER_DIR)/sim/build.log)
 
 $(POWER_DIR)/%.run.log: $(POWER_DIR)/sim/bench
 	@$< +verilator+seed+1 +test=$* +period_ns=$(POWER_PERIOD) > $@ 2>&1 || true
-	@grep -q "^BENCH PASS" $@ || { mv $@ $@.failed; echo "FAIL: bench run test=$* did not pass, see $@.failed"; exit 1; }
+	@grep -q "^BENCH PASS" $@ || { mv $@ $@.failed; echo "FAIL: bench run test=$* on $(POWER_NETLIST) did not pass, see $@.failed"; exit 1; }
 
 $(POWER_DIR)/%.window: $(POWER_DIR)/%.run.log
 	@if [ -n "$(POWER_WINDOW_$*)" ]; then \
@@ -49,24 +58,18 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/%.run.log
 	    || { rm -f $@; echo "FAIL: $< gives no steady window"; exit 1; }; \
 	fi
 
-# The dump covers the window, and the SAIF carries it in the database's names.
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/%.window
+# The same run again, ended at the window's end, with the SAIF from the window's start.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.window
 	@read from to < $<; \
 	$(POWER_DIR)/sim/bench +verilator+seed+1 +test=$* +period_ns=$(POWER_PERIOD) \
-	  +power_vcd=$@ +power_from_ns=$$from +power_to_ns=$$to > $(POWER_DIR)/$*.vcd.log 2>&1
-	@grep -q "^BENCH PASS" $(POWER_DIR)/$*.vcd.log || { rm -f $@; echo "FAIL: dump run test=$* did not pass"; exit 1; }
+	  +power_saif=$(POWER_DIR)/$*.raw.saif +power_from_ns=$$from +power_to_ns=$$to > $(POWER_DIR)/$*.saif.run.log 2>&1; \
+	grep -q "^POWER window" $(POWER_DIR)/$*.saif.run.log && ! grep -qE "^BENCH FAIL|^CHECK FAILED|^POWER FAIL" $(POWER_DIR)/$*.saif.run.log \
+	  || { tail -n 5 $(POWER_DIR)/$*.saif.run.log; echo "FAIL: the activity run test=$* did not reach its window's end"; exit 1; }; \
+	python3 -B scripts/power_saif.py --raw $(POWER_DIR)/$*.raw.saif --from-ns $$from --to-ns $$to --saif $@ \
+	  || { rm -f $@; exit 1; }
 
-power-activity: $(POWER_RUNS:%=$(POWER_DIR)/%.vcd)
+power-activity: $(POWER_RUNS:%=$(POWER_DIR)/%.saif)
 	@test -f $(POWER_ODB) || { echo "FAIL: $(POWER_ODB) is missing"; exit 1; }
-	@POWER_ODB=$(POWER_ODB) POWER_CELLS=$(POWER_DIR)/cells.txt $(POWER_OPENROAD) scripts/power_cells.tcl > $(POWER_DIR)/cells.log 2>&1 \
-	  || { tail -n 20 $(POWER_DIR)/cells.log; echo "FAIL: cannot list the cells of $(POWER_ODB)"; exit 1; }
-	@for run in $(POWER_RUNS); do \
-	  read from to < $(POWER_DIR)/$$run.window; \
-	  python3 scripts/power_saif.py --vcd $(POWER_DIR)/$$run.vcd --cells $(POWER_DIR)/cells.txt \
-	    --from-ns $$from --to-ns $$to --saif $(POWER_DIR)/$$run.saif > $(POWER_DIR)/$$run.saif.log 2>&1 \
-	    || { cat $(POWER_DIR)/$$run.saif.log; echo "FAIL: no activity for $$run"; exit 1; }; \
-	  sed "s/^/$$run /" $(POWER_DIR)/$$run.saif.log; \
-	done
 
 # POWER BY WORKLOAD
 # The second pass gives the idle run every SRAM selected at half duty, which the check must refuse.
@@ -80,16 +83,16 @@ check-power: power-activity
 	  $(call power_report,$(POWER_DIR)/$$run.saif,$$run,$(POWER_REPORTS)); \
 	  grep "^power " $(POWER_DIR)/power_$$run.log; \
 	done
-	@python3 scripts/power_check.py power --reports $(POWER_REPORTS)
 	@cp $(POWER_REPORTS)/power_workload.* $(POWER_REPORTS)/power_partial.* $(POWER_DIR)/selected/
 	@awk '/^\(DURATION/ {duration = $$2 + 0} \
 	  /^ *\((A|B)_MEN / {sub(/\(T0 [0-9]+\) \(T1 [0-9]+\)/, "(T0 " duration / 2 ") (T1 " duration / 2 ")"); sub(/\(TC [0-9]+\)/, "(TC 1000)")} \
 	  {print}' $(POWER_DIR)/idle.saif > $(POWER_DIR)/selected/idle.saif
 	@$(call power_report,$(POWER_DIR)/selected/idle.saif,idle,$(POWER_DIR)/selected)
 	@python3 scripts/power_check.py power --reports $(POWER_DIR)/selected > $(POWER_DIR)/selected/check.log || true
-	@grep -q "^FAIL check-power.*SRAMs selected in idle$$" $(POWER_DIR)/selected/check.log \
+	@grep -qE "^FAIL check-power.*; (.*, )?[1-9][0-9]* SRAMs selected in idle" $(POWER_DIR)/selected/check.log \
 	  || { cat $(POWER_DIR)/selected/check.log; echo "FAIL check-power: an idle run with every SRAM selected was not refused"; exit 1; }
 	@echo "check-power refuses an idle run with every SRAM selected: $$(grep '^FAIL' $(POWER_DIR)/selected/check.log)"
+	@python3 scripts/power_check.py power --reports $(POWER_REPORTS)
 
 # STATIC IR DROP
 # Each workload's instance power, times 1.25, is drawn from the grid with the supply pads as sources.

@@ -1,4 +1,5 @@
-// Behavioural models of the kit cells that the RTL instantiates, for the activity simulation.
+// Models of the pad ring's cells for the gate-level activity simulation. The standard cells' models are
+// generated from the Liberty by scripts/power_models.py.
 
 // PADS
 module sg13g2_IOPadIn (output wire p2c, input wire pad);
@@ -25,31 +26,28 @@ endmodule
 module sg13g2_IOPadIOVss;
 endmodule
 
-// CLOCK GATE
-// The enable is latched while CLK is low, as in the kit's cell.
-module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);
-  logic enable;
-
-  always_latch
-    if (!CLK)
-      enable = GATE | SCE;
-
-  assign GCLK = CLK & enable;
+// PAD RING CELLS WITHOUT LOGIC
+// The bond pad only reads its pad's net.
+module bondpad_70x70 (input wire pad);
 endmodule
 
-// LOGIC
-module sg13g2_and2_1 (output wire X, input wire A, input wire B);
-  assign X = A & B;
+module sg13g2_Corner;
 endmodule
 
-module sg13g2_buf_1 (output wire X, input wire A);
-  assign X = A;
+module sg13g2_Filler200;
 endmodule
 
-module sg13g2_mux2_1 (output wire X, input wire A0, input wire A1, input wire S);
-  assign X = S ? A1 : A0;
+module sg13g2_Filler400;
 endmodule
 
-module sg13g2_dlygate4sd3_1 (output wire X, input wire A);
-  assign X = A;
+module sg13g2_Filler1000;
+endmodule
+
+module sg13g2_Filler2000;
+endmodule
+
+module sg13g2_Filler4000;
+endmodule
+
+module sg13g2_Filler10000;
 endmodule

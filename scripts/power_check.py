@@ -11,6 +11,9 @@ PARTIAL_SHARE = 0.40
 # window only the bank being written and the bank being read may be selected.
 PARTIAL_EVENT_BANKS = 2
 IR_LIMIT_PCT = 2.0
+# The activity comes from a simulation of the final netlist, so nearly every pin has its own; a lower
+# share means the SAIF and the database disagree on names, and the rest would only be propagated.
+ANNOTATED_SHARE = 0.99
 
 
 def read_power(reports, workload):
@@ -62,6 +65,10 @@ def check_power(reports):
           f"event banks selected: {', '.join(partial_banks) or 'none'} (at most {PARTIAL_EVENT_BANKS})")
 
     faults = []
+    for name, figures in (("workload", full), ("partial", partial), ("idle", idle)):
+        share = int(figures["annotated_pins"]) / max(1, int(figures["pins"]))
+        if share < ANNOTATED_SHARE:
+            faults.append(f"{name}: only {100 * share:.1f}% of pins annotated from the netlist's simulation")
     if idle_share > IDLE_SHARE:
         faults.append("idle cell power")
     if idle_selected:
