@@ -27,3 +27,12 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks tag_clk]
 # divider at the fast corner too, which makes the LLR outputs' hold look several nanoseconds worse than
 # it is. Their hold is judged by sign-off one corner at a time, so the flow leaves it to that check.
 set_false_path -hold -to $llr_outputs
+
+# TAP REQUESTS INTO THE CORE'S SYNCHRONIZERS
+# Mission mode cuts hold from tck to core_clk, but the shift mode, where the three pad clocks share one
+# waveform, times it at the same edge, and the core_clk tree's longer insertion made the TAP's MBIST
+# request miss hold into its synchronizer (run 007: -0.115 ns at fast). The flow times that hold again.
+# tck's and core_clk's rising edges meet at 0, so the tightest hold requirement is the same-edge one
+# that the shift mode sees: on run 007's final database the flow then read -0.11 ns at the same
+# endpoint and -0.04 ns at the register request's synchronizer. Setup keeps its crossing bound.
+unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks core_clk]
