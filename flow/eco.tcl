@@ -70,7 +70,7 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 }
 repair_design
 slack_line "after repair_design"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+repair_setup 0
 slack_line "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 slack_line "after hold repair"

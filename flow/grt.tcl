@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Hold is repaired after the tree and again on the routed database. Here every hold buffer reroutes its
 # nets globally before the next one, and the SRAM inputs' hold took over an hour that way.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+repair_setup $::env(SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
