@@ -85,8 +85,8 @@ del seal
 # CELL OUTLINES
 # Outlines are the instances' layout boxes, which take in the wells beyond the cells' LEF size.
 pad_pattern = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad_")
-cells = {"standard": db.Region(), "sram": db.Region(), "pad": db.Region()}
-pruned = {"sram": set(), "pad": set(), "standard": set()}
+cells = {"standard": db.Region(), "sram": db.Region(), "pad": db.Region(), "bond": db.Region()}
+pruned = {"sram": set(), "pad": set(), "standard": set(), "bond": set()}
 for inst in top.each_inst():
     name = inst.cell.name
     if name.startswith("VIA_") or name.startswith("sealring"):
@@ -94,11 +94,14 @@ for inst in top.each_inst():
     kind = "sram" if name == sram_cell else "pad" if pad_pattern.match(name) else "standard"
     cells[kind].insert(inst.bbox())
     pruned[kind].add(inst.cell_index)
+    if name.startswith("bondpad_"):
+        cells["bond"].insert(inst.bbox())
+        pruned["bond"].add(inst.cell_index)
 for kind, region in cells.items():
     region.merge()
     print(f"FILL {kind} cells cover {square_mm(region):.3f} mm2")
 
-# Pads get no fill on any layer.
+# Pads get no fill on any layer but Metal2 (see the metal fill).
 allowed = inside - keepout - cells["pad"]
 
 
@@ -180,8 +183,21 @@ for name, layer, sizes in [("Metal1", 8, (4.8, 4.0, 3.0)), ("Metal2", 10, (4.0, 
                            ("Metal3", 30, (4.0, 3.0, 2.0)), ("Metal4", 50, (4.0, 3.0, 2.0)),
                            ("Metal5", 67, (4.0, 3.0, 2.0))]:
     step = time.time()
+    # Metal1 keeps its 1 um clearance and 1.2 um spacing. Metal2 to Metal5 take 0.5 um from other metal
+    # and between squares (MnFil.b and MnFil.c want 0.42 um): with 1 um, run 007's Metal2 stayed at
+    # 26.7% against 35%, and 800 um windows of Metal2 to Metal4 in the core under 25%.
+    clearance, space = (1.0, 1.2) if layer == 8 else (0.5, 0.5)
     skip = pruned["pad"] | pruned["sram"] | (pruned["standard"] if layer == 8 else set())
-    blocked = (shapes(layer, (0, 2, 23), skip) + cells["pad"]).sized(to_dbu(1.0 - 0.6))
+    pads = cells["pad"]
+    region = allowed
+    if layer == 10:
+        # The pad ring's cells have little Metal2 (none in the ring fillers and corners, 11 to 31% in
+        # the pads), which left the chip's Metal2 low. Metal2 fill goes into them, clear of their own
+        # Metal2 shapes; the bond pads stay free.
+        skip = pruned["bond"] | pruned["sram"]
+        pads = cells["bond"].sized(to_dbu(3.0))
+        region = inside - keepout - cells["bond"]
+    blocked = (shapes(layer, (0, 2, 23), skip) + pads).sized(to_dbu(clearance - space / 2))
     if layer in (8, 10, 30, 50):
         blocked += cells["sram"].sized(to_dbu(0.4))
     if layer == 8:
@@ -189,10 +205,10 @@ for name, layer, sizes in [("Metal1", 8, (4.8, 4.0, 3.0)), ("Metal2", 10, (4.0, 
     drawn = drawn_area(layer)
     for large in sizes:
         area = 0.0
-        rest = allowed - blocked
+        rest = region - blocked
         kept = []
         for size in sorted({large, 2.0}, reverse=True):
-            count, rest = fill(f"{name}_{to_dbu(size)}", rest, [(layer, square(size))], 1.2)
+            count, rest = fill(f"{name}_{to_dbu(size)}", rest, [(layer, square(size))], space)
             area += count * size * size / 1e6
             if count:
                 kept.append(f"FILL_{name}_{to_dbu(size)}")
@@ -200,8 +216,24 @@ for name, layer, sizes in [("Metal1", 8, (4.8, 4.0, 3.0)), ("Metal2", 10, (4.0, 
             break
         for cell_name in kept:
             layout.delete_cell(layout.cell(cell_name).cell_index())
-    print(f"FILL {name} {area:.3f} mm2 in squares of {large} um, estimated density {100 * drawn / die_area:.1f}% "
-          f"before and {100 * (drawn + area) / die_area:.1f}% after, {time.time() - step:.0f} s")
+    # NARROW GAPS
+    # Routed layers leave gaps too narrow for a square 1 um from the wires. Strips of the kit's least
+    # filler width (1 um) along the layer's routing direction take them, 0.5 um from other metal, from
+    # the squares and from each other (MnFil.b and MnFil.c want 0.42 um). Metal1 is open only outside
+    # the rows and takes none.
+    strips = 0.0
+    if layer != 8:
+        placed = db.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
+        thin_blocked = (shapes(layer, (0, 2, 23), skip) + placed).sized(to_dbu(0.25)) + pads.sized(to_dbu(0.75))
+        if layer in (10, 30, 50):
+            thin_blocked += cells["sram"].sized(to_dbu(0.4))
+        vertical = layer in (10, 50)
+        strip = db.Box(0, 0, to_dbu(1.0), to_dbu(4.0)) if vertical else db.Box(0, 0, to_dbu(4.0), to_dbu(1.0))
+        count, _ = fill(f"{name}_strip", region - thin_blocked, [(layer, strip)], 0.5)
+        strips = count * 4.0 / 1e6
+    print(f"FILL {name} {area:.3f} mm2 in squares of {large} um and {strips:.3f} mm2 in strips, estimated density "
+          f"{100 * drawn / die_area:.1f}% before and {100 * (drawn + area + strips) / die_area:.1f}% after, "
+          f"{time.time() - step:.0f} s")
 
 # TOP METALS
 # The kit's own 5 x 10 um pattern, 3.5 um from other TopMetal shapes and from the pads, whose metal
@@ -213,12 +245,12 @@ for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     print(f"FILL {name} {count * 50.0 / 1e6:.3f} mm2, {time.time() - step:.0f} s")
 
 # CHECKS
-# No fill in the keep-out or on a pad, no Activ or GatPoly on any cell, and no Metal1 to Metal4 on an
-# SRAM.
+# No fill in the keep-out or on a pad (on a bond pad for Metal2), no Activ or GatPoly on any cell, and
+# no Metal1 to Metal4 on an SRAM.
 errors = 0
 for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
     fill_shapes = db.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
-    forbidden = keepout + cells["pad"]
+    forbidden = keepout + (cells["bond"] if layer == 10 else cells["pad"])
     if layer in (1, 5):
         forbidden += cells["standard"] + cells["sram"]
     elif layer in (8, 10, 30, 50):
