@@ -39,17 +39,20 @@ VARS_place     := PLACE_DENSITY TIMING_DRIVEN DONT_USE_CELLS FLOW_SDC MIN_ROUTIN
 VARS_scan      := SCAN_CHAINS SCAN_BAND SYNC_FIRST_STAGE RESET_FIRST_STAGE FLOW_SDC
 VARS_detail    := DONT_USE_CELLS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 VARS_cts       := DONT_USE_CELLS FLOW_SDC CTS_ROOT_BUF CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-                  CTS_BUFFER_DISTANCE TAG_CAPTURE_FLOPS SETUP_MARGIN HOLD_MARGIN REPAIR_PASSES
+                  CTS_BUFFER_DISTANCE TAG_CAPTURE_FLOPS CTS_SETUP_MARGIN HOLD_MARGIN REPAIR_PASSES
 VARS_grt       := DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
                   HOLD_MARGIN REPAIR_PASSES
 VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL FILL_CELLS MIN_CLOCK_LAYER
 VARS_eco       := DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS
-VARS_final     := FLOW_SDC RCX_RULES
+VARS_final     := FLOW_SDC RCX_RULES ECO_LAST
 
 COMMON   := flow/load.tcl
 SDC_DEPS := $(FLOW_SDC) constraints/func.sdc constraints/common.tcl
 
 # FLOW STAGES
+# One ECO round reaches the final stage; each takes about an hour, mostly detailed routing. A second round
+# is make final ECO_LAST=5_4_eco.
+ECO_LAST ?= 5_3_eco
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
 pdn: $(BUILD_DIR)/2_2_pdn.odb
@@ -57,7 +60,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_4_eco.odb
+eco: $(BUILD_DIR)/$(ECO_LAST).odb
 final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/1_synth.v: $(HASH)/vars/synth $(call hashed,flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON))
@@ -109,8 +112,8 @@ $(eval $(call eco_round,5_2_route,5_3_eco))
 $(eval $(call eco_round,5_3_eco,5_4_eco))
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_4_eco.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
-	@$(call logged,$(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
+$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/$(ECO_LAST).odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
+	@$(call logged,FINAL_IN=$(ECO_LAST) $(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
 	@grep "^FINAL" $(LOGS)/6_final.log
 
 VIEW_CORNERS := slow fast
@@ -204,14 +207,18 @@ check-floorplan-final: $(BUILD_DIR)/final.odb
 
 SIGNOFF_OUT := build/signoff/full
 OWN_CHECKS  := check-floorplan-final check-gating check-clocks check-scan check-xreset check-tm2 check-power check-ir
+# signoff runs beside the own checks, which use three threads at most; its output is in
+# build/signoff/signoff.log and its verdict is printed after them.
 signoff:
-	@start=$$(date +%s); failed=""; \
-	$(MAKE) --no-print-directory final views gds || failed="$$failed build"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	@start=$$(date +%s); failed=""; mkdir -p build/signoff; rm -f build/signoff/signoff.rc; \
+	$(MAKE) --no-print-directory -j2 final views gds || failed="$$failed build"; \
+	( $(SIGNOFF) --out $(SIGNOFF_OUT) > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.rc ) & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid; tail -n 40 build/signoff/signoff.log; \
+	test "$$(cat build/signoff/signoff.rc 2>/dev/null)" = 0 || failed="$$failed signoff"; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, failed:$${failed:- none}" | tee build/signoff/duration.txt; \
 	test -z "$$failed"
 

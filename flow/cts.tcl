@@ -89,7 +89,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_setup $::env(SETUP_MARGIN) {estimate_parasitics -placement}
+repair_setup $::env(CTS_SETUP_MARGIN) {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 15
 detailed_placement
 optimize_mirroring

@@ -104,6 +104,9 @@ export SCAN_BAND   := 60
 
 # TIMING REPAIR
 export SETUP_MARGIN  := 0.1
+# After the tree, setup is repaired to this margin with placement parasitics: global routes read setup about
+# 3 ns worse, and repair there is slow. Run 008: -1.90 ns on global routes with it, -4.08 ns without.
+export CTS_SETUP_MARGIN := 1.5
 export HOLD_MARGIN   := 0.05
 export REPAIR_PASSES := 10
 

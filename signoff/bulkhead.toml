@@ -118,3 +118,9 @@ reason = "a FIFO word is written one or more tag_clk edges before the write poin
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously and is released only while tms holds the TAP in Test-Logic-Reset (IEEE 1149.1), so no TAP register changes at the release; the bench's reset runs release it so"
+
+# DRC
+# The kit's extra (maximal) rules are left out, as a release run of over 10,000 cells leaves them out: on
+# this die their front-end part ran flat on one thread for over 108 minutes without ending (run 007).
+[decks]
+extra_rules = false
