@@ -99,6 +99,8 @@ The core supply comes from the ten core pads (one VDD and VSS pair each on the w
 - Metal1 rails (0.44 um) follow every row and are tied to the TopMetal1 straps by via stacks where they cross.
 - Over each macro, Metal5 straps of 2.2 um run west-east every 18.9 um, VDD and VSS in turn, across its Metal4 pins, and are tied to the TopMetal1 straps above them.
 
+As built (flow/settings.mk and flow/pdn.tcl, runs 006 to 008) the grid differs from this plan: ring rails 20 um wide and 6 um apart, 10 um from the core; straps 10 um wide, one VDD and one VSS in every 100 um; Metal5 straps over each macro 5 um wide every 73 um. The TopMetal1 straps are offset so that a VSS strap ends 8 um west of the keep-out and a VDD strap half a pitch further west, because the rows beside the keep-out end on its west edge (run 007: 98 um from those rails to the nearest VSS strap). pdngen joins the ring to the west and east supply pads; the grid script links the north and south ones, VDD on TopMetal2 from the ring rail to the pad's core-side rail in fingers of 28 um (30 um is the kit's widest line without slits) 9 um apart, and VSS on TopMetal1, 25 um wide and clear of every TopMetal1 strap, across the outer ring rail to the inner one, with a TopVia2 array there.
+
 The kit's TM2.bR rule needs 5 um between TopMetal2 lines when one of them is wider than 5 um and they run side by side for more than 50 um. The ring rails are 10 um wide and run side by side along the whole core, so they are exactly 5 um apart. The straps are 5 um wide, no wider than the rule's width, and neighbouring straps are 32.8 um apart edge to edge. The straps nearest the north and south ring sides start 18.9 um inside the core, so they stay more than 5 um from the ring, and the pad connections of the two nets are more than 5 um apart as well. Straps cover about 13% of each top layer, and fill brings both to the kit's global density of 25 to 70%.
 
 The macro's supply pins decide where its Metal5 straps must run. The 40 VSS! pins run the full height of the macro. Of the 40 VDD! pins, 8 run the full height and 32 end 47.0 um from the pin edge, and the 32 VDDARRAY! pins run from 53.4 um to the far edge. A VDD strap must therefore lie within 47 um of the pin edge to reach every VDD! pin. VDD straps repeat every 37.8 um and are 2.2 um wide, so any 47 um of the macro's height holds at least one whole VDD strap, in either orientation. The straps take 12 x 2.2 = 26.4 um, 12%, of the Metal5 tracks over a macro.
@@ -186,24 +188,28 @@ The flow repairs timing with scan_en free, so that the shift paths get hold repa
 Implementation
 --------------
 
-The flow is a sequence of OpenROAD stages under flow/, each saving a database under build/flow/ and rerun by make only when the content of an input or of the settings it reads changes. Every stage loads the slow and the fast corner, so that setup and hold are repaired at both. Thread counts are pinned (4), since the placer and router repeat exactly only at a fixed count.
+The flow is a sequence of OpenROAD stages under flow/, each saving a database under build/flow/ and rerun by make only when the content of an input or of the settings it reads changes. Every stage loads the slow and the fast corner, so that setup and hold are repaired at both. Thread counts are pinned (4 by default, THREADS on make's command line), since the placer and router repeat exactly only at a fixed count.
 
 ================ ==============================================================================================
 stage            what it does
 ================ ==============================================================================================
 synth            Yosys with read_slang, Kogge-Stone carry trees kept through the delay-driven ABC mapping
-floorplan        scan replacement, outline from the synthesized area, pads, macro rows, keep-out, rows
+floorplan        scan replacement, outline from the synthesized area, pads, macro rows, keep-out, rows, one tie
+                 cell for each constant load (left unplaced for global placement)
 pdn              TopMetal1/TopMetal2 ring and grid, Metal5 straps over the macros, links to every supply pad
 place            timing-driven global placement and electrical repair
 scan             24 chains stitched by location (below)
 detail           electrical repair of the scan nets, detailed placement
-cts              clock trees, the tag capture branch, the SDC read again, setup and hold repair at both corners
-grt              global route, setup repair on global routes, antenna repair, fillers (no decap cells)
+cts              clock trees, the tag capture branch, the SDC read again, setup repair to a 1.5 ns margin
+                 (rebuffer chains removed, a second pass without buffering) and hold repair at both corners
+grt              global route, setup repair on global routes to a 0.1 ns margin, antenna repair, fillers (no
+                 decap cells)
 route            detailed route, antenna rounds
-eco              two rounds (5_3_eco, 5_4_eco), each on sign-off's extraction of the stage before: tie cells
-                 split, electrical, setup and hold repair, only new and resized cells moving, antenna rounds
+eco              one round (5_3_eco; ECO_LAST=5_4_eco adds a second) on sign-off's extraction of the
+                 stage before: tie cells split where still shared, electrical, setup and hold repair, only
+                 new and resized cells moving, antenna rounds
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
-gds              stream, seal ring, fill and the density deck
+gds              stream, seal ring and fill; ``make gds-density`` runs the kit's density deck on its own
 ================ ==============================================================================================
 
 Scan
@@ -226,4 +232,4 @@ Routing and finishing
 
 Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs.
 
-Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Synthesis leaves one tie cell for each constant, with up to 2,311 loads across the die, so the first round gives each load a tie cell of its own (10,822 in run 007). Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers, and then runs the kit's density deck, which must find nothing.
+Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Synthesis leaves one tie cell for each constant; the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. The ECO stage still splits any tie cell that drives more than one load (10,822 in run 007, whose floorplan stage did not). Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers: squares on Metal1 1 um from other metal, on Metal2 to Metal5 0.5 um from it (the kit asks 0.42 um), 1 um wide strips in the gaps that squares leave, and Metal2 also inside the pad ring's cells, which hardly use it, clear of the bond pads. The filled layout is the GDS; the kit's density deck runs with ``make gds-density`` and in sign-off's DRC.

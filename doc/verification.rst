@@ -164,7 +164,7 @@ Sign-off does not measure the following, so short scripts of the project do. Unt
      - Flops behind an sg13g2_slgcp_1 over all flops of the final netlist.
      - at least 90%
    * - workload power
-     - Power of the final netlist with its parasitics on the activity of test=workload, test=partial and test=idle, with the SRAM deselects checked in each.
+     - Power of the final netlist with its parasitics on the activity of test=workload, test=partial and test=idle, with the SRAM deselects checked in each. Every net's activity comes from the bench run on the final netlist (Verilator, standard-cell models generated from the Liberty, SAIF over the workload's window); at least 99% of pins must be annotated.
      - idle standard-cell power at most 15% of full load's; partial at most 40% of full load
    * - IR at 1.25 times
      - Static drop per rail for each of the three workloads, scaled by 1.25.
