@@ -211,7 +211,7 @@ OWN_CHECKS  := check-floorplan-final check-gating check-clocks check-scan check-
 # build/signoff/signoff.log and its verdict is printed after them.
 signoff:
 	@start=$$(date +%s); failed=""; mkdir -p build/signoff; rm -f build/signoff/signoff.rc; \
-	$(MAKE) --no-print-directory -j2 final views gds || failed="$$failed build"; \
+	{ $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory -j2 views gds; } || failed="$$failed build"; \
 	( $(SIGNOFF) --out $(SIGNOFF_OUT) > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.rc ) & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
