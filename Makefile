@@ -180,7 +180,7 @@ include flow/gds.mk scripts/checks.mk scripts/power.mk
 SIGNOFF      := signoff run signoff/bulkhead.toml -j $(THREADS)
 # signoff exits 0 for PASS, OPEN and PARTIAL; a FAIL or ERROR stops make.
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
