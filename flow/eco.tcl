@@ -44,9 +44,6 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-# A database stitched before the scan-in gates were part of the scan stage gets them here.
-source flow/scan_heads.tcl
-puts "ECO [add_missing_scan_heads $block $::env(BUILD_DIR)/scan_chains.txt] scan-in gates added"
 # Delay cells that an earlier round put on a tag input for hold, where the capture register now misses
 # setup, come out before repair, which places them again against the constraints as they are now.
 source flow/eco_tag_hold.tcl

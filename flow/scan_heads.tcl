@@ -29,21 +29,3 @@ proc insert_scan_head {block k in_net data_pin} {
   }
   return $out
 }
-
-# On a stitched database without the gates: each chain's first flop gets one, and the count is returned.
-proc add_missing_scan_heads {block chain_file} {
-  set added 0
-  set file [open $chain_file]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^chain (\d+) .* first (\S+) last} $line -> k first]} continue
-    set flop [$block findInst $first]
-    if {$flop eq "NULL"} { fail "first flop $first of chain $k is missing" }
-    set data [$flop findITerm SCD]
-    set driver [[$data getNet] getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] getName] eq "g_scan_head_$k"} continue
-    insert_scan_head $block $k [$data getNet] $data
-    incr added
-  }
-  close $file
-  return $added
-}
