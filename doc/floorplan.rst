@@ -131,7 +131,7 @@ core_clk
 
 The core_clk pad sits at the centre of the south edge. One sg13g2_slgcp_1 per unit sits near the root, so that the idle workload stops most of the tree, and every macro's clock gate enable includes MBIST active. Any difference in insertion between two branches costs setup on the paths between them, and two groups cannot afford it:
 
-- The slot loop. A photon's correction must reach the fold of a photon 8 cycles later, the phase update takes one cycle, and the multiply by R sits in the loop. All its registers are on one gated branch.
+- The slot loop. A photon's correction must reach the fold of a photon 8 cycles later, the phase update takes one cycle, and the multiply by R sits in the loop. Its gates all sit at one depth below the root: one for the loop state, one for the pipeline's kind registers, and one for each stage's data registers, which load only when the stage before holds a token.
 - Each histogram read path. The SRAM's A_CLK to A_DOUT delay is 6.56 ns at the slow corner (Liberty), so the read data reach the capture register with 8.68 - 0.26 - 6.56 - 0.20 = 1.66 ns to spare, and the 5% late derate on the macro takes 0.33 ns of that. The remaining 1.3 ns covers the route from the pins and any skew. Each macro's clock pin, its read-modify-write pipeline and its capture registers are therefore on one gated branch, balanced at the leaves. BIST_CLK is on the same net as CLK.
 
 We estimate about 400 flops outside any clock gate: the 26 tag capture registers, the link FIFO's write side, the TAP, the reset synchronizers, and the llr_clk divider with its 26 output registers (estimate). At least 90% of the flops must sit behind a gate, so the design needs more than about 4,000 flops in all, a count that the first synthesis will confirm.

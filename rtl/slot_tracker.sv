@@ -994,9 +994,94 @@ module slot_tracker (
     end
   end
 
+  // STAGE CLOCK GATES
+  // A stage's data registers load only when the stage before holds a token,
+  // because no stage reads its data while its kind is EMPTY.
+  logic s1_clk;
+  logic s2_clk;
+  logic s3_clk;
+  logic s4_clk;
+  logic s5_clk;
+  logic s6_clk;
+  logic s7_clk;
+  logic fold_clk;
+  logic s1_en;
+  logic s2_en;
+  logic s3_en;
+  logic s4_en;
+  logic s5_en;
+  logic s6_en;
+  logic s7_en;
+  logic fold_en;
+
+  assign s1_en = take_photon | grid_insert;
+  assign s2_en = advance & (s1_kind != EMPTY);
+  assign s3_en = advance & (s2_kind != EMPTY);
+  assign s4_en = advance & (s3_kind != EMPTY);
+  assign s5_en = advance & (s4_kind != EMPTY);
+  assign s6_en = advance & (s5_kind != EMPTY);
+  assign s7_en = advance & (s6_kind != EMPTY);
+  assign fold_en = advance & (s7_kind != EMPTY);
+
+  clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (s1_en),
+    .test_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s2_en),
+    .test_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  clock_gate u_s3_gate (
+    .clk     (clk),
+    .en      (s3_en),
+    .test_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  clock_gate u_s4_gate (
+    .clk     (clk),
+    .en      (s4_en),
+    .test_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  clock_gate u_s5_gate (
+    .clk     (clk),
+    .en      (s5_en),
+    .test_en (scan_en),
+    .gclk    (s5_clk)
+  );
+
+  clock_gate u_s6_gate (
+    .clk     (clk),
+    .en      (s6_en),
+    .test_en (scan_en),
+    .gclk    (s6_clk)
+  );
+
+  clock_gate u_s7_gate (
+    .clk     (clk),
+    .en      (s7_en),
+    .test_en (scan_en),
+    .gclk    (s7_clk)
+  );
+
+  clock_gate u_fold_gate (
+    .clk     (clk),
+    .en      (fold_en),
+    .test_en (scan_en),
+    .gclk    (fold_clk)
+  );
+
   // PIPELINE REGISTERS
   // The gate stops this clock while the folder holds its input, so the
-  // stages need no enable of their own.
+  // kinds need no enable of their own.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_kind <= EMPTY;
@@ -1028,8 +1113,8 @@ module slot_tracker (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    // stage 1
+  // stage 1
+  always_ff @(posedge s1_clk) begin
     s1_offset <= offset;
     s1_reciprocal <= racc[49:16];
     s1_round <= racc[15];
@@ -1037,8 +1122,10 @@ module slot_tracker (
     s1_start <= ref_start;
     s1_restart_start <= restart_start;
     s1_period <= period;
+  end
 
-    // stage 2
+  // stage 2
+  always_ff @(posedge s2_clk) begin
     s2_sum <= fold_sum;
     s2_carry <= fold_carry;
     s2_reciprocal <= s1_reciprocal;
@@ -1046,16 +1133,20 @@ module slot_tracker (
     s2_symbol <= s1_symbol;
     s2_start <= (s1_kind == RESTART) ? s1_restart_start : s1_start;
     s2_period <= s1_period;
+  end
 
-    // stage 3
+  // stage 3
+  always_ff @(posedge s3_clk) begin
     s3_position <= fold_position;
     s3_reciprocal <= s2_reciprocal;
     s3_round <= s2_round;
     s3_symbol <= s2_symbol;
     s3_start <= s2_start;
     s3_period <= s2_period;
+  end
 
-    // stage 4
+  // stage 4
+  always_ff @(posedge s4_clk) begin
     s4_symbols5 <= (s3_kind == RESTART) ? 16'd0 : symbols5;
     s4_biased <= slots_q_biased;
     s4_slot <= slot;
@@ -1068,8 +1159,10 @@ module slot_tracker (
     s4_symbol <= s3_symbol;
     s4_start <= s3_start;
     s4_period <= {2'b00, s3_period} << set_m_run;
+  end
 
-    // stage 5
+  // stage 5
+  always_ff @(posedge s5_clk) begin
     s5_symbols <= symbols;
     s5_slot <= s4_slot;
     s5_bin <= s4_bin;
@@ -1087,8 +1180,10 @@ module slot_tracker (
     s5_error_reciprocal_sum <= s4_error_reciprocal_sum[49:25];
     s5_error_reciprocal_carry <= s4_error_reciprocal_carry[49:25];
     s5_symbol <= s4_symbol;
+  end
 
-    // stage 6
+  // stage 6
+  always_ff @(posedge s6_clk) begin
     s6_symbol <= photon_symbol;
     s6_slot <= s5_slot;
     s6_bin <= s5_bin;
@@ -1101,8 +1196,10 @@ module slot_tracker (
                         s5_error_period_low};
     s6_error_reciprocal <= {s5_error_reciprocal_sum + s5_error_reciprocal_carry + {24'd0, s5_error_reciprocal_cin},
                             s5_error_reciprocal_low};
+  end
 
-    // stage 7
+  // stage 7
+  always_ff @(posedge s7_clk) begin
     s7_symbol <= s6_symbol;
     s7_slot <= s6_slot;
     s7_bin <= s6_bin;
@@ -1113,8 +1210,10 @@ module slot_tracker (
     s7_racc_step <= racc_shifted;
     s7_phase_on <= (s6_kind == GRID) | (gain_kp != 4'd0);
     s7_rate_on <= (s6_kind == PHOTON) & (gain_ki != 4'd0);
+  end
 
-    // folder input
+  // folder input
+  always_ff @(posedge fold_clk) begin
     fold_symbol <= s7_symbol;
     fold_slot <= s7_slot;
     fold_bin <= s7_bin;
