@@ -374,16 +374,6 @@ module flux_estimator (
 
   // DATAPATH REGISTERS
   always_ff @(posedge est_clk) begin
-    // parameters
-    if (pass_start) begin
-      pass_m <= fold_close_m;
-      pass_w <= fold_close_w;
-      pass_scale <= fold_close_scale;
-      pass_acq <= fold_close_acq;
-      pass_fixed <= ctl_fixed;
-      pass_fixed_table <= table_fixed;
-    end
-
     // addresses
     if (launch == 2'd1) begin
       read_index <= 9'd0;
@@ -393,52 +383,10 @@ module flux_estimator (
     fetch_index <= read_index;
     word_index <= fetch_index;
 
-    // sums
-    if (pass_start) begin
-      data_sum <= 25'd0;
-      guard_sum <= 23'd0;
-      for (int b = 0; b < 8; b++) begin
-        bin_sum[b] <= 23'd0;
-      end
-    end else if (word_valid & word_symbol) begin
-      if (word_data) begin
-        data_sum <= data_sum + {8'd0, count_pair};
-      end else begin
-        guard_sum <= guard_sum + {6'd0, count_pair};
-      end
-      bin_sum[{word_quarter, 1'b0}] <= bin_sum[{word_quarter, 1'b0}] + {7'd0, count_low};
-      bin_sum[{word_quarter, 1'b1}] <= bin_sum[{word_quarter, 1'b1}] + {7'd0, count_high};
-    end
     if (word_valid) begin
       slot_partial <= slot_total;
     end
     slot_value <= slot_total;
-
-    // guard search
-    if (pass_start) begin
-      push_count <= 7'd0;
-    end else if (push) begin
-      push_count <= push_count + 7'd1;
-      entering <= push_value;
-      leaving_held <= leaving;
-      for (int i = 15; i > 0; i--) begin
-        lag[i] <= lag[i-1];
-      end
-      lag[0] <= push_value;
-      if (replay) begin
-        for (int i = 0; i < 14; i++) begin
-          head[i] <= head[i+1];
-        end
-      end else begin
-        for (int i = 0; i < 15; i++) begin
-          if (push_count == 7'(i)) begin
-            head[i] <= push_value;
-          end
-        end
-      end
-      step_first <= push_count == guard_slots - 7'd1;
-      step_start <= push_count - (guard_slots - 7'd1);
-    end
 
     // The window sum steps a cycle after the push and is compared a cycle
     // later, so the slot selects, the add and the compare each get a cycle.
@@ -466,6 +414,111 @@ module flux_estimator (
         peak_bin <= peak_index[2:0];
       end
     end
+  end
+
+  // GROUP CLOCK GATES
+  // Every register below loads only under a condition of its own, which its
+  // group's enable covers, so each group is clocked only in those cycles.
+  logic search_clk;
+  logic sum_clk;
+  logic table_clk;
+  logic output_clk;
+  logic search_en;
+  logic sum_en;
+  logic table_en;
+  logic output_en;
+
+  assign search_en = est_en & (pass_start | push);
+  assign sum_en = est_en & (pass_start | (word_valid & word_symbol));
+  assign table_en = est_en & (pass_start | sums_ready | dividing | (table_step == 3'd1) | (table_step == 3'd2)
+                            | (table_step == 3'd3));
+  assign output_en = est_en & (pass_send | queue_pop | queue_push);
+
+  clock_gate u_search_gate (
+    .clk     (clk),
+    .en      (search_en),
+    .test_en (scan_en),
+    .gclk    (search_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (sum_en),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .en      (table_en),
+    .test_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (output_en),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  // guard search
+  always_ff @(posedge search_clk) begin
+    if (pass_start) begin
+      push_count <= 7'd0;
+    end else if (push) begin
+      push_count <= push_count + 7'd1;
+      entering <= push_value;
+      leaving_held <= leaving;
+      for (int i = 15; i > 0; i--) begin
+        lag[i] <= lag[i-1];
+      end
+      lag[0] <= push_value;
+      if (replay) begin
+        for (int i = 0; i < 14; i++) begin
+          head[i] <= head[i+1];
+        end
+      end else begin
+        for (int i = 0; i < 15; i++) begin
+          if (push_count == 7'(i)) begin
+            head[i] <= push_value;
+          end
+        end
+      end
+      step_first <= push_count == guard_slots - 7'd1;
+      step_start <= push_count - (guard_slots - 7'd1);
+    end
+  end
+
+  // sums
+  always_ff @(posedge sum_clk) begin
+    if (pass_start) begin
+      data_sum <= 25'd0;
+      guard_sum <= 23'd0;
+      for (int b = 0; b < 8; b++) begin
+        bin_sum[b] <= 23'd0;
+      end
+    end else if (word_valid & word_symbol) begin
+      if (word_data) begin
+        data_sum <= data_sum + {8'd0, count_pair};
+      end else begin
+        guard_sum <= guard_sum + {6'd0, count_pair};
+      end
+      bin_sum[{word_quarter, 1'b0}] <= bin_sum[{word_quarter, 1'b0}] + {7'd0, count_low};
+      bin_sum[{word_quarter, 1'b1}] <= bin_sum[{word_quarter, 1'b1}] + {7'd0, count_high};
+    end
+  end
+
+  // parameters, rho divide and table
+  always_ff @(posedge table_clk) begin
+    if (pass_start) begin
+      pass_m <= fold_close_m;
+      pass_w <= fold_close_w;
+      pass_scale <= fold_close_scale;
+      pass_acq <= fold_close_acq;
+      pass_fixed <= ctl_fixed;
+      pass_fixed_table <= table_fixed;
+    end
 
     // rho divide
     if (sums_ready) begin
@@ -492,8 +545,10 @@ module flux_estimator (
       entry_index <= entry_index + 3'd1;
       table_new <= {llr_entry, table_new[23:3]};
     end
+  end
 
-    // outputs
+  // outputs
+  always_ff @(posedge output_clk) begin
     if (pass_send) begin
       tab_value <= pass_fixed ? pass_fixed_table : (signal ? table_new : latest);
       acq_a16 <= grid_move(best_start, peak_bin);
