@@ -12,8 +12,11 @@ synth = "build/flow/1_synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/final.gds"
 
+# The bench's own model wraps the kit's array model. It checks the idle cycles around every BIST_EN
+# change at each macro, and holds one read bit stuck when test=mbist asks for it.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # MODES
 [[mode]]

@@ -1023,6 +1023,9 @@ module bulkhead_tb;
     reset_epoch = $floor((tdc_now() + real'(READY_CYCLES) * core_period * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
   endtask
 
+  always @(negedge rst_n)
+    chip_resets++;
+
   function automatic real ready_bound_ns();
     return rst_rise_ns + real'(READY_CYCLES) * core_period;
   endfunction
@@ -1572,6 +1575,7 @@ module bulkhead_tb;
     rst_rise_ns = $realtime;
     reset_epoch = $floor((tdc_now() + real'(READY_CYCLES) * core_period * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
     tap_at_reset = 1'b1;
+    macro_checks_on = 1'b1;
   endtask
 
   // Full load with acquisition and tracking at the fastest slot rate that a set may load.
@@ -2411,6 +2415,10 @@ module bulkhead_tb;
     $display("BENCH SUMMARY mbist: MBIST_STATUS 0x%03h at %0.1f us after MBIST_START (10,246 cycles are %0.1f us)",
              ms, ($realtime - t_start) / 1000.0, march_ns / 1000.0);
     expect_equal("MBIST_STATUS at the end of the run", ms, 10'h001, "interface, Memory BIST: MBIST_DONE set, MBIST_FAIL and MBIST_MAP 0 on good macros");
+    expect_equal("macros with a BIST_EN monitor", macro_monitors, 8, "bench");
+    expect_equal("MBIST_MAP bits of the monitored macros", monitor_map, 8'hFF, "bench");
+    expect_equal("BIST_EN changes seen at the macro ports in one run", bist_en_edges, 32,
+                 "interface, Memory BIST: a run tests all eight macros through their BIST ports");
     read_status(st);
     expect_status("after MBIST", st, 16'h0386, 16'h0100);
     expect_register("MBIST_MAP", REG_MBIST_MAP, 0, "interface, Memory BIST: MBIST_MAP gives the failing macros");
@@ -2481,6 +2489,44 @@ module bulkhead_tb;
 
     // MBIST_START while the expander sends empty windows, then traffic
     mbist_empty_windows("mbist", $realtime + 50.0, march_ns);
+
+    // stuck read bit in one macro, then a clean run
+    link_flush();
+    mbist_stuck_bit(march_ns);
+  endtask
+
+  // One bit of one macro's read data is held at a random value for a whole
+  // run, which must fail that macro alone.
+  task automatic mbist_stuck_bit(real march_ns);
+    logic [15:0] st;
+    logic [9:0] ms;
+    real t_start;
+    int target;
+    target = $urandom_range(7);
+    stuck_bit = $urandom_range(31);
+    stuck_port = 1'($urandom_range(1));
+    stuck_value = 1'($urandom_range(1));
+    stuck_macro = target;
+    $display("BENCH NOTE mbist: %s_DOUT[%0d] of %s stuck at %0d", stuck_port ? "B" : "A", stuck_bit, macro_name(target), stuck_value);
+    mbist_start();
+    t_start = $realtime;
+    wait_until_ns(t_start + march_ns + 2000.0);
+    mbist_status(ms);
+    $display("BENCH NOTE mbist: MBIST_STATUS 0x%03h with the stuck bit", ms);
+    expect_equal($sformatf("MBIST_STATUS with a stuck bit in %s", macro_name(target)), ms, {8'd1 << target, 2'b11},
+                 "interface, Memory BIST: MBIST_FAIL and MBIST_MAP give the result, and MBIST_MAP gives the failing macros");
+    read_status(st);
+    expect_status("after MBIST with a stuck bit", st, 16'h0380, 16'h0300);
+    expect_register("MBIST_MAP with a stuck bit", REG_MBIST_MAP, 1 << target, "interface, Memory BIST: MBIST_MAP gives the failing macros");
+    stuck_macro = -1;
+
+    mbist_start();
+    t_start = $realtime;
+    wait_until_ns(t_start + march_ns + 2000.0);
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS of a clean run after a failed one", ms, 10'h001, "interface, Memory BIST: MBIST_DONE set, MBIST_FAIL and MBIST_MAP 0 on good macros");
+    read_status(st);
+    expect_status("after a clean run", st, 16'h0380, 16'h0100);
   endtask
 
   // The LLR link may finish the symbol in flight when MBIST_START updates,
@@ -2888,6 +2934,8 @@ module bulkhead_tb;
       default: fail({"unknown test ", test_name}, "bench");
     endcase
 
+    expect_equal("BIST_EN changes with a macro port selected in the cycle before or after", bist_en_faults, 0,
+                 "design review, DR-6: MEN and BIST_MEN low in the cycle on each side of a BIST_EN change");
     checks++;
     if (fall_edges == 0)
       fail("no falling edge of llr_clk was checked", "interface, LLR link: outputs change only at the core_clk edge at which llr_clk rises");

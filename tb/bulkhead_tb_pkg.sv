@@ -67,6 +67,40 @@ package bulkhead_tb_pkg;
   localparam logic [3:0] IR_BYPASS = 4'hF;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B4D_5001;
 
+  // MACRO MONITORS
+  // Shared by the testbench and its model of the SRAM macro.
+  bit macro_checks_on = 1'b0;
+  int chip_resets = 0;                          // falls of rst_n
+  int macro_monitors = 0;
+  logic [7:0] monitor_map = 8'd0;               // MBIST_MAP bits of the monitored macros
+  int bist_en_edges = 0;
+  int bist_en_faults = 0;
+  int stuck_macro = -1;                         // MBIST_MAP bit of the macro with a stuck read bit
+  int stuck_bit = 0;
+  bit stuck_port = 1'b0;                        // 0 for A_DOUT, 1 for B_DOUT
+  logic stuck_value = 1'b0;
+
+  // MBIST_MAP bit of a macro from its instance path, in the order of the
+  // interface note, or -1 for a path that names no macro.
+  function automatic int macro_map_bit(string path);
+    string names [8];
+    string key;
+    names = '{"hist0", "hist1", "event0", "event1", "event2", "event3", "event4", "event5"};
+    for (int i = 0; i < 8; i++) begin
+      key = {"u_", names[i], "."};
+      for (int j = 0; j + key.len() <= path.len(); j++)
+        if (path.substr(j, j + key.len() - 1) == key)
+          return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic string macro_name(int map_bit);
+    string names [8];
+    names = '{"hist0", "hist1", "event0", "event1", "event2", "event3", "event4", "event5"};
+    return (map_bit >= 0 && map_bit < 8) ? names[map_bit] : "none";
+  endfunction
+
   // LOG2 MANTISSA TABLE
   function automatic longint log2_entry(int m);
     case (m)
