@@ -48,7 +48,7 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
      - On a tester the tag link is idle, and with BIST_CLK behind the unit clock gates the macros saw no clock edge during MBIST. BIST_EN held in the TAP stayed set after rst_n alone, which made every functional access a no-operation. trst_n during a March changed BIST_EN while BIST_MEN was high.
      - serious
      - BIST_EN is a core_clk register of the sequencer, set from a synchronized TAP request and cleared by rst_n. It changes only with MEN and BIST_MEN low for one cycle on each side, as the macro datasheet requires, and every macro clock gate is enabled while MBIST is active. trst_n does not affect a run.
-     - test=mbist; on the final netlist of run 007 under signoff gatesim (every run passes)
+     - test=mbist with a stuck read bit, and the hand-over check of the bench's SRAM model in every run, both also under signoff gatesim on the synthesized and final netlists
    * - DR-7
      - P and R take the same relative step in the loop, which leaves R x P off by the square of the step plus rounding, and nothing pulls it back. With R truncated to 24 bits the error reached half a bin at slot 79 (7.9e-4 relative) after about 0.3 ms of tracking.
      - serious

@@ -38,7 +38,7 @@ The testbench (tb/) builds each session from the specification: it plants photon
    * - test=resets
      - rst_n alone in mid-traffic with words before READY discarded, trst_n alone in mid-traffic followed at once by a TAP access, tag_clk stopped, rst_n alone at its minimum length at a random point, trst_n at its minimum length inside a register read, both together at their minimum length, and rst_n swept across a link FIFO write against both clocks. A short session after each is checked slot by slot.
    * - test=mbist
-     - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. From 2 us after that MBIST_START to the end of the run the LLR link must carry no word, it must not stop inside a symbol, and the session after the run is checked slot by slot.
+     - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. From 2 us after that MBIST_START to the end of the run the LLR link must carry no word, it must not stop inside a symbol, and the session after the run is checked slot by slot. Last, one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both.
    * - test=acquire
      - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the right window, and the tracked period follows the drift.
    * - test=gap
@@ -48,7 +48,15 @@ The testbench (tb/) builds each session from the specification: it plants photon
 
 test=mbist also closes three empty windows of 256 symbols at M = 64 at once behind a photon gap and starts MBIST while the expander sends them. The expander needs no event reads for empty windows, and before the fix it kept sending LLR words through the whole run (about 5,000 words after the first 2 us), and the clear at the end of the run could stop the link inside a symbol. The run now checks that the last word with llr_sof leaves within 20 core cycles of the Update-DR that starts MBIST, that no word follows, and that rollover words discarded during the run are left out of the epoch. The same case also stands alone as test=mbist_expand, outside the sign-off list.
 
-Two checks that the design review (Bulkhead-PPM design review) names are not in the testbench yet: an assertion at every macro that MEN and BIST_MEN are low in the cycle on each side of every BIST_EN edge (DR-6), and a run with a stuck bit forced in one macro's model that must set MBIST_FAIL and its map bit. Until they are added, test=mbist covers DR-6 only through the traffic after each run.
+Macro model
+~~~~~~~~~~~
+
+The testbench brings its own model of the SRAM macro (tb/sram_macro_model.sv), which signoff/bulkhead.toml names under ``[[macro]]``, so that sign-off uses it in place of the kit's in every simulation of the bench: RTL, coverage, mutants and both netlists. It wraps the kit's functional array model and adds the two checks that the design review (Bulkhead-PPM design review) asks for in DR-6.
+
+- Hand-over. Each port of every macro is sampled in the middle of each clock cycle. Where BIST_EN differs between two samples, MEN and BIST_MEN must be low in both, which is the idle cycle on each side that the macro datasheet requires. Every run fails on a violation. A change across an rst_n fall is not judged, because rst_n clears BIST_EN and BIST_MEN together. test=mbist expects 32 changes in its first run (eight macros, two ports, entry and exit).
+- Stuck bit. While test=mbist asks for it through a variable of the bench's package, one bit of one port's read data is held at 0 or 1. All other runs see the kit's array unchanged.
+
+A model finds its MBIST_MAP bit from its instance name (u_hist0 to u_event5), which the netlists keep as a flat name, and test=mbist requires all eight bits to be claimed. Each check was seen to fail once. With BIST_EN set one cycle later in a copy of the sequencer, so that it rises with BIST_MEN, test=mbist flags port A of every macro in each of its seven runs (56 changes). With BIST_EN cleared together with the last read, it flags port B in the six runs that end normally (48). Without the stuck bit, the stuck-bit run reads MBIST_STATUS 0x001 and fails its three checks.
 
 Model checks
 ------------
@@ -63,7 +71,7 @@ The model note gives the run times and the figures of the last run, and it also 
 Gate-level simulation, coverage and mutants
 -------------------------------------------
 
-Sign-off's gatesim check runs the bench on the synthesized and on the final netlist, from three random start states and from all ones, with the kit's SRAM and pad models. test=mbist on the final netlist is the simulation in which MBIST and the test access port must pass.
+Sign-off's gatesim check runs the bench on the synthesized and on the final netlist, from three random start states and from all ones, with the bench's SRAM model and the kit's pad models. test=mbist on the final netlist is the simulation in which MBIST and the test access port must pass.
 
 Coverage must reach 90% of the RTL's lines and branches, or 85% of the toggles of emitted Verilog. The mutant check plants 30 mutants over all modules, of which 85% must be caught, and 20 more in control logic, of which 70% must be caught. CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants from the first landing whose bench passes and coverage from RTL freeze on. A surviving mutant gets a better test.
 
@@ -122,7 +130,7 @@ In control logic, slot_tracker.sv, bit 8 of ``close_count - 24'd1`` stuck at 0. 
 March port of element 1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In control logic, mbist_seq.sv, ``element == 3'd1`` stuck at 0 in ``bist_port``. The writes of March element 1 then use port A instead of port B. Both ports reach the same array in the macro model, so a run on fault-free macros still passes. Only a fault of one port would show it, and the testbench cannot plant one because it does not reach inside the design.
+In control logic, mbist_seq.sv, ``element == 3'd1`` stuck at 0 in ``bist_port``. The writes of March element 1 then use port A instead of port B. Both ports reach the same array in the macro model, so a run on fault-free macros still passes. A fault of one port, such as the stuck read bit that test=mbist plants, fails the macro in both versions, because each port still takes the writes of other elements, so MBIST_MAP does not tell them apart.
 
 Guard search compare registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
