@@ -4,39 +4,41 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** The RTL is frozen (commit 5873bd4). The latest whole sign-off run is still run 007's (runs/007-eco-and-signoff.rst): LVS, routing, antennas, power, gate-level simulation of the final netlist, equivalence, crossings and the bench pass; the routed chip misses func setup by 1.53 ns at slow, shift-mode hold and setup on three paths, the slew limit on the scan_en pad's net, DRC (density, the supply pads' TopMetal2 links), and run 007's own IR check, which passes on the same database once every net's activity comes from the final netlist. Run 008 (runs/008-make-signoff.rst) started `make signoff` from a clean checkout with synthesis flattened before mapping, tie cells split before placement, a corrected grid and setup repair without rebuffer chains, and reached detailed routing (no router violation after 32.5 minutes) before the machine stopped, not sign-off. With every net's activity taken from the final netlist, the own power check now reads partial-load power at 49.2% of full load against 40% (run 007's database), a miss that needs a design change. `signoff/pending` lists every open sign-off item with its figure.
+**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) took the chip with `make signoff` from a clean checkout through one ECO round to the sealed, filled GDS and the whole sign-off run in every mode at the slow, typical and fast corners, with the project's own checks beside it; sign-off ends SIGNOFF OPEN, with every failed check on the pending list. It passes the bench, coverage, mutants, gate-level simulation with memory BIST and the TAP on the final netlist, equivalence, crossings, constraints, placement, grid, antennas, power and IR, and LVS. It misses func setup by 1.82 ns at slow (323 endpoints, the tracker's fold stage), hold by up to 0.18 ns on scan-data pins, slew and capacitance limits, clock-pin slew at typical, four Metal2 density windows, the rtl match of the estimator's head array, and the locked top-layer limit, which misstates the requirements for a padded chip. Of the own checks, partial-load power (49.3% against 40%) and the IR drop of VSS (2.11% against 2%) fail; the rest pass. `signoff/pending` lists every open item with its figure.
+
+The RTL was frozen at commit 5873bd4, which run 009 built. Two RTL changes followed after freeze, with the partial-load power miss as their reason (commits 54a21de and 6dc8c7c): they gate the tracker's stage registers and the estimator's register groups on their loads. They pass the bench, coverage and mutants and change no port's behaviour, but have not yet been through the flow.
 
 ## Targets against measured results
 
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
-| setup met at slow after the tree and after routing | on run 007's final database, signoff slack func -1.533 ns (102 endpoints, TNS -40.0 ns, tracker stage 2 to 3; tag_data[5] -1.318 ns), shift -0.291 ns (one endpoint); jtag +5.79 ns. Run 008 in the flow: -0.75 ns after the tree (TNS -50.0 ns), -0.94 ns on global routes after repair (TNS -79.8 ns); its routed timing was not read | run 007, signoff at commit 5dc4787; run 008 at commit 8fa3bb7 |
-| hold met at slow and fast | func, mbist and jtag met at every corner on the final database (func worst +0.042 ns slow, +0.0007 ns fast); shift -0.076 ns slow and -0.115 ns fast on the TAP's MBIST request into its synchronizer (14 endpoints at fast) | run 007 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff run of run 007 |
-| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff run of run 007 |
-| every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 007 |
-| coverage of lines and branches >= 90% | passed (3 of 3 items) | signoff coverage, run 007 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); survivors listed in runs/007 | signoff mutants, run 007 |
-| gate-level simulation, memory BIST and TAP on the final netlist | every run passes on the synthesized and the final netlist (test=mbist included) | signoff gatesim, run 007 |
-| at least 90% of flops behind clock gates | 98.3% (8,014 of 8,149) | check-gating on the synthesized netlist, run 008 |
-| starting utilization 52% | 52.0% at the floorplan (die 2,652 x 3,020 um from the flattened netlist's area); 57% on global routes (2,396,248 um2 with the 7,221 tie cells, trees and repair); run 007's final database 57.4% | run 008 floorplan and global route, check-clocks of run 007 |
-| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 46,981 synthesized, flattened before mapping (signoff's synth_cells 46,955); run 006's hierarchical mapping gave 52,376 | run 008 |
-| static IR drop within 2% per rail at 1.25 x full-load power | passes on run 007's final database with every net's activity from the final netlist: VDD 1.083%, VSS 0.729% (full load); run 007's own check with propagated activity read 3.17% and 6.7%; signoff's ir check passes (0.30%) | check-ir of commit 26d8ff9 on run 007's database; signoff ir, run 007 |
-| idle standard-cell power <= 15% of full load | 6.9%, every SRAM deselected (5.50 of 79.30 mW of cells) | check-power of commit 26d8ff9 on run 007's database |
-| partial-load power <= 40% of full load | fails: 49.2%, one event bank selected (43.0 of 87.4 mW core); run 007's propagated activity read 37.0% | check-power of commit 26d8ff9 on run 007's database |
-| scan shift through every chain | passes: 24 chains, 8,178 flops, on the final netlist | check-scan, run 007 |
-| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 007 |
-| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.475 ns below the pad at slow, extracted | check-clocks, run 007 |
-| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS | check-tm2, run 007 |
-| LVS of the final GDS against the final netlist | passes (macros, pads and fillers as black boxes) | signoff lvs, run 007 |
-| DRC of the final GDS | fails: 30 density markers, and markers at the pad supply links (TopMetal2 width and spacing, TopVia2 arrays) and the pads' recommended exit lengths, read from the decks' reports; the maximal deck's front-end part was stopped after 108 minutes, so sign-off judged no marker. Since then, on their own: the fill of commit 05c5ca2 leaves 4 density markers on run 007's layout; the grid of commit 4c86987 passes the kit's TopMetal1, TopVia2 and TopMetal2 tables | signoff drc, run 007; runs/008 |
+| setup met at slow after the tree and after routing | fails: signoff func and mbist setup -1.821 ns at slow (323 of 17,502 endpoints, TNS -143.8 ns; u_tracker.s1_offset[8] to s2_sum[14], through one sg13g2_o21ai_1 on 279 fF); shift and jtag met. The flow read -0.76 ns after the tree, -0.94 ns on global routes after repair and -1.05 ns after the ECO round's repair on sign-off's extraction of the routed database | run 009, commit 6149e9a |
+| hold met at slow and fast | fails on 3 to 7 scan-data pins (SCD) fed from event-bank read registers in func, shift and mbist: -0.180 ns slow, -0.106 ns typical, -0.058 ns fast; jtag met | run 009 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 009 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 009 |
+| every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 009 |
+| coverage of lines and branches >= 90% | passes (3 of 3 items); with the later RTL and bench, 97.5% of lines and 95.7% of branches | signoff coverage, run 009; `make bench` at commit 7d0e1af |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); the survivors of run 007 | signoff mutants, run 009 |
+| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24: every run on the synthesized and the final netlist, test=mbist included | signoff gatesim, run 009 |
+| at least 90% of flops behind clock gates | 98.3% (8,014 of 8,149 behind 75 gates); the same share with the later RTL's gates | check-gating, run 009 |
+| starting utilization 52% | 52.0% at the floorplan (core 1,871.52 x 2,237.76 um, die 2,652 x 3,020 um); 57.5% on the final database (2,406,390 of 4,188,013 um2, with 7,221 tie cells, trees, repair and hold buffers) | run 009 floorplan, check-clocks |
+| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 46,981 synthesized, flattened before mapping (signoff's synth_cells 46,955; size passes) | run 009 |
+| static IR drop within 2% per rail at 1.25 x full-load power | own check fails: VSS 2.108% at full load (worst at the die's centre), VDD 0.658%; partial and idle pass; signoff's ir check passes | check-ir and signoff ir, run 009 |
+| idle standard-cell power <= 15% of full load | 6.8%, every SRAM deselected (5.37 of 78.60 mW of cells) | check-power, run 009 |
+| partial-load power <= 40% of full load | fails: 49.3%, one event bank selected (42.8 of 86.7 mW core); the later RTL's gating is estimated at about 37% from RTL enable rates, not measured | check-power, run 009 |
+| scan shift through every chain | passes: 24 chains, 8,149 flops, 758 shift cycles on the final netlist | check-scan, run 009 |
+| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 009 |
+| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.410 ns below the pad at slow, extracted | check-clocks, run 009 |
+| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 009 |
+| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes) | signoff lvs, run 009 |
+| DRC of the final GDS | fails: 4 density windows of Metal2 at the die's centre (M2Fil.h); global densities Metal1 39.5%, Metal2 46.6%, Metal3 51.1%, Metal4 53.1%, Metal5 56.5%; the front-end, back-end and well decks find nothing else but the pads' recommended exit lengths (Pad.fR, 957), which sign-off notes and does not count; the kit's extra rules are left out, as at a release | signoff drc, run 009 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.12e-5 | `make model` |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 5873bd4. From there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outline at freeze comes from the synthesized and scan-replaced netlist of that commit (floorplan stage, `OUTLINE` line of its log), at the starting utilization of 52% with the 300 x 300 um keep-out left out of the free area:
+The RTL is frozen at commit 5873bd4. From there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since freeze, commits 54a21de and 6dc8c7c add clock gates to the tracker's stage registers and the estimator's register groups, with the own power check's partial-load miss on run 009 (and run 007) as their reason. The outline at freeze comes from the synthesized and scan-replaced netlist of that commit (floorplan stage, `OUTLINE` line of its log), at the starting utilization of 52% with the 300 x 300 um keep-out left out of the free area:
 
 | item | width (um) | height (um) | area (mm2) |
 |---|---|---|---|
@@ -44,6 +46,8 @@ The RTL is frozen at commit 5873bd4. From there on, an RTL change needs a reason
 | eight SRAM macros | | | 1.205 |
 | core | 1,923.36 | 2,237.76 | 4.304 |
 | die (pad ring and seal ring included) | 2,704 | 3,020 | 8.166 |
+
+Since synthesis flattens before mapping (commit 15234b2), the same RTL gives 0.925 mm2 of cells, and at 52% a core of 1,871.52 x 2,237.76 um (4.188 mm2) and a die of 2,652 x 3,020 um (8.009 mm2), from run 009's floorplan stage.
 
 ## Using the repository
 
@@ -91,16 +95,18 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. In this revision (run 007's whole sign-off run, run 008's stages, and the own checks of the later scripts on run 007's database):
+Every sign-off miss stands in `signoff/pending` with its figure. In this revision (run 009):
 
-- `make signoff` has not run end to end, so its duration is not recorded. Run 008 ran it from a clean checkout and reached detailed routing before the machine stopped; the stages take about 30 minutes to the tree, 85 to 105 minutes for global routing with its setup repair, about 50 for detailed routing and an hour for each ECO round, and sign-off's DRC alone ran over 108 minutes in run 007. The whole run needs about seven hours without a stop, and global routing's repair needs its start point nearer zero: after the tree, the flow reads -0.75 ns with placement parasitics and -4.08 ns on global routes; a repair to a 1.5 ns margin after the tree brought that to -1.90 ns (runs/008).
-- Setup: run 007's final database misses by 1.53 ns at slow (102 endpoints, tracker stage 2 to 3). Run 008 removed two causes in the flow (sg13g2_buf_1 chains, now don't-use; rebuffer chains of up to 65 cells, now removed after each setup repair) and reads -0.94 ns on global routes; its routed database was lost with the machine before its timing was read.
-- Delay cells that run 007's first ECO round put on tag inputs remain on its tag_data[5] (func setup -1.32 ns) and tag_data[23] (shift setup -0.29 ns). The shift-mode hold miss of the TAP's MBIST request (-0.115 ns fast) is now timed by the flow (commit bfe9b80), from run 008's global routing on.
-- Partial-load power is 49.2% of full load against 40% (run 007's database, every net's activity from the final netlist). At partial load the tracker's and the estimator's gated trees and registers keep running nearly as at full load; the limit needs those units clocked only while they have work, and a lighter tree. This is a design change after RTL freeze, with this report as its reason.
-- Electrical: the scan-in gates took scan_en from the pad's net in run 007 (306 pins over the slew limit); the scan stage takes it from each chain's first flop since commit 4051048. tdo's pad sees 10.25 pF against its tables' 10 pF: the constraints give every output the specification's 10 pF board load, which the specification states for the LLR outputs only, and every tri-state pad of the kit has tables to 10 pF. 58 clock pins exceeded 150 ps of slew at typical in run 007.
-- DRC: the grid's TopMetal2 links and TopVia2 arrays are corrected (commit 4c86987, passes the kit's tables on its own), and the fill of commit 05c5ca2 leaves 4 of 30 density markers on run 007's layout (Metal2 windows at the die's centre, 23.1 to 24.0% against 25%); neither has yet been through a whole sign-off run. The pads' recommended 7 um exit lengths (Pad.fR) are not kept. The maximal deck's front-end part has not finished within a run.
+- Setup: -1.821 ns at slow in func and mbist (323 endpoints, TNS -143.8 ns). The worst path, the tracker's fold stage from s1_offset to s2_sum, runs through one sg13g2_o21ai_1 on 279 fF at a slew of 4.1 ns, which the ECO round did not see: it repairs against sign-off's extraction of the routed database (there -1.05 ns after repair), and then reroutes 1,389 nets without extracting them again. A second ECO round on the first round's extraction read the same -1.05 ns after its repair, so the round needs parasitics for the nets that it changes before it can close this (runs/009).
+- Hold: -0.180 ns slow, -0.058 ns fast on 3 to 7 scan-data pins fed from the event banks' read registers, after the round's hold repair had read +0.050 ns.
+- Electrical: slew over 2.507 ns at 207 pins at slow (worst _70680_/A2, 4.40 ns), capacitance at 59 pins (u_tracker.s7_start[28]/Q 377.5 fF against 300 fF), the SRAM data inputs' slew at typical and fast (u_event0 A_DIN[11] 0.536 ns against 0.476 ns), and tdo's pad at 10.25 pF against its tables' 10 pF: the constraints give every output the specification's 10 pF board load, which the specification states for the LLR outputs only, and every tri-state pad of the kit has tables to 10 pF.
+- Clock-pin slew at typical: 318.9 ps against 150 ps at 51 of 8,149 pins (u_event0.a_rdata[0]/CLK). core_clk's insertion spreads from 1.49 to 4.17 ns at slow (check-clocks), since the gated branches are balanced only coarsely.
+- Partial-load power: 49.3% of full load against 40% on run 009's database. The RTL changes after freeze gate the tracker's stage registers and the estimator's groups; from their enable rates in the bench we estimate about 37%, which the next run must measure. Their timing is not known yet: the unsized placed figure of the flow's CI run moved from -3.93 to -4.78 ns, on an MBIST-to-tracker path through weak gates that repair resizes.
+- IR drop (own check): VSS 2.108% at 1.25 times full-load power, at the die's centre (VDD 0.658%). The north and south VSS pads each reach one TopMetal1 strap within 85 um. signoff's ir check, fed over the pads' pin shapes, passes.
+- DRC: 4 Metal2 density windows of 800 um at the die's centre, under 25% (M2Fil.h). The pads' recommended 7 um exit lengths (Pad.fR) are not kept; sign-off notes them and does not count them. The kit's extra rules are left out of sign-off, as a release run of over 10,000 cells leaves them out.
 - The routing check's top_layer limit counts the 63 bond-pad ports on TopMetal2; the requirements route signals on Metal1 to Metal5, which the chip does, so the row in `signoff/pending` says that the locked limit misstates them for a padded chip.
-- signoff's rtl check left 77 registers of the estimator's head array unmatched to the RTL in run 007 (naming of an unpacked array); equivalence and the final netlist's gate-level runs pass.
-- runs/signoff.csv holds run 007's figures; the flattened synthesis moved synth_cells to 46,955, so the record check fails until the next whole sign-off run records its figures.
+- signoff's rtl check leaves 140 registers of the estimator's head array unmatched to the RTL (naming of an unpacked array; 162 RTL and 152 netlist registers have no partner); equivalence and the final netlist's gate-level runs pass.
+- runs/signoff.csv holds run 007's figures, so the record check stays open until a whole sign-off run is recorded with --record.
+- `make signoff` has run end to end only in two parts, since run 009's first attempt stopped in the ECO round: about 112 minutes from a clean checkout to the routed database's extraction, then 91 minutes from the ECO round to the end of sign-off and the own checks, about 203 minutes in all. Run 009's lock check had no specification limits beside its clone and compared nothing; CI compares them.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing and fill.
 - A GAIN write in the cycle of an update is taken one cycle apart by the RTL (KP and KI at c + 6) and by the model (c + 7); the specification leaves that cycle open.
