@@ -10,6 +10,8 @@ The RTL was frozen at commit 5873bd4, which run 009 built. Two RTL changes follo
 
 ## Targets against measured results
 
+A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the routed database and at commit 6149e9a from the ECO round on, both with the RTL of commit 5873bd4.
+
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
