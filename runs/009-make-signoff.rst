@@ -92,7 +92,7 @@ others          pass     design, size, structure, placement, antenna, parasitics
                          constrained, exceptions, sdc, goals
 lock            n/a      the clone lay under /var/cache, with no specification limits beside it, so nothing
                          was compared; CI compares them on every landing
-record          open     runs/signoff.csv still holds run 007's figures
+record          open     runs/signoff.csv still held run 007's figures; renewed after the run (below)
 =============== ======== =====================================================================================
 
 The worst setup path runs through one sg13g2_o21ai_1 (_45449_) that drives 279 fF at a slew of 4.1 ns and takes 3.2 ns. The flow's own extraction read the final database at -1.18 ns. The ECO round repaired against sign-off's extraction of the routed database and then rerouted 1,389 nets, which it did not extract again; whether this net is one of them, and why the hold misses on the scan-data pins appeared after the round's hold repair read +0.050 ns, has not been traced.
@@ -125,6 +125,11 @@ check-ir                    fail       VSS 2.108% at 1.25 times full-load power 
                                        die's centre), VDD 0.658%; partial and idle pass (VSS 1.250% and
                                        0.900%); the limit of 0% is refused
 =========================== ========== ===================================================================
+
+Record and lock
+---------------
+
+After the whole run, ``signoff run signoff/bulkhead.toml --only lock,bench,size,placement,exceptions,slack,power,routing,record --record -j 8`` on the same final database wrote run 009's 17 figures to runs/signoff.csv (synth_cells 46,955, core 4.188 mm2, die 8.009 mm2, setup -1.821 ns, hold -0.180 ns, 112.47 mW, 5.59 m of wire). With the specification limits beside the clone, its lock check passed (2 of 2).
 
 Not run or not done
 -------------------

@@ -3,17 +3,17 @@ bulkhead,bench_llr_slots_per_cycle,4
 bulkhead,bench_photons_lost,0
 bulkhead,bench_steady_from_ns,28555
 bulkhead,bench_steady_to_ns,104111
-bulkhead,cell_area_um2,1.26813e+06
-bulkhead,core_area_um2,4.30402e+06
-bulkhead,die_area_um2,8.16608e+06
-bulkhead,excepted_endpoints,1010
+bulkhead,cell_area_um2,1.20447e+06
+bulkhead,core_area_um2,4.18801e+06
+bulkhead,die_area_um2,8.00904e+06
+bulkhead,excepted_endpoints,1112
 bulkhead,exceptions,27
-bulkhead,hold_slack_ns,-0.115415
+bulkhead,hold_slack_ns,-0.180059
 bulkhead,max_delays_ns,8.68
 bulkhead,multicycles,3
 bulkhead,period_ns,8.6806
-bulkhead,power_mw,113.295
-bulkhead,setup_slack_ns,-1.53303
-bulkhead,synth_cells,52436
+bulkhead,power_mw,112.47
+bulkhead,setup_slack_ns,-1.82102
+bulkhead,synth_cells,46955
 bulkhead,timed_endpoints,56514
-bulkhead,wire_length_um,5.59573e+06
+bulkhead,wire_length_um,5.59221e+06

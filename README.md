@@ -4,7 +4,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) took the chip with `make signoff` from a clean checkout through one ECO round to the sealed, filled GDS and the whole sign-off run in every mode at the slow, typical and fast corners, with the project's own checks beside it; sign-off ends SIGNOFF OPEN, with every failed check on the pending list. It passes the bench, coverage, mutants, gate-level simulation with memory BIST and the TAP on the final netlist, equivalence, crossings, constraints, placement, grid, antennas, power and IR, and LVS. It misses func setup by 1.82 ns at slow (323 endpoints, the tracker's fold stage), hold by up to 0.18 ns on scan-data pins, slew and capacitance limits, clock-pin slew at typical, four Metal2 density windows, the rtl match of the estimator's head array, and the locked top-layer limit, which misstates the requirements for a padded chip. Of the own checks, partial-load power (49.3% against 40%) and the IR drop of VSS (2.11% against 2%) fail; the rest pass. `signoff/pending` lists every open item with its figure.
+**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) took the chip with `make signoff` from a clean checkout through one ECO round to the sealed, filled GDS and the whole sign-off run in every mode at the slow, typical and fast corners, with the project's own checks beside it; sign-off ends SIGNOFF OPEN, with every failed check on the pending list. It passes the bench, coverage, mutants, gate-level simulation with memory BIST and the TAP on the final netlist, equivalence, crossings, constraints, placement, grid, antennas, power and IR, and LVS. It misses func setup by 1.82 ns at slow (323 endpoints, the tracker's fold stage), hold by up to 0.18 ns on scan-data pins, slew and capacitance limits, clock-pin slew at typical, four Metal2 density windows, the rtl match of the estimator's head array, the record of run 007's figures (since renewed), and the locked top-layer limit, which misstates the requirements for a padded chip. Of the own checks, partial-load power (49.3% against 40%) and the IR drop of VSS (2.11% against 2%) fail; the rest pass. `signoff/pending` lists every open item with its figure.
 
 The RTL was frozen at commit 5873bd4, which run 009 built. Two RTL changes followed after freeze, with the partial-load power miss as their reason (commits 54a21de and 6dc8c7c): they gate the tracker's stage registers and the estimator's register groups on their loads. They pass the bench, coverage and mutants and change no port's behaviour, but have not yet been through the flow.
 
@@ -108,7 +108,7 @@ Every sign-off miss stands in `signoff/pending` with its figure. In this revisio
 - DRC: 4 Metal2 density windows of 800 um at the die's centre, under 25% (M2Fil.h). The pads' recommended 7 um exit lengths (Pad.fR) are not kept; sign-off notes them and does not count them. The kit's extra rules are left out of sign-off, as a release run of over 10,000 cells leaves them out.
 - The routing check's top_layer limit counts the 63 bond-pad ports on TopMetal2; the requirements route signals on Metal1 to Metal5, which the chip does, so the row in `signoff/pending` says that the locked limit misstates them for a padded chip.
 - signoff's rtl check leaves 140 registers of the estimator's head array unmatched to the RTL (naming of an unpacked array; 162 RTL and 152 netlist registers have no partner); equivalence and the final netlist's gate-level runs pass.
-- runs/signoff.csv holds run 007's figures, so the record check stays open until a whole sign-off run is recorded with --record.
+- runs/signoff.csv holds run 009's figures, written by `signoff run ... --only lock,bench,size,placement,exceptions,slack,power,routing,record --record` on run 009's final database after its whole run, in which the record check was still open against run 007's figures.
 - `make signoff` has run end to end only in two parts, since run 009's first attempt stopped in the ECO round: about 112 minutes from a clean checkout to the routed database's extraction, then 91 minutes from the ECO round to the end of sign-off and the own checks, about 203 minutes in all. Run 009's lock check had no specification limits beside its clone and compared nothing; CI compares them.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing and fill.
 - A GAIN write in the cycle of an update is taken one cycle apart by the RTL (KP and KI at c + 6) and by the model (c + 7); the specification leaves that cycle open.
