@@ -22,7 +22,7 @@ A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the r
 | every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 009 |
 | coverage of lines and branches >= 90% | passes (3 of 3 items); with the later RTL and bench, 97.5% of lines and 95.7% of branches | signoff coverage, run 009; `make bench` at commit 7d0e1af |
 | mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); the survivors of run 007 | signoff mutants, run 009 |
-| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24: every run on the synthesized and the final netlist, test=mbist included | signoff gatesim, run 009 |
+| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24: every run on the synthesized and the final netlist, test=mbist included; with the bench's checks of the BIST_EN hand-over at every macro and a stuck read bit (commit 7113e37), again 24 of 24 on run 009's final netlist | signoff gatesim, run 009; `--only gatesim` at commit 7113e37 |
 | at least 90% of flops behind clock gates | 98.3% (8,014 of 8,149 behind 75 gates); the same share with the later RTL's gates | check-gating, run 009 |
 | starting utilization 52% | 52.0% at the floorplan (core 1,871.52 x 2,237.76 um, die 2,652 x 3,020 um); 57.5% on the final database (2,406,390 of 4,188,013 um2, with 7,221 tie cells, trees, repair and hold buffers) | run 009 floorplan, check-clocks |
 | about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 46,981 synthesized, flattened before mapping (signoff's synth_cells 46,955; size passes) | run 009 |
