@@ -97,7 +97,7 @@ record          open     runs/signoff.csv still held run 007's figures; renewed 
 
 The worst setup path runs through one sg13g2_o21ai_1 (_45449_) that drives 279 fF at a slew of 4.1 ns and takes 3.2 ns. The flow's own extraction read the final database at -1.18 ns. The ECO round repaired against sign-off's extraction of the routed database and then rerouted 1,389 nets, which it did not extract again; whether this net is one of them, and why the hold misses on the scan-data pins appeared after the round's hold repair read +0.050 ns, has not been traced.
 
-A second round (``make eco ECO_LAST=5_4_eco``, on sign-off's extraction of the first round's database) ran after make signoff, outside it. Its repair again read -1.055 ns of setup and +0.051 ns of hold, and changed 108 cells and 647 nets; sign-off's timing of its database (``--only parasitics,slack -D stage=5_4_eco``) read setup -1.842 ns and hold -0.062 ns. The round's view of timing after repair is optimistic for the nets that it changes, so a further round does not close setup; the ECO stage needs parasitics for changed nets before it repairs again, and the fold stage's nets need electrical repair that holds after routing.
+A second round (``make eco ECO_LAST=5_4_eco``, on sign-off's extraction of the first round's database) ran after make signoff, outside it. Its repair again read -1.055 ns of setup and +0.051 ns of hold, and changed 108 cells and 647 nets; sign-off's timing of its database (``--only parasitics,slack -D stage=5_4_eco``) read setup -1.842 ns and hold -0.062 ns. The round's view of timing after repair is optimistic for the nets that it changes, so a further round does not close setup; the ECO stage needs parasitics for changed nets before it repairs again, and the fold stage's nets need electrical repair that holds after routing. The round's electrical repair cannot buffer on SPEF parasitics (RSZ-0075, makeBufferedNet failed, over 1,000 times), so _45449_'s 279 fF stayed. A trial copy of the ECO script, not committed, ran electrical repair on placement parasitics first (46 buffers in 44 nets, fanout, slew and capacitance) and read sign-off's extraction again; its setup repair then stopped with GRT-0703 (no routing segment at a pin position), so that approach needs the incremental global route to follow the new buffers before repair_timing.
 
 Own checks
 ----------
