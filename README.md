@@ -99,7 +99,7 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 Every sign-off miss stands in `signoff/pending` with its figure. In this revision (run 009):
 
-- Setup: -1.821 ns at slow in func and mbist (323 endpoints, TNS -143.8 ns). The worst path, the tracker's fold stage from s1_offset to s2_sum, runs through one sg13g2_o21ai_1 on 279 fF at a slew of 4.1 ns, which the ECO round did not see: it repairs against sign-off's extraction of the routed database (there -1.05 ns after repair), and then reroutes 1,389 nets without extracting them again. A second ECO round on the first round's extraction read the same -1.05 ns after its repair, so the round needs parasitics for the nets that it changes before it can close this (runs/009).
+- Setup: -1.821 ns at slow in func and mbist (323 endpoints, TNS -143.8 ns). The worst path, the tracker's fold stage from s1_offset to s2_sum, runs through one sg13g2_o21ai_1 on 279 fF at a slew of 4.1 ns, which the ECO round did not see: it repairs against sign-off's extraction of the routed database (there -1.05 ns after repair), and then reroutes 1,389 nets without extracting them again. A second ECO round on the first round's extraction read the same -1.05 ns after its repair, and sign-off then read -1.842 ns. The round's electrical repair cannot buffer on SPEF parasitics (RSZ-0075), and it has no parasitics for the nets that it changes; both need fixing before the round can close setup (runs/009).
 - Hold: -0.180 ns slow, -0.058 ns fast on 3 to 7 scan-data pins fed from the event banks' read registers, after the round's hold repair had read +0.050 ns.
 - Electrical: slew over 2.507 ns at 207 pins at slow (worst _70680_/A2, 4.40 ns), capacitance at 59 pins (u_tracker.s7_start[28]/Q 377.5 fF against 300 fF), the SRAM data inputs' slew at typical and fast (u_event0 A_DIN[11] 0.536 ns against 0.476 ns), and tdo's pad at 10.25 pF against its tables' 10 pF: the constraints give every output the specification's 10 pF board load, which the specification states for the LLR outputs only, and every tri-state pad of the kit has tables to 10 pF.
 - Clock-pin slew at typical: 318.9 ps against 150 ps at 51 of 8,149 pins (u_event0.a_rdata[0]/CLK). core_clk's insertion spreads from 1.49 to 4.17 ns at slow (check-clocks), since the gated branches are balanced only coarsely.
