@@ -8,7 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The LLR link's outputs see the specification's 10 pF board load. tdo sees 5 pF: the specification gives
+# it no load, and the kit's tri-state pads are characterized only to 10 pF including their own pin.
 set_load 10.0 [all_outputs]
+set_load 5.0 [get_ports tdo]
 set_max_fanout 8 [current_design]
 
 # DERATES

@@ -59,26 +59,19 @@ proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
-# The 29 pads of the west edge, each with a filler gap on both sides, set the die height. The core
-# keeps the ring margin inside the pad ring, and its width holds cells and macros at the starting
-# utilization over the core less the keep-out. Two macros, the channel between them and the edge
-# margins set the least width, with a site for each snap to the grid.
+# The outline is fixed at the one of RTL freeze (the specification's die-area goal): the die and the
+# core take the dimensions in the settings, and later cells raise the utilization instead of the outline.
+# The freeze outline came from the 29 pads of the west edge (die height) and the cells and macros at the
+# starting utilization over the core less the keep-out (core width).
 set keepout $::env(KEEPOUT_SIZE)
-set offset [expr {$::env(BONDPAD_SIZE) + $::env(SEALRING_OFFSET)}]
-set margin [expr {$offset + $::env(IO_HEIGHT) + $::env(CORE_TO_IO)}]
-proc edge_length {pads} {
-  global offset
-  return [expr {$pads * $::env(IO_PAD_WIDTH) + ($pads + 1) * $::env(IO_PAD_GAP) + 2 * ($::env(IO_CORNER) + $offset)}]
-}
-set stack_height [expr {$::env(MACRO_EDGE) + 4 * $macro_height + $::env(BAND_A_HEIGHT) + $::env(BAND_B_MIN) \
-  + $::env(BAND_C_HEIGHT) + $keepout + $::env(MACRO_HALO)}]
-set die_height [snap [expr {max([edge_length 29], $stack_height + 2 * $margin)}] 1.0]
-set core_height [expr {floor(($die_height - 2 * $margin) / $::env(ROW_HEIGHT)) * $::env(ROW_HEIGHT)}]
-
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set min_width [expr {2 * $macro_width + $::env(MACRO_CHANNEL) + 2 * $::env(MACRO_EDGE) + 3 * $::env(SITE_WIDTH)}]
-set area_width [expr {(($cell_area + $macro_area) / $::env(CORE_UTILIZATION) + $keepout * $keepout) / $core_height}]
-set core_width [snap [expr {max($min_width, $area_width)}] $::env(SITE_WIDTH)]
-set die_width [snap [expr {max($core_width + 2 * $margin, [edge_length 12])}] 1.0]
+if {$core_width < $min_width} { fail "core width $core_width um is below the two macros and their channel ($min_width um)" }
+if {abs($core_height / $::env(ROW_HEIGHT) - round($core_height / $::env(ROW_HEIGHT))) > 1e-6} { fail "core height $core_height um is not a whole number of rows" }
+if {abs($core_width / $::env(SITE_WIDTH) - round($core_width / $::env(SITE_WIDTH))) > 1e-6} { fail "core width $core_width um is not a whole number of sites" }
 
 set core_x [expr {floor(($die_width - $core_width) / 2 / $::env(SITE_WIDTH)) * $::env(SITE_WIDTH)}]
 set core_y [expr {floor(($die_height - $core_height) / 2 / $::env(ROW_HEIGHT)) * $::env(ROW_HEIGHT)}]

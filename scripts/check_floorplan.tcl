@@ -1,5 +1,11 @@
 # Targets from the specification and the floorplan note.
 set target_utilization 0.52
+# Outline at RTL freeze (the specification's die-area goal).
+set die_width_um   2652
+set die_height_um  3020
+set core_width_um  1871.52
+set core_height_um 2237.76
+set die_area_max   8009040
 set keepout_size       300
 set least_channel      100
 set least_edge         40
@@ -51,15 +57,20 @@ set die [$block getDieArea]
 
 # SETTINGS
 puts "settings"
-check [expr {abs($::env(CORE_UTILIZATION) - $target_utilization) < 1e-6}] "starting utilization $::env(CORE_UTILIZATION)"
 check [expr {$::env(KEEPOUT_SIZE) == $keepout_size}] "keep-out size $::env(KEEPOUT_SIZE) um"
 check [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "macro channel setting $::env(MACRO_CHANNEL) um"
 check [expr {$::env(MACRO_EDGE) >= $least_edge}] "macro edge setting $::env(MACRO_EDGE) um"
 check [expr {$::env(MAX_ROUTING_LAYER) eq $top_signal_layer}] "top signal layer setting $::env(MAX_ROUTING_LAYER)"
-set limits [open signoff/bulkhead.limits.toml]
-set limits_text [read $limits]
-close $limits
-check [regexp "top_layer = \"$top_signal_layer\"" $limits_text] "locked routing.top_layer is $top_signal_layer"
+
+# OUTLINE
+puts "outline"
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+check [expr {abs($die_w - $die_width_um) < 0.01 && abs($die_h - $die_height_um) < 0.01}] \
+  [format "die %.2f x %.2f um, frozen %.0f x %.0f um" $die_w $die_h $die_width_um $die_height_um]
+check [expr {$die_w * $die_h <= $die_area_max}] [format "die area %.0f um2, at most %.0f um2" [expr {$die_w * $die_h}] $die_area_max]
+check [expr {abs($core_ux - $core_lx - $core_width_um) < 0.01 && abs($core_uy - $core_ly - $core_height_um) < 0.01}] \
+  [format "core %.2f x %.2f um, frozen %.2f x %.2f um" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $core_width_um $core_height_um]
 
 # UTILIZATION
 puts "utilization"
@@ -75,9 +86,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly) - $keepout_size ** 2)}]
-check [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.08}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), starting target %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}]]
+# The outline is fixed, so later cells (clock gates, scan, trees, repair) raise the utilization from the
+# freeze's 52%; run 009 ended at 58.8%, and 62% leaves the placer and the router room.
+check [expr {$utilization >= $target_utilization - 0.01 && $utilization <= $target_utilization + 0.10}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), 52%% at freeze, at most 62%%" \
+    [expr {100 * $utilization}] $cell_area $macro_area]
 
 # KEEP-OUT
 puts "keep-out"
@@ -226,6 +239,9 @@ set clearance [expr {[lindex $keepout 1] - $top}]
 check [expr {$clearance >= $least_edge}] [format "row 4 ends %.2f um below the keep-out" $clearance]
 
 # SIGNAL LAYERS
+# The specification routes signals on Metal1 to Metal5. The signal ports are the kit's bond pads on
+# TopMetal2, so this check, not signoff's routing check, holds that every routed signal and clock wire
+# of the core stays at or below Metal5.
 puts "signal layers"
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 check [expr {[$block getMaxRoutingLayer] <= $top_level}] "routing layers of the database end at level [$block getMaxRoutingLayer]"
@@ -239,7 +255,7 @@ foreach net [$block getNets] {
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires }
   }
 }
-check [expr {$high_wires == 0}] "no signal wire above $top_signal_layer ($high_wires found)"
+check [expr {$high_wires == 0}] "no signal or clock wire above $top_signal_layer ($high_wires segments found)"
 
 # SCAN
 puts "scan"

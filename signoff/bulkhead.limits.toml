@@ -5,9 +5,6 @@ cells = 62000
 [limits]
 ir_drop_pct = 1.6
 
-[routing]
-top_layer = "Metal5"
-
 [decks]
 density = true
 
@@ -54,6 +51,12 @@ uncertainty_ns = [0.05, 0.5208]
 
 # SCAN SHIFT PORTS
 [[timing.port]]
+name = ["tdo"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 5000
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
@@ -86,7 +89,7 @@ driver = "sg13g2_buf_4"
 name = ["tdo"]
 modes = ["func", "mbist", "jtag"]
 output_ns = [0.0, 50.0]
-load_ff = 10000
+load_ff = 5000
 
 # EVERY OTHER PORT
 [[timing.port]]
@@ -102,3 +105,8 @@ min = 3.96
 [[goal]]
 figure = "bench_photons_lost"
 max = 0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 8009040

@@ -55,11 +55,11 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # PADS
-# Every output pad's Liberty limits (2.1 pF at 16 mA) lie below the 10 pF board load, while its delay
-# tables reach 15 pF, so the outside pins are held to the tables' range.
+# Every output pad's Liberty limits (2.1 pF at 16 mA) lie below the board loads (10 pF on the LLR link,
+# 5 pF on tdo), while its delay tables reach 10 to 15 pF, so the outside pins are held to the tables' range.
 [[timing.macro_pin]]
 name = ["u_pad_llr_clk/pad", "u_pad_llr_valid/pad", "u_pad_llr_sof/pad", "u_pad_llr_data_*/pad", "u_pad_tdo/pad"]
-reason = "the pad's capacitance limit lies below the specification's 10 pF board load, which its delay tables cover"
+reason = "the pad's capacitance limit lies below the board load (the specification's 10 pF on the LLR link, 5 pF on tdo), which its delay tables cover"
 
 # PIN TIMING AT THE LINKS
 [[timing.offset]]
