@@ -30,29 +30,26 @@ $(HASH)/vars/%: FORCE
 FORCE:
 
 VARS_synth     := DESIGN_TOP SYNTH_DONT_USE DONT_USE_CELLS KEEP_CELLS ABC_DELAY_PS ADDER_MAP TIE_HI TIE_LO
-VARS_floorplan := CORE_UTILIZATION KEEPOUT_SIZE MACRO_HALO MACRO_CHANNEL MACRO_EDGE CHANNEL_DENSITY BAND_A_HEIGHT \
+VARS_floorplan := DIE_WIDTH DIE_HEIGHT CORE_WIDTH CORE_HEIGHT KEEPOUT_SIZE MACRO_HALO MACRO_CHANNEL MACRO_EDGE CHANNEL_DENSITY BAND_A_HEIGHT \
                   BAND_C_HEIGHT BAND_B_MIN SITE SITE_WIDTH ROW_HEIGHT CORE_TO_IO IO_HEIGHT IO_CORNER IO_PAD_WIDTH \
                   BONDPAD_SIZE SEALRING_OFFSET IO_PAD_GAP IO_FILLERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIE_HI TIE_LO
 VARS_pdn       := RING_WIDTH RING_SPACING RING_OFFSET STRAP_WIDTH STRAP_PITCH M5_MACRO_WIDTH M5_MACRO_PITCH \
                   M5_MACRO_OFFSET PAD_LINK_WIDTH
-VARS_place     := PLACE_DENSITY TIMING_DRIVEN DONT_USE_CELLS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+VARS_place     := SLEW_MARGIN CAP_MARGIN PLACE_DENSITY TIMING_DRIVEN DONT_USE_CELLS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 VARS_scan      := SCAN_CHAINS SCAN_BAND SYNC_FIRST_STAGE RESET_FIRST_STAGE FLOW_SDC
-VARS_detail    := DONT_USE_CELLS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-VARS_cts       := DONT_USE_CELLS FLOW_SDC CTS_ROOT_BUF CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+VARS_detail    := SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+VARS_cts       := CLOCK_GATE_CELL CLONE_SINKS CLOCK_DELAY_CELL CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_TOLERANCE SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC CTS_ROOT_BUF CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                   CTS_BUFFER_DISTANCE TAG_CAPTURE_FLOPS CTS_SETUP_MARGIN HOLD_MARGIN REPAIR_PASSES
-VARS_grt       := DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
+VARS_grt       := SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
                   HOLD_MARGIN REPAIR_PASSES
 VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL FILL_CELLS MIN_CLOCK_LAYER
-VARS_eco       := DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS
-VARS_final     := FLOW_SDC RCX_RULES ECO_LAST
+VARS_eco       := ECO_ROUNDS SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS
+VARS_final     := FLOW_SDC RCX_RULES
 
 COMMON   := flow/load.tcl
 SDC_DEPS := $(FLOW_SDC) constraints/func.sdc constraints/common.tcl
 
 # FLOW STAGES
-# One ECO round reaches the final stage; each takes about an hour, mostly detailed routing. A second round
-# is make final ECO_LAST=5_4_eco.
-ECO_LAST ?= 5_3_eco
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
 pdn: $(BUILD_DIR)/2_2_pdn.odb
@@ -60,7 +57,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/$(ECO_LAST).odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/1_synth.v: $(HASH)/vars/synth $(call hashed,flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON))
@@ -83,7 +80,7 @@ $(BUILD_DIR)/3_2_scan.odb: $(HASH)/vars/scan $(call hashed,$(BUILD_DIR)/3_1_glob
 $(BUILD_DIR)/3_place.odb: $(HASH)/vars/detail $(call hashed,$(BUILD_DIR)/3_2_scan.odb $(COMMON) $(SDC_DEPS) flow/detail.tcl)
 	@$(call logged,$(OPENROAD) flow/detail.tcl,$(LOGS)/3_3_detail_place.log)
 
-$(BUILD_DIR)/4_cts.odb: $(HASH)/vars/cts $(call hashed,$(BUILD_DIR)/3_place.odb $(COMMON) $(SDC_DEPS) flow/cts.tcl)
+$(BUILD_DIR)/4_cts.odb: $(HASH)/vars/cts $(call hashed,$(BUILD_DIR)/3_place.odb $(COMMON) $(SDC_DEPS) flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl)
 	@$(call logged,$(OPENROAD) flow/cts.tcl,$(LOGS)/4_cts.log)
 
 $(BUILD_DIR)/5_1_grt.odb: $(HASH)/vars/grt $(call hashed,$(BUILD_DIR)/4_cts.odb $(COMMON) $(SDC_DEPS) flow/grt.tcl)
@@ -93,27 +90,16 @@ $(BUILD_DIR)/5_2_route.odb: $(HASH)/vars/route $(call hashed,$(BUILD_DIR)/5_1_gr
 	@$(call logged,$(OPENROAD) flow/route.tcl,$(LOGS)/5_2_route.log)
 
 # ECO ROUNDS
-# Each round repairs a routed stage against sign-off's parasitics of that stage, which signoff's
-# parasitics group writes, one SPEF per corner.
-SPEF_OUT = build/signoff/spef_$(1)
-define eco_round
-$(call SPEF_OUT,$(1))/parasitics/fast_1p32V_m40C.spef: $(call hashed,$(BUILD_DIR)/$(1).odb)
+# flow/eco_rounds.sh repairs the routed database against sign-off's own extraction, one SPEF per corner,
+# which signoff's parasitics group writes, and extracts and times each round's result the same way.
+ECO_ROUNDS ?= 3
+$(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.odb $(COMMON) $(SDC_DEPS) flow/eco.tcl flow/eco_rounds.sh flow/eco_tag_hold.tcl)
 	@mkdir -p $(LOGS)
-	@signoff run signoff/bulkhead.toml --only parasitics -D stage=$(1) --out $(call SPEF_OUT,$(1)) -j $(THREADS) > $(LOGS)/spef_$(1).log 2>&1; \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    test -s $(call SPEF_OUT,$(1))/parasitics/$$$$corner.spef || { tail -n 20 $(LOGS)/spef_$(1).log; echo "no $$$$corner SPEF of $(1)"; exit 1; }; \
-	  done
-$(BUILD_DIR)/$(2).odb: $(HASH)/vars/eco $(call SPEF_OUT,$(1))/parasitics/fast_1p32V_m40C.spef \
-    $(call hashed,$(BUILD_DIR)/$(1).odb $(COMMON) $(SDC_DEPS) flow/eco.tcl)
-	@$(call logged,ECO_IN=$(1) ECO_OUT=$(2) ECO_SPEF=$(call SPEF_OUT,$(1))/parasitics $(OPENROAD) flow/eco.tcl,$(LOGS)/$(2).log)
-	@grep "^ECO" $(LOGS)/$(2).log
-endef
-$(eval $(call eco_round,5_2_route,5_3_eco))
-$(eval $(call eco_round,5_3_eco,5_4_eco))
+	@BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD="$(OPENROAD)" ECO_ROUNDS=$(ECO_ROUNDS) flow/eco_rounds.sh 2>&1 | tee $(LOGS)/5_3_eco_rounds.log
 
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/$(ECO_LAST).odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
-	@$(call logged,FINAL_IN=$(ECO_LAST) $(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
+$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_3_eco.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
+	@$(call logged,FINAL_IN=5_3_eco $(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
 	@grep "^FINAL" $(LOGS)/6_final.log
 
 VIEW_CORNERS := slow fast
@@ -191,7 +177,7 @@ early: $(BUILD_DIR)/3_place.odb
 CLOCK_ODB  ?= $(BUILD_DIR)/final.odb
 CLOCK_SPEF ?= $(BUILD_DIR)/final.spef
 check-clocks: $(CLOCK_ODB)
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  log=$(LOGS)/check_clocks_$$corner.log; \
 	  (ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl) > $$log 2>&1; \
 	  status=$$?; grep -E "^(UTILIZATION|CLOCK|  ok|  FAIL|  info|PASS|FAIL)" $$log; \
@@ -201,9 +187,22 @@ check-clocks: $(CLOCK_ODB)
 	@if (ODB=$(BUILD_DIR)/clock_bad.odb SPEF= CLOCK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl) > $(LOGS)/check_clocks_bad.log 2>&1; then \
 	  echo "FAIL: the clock check passed a capture register below a FIFO entry's gate"; exit 1; \
 	else grep -E "^  FAIL" $(LOGS)/check_clocks_bad.log; echo "ok: the clock check rejects a capture register below a FIFO entry's gate"; fi
+	@$(call logged,ODB=$(CLOCK_ODB) BAD_ODB=$(BUILD_DIR)/clock_skew_bad.odb $(OPENROAD) scripts/clock_skew_bad_input.tcl,$(LOGS)/clock_skew_bad_input.log)
+	@if (ODB=$(BUILD_DIR)/clock_skew_bad.odb SPEF= CLOCK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl) > $(LOGS)/check_clocks_skew_bad.log 2>&1; then \
+	  echo "FAIL: the clock check passed a gate's branch delayed by eight buffers"; exit 1; \
+	elif grep -q "FAIL  core_clk skew" $(LOGS)/check_clocks_skew_bad.log; then \
+	  grep -E "^  FAIL" $(LOGS)/check_clocks_skew_bad.log; echo "ok: the clock check rejects an unbalanced gate branch"; \
+	else tail -n 5 $(LOGS)/check_clocks_skew_bad.log; echo "FAIL: the clock check did not reach its skew item"; exit 1; fi
 
+# The second run plants a clock wire on TopMetal1 in a copy of the database, which the check must reject.
 check-floorplan-final: $(BUILD_DIR)/final.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/final.odb
+	@$(call logged,ODB=$(BUILD_DIR)/final.odb BAD_ODB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/floorplan_bad_input.tcl,$(LOGS)/floorplan_bad_input.log)
+	@if (ODB=$(BUILD_DIR)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl) > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a clock wire on TopMetal1"; exit 1; \
+	elif grep -q "FAIL  no signal or clock wire above" $(LOGS)/check_floorplan_bad.log; then \
+	  grep -E "^  FAIL" $(LOGS)/check_floorplan_bad.log; echo "ok: the floorplan check rejects a clock wire on TopMetal1"; \
+	else tail -n 5 $(LOGS)/check_floorplan_bad.log; echo "FAIL: the floorplan check did not reach its signal-layer item"; exit 1; fi
 
 SIGNOFF_OUT := build/signoff/full
 OWN_CHECKS  := check-floorplan-final check-gating check-clocks check-scan check-xreset check-tm2 check-power check-ir

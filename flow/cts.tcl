@@ -3,9 +3,13 @@ load_stage $::env(BUILD_DIR)/3_place.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# GATE CLONES
+source flow/clock_gates.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold at most eight sinks.
-estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -85,10 +89,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# BRANCH BALANCING
+source flow/clock_balance.tcl
+
 # LEGALIZE AND REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_setup $::env(CTS_SETUP_MARGIN) {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 15
 detailed_placement
@@ -102,5 +109,6 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 report_design_area
+branch_table "after repair" [core_branches]
 
 save_stage 4_cts

@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The chains add a load to every flop output and long nets from the scan pads. Timing is repaired once
 # the clock trees exist.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # DETAILED PLACEMENT
 # The channel blockages only cap the global placer's density: the legalizer would take them as hard and

@@ -1,6 +1,6 @@
 source flow/load.tcl
 # One ECO round on a routed database: ECO_IN is the stage read, ECO_OUT the stage written, and ECO_SPEF the
-# folder of sign-off's parasitics of ECO_IN, one SPEF per corner.
+# folder of sign-off's parasitics of ECO_IN, one SPEF per corner. flow/eco_rounds.sh runs the rounds.
 load_stage $::env(BUILD_DIR)/$::env(ECO_IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -26,6 +26,16 @@ proc slack_line {label} {
 }
 slack_line "$::env(ECO_IN) extracted"
 report_check_types -max_slew -max_capacitance -violators > $reports/${out}_electrical_before.txt
+
+# A measuring run only reads the stage's timing on sign-off's extraction.
+if {[info exists ::env(ECO_MEASURE)]} {
+  set figures [open $::env(ECO_MEASURE) w]
+  puts $figures [format "%.4f %.4f %.4f %.4f" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $figures
+  exit 0
+}
 
 # REPAIR
 proc net_pins {net} {
@@ -65,7 +75,7 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
   }
   if {$shared} { repair_tie_fanout -separation 2 [join $tie /] }
 }
-repair_design
+repair_electrical
 slack_line "after repair_design"
 repair_setup 0
 slack_line "after setup repair"

@@ -1,6 +1,6 @@
 source flow/load.tcl
-# The last ECO round's database; FINAL_IN names another stage.
-load_stage $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "5_4_eco"}].odb
+# The ECO stage's database; FINAL_IN names another stage.
+load_stage $::env(BUILD_DIR)/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "5_3_eco"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set build $::env(BUILD_DIR)

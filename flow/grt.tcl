@@ -23,7 +23,7 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -32,6 +32,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # nets globally before the next one, and the SRAM inputs' hold took over an hour that way.
 estimate_parasitics -global_routing
 repair_setup $::env(SETUP_MARGIN)
+# Setup repair resizes and buffers without looking at slew: the electrical repair follows it.
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

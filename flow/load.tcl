@@ -24,6 +24,14 @@ proc save_stage {name} {
   write_verilog $::env(BUILD_DIR)/$name.v
 }
 
+# ELECTRICAL REPAIR
+# Slew and capacitance are repaired with a margin, so that sign-off's extraction, the typical corner
+# (which the flow does not load) and later timing repair leave no item. Run 009 repaired with none and
+# sign-off found 207 slew and 59 capacitance pins at slow, and SRAM data inputs over 0.476 ns at typical.
+proc repair_electrical {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 proc fail {message} {
   puts "FAIL: $message"
   exit 1

@@ -15,7 +15,7 @@ global_placement {*}$place_args
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 estimate_parasitics -placement
 report_worst_slack -max

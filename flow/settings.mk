@@ -45,7 +45,11 @@ export TIE_HI         := sg13g2_tiehi L_HI
 export TIE_LO         := sg13g2_tielo L_LO
 
 # FLOORPLAN
-export CORE_UTILIZATION := 0.52
+# The outline at RTL freeze, held by the specification's die-area goal (8,009,040 um2 at most).
+export DIE_WIDTH        := 2652
+export DIE_HEIGHT       := 3020
+export CORE_WIDTH       := 1871.52
+export CORE_HEIGHT      := 2237.76
 export KEEPOUT_SIZE     := 300
 export MACRO_HALO       := 40
 export MACRO_CHANNEL    := 100
@@ -108,9 +112,19 @@ export SETUP_MARGIN  := 0.1
 # 3 ns worse, and repair there is slow. Run 008: -1.90 ns on global routes with it, -4.08 ns without.
 export CTS_SETUP_MARGIN := 1.5
 export HOLD_MARGIN   := 0.05
+# Margins of electrical repair, in percent of each pin's slew and capacitance limit.
+export SLEW_MARGIN   := 25
+export CAP_MARGIN    := 20
 export REPAIR_PASSES := 10
 
 # CLOCK TREES
+# Gates with more sinks than CLONE_SINKS are cloned toward their registers; every branch is then raised
+# to the latest one's insertion at the slow corner by chains of CLOCK_DELAY_CELL.
+export CLOCK_GATE_CELL         := sg13g2_slgcp_1
+export CLONE_SINKS             := 96
+export CLOCK_DELAY_CELL        := sg13g2_buf_2
+export CLOCK_BALANCE_ROUNDS    := 6
+export CLOCK_BALANCE_TOLERANCE := 0.05
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_ROOT_BUF         := sg13g2_buf_16
 export CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

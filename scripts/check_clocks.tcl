@@ -3,6 +3,11 @@ set capture_levels_max  2
 set capture_latency_max 0.6
 set clock_fanout_max    8
 set target_utilization  0.52
+set core_skew_max       0.40
+set clock_slew_max      0.150
+# The macros' clock is designed to arrive up to this much ahead of the registers' earliest, and never after
+# their latest, so that the 6.56 ns read path gains what the write path can spare.
+set macro_lead_max      0.60
 
 foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(IO_LEF) $::env(BONDPAD_LEF) $::env(SRAM_LEF)] {
   read_lef $lef
@@ -53,12 +58,26 @@ puts [format "UTILIZATION %.1f%% (%.0f um2 of cells and macros in a core of %.0f
   [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}]]
 
 # INSERTION DELAY AND SKEW
-# Arrival of each clock at every register behind it, from the clock's port, at this corner.
+# Arrival of each clock at every register behind it, from the clock's port, at this corner. The macros'
+# clock pins are counted apart from the registers.
+set slew_worst 0.0
+set slew_pin ""
 foreach clock {core_clk tag_clk tck} {
   set arrivals {}
+  set macro_arrivals {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
-      lappend arrivals [get_property $pin arrival_max_$edge]
+      set arrival [get_property $pin arrival_max_$edge]
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend macro_arrivals $arrival
+      } else {
+        lappend arrivals $arrival
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_worst} {
+        set slew_worst $slew
+        set slew_pin [get_full_name $pin]
+      }
     }
   }
   if {![llength $arrivals]} {
@@ -67,8 +86,35 @@ foreach clock {core_clk tag_clk tck} {
   }
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
+  set skew [expr {$latest - $earliest}]
   puts [format "CLOCK %s %s: %d registers, insertion %.3f to %.3f ns, skew %.3f ns" $clock $corner \
-    [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+    [llength $arrivals] $earliest $latest $skew]
+  if {$clock eq "core_clk"} {
+    if {$corner eq "slow"} {
+      check [expr {$skew <= $core_skew_max}] [format "core_clk skew %.3f ns at slow across %d registers (limit %.2f ns)" \
+        $skew [llength $arrivals] $core_skew_max]
+    } else {
+      puts [format "  info  core_clk skew %.3f ns at %s across %d registers" $skew $corner [llength $arrivals]]
+    }
+    if {[llength $macro_arrivals]} {
+      set macro_first [tcl::mathfunc::min {*}$macro_arrivals]
+      set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
+      set figure [format "macro clock pins %.3f to %.3f ns, %.3f ns ahead of the registers' earliest at most" \
+        $macro_first $macro_last [expr {$earliest - $macro_first}]]
+      if {$corner eq "slow"} {
+        check [expr {$macro_last <= $latest && $earliest - $macro_first <= $macro_lead_max}] \
+          "$figure (lead limit $macro_lead_max ns, none after the registers' latest)"
+      } else {
+        puts "  info  $figure"
+      }
+    }
+  }
+}
+set figure [format "clock-pin slew %.3f ns at %s, worst at %s" $slew_worst $corner $slew_pin]
+if {$corner eq "typ"} {
+  check [expr {$slew_worst <= $clock_slew_max}] "$figure (limit $clock_slew_max ns)"
+} else {
+  puts "  info  $figure"
 }
 
 # TAG CAPTURE BRANCH

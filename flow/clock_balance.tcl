@@ -1,0 +1,203 @@
+# BRANCH BALANCING
+# The tree builder balances the sinks of each gate's own tree and the gates as sinks of the tree above,
+# but not one gate's tree against another's. Every branch (the registers below one gate, or those on the
+# tree above the gates) is raised here to the latest branch's insertion at the slow corner, by a chain of
+# buffers in front of its gate, or in front of the registers themselves on the tree above the gates.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return root }
+    set inst [$driver getInst]
+    if {[$inst isPad]} { return root }
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return root
+}
+
+# Registers on the tree above the gates form one branch for each leaf net, named after its first register,
+# so that a branch keeps its name once a chain drives it.
+proc core_branches {} {
+  set branches {}
+  set leaves {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set sink [list $iterm [get_property $pin arrival_max_rise] $pin]
+    set branch [branch_of $iterm]
+    if {$branch eq "root"} {
+      dict lappend leaves [[$iterm getNet] getName] $sink
+    } else {
+      dict lappend branches $branch $sink
+    }
+  }
+  foreach sinks [dict values $leaves] {
+    set first [lindex [lsort [lmap sink $sinks {[lindex $sink 0] getName /}]] 0]
+    dict set branches "root [string map {/CLK {}} $first]" $sinks
+  }
+  return $branches
+}
+
+proc macro_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+  }
+  return $arrivals
+}
+
+proc branch_table {title branches} {
+  set latest 0.0
+  set earliest 1e9
+  puts "CLOCK BRANCHES $title"
+  dict for {branch sinks} $branches {
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "  %-58s %5d %7.3f %7.3f" $branch [llength $sinks] $low $high]
+    set latest [expr {max($latest, $high)}]
+    set earliest [expr {min($earliest, $low)}]
+  }
+  puts [format "CLOCK core_clk registers %.3f to %.3f ns at slow, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+  set macros [macro_arrivals]
+  puts [format "CLOCK core_clk macro clock pins %.3f to %.3f ns at slow (%d pins)" [tcl::mathfunc::min {*}$macros] \
+    [tcl::mathfunc::max {*}$macros] [llength $macros]]
+  return $latest
+}
+
+# A chain stage is added in front of the given pins, which the new buffer then drives.
+proc add_stage {pins} {
+  global chain_index
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [[$iterm getInst] getLocation] x y
+  set um [[ord::get_db_block] getDbUnitsPerMicron]
+  incr chain_index
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+    -buffer_name clock_delay_$chain_index -net_name clock_delay_net_$chain_index
+}
+
+# The pins in front of which a branch is delayed: its gate's clock input, or the registers of a leaf net
+# on the tree above the gates.
+proc delay_points {branch sinks} {
+  if {![string match "root *" $branch]} {
+    return [list [list [sta::find_pin "$branch/CLK"]]]
+  }
+  # A leaf buffer that drives only this branch's registers is delayed as a whole: a weak chain stage
+  # in front of the registers themselves spread their arrivals by 0.45 ns in a trial.
+  set net [[lindex $sinks 0 0] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[$driver getInst] isPad] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+      && [llength [$net getITerms]] == [llength $sinks] + 1} {
+    return [list [list [sta::find_pin "[[$driver getInst] getName]/A"]]]
+  }
+  return [list [lmap sink $sinks {lindex $sink 2}]]
+}
+
+# The chain stages in front of a branch's delay point, nearest the point first.
+proc chain_of {branch sinks} {
+  set pin [lindex [delay_points $branch $sinks] 0 0]
+  set stages {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+    lappend stages [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $stages
+}
+
+# Each branch gets the number of stages that its shortfall needs at the delay that its last stages gave,
+# starting from one stage, and loses stages where it lies late by more than one. A few rounds bring
+# every branch within the tolerance of the target.
+proc balance_branches {target} {
+  global stage_delay
+  set previous {}
+  set changes 0
+  for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    set added 0
+    set removed {}
+    dict for {branch sinks} [core_branches] {
+      set high [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+      set shortfall [expr {$target - $high}]
+      if {[dict exists $previous $branch]} {
+        lassign [dict get $previous $branch] last_high last_stages
+        if {$last_stages != 0 && abs($high - $last_high) > 0.005} {
+          dict set stage_delay $branch [expr {($high - $last_high) / $last_stages}]
+        }
+      }
+      set delay [expr {[dict exists $stage_delay $branch] ? [dict get $stage_delay $branch] : 0.0}]
+      if {$shortfall < -$::env(CLOCK_BALANCE_TOLERANCE) && $delay > 0} {
+        set chain [chain_of $branch $sinks]
+        set count [expr {min([llength $chain], int(floor(-$shortfall / $delay)))}]
+        if {$count > 0} {
+          lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
+          dict set previous $branch [list $high [expr {-$count}]]
+        }
+        continue
+      }
+      if {$shortfall <= $::env(CLOCK_BALANCE_TOLERANCE)} continue
+      set stages 1
+      if {$delay > 0} {
+        set stages [expr {int(floor($shortfall / $delay + 0.5))}]
+        if {$stages * $delay - $shortfall > $::env(CLOCK_BALANCE_TOLERANCE)} { incr stages -1 }
+        if {$stages < 1} continue
+      }
+      dict set previous $branch [list $high $stages]
+      foreach pins [delay_points $branch $sinks] {
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          add_stage $pins
+          incr added
+        }
+      }
+    }
+    if {[llength $removed]} {
+      foreach inst $removed { $inst setPlacementStatus PLACED }
+      # remove_buffers with an empty or unmatched list strips every buffer, the clock tree too.
+      set cells [get_cells [lmap inst $removed {$inst getName}]]
+      if {[llength $cells] != [llength $removed]} { fail "[llength $removed] chain stages to remove, [llength $cells] found by name" }
+      remove_buffers {*}$cells
+    }
+    puts "CLOCK BALANCE round $round: $added stages added, [llength $removed] removed"
+    incr changes [expr {$added + [llength $removed]}]
+    if {!$added && ![llength $removed]} break
+    estimate_parasitics -placement
+  }
+  return $changes
+}
+
+set chain_index 0
+set stage_delay {}
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set target [branch_table "before balancing" [core_branches]]
+balance_branches $target
+branch_table "after balancing" [core_branches]
+
+# Legalizing the stacked chain stages moves them and their neighbours, which shifted some branches by up to
+# 0.5 ns in a trial. The tree's cells are therefore fixed once legal, so that later legalizing moves logic
+# around them, and the branches are balanced again against the same target until no stage changes.
+proc fix_tree {} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isPad] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set master [[$inst getMaster] getName]
+    set output [expr {$master eq $::env(CLOCK_GATE_CELL) ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[string match clock_delay_* [$inst getName]] || [[$output getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  return $fixed
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  detailed_placement
+  set fixed [fix_tree]
+  estimate_parasitics -placement
+  branch_table "after legalizing, pass $pass" [core_branches]
+  if {![balance_branches $target]} break
+}
+puts "CLOCK BALANCE $chain_index delay stages added, target [format %.3f $target] ns, $fixed tree cells fixed"
