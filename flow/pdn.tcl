@@ -45,6 +45,67 @@ foreach layer {TopMetal1 TopMetal2} offset [list $tm1_offset [expr {$strap_pitch
   add_pdn_stripe -grid core_grid -layer $layer -width $strap_width -pitch $strap_pitch \
     -offset $offset -extend_to_core_ring
 }
+
+# ROW-END STRAPS
+# A Metal1 rail that ends at a macro halo or at the keep-out is fed from one side only. In run 009 the
+# channel rows between the macro columns began 87 um west of their first VSS strap, and the rail alone
+# dropped 23 mV there (2.1% with the grid). Every rail end therefore gets a strap of each net within half
+# a pitch, where its drop is no more than midway between two straps, and a TopMetal1 strap is added where
+# the pattern has none. An added strap keeps 5 um from every other strap, because pdngen dropped one
+# 2.6 um from a strap of its own net.
+set reach [expr {round($strap_pitch * $um / 2)}]
+proc serves {side end x1 x2} {
+  set centre [expr {($x1 + $x2) / 2}]
+  if {$side eq "west"} {
+    return [expr {$x2 > $end && $centre <= $end + $::reach}]
+  }
+  return [expr {$x1 < $end && $centre >= $end - $::reach}]
+}
+set clearance [expr {5 * $um}]
+set strap_dbu [expr {round($strap_width * $um)}]
+set tm1_straps {}
+set net_name VSS
+for {set centre [expr {[$core xMin] + round($tm1_offset * $um)}]} {$centre < [$core xMax]} {incr centre [expr {round($strap_pitch * $um / 2)}]} {
+  lappend tm1_straps [list $net_name [expr {$centre - $strap_dbu / 2}] [expr {$centre + $strap_dbu / 2}]]
+  set net_name [expr {$net_name eq "VSS" ? "VDD" : "VSS"}]
+}
+set rail_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > [$core xMin]} { lappend rail_ends [list west [$box xMin]] }
+  if {[$box xMax] < [$core xMax]} { lappend rail_ends [list east [$box xMax]] }
+}
+set rail_ends [lsort -unique $rail_ends]
+set end_straps 0
+foreach rail_end $rail_ends {
+  lassign $rail_end side end
+  foreach net_name {VSS VDD} {
+    set served 0
+    foreach strap $tm1_straps {
+      lassign $strap strap_net x1 x2
+      if {$strap_net eq $net_name && [serves $side $end $x1 $x2]} { set served 1 }
+    }
+    if {$served} continue
+    set x1 [expr {$side eq "west" ? $end : $end - $strap_dbu}]
+    set step [expr {$side eq "west" ? $um / 2 : -$um / 2}]
+    set free 0
+    while {!$free && abs($x1 + $strap_dbu / 2 - $end) <= $reach} {
+      set free 1
+      foreach strap $tm1_straps {
+        lassign $strap strap_net sx1 sx2
+        if {$x1 - $clearance < $sx2 && $x1 + $strap_dbu + $clearance > $sx1} { set free 0 }
+      }
+      if {!$free} { incr x1 $step }
+    }
+    if {!$free} { fail "no room for a $net_name strap within half a pitch of the $side rail end at [expr {$end / double($um)}] um" }
+    lappend tm1_straps [list $net_name $x1 [expr {$x1 + $strap_dbu}]]
+    set offset [expr {($x1 + $strap_dbu / 2 - [$core xMin]) / double($um)}]
+    puts [format "ROW-END STRAP %s at %.2f um for the %s rail end at %.2f um" $net_name [expr {$x1 / double($um)}] $side [expr {$end / double($um)}]]
+    add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $offset \
+      -number_of_straps 1 -nets $net_name -extend_to_core_ring
+    incr end_straps
+  }
+}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -70,8 +131,9 @@ pdngen
 # NORTH AND SOUTH SUPPLY PADS
 # pdngen links the ring to the pads only on the west and east sides. On the north and south sides the
 # pad ring's VSS rail lies between the core and its VDD rail on TopMetal1, so VDD comes in on TopMetal2,
-# which the VSS rail does not use, and VSS comes in on TopMetal1 across the outer VDD ring rail, between
-# the core grid's TopMetal1 straps, dropping to the inner VSS ring rail through a TopVia2 array.
+# which the VSS rail does not use, and VSS comes in on TopMetal1 across the outer VDD ring rail: the VSS
+# straps under the pad run on to it, and links between the straps drop to the inner VSS ring rail through
+# TopVia2 arrays.
 set tech [[ord::get_db] getTech]
 
 proc pin_boxes {inst pin layer} {
@@ -106,21 +168,22 @@ proc ring_rail {net layer north} {
   return $best
 }
 
-# x ranges of the core grid's straps on TopMetal1, which a VSS link must keep clear of: a VDD strap is
-# another net, and a VSS strap already has its own TopVia2 array on the ring, which a second array would
-# overlap (run 007: TV2.a and TV2.b markers where a link lay over a VSS strap).
+# The core grid's straps on TopMetal1, which a VSS link must keep clear of: a VDD strap is another net,
+# and a VSS strap already has its own TopVia2 array on the ring, which a second array would overlap (run
+# 007: TV2.a and TV2.b markers where a link lay over a VSS strap).
 set straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" && [$shape getDY] > [$shape getDX]} {
-        lappend straps [list [$shape xMin] [$shape xMax]]
+        lappend straps [list $net_name [$shape xMin] [$shape xMax] [$shape getWireShapeType]]
       }
     }
   }
 }
-set clearance [expr {5 * $um}]
+set straps [lsort -unique $straps]
 set link_width [expr {$::env(PAD_LINK_WIDTH) * $um}]
+set link_least [expr {10 * $um}]
 set via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {2 * $um}]
 set links 0
@@ -162,32 +225,49 @@ foreach inst [$block getInsts] {
     set rail [ring_rail $net TopMetal2 $north]
     set pins [lsort -integer -index 1 [pin_boxes $inst vss TopMetal1]]
     lassign [lindex $pins [expr {$north ? 0 : "end"}]] x1 y1 x2 y2
-    # The first window between VDD straps inside the pad that holds the link with its clearance.
-    set left ""
-    for {set x [expr {$x1 + $clearance}]} {$x + $link_width + $clearance <= $x2} {incr x [expr {$um / 2}]} {
-      set free 1
-      foreach strap $straps {
-        lassign $strap sx1 sx2
-        if {$x - $clearance < $sx2 && $x + $link_width + $clearance > $sx1} { set free 0 }
-      }
-      if {$free} {
-        set left $x
-        break
-      }
-    }
-    if {$left eq ""} { fail "no room for a VSS link at [$inst getName]" }
-    set right [expr {$left + $link_width}]
     set swire [odb::dbSWire_create $net ROUTED]
-    if {$north} {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal1] $left [$rail yMin] $right $y2 STRIPE
-    } else {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal1] $left $y1 $right [$rail yMax] STRIPE
-    }
-    for {set x [expr {$left + $via_pitch}]} {$x <= $right - $via_pitch} {incr x $via_pitch} {
-      for {set y [expr {[$rail yMin] + $via_pitch}]} {$y <= [$rail yMax] - $via_pitch} {incr y $via_pitch} {
-        odb::dbSBox_create $swire $via $x $y STRIPE
+    set layer [$tech findLayer TopMetal1]
+    set joined 0
+
+    # VSS straps under the pad run on across the VDD ring rail to the pad's rail.
+    foreach strap $straps {
+      lassign $strap strap_net sx1 sx2 type
+      if {$strap_net ne "VSS" || $type ne "STRIPE" || $sx1 < $x1 || $sx2 > $x2} continue
+      if {$north} {
+        odb::dbSBox_create $swire $layer $sx1 [$rail yMin] $sx2 $y2 STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer $sx1 $y1 $sx2 [$rail yMax] STRIPE
       }
+      incr joined [expr {$sx2 - $sx1}]
     }
+
+    # A link in every window of at least 10 um between the straps, 5 um clear of them
+    set left [expr {$x1 + $clearance}]
+    while {$left + $link_least + $clearance <= $x2} {
+      set right [expr {min($left + $link_width, $x2 - $clearance)}]
+      foreach strap $straps {
+        lassign $strap strap_net sx1 sx2
+        if {$sx1 - $clearance < $right && $sx2 + $clearance > $left} { set right [expr {min($right, $sx1 - $clearance)}] }
+      }
+      if {$right - $left < $link_least} {
+        incr left [expr {$um / 2}]
+        continue
+      }
+      if {$north} {
+        odb::dbSBox_create $swire $layer $left [$rail yMin] $right $y2 STRIPE
+      } else {
+        odb::dbSBox_create $swire $layer $left $y1 $right [$rail yMax] STRIPE
+      }
+      for {set x [expr {$left + $via_pitch}]} {$x <= $right - $via_pitch} {incr x $via_pitch} {
+        for {set y [expr {[$rail yMin] + $via_pitch}]} {$y <= [$rail yMax] - $via_pitch} {incr y $via_pitch} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+      }
+      incr joined [expr {$right - $left}]
+      set left [expr {$right + $clearance}]
+    }
+    puts [format "PAD LINK %s VSS %.2f um on TopMetal1" [$inst getName] [expr {$joined / double($um)}]]
+    if {$joined < $link_width} { fail "VSS links of [expr {$joined / double($um)}] um at [$inst getName]" }
   }
   incr links
 }
@@ -195,6 +275,18 @@ puts "PAD LINKS $links north and south supply pads joined to the ring"
 if {$links != 6} { fail "$links north and south supply pads joined, 6 expected" }
 
 # CHECKS
+foreach rail_end $rail_ends {
+  lassign $rail_end side end
+  foreach net_name {VSS VDD} {
+    set served 0
+    foreach strap $straps {
+      lassign $strap strap_net x1 x2 type
+      if {$strap_net eq $net_name && $type eq "STRIPE" && [serves $side $end $x1 $x2]} { set served 1 }
+    }
+    if {!$served} { fail "no $net_name strap within half a pitch of the $side rail end at [expr {$end / double($um)}] um" }
+  }
+}
+puts "ROW-END STRAPS $end_straps added, [llength $rail_ends] rail ends served by both nets"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

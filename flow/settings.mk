@@ -91,9 +91,9 @@ export STRAP_PITCH    := 100
 export M5_MACRO_WIDTH  := 5
 export M5_MACRO_PITCH  := 73
 export M5_MACRO_OFFSET := 20
-# Width of the TopMetal1 link from the ring's VSS rail to each north and south VSS pad: it must fit, with
-# 5 um clearance, in the 40 um between two TopMetal1 straps.
-export PAD_LINK_WIDTH  := 25
+# Widest TopMetal1 link from the ring's VSS rail to a north or south VSS pad, under the kit's 30 um limit
+# without slits (Slt.c). With 5 um clearance, 30 um are free between two TopMetal1 straps.
+export PAD_LINK_WIDTH  := 28
 
 # PLACEMENT
 export PLACE_DENSITY  := 0.60
