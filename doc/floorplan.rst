@@ -99,11 +99,46 @@ The core supply comes from the ten core pads (one VDD and VSS pair each on the w
 - Metal1 rails (0.44 um) follow every row and are tied to the TopMetal1 straps by via stacks where they cross.
 - Over each macro, Metal5 straps of 2.2 um run west-east every 18.9 um, VDD and VSS in turn, across its Metal4 pins, and are tied to the TopMetal1 straps above them.
 
-As built (flow/settings.mk and flow/pdn.tcl, runs 006 to 008) the grid differs from this plan: ring rails 20 um wide and 6 um apart, 10 um from the core; straps 10 um wide, one VDD and one VSS in every 100 um; Metal5 straps over each macro 5 um wide every 73 um. The TopMetal1 straps are offset so that a VSS strap ends 8 um west of the keep-out and a VDD strap half a pitch further west, because the rows beside the keep-out end on its west edge (run 007: 98 um from those rails to the nearest VSS strap). pdngen joins the ring to the west and east supply pads; the grid script links the north and south ones, VDD on TopMetal2 from the ring rail to the pad's core-side rail in fingers of 28 um (30 um is the kit's widest line without slits) 9 um apart, and VSS on TopMetal1, 25 um wide and clear of every TopMetal1 strap, across the outer ring rail to the inner one, with a TopVia2 array there.
+As built (flow/settings.mk and flow/pdn.tcl) the grid differs from this plan: ring rails 20 um wide and 6 um apart, 10 um from the core; straps 10 um wide, one VDD and one VSS in every 100 um; Metal5 straps over each macro 5 um wide every 73 um. The TopMetal1 straps are offset so that a VSS strap ends 8 um west of the keep-out and a VDD strap half a pitch further west, because the rows beside the keep-out end on its west edge (run 007: 98 um from those rails to the nearest VSS strap).
+
+A Metal1 rail that ends at a macro halo or at the keep-out is fed from one side only. If its end lies within half a strap pitch (50 um) of a strap of its net, its drop is no larger than midway between two straps, and the grid script holds every rail end to that. It finds the ends from the rows, and where the regular pattern leaves an end without such a strap, it adds a TopMetal1 strap of that net, 5 um from every other strap, because pdngen dropped one that lay 2.6 um from a strap of its own net. On run 009's floorplan it adds two:
+
+=====  ======================  ===================================================
+net    strap (um)              rail end (um)
+=====  ======================  ===================================================
+VSS    1,158.82 to 1,168.82    1,156.32, west end of the middle channel's rows
+VDD    1,928.76 to 1,938.76    1,961.76, west edge of the keep-out (rows of band D)
+=====  ======================  ===================================================
+
+The VSS strap's via stacks take Metal2 to Metal5 under it at every rail, 10 um more of the 339 um of rows across the middle channel, where the straps held 62 um before.
+
+pdngen joins the ring to the west and east supply pads. The grid script links the north and south ones. VDD comes in on TopMetal2 from the ring rail to the pad's core-side rail, in fingers of 28 um (30 um is the kit's widest line without slits) 9 um apart. VSS comes in on TopMetal1 across the outer ring rail. Every VSS strap under the pad runs on to the pad's rail, and every gap of at least 10 um between the straps, 5 um clear of them, gets a link of up to 28 um with a TopVia2 array on the inner ring rail. Each north and south VSS pad is now joined over 38 to 50 um of TopMetal1, where run 009 had one 25 um link.
 
 The kit's TM2.bR rule needs 5 um between TopMetal2 lines when one of them is wider than 5 um and they run side by side for more than 50 um. The ring rails are 10 um wide and run side by side along the whole core, so they are exactly 5 um apart. The straps are 5 um wide, no wider than the rule's width, and neighbouring straps are 32.8 um apart edge to edge. The straps nearest the north and south ring sides start 18.9 um inside the core, so they stay more than 5 um from the ring, and the pad connections of the two nets are more than 5 um apart as well. Straps cover about 13% of each top layer, and fill brings both to the kit's global density of 25 to 70%.
 
 The macro's supply pins decide where its Metal5 straps must run. The 40 VSS! pins run the full height of the macro. Of the 40 VDD! pins, 8 run the full height and 32 end 47.0 um from the pin edge, and the 32 VDDARRAY! pins run from 53.4 um to the far edge. A VDD strap must therefore lie within 47 um of the pin edge to reach every VDD! pin. VDD straps repeat every 37.8 um and are 2.2 um wide, so any 47 um of the macro's height holds at least one whole VDD strap, in either orientation. The straps take 12 x 2.2 = 26.4 um, 12%, of the Metal5 tracks over a macro.
+
+Static drop
+~~~~~~~~~~~
+
+Run 009's own IR check read 2.108% on VSS at 1.25 times full-load power, against 0.658% on VDD. The worst VSS pin (FILLER_344_1596, at 1,158.24, 1,689.66 um) lies at the west end of the middle channel's rows beside the hist1 macro. Those rows begin at 1,156.32 um, and the VSS strap at 1,143.76 to 1,153.76 um ends 2.6 um short of them in the halo, so the VSS rail first meets a strap 87 um further east. Along that rail the drop falls from 25.3 mV at its end to 3.0 mV at the strap and 2.1 mV beyond it. Nearly all of it is in 87 um of 0.44 um Metal1 (about 27 ohm). The VDD rail of the same rows meets a strap 37 um from the end, and VDD read 7.9 mV there, at a clock buffer of the tracker. The channel's west end beside the other three macro rows read 9.9 to 12.6 mV on VSS. Elsewhere both rails read at most 6.5 to 6.7 mV, so the pad links were not the cause, although the check finds one source at each north and south VSS pad and two at each VDD pad.
+
+We measured the new grid in a trial on run 009's final database: its VDD and VSS special wiring was removed and rebuilt with the grid script, and the own IR analysis ran on it with run 009's instance power of each workload. Rebuilt with the earlier script, the same database gives run 009's grid, shape for shape, and the same figures. The table gives the worst drop at 1.25 times each workload's power, in mV and in percent of 1.2 V:
+
+=========  ====  ==============  ==============  ================================
+workload   rail  run 009         trial           worst pin in the trial (um)
+=========  ====  ==============  ==============  ================================
+full load  VDD   7.90 (0.658%)   7.87 (0.656%)   1,162.32, 1,686.39
+full load  VSS   25.30 (2.108%)  6.54 (0.545%)   1,483.20, 1,780.38
+partial    VDD   5.08 (0.423%)   5.05 (0.421%)   1,546.80, 1,459.59
+partial    VSS   15.00 (1.250%)  3.88 (0.323%)   908.64, 1,598.94
+idle       VDD   3.80 (0.317%)   3.80 (0.317%)   1,155.84, 1,375.92
+idle       VSS   10.80 (0.900%)  2.90 (0.242%)   907.68, 805.14
+=========  ====  ==============  ==============  ================================
+
+The worst figure is now VDD's 0.656% at full load, against the specification's 2% and below the 1.6% that we keep as margin. It lies at the same clock buffer as before, 31 um from its strap. The VSS worst pin at full load is at the east end of the middle channel's rows, 30 um from its strap. With a 30 um reach instead of half a pitch, the script also added a VDD strap at the channel's west end and a VSS strap at its east end, which gave 0.525% (VDD) and 0.508% (VSS) but took 20 um more of the channel.
+
+The trial changes only TopMetal1 and three VDD straps on TopMetal2, which now run 35 um further east to the added strap beside the keep-out, 40 um from their neighbours. TM2.bR holds on the trial's TopMetal2 supply shapes (157 wider than 5 um), no supply shape enters the keep-out, and no supply line on TopMetal1 or TopMetal2 is wider than 28 um. Note that the north and south VSS links lie on TopMetal1, while the solver takes its sources on TopMetal2, so each of those sources sits on the nearest node of the ring's VSS rail, and the link itself (about 0.05 ohm for 28 um over 63 um) is left out. Placement, routing and sign-off have not yet run on this grid, so sign-off's ir check and the GDS checks of it are still to come.
 
 IR budget
 ---------
