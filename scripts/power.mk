@@ -81,7 +81,7 @@ check-power: power-activity
 	@mkdir -p $(POWER_REPORTS) $(POWER_DIR)/selected
 	@for run in $(POWER_RUNS); do \
 	  $(call power_report,$(POWER_DIR)/$$run.saif,$$run,$(POWER_REPORTS)); \
-	  grep "^power " $(POWER_DIR)/power_$$run.log; \
+	  grep -E "^(power|breakdown) " $(POWER_DIR)/power_$$run.log; \
 	done
 	@cp $(POWER_REPORTS)/power_workload.* $(POWER_REPORTS)/power_partial.* $(POWER_DIR)/selected/
 	@awk '/^\(DURATION/ {duration = $$2 + 0} \
@@ -111,3 +111,30 @@ check-ir:
 	  || { cat $(POWER_DIR)/ir_zero.log; echo "FAIL check-ir: a limit of 0% was not refused"; exit 1; }
 	@echo "check-ir refuses a limit of 0%: $$(grep '^FAIL' $(POWER_DIR)/ir_zero.log)"
 	@python3 scripts/power_check.py ir $(POWER_RUNS:%=$(POWER_DIR)/ir_%.log)
+
+# BREAKDOWN AND DROP BY WORKLOAD
+# Each workload's power groups beside its static drop, for the hand-over. It reads what check-power and
+# check-ir wrote, whether or not they passed, and fails where a report or one of its lines is missing.
+POWER_SUMMARY := $(POWER_REPORTS)/power_summary.txt
+.PHONY: power-summary
+power-summary:
+	@rm -f $(POWER_SUMMARY) $(POWER_SUMMARY).part
+	@for run in $(POWER_RUNS); do \
+	  for file in power_$$run.breakdown power_$$run.figures ir_$$run.rpt; do \
+	    test -s $(POWER_REPORTS)/$$file || { echo "FAIL power-summary: no $(POWER_REPORTS)/$$file, run check-power and check-ir first"; exit 1; }; \
+	  done; \
+	done
+	@(for run in $(POWER_RUNS); do \
+	  cat $(POWER_REPORTS)/power_$$run.breakdown; \
+	  awk '/^parasitics / {sub(/^parasitics /, ""); print "parasitics       " $$0} \
+	    /^annotated_pins / {annotated = $$2} /^pins / {pins = $$2} \
+	    END {print "annotated pins   " annotated " of " pins}' $(POWER_REPORTS)/power_$$run.figures; \
+	  awk -v run=$$run '/^Static IR drop/ {print "static drop at " $$NF " times this power, from the core supply pads"} \
+	    /^(VDD|VSS) +worst drop/ {net = $$1; sub(/^(VDD|VSS) +worst drop /, ""); sub(/, solver.*/, ""); drop[net] = $$0} \
+	    /^ +worst pin/ && net != "" {sub(/^ +worst pin /, ""); print "  " net "  " drop[net] ", worst at " $$0; found[net] = 1} \
+	    END {if (!found["VDD"] || !found["VSS"]) {print "FAIL power-summary: ir_" run ".rpt lacks a worst drop or pin"; exit 1}}' \
+	    $(POWER_REPORTS)/ir_$$run.rpt || exit 1; \
+	  echo; \
+	done) > $(POWER_SUMMARY).part || { grep "^FAIL" $(POWER_SUMMARY).part; rm -f $(POWER_SUMMARY).part; exit 1; }
+	@mv $(POWER_SUMMARY).part $(POWER_SUMMARY)
+	@cat $(POWER_SUMMARY)

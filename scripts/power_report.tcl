@@ -61,6 +61,37 @@ puts $figures "parasitics $parasitics"
 puts $figures "annotated_pins $annotated"
 puts $figures "pins $total_pins"
 
+# BREAKDOWN
+# design_power gives internal, switching, leakage and total for the whole design and then for the
+# sequential, combinational, clock network, macro and pad groups, in that order.
+set groups {total sequential combinational clock macro pad}
+set powers [sta::design_power $scene]
+if {[llength $powers] != 4 * [llength $groups]} {
+  fail "design_power gave [llength $powers] figures, expected [expr {4 * [llength $groups]}]"
+}
+set index 0
+foreach group $groups {
+  set group_mw($group) [expr {1e3 * [lindex $powers [expr {4 * $index + 3}]]}]
+  incr index
+}
+set cells_mw [expr {$group_mw(sequential) + $group_mw(combinational) + $group_mw(clock)}]
+set parts_mw [expr {$cells_mw + $group_mw(macro) + $group_mw(pad)}]
+if {abs($parts_mw - $group_mw(total)) > 1e-3 * $group_mw(total)} {
+  fail [format "the groups add up to %.3f mW, the design to %.3f mW" $parts_mw $group_mw(total)]
+}
+set breakdown [open $reports/power_$workload.breakdown w]
+puts $breakdown [format "%-16s %9s" $workload mW]
+puts $breakdown [format "%-16s %9.2f" total $group_mw(total)]
+puts $breakdown [format "%-16s %9.2f" "standard cells" $cells_mw]
+puts $breakdown [format "%-16s %9.2f" "  clock network" $group_mw(clock)]
+puts $breakdown [format "%-16s %9.2f" "  registers" $group_mw(sequential)]
+puts $breakdown [format "%-16s %9.2f" "  logic" $group_mw(combinational)]
+puts $breakdown [format "%-16s %9.2f" SRAM $group_mw(macro)]
+puts $breakdown [format "%-16s %9.2f" pads $group_mw(pad)]
+close $breakdown
+puts [format "breakdown %s: total %.2f mW, standard cells %.2f mW (clock network %.2f mW), SRAM %.2f mW, pads %.2f mW" \
+  $workload $group_mw(total) $cells_mw $group_mw(clock) $group_mw(macro) $group_mw(pad)]
+
 # SRAM ENABLES
 foreach inst [get_cells -hierarchical *] {
   if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} continue
