@@ -160,7 +160,7 @@ picture:
 include model/model.mk
 
 # GDS AND THE PROJECT'S OWN CHECKS
-include flow/gds.mk scripts/checks.mk scripts/power.mk
+include flow/gds.mk scripts/checks.mk scripts/power.mk flow/handoff.mk
 
 # SIGN-OFF
 SIGNOFF      := signoff run signoff/bulkhead.toml -j $(THREADS)
