@@ -68,6 +68,7 @@ module mbist_seq (
   logic       second_op;
   logic [8:0] address;
   logic       start;
+  logic       hold;           // phase != IDLE, from its own flop
 
   assign start = req_sync & ~req_seen & (phase == IDLE);
 
@@ -103,6 +104,7 @@ module mbist_seq (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
+      hold <= 1'b0;
       step <= '0;
       bist_en <= 1'b0;
       background <= 1'b0;
@@ -114,6 +116,7 @@ module mbist_seq (
         IDLE: begin
           if (start) begin
             phase <= ENTER;
+            hold <= 1'b1;
             step <= '0;
           end
         end
@@ -163,10 +166,12 @@ module mbist_seq (
           step <= step + 2'd1;
           if (step == 2'd1) begin
             phase <= IDLE;
+            hold <= 1'b0;
           end
         end
         default: begin
           phase <= IDLE;
+          hold <= 1'b0;
         end
       endcase
     end
@@ -207,8 +212,9 @@ module mbist_seq (
   assign bist_port = is_write ? ((element == 3'd1) | (element == 3'd3)) : (element != 3'd1) & (element != 3'd3);
 
   // FUNCTIONAL HOLD
-  // The hold lasts one cycle past the clear request, so the clear is busy before READY can rise.
-  assign func_hold = phase != IDLE;
+  // The hold lasts one cycle past the clear request, so the clear is busy before READY can rise. It comes
+  // straight from a flop because it fans out across the tracker and the estimator.
+  assign func_hold = hold;
   assign post_clear = (phase == POST) & (step == 2'd0);
 
 endmodule
