@@ -255,7 +255,20 @@ Every flop is a scan flop (sg13g2_sdfrbpq) from the floorplan stage on, and the 
 Clock trees
 ~~~~~~~~~~~
 
-TritonCTS builds the trees with clusters of at most eight sinks, the kit's fanout limit, and buffers every 100 um. Each clock gate's net gets a tree of its own below the gate. After the tree, the 26 registers that capture the tag link are moved to a branch of their own: one sg13g2_buf_16 on the tag_clk pad's net and four sg13g2_buf_8, one for each eight registers, so the capture branch has two levels as planned. The LLR output registers sit behind the llr_tx clock gate beside the east pads. The SDC is read again once the tree exists, with propagated clocks, before timing repair.
+core_clk enters at the centre of the south edge and reaches about 8,150 flops and the 16 macro clock pins, almost all of them behind one of 87 clock gates (sg13g2_slgcp_1). TritonCTS balances the sinks of each gate's own tree, and the gates as sinks of the tree above them, but not one gate's tree against another's. In run 009 the insertion therefore spread from 1.49 to 4.17 ns at slow: the tracker's pipeline gate drove 1,803 registers spread over the core through 14 or 15 buffers, while a configuration gate drove 8 registers through two. Every path between two branches paid that difference, the slot loop and the histogram read paths included.
+
+We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
+
+- Gate clones. A gate that clocks more than 96 sinks gets one clone for each compact group of them, found by halving the group along its longer side until it holds 96 or fewer, and each clone is placed at its group's centre (``flow/clock_gates.tcl``). Clones share the original gate's enable and test enable. On the post-freeze netlist 87 gates get 76 clones. The tree above the gates then carries the distance, and every tree below a gate is two or three buffers deep.
+- Tree. TritonCTS builds the trees with clusters of at most eight sinks (the kit's fanout limit), buffers every 100 um, sg13g2_buf_16 at the root.
+- Branch balancing (``flow/clock_balance.tcl``). The latest branch's insertion at slow, with placement parasitics, is the target. Every other branch is raised to it by a chain of sg13g2_buf_2 in front of its gate's clock input. The few registers on the tree above the gates (reset and link synchronizers) are raised the same way, in front of their leaf buffer. Each branch takes the number of stages that its shortfall needs at the delay its last stages gave, and loses stages when it lies late by more than one.
+- Fixing. Legalizing a thousand stacked chain stages moved branches by up to 1.1 ns, so the branches are balanced once more on the legal placement, and every tree cell is then fixed in place. The repairs that follow legalize logic around the tree instead of stretching it.
+
+The macros' clock pins are on the same gated branches as their read pipelines and come out 0.1 to 0.3 ns ahead of the registers. We keep that lead, because it goes to the 6.56 ns read path, and the write path into the macros has the slack to give. check-clocks holds it to at most 0.60 ns ahead of the registers' earliest arrival and never after their latest.
+
+The targets are a core_clk skew of at most 0.40 ns across every register at slow (reported at fast as well) and a clock-pin slew of at most 150 ps at typical at every pin, both on the final database with its extraction. check-clocks fails above either.
+
+After the tree, the 26 registers that capture the tag link are moved to a branch of their own: one sg13g2_buf_16 on the tag_clk pad's net and four sg13g2_buf_8, one for each eight registers, so the capture branch has two levels as planned. The LLR output registers sit behind the llr_tx clock gate beside the east pads. The SDC is read again once the tree exists, with propagated clocks, before timing repair.
 
 LLR output delay
 ~~~~~~~~~~~~~~~~

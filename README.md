@@ -64,8 +64,11 @@ The project needs the installed tools of the IHP SG13G2 machine image: `signoff`
 | `make views gds` | Liberty views at the slow and fast corners, the SDC of each mode, and the sealed, filled GDS |
 | `make gds-density` | the kit's density deck on the filled layout, for work on the fill; fails on any marker (make gds does not wait for it) |
 | `make timing` | placed timing in the four modes |
+| `make handoff` | the hand-off items from the final database, listed with their sizes; fails if one is missing or empty |
+| `make pinout` | regenerates `doc/pinout.rst` (every pad with its side, order, cell, centre and function by mode) from the final database |
+| `make power-summary` | each workload's power by group (standard cells, clock network, SRAM, pads) beside its static drop |
 
-The hand-off views are written under `build/flow/`: `final.gds`, `final.lef` (abstract), `final_slow.lib` and `final_fast.lib`, `final.v`, `final.spef`, `final_MODE.sdc`, with the power and IR reports under `build/flow/reports/`.
+The hand-off items are written under `build/flow/`: `final.gds` (sealed and filled), `final.lef` (abstract with pins and obstructions), `final_slow.lib` and `final_fast.lib`, `final.v`, one SPEF for each corner from sign-off's extraction (`final_slow_1p08V_125C.spef`, `final_typ_1p20V_25C.spef`, `final_fast_1p32V_m40C.spef`) and `final_MODE.sdc` for each mode, with the power and IR reports under `build/power/` and `build/flow/reports/`. The pinout and the integration notes are in `doc/pinout.rst` and `doc/integration.rst`.
 
 `build/` is a link to a folder outside the repository in local work; CI starts from an empty one.
 
@@ -75,16 +78,18 @@ Each prints one PASS or FAIL line, fails when its input is missing, and its make
 
 | target | script | what it checks | spoilt input |
 |---|---|---|---|
-| `make check-floorplan` | `scripts/check_floorplan.tcl` | utilization, keep-out, pin sides, macro rows and orientation, routing layers, scan flops, and each chain traced from its tag_data pad to its llr_data tail, in one clock, not ending on a synchronizer's first stage, balanced | hist0 turned to R0 and a cell in the keep-out; a chain cut after its tenth flop (by hand) |
+| `make check-floorplan` | `scripts/check_floorplan.tcl` | the outline at RTL freeze (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, die area within the goal of 8,009,040 um2), utilization (at most 62%), keep-out, pin sides, macro rows and orientation, no routed signal or clock wire above Metal5, scan flops, and each chain traced from its tag_data pad to its llr_data tail, in one clock, not ending on a synchronizer's first stage, balanced | hist0 turned to R0 and a cell in the keep-out; a chain cut after its tenth flop (by hand); a clock wire planted on TopMetal1 in a copy of the final database (make check-floorplan-final) |
 | `make check-gating` | `scripts/check_gating.py` | at least 90% of flops behind clock gates | the gates hidden |
-| `make check-clocks` | `scripts/check_clocks.tcl` | utilization; insertion delay and skew of each clock at slow and fast; the tag capture branch (two buffers at most, 0.6 ns below the pad at slow) | a capture register moved below a FIFO gate |
+| `make check-clocks` | `scripts/check_clocks.tcl` | utilization; insertion delay and skew of each clock at slow, typical and fast; core_clk skew across every register at most 0.40 ns at slow; the macros' clock at most 0.60 ns ahead of the registers' earliest and never after their latest; clock-pin slew at most 150 ps at typical; the tag capture branch (two buffers at most, 0.6 ns below the pad at slow) | a capture register moved below a FIFO gate; one gate's branch delayed by eight buffers |
 | `make check-scan` | `scripts/check_scan.py` | scan shift through every chain on the final netlist (Icarus) | one chain link cut |
 | `make check-xreset` | `scripts/check_xreset.py` | four-state Icarus simulation of the RTL and the final netlist: no LLR or TAP output unknown after reset | the llr_clk divider's reset removed |
 | `make check-tm2` | `scripts/check_tm2.py` | TopMetal2 spacing of 5 um beside lines wider than 5 um over 50 um (TM2.bR), rings included | two wide lines 3 um apart |
 | `make check-power` | `scripts/power_*.{tcl,py,sv}` | power of the idle, partial and full workloads, with the activity of every net from the bench run on the final netlist (Verilator, cell models generated from the Liberty); idle cell power at most 15% of full load with every SRAM deselected; partial at most 40%; at least 99% of pins annotated | every SRAM selected in idle |
 | `make check-ir` | `scripts/ir_report.tcl` | static IR drop of VDD and VSS at 1.25 times each workload's power, fed at the supply pads, within 2% | a limit of 0% |
 
-The SDC sets no slew limit on clock paths, so the clock-slew measurement at every clock pin that the requirements ask for in that case does not apply; signoff's own clock-pin slew bar at the typical corner still holds.
+The requirements route signals on Metal1 to Metal5. signoff's routing check counts ports, and the signal ports of this chip are the kit's bond pads on TopMetal2, so the floorplan check on the final database, not signoff, holds every routed signal and clock wire of the core to Metal5 and below.
+
+The SDC sets no slew limit on clock paths, so the clock-slew measurement at every clock pin that the requirements ask for in that case does not apply; signoff's own clock-pin slew bar at the typical corner holds, and check-clocks checks the same 150 ps at typical.
 
 ## Documents
 
