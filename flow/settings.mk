@@ -19,7 +19,8 @@ export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                     $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
-export RC_TCL    := $(PLATFORM_DIR)/setRC.tcl
+# Layer and wire RC fitted to sign-off's extraction (doc/parasitics.rst).
+export RC_TCL    := flow/rc.tcl
 
 export THREADS ?= 4
 

@@ -97,7 +97,8 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 - `doc/interface.rst`: pins, link formats, registers, TAP, resets, colliding requests
 - `doc/floorplan.rst`: floorplan, clocking and power plan with the derived sizes
 - `doc/design_review.rst`: the review table
-- `doc/verification.rst`, `doc/model.rst`, `doc/integration.rst`
+- `doc/verification.rst`, `doc/model.rst`, `doc/integration.rst`, `doc/pinout.rst`
+- `doc/parasitics.rst`: the layer and wire RC of the flow, fitted to sign-off's extraction
 - `runs/`: the run table and a record of each run that decided something
 
 ## Open items
