@@ -9,7 +9,7 @@ KIT_DRC     := $(KIT_KLAYOUT)/tech/drc
 export GDS_LEFS  := $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF)
 export GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                     $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
-export GDS_DEF GDS_WORK PLATFORM_DIR KEEPOUT_SIZE
+export GDS_DEF GDS_WORK GDS_THREADS PLATFORM_DIR KEEPOUT_SIZE
 
 # Run a step with its output in a log, print its run time, and show the end of the log when it fails.
 gds_step = start=$$(date +%s); ($(2)) > $(GDS_WORK)/$(1).log 2>&1 \
@@ -47,14 +47,20 @@ $(GDS_OUT): $(GDS_WORK)/filled.gds
 	@cp $(GDS_WORK)/filled.gds $@
 
 # DENSITY
-# For work on the fill: the kit's density deck on the filled layout, with its table and markers; any marker
-# fails the target. make gds does not wait for it, so that a density miss still leaves a GDS for sign-off.
+# For work on the fill: the own density windows, first on the unfilled layout, which they must reject,
+# then the kit's density deck on the filled layout, with the own windows beside its table and markers.
+# Any miss or marker fails the target. make gds does not wait for it, so that a density miss still
+# leaves a GDS for sign-off.
 .PHONY: gds-density
 gds-density: $(GDS_WORK)/filled.gds flow/gds_density.py
+	@$(PYTHON_EXE) flow/gds_density.py $(GDS_WORK)/streamed.gds > $(GDS_WORK)/density_unfilled.log 2>&1 || true
+	@grep -q "^FAIL: .*own density misses" $(GDS_WORK)/density_unfilled.log \
+	  || { cat $(GDS_WORK)/density_unfilled.log; echo "FAIL: the own density windows passed the unfilled layout"; exit 1; }
+	@echo "  ok    the unfilled layout is rejected with $$(grep -c '^DENSITY miss' $(GDS_WORK)/density_unfilled.log) misses"
 	@rm -f $(GDS_WORK)/density.lyrdb
 	@$(call gds_step,density,klayout -b -r $(KIT_DRC)/rule_decks/density.drc \
 	  -rd input=$(abspath $(GDS_WORK)/filled.gds) -rd topcell=$(DESIGN_TOP) -rd report=$(abspath $(GDS_WORK)/density.lyrdb) \
 	  -rd threads=$(GDS_THREADS) -rd run_mode=deep \
 	  -rd drc_json=$(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
 	  -rd drc_json_default=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json)
-	@$(PYTHON_EXE) flow/gds_density.py $(GDS_WORK)/density.log $(GDS_WORK)/density.lyrdb
+	@$(PYTHON_EXE) flow/gds_density.py $(GDS_WORK)/filled.gds $(GDS_WORK)/density.log $(GDS_WORK)/density.lyrdb
