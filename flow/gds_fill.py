@@ -115,15 +115,23 @@ def shapes(layer, datatypes, skip):
     return found
 
 
-def fill(name, region, boxes, space):
-    """Fill a region with a cell of the given boxes, at a pitch of their outline plus the space."""
+def fill(name, region, boxes, space, pattern="die"):
+    """Fill a region with a cell of the given boxes, at a pitch of their outline plus the space.
+
+    The pattern is one raster from the die's corner ("die"), one raster per polygon of the region
+    ("polygon"), or rasters repeated with new origins until nothing more fits ("gaps").
+    """
     cell = layout.create_cell(f"FILL_{name}")
     for layer, box in boxes:
         cell.shapes(layout.layer(layer, 22)).insert(box)
     footprint = cell.bbox().enlarged(to_dbu(space) // 2, to_dbu(space) // 2)
     remaining = db.Region()
-    top.fill_region(region, cell.cell_index(), footprint, db.Point(die.left, die.bottom), remaining, db.Vector(), None,
-                    db.Box())
+    if pattern == "gaps":
+        top.fill_region_multi(region, cell.cell_index(), footprint, db.Vector(footprint.width(), 0),
+                              db.Vector(0, footprint.height()), db.Vector(), remaining, db.Box())
+    else:
+        origin = db.Point(die.left, die.bottom) if pattern == "die" else None
+        top.fill_region(region, cell.cell_index(), footprint, origin, remaining, db.Vector(), None, db.Box())
     count = sum(parent.inst().size() for parent in cell.each_parent_inst())
     if count == 0:
         layout.delete_cell(cell.cell_index())
@@ -155,6 +163,10 @@ print(f"FILL Activ {activ:.3f} mm2, GatPoly {gatpoly:.3f} mm2, {time.time() - st
 # Large squares come first, then small ones in what is left, 1 um from other metal. Metal1 is open
 # only outside the rows, so it may take squares of 4.8 um. Metal1 to Metal4 stay off the SRAMs, whose
 # own layout fills those layers.
+# Each free polygon gets a raster of its own. On one raster from the die's corner, a square or strip
+# landed in a gap between wires only where the raster happened to line up with it, so the standard-cell
+# area between the macro rows kept 4 to 11% of Metal2 fill beside 30 to 45% of free area (run 009), and
+# four windows of 800 um at the die's centre stayed under 25% (M2Fil.h).
 die_area = die.area() * dbu * dbu / 1e6
 masters = {}
 for inst in top.each_inst():
@@ -208,7 +220,7 @@ for name, layer, sizes in [("Metal1", 8, (4.8, 4.0, 3.0)), ("Metal2", 10, (4.0, 
         rest = region - blocked
         kept = []
         for size in sorted({large, 2.0}, reverse=True):
-            count, rest = fill(f"{name}_{to_dbu(size)}", rest, [(layer, square(size))], space)
+            count, rest = fill(f"{name}_{to_dbu(size)}", rest, [(layer, square(size))], space, "polygon")
             area += count * size * size / 1e6
             if count:
                 kept.append(f"FILL_{name}_{to_dbu(size)}")
@@ -218,19 +230,18 @@ for name, layer, sizes in [("Metal1", 8, (4.8, 4.0, 3.0)), ("Metal2", 10, (4.0, 
             layout.delete_cell(layout.cell(cell_name).cell_index())
     # NARROW GAPS
     # Routed layers leave gaps too narrow for a square 1 um from the wires. Strips of the kit's least
-    # filler width (1 um) along the layer's routing direction take them, 0.5 um from other metal, from
-    # the squares and from each other (MnFil.b and MnFil.c want 0.42 um). Metal1 is open only outside
-    # the rows and takes none.
+    # filler width (1 um), 4 um and then 2 um long along the layer's routing direction, take what the
+    # squares leave, 0.5 um from other metal, from the squares and from each other (MnFil.b and MnFil.c
+    # want 0.42 um). Their raster moves until no more strips fit. Metal1 is open only outside the rows
+    # and takes none. A layer that the squares alone take over the cap gets no strips, because its
+    # estimate runs low: run 009's Metal5 was estimated at 51.5% and measured 56.5% against 60%.
     strips = 0.0
-    if layer != 8:
-        placed = db.Region(top.begin_shapes_rec(layout.layer(layer, 22)))
-        thin_blocked = (shapes(layer, (0, 2, 23), skip) + placed).sized(to_dbu(0.25)) + pads.sized(to_dbu(0.75))
-        if layer in (10, 30, 50):
-            thin_blocked += cells["sram"].sized(to_dbu(0.4))
+    if layer != 8 and (drawn + area) / die_area <= 0.5:
         vertical = layer in (10, 50)
-        strip = db.Box(0, 0, to_dbu(1.0), to_dbu(4.0)) if vertical else db.Box(0, 0, to_dbu(4.0), to_dbu(1.0))
-        count, _ = fill(f"{name}_strip", region - thin_blocked, [(layer, strip)], 0.5)
-        strips = count * 4.0 / 1e6
+        for length in (4.0, 2.0):
+            strip = db.Box(0, 0, to_dbu(1.0), to_dbu(length)) if vertical else db.Box(0, 0, to_dbu(length), to_dbu(1.0))
+            count, rest = fill(f"{name}_strip_{to_dbu(length)}", rest, [(layer, strip)], space, "gaps")
+            strips += count * length / 1e6
     print(f"FILL {name} {area:.3f} mm2 in squares of {large} um and {strips:.3f} mm2 in strips, estimated density "
           f"{100 * drawn / die_area:.1f}% before and {100 * (drawn + area + strips) / die_area:.1f}% after, "
           f"{time.time() - step:.0f} s")
