@@ -240,7 +240,7 @@ cts              clock trees, the tag capture branch, the SDC read again, setup 
 grt              global route, setup repair on global routes to a 0.1 ns margin, antenna repair, fillers (no
                  decap cells)
 route            detailed route, antenna rounds
-eco              one round (5_3_eco; ECO_LAST=5_4_eco adds a second) on sign-off's extraction of the
+eco              rounds (5_3_eco_1 and on, the best of them as 5_3_eco) on sign-off's extraction of the
                  stage before: tie cells split where still shared, electrical, setup and hold repair, only
                  new and resized cells moving, antenna rounds
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
@@ -280,4 +280,4 @@ Routing and finishing
 
 Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs.
 
-Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Synthesis leaves one tie cell for each constant; the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. The ECO stage still splits any tie cell that drives more than one load (10,822 in run 007, whose floorplan stage did not). Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers: squares on Metal1 1 um from other metal, on Metal2 to Metal5 0.5 um from it (the kit asks 0.42 um), 1 um wide strips in the gaps that squares leave, and Metal2 also inside the pad ring's cells, which hardly use it, clear of the bond pads. The filled layout is the GDS; the kit's density deck runs with ``make gds-density`` and in sign-off's DRC.
+Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). The round's repair has no parasitics for the nets that it changes, so its own figures are optimistic (run 009: -1.05 ns in the round, -1.82 ns at sign-off). Each round's result is therefore extracted by sign-off again and timed before the next round starts (``flow/eco_rounds.sh``), and the rounds stop when one no longer raises the worst setup slack plus the worst hold slack by 10 ps, at most three. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's. Synthesis leaves one tie cell for each constant; the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. The ECO stage still splits any tie cell that drives more than one load (10,822 in run 007, whose floorplan stage did not). Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers: squares on Metal1 1 um from other metal, on Metal2 to Metal5 0.5 um from it (the kit asks 0.42 um), 1 um wide strips in the gaps that squares leave, and Metal2 also inside the pad ring's cells, which hardly use it, clear of the bond pads. The filled layout is the GDS; the kit's density deck runs with ``make gds-density`` and in sign-off's DRC.
