@@ -121,8 +121,10 @@ module flux_estimator (
   logic        replay;
   logic        push;
   logic [18:0] push_value;
-  logic [18:0] lag [16];            // last sixteen slot sums, newest first
-  logic [18:0] head [15];           // first slot sums, replayed for the wrap
+  // Both shift registers are packed so that synthesis keeps each element's flops under their RTL names.
+  // Unpacked, they were inferred as memories whose words were merged and renamed.
+  logic [15:0][18:0] lag;           // last sixteen slot sums, newest first
+  logic [14:0][18:0] head;          // first slot sums, replayed for the wrap
   logic [18:0] leaving;
   logic [22:0] window_sum;
   logic [22:0] window_next;
