@@ -247,6 +247,7 @@ module flux_estimator (
   logic        queue_pop;
   logic        pass_send;
   logic [23:0] latest;
+  logic [15:1] acq_a16_upper;
 
   assign queue_push = fold_close_taken & ~fold_close_pass;
   assign queue_pop = ~pass_pending & (queue_count != 3'd0);
@@ -254,6 +255,9 @@ module flux_estimator (
   assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
   assign est_ready_close = queue_count != 3'd4;
   assign table_last = latest;
+
+  // a16 is always odd, so its low bit is tied rather than held in a flop that synthesis would remove.
+  assign acq_a16 = {acq_a16_upper, 1'b1};
 
   assign est_en = flush | pass_pending | (queue_count != 3'd0) | fold_close_taken | tab_valid | acq_valid
                 | window_closed;
@@ -553,7 +557,7 @@ module flux_estimator (
   always_ff @(posedge output_clk) begin
     if (pass_send) begin
       tab_value <= pass_fixed ? pass_fixed_table : (signal ? table_new : latest);
-      acq_a16 <= grid_move(best_start, peak_bin);
+      acq_a16_upper <= 15'(grid_move(best_start, peak_bin) >> 1);
     end else if (queue_pop) begin
       tab_value <= queue_fixed[queue_read] ? queue_table[queue_read] : latest;
     end
