@@ -104,9 +104,14 @@ $(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_3_eco.od
 
 VIEW_CORNERS := slow fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/final_$(corner).lib) $(foreach mode,$(MODES),$(BUILD_DIR)/final_$(mode).sdc)
+# Each view is timed on sign-off's extraction of its own corner.
+$(BUILD_DIR)/final_slow.lib: $(BUILD_DIR)/final_slow_1p08V_125C.spef
+$(BUILD_DIR)/final_fast.lib: $(BUILD_DIR)/final_fast_1p32V_m40C.spef
 $(BUILD_DIR)/final_%.lib: $(call hashed,$(BUILD_DIR)/final.odb constraints/func.sdc constraints/common.tcl flow/views.tcl)
-	@$(call logged,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,$(LOGS)/6_view_$*.log)
+	@mkdir -p $(LOGS)
+	@$(call logged,VIEW_CORNER=$* VIEW_SPEF=$(filter %.spef,$^) $(OPENROAD) flow/views.tcl,$(LOGS)/6_view_$*.log)
 $(BUILD_DIR)/final_%.sdc: $(call hashed,$(BUILD_DIR)/final.odb constraints/common.tcl flow/sdc_view.tcl)
+	@mkdir -p $(LOGS)
 	@$(call logged,MODE=$* $(OPENROAD) flow/sdc_view.tcl,$(LOGS)/6_sdc_$*.log)
 views: $(VIEWS)
 

@@ -9,5 +9,5 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 read_db $::env(BUILD_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name bulkhead_$corner -cell_name bulkhead_chip $::env(BUILD_DIR)/final_$corner.lib
