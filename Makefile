@@ -161,6 +161,15 @@ picture:
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF)" \
 	  $(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
 
+# The placement picture colours each instance by its unit, and the committed PNG is runs/units.png.
+UNITS_ODB ?= $(BUILD_DIR)/3_place.odb
+UNITS_PNG ?= runs/units.png
+unit-picture:
+	@mkdir -p $(LOGS)
+	@$(call logged,PICTURE_ODB=$(UNITS_ODB) PICTURE_CSV=$(BUILD_DIR)/units.csv $(OPENROAD) flow/unit_picture.tcl,$(LOGS)/unit_picture.log)
+	@$(call logged,PICTURE_CSV=$(BUILD_DIR)/units.csv PICTURE_PNG=$(UNITS_PNG) $(PYTHON_EXE) flow/unit_picture.py,$(LOGS)/unit_picture_png.log)
+	@tail -n 1 $(LOGS)/unit_picture_png.log
+
 # MODEL
 include model/model.mk
 
