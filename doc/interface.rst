@@ -78,6 +78,14 @@ address name       reset  kind     fields
 0x0F    APPLY      --     command  any data: copy the shadow registers into the pending set
 ======= ========== ====== ======== =====================================================================
 
+A GAIN word that leaves the link FIFO in cycle w is held in the register from cycle w + 1, as for every live register. A photon's loop update comes 7 cycles after the photon enters the fold, and its gain shifts are formed in the cycle before the update from the KP and KI held in that cycle. Therefore:
+
+- every loop update in cycle w + 2 or later uses the new KP and KI, and every update in cycle w + 1 or earlier uses the old ones
+- the photons that entered the fold in cycles w - 5 to w - 1, ahead of the word on the link, update with the new gains, and the photon of cycle w - 6 is the last one with the old gains
+- the tracker takes no word from the link FIFO in cycle w + 1, so the first photon behind the word enters the fold in cycle w + 2 at the earliest
+
+The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close, a set load, a range restart or a grid move.
+
 Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set. Writes to the shadow registers after an APPLY do not change the pending set.
 
 Status registers
@@ -175,7 +183,7 @@ a count at 65,535                                     stays at 65,535
 estimator clear against the old copy's last writes    the pass starts three cycles after the swap, after the last write; the copy reads 0 afterwards
 a photon whose symbol lies in a closed window         dropped from histogram and events, counted in LATE
 an event whose symbol precedes the expander's         dropped by the expander, counted in LATE
-configuration word against the loop's own update      GAIN applies to photons that reach the loop filter after the write; PERIOD changes only through APPLY, and the loaded P replaces the tracked one
+configuration word against the loop's own update      GAIN sets the gains of the updates from the second cycle after its word (section Configuration registers); PERIOD changes only through APPLY, and the loaded P replaces the tracked one
 TABLE written while FIXED is set                      each window uses the TABLE value present when the window closes
 event ring full                                       a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
 window queue full (four windows)                      events that arrive while four closed windows wait are dropped and counted in LATE; a window that closes then is merged into the newest queued window, whose M and table its symbols use
