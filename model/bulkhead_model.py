@@ -275,6 +275,7 @@ class Photon:
     status: str = "pending"   # folded, late, range
     window: int = -1
     uncertain: bool = False
+    gains: tuple = None       # KP and KI of its loop step
 
 
 @dataclass
@@ -345,6 +346,8 @@ class Tracker:
         self.cycle_mode = None
         self.current_cycle = 0
         self.last_entry = None
+        self.word_cycle = None      # cycle of the newest configuration word
+        self.gain_history = [(None, self.control.kp, self.control.ki)]   # (first cycle held, KP, KI)
         self.newest_tag = None
         self.newest_cycle = None
         self.recent_views = []
@@ -490,10 +493,23 @@ class Tracker:
             self.b = result.symbol_start
         rate_step = None
         if self.control.track and result.slot < self.settings.m:
+            kp, ki = self._gains()
             self.c, pq, racc = loop_step(self.c, self.pq, self.racc, result.error,
-                                         self.control.kp, self.control.ki, result.pq, result.r)
+                                         kp, ki, result.pq, result.r)
+            photon.gains = (kp, ki)
             rate_step = (pq, racc)
         return rate_step, False, True
+
+    def _gains(self):
+        """KP and KI of an update in the current cycle: the gain shifts are
+        formed in the cycle before the update, from the gains held then."""
+        if not self.cycle_mode:
+            return self.control.kp, self.control.ki
+        gains = self.gain_history[0][1:]
+        for first, kp, ki in self.gain_history[1:]:
+            if first <= self.current_cycle - 1:
+                gains = (kp, ki)
+        return gains
 
     def _record(self, photon):
         result = photon.fold
@@ -573,6 +589,8 @@ class Tracker:
 
         if self.last_entry is not None and cycle <= self.last_entry:
             raise ValueError("at most one photon per cycle, in cycle order")
+        if self.word_cycle is not None and cycle <= self.word_cycle + 1:
+            raise ValueError("no photon enters in the cycle of a configuration word or the one after it")
         self._run_until(cycle)
 
         # The grid move takes the fold entry of its cycle, and the photon
@@ -610,13 +628,24 @@ class Tracker:
             self.newest_cycle = cycle
 
     def write(self, cycle=None, **fields):
-        """Live control write, in effect for updates from the given cycle on."""
-        if cycle is not None:
-            self._run_until(cycle)
-        for name, value in fields.items():
+        """Live control write by a configuration word that leaves the link FIFO
+        in the given cycle. The register holds the new value from the next
+        cycle on, and the tracker takes no word in that cycle. A loop update
+        takes KP and KI from the cycle before its own, so a GAIN write sets the
+        gains of the updates from cycle + 2 on."""
+        for name in fields:
             if not hasattr(self.control, name):
                 raise AttributeError(name)
+        if cycle is not None:
+            if self.last_entry is not None and cycle <= self.last_entry:
+                raise ValueError("a configuration word takes a cycle of its own, in cycle order")
+            self._run_until(cycle + 1)
+            self.word_cycle = cycle
+        for name, value in fields.items():
             setattr(self.control, name, value)
+        if "kp" in fields or "ki" in fields:
+            first = cycle + 1 if cycle is not None else self.current_cycle
+            self.gain_history.append((first, self.control.kp, self.control.ki))
 
     def apply(self, settings):
         """A set that loads at the next window close."""

@@ -552,6 +552,46 @@ def test_overlapping_updates_step_from_entry_values():
     assert stale[0] != tracker.c and stale[1] != tracker.pq and stale[2] != tracker.racc
 
 
+def test_gain_write_reaches_updates_two_cycles_later():
+    control = bm.Control(track=True, kp=0, ki=12)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST), control)
+
+    # photons in cycles 0 to 6, the GAIN word in cycle 7, then cycles 9 to 15
+    ahead = [tracker.photon(int((20 + i + 0.3) * P_SMALLEST), cycle=i) for i in range(7)]
+    tracker.write(cycle=7, kp=6, ki=14)
+    with pytest.raises(ValueError):
+        tracker.photon(int((27 + 0.3) * P_SMALLEST), cycle=8)
+    behind = [tracker.photon(int((20 + i + 0.3) * P_SMALLEST), cycle=i + 2) for i in range(7, 14)]
+    tracker.drain()
+
+    # The update of cycle 8 (entry 1) is the last on the old gains, that of cycle 9 the first on the new.
+    assert all(p.status == "folded" and p.fold.slot < 16 for p in ahead + behind)
+    assert [p.gains for p in ahead] == [(0, 12)] * 2 + [(6, 14)] * 5
+    assert all(p.gains == (6, 14) for p in behind)
+
+
+def test_gain_write_matches_replay_with_per_photon_gains():
+    settings = bm.Settings(m=16, window_log2=7, period=P_SMALLEST)
+    tracker = bm.Tracker(settings, bm.Control(track=True, kp=3, ki=12))
+    records = [tracker.photon(int((20 + i + 0.7) * P_SMALLEST), cycle=i) for i in range(4)]
+    tracker.write(cycle=8, kp=5, ki=13)
+    tracker.drain()
+
+    # All four fold against the start state. The updates of cycles 7 to 9 keep
+    # the old gains, and that of cycle 10, two cycles after the word, takes the new.
+    assert [r.gains for r in records] == [(3, 12)] * 3 + [(5, 13)]
+    pq, racc = settings.pq(), bm.racc_of(settings.pq())
+    c = 0
+    for record in records:
+        assert (record.fold.pq, record.fold.r) == (settings.pq(), bm.r_of(bm.racc_of(settings.pq())))
+        c, pq, racc = bm.loop_step(c, pq, racc, record.fold.error, *record.gains, record.fold.pq, record.fold.r)
+    assert (tracker.c, tracker.pq, tracker.racc) == (c, pq, racc)
+    late = bm.loop_step(0, settings.pq(), bm.racc_of(settings.pq()), records[3].fold.error, 3, 12,
+                        records[3].fold.pq, records[3].fold.r)
+    assert late != bm.loop_step(0, settings.pq(), bm.racc_of(settings.pq()), records[3].fold.error, 5, 13,
+                                records[3].fold.pq, records[3].fold.r)
+
+
 def test_restart_steps_back_from_entry_period():
     control = bm.Control(track=True, ki=10)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST), control)
