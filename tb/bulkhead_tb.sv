@@ -1756,6 +1756,13 @@ module bulkhead_tb;
     check_track_registers("idle", P_FULL, 0.001);
     expect_equal("LLR words while idle", rx_words_session, 0, "interface, LLR link: the link is invalid until the first expanded window");
     loop_readback();
+    gain_in_flight();
+  endtask
+
+  task automatic test_gain();
+    tdc_offset = 3000000.0;
+    start_up();
+    gain_in_flight();
   endtask
 
   // LOOP READ-BACK
@@ -1769,10 +1776,12 @@ module bulkhead_tb;
   localparam longint LOOP_PQ = 64'h3E85_A3C7;   // 1000.3525 LSB
   localparam int LOOP_CARRY_PHOTONS = 24;
   localparam int LOOP_PHOTON_GAP = 16;          // idle words between photons
+  localparam longint C_LIMIT = (64'sd1 <<< 39) - 1;
 
   typedef struct {
     bit in_range;
     longint k;
+    longint symbol;
     longint slot;
     longint error;
     longint start;
@@ -1782,9 +1791,20 @@ module bulkhead_tb;
 
   longint loop_n;
   longint loop_b;
+  longint loop_c;
   longint loop_pq;
   longint loop_racc;
   int loop_picked;
+
+  function automatic void loop_start(longint origin_chip);
+    logic [127:0] dividend;
+    dividend = 128'd1 << 76;
+    loop_n = 0;
+    loop_b = origin_chip <<< 16;
+    loop_c = 0;
+    loop_pq = LOOP_PQ;
+    loop_racc = longint'((dividend + 128'(LOOP_PQ / 2)) / 128'(LOOP_PQ));
+  endfunction
 
   function automatic longint loop_reciprocal();
     return (loop_racc + 64'sd32768) >>> 16;
@@ -1797,7 +1817,7 @@ module bulkhead_tb;
     logic signed [127:0] scaled;
     logic signed [127:0] reciprocal;
     logic signed [127:0] position;
-    offset = (t <<< 16) - loop_b;
+    offset = (t <<< 16) - loop_b - loop_c;
     offset = {{8{offset[55]}}, offset[55:0]};
     f.pq = loop_pq;
     f.r = loop_reciprocal();
@@ -1812,6 +1832,7 @@ module bulkhead_tb;
     else
       f.k = -((LOOP_SLOTS - 1 - absolute) / LOOP_SLOTS);
     f.slot = absolute - f.k * LOOP_SLOTS;
+    f.symbol = (loop_n + f.k) & 64'hFF_FFFF;
     f.start = (loop_b + ((f.k * LOOP_SLOTS * f.pq) >>> 4)) & ((64'sd1 <<< 56) - 1);
     return f;
   endfunction
@@ -1820,17 +1841,32 @@ module bulkhead_tb;
     return f.in_range && f.k >= 0 && f.slot < LOOP_M;
   endfunction
 
-  function automatic void loop_update(loop_fold_t f);
+  // The compare with N and the sums take the state of the update cycle,
+  // which can differ from the one that the photon folded against.
+  function automatic void loop_update(loop_fold_t f, int kp = 0, int ki = LOOP_KI);
+    longint u;
     longint period_next;
-    if (f.k > 0) begin
-      loop_n = loop_n + f.k;
+    logic [23:0] ahead;
+    ahead = 24'(f.symbol - loop_n);
+    if (ahead != 24'd0 && !ahead[23]) begin
+      loop_n = f.symbol;
       loop_b = f.start;
     end
     if (f.slot < LOOP_M) begin
-      period_next = loop_pq + ((f.error * f.pq) >>> (16 + LOOP_KI));
-      if (period_next >= PQ_FULL && period_next <= 64'sh0_FFFF_FFFF) begin
-        loop_racc = loop_racc - ((f.error * f.r) >>> LOOP_KI);
-        loop_pq = period_next;
+      u = f.error * f.pq;
+      if (kp != 0) begin
+        loop_c = loop_c + (u >>> (20 + kp));
+        if (loop_c > C_LIMIT)
+          loop_c = C_LIMIT;
+        if (loop_c < -C_LIMIT)
+          loop_c = -C_LIMIT;
+      end
+      if (ki != 0) begin
+        period_next = loop_pq + (u >>> (16 + ki));
+        if (period_next >= PQ_FULL && period_next <= 64'sh0_FFFF_FFFF) begin
+          loop_racc = loop_racc - ((f.error * f.r) >>> ki);
+          loop_pq = period_next;
+        end
       end
     end
   endfunction
@@ -1914,7 +1950,6 @@ module bulkhead_tb;
     logic [15:0] r0;
     logic [15:0] r1;
     logic [15:0] r2;
-    logic [127:0] dividend;
     link_flush();
     pulse_rst(100.0);
     origin_true = $floor(tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS);
@@ -1923,11 +1958,7 @@ module bulkhead_tb;
     // chip time is the TDC time less the epochs before READY
     epoch_lsb = longint'(epoch_base) * 64'sd16777216;
     origin_chip = longint'(origin_true) - epoch_lsb;
-    dividend = 128'd1 << 76;
-    loop_n = 0;
-    loop_b = origin_chip <<< 16;
-    loop_pq = LOOP_PQ;
-    loop_racc = longint'((dividend + 128'(LOOP_PQ / 2)) / 128'(LOOP_PQ));
+    loop_start(origin_chip);
     checks++;
     if (!loop_plan(origin_chip + 2 * LOOP_SLOTS * (LOOP_PQ >>> 20), tags))
       fail("bench: no photon sequence found for the loop read-back", "bench");
@@ -1958,6 +1989,190 @@ module bulkhead_tb;
     reg_read32(REG_PHOTONS_LO, r_photons);
     expect_equal("loop read-back: PHOTONS", r_photons, tags.size(), "interface, Status registers: PHOTONS counts photons folded");
     expect_register("loop read-back: WINDOWS", REG_WINDOWS, 0, "interface, Windows: a window closes when the reference symbol reaches its end");
+  endtask
+
+  // GAIN IN FLIGHT
+  // A GAIN word lands between photons that enter the fold in consecutive
+  // cycles. Twelve words with the old value go first: the tracker leaves the
+  // cycle after each configuration word free, so the link FIFO fills and the
+  // photons behind them enter one per cycle. The bench replays the loop cycle
+  // by cycle for every count of photons ahead of the word that could take the
+  // new KP or KI, and the read-back must match the interface note's count and
+  // no other.
+  localparam int GAIN_FILL = 12;
+  localparam int GAIN_AHEAD = 7;                // photons ahead of the new GAIN word
+  localparam int GAIN_BEHIND = 7;
+  localparam int GAIN_PROBES = 6;               // single photons after the burst
+  localparam int GAIN_PROBE_GAP = 40;           // idle words before each of them
+  localparam int GAIN_OLD = 16'h00C0;           // KP off, KI 12
+  localparam int GAIN_NEW = 16'h00E6;           // KP 6, KI 14
+  localparam int GAIN_RULE_AHEAD = 5;           // photons ahead of the word on the new gains
+  localparam int LOOP_DELAY = 7;                // fold entry to loop update
+
+  longint gain_tags [$];
+  int gain_entry [$];                           // entry cycle, the burst's first photon at 0
+
+  // Photon i ahead of the word takes the new KP if it is one of the last
+  // kp_ahead, and likewise for KI. Every photon behind takes the new gains.
+  function automatic void gain_update(loop_fold_t f, int i, int kp_ahead, int ki_ahead);
+    int kp;
+    int ki;
+    kp = (i >= GAIN_AHEAD - kp_ahead) ? (GAIN_NEW & 15) : (GAIN_OLD & 15);
+    ki = (i >= GAIN_AHEAD - ki_ahead) ? (GAIN_NEW >> 4) : (GAIN_OLD >> 4);
+    loop_update(f, kp, ki);
+  endfunction
+
+  // A photon folds against the updates of every photon that entered 8 or
+  // more cycles before it. With plan set, each tag is picked after the one
+  // before, in a data slot and off the slot centre, early and late in turn.
+  function automatic bit gain_replay(longint origin_chip, int kp_ahead, int ki_ahead, bit plan);
+    loop_fold_t folds [$];
+    loop_fold_t f;
+    longint t;
+    int done;
+    bit found;
+    loop_start(origin_chip);
+    t = origin_chip + 2 * LOOP_SLOTS * (LOOP_PQ >>> 20);
+    done = 0;
+    for (int i = 0; i < gain_entry.size(); i++) begin
+      while (done < i && gain_entry[done] + LOOP_DELAY < gain_entry[i]) begin
+        gain_update(folds[done], done, kp_ahead, ki_ahead);
+        done++;
+      end
+      if (plan) begin
+        found = 1'b0;
+        for (int j = 0; j < 4000 && !found; j++) begin
+          t = t + 37;
+          f = loop_fold(t);
+          found = loop_steps(f) && ((i % 2 == 0) ? (f.error <= -8192) : (f.error >= 8192));
+        end
+        if (!found)
+          return 1'b0;
+        gain_tags.push_back(t);
+      end else begin
+        f = loop_fold(gain_tags[i]);
+      end
+      folds.push_back(f);
+    end
+    while (done < folds.size()) begin
+      gain_update(folds[done], done, kp_ahead, ki_ahead);
+      done++;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic gain_in_flight();
+    real origin_true;
+    longint origin_chip;
+    longint epoch_lsb;
+    longint last_tag;
+    longint pq_of [GAIN_AHEAD + 1][GAIN_AHEAD + 1];
+    longint r_of [GAIN_AHEAD + 1][GAIN_AHEAD + 1];
+    longint n_of [GAIN_AHEAD + 1][GAIN_AHEAD + 1];
+    longint pq_expected;
+    longint r_expected;
+    longint n_expected;
+    int alike;
+    string matching;
+    logic [31:0] p;
+    logic [15:0] r0;
+    logic [15:0] r1;
+    logic [15:0] r2;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = $floor(tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS);
+    session_begin(LOOP_M, 128, 0, LOOP_PQ, CTL_ENABLE | CTL_TRACK, GAIN_OLD, 24'd0, origin_true, ready_bound_ns());
+    epoch_lsb = longint'(epoch_base) * 64'sd16777216;
+    origin_chip = longint'(origin_true) - epoch_lsb;
+
+    // plan
+    gain_tags.delete();
+    gain_entry.delete();
+    for (int i = 0; i < GAIN_AHEAD; i++)
+      gain_entry.push_back(i);
+    for (int i = 0; i < GAIN_BEHIND; i++)
+      gain_entry.push_back(GAIN_AHEAD + 2 + i);
+    for (int i = 0; i < GAIN_PROBES; i++)
+      gain_entry.push_back(GAIN_AHEAD + 2 + GAIN_BEHIND + 100 * (i + 1));
+    checks++;
+    if (!gain_replay(origin_chip, GAIN_RULE_AHEAD, GAIN_RULE_AHEAD, 1'b1)) begin
+      fail("bench: no photon sequence found for the GAIN case", "bench");
+      return;
+    end
+    last_tag = gain_tags[gain_tags.size() - 1];
+    checks++;
+    if (loop_n >= 120 || $floor(origin_true / EPOCH_LSB) != $floor(real'(last_tag + epoch_lsb) / EPOCH_LSB))
+      fail($sformatf("bench: GAIN case photons reach symbol %0d or cross an epoch", loop_n), "bench");
+
+    // outcomes
+    for (int kp_ahead = 0; kp_ahead <= GAIN_AHEAD; kp_ahead++)
+      for (int ki_ahead = 0; ki_ahead <= GAIN_AHEAD; ki_ahead++) begin
+        void'(gain_replay(origin_chip, kp_ahead, ki_ahead, 1'b0));
+        pq_of[kp_ahead][ki_ahead] = loop_pq;
+        r_of[kp_ahead][ki_ahead] = loop_reciprocal();
+        n_of[kp_ahead][ki_ahead] = loop_n;
+      end
+    pq_expected = pq_of[GAIN_RULE_AHEAD][GAIN_RULE_AHEAD];
+    r_expected = r_of[GAIN_RULE_AHEAD][GAIN_RULE_AHEAD];
+    n_expected = n_of[GAIN_RULE_AHEAD][GAIN_RULE_AHEAD];
+    alike = 0;
+    for (int kp_ahead = 0; kp_ahead <= GAIN_AHEAD; kp_ahead++)
+      for (int ki_ahead = 0; ki_ahead <= GAIN_AHEAD; ki_ahead++)
+        if (pq_of[kp_ahead][ki_ahead] == pq_expected && r_of[kp_ahead][ki_ahead] == r_expected)
+          alike++;
+    expect_equal("bench: GAIN case outcomes equal to the expected one", alike, 1, "bench");
+    $display("BENCH NOTE GAIN case: %0d photons up to symbol %0d, %0d ahead of the new word on its gains, expected Pq 0x%08h R 0x%09h",
+             gain_tags.size(), n_expected, GAIN_RULE_AHEAD, pq_expected, r_expected);
+
+    // burst behind the fill words, then the single photons
+    wait_until_ns(tdc_to_ns(real'(gain_tags[GAIN_AHEAD + GAIN_BEHIND - 1] + epoch_lsb) + TDC_LATENCY) + 100.0);
+    for (int i = 0; i < GAIN_FILL; i++) begin
+      raw_word.push_back(config_word(REG_GAIN, 16'(GAIN_OLD)));
+      raw_after.push_back(0.0);
+    end
+    for (int i = 0; i < GAIN_AHEAD + GAIN_BEHIND; i++) begin
+      if (i == GAIN_AHEAD) begin
+        raw_word.push_back(config_word(REG_GAIN, 16'(GAIN_NEW)));
+        raw_after.push_back(0.0);
+      end
+      raw_word.push_back({2'd1, 24'(gain_tags[i] + epoch_lsb)});
+      raw_after.push_back(0.0);
+      photons_sent++;
+    end
+    // raw words leave the idle count as it is, so the first single photon
+    // would follow the burst at once
+    idle_run = 0;
+    for (int i = GAIN_AHEAD + GAIN_BEHIND; i < gain_tags.size(); i++) begin
+      ph_tag.push_back(gain_tags[i] + epoch_lsb);
+      ph_rel.push_back(real'(gain_tags[i] + epoch_lsb));
+      ph_gap.push_back(GAIN_PROBE_GAP);
+    end
+    while (raw_word.size() > 0 || ph_tag.size() > 0)
+      #(500);
+    #(2000);
+
+    // read-back
+    reg_read32(REG_TRACK_P_LO, p);
+    reg_read(REG_TRACK_R_0, r0);
+    reg_read(REG_TRACK_R_1, r1);
+    reg_read(REG_TRACK_R_2, r2);
+    matching = "";
+    for (int kp_ahead = 0; kp_ahead <= GAIN_AHEAD; kp_ahead++)
+      for (int ki_ahead = 0; ki_ahead <= GAIN_AHEAD; ki_ahead++)
+        if (pq_of[kp_ahead][ki_ahead] == p && r_of[kp_ahead][ki_ahead] == {r2[1:0], r1, r0})
+          matching = {matching, $sformatf(" KP %0d KI %0d", kp_ahead, ki_ahead)};
+    $display("BENCH NOTE GAIN case: the read-back matches the new gains on these counts of photons ahead of the word:%s",
+             (matching == "") ? " none" : matching);
+    expect_equal("GAIN case: TRACK_P", p, pq_expected,
+                 "interface, Configuration registers: a GAIN word that leaves the link FIFO in cycle w sets the gains of the loop updates from cycle w + 2 on");
+    expect_equal("GAIN case: TRACK_R", {r2[1:0], r1, r0}, r_expected,
+                 "interface, Configuration registers: a GAIN word that leaves the link FIFO in cycle w sets the gains of the loop updates from cycle w + 2 on");
+    expect_register("GAIN case: SYMBOL_LO", REG_SYMBOL_LO, n_expected,
+                    "specification, Loop update: N = n when the photon's symbol is after N");
+    reg_read32(REG_PHOTONS_LO, r_photons);
+    expect_equal("GAIN case: PHOTONS", r_photons, gain_tags.size(), "interface, Status registers: PHOTONS counts photons folded");
+    expect_register("GAIN case: LINK_DROP", REG_LINK_DROP, 0, "interface, Status registers: LINK_DROP counts words discarded after READY");
+    expect_register("GAIN case: GAIN read back", REG_GAIN, GAIN_NEW, "interface, Configuration registers: configuration registers read their contents");
   endtask
 
   // PACER STEP
@@ -2931,6 +3146,7 @@ module bulkhead_tb;
       "gap": test_gap();
       "histogram": test_histogram();
       "mbist_expand": test_mbist_expand();
+      "gain": test_gain();
       default: fail({"unknown test ", test_name}, "bench");
     endcase
 
