@@ -503,7 +503,7 @@ class Tracker:
     def _gains(self):
         """KP and KI of an update in the current cycle: the gain shifts are
         formed in the cycle before the update, from the gains held then."""
-        if not self.cycle_mode:
+        if not self.cycle_mode or len(self.gain_history) == 1:
             return self.control.kp, self.control.ki
         gains = self.gain_history[0][1:]
         for first, kp, ki in self.gain_history[1:]:
