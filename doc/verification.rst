@@ -28,7 +28,7 @@ The testbench (tb/) builds each session from the specification: it plants photon
    * - test=partial
      - 10 M photons/s at M = 16 with tracking and the pacer, FREEZE from symbol 192 on, and photon gaps of 0.5, 1, 2 and 60 symbols and of 200 us. Frozen windows still close and are sent with the latest table. It gives the partial-load activity for power.
    * - test=idle
-     - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power. After rst_n a short tracking session follows at P = 1000.3525 LSB, KP = 0 and KI = 12, with its photons well over 8 cycles apart. The bench folds and steps every photon by the specification's loop update and expects TRACK_P, TRACK_R, SYMBOL and PHOTONS exactly. Most of the photons are placed where e x R0 ends in 2^12 - 2 or 2^12 - 1, and the last two bring Racc to 0x8000 modulo 2^16, so a Racc step one unit off changes TRACK_R.
+     - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power. After rst_n a short tracking session follows at P = 1000.3525 LSB, KP = 0 and KI = 12, with its photons well over 8 cycles apart. The bench folds and steps every photon by the specification's loop update and expects TRACK_P, TRACK_R, SYMBOL and PHOTONS exactly. Most of the photons are placed where e x R0 ends in 2^12 - 2 or 2^12 - 1, and the last two bring Racc to 0x8000 modulo 2^16, so a Racc step one unit off changes TRACK_R. A GAIN word then arrives among photons that enter the fold in consecutive cycles, and the bench replays the loop for every count of photons ahead of the word on the new gains: only the interface note's count (five on KP, five on KI) may give the read-back TRACK_P and TRACK_R. With the count one higher (the gains read in the update's own cycle) the run fails.
    * - test=exact
      - M = 32 at P = 230.765625 LSB with random idle words and the pacer. FIXED with a counting table makes every slot's LLR show its photon count, so every photon's symbol, slot and bin is checked, across a table change. A 100-symbol photon gap is followed by twelve photons placed 1/64 LSB after a slot boundary, which land in the right slot only if every pacer step is exactly (S x Pq) >> 4. Then Poisson photons with estimated windows, WINDOWS, and TABLE of the last window against the specification's flux estimate.
    * - test=config

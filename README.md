@@ -117,4 +117,4 @@ Every sign-off miss stands in `signoff/pending` with its figure. In this revisio
 - runs/signoff.csv holds run 009's figures, written by `signoff run ... --only lock,bench,size,placement,exceptions,slack,power,routing,record --record` on run 009's final database after its whole run, in which the record check was still open against run 007's figures.
 - `make signoff` has run end to end only in two parts, since run 009's first attempt stopped in the ECO round: about 112 minutes from a clean checkout to the routed database's extraction, then 91 minutes from the ECO round to the end of sign-off and the own checks, about 203 minutes in all. Run 009's lock check had no specification limits beside its clone and compared nothing; CI compares them.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing and fill.
-- A GAIN write in the cycle of an update is taken one cycle apart by the RTL (KP and KI at c + 6) and by the model (c + 7); the specification leaves that cycle open.
+- The cycle in which a GAIN write reaches the loop is now stated in the interface note (each update uses the gains held in the cycle before it, so the update one cycle after the write is the last on the old gains). The model follows it, and test=idle checks it against the RTL.
