@@ -23,7 +23,10 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-repair_electrical
+# Here every repeater reroutes its nets globally before the next one, so electrical repair keeps a margin
+# of its own (GRT_SLEW_MARGIN, GRT_CAP_MARGIN): with the placement stages' 25% and 20%, run 010's first
+# repair on global routes ran over 50 minutes without ending.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -33,7 +36,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_setup $::env(SETUP_MARGIN)
 # Setup repair resizes and buffers without looking at slew: the electrical repair follows it.
-repair_electrical
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -116,6 +116,9 @@ export HOLD_MARGIN   := 0.05
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
+# On global routes, where each repeater reroutes its nets before the next.
+export GRT_SLEW_MARGIN := 0
+export GRT_CAP_MARGIN  := 0
 export REPAIR_PASSES := 10
 
 # CLOCK TREES
