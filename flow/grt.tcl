@@ -23,20 +23,25 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-# Here every repeater reroutes its nets globally before the next one, so electrical repair keeps a margin
-# of its own (GRT_SLEW_MARGIN, GRT_CAP_MARGIN): with the placement stages' 25% and 20%, run 010's first
-# repair on global routes ran over 50 minutes without ending.
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+# Here every repeater reroutes its nets globally before the next one. Electrical repair on global routes
+# was still inserting repeaters after 72 minutes with the placement stages' margins and after 15 minutes
+# without them (run 010), so it runs only where GRT_ELECTRICAL is 1; the tree stage repairs with margin
+# on placement parasitics, and the ECO rounds repair on sign-off's extraction.
+if {$::env(GRT_ELECTRICAL)} {
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+}
 
 # Hold is repaired after the tree and again on the routed database. Here every hold buffer reroutes its
 # nets globally before the next one, and the SRAM inputs' hold took over an hour that way.
 estimate_parasitics -global_routing
 repair_setup $::env(SETUP_MARGIN)
 # Setup repair resizes and buffers without looking at slew: the electrical repair follows it.
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+if {$::env(GRT_ELECTRICAL)} {
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
