@@ -236,13 +236,20 @@ signoff:
 	test -z "$$failed"
 
 # CONTINUOUS INTEGRATION
-# Each step runs even if an earlier one failed, and the summary line counts them.
-CI_STEPS := bench flow-ci early check-gating
+# The bench checks run beside the flow steps, each with its own share of the cores, and the summary line
+# counts every step; a step that fails does not stop the others.
+CI_STEPS         := flow-ci early check-gating
+CI_BENCH_THREADS ?= 6
+CI_FLOW_THREADS  ?= 8
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci; rm -f build/ci/bench.rc; \
+	( $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc ) & bench_pid=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_FLOW_THREADS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
 	done; \
+	wait $$bench_pid; echo "ci: step bench"; tail -n 40 build/ci/bench.log; \
+	if test "$$(cat build/ci/bench.rc 2>/dev/null)" = 0; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step bench failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

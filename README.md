@@ -57,7 +57,7 @@ The project needs the installed tools of the IHP SG13G2 machine image: `signoff`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the flow through scan stitching and detailed placement with its checks, `signoff --early` on the placed database, the floorplan and scan-chain check, and the clock-gating share |
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks (six threads), beside them the flow (eight threads) through scan stitching and detailed placement with its checks, `signoff --early` on the placed database, the floorplan and scan-chain check, and the clock-gating share |
 | `make signoff` | every flow stage to the final database, the hand-off views and the GDS, then `signoff run` beside the project's own checks; the summary line and the run's duration go to `build/signoff/duration.txt`, sign-off's output to `build/signoff/signoff.log` |
 | `make model` | the reference model's unit tests, the R x P drift check over 10^10 updates and the one-second ring fill (about 3 minutes) |
 | `make synth floorplan pdn place cts grt route eco final` | the flow stages, each saving a database under `build/flow/`; a stage reruns when the content of its inputs or settings changes |
