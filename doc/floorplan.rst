@@ -7,6 +7,8 @@ The sizes below come from the kit's LEF and Liberty files and from the cell esti
 
 At the first synthesis the design came to about 50,000 cells, and its scan-replaced cell area of 0.917 mm\ :sup:`2` set the outline that the flow builds from the formulas below: a core of 1,864.32 x 2,237.76 um and a die of 2,645 x 3,020 um, 52.0% utilized at the floorplan and 53.8% after global placement (run 002). The core is wider than the macro rows need, because the floorplan script spreads the extra cell area over width and height, which leaves a middle channel of 412.75 um. The derivation that follows keeps the plan's estimate where the text says so.
 
+Since RTL freeze the outline is fixed at the freeze netlist's figures, which the specification holds as a goal (die area at most 8,009,040 um\ :sup:`2`): a core of 1,871.52 x 2,237.76 um in a die of 2,652 x 3,020 um, from the flattened synthesis at 52% (run 009). The floorplan stage takes these dimensions from the settings, so later cells raise the utilization and leave the outline alone. The post-freeze clock gates came to 924,845 um\ :sup:`2` of cells, 52.0% at the floorplan (run 010).
+
 Pad ring
 --------
 

@@ -1,0 +1,53 @@
+Designed core_clk tree, electrical margins and ECO rounds on the post-freeze RTL
+==============================================================================
+
+Run: ``make place cts THREADS=8`` at commit 59e5422's flow (its clock-tree, electrical and ECO scripts, the outline fixed at freeze, tdo at 5 pF) on the post-freeze RTL of commit 6dc8c7c, in the main checkout. The placed and tree databases were then copied into a clone of commit 59e5422 and ``make signoff THREADS=8`` went on from global routing. Global routing ran three ways (010, 010b and 010c below); 010c, with commit a7befbe's global-route settings and ``ECO_ROUNDS=1``, went on to the end. The RTL of commits c1e96da (MBIST hold flop), ebebf3d and 5d1fa13 (estimator arrays) and the grid, parasitics and fill commits after 59e5422 are not in this run, except that 010c's GDS stage has the fill of commits 34b8bd8 and 9c5c50b.
+
+The committed picture runs/units.png is run 010's placement, each unit in its own colour.
+
+Changes since run 009
+---------------------
+
+- Clock: gate clones toward the registers, a chain of buffers in front of every gated branch to raise it to the latest branch's insertion at slow, a second balancing on the legal placement, and the tree's cells fixed from then on (doc/floorplan.rst, Clock trees).
+- Electrical repair with 25% slew and 20% capacitance margin at placement, detailed placement and after the tree.
+- ECO rounds that are each extracted by sign-off and timed again, and stop when a round no longer improves.
+- The outline is the freeze outline, not derived from the cell area; tdo carries 5 pF.
+
+Stages
+------
+
+================= ======= ===================================================================================
+stage             ended   result
+================= ======= ===================================================================================
+synthesis         02:52   46,948 cells (run 009: 46,981)
+floorplan, grid   02:53   core 1,871.52 x 2,237.76 um, die 2,652 x 3,020 um at 52.0% (924,845 um2 of cells);
+                          8,142 scan flops; 7,214 tie cells
+global placement  03:16   -3.66 ns unsized (TNS -1,650.9 ns); electrical repair with margin inserted 5,284
+                          buffers in 2,849 nets
+scan, detail      03:17   8,142 flops in 24 chains; 2,243,617 um2, 54%
+tree              03:39   87 gates and 76 clones; 1,026 chain stages; core_clk skew 2.165 ns before
+                          balancing and 0.236 ns after the repairs, at slow with placement parasitics;
+                          -1.29 ns (TNS -80.6 ns), hold +0.04 ns; 247 rebuffer links removed; 964 hold
+                          buffers (run 009: 1,919); 2,407,729 um2, 57%
+================= ======= ===================================================================================
+
+Clock tree
+----------
+
+Before balancing, TritonCTS's own tree on the cloned gates put the registers between 1.878 and 4.042 ns at slow; the registers above the gates (reset and link synchronizers) came first at 1.9 to 2.0 ns, and the histogram and tracker stage branches last. After balancing, legalizing and the repairs they lie between 3.902 and 4.138 ns, and the macros' clock pins between 3.728 and 3.899 ns, 0.17 ns at most ahead of the registers. runs/010-clock-branches.txt gives the insertion of every branch before and after; run 009's tree spread from 1.49 to 4.17 ns (2.68 ns of skew at slow on the final database).
+
+The first legalizing of the chain stages, stacked at their gates, moved branches by up to 1.1 ns (5.179 ns at the latest register). The second balancing removed 63 stages and added 15, and the third changed one, which gave 0.237 ns; from there on the tree's cells are fixed and the repairs moved only logic.
+
+Balancing costs setup through the derates. Every branch now has its own chain below the gates' common trunk, so a path between two branches sees 5% of two separate 2 to 2.5 ns insertions that clock reconvergence pessimism removal does not give back. The worst path after the tree (u_core.u_tracker.racc[1] to racc[46], -1.295 ns) has its launch clock at 4.124 ns and its capture clock at 3.596 ns with 0.176 ns of pessimism removed:
+
+::
+
+    4.124    4.124   clock network delay (propagated)
+    0.450    4.574 ^ u_core.u_tracker.racc[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    ...      (30 levels of a221oi_1 and o21ai_1: the 50-bit racc step as a ripple chain)
+            13.140   data arrival time
+    3.596   12.276   clock network delay (propagated)
+    0.176   12.192   clock reconvergence pessimism
+            -1.295   slack (VIOLATED)
+
+The failing path families after the tree, at slow with placement parasitics, are all in the tracker but one: racc to racc (-1.295 ns, 12 endpoints), ref_start to pace_target (-0.934 ns), u_tap.reg_addr to u_regs.reg_hold (-0.783 ns, behind four delay cells that hold repair put on the TAP crossing), track_p to racc and track_p (-0.676 and -0.580 ns), the estimator's guard_sum to its table (-0.564 ns) and symbol to close_count and the window registers (-0.401 ns). Synthesizing the tracker alone with the flow's script showed the cause of the adder families: the delay-driven ABC mapping folds the Kogge-Stone carry trees back into ripple chains, since without wires a chain meets its target at less area (racc to racc 5.70 ns of logic at slow, 2.95 ns with the trees' outputs kept).
