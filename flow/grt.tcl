@@ -37,7 +37,9 @@ if {$::env(GRT_ELECTRICAL)} {
 # Hold is repaired after the tree and again on the routed database. Here every hold buffer reroutes its
 # nets globally before the next one, and the SRAM inputs' hold took over an hour that way.
 estimate_parasitics -global_routing
-repair_setup $::env(SETUP_MARGIN)
+# Setup repair here leaves the rebuffer chains in place: removing them on global routes crashed in
+# dbNet::destroy after 40 minutes of repair (run 010), and the ECO rounds repair on the routed database.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
 # Setup repair resizes and buffers without looking at slew: the electrical repair follows it.
 if {$::env(GRT_ELECTRICAL)} {
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
