@@ -225,13 +225,17 @@ OWN_CHECKS  := check-floorplan-final check-gating check-clocks check-scan check-
 signoff:
 	@start=$$(date +%s); failed=""; mkdir -p build/signoff; rm -f build/signoff/signoff.rc; \
 	{ $(MAKE) --no-print-directory final && $(MAKE) --no-print-directory -j2 views gds; } || failed="$$failed build"; \
-	( $(SIGNOFF) --out $(SIGNOFF_OUT) > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.rc ) & signoff_pid=$$!; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	wait $$signoff_pid; tail -n 40 build/signoff/signoff.log; \
-	test "$$(cat build/signoff/signoff.rc 2>/dev/null)" = 0 || failed="$$failed signoff"; \
+	if test -n "$$failed"; then \
+	  echo "signoff: the build failed, so sign-off and the own checks cannot run"; failed="$$failed signoff $(OWN_CHECKS)"; \
+	else \
+	  ( $(SIGNOFF) --out $(SIGNOFF_OUT) > build/signoff/signoff.log 2>&1; echo $$? > build/signoff/signoff.rc ) & signoff_pid=$$!; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  wait $$signoff_pid; tail -n 40 build/signoff/signoff.log; \
+	  test "$$(cat build/signoff/signoff.rc 2>/dev/null)" = 0 || failed="$$failed signoff"; \
+	fi; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, failed:$${failed:- none}" | tee build/signoff/duration.txt; \
 	test -z "$$failed"
 
