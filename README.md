@@ -4,13 +4,13 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) took the chip with `make signoff` from a clean checkout through one ECO round to the sealed, filled GDS and the whole sign-off run in every mode at the slow, typical and fast corners, with the project's own checks beside it; sign-off ends SIGNOFF OPEN, with every failed check on the pending list. It passes the bench, coverage, mutants, gate-level simulation with memory BIST and the TAP on the final netlist, equivalence, crossings, constraints, placement, grid, antennas, power and IR, and LVS. It misses func setup by 1.82 ns at slow (323 endpoints, the tracker's fold stage), hold by up to 0.18 ns on scan-data pins, slew and capacitance limits, clock-pin slew at typical, four Metal2 density windows, the rtl match of the estimator's head array, the record of run 007's figures (since renewed), and the locked top-layer limit, which misstates the requirements for a padded chip. Of the own checks, partial-load power (49.3% against 40%) and the IR drop of VSS (2.11% against 2%) fail; the rest pass. `signoff/pending` lists every open item with its figure.
+**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) is the last run that went from a clean checkout through `make signoff` to the sealed, filled GDS and the whole sign-off run; it ended SIGNOFF OPEN, with every failed check on the pending list. Run 010 (runs/010-designed-clock-tree.rst) took the post-freeze RTL through the designed clock tree: core_clk skew came down from 2.165 ns (TritonCTS alone) to 0.236 ns at slow with placement parasitics, against run 009's 2.68 ns on its final database, at a cost of setup through the derates (-1.29 ns after the tree). Its global routing first ran over an hour in electrical repair and then crashed while removing rebuffer chains, so run 010 has no sign-off figures of its own; the fixes are committed, and the sign-off figures below are still run 009's unless a row names run 010.
 
-The RTL was frozen at commit 5873bd4, which run 009 built. Two RTL changes followed after freeze, with the partial-load power miss as their reason (commits 54a21de and 6dc8c7c): they gate the tracker's stage registers and the estimator's register groups on their loads. They pass the bench, coverage and mutants and change no port's behaviour, but have not yet been through the flow.
+Since run 009 the grid gained straps at the Metal1 rail ends and wider north and south VSS pad links (own IR check on a trial of run 009's database: VSS 0.545% instead of 2.108%), the fill reaches every Metal2 window (the kit's density deck finds nothing on run 009's layout with the new fill), the rtl check's unmatched registers are traced to the RTL's array naming and fixed, the cycle of a GAIN write is stated and checked, the flow's RC is fitted to sign-off's extraction, and the ECO stage times each round on sign-off's extraction. None of these has been through a full run yet.
 
 ## Targets against measured results
 
-A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the routed database and at commit 6149e9a from the ECO round on, both with the RTL of commit 5873bd4.
+A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the routed database and at commit 6149e9a from the ECO round on, both with the RTL of commit 5873bd4. Run 010 ran commit 59e5422's flow on the RTL of commit 6dc8c7c through the tree stage.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -20,21 +20,23 @@ A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the r
 | LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 009 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 009 |
 | every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 009 |
-| coverage of lines and branches >= 90% | passes (3 of 3 items); with the later RTL and bench, 97.5% of lines and 95.7% of branches | signoff coverage, run 009; `make bench` at commit 7d0e1af |
+| coverage of lines and branches >= 90% | passes (3 of 3 items); with the later RTL and bench, 97.5% of lines and 95.4% of branches | signoff coverage, run 009; `make bench` at commit c1e96da |
 | mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); the survivors of run 007 | signoff mutants, run 009 |
 | gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24: every run on the synthesized and the final netlist, test=mbist included; with the bench's checks of the BIST_EN hand-over at every macro and a stuck read bit (commit 7113e37), again 24 of 24 on run 009's final netlist | signoff gatesim, run 009; `--only gatesim` at commit 7113e37 |
 | at least 90% of flops behind clock gates | 98.3% (8,014 of 8,149 behind 75 gates); the same share with the later RTL's gates | check-gating, run 009 |
 | starting utilization 52% | 52.0% at the floorplan (core 1,871.52 x 2,237.76 um, die 2,652 x 3,020 um); 57.5% on the final database (2,406,390 of 4,188,013 um2, with 7,221 tie cells, trees, repair and hold buffers) | run 009 floorplan, check-clocks |
+| die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings); 52.0% at the floorplan with the post-freeze RTL | floorplan stage of run 010; check-floorplan in CI at commit dfad35b |
 | about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 46,981 synthesized, flattened before mapping (signoff's synth_cells 46,955; size passes) | run 009 |
-| static IR drop within 2% per rail at 1.25 x full-load power | own check fails: VSS 2.108% at full load (worst at the die's centre), VDD 0.658%; partial and idle pass; signoff's ir check passes | check-ir and signoff ir, run 009 |
+| static IR drop within 2% per rail at 1.25 x full-load power | own check fails on run 009: VSS 2.108% at full load (worst at the west end of the middle channel's rows, where the VSS rail ran 87 um to its first strap), VDD 0.658%; with the grid of commit c06c64c rebuilt on run 009's database, VSS 0.545% and VDD 0.656% (partial and idle lower); signoff's ir check passes | check-ir and signoff ir, run 009; check-ir on the trial grid (doc/floorplan.rst, Power grid) |
 | idle standard-cell power <= 15% of full load | 6.8%, every SRAM deselected (5.37 of 78.60 mW of cells) | check-power, run 009 |
 | partial-load power <= 40% of full load | fails: 49.3%, one event bank selected (42.8 of 86.7 mW core); the later RTL's gating is estimated at about 37% from RTL enable rates, not measured | check-power, run 009 |
 | scan shift through every chain | passes: 24 chains, 8,149 flops, 758 shift cycles on the final netlist | check-scan, run 009 |
 | no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 009 |
+| core_clk skew at most 0.40 ns at slow across every register (own target) | 0.236 ns at slow after the tree stage's repairs, placement parasitics (registers 3.902 to 4.138 ns, macros 3.728 to 3.899 ns); run 009's final database: 2.68 ns | tree stage of run 010; check-clocks of run 009 |
 | tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.410 ns below the pad at slow, extracted | check-clocks, run 009 |
 | TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 009 |
 | LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes) | signoff lvs, run 009 |
-| DRC of the final GDS | fails: 4 density windows of Metal2 at the die's centre (M2Fil.h); global densities Metal1 39.5%, Metal2 46.6%, Metal3 51.1%, Metal4 53.1%, Metal5 56.5%; the front-end, back-end and well decks find nothing else but the pads' recommended exit lengths (Pad.fR, 957), which sign-off notes and does not count; the kit's extra rules are left out, as at a release | signoff drc, run 009 |
+| DRC of the final GDS | fails: 4 density windows of Metal2 at the die's centre (M2Fil.h); global densities Metal1 39.5%, Metal2 46.6%, Metal3 51.1%, Metal4 53.1%, Metal5 56.5%; the front-end, back-end and well decks find nothing else but the pads' recommended exit lengths (Pad.fR, 957), which sign-off notes and does not count; the kit's extra rules are left out, as at a release ; with the fill of commit 9c5c50b on run 009's layout, the kit's density deck finds nothing (every Metal2 window at 31.8% or more) | signoff drc, run 009; `make gds-density` on run 009's layout |
 | R x P within 1e-4 over 10^10 updates (model) | 7.12e-5 | `make model` |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
@@ -103,18 +105,18 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure. In this revision (run 009):
+Every sign-off miss stands in `signoff/pending` with its figure from run 009, the last run with sign-off. Since then:
 
-- Setup: -1.821 ns at slow in func and mbist (323 endpoints, TNS -143.8 ns). The worst path, the tracker's fold stage from s1_offset to s2_sum, runs through one sg13g2_o21ai_1 on 279 fF at a slew of 4.1 ns, which the ECO round did not see: it repairs against sign-off's extraction of the routed database (there -1.05 ns after repair), and then reroutes 1,389 nets without extracting them again. A second ECO round on the first round's extraction read the same -1.05 ns after its repair, and sign-off then read -1.842 ns. The round's electrical repair cannot buffer on SPEF parasitics (RSZ-0075), and it has no parasitics for the nets that it changes; both need fixing before the round can close setup (runs/009).
-- Hold: -0.180 ns slow, -0.058 ns fast on 3 to 7 scan-data pins fed from the event banks' read registers, after the round's hold repair had read +0.050 ns.
-- Electrical: slew over 2.507 ns at 207 pins at slow (worst _70680_/A2, 4.40 ns), capacitance at 59 pins (u_tracker.s7_start[28]/Q 377.5 fF against 300 fF), the SRAM data inputs' slew at typical and fast (u_event0 A_DIN[11] 0.536 ns against 0.476 ns), and tdo's pad at 10.25 pF against its tables' 10 pF: the constraints give every output the specification's 10 pF board load, which the specification states for the LLR outputs only, and every tri-state pad of the kit has tables to 10 pF.
-- Clock-pin slew at typical: 318.9 ps against 150 ps at 51 of 8,149 pins (u_event0.a_rdata[0]/CLK). core_clk's insertion spreads from 1.49 to 4.17 ns at slow (check-clocks), since the gated branches are balanced only coarsely.
-- Partial-load power: 49.3% of full load against 40% on run 009's database. The RTL changes after freeze gate the tracker's stage registers and the estimator's groups; from their enable rates in the bench we estimate about 37%, which the next run must measure. Their timing is not known yet: the unsized placed figure of the flow's CI run moved from -3.93 to -4.78 ns, on an MBIST-to-tracker path through weak gates that repair resizes.
-- IR drop (own check): VSS 2.108% at 1.25 times full-load power, at the die's centre (VDD 0.658%). The north and south VSS pads each reach one TopMetal1 strap within 85 um. signoff's ir check, fed over the pads' pin shapes, passes.
-- DRC: 4 Metal2 density windows of 800 um at the die's centre, under 25% (M2Fil.h). The pads' recommended 7 um exit lengths (Pad.fR) are not kept; sign-off notes them and does not count them. The kit's extra rules are left out of sign-off, as a release run of over 10,000 cells leaves them out.
-- The routing check's top_layer limit counts the 63 bond-pad ports on TopMetal2; the requirements route signals on Metal1 to Metal5, which the chip does, so the row in `signoff/pending` says that the locked limit misstates them for a padded chip.
-- signoff's rtl check leaves 140 registers of the estimator's head array unmatched to the RTL (naming of an unpacked array; 162 RTL and 152 netlist registers have no partner); equivalence and the final netlist's gate-level runs pass.
-- runs/signoff.csv holds run 009's figures, written by `signoff run ... --only lock,bench,size,placement,exceptions,slack,power,routing,record --record` on run 009's final database after its whole run, in which the record check was still open against run 007's figures.
-- `make signoff` has run end to end only in two parts, since run 009's first attempt stopped in the ECO round: about 112 minutes from a clean checkout to the routed database's extraction, then 91 minutes from the ECO round to the end of sign-off and the own checks, about 203 minutes in all. Run 009's lock check had no specification limits beside its clone and compared nothing; CI compares them.
-- The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing and fill.
-- The cycle in which a GAIN write reaches the loop is now stated in the interface note (each update uses the gains held in the cycle before it, so the update one cycle after the write is the last on the old gains). The model follows it, and test=idle checks it against the RTL.
+- Setup: run 010's tree stage read -1.29 ns at slow (TNS -80.6 ns) with the balanced tree. The failing families are the tracker's adders (racc, ref_start to pace_target, track_p), whose Kogge-Stone carry trees the delay-driven ABC mapping folds back into ripple chains, the TAP's register address into the register file (behind hold-repair delay cells on the TAP crossing), the estimator's guard search and the tracker's symbol compare. Balancing adds setup pessimism, because 5% derates apply to each branch's own chain below the trunk. Keeping the carry trees' outputs through ABC took the tracker alone from 5.70 to 2.95 ns on racc (no wires, slow, 25% more of its area); that and an RTL change for the TAP crossing are not in the repository yet, the latter because sign-off's crossings entry for it is not settled.
+- Run 010's global routing: electrical repair on global routes was still inserting repeaters after 72 minutes with margin and 15 without, and the removal of rebuffer chains after setup repair crashed in dbNet::destroy. Both are off on global routes now (commits a7befbe and 643f0e3); a global route with these settings has not finished yet.
+- ECO: the rounds are timed on sign-off's extraction of each result (flow/eco_rounds.sh); the measuring step reproduced run 009's routed figures on sign-off's extraction (-1.952 ns setup, -0.549 ns hold), but no round has run with it yet. Electrical repair still cannot buffer on extracted parasitics (RSZ-0075).
+- Hold: -0.180 ns slow, -0.058 ns fast on scan-data pins in run 009; not measured since.
+- Electrical: run 009's misses (207 slew pins, 59 capacitance pins, SRAM data-input slew at typical and fast) are repaired with margin up to the tree now and not measured at sign-off since. tdo now carries the 5 pF board load that the specification's limits give it.
+- Clock-pin slew at typical: 318.9 ps at 51 pins in run 009; check-clocks now holds 150 ps at typical, not yet run on a final database of the balanced tree.
+- Partial-load power: 49.3% of full load in run 009; the post-freeze gating is in run 010's netlist, which has not reached a final database.
+- IR drop: VSS 2.108% in run 009; 0.545% in a trial of the new grid on run 009's database, not yet in a run.
+- DRC: four Metal2 density windows in run 009; none with the new fill on run 009's layout (density deck only; the other decks were not run on it).
+- rtl check: fixed in the RTL (ebebf3d, 5d1fa13) and passing on a synthesized netlist of it; the pending row stays until a final database of that RTL is signed.
+- CI takes about 37 minutes (2,191 s at commit dfad35b, with the bench beside the flow), against a goal of about 20; global placement with the fitted RC and the repair margins is most of it.
+- The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
+- No `make signoff` has run end to end in one piece: run 009 ran in two parts (about 203 minutes), and run 010 stopped in global routing.
