@@ -29,6 +29,16 @@ tree              03:39   87 gates and 76 clones; 1,026 chain stages; core_clk s
                           balancing and 0.236 ns after the repairs, at slow with placement parasitics;
                           -1.29 ns (TNS -80.6 ns), hold +0.04 ns; 247 rebuffer links removed; 964 hold
                           buffers (run 009: 1,919); 2,407,729 um2, 57%
+global route 010  --      stopped at 04:54 by hand: electrical repair with 25% and 20% margin on global
+                          routes still inserting repeaters after 72 minutes
+global route 010b --      stopped at 05:01 by hand: the same repair without margin still running after
+                          15 minutes
+global route 010c 06:37   commit a7befbe (no electrical repair on global routes), then commit 643f0e3 after
+                          the first attempt crashed in remove_buffers (dbNet::destroy) when it removed
+                          rebuffer chains after 40 minutes of setup repair; -3.35 ns before repair (TNS
+                          -1,094.4 ns), -1.96 ns after (TNS -727.8 ns), hold -0.54 ns; 410 buffers, 530
+                          resized; no overflow (Metal2 40.3% used); antennas 387 to 0 in three rounds;
+                          2,420,523 um2, 58%
 ================= ======= ===================================================================================
 
 Clock tree
@@ -51,3 +61,16 @@ Balancing costs setup through the derates. Every branch now has its own chain be
             -1.295   slack (VIOLATED)
 
 The failing path families after the tree, at slow with placement parasitics, are all in the tracker but one: racc to racc (-1.295 ns, 12 endpoints), ref_start to pace_target (-0.934 ns), u_tap.reg_addr to u_regs.reg_hold (-0.783 ns, behind four delay cells that hold repair put on the TAP crossing), track_p to racc and track_p (-0.676 and -0.580 ns), the estimator's guard_sum to its table (-0.564 ns) and symbol to close_count and the window registers (-0.401 ns). Synthesizing the tracker alone with the flow's script showed the cause of the adder families: the delay-driven ABC mapping folds the Kogge-Stone carry trees back into ripple chains, since without wires a chain meets its target at less area (racc to racc 5.70 ns of logic at slow, 2.95 ns with the trees' outputs kept).
+
+Global routing
+--------------
+
+Electrical repair on global routes inserts one repeater at a time and reroutes its nets globally before the next. The first attempt, with the placement stages' margins, was still inside its first repair_design 72 minutes after the stage started (the stack showed RepairDesign::makeRepeater under GlobalRouter::updateDirtyRoutes), and a second attempt with no margin had not left it after 15 minutes. The tree stage repairs with margin on placement parasitics, and the ECO rounds repair on sign-off's extraction, so electrical repair on global routes is now off by default (GRT_ELECTRICAL). The setup repair that followed crashed when the flow removed the rebuffer chains that repair_timing had strung:
+
+::
+
+    5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+    6# rsz::Resizer::removeBuffers(...)
+    7# rsz::remove_buffers_cmd(...)
+
+Setup repair on global routes now leaves those chains in place. Run 010c's global route read -3.35 ns before repair, 2 ns below the tree stage's -1.29 ns; the estimate on global routes is pessimistic here, and with the platform's RC it routes clock nets with signal parasitics (doc/parasitics.rst).
