@@ -533,12 +533,29 @@ module slot_tracker (
   logic [49:0] racc_next;
   logic [49:0] racc_renewed;
   logic [49:0] racc_stepped;
+  logic [33:0] floor_sum;           // Pq + step - PERIOD_MIN, carry-save
+  logic [33:0] floor_carry;
+  logic [33:0] floor_margin;
   logic        period_inside;
   logic        rate_take;
 
   assign phase_sum = {phase[39], phase} + {s7_phase_step[39], s7_phase_step};
   assign period_sum = {2'b00, period} + {{2{s7_period_step[31]}}, s7_period_step};
-  assign period_inside = ~period_sum[33] & ~period_sum[32] & (period_sum[31:0] >= PERIOD_MIN);
+
+  // The lower bound is tested on Pq + step - PERIOD_MIN, formed beside the sum
+  // instead of compared after it, because rate_take selects all of Racc and Pq.
+  csa_tree #(
+    .ROWS  (3),
+    .WIDTH (34)
+  ) u_period_floor (
+    .rows  ({34'd0 - {2'b00, PERIOD_MIN}, {{2{s7_period_step[31]}}, s7_period_step}, {2'b00, period}}),
+    .sum   (floor_sum),
+    .carry (floor_carry)
+  );
+
+  assign floor_margin = floor_sum + floor_carry;
+  assign period_inside = ~period_sum[33] & ~period_sum[32] & ~floor_margin[33];
+
   assign racc_renewed = racc + (renew_apply ? renew_delta : 50'd0);
   assign racc_stepped = racc - s7_racc_step + (renew_apply ? renew_delta : 50'd0);
   assign racc_next = rate_take ? racc_stepped : racc_renewed;
