@@ -34,6 +34,10 @@ synth -top $::env(DESIGN_TOP) -run :fine
 # the delay-driven mapping below sees it.
 synth -top $::env(DESIGN_TOP) -run fine:check -noabc -extra-map $::env(ADDER_MAP)
 opt -purge
+# The delay-driven mapping below still folds the carry tree into a ripple chain, since without wires a
+# chain meets its target at less area: the tree's outputs are kept, so that every adder stays a tree.
+# The tracker alone (no wires, slow) went from 5.70 to 2.95 ns on racc, for 25% more of its area.
+setattr -set keep 1 w:*lcu_kogge_stone.v:27*_Y
 renames -wire
 
 # CELL REPORT BY UNIT
