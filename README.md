@@ -107,7 +107,7 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 Every sign-off miss stands in `signoff/pending` with its figure from run 009, the last run with sign-off. Since then:
 
-- Setup: run 010's tree stage read -1.29 ns at slow (TNS -80.6 ns) with the balanced tree. The failing families are the tracker's adders (racc, ref_start to pace_target, track_p), whose Kogge-Stone carry trees the delay-driven ABC mapping folds back into ripple chains, the TAP's register address into the register file (behind hold-repair delay cells on the TAP crossing), the estimator's guard search and the tracker's symbol compare. Balancing adds setup pessimism, because 5% derates apply to each branch's own chain below the trunk. Keeping the carry trees' outputs through ABC took the tracker alone from 5.70 to 2.95 ns on racc (no wires, slow, 25% more of its area); that and an RTL change for the TAP crossing are not in the repository yet, the latter because sign-off's crossings entry for it is not settled.
+- Setup: run 010's tree stage read -1.29 ns at slow (TNS -80.6 ns) with the balanced tree. The failing families were the tracker's adders (racc, ref_start to pace_target, track_p), whose Kogge-Stone carry trees the delay-driven ABC mapping folded back into ripple chains, the TAP's register address into the register file (behind hold-repair delay cells on the TAP crossing), the estimator's guard search and the tracker's symbol compare. Balancing adds setup pessimism, because the 5% derates apply to each branch's own chain below the trunk. Synthesis now keeps the carry trees' outputs through ABC (commit 5594ea7): run 012 read -0.66 ns (TNS -11.2 ns) after the tree with the fitted RC, against run 011's -1.89 ns without it (runs/011-fitted-rc-and-carry-trees.rst). An RTL change for the TAP crossing (a register ahead of the decode) is not in the repository, because sign-off's crossings entry for it is not settled. Run 012's tree stage left hold at -0.79 ns on the TAP's request synchronizers, which the flow times at the same edge as the shift mode does, now that core_clk's insertion is about 4.4 ns.
 - Run 010's global routing: electrical repair on global routes was still inserting repeaters after 72 minutes with margin and 15 without, and the removal of rebuffer chains after setup repair crashed in dbNet::destroy. Both are off on global routes now (commits a7befbe and 643f0e3); a global route with these settings has not finished yet.
 - ECO: the rounds are timed on sign-off's extraction of each result (flow/eco_rounds.sh); the measuring step reproduced run 009's routed figures on sign-off's extraction (-1.952 ns setup, -0.549 ns hold), but no round has run with it yet. Electrical repair still cannot buffer on extracted parasitics (RSZ-0075).
 - Hold: -0.180 ns slow, -0.058 ns fast on scan-data pins in run 009; not measured since.
