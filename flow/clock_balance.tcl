@@ -168,17 +168,7 @@ proc balance_branches {target} {
   return $changes
 }
 
-set chain_index 0
-set stage_delay {}
-set block [ord::get_db_block]
-estimate_parasitics -placement
-set target [branch_table "before balancing" [core_branches]]
-balance_branches $target
-branch_table "after balancing" [core_branches]
-
-# Legalizing the stacked chain stages moves them and their neighbours, which shifted some branches by up to
-# 0.5 ns in a trial. The tree's cells are therefore fixed once legal, so that later legalizing moves logic
-# around them, and the branches are balanced again against the same target until no stage changes.
+# Every cell of the tree that is placed and not yet fixed: gates, the tree builder's buffers and chain stages.
 proc fix_tree {} {
   set fixed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -193,9 +183,27 @@ proc fix_tree {} {
   }
   return $fixed
 }
+
+set chain_index 0
+set stage_delay {}
+set block [ord::get_db_block]
+
+# The tree builder's cells are legalized and fixed first, so that legalizing the chain stages later moves
+# only the stages and logic: in run 010 the first legalizing also moved leaf buffers, which spread the
+# registers of one branch by up to 0.3 ns.
+detailed_placement
+set fixed [fix_tree]
+estimate_parasitics -placement
+set target [branch_table "before balancing" [core_branches]]
+balance_branches $target
+branch_table "after balancing" [core_branches]
+
+# Legalizing the stacked chain stages moves them and their neighbours, which shifted some branches by up to
+# 1.1 ns in run 010. The stages are therefore fixed once legal as well, and the branches are balanced
+# again against the same target until no stage changes.
 for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_placement
-  set fixed [fix_tree]
+  incr fixed [fix_tree]
   estimate_parasitics -placement
   branch_table "after legalizing, pass $pass" [core_branches]
   if {![balance_branches $target]} break
