@@ -37,4 +37,6 @@ Open after run 012
 
 - Hold after the tree is -0.79 ns at the TAP's MBIST request synchronizer and -0.56 ns at its register request synchronizer. The flow times hold from tck to core_clk at the same edge, as the shift mode does (constraints/flow.sdc), and with core_clk's insertion now about 4.4 ns at every register, the request must arrive later than that; hold repair placed 55 buffers and left these two. The ECO round's hold repair on the routed database, or a designed delay on the two request paths, has to take them.
 - The utilization after the tree is 60%; the floorplan check allows 62% on the final database.
-- Skew after the tree rose to 0.424 ns, because legalizing the chain stages also moved the tree builder's leaf buffers, which spread the registers of one branch by up to 0.3 ns (the estimator's output gate, 4.183 to 4.473 ns). The balancing step now legalizes and fixes the tree builder's cells before it places any chain stage.
+- Skew after the tree rose to 0.424 ns: legalizing the chain stages also moved the tree builder's leaf buffers, and the registers of one branch lay up to 0.3 ns apart (the estimator's output gate, 4.183 to 4.473 ns). The balancing step now legalizes and fixes the tree builder's cells before it places any chain stage (commit 009e763).
+
+Run 012's tree stage ran a second time with that order (the flow of commit 009e763 on run 012's placement): skew 0.855 ns after the first legalizing (2.249 ns before the change) and 0.405 ns at the end of the stage, with the registers between 4.172 and 4.577 ns and the macros between 4.033 and 4.310 ns; setup -0.62 ns (TNS -9.0 ns), hold -0.75 ns at the same two synchronizers. Most of what is left is spread inside single branches, where the tree builder's own subtrees put their registers up to 0.3 ns apart even before any chain stage is placed (0.367 ns after the first balancing); balancing at the leaf nets, not only at the gates, would take that.

@@ -28,6 +28,7 @@ run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overfl
 011   tree                     66da8ab   -1.89      -85.0      +0.04      --       --    2,442,453
 012   detailed placement       5594ea7   -5.06      -4111.0    --         --       --    2,335,427
 012   tree                     5594ea7   -0.66      -11.2      -0.79      --       --    2,513,748
+012   tree, second             009e763   -0.62      -9.0       -0.75      --       --    2,513,806
 ===== ======================== ========= ========== ========== ========== ======== ===== ============
 
 Area is the core's cells and macros as the flow reports them (run 007: as check-clocks reports them). Run 007's rows are sign-off's own timing of the routed databases (extracted, one mode and corner per session), func at slow; its DRC column counts router violations, and its final row's hold is func at slow. Runs 005 and 006 give global-route parasitics and propagated clocks; run 005's netlist belongs to no commit, and run 006's hold is before hold repair on routed parasitics. Run 008's tree row has placement parasitics and propagated clocks, its global-route row global-route parasitics, before the ECO stage's hold repair. Run 009's rows are as run 008's up to global routing, then sign-off's timing of the routed and the final database, whose hold is the worst of every mode and corner. Run 010's rows are as run 009's, on the post-freeze RTL of commit 6dc8c7c, with the balanced tree; its skew is in its record. Runs 011 and 012 estimate with the RC fitted to sign-off's extraction (flow/rc.tcl) and share one record. Each run has a record of its own beside this table, under the same number.
