@@ -264,7 +264,9 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 - Gate clones. A gate that clocks more than 96 sinks gets one clone for each compact group of them, found by halving the group along its longer side until it holds 96 or fewer, and each clone is placed at its group's centre (``flow/clock_gates.tcl``). Clones share the original gate's enable and test enable. On the post-freeze netlist 87 gates get 76 clones. The tree above the gates then carries the distance, and every tree below a gate is two or three buffers deep.
 - Tree. TritonCTS builds the trees with clusters of at most eight sinks (the kit's fanout limit), buffers every 100 um, sg13g2_buf_16 at the root.
 - Branch balancing (``flow/clock_balance.tcl``). The latest branch's insertion at slow, with placement parasitics, is the target. Every other branch is raised to it by a chain of sg13g2_buf_2 in front of its gate's clock input. The few registers on the tree above the gates (reset and link synchronizers) are raised the same way, in front of their leaf buffer. Each branch takes the number of stages that its shortfall needs at the delay its last stages gave, and loses stages when it lies late by more than one.
-- Fixing. Legalizing a thousand stacked chain stages moved branches by up to 1.1 ns, so the branches are balanced once more on the legal placement, and every tree cell is then fixed in place. The repairs that follow legalize logic around the tree instead of stretching it.
+- Fixing. The tree builder's cells are legalized and fixed before the first chain stage is placed. Legalizing a thousand stacked chain stages still moves branches (by up to 1.1 ns in run 010, 0.9 ns in run 012), so the branches are balanced once more on the legal placement, and the stages are fixed in turn. The repairs that follow legalize logic around the tree instead of stretching it.
+
+The tree stage gave 0.236 ns of skew in run 010 and 0.405 ns in run 012 (with the fitted RC and the kept carry trees), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart.
 
 The macros' clock pins are on the same gated branches as their read pipelines and come out 0.1 to 0.3 ns ahead of the registers. We keep that lead, because it goes to the 6.56 ns read path, and the write path into the macros has the slack to give. check-clocks holds it to at most 0.60 ns ahead of the registers' earliest arrival and never after their latest.
 
