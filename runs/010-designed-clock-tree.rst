@@ -74,3 +74,18 @@ Electrical repair on global routes inserts one repeater at a time and reroutes i
     7# rsz::remove_buffers_cmd(...)
 
 Setup repair on global routes now leaves those chains in place. Run 010c's global route read -3.35 ns before repair, 2 ns below the tree stage's -1.29 ns; the estimate on global routes is pessimistic here, and with the platform's RC it routes clock nets with signal parasitics (doc/parasitics.rst).
+
+Detailed routing and the routed database on sign-off's extraction
+------------------------------------------------------------------
+
+Run 010c routed from 06:43 to 07:47 on eight threads: no violation after 16 iterations, 5,743,892 um of wire and 492,430 vias, then two antenna rounds (53 nets, then 4) with a detailed route each, and no antenna violation left.
+
+The ECO stage first times the routed database on sign-off's own extraction (flow/eco_rounds.sh):
+
+::
+
+    ECO 5_2_route on sign-off's extraction: setup WNS -5.6419 ns TNS -2651.5077 ns, hold WNS -0.4165 ns TNS -11.5909 ns
+
+Global routing had read -1.96 ns after its repair. The gap is electrical: with electrical repair off on global routes, nothing repaired the nets that setup repair had changed there, and the extracted database has 312 slew pins over their limit (besides the 27 LLR and tdo pads, which sign-off holds to their tables' range instead) and 111 capacitance pins, with slews of up to 6.4 ns (_70752_/A, _70726_/Y). Run 009, which repaired slew and capacitance on global routes without margin, had 207 slew and 59 capacitance pins at sign-off. Electrical repair must therefore follow setup repair on global routes; to keep its cost, it should run on placement parasitics there, since every repeater on global-route parasitics reroutes its nets first (next run).
+
+The ECO round (repair on sign-off's extraction, reroute, then sign-off's extraction again) was still running when this record was written; its electrical repair cannot insert buffers on extracted parasitics (RSZ-0075), so it can only resize the drivers of those nets.

@@ -24,6 +24,7 @@ run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overfl
 010   detailed placement       59e5422   -3.66      -1650.9    --         --       --    2,243,617
 010   tree                     59e5422   -1.29      -80.6      +0.04      --       --    2,407,729
 010   global route (010c)      643f0e3   -1.96      -727.8     -0.54      0        --    2,420,523
+010   routed (sign-off)        643f0e3   -5.642     -2651.5    -0.417     0        0     --
 011   detailed placement       66da8ab   -5.17      -4110.4    --         --       --    2,268,742
 011   tree                     66da8ab   -1.89      -85.0      +0.04      --       --    2,442,453
 012   detailed placement       5594ea7   -5.06      -4111.0    --         --       --    2,335,427
