@@ -40,9 +40,15 @@ estimate_parasitics -global_routing
 # Setup repair here leaves the rebuffer chains in place: removing them on global routes crashed in
 # dbNet::destroy after 40 minutes of repair (run 010), and the ECO rounds repair on the routed database.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-# Setup repair resizes and buffers without looking at slew: the electrical repair follows it.
+# Setup repair resizes and buffers without looking at slew: the electrical repair follows it. Without it,
+# run 010's routed database had 312 slew pins (up to 6.4 ns) and -5.64 ns on sign-off's extraction. It
+# runs on placement parasitics, with the placement stages' margins, unless GRT_ELECTRICAL asks for
+# global-route parasitics.
 if {$::env(GRT_ELECTRICAL)} {
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+} else {
+  estimate_parasitics -placement
+  repair_electrical
 }
 global_route -start_incremental
 detailed_placement

@@ -116,7 +116,8 @@ export HOLD_MARGIN   := 0.05
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
-# On global routes, where each repeater reroutes its nets before the next: off by default (flow/grt.tcl).
+# On global routes, where each repeater reroutes its nets before the next: off by default, and the
+# electrical repair after setup repair there runs on placement parasitics instead (flow/grt.tcl).
 export GRT_ELECTRICAL  := 0
 export GRT_SLEW_MARGIN := 0
 export GRT_CAP_MARGIN  := 0
