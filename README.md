@@ -4,7 +4,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) is the last run that went from a clean checkout through `make signoff` to the sealed, filled GDS and the whole sign-off run; it ended SIGNOFF OPEN, with every failed check on the pending list. Run 010 (runs/010-designed-clock-tree.rst) took the post-freeze RTL through the designed clock tree: core_clk skew came down from 2.165 ns (TritonCTS alone) to 0.236 ns at slow with placement parasitics, against run 009's 2.68 ns on its final database, at a cost of setup through the derates (-1.29 ns after the tree). Its global routing first ran over an hour in electrical repair and then crashed while removing rebuffer chains, so run 010 has no sign-off figures of its own; the fixes are committed, and the sign-off figures below are still run 009's unless a row names run 010.
+**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) is the last run that went from a clean checkout through `make signoff` to the sealed, filled GDS and the whole sign-off run; it ended SIGNOFF OPEN, with every failed check on the pending list. Run 010 (runs/010-designed-clock-tree.rst) took the post-freeze RTL through the designed clock tree: core_clk skew came down from 2.165 ns (TritonCTS alone) to 0.236 ns at slow with placement parasitics, against run 009's 2.68 ns on its final database, at a cost of setup through the derates (-1.29 ns after the tree). Its global routing first ran over an hour in electrical repair and then crashed while removing rebuffer chains; the third attempt routed clean, but with no electrical repair after setup repair on global routes it read -5.64 ns on sign-off's extraction (312 slew pins up to 6.4 ns), and its ECO round had not ended when this revision was written. The fixes are committed but not yet run, and the sign-off figures below are still run 009's unless a row names a later run.
 
 Since run 009 the grid gained straps at the Metal1 rail ends and wider north and south VSS pad links (own IR check on a trial of run 009's database: VSS 0.545% instead of 2.108%), the fill reaches every Metal2 window (the kit's density deck finds nothing on run 009's layout with the new fill), the rtl check's unmatched registers are traced to the RTL's array naming and fixed, the cycle of a GAIN write is stated and checked, the flow's RC is fitted to sign-off's extraction, and the ECO stage times each round on sign-off's extraction. None of these has been through a full run yet.
 
@@ -15,7 +15,7 @@ A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the r
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
-| setup met at slow after the tree and after routing | fails: signoff func and mbist setup -1.821 ns at slow (323 of 17,502 endpoints, TNS -143.8 ns; u_tracker.s1_offset[8] to s2_sum[14], through one sg13g2_o21ai_1 on 279 fF); shift and jtag met. The flow read -0.76 ns after the tree, -0.94 ns on global routes after repair and -1.05 ns after the ECO round's repair on sign-off's extraction of the routed database | run 009, commit 6149e9a |
+| setup met at slow after the tree and after routing | fails: signoff func and mbist setup -1.821 ns at slow (323 of 17,502 endpoints, TNS -143.8 ns; u_tracker.s1_offset[8] to s2_sum[14], through one sg13g2_o21ai_1 on 279 fF); shift and jtag met. The flow read -0.76 ns after the tree, -0.94 ns on global routes after repair and -1.05 ns after the ECO round's repair on sign-off's extraction of the routed database ; run 010 (balanced tree): -1.29 ns after the tree, -1.96 ns on global routes after repair, -5.642 ns on sign-off's extraction of the routed database (unrepaired slew after setup repair on global routes); run 012 (fitted RC, kept carry trees): -0.62 ns after the tree | run 009, commit 6149e9a; runs 010 and 012 |
 | hold met at slow and fast | fails on 3 to 7 scan-data pins (SCD) fed from event-bank read registers in func, shift and mbist: -0.180 ns slow, -0.106 ns typical, -0.058 ns fast; jtag met | run 009 |
 | LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 009 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 009 |
@@ -108,7 +108,7 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 Every sign-off miss stands in `signoff/pending` with its figure from run 009, the last run with sign-off. Since then:
 
 - Setup: run 010's tree stage read -1.29 ns at slow (TNS -80.6 ns) with the balanced tree. The failing families were the tracker's adders (racc, ref_start to pace_target, track_p), whose Kogge-Stone carry trees the delay-driven ABC mapping folded back into ripple chains, the TAP's register address into the register file (behind hold-repair delay cells on the TAP crossing), the estimator's guard search and the tracker's symbol compare. Balancing adds setup pessimism, because the 5% derates apply to each branch's own chain below the trunk. Synthesis now keeps the carry trees' outputs through ABC (commit 5594ea7): run 012 read -0.66 ns (TNS -11.2 ns) after the tree with the fitted RC, against run 011's -1.89 ns without it (runs/011-fitted-rc-and-carry-trees.rst). An RTL change for the TAP crossing (a register ahead of the decode) is not in the repository, because sign-off's crossings entry for it is not settled. Run 012's tree stage left hold at -0.79 ns on the TAP's request synchronizers, which the flow times at the same edge as the shift mode does, now that core_clk's insertion is about 4.4 ns.
-- Run 010's global routing: electrical repair on global routes was still inserting repeaters after 72 minutes with margin and 15 without, and the removal of rebuffer chains after setup repair crashed in dbNet::destroy. Both are off on global routes now (commits a7befbe and 643f0e3); a global route with these settings has not finished yet.
+- Run 010's global routing: electrical repair on global-route parasitics was still inserting repeaters after 72 minutes with margin and 15 without, and the removal of rebuffer chains after setup repair crashed in dbNet::destroy. Both are off on global routes now (commits a7befbe and 643f0e3). Without the electrical repair the routed database had 312 slew pins over their limit; commit d672c32 repairs them after setup repair on placement parasitics instead, and has not been run through routing yet.
 - ECO: the rounds are timed on sign-off's extraction of each result (flow/eco_rounds.sh); the measuring step reproduced run 009's routed figures on sign-off's extraction (-1.952 ns setup, -0.549 ns hold), but no round has run with it yet. Electrical repair still cannot buffer on extracted parasitics (RSZ-0075).
 - Hold: -0.180 ns slow, -0.058 ns fast on scan-data pins in run 009; not measured since.
 - Electrical: run 009's misses (207 slew pins, 59 capacitance pins, SRAM data-input slew at typical and fast) are repaired with margin up to the tree now and not measured at sign-off since. tdo now carries the 5 pF board load that the specification's limits give it.
@@ -119,4 +119,4 @@ Every sign-off miss stands in `signoff/pending` with its figure from run 009, th
 - rtl check: fixed in the RTL (ebebf3d, 5d1fa13) and passing on a synthesized netlist of it; the pending row stays until a final database of that RTL is signed.
 - CI takes about 37 minutes (2,191 s at commit dfad35b, with the bench beside the flow), against a goal of about 20; global placement with the fitted RC and the repair margins is most of it.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- No `make signoff` has run end to end in one piece: run 009 ran in two parts (about 203 minutes), and run 010 stopped in global routing.
+- No `make signoff` has run end to end in one piece: run 009 ran in two parts (about 203 minutes), and run 010 reached its ECO round after three attempts at global routing.
