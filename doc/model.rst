@@ -12,7 +12,7 @@ The reference model computes every figure of the specification, section Arithmet
 Using the model
 ---------------
 
-A ``Tracker`` holds one running set (``Settings``: M, window length, LLR scale, slot period, origin) and the live controls (``Control``: TRACK, ACQUIRE, FREEZE, FIXED, PACER, KP, KI, TABLE, CYCLE). Photons are fed in order as 40-bit tags with the core cycle in which they enter the fold, at most one per cycle. The model then applies each photon's loop update seven cycles later, so a photon sees the updates of every photon that entered eight or more cycles before it. The update forms its steps from the Pq and R that the photon's fold used and adds them to C, Pq and Racc as they stand in its own cycle, as the specification, section Loop update, requires. A range restart takes its Pq the same way. The grid move enters the fold seven cycles before it lands and takes the Pq of its entry cycle, and a photon given that cycle enters one cycle later, as it would wait in the link FIFO. The renewal of Racc, the acquisition's grid move and the pacer's advances are applied in their own cycles. ``run_until`` and ``drain`` let time pass without photons, and ``write`` and ``apply`` change controls and load a set.
+A ``Tracker`` holds one running set (``Settings``: M, window length, LLR scale, slot period, origin) and the live controls (``Control``: TRACK, ACQUIRE, FREEZE, FIXED, PACER, KP, KI, TABLE, CYCLE). Photons are fed in order as 40-bit tags with the core cycle in which they enter the fold, at most one per cycle. The model then applies each photon's loop update seven cycles later, so a photon sees the updates of every photon that entered eight or more cycles before it. The update forms its steps from the Pq and R that the photon's fold used and adds them to C, Pq and Racc as they stand in its own cycle, as the specification, section Loop update, requires. A range restart takes its Pq the same way. The grid move enters the fold seven cycles before it lands and takes the Pq of its entry cycle, and a photon given that cycle enters one cycle later, as it would wait in the link FIFO. The renewal of Racc, the acquisition's grid move and the pacer's advances are applied in their own cycles. ``run_until`` and ``drain`` let time pass without photons, and ``write`` and ``apply`` change controls and load a set. ``write(cycle=w)`` takes w as the cycle in which the word leaves the link FIFO, and each loop update uses the KP and KI held in the cycle before it, so the update in w + 1 is the last on the old gains (Bulkhead-PPM interface, section Configuration registers); each photon's record keeps the gains that its update used.
 
 Without cycles the tracker runs open loop, with TRACK, ACQUIRE and PACER off, and every photon sees the updates of every earlier one. That matches the RTL exactly when photons enter at least seven cycles apart. Otherwise a photon can fold against an older reference, so the model marks as ``uncertain`` any photon whose symbol, slot or bin would differ against the states left by the six photons before it.
 
