@@ -1,3 +1,6 @@
+# The settings run in a procedure of their own, so that sourcing them leaves no variable behind: check-clocks
+# and the power report source them at the top level, where a loop variable named corner replaced theirs.
+apply {{} {
 # ROUTING LAYERS
 # Resistance in kOhm/um, capacitance in pF/um at the typical corner, fitted to sign-off's extraction of
 # run 009's routed database. Metal1 carries no routing there, so it takes the LEF's sheet resistance and
@@ -38,3 +41,4 @@ foreach {corner scale} $corner_scale {
   set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [expr {[lindex $signal_rc 1] * $scale}] {*}$option
   set_wire_rc -clock -resistance [lindex $clock_rc 0] -capacitance [expr {[lindex $clock_rc 1] * $scale}] {*}$option
 }
+}}
