@@ -89,3 +89,8 @@ The ECO stage first times the routed database on sign-off's own extraction (flow
 Global routing had read -1.96 ns after its repair. The gap is electrical: with electrical repair off on global routes, nothing repaired the nets that setup repair had changed there, and the extracted database has 312 slew pins over their limit (besides the 27 LLR and tdo pads, which sign-off holds to their tables' range instead) and 111 capacitance pins, with slews of up to 6.4 ns (_70752_/A, _70726_/Y). Run 009, which repaired slew and capacitance on global routes without margin, had 207 slew and 59 capacitance pins at sign-off. Electrical repair must therefore follow setup repair on global routes; to keep its cost, it should run on placement parasitics there, since every repeater on global-route parasitics reroutes its nets first (next run).
 
 The ECO round (repair on sign-off's extraction, reroute, then sign-off's extraction again) was still running when this record was written; its electrical repair cannot insert buffers on extracted parasitics (RSZ-0075), so it can only resize the drivers of those nets.
+
+check-clocks on the tree database
+---------------------------------
+
+check-clocks at slow on the tree stage's database, with placement parasitics (no extraction exists for it), reads core_clk skew 0.264 ns (limit 0.40 ns), the macros at most 0.173 ns ahead of the registers, and fails the tag capture branch: 0.685 ns below the tag_clk pad against 0.6 ns (run 009's final database, extracted: 0.410 ns). On a copy with eight buffers in front of u_core.u_regs.u_hold_gate the skew item fails at 0.996 ns. The first attempt at these figures showed that the fitted RC settings, sourced at the check's top level, had replaced its corner variable, so that a slow run was reported and judged as fast and no item was judged; the settings now run in a procedure of their own (commit a0e13f3).
