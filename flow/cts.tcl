@@ -97,7 +97,21 @@ detailed_placement
 estimate_parasitics -placement
 repair_electrical
 repair_setup $::env(CTS_SETUP_MARGIN) {estimate_parasitics -placement}
+
+# BALANCE AFTER REPAIR
+# Repair resizes registers and legalizing moves them, which in run 012 took most branches up to 0.1 ns
+# past the balancing target (latest register 4.577 ns against 4.481 ns) and left the earliest branches
+# behind (skew 0.405 ns). The branches are raised once more to the latest one, and the new stages fixed
+# once legal, before hold is repaired.
+set target [branch_table "after setup repair" [core_branches]]
+balance_branches $target
+detailed_placement
+incr fixed [fix_tree]
+estimate_parasitics -placement
+
+# HOLD
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 15
+mend_hold 0.0 {estimate_parasitics -placement}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -81,6 +81,8 @@ repair_setup 0
 slack_line "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 slack_line "after hold repair"
+mend_hold 0.0
+slack_line "after hold mend"
 
 # Only new and resized cells move: every other cell is locked while the placer legalizes.
 foreach inst [$block getInsts] {

@@ -44,13 +44,15 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_pas
 # run 010's routed database had 312 slew pins (up to 6.4 ns) and -5.64 ns on sign-off's extraction. It
 # runs on placement parasitics, with the placement stages' margins, unless GRT_ELECTRICAL asks for
 # global-route parasitics.
+# The incremental router starts before the repair, so that it routes every net that the repair adds or
+# changes; started after it, the new repeaters' nets would reach detailed routing without guides.
+global_route -start_incremental
 if {$::env(GRT_ELECTRICAL)} {
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 } else {
   estimate_parasitics -placement
   repair_electrical
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 

@@ -77,3 +77,46 @@ proc repair_setup {margin {estimate ""}} {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -skip_buffering
   }
 }
+
+# HOLD MEND
+# repair_timing -hold gives up on some endpoints with RSZ-0064 although their setup slack would take the
+# delay: after run 012's tree the TAP's MBIST request synchronizer kept -0.75 ns of hold at slow with
+# 5.98 ns of setup slack at the same pin (its crossing is bounded by a maximum delay, while shift mode
+# times hold from tck's same edge against core_clk's 4.5 ns insertion). Each endpoint that still misses
+# hold at either corner gets one delay cell on its data pin per pass, beside its register, while the
+# pin's setup slack at every corner keeps HOLD_MEND_SETUP ns for the cell. estimate is the command that
+# renews the parasitics after each pass; empty leaves the new nets without parasitics (the ECO round).
+proc mend_hold {margin {estimate ""}} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold_mend_([0-9]+)$} [$inst getName] -> n]} { set index [expr {max($index, $n + 1)}] }
+  }
+  set added 0
+  for {set pass 1} {$pass <= $::env(HOLD_MEND_PASSES)} {incr pass} {
+    # The endpoints are taken from the paths first: a setup query renews the timing and frees the paths.
+    set ends [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {get_property $path endpoint}]
+    set pins {}
+    foreach pin $ends {
+      # Output ports are the board's; only register and macro pins take a cell.
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      if {[get_property $pin slack_max] < $::env(HOLD_MEND_SETUP)} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell $::env(HOLD_MEND_CELL) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_mend_$index -net_name hold_mend_${index}_net
+      incr index
+      incr added
+    }
+    if {$estimate ne ""} { {*}$estimate }
+    puts "HOLD MEND pass $pass: [llength $pins] pins"
+  }
+  set left [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]]
+  puts "HOLD MEND $added delay cells; $left endpoints still below 0 ns"
+}

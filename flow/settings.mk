@@ -113,6 +113,11 @@ export SETUP_MARGIN  := 0.1
 # 3 ns worse, and repair there is slow. Run 008: -1.90 ns on global routes with it, -4.08 ns without.
 export CTS_SETUP_MARGIN := 1.5
 export HOLD_MARGIN   := 0.05
+# Endpoints that hold repair leaves below 0 ns get delay cells of this kind on their data pin, one a pass,
+# where the pin's setup slack keeps HOLD_MEND_SETUP ns (flow/load.tcl, mend_hold).
+export HOLD_MEND_CELL   := sg13g2_dlygate4sd3_1
+export HOLD_MEND_SETUP  := 1.5
+export HOLD_MEND_PASSES := 6
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
@@ -140,7 +145,7 @@ export CTS_BUFFER_DISTANCE  := 100
 
 # ROUTING
 export MIN_CLOCK_LAYER := Metal3
-export GRT_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL    := sg13g2_antennanp
 # Each antenna round reroutes globally; three left one violation in the trial, which detailed routing repairs.
 export ANTENNA_ROUNDS  := 3
