@@ -36,3 +36,10 @@ set_false_path -hold -to $llr_outputs
 # that the shift mode sees: on run 007's final database the flow then read -0.11 ns at the same
 # endpoint and -0.04 ns at the register request's synchronizer. Setup keeps its crossing bound.
 unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks core_clk]
+# The tag link's crossings into core_clk are the same case: in run 013's sign-off, shift mode missed hold
+# by up to 2.48 ns at slow at 35 synchronizer and FIFO read endpoints (u_core.u_link.link_alive into
+# u_alive_sync.stage1: tag_clk reaches the launching register at about 1.3 ns, core_clk the synchronizer
+# at 4.3 ns), which the flow had cut with mission mode's exception. The flow times that hold again as
+# well. Against the mission-mode periods (10.4167 and 8.68 ns, a common period of 52.08 ns) the
+# tightest hold requirement is again the same-edge one.
+unset_path_exceptions -hold -from [get_clocks tag_clk] -to [get_clocks core_clk]

@@ -237,10 +237,11 @@ pdn              TopMetal1/TopMetal2 ring and grid, Metal5 straps over the macro
 place            timing-driven global placement and electrical repair
 scan             24 chains stitched by location (below)
 detail           electrical repair of the scan nets, detailed placement
-cts              clock trees, the tag capture branch, the SDC read again, setup repair to a 1.5 ns margin
-                 (rebuffer chains removed, a second pass without buffering) and hold repair at both corners
-grt              global route, setup repair on global routes to a 0.1 ns margin, antenna repair, fillers (no
-                 decap cells)
+cts              clock trees, the tag capture branch, the SDC read again, branch balancing, setup repair to
+                 a 1.5 ns margin (rebuffer chains removed, a second pass without buffering), balancing again,
+                 hold repair at both corners and delay cells where it gives up
+grt              global route, setup repair on global routes to a 0.1 ns margin, electrical repair after it on
+                 placement parasitics, antenna repair, fillers (no decap cells)
 route            detailed route, antenna rounds
 eco              rounds (5_3_eco_1 and on, the best of them as 5_3_eco) on sign-off's extraction of the
                  stage before: tie cells split where still shared, electrical, setup and hold repair, only
@@ -265,6 +266,7 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 - Tree. TritonCTS builds the trees with clusters of at most eight sinks (the kit's fanout limit), buffers every 100 um, sg13g2_buf_16 at the root.
 - Branch balancing (``flow/clock_balance.tcl``). The latest branch's insertion at slow, with placement parasitics, is the target. Every other branch is raised to it by a chain of sg13g2_buf_2 in front of its gate's clock input. The few registers on the tree above the gates (reset and link synchronizers) are raised the same way, in front of their leaf buffer. Each branch takes the number of stages that its shortfall needs at the delay its last stages gave, and loses stages when it lies late by more than one.
 - Fixing. The tree builder's cells are legalized and fixed before the first chain stage is placed. Legalizing a thousand stacked chain stages still moves branches (by up to 1.1 ns in run 010, 0.9 ns in run 012), so the branches are balanced once more on the legal placement, and the stages are fixed in turn. The repairs that follow legalize logic around the tree instead of stretching it.
+- Balancing after repair. Setup repair resizes registers and legalizing moves them, which in run 012 took most branches up to 0.1 ns past the target (latest register 4.577 ns against 4.481 ns) and left the earliest branches behind (skew 0.405 ns). The branches are therefore raised once more to the latest one after setup repair, and the new stages legalized and fixed, before hold repair.
 
 The tree stage gave 0.236 ns of skew in run 010 and 0.405 ns in run 012 (with the fitted RC and the kept carry trees), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart.
 
@@ -282,6 +284,6 @@ A trial tree (placed design of commit b30928a, one corner loaded at a time) show
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs.
+Signals and clocks route on Metal2 to Metal5, clocks from Metal3 up. Global routing keeps 50% of Metal2, 40% of Metal3 and 15% of Metal4 and Metal5 free, since a crowded Metal2 slows detailed routing most. With 65% and 50% kept free, run 012's tree database (60% utilization, with the kept carry trees) still overflowed after 17 extra iterations and 20 minutes of global routing; with 50% and 40% it routed without overflow in 2.4 minutes (Metal2 37% used). Antennas are repaired with sg13g2_antennanp after global routing (three rounds, each of which reroutes globally) and again after detailed routing, with the fillers taken out for each round. Hold is not repaired on global routes: there every hold buffer reroutes its nets before the next one, and the SRAM inputs' hold took over an hour that way. It is repaired after the tree and again on the routed database. Where repair_timing gives up on an endpoint (RSZ-0064) that has setup slack to spare, a delay cell (sg13g2_dlygate4sd3_1) goes on its data pin beside the register, one a pass, for as long as the pin keeps 1.5 ns of setup slack (``mend_hold`` in flow/load.tcl). After run 012's tree the TAP's request synchronizers were such endpoints: shift mode times tck into core_clk at the same edge, the core_clk tree is about 3 ns slower than tck's, and repair stopped at -0.75 ns with 5.98 ns of setup slack at the pin. Five delay cells took hold to +0.03 ns on that database, with setup unchanged. The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs.
 
 Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with: the flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). The round's repair has no parasitics for the nets that it changes, so its own figures are optimistic (run 009: -1.05 ns in the round, -1.82 ns at sign-off). Each round's result is therefore extracted by sign-off again and timed before the next round starts (``flow/eco_rounds.sh``), and the rounds stop when one no longer raises the worst setup slack plus the worst hold slack by 10 ps, at most three. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's. Synthesis leaves one tie cell for each constant; the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. The ECO stage still splits any tie cell that drives more than one load (10,822 in run 007, whose floorplan stage did not). Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. Electrical repair, setup repair and hold repair at both corners follow; unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing. The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers: squares on Metal1 1 um from other metal, on Metal2 to Metal5 0.5 um from it (the kit asks 0.42 um), 1 um wide strips in the gaps that squares leave, and Metal2 also inside the pad ring's cells, which hardly use it, clear of the bond pads. The filled layout is the GDS; the kit's density deck runs with ``make gds-density`` and in sign-off's DRC.

@@ -23,16 +23,10 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON GLOBAL ROUTES
-# Here every repeater reroutes its nets globally before the next one. Electrical repair on global routes
-# was still inserting repeaters after 72 minutes with the placement stages' margins and after 15 minutes
-# without them (run 010), so it runs only where GRT_ELECTRICAL is 1; the tree stage repairs with margin
-# on placement parasitics, and the ECO rounds repair on sign-off's extraction.
-if {$::env(GRT_ELECTRICAL)} {
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-}
+# Here every repeater reroutes its nets globally before the next one. Electrical repair on global-route
+# parasitics straight after the tree was still inserting repeaters after 72 minutes with the placement
+# stages' margins and after 15 minutes without them (run 010), so the bulk of it runs on placement
+# parasitics after setup repair, and only what global routes show beyond that is repaired on them.
 
 # Hold is repaired after the tree and again on the routed database. Here every hold buffer reroutes its
 # nets globally before the next one, and the SRAM inputs' hold took over an hour that way.
@@ -40,21 +34,29 @@ estimate_parasitics -global_routing
 # Setup repair here leaves the rebuffer chains in place: removing them on global routes crashed in
 # dbNet::destroy after 40 minutes of repair (run 010), and the ECO rounds repair on the routed database.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
-# Setup repair resizes and buffers without looking at slew: the electrical repair follows it. Without it,
-# run 010's routed database had 312 slew pins (up to 6.4 ns) and -5.64 ns on sign-off's extraction. It
-# runs on placement parasitics, with the placement stages' margins, unless GRT_ELECTRICAL asks for
-# global-route parasitics.
-# The incremental router starts before the repair, so that it routes every net that the repair adds or
-# changes; started after it, the new repeaters' nets would reach detailed routing without guides.
+# Setup repair resizes and buffers without looking at slew: the electrical repair follows it, first on
+# placement parasitics with the placement stages' margins. Without it, run 010's routed database had 312
+# slew pins (up to 6.4 ns) and -5.64 ns on sign-off's extraction. The incremental router starts before
+# the repair, so that it routes every net that the repair adds or changes.
 global_route -start_incremental
-if {$::env(GRT_ELECTRICAL)} {
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-} else {
-  estimate_parasitics -placement
-  repair_electrical
-}
+estimate_parasitics -placement
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# Nets that cross a macro row reach a channel by a detour that placement parasitics do not show: run 013's
+# routed database had about 200 slew pins over the limit (up to 4.2 ns, the tracker's s7_start cones
+# between bands C and D) after the repair above. With GRT_ELECTRICAL, a second repair on global-route
+# parasitics takes them; on run 013's global routes it found 86 slew, 36 fanout and 69 capacitance pins
+# and inserted 231 buffers in 170 nets within about seven minutes on one thread (that trial ended in
+# legalizing, since its database already held fillers, and did not time the result).
+if {$::env(GRT_ELECTRICAL)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+}
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ROUNDS) -ratio_margin 20

@@ -121,11 +121,11 @@ export HOLD_MEND_PASSES := 6
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
-# On global routes, where each repeater reroutes its nets before the next: off by default, and the
-# electrical repair after setup repair there runs on placement parasitics instead (flow/grt.tcl).
-export GRT_ELECTRICAL  := 0
-export GRT_SLEW_MARGIN := 0
-export GRT_CAP_MARGIN  := 0
+# After setup repair on global routes, electrical repair runs on placement parasitics and then, with
+# GRT_ELECTRICAL, once more on global-route parasitics with these margins (flow/grt.tcl).
+export GRT_ELECTRICAL  := 1
+export GRT_SLEW_MARGIN := 10
+export GRT_CAP_MARGIN  := 10
 export REPAIR_PASSES := 10
 
 # CLOCK TREES
