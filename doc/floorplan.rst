@@ -140,7 +140,9 @@ idle       VSS   10.80 (0.900%)  2.90 (0.242%)   907.68, 805.14
 
 The worst figure is now VDD's 0.656% at full load, against the specification's 2% and below the 1.6% that we keep as margin. It lies at the same clock buffer as before, 31 um from its strap. The VSS worst pin at full load is at the east end of the middle channel's rows, 30 um from its strap. With a 30 um reach instead of half a pitch, the script also added a VDD strap at the channel's west end and a VSS strap at its east end, which gave 0.525% (VDD) and 0.508% (VSS) but took 20 um more of the channel.
 
-The trial changes only TopMetal1 and three VDD straps on TopMetal2, which now run 35 um further east to the added strap beside the keep-out, 40 um from their neighbours. TM2.bR holds on the trial's TopMetal2 supply shapes (157 wider than 5 um), no supply shape enters the keep-out, and no supply line on TopMetal1 or TopMetal2 is wider than 28 um. Note that the north and south VSS links lie on TopMetal1, while the solver takes its sources on TopMetal2, so each of those sources sits on the nearest node of the ring's VSS rail, and the link itself (about 0.05 ohm for 28 um over 63 um) is left out. Placement, routing and sign-off have not yet run on this grid, so sign-off's ir check and the GDS checks of it are still to come.
+The trial changes only TopMetal1 and three VDD straps on TopMetal2, which now run 35 um further east to the added strap beside the keep-out, 40 um from their neighbours. TM2.bR holds on the trial's TopMetal2 supply shapes (157 wider than 5 um), no supply shape enters the keep-out, and no supply line on TopMetal1 or TopMetal2 is wider than 28 um. Note that the north and south VSS links lie on TopMetal1, while the solver takes its sources on TopMetal2, so each of those sources sits on the nearest node of the ring's VSS rail, and the link itself (about 0.05 ohm for 28 um over 63 um) is left out. At the time of the trial, placement, routing and sign-off had not yet run on this grid.
+
+Run 013 took this grid through the whole flow. On its final database, with its own instance power (90.7 mW of core at full load), the own check read VDD 3.86 mV (0.322%) and VSS 3.24 mV (0.270%) at 1.25 times full-load power, 0.168% and 0.132% at partial load and 0.080% and 0.065% at idle; the worst VDD pin at full load is a core_clk tree buffer at 1,444.08, 1,352.73 um. Sign-off's ir check, TM2.bR, DRC and LVS passed on it.
 
 IR budget
 ---------
@@ -268,7 +270,7 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 - Fixing. The tree builder's cells are legalized and fixed before the first chain stage is placed. Legalizing a thousand stacked chain stages still moves branches (by up to 1.1 ns in run 010, 0.9 ns in run 012), so the branches are balanced once more on the legal placement, and the stages are fixed in turn. The repairs that follow legalize logic around the tree instead of stretching it.
 - Balancing after repair. Setup repair resizes registers and legalizing moves them, which in run 012 took most branches up to 0.1 ns past the target (latest register 4.577 ns against 4.481 ns) and left the earliest branches behind (skew 0.405 ns). The branches are therefore raised once more to the latest one after setup repair, and the new stages legalized and fixed, before hold repair.
 
-The tree stage gave 0.236 ns of skew in run 010 and 0.405 ns in run 012 (with the fitted RC and the kept carry trees), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart.
+The tree stage gave 0.236 ns of skew in run 010, 0.405 ns in run 012 (with the fitted RC and the kept carry trees) and 0.382 ns in run 013 (with balancing after repair), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart. Run 013 read 0.382 ns at the end of the tree stage and 0.598 ns on the final database with sign-off's extraction: per register the extracted insertion is 0.467 ns shorter than the placement estimate, with 0.092 ns of spread, so a tree balanced on placement parasitics does not keep 0.40 ns once routed. The tree builder also clustered some leaf nets across 400 to 750 um (for example the estimator's output gate clone 1), which gives up to 358 ps of clock-pin slew at typical. Balancing again on the extracted tree in the ECO stage, and leaf clusters held to their diameter, are the next steps; neither is in the flow yet.
 
 The macros' clock pins are on the same gated branches as their read pipelines and come out 0.1 to 0.3 ns ahead of the registers. We keep that lead, because it goes to the 6.56 ns read path, and the write path into the macros has the slack to give. check-clocks holds it to at most 0.60 ns ahead of the registers' earliest arrival and never after their latest.
 

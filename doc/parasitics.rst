@@ -80,3 +80,8 @@ Global routing of the same database did not repeat exactly between runs of OpenR
 An estimate made before any timing query gave clock nets the signal wire RC at placement, as the ratio of resistance to capacitance in its SPEF shows. The placement figures above with rc.tcl come from an estimate made after one, and those with the platform values from one made before. Flow stages that estimate directly after reading the constraints may see the signal values on clock nets. We have not checked that inside the flow.
 
 The fast corner was not compared, because its SPEF is the slow one scaled by 0.88 / 1.12 and rc.tcl scales in the same way. Hold was not compared.
+
+Clock wires on a balanced tree
+------------------------------
+
+On run 013's balanced tree the clock wire values of rc.tcl (2.34 ohm and 0.163 fF per um of Steiner tree) read every core_clk register's insertion 0.467 ns later than sign-off's extraction of the final database, with 0.092 ns of spread per register (-0.72 to -0.12 ns). The tree stage's skew of 0.382 ns became 0.598 ns once routed. A sweep of the clock values on the tree database took the mean to -0.14 ns at 0.9 ohm and 0.163 fF per um, but left 0.073 ns of spread at best (runs/013-first-full-run-post-freeze.rst, Clock tree on the final database). The clock values are unchanged in rc.tcl, since a fit that leaves that spread does not hold the skew target: the branches are to be balanced again on the extracted tree.

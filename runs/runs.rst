@@ -30,6 +30,12 @@ run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overfl
 012   detailed placement       5594ea7   -5.06      -4111.0    --         --       --    2,335,427
 012   tree                     5594ea7   -0.66      -11.2      -0.79      --       --    2,513,748
 012   tree, second             009e763   -0.62      -9.0       -0.75      --       --    2,513,806
+013   detailed placement       c5a99bc   -5.06      -4111.0    --         --       --    2,335,427
+013   tree                     c5a99bc   -0.63      -8.99      -0.00      --       --    2,515,107
+013   global route             c5a99bc   -0.99      -9.1       -0.19      0        --    2,521,737
+013   routed (sign-off)        c5a99bc   -1.745     -23.57     -0.198     0        0     --
+013   ECO round 1 (sign-off)   c5a99bc   -0.677     -3.72      -0.044     0        0     --
+013   final (sign-off)         c5a99bc   -0.677     -3.72      -2.483     0        0     2,532,752
 ===== ======================== ========= ========== ========== ========== ======== ===== ============
 
-Area is the core's cells and macros as the flow reports them (run 007: as check-clocks reports them). Run 007's rows are sign-off's own timing of the routed databases (extracted, one mode and corner per session), func at slow; its DRC column counts router violations, and its final row's hold is func at slow. Runs 005 and 006 give global-route parasitics and propagated clocks; run 005's netlist belongs to no commit, and run 006's hold is before hold repair on routed parasitics. Run 008's tree row has placement parasitics and propagated clocks, its global-route row global-route parasitics, before the ECO stage's hold repair. Run 009's rows are as run 008's up to global routing, then sign-off's timing of the routed and the final database, whose hold is the worst of every mode and corner. Run 010's rows are as run 009's, on the post-freeze RTL of commit 6dc8c7c, with the balanced tree; its skew is in its record. Runs 011 and 012 estimate with the RC fitted to sign-off's extraction (flow/rc.tcl) and share one record. Each run has a record of its own beside this table, under the same number.
+Area is the core's cells and macros as the flow reports them (run 007: as check-clocks reports them). Run 007's rows are sign-off's own timing of the routed databases (extracted, one mode and corner per session), func at slow; its DRC column counts router violations, and its final row's hold is func at slow. Runs 005 and 006 give global-route parasitics and propagated clocks; run 005's netlist belongs to no commit, and run 006's hold is before hold repair on routed parasitics. Run 008's tree row has placement parasitics and propagated clocks, its global-route row global-route parasitics, before the ECO stage's hold repair. Run 009's rows are as run 008's up to global routing, then sign-off's timing of the routed and the final database, whose hold is the worst of every mode and corner. Run 010's rows are as run 009's, on the post-freeze RTL of commit 6dc8c7c, with the balanced tree; its skew is in its record. Runs 011 and 012 estimate with the RC fitted to sign-off's extraction (flow/rc.tcl) and share one record. Run 013's rows are as run 009's; its routed and ECO rows are timed by the flow on sign-off's extraction (flow SDC), and its final row's hold is the worst of every mode and corner in sign-off (shift mode, which the flow's SDC did not time from tag_clk into core_clk). Each run has a record of its own beside this table, under the same number.

@@ -4,39 +4,44 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** Run 009 (runs/009-make-signoff.rst) is the last run that went from a clean checkout through `make signoff` to the sealed, filled GDS and the whole sign-off run; it ended SIGNOFF OPEN, with every failed check on the pending list. Run 010 (runs/010-designed-clock-tree.rst) took the post-freeze RTL through the designed clock tree: core_clk skew came down from 2.165 ns (TritonCTS alone) to 0.236 ns at slow with placement parasitics, against run 009's 2.68 ns on its final database, at a cost of setup through the derates (-1.29 ns after the tree). Its global routing first ran over an hour in electrical repair and then crashed while removing rebuffer chains; the third attempt routed clean, but with no electrical repair after setup repair on global routes it read -5.64 ns on sign-off's extraction (312 slew pins up to 6.4 ns), and its ECO round had not ended when this revision was written. The fixes are committed but not yet run, and the sign-off figures below are still run 009's unless a row names a later run.
+**The design is not signed off.** Run 013 (runs/013-first-full-run-post-freeze.rst) took the post-freeze RTL from a clean clone of commit c5a99bc through `make signoff` to the sealed, filled GDS and the whole sign-off run, which ended SIGNOFF OPEN. The run was stopped once by hand, two minutes into the tree stage, and started again with `ECO_ROUNDS=1`; every stage from the tree on ran in one piece. The flow took about four hours from synthesis to the GDS at 14 threads, and sign-off about 40 minutes beside the own checks.
 
-Since run 009 the grid gained straps at the Metal1 rail ends and wider north and south VSS pad links (own IR check on a trial of run 009's database: VSS 0.545% instead of 2.108%), the fill reaches every Metal2 window (the kit's density deck finds nothing on run 009's layout with the new fill), the rtl check's unmatched registers are traced to the RTL's array naming and fixed, the cycle of a GAIN write is stated and checked, the flow's RC is fitted to sign-off's extraction, and the ECO stage times each round on sign-off's extraction. None of these has been through a full run yet.
+What run 013 closed, against run 009 (the last run before it with sign-off): DRC passes, density included, with the new fill; the rtl check passes on the final netlist of the fixed RTL; sign-off's ir check passes and the grid's own figures are given below; setup at slow came from -1.821 ns (323 endpoints) to -0.677 ns (18 endpoints); slew pins over the limit from 207 to 7 and capacitance pins from 59 to 2; the ECO round's own figure (-0.704 ns) came within 27 ps of sign-off's extraction (-0.677 ns). What stays open, each with its figure and cause in `signoff/pending`: setup in the tracker's s2 adder; hold in shift mode at the tag link's synchronizers (-2.48 ns, cut in the flow's SDC until commit cf991e7) and at one SRAM data input (-0.04 ns); clock-pin slew at typical on leaf nets that the tree builder clustered across 400 to 750 um; fanout 16 at seven clone roots; one antenna net; core_clk skew on the extracted tree (0.598 ns, 0.382 ns at the tree stage); and partial-load power at 40.5%, where the ungated chain stages of the balanced tree are most of the clock network's power.
+
+Commit cf991e7, after run 013, repairs electrical items on global-route parasitics as well (the routed database's slew pins sat on nets across macro row 4, which placement parasitics take straight over the macro) and times tag_clk-to-core_clk hold in the flow; neither has been through a run.
 
 ## Targets against measured results
 
-A row's run names its record under runs/. Run 009 ran at commit 01e4bff to the routed database and at commit 6149e9a from the ECO round on, both with the RTL of commit 5873bd4. Run 010 ran commit 59e5422's flow on the RTL of commit 6dc8c7c through the tree stage.
+A row's run names its record under runs/. Run 013 ran commit c5a99bc (the post-freeze RTL) from a clean clone through `make signoff`; run 009 ran commit 01e4bff to the routed database and 6149e9a from the ECO round on, with the RTL of commit 5873bd4.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | -0.28 ns after repair at global placement (8 endpoints), in a session of its own on the frozen RTL; the flow's own placed figure is -9.13 ns because timing-driven placement keeps no sizing (run 005) | commit 5873bd4 |
-| setup met at slow after the tree and after routing | fails: signoff func and mbist setup -1.821 ns at slow (323 of 17,502 endpoints, TNS -143.8 ns; u_tracker.s1_offset[8] to s2_sum[14], through one sg13g2_o21ai_1 on 279 fF); shift and jtag met. The flow read -0.76 ns after the tree, -0.94 ns on global routes after repair and -1.05 ns after the ECO round's repair on sign-off's extraction of the routed database ; run 010 (balanced tree): -1.29 ns after the tree, -1.96 ns on global routes after repair, -5.642 ns on sign-off's extraction of the routed database (unrepaired slew after setup repair on global routes); run 012 (fitted RC, kept carry trees): -0.62 ns after the tree | run 009, commit 6149e9a; runs 010 and 012 |
-| hold met at slow and fast | fails on 3 to 7 scan-data pins (SCD) fed from event-bank read registers in func, shift and mbist: -0.180 ns slow, -0.106 ns typical, -0.058 ns fast; jtag met | run 009 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 009 |
-| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 009 |
-| every bench run passes on the RTL | 12 of 12 (17 of 17 items) | signoff bench, run 009 |
-| coverage of lines and branches >= 90% | passes (3 of 3 items); with the later RTL and bench, 97.5% of lines and 95.4% of branches | signoff coverage, run 009; `make bench` at commit c1e96da |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30, one more proved equivalent), control 80% (16 of 20); the survivors of run 007 | signoff mutants, run 009 |
-| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24: every run on the synthesized and the final netlist, test=mbist included; with the bench's checks of the BIST_EN hand-over at every macro and a stuck read bit (commit 7113e37), again 24 of 24 on run 009's final netlist | signoff gatesim, run 009; `--only gatesim` at commit 7113e37 |
-| at least 90% of flops behind clock gates | 98.3% (8,014 of 8,149 behind 75 gates); the same share with the later RTL's gates | check-gating, run 009 |
-| starting utilization 52% | 52.0% at the floorplan (core 1,871.52 x 2,237.76 um, die 2,652 x 3,020 um); 57.5% on the final database (2,406,390 of 4,188,013 um2, with 7,221 tie cells, trees, repair and hold buffers) | run 009 floorplan, check-clocks |
-| die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings); 52.0% at the floorplan with the post-freeze RTL | floorplan stage of run 010; check-floorplan in CI at commit dfad35b |
-| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 46,981 synthesized, flattened before mapping (signoff's synth_cells 46,955; size passes) | run 009 |
-| static IR drop within 2% per rail at 1.25 x full-load power | own check fails on run 009: VSS 2.108% at full load (worst at the west end of the middle channel's rows, where the VSS rail ran 87 um to its first strap), VDD 0.658%; with the grid of commit c06c64c rebuilt on run 009's database, VSS 0.545% and VDD 0.656% (partial and idle lower); signoff's ir check passes | check-ir and signoff ir, run 009; check-ir on the trial grid (doc/floorplan.rst, Power grid) |
-| idle standard-cell power <= 15% of full load | 6.8%, every SRAM deselected (5.37 of 78.60 mW of cells) | check-power, run 009 |
-| partial-load power <= 40% of full load | fails: 49.3%, one event bank selected (42.8 of 86.7 mW core); the later RTL's gating is estimated at about 37% from RTL enable rates, not measured | check-power, run 009 |
-| scan shift through every chain | passes: 24 chains, 8,149 flops, 758 shift cycles on the final netlist | check-scan, run 009 |
-| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 009 |
-| core_clk skew at most 0.40 ns at slow across every register (own target) | 0.236 ns at slow after the tree stage's repairs, placement parasitics (registers 3.902 to 4.138 ns, macros 3.728 to 3.899 ns); run 009's final database: 2.68 ns | tree stage of run 010; check-clocks of run 009 |
-| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.410 ns below the pad at slow, extracted | check-clocks, run 009 |
-| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 009 |
-| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes) | signoff lvs, run 009 |
-| DRC of the final GDS | fails: 4 density windows of Metal2 at the die's centre (M2Fil.h); global densities Metal1 39.5%, Metal2 46.6%, Metal3 51.1%, Metal4 53.1%, Metal5 56.5%; the front-end, back-end and well decks find nothing else but the pads' recommended exit lengths (Pad.fR, 957), which sign-off notes and does not count; the kit's extra rules are left out, as at a release ; with the fill of commit 9c5c50b on run 009's layout, the kit's density deck finds nothing (every Metal2 window at 31.8% or more) | signoff drc, run 009; `make gds-density` on run 009's layout |
+| core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | fails as the flow measures it: -5.06 ns unsized after placement (TNS -4,111.0 ns), since placement repairs only slew and capacitance and leaves setup to the tree stage; -0.63 ns after the tree stage's repair; -0.28 ns after repair at global placement in a session of its own on the frozen RTL (run 005) | run 013; commit 5873bd4 |
+| setup met at slow after the tree and after routing | fails: sign-off func and mbist setup -0.677 ns at slow (18 of 17,523 endpoints, TNS -3.72 ns; u_core.u_tracker.s1_reciprocal[13] to s2_sum[27]); shift and jtag met. The flow read -0.63 ns after the tree, -0.99 ns on global routes after repair, -1.745 ns on sign-off's extraction of the routed database, -0.704 ns after the ECO round's repair (-0.677 ns on sign-off's extraction of the result) | run 013 |
+| hold met at slow and fast | fails: func and mbist -0.026 ns slow, -0.036 ns typical, -0.044 ns fast at one or two SRAM data inputs (u_core.u_event2.u_macro/A_DIN[13]); shift -2.483 ns slow, -1.073 ns fast at 35 tag_clk-to-core_clk synchronizer endpoints (u_core.u_link.link_alive to u_alive_sync.stage1), untimed in the flow until commit cf991e7; jtag met | run 013 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 013 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 013 |
+| every bench run passes on the RTL | 17 of 17 items | signoff bench, run 013 |
+| coverage of lines and branches >= 90% | 97.5% of lines, 95.4% of branches (3 of 3 items) | signoff coverage, run 013 |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (all), 85.0% (control); the survivors are listed in sign-off's log | signoff mutants, run 013 |
+| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 013 |
+| at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 013 |
+| starting utilization 52% | 53.9% at the floorplan with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); 60.4% on the final database (2,528,833 of 4,188,013 um2) | run 013 floorplan, check-clocks |
+| die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings) | run 013, check-floorplan-final |
+| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 56,741 synthesized with the kept carry trees (size passes, 2 of 2 items) | run 013 |
+| static IR drop within 2% per rail at 1.25 x full-load power | passes: VDD 0.322%, VSS 0.270% at full load; partial 0.168% and 0.132%; idle 0.080% and 0.065%; sign-off's ir check passes | check-ir and signoff ir, run 013 |
+| idle standard-cell power <= 15% of full load | 14.1%, every SRAM deselected (11.69 mW of cells, 9.99 mW of it the clock network) | check-power, run 013 |
+| partial-load power <= 40% of full load | fails: 40.5%, one event bank selected (36.74 of 90.70 mW core; clock network 23.27 mW); sign-off's power check passes | check-power, run 013 |
+| scan shift through every chain | passes: 24 chains, 8,124 flops, 756 shift cycles on the final netlist | check-scan, run 013 |
+| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 013 |
+| core_clk skew at most 0.40 ns at slow across every register (own target) | fails: 0.598 ns on the final database with sign-off's extraction (3.668 to 4.266 ns); 0.382 ns at the end of the tree stage with placement parasitics | check-clocks, run 013 |
+| clock-pin slew at most 150 ps at typical | fails in sign-off: 358 ps at 195 of 8,124 pins (leaf nets of 400 to 750 um) | signoff clocks, run 013 |
+| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.386 ns below the pad at slow, extracted | check-clocks, run 013 |
+| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 013 |
+| signal and clock wires on Metal1 to Metal5 | passes: no routed segment above Metal5 in the final database (the check rejects a planted TopMetal1 wire) | check-floorplan-final, run 013 |
+| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes) | signoff lvs, run 013 |
+| DRC of the final GDS | passes: the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are left out, as sign-off does at this size | signoff drc, run 013 |
+| antenna rule on every net | fails: 1 net (net36102 on Metal4, ratio 228.26 against 200) | signoff antenna, run 013 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.12e-5 | `make model` |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` |
 
@@ -105,18 +110,15 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure from run 009, the last run with sign-off. Since then:
+Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 013. Each is listed here with its cause as far as it is known and the next step.
 
-- Setup: run 010's tree stage read -1.29 ns at slow (TNS -80.6 ns) with the balanced tree. The failing families were the tracker's adders (racc, ref_start to pace_target, track_p), whose Kogge-Stone carry trees the delay-driven ABC mapping folded back into ripple chains, the TAP's register address into the register file (behind hold-repair delay cells on the TAP crossing), the estimator's guard search and the tracker's symbol compare. Balancing adds setup pessimism, because the 5% derates apply to each branch's own chain below the trunk. Synthesis now keeps the carry trees' outputs through ABC (commit 5594ea7): run 012 read -0.66 ns (TNS -11.2 ns) after the tree with the fitted RC, against run 011's -1.89 ns without it (runs/011-fitted-rc-and-carry-trees.rst). An RTL change for the TAP crossing (a register ahead of the decode) is not in the repository, because sign-off's crossings entry for it is not settled. Run 012's tree stage left hold at -0.79 ns on the TAP's request synchronizers, which the flow times at the same edge as the shift mode does, now that core_clk's insertion is about 4.4 ns.
-- Run 010's global routing: electrical repair on global-route parasitics was still inserting repeaters after 72 minutes with margin and 15 without, and the removal of rebuffer chains after setup repair crashed in dbNet::destroy. Both are off on global routes now (commits a7befbe and 643f0e3). Without the electrical repair the routed database had 312 slew pins over their limit; commit d672c32 repairs them after setup repair on placement parasitics instead, and has not been run through routing yet.
-- ECO: the rounds are timed on sign-off's extraction of each result (flow/eco_rounds.sh); the measuring step reproduced run 009's routed figures on sign-off's extraction (-1.952 ns setup, -0.549 ns hold), but no round has run with it yet. Electrical repair still cannot buffer on extracted parasitics (RSZ-0075).
-- Hold: -0.180 ns slow, -0.058 ns fast on scan-data pins in run 009; not measured since.
-- Electrical: run 009's misses (207 slew pins, 59 capacitance pins, SRAM data-input slew at typical and fast) are repaired with margin up to the tree now and not measured at sign-off since. tdo now carries the 5 pF board load that the specification's limits give it.
-- Clock-pin slew at typical: 318.9 ps at 51 pins in run 009; check-clocks now holds 150 ps at typical, not yet run on a final database of the balanced tree.
-- Partial-load power: 49.3% of full load in run 009; the post-freeze gating is in run 010's netlist, which has not reached a final database.
-- IR drop: VSS 2.108% in run 009; 0.545% in a trial of the new grid on run 009's database, not yet in a run.
-- DRC: four Metal2 density windows in run 009; none with the new fill on run 009's layout (density deck only; the other decks were not run on it).
-- rtl check: fixed in the RTL (ebebf3d, 5d1fa13) and passing on a synthesized netlist of it; the pending row stays until a final database of that RTL is signed.
+- Setup (-0.677 ns, 18 endpoints): the tracker's s2 adder and s7_start cones, whose cells the placer put on both sides of macro row 4, so that their nets reach each other only through a channel. Placement parasitics take those nets straight over the macro, so the tree stage's repair did not see them (-0.63 ns there, -5.99 ns on global routes before repair). A second ECO round with the SDC of commit cf991e7 on run 013's database read -0.184 ns setup before its reroute (runs/013-first-full-run-post-freeze.rst); the cause itself, the placement of those cones, is not yet treated (a region for the tracker in band B, or soft blockages at the row's ends).
+- Hold in shift mode (-2.48 ns at the tag link's synchronizers): the flow's SDC cut tag_clk-to-core_clk hold with mission mode's exception, while shift mode times it at the same edge against core_clk's 4.3 ns insertion. Commit cf991e7 times it in the flow; the second ECO round's hold repair then met it (+0.05 ns before reroute). Func hold at one SRAM data input (-0.04 ns) is left by the ECO round's hold repair.
+- Electrical: 7 slew and 2 capacitance pins, the remains of about 200 slew pins on nets across macro row 4 after the ECO round's resizing (it cannot buffer on extracted parasitics, RSZ-0075); commit cf991e7 repairs them on global-route parasitics. Seven clone roots of the tree drive 16 leaf buffers against the fanout limit of 8: not yet traced.
+- Clock-pin slew at typical (358 ps at 195 pins): leaf nets whose registers lie 400 to 750 um from their sg13g2_buf_16, as the tree builder clustered them (the registers did not move after placement). Not yet treated.
+- core_clk skew on the extracted tree (0.598 ns): the tree stage balances on placement parasitics, whose clock insertion is 0.467 ns longer than the extracted one per register, with 0.092 ns of spread. A fitted clock RC takes the offset but not the spread (runs/013-first-full-run-post-freeze.rst), so the branches need balancing again on sign-off's extraction in the ECO stage.
+- Partial-load power (40.5%): the clock network is 23.27 of 36.06 mW of cells at partial load and 9.99 of 11.69 mW at idle; the 1,579 chain stages that balance the branches run in front of the gates, ungated. Fewer and slower stages (a delay cell for the bulk of each chain) would cut it.
+- Antenna: one net at a ratio of 228 against 200 after the ECO round's routing, which the flow's own check did not report.
 - CI takes about 37 minutes (2,191 s at commit dfad35b, with the bench beside the flow), against a goal of about 20; global placement with the fitted RC and the repair margins is most of it.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- No `make signoff` has run end to end in one piece: run 009 ran in two parts (about 203 minutes), and run 010 reached its ECO round after three attempts at global routing.
+- `make signoff` has not yet run from a clean checkout in one uninterrupted piece: run 013 was stopped once, two minutes into the tree stage, to set ECO_ROUNDS=1.
