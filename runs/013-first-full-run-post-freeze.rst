@@ -68,7 +68,7 @@ A fitted clock RC takes the mean error away but leaves about 0.07 ns of spread p
 Sign-off
 --------
 
-``signoff run`` ended SIGNOFF OPEN after about 40 minutes (DRC 2,367 s, LVS after it), with the own checks beside it:
+``signoff run`` ended SIGNOFF FAIL after about 50 minutes (DRC ended 2,367 s and LVS 2,973 s into it), with the own checks beside it:
 
 ================ ======== ==============================================================================================
 check            result   figure
@@ -100,7 +100,7 @@ check-tm2        pass     256 TopMetal2 shapes wider than 5 um
 check-gating     pass     98.3%
 ================ ======== ==============================================================================================
 
-LVS passed (25 of 25 items, 2,973 s into the run; macros, pads and fillers as black boxes). The record check failed, since runs/signoff.csv held run 009's figures (setup -1.821 ns, 46,955 cells); sign-off's verdict was SIGNOFF FAIL (failed: rtl, antenna, drc, record; open: slack, clocks, electrical). make signoff reported 240 minutes from its restart at 10:08, and failed: check-clocks, check-power, signoff.
+LVS passed (25 of 25 items, 2,973 s into the run; macros, pads and fillers as black boxes). The record check failed, since runs/signoff.csv held run 009's figures (setup -1.821 ns, 46,955 cells); sign-off's verdict was SIGNOFF FAIL (failed: rtl, antenna, drc, record; open: slack, clocks, electrical). make signoff reported 240 minutes from its restart at 10:08, and failed: check-clocks, check-power, signoff. runs/signoff.csv now holds run 013's 18 figures, written afterwards by ``signoff run signoff/bulkhead.toml --only bench,size,placement,routing,power,slack,exceptions,constrained --record`` on the same final database (the same setup, hold and power figures as the full run: -0.677 ns, -2.483 ns, 116.6 mW).
 
 Against run 009's sign-off: setup -1.821 to -0.677 ns (323 to 18 endpoints), slew pins 207 to 7, capacitance pins 59 to 2, clock-pin slew pins at typical 51 to 195 (318.9 to 358 ps), DRC density windows 4 to 0, VSS drop 2.108% to 0.270%, partial-load power 49.3% to 40.5%, idle 6.8% to 14.1% (the balanced tree's ungated chain stages).
 
@@ -111,4 +111,16 @@ The unit picture (runs/units.png) shows the cause of the setup and slew misses: 
 Second ECO round, outside the run
 ---------------------------------
 
-ECO2_PLACEHOLDER
+To judge commit cf991e7's SDC, one more ECO round ran by hand on run 013's round-1 database (5_3_eco_1) in a clone of commit cf991e7, with flow/eco.tcl at 8 threads, sign-off's extraction of 5_3_eco_1 as its parasitics, and sign-off's extraction of its result to time it, as flow/eco_rounds.sh does. It is not a flow run: the database before it comes from commit c5a99bc's flow.
+
+============================== ============ ============ ============ ============
+step (flow SDC of cf991e7)     setup WNS    setup TNS    hold WNS     hold TNS
+============================== ============ ============ ============ ============
+5_3_eco_1, extracted           -0.677       -3.721       -2.483       -56.673
+after electrical repair        -0.677       -4.299       -2.483       -56.673
+after setup repair             -0.184       -0.184       -2.483       -56.673
+after hold repair              -0.184       -0.184       +0.050       0.000
+5_3_eco_2, extracted           -0.548       -9.611       +0.013       0.000
+============================== ============ ============ ============ ============
+
+The flow's SDC now sees the shift-mode hold that sign-off found (-2.483 ns at the same endpoint), and hold repair met it with no cell left for the mend. The round rerouted 460 nets around 480 new, resized or moved cells, with two antenna rounds. Its own setup figure (-0.184 ns) was 364 ps better than sign-off's extraction of its result (-0.548 ns), against 27 ps in round 1: the round times its new nets without parasitics, and this round's new cells were mostly delay cells on the tag link's crossings, whose long nets it did not see. TNS rose from -3.72 to -9.61 ns. A third round on 5_3_eco_2 was not run.

@@ -4,7 +4,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Routed chip](runs/routed.png)
 
-**The design is not signed off.** Run 013 (runs/013-first-full-run-post-freeze.rst) took the post-freeze RTL from a clean clone of commit c5a99bc through `make signoff` to the sealed, filled GDS and the whole sign-off run, which ended SIGNOFF OPEN. The run was stopped once by hand, two minutes into the tree stage, and started again with `ECO_ROUNDS=1`; every stage from the tree on ran in one piece. The flow took about four hours from synthesis to the GDS at 14 threads, and sign-off about 40 minutes beside the own checks.
+**The design is not signed off.** Run 013 (runs/013-first-full-run-post-freeze.rst) took the post-freeze RTL from a clean clone of commit c5a99bc through `make signoff` to the sealed, filled GDS and the whole sign-off run, which ended SIGNOFF FAIL (failed: rtl and drc only on stale pending rows, antenna, record; open: slack, clocks, electrical). The run was stopped once by hand, two minutes into the tree stage, and started again with `ECO_ROUNDS=1`; every stage from the tree on ran in one piece. The flow took about four hours from synthesis to the GDS at 14 threads, and sign-off about 50 minutes beside the own checks.
 
 What run 013 closed, against run 009 (the last run before it with sign-off): DRC passes, density included, with the new fill; the rtl check passes on the final netlist of the fixed RTL; sign-off's ir check passes and the grid's own figures are given below; setup at slow came from -1.821 ns (323 endpoints) to -0.677 ns (18 endpoints); slew pins over the limit from 207 to 7 and capacitance pins from 59 to 2; the ECO round's own figure (-0.704 ns) came within 27 ps of sign-off's extraction (-0.677 ns). What stays open, each with its figure and cause in `signoff/pending`: setup in the tracker's s2 adder; hold in shift mode at the tag link's synchronizers (-2.48 ns, cut in the flow's SDC until commit cf991e7) and at one SRAM data input (-0.04 ns); clock-pin slew at typical on leaf nets that the tree builder clustered across 400 to 750 um; fanout 16 at seven clone roots; one antenna net; core_clk skew on the extracted tree (0.598 ns, 0.382 ns at the tree stage); and partial-load power at 40.5%, where the ungated chain stages of the balanced tree are most of the clock network's power.
 
@@ -112,12 +112,13 @@ The SDC sets no slew limit on clock paths, so the clock-slew measurement at ever
 
 Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 013. Each is listed here with its cause as far as it is known and the next step.
 
-- Setup (-0.677 ns, 18 endpoints): the tracker's s2 adder and s7_start cones, whose cells the placer put on both sides of macro row 4, so that their nets reach each other only through a channel. Placement parasitics take those nets straight over the macro, so the tree stage's repair did not see them (-0.63 ns there, -5.99 ns on global routes before repair). A second ECO round with the SDC of commit cf991e7 on run 013's database read -0.184 ns setup before its reroute (runs/013-first-full-run-post-freeze.rst); the cause itself, the placement of those cones, is not yet treated (a region for the tracker in band B, or soft blockages at the row's ends).
-- Hold in shift mode (-2.48 ns at the tag link's synchronizers): the flow's SDC cut tag_clk-to-core_clk hold with mission mode's exception, while shift mode times it at the same edge against core_clk's 4.3 ns insertion. Commit cf991e7 times it in the flow; the second ECO round's hold repair then met it (+0.05 ns before reroute). Func hold at one SRAM data input (-0.04 ns) is left by the ECO round's hold repair.
+- Setup (-0.677 ns, 18 endpoints): the tracker's s2 adder and s7_start cones, whose cells the placer put on both sides of macro row 4, so that their nets reach each other only through a channel. Placement parasitics take those nets straight over the macro, so the tree stage's repair did not see them (-0.63 ns there, -5.99 ns on global routes before repair). A second ECO round by hand with the SDC of commit cf991e7 on run 013's database read -0.548 ns setup and +0.013 ns hold on sign-off's extraction of its result, timed with the flow's SDC (runs/013-first-full-run-post-freeze.rst); the cause itself, the placement of those cones, is not yet treated (a region for the tracker in band B, or soft blockages at the row's ends).
+- Hold in shift mode (-2.48 ns at the tag link's synchronizers): the flow's SDC cut tag_clk-to-core_clk hold with mission mode's exception, while shift mode times it at the same edge against core_clk's 4.3 ns insertion. Commit cf991e7 times it in the flow; the second ECO round's hold repair then met it (+0.013 ns on the extracted result). Func hold at one SRAM data input (-0.04 ns) is left by the ECO round's hold repair.
 - Electrical: 7 slew and 2 capacitance pins, the remains of about 200 slew pins on nets across macro row 4 after the ECO round's resizing (it cannot buffer on extracted parasitics, RSZ-0075); commit cf991e7 repairs them on global-route parasitics. Seven clone roots of the tree drive 16 leaf buffers against the fanout limit of 8: not yet traced.
 - Clock-pin slew at typical (358 ps at 195 pins): leaf nets whose registers lie 400 to 750 um from their sg13g2_buf_16, as the tree builder clustered them (the registers did not move after placement). Not yet treated.
 - core_clk skew on the extracted tree (0.598 ns): the tree stage balances on placement parasitics, whose clock insertion is 0.467 ns longer than the extracted one per register, with 0.092 ns of spread. A fitted clock RC takes the offset but not the spread (runs/013-first-full-run-post-freeze.rst), so the branches need balancing again on sign-off's extraction in the ECO stage.
 - Partial-load power (40.5%): the clock network is 23.27 of 36.06 mW of cells at partial load and 9.99 of 11.69 mW at idle; the 1,579 chain stages that balance the branches run in front of the gates, ungated. Fewer and slower stages (a delay cell for the bulk of each chain) would cut it.
+- check-clocks runs the slow, typical and fast corners one after another and stops at the first that fails, so on run 013 (slow failed) typical and fast were not read by it; sign-off's clocks check read typical.
 - Antenna: one net at a ratio of 228 against 200 after the ECO round's routing, which the flow's own check did not report.
 - CI takes about 37 minutes (2,191 s at commit dfad35b, with the bench beside the flow), against a goal of about 20; global placement with the fitted RC and the repair margins is most of it.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
