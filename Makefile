@@ -42,8 +42,8 @@ VARS_cts       := CLOCK_FANOUT_MAX CLOCK_LEAF_SPAN CLOCK_LEAF_CELL CLOCK_GATE_CE
                   CTS_BUFFER_DISTANCE TAG_CAPTURE_FLOPS CTS_SETUP_MARGIN HOLD_MARGIN REPAIR_PASSES HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
 VARS_grt       := GRT_ELECTRICAL GRT_SLEW_MARGIN GRT_CAP_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
                   HOLD_MARGIN REPAIR_PASSES
-VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL FILL_CELLS MIN_CLOCK_LAYER
-VARS_eco       := ECO_ROUNDS SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
+VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK FILL_CELLS MIN_CLOCK_LAYER
+VARS_eco       := ECO_ROUNDS ECO_CLOCK_BALANCE ECO_CLOCK_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_DELAY_CELL CLOCK_GATE_CELL SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
 VARS_final     := FLOW_SDC RCX_RULES
 
 COMMON   := flow/load.tcl flow/rc.tcl
@@ -80,22 +80,24 @@ $(BUILD_DIR)/3_2_scan.odb: $(HASH)/vars/scan $(call hashed,$(BUILD_DIR)/3_1_glob
 $(BUILD_DIR)/3_place.odb: $(HASH)/vars/detail $(call hashed,$(BUILD_DIR)/3_2_scan.odb $(COMMON) $(SDC_DEPS) flow/detail.tcl)
 	@$(call logged,$(OPENROAD) flow/detail.tcl,$(LOGS)/3_3_detail_place.log)
 
-$(BUILD_DIR)/4_cts.odb: $(HASH)/vars/cts $(call hashed,$(BUILD_DIR)/3_place.odb $(COMMON) $(SDC_DEPS) flow/cts.tcl flow/clock_gates.tcl flow/clock_split.tcl flow/clock_balance.tcl)
+$(BUILD_DIR)/4_cts.odb: $(HASH)/vars/cts $(call hashed,$(BUILD_DIR)/3_place.odb $(COMMON) $(SDC_DEPS) flow/cts.tcl flow/clock_gates.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_branches.tcl)
 	@$(call logged,$(OPENROAD) flow/cts.tcl,$(LOGS)/4_cts.log)
 
 $(BUILD_DIR)/5_1_grt.odb: $(HASH)/vars/grt $(call hashed,$(BUILD_DIR)/4_cts.odb $(COMMON) $(SDC_DEPS) flow/grt.tcl)
 	@$(call logged,$(OPENROAD) flow/grt.tcl,$(LOGS)/5_1_grt.log)
 
-$(BUILD_DIR)/5_2_route.odb: $(HASH)/vars/route $(call hashed,$(BUILD_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl)
+$(BUILD_DIR)/5_2_route.odb: $(HASH)/vars/route $(call hashed,$(BUILD_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl flow/antenna.tcl)
 	@$(call logged,$(OPENROAD) flow/route.tcl,$(LOGS)/5_2_route.log)
 
 # ECO ROUNDS
 # flow/eco_rounds.sh repairs the routed database against sign-off's own extraction, one SPEF per corner,
 # which signoff's parasitics group writes, and extracts and times each round's result the same way.
-# One round by default: a round takes about 45 minutes at 14 threads (run 013), and make signoff then ends
-# within about five hours. ECO_ROUNDS=N allows up to N rounds; they stop when one no longer improves.
-ECO_ROUNDS ?= 1
-$(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.odb $(COMMON) $(SDC_DEPS) flow/eco.tcl flow/eco_rounds.sh flow/eco_tag_hold.tcl)
+# Two rounds by default, the second only where the first leaves a miss: run 017's one round (73 minutes at
+# 14 threads, four of its routes for antenna rounds that no longer took the count down) left setup at
+# -0.257 ns and the shift hold at -0.0067 ns. The antenna rounds now stop when a round does not take the
+# count down (flow/antenna.tcl). ECO_ROUNDS=N allows up to N rounds; they stop when one no longer improves.
+ECO_ROUNDS ?= 2
+$(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.odb $(COMMON) $(SDC_DEPS) flow/eco.tcl flow/eco_rounds.sh flow/eco_tag_hold.tcl flow/antenna.tcl flow/clock_branches.tcl flow/eco_clocks.tcl)
 	@mkdir -p $(LOGS)
 	@BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD="$(OPENROAD)" ECO_ROUNDS=$(ECO_ROUNDS) flow/eco_rounds.sh 2>&1 | tee $(LOGS)/5_3_eco_rounds.log
 

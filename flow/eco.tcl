@@ -54,6 +54,16 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 remove_fillers
+
+# Clock branches balanced on sign-off's extraction before the repairs, which then time against the moved
+# clocks (flow/eco_clocks.tcl, which routes its own changes globally).
+source flow/clock_branches.tcl
+source flow/eco_clocks.tcl
+if {$::env(ECO_CLOCK_BALANCE)} {
+  eco_balance_clocks
+  slack_line "after clock balance"
+}
+
 global_route -start_incremental
 # Delay cells that an earlier round put on a tag input for hold, where the capture register now misses
 # setup, come out before repair, which places them again against the constraints as they are now.
@@ -133,18 +143,11 @@ set route_args [list -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Rerouted nets can break the antenna rule again; diodes go in as after the first detailed route. Run 013's
-# round went from 42 nets to 6 and then 1 in two rounds and left that one (ratio 228 against 200), so up
-# to four rounds run, each only while a net still breaks the rule.
-for {set round 1} {$round <= 4 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/${out}_antenna.rpt
+# Rerouted nets can break the antenna rule again; diodes go in as after the first detailed route, up to
+# four rounds while each takes the count down, then guard buffers for what the diodes leave
+# (flow/antenna.tcl). Run 017's round went from 33 nets to 3, 3, 1 and 1 and left lag[160].
+source flow/antenna.tcl
+repair_antenna_rounds 4 $route_args $reports/${out}_antenna.rpt
 
 # The database is written before any extraction, which would drop the router's patches.
 save_stage $out

@@ -41,9 +41,10 @@ for round in $(seq 1 $rounds); do
   next=5_3_eco_$round
   ECO_IN=$best ECO_OUT=$next ECO_SPEF=build/signoff/spef_$best/parasitics \
     $OPENROAD flow/eco.tcl > $logs/$next.log 2>&1 || { tail -n 30 $logs/$next.log; echo "failed, see $logs/$next.log"; exit 1; }
-  grep "^ECO" $logs/$next.log
+  grep -E "^(ECO|ANTENNA)" $logs/$next.log
   measure $next
-  if awk -v new=$(score $next) -v old=$(score $best) 'BEGIN { exit !(new > old + 0.01) }'; then
+  # A round that raises the score by at least 1 ps is kept: run 017's shift hold missed by 6.7 ps.
+  if awk -v new=$(score $next) -v old=$(score $best) 'BEGIN { exit !(new > old + 0.001) }'; then
     best=$next
   else
     echo "ECO round $round did not improve on $best: the rounds stop"

@@ -10,15 +10,9 @@ set route_args [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_ste
 detailed_route {*}$route_args
 
 # ANTENNAS AFTER ROUTING
-# Diodes need room, so the fillers come out for each round and go back before the router repairs.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/5_2_antenna.rpt
+# Diodes need room, so the fillers come out for each round and go back before the router repairs
+# (flow/antenna.tcl: up to three diode rounds, then guard buffers).
+source flow/antenna.tcl
+repair_antenna_rounds 3 $route_args $reports/5_2_antenna.rpt
 
 save_stage 5_2_route

@@ -147,6 +147,10 @@ export CLOCK_BULK_DELAY        := 0.62
 export CLOCK_BULK_REMAINDER    := 0.25
 export CLOCK_BALANCE_ROUNDS    := 6
 export CLOCK_BALANCE_TOLERANCE := 0.05
+# The ECO round balances the branches again on sign-off's extraction, to within ECO_CLOCK_TOLERANCE ns of
+# the median branch (flow/eco_clocks.tcl; 0: off).
+export ECO_CLOCK_BALANCE   ?= 1
+export ECO_CLOCK_TOLERANCE := 0.03
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_ROOT_BUF         := sg13g2_buf_16
 export CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -172,6 +176,10 @@ export GRT_ADJUSTMENTS := Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL    := sg13g2_antennanp
 # Each antenna round reroutes globally; three left one violation in the trial, which detailed routing repairs.
 export ANTENNA_ROUNDS  := 3
+# A net that diode rounds leave gets a guard buffer with a larger gate beside each pin that breaks the rule,
+# where the pin keeps this much setup slack in ns (flow/antenna.tcl).
+export ANTENNA_GUARD_CELL  := sg13g2_buf_8
+export ANTENNA_GUARD_SLACK := 0.3
 export FILL_CELLS      := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITER := 64
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
