@@ -85,7 +85,17 @@ proc antenna_guard {report route_args} {
     puts "ANTENNA guard [$guard getName] ($::env(ANTENNA_GUARD_CELL)) in front of $pin_name on $net_name"
     lappend guards $guard
   }
+  # Only the guards move: every other placed cell is locked while the placer legalizes them, so that no
+  # routed cell leaves its wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $guards $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   antenna_unroute $guards
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
