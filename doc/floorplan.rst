@@ -257,10 +257,12 @@ cts              clock trees, the tag capture branch, the SDC read again, branch
 grt              global route, setup repair on global routes to a 0.1 ns margin, electrical repair after it on
                  placement parasitics and then on global-route parasitics (GRT_ELECTRICAL), antenna repair,
                  fillers (no decap cells)
-route            detailed route, antenna rounds
-eco              rounds on sign-off's extraction of the stage before (one by default, ECO_ROUNDS), the best
-                 as 5_3_eco: tie cells split where still shared, electrical, setup and hold repair, only
-                 new and resized cells moving, antenna rounds
+route            detailed route, diode rounds while each takes the antenna count down, then a guard buffer
+                 in front of each gate pin that still breaks the rule
+eco              rounds on sign-off's extraction of the stage before (up to two, ECO_ROUNDS), the best as
+                 5_3_eco: core_clk branches balanced again on the extraction, tie cells split where still
+                 shared, electrical, setup and hold repair, only new and resized cells moving, antenna
+                 rounds as in the route stage
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
 gds              stream, seal ring and fill; ``make gds-density`` runs the kit's density deck on its own
 ================ ==============================================================================================
@@ -286,7 +288,9 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 
 The tree stage gave 0.236 ns of skew in run 010, 0.405 ns in run 012 (with the fitted RC and the kept carry trees) and 0.382 ns in run 013 (with balancing after repair), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart. Run 013 read 0.382 ns at the end of the tree stage and 0.598 ns on the final database with sign-off's extraction. Per register the extracted insertion is 0.467 ns shorter than the placement estimate, with 0.092 ns of spread, so a tree balanced on placement parasitics does not keep 0.40 ns once routed. The tree builder also clustered some leaf nets across 400 to 750 um (for example the estimator's output gate clone 1), which gives up to 358 ps of clock-pin slew at typical. The run record 'Clock tree trials on the post-freeze placement' traced both causes at the tree stage. TritonCTS takes the root buffer, sg13g2_buf_16, for every buffer of the tree, and its sink clustering made no leaf buffer, so the H-tree's last buffers drive the registers. The clone groups are split by count only, and the tracker's stage registers spread over the whole core (its s2 gate alone drove 67 registers over 1,406 x 1,297 um), so 145 leaf nets reach registers more than 400 um from their buffer, up to 1,041 um. Clone groups held to 300 um took the slow clock pins over 150 ps from 542 to 11 and those leaf nets from 145 to 3, but needed 515 clones and 5,724 chain stages, and the clock cells above the gates then drew 23.7 mW instead of 7.0 mW. That is more than the idle target can carry. The tree stage therefore still builds the run 013 tree with delay cells in its chains.
 
-The next steps are compact leaves whose branches need few chain stages, where the outlying late branches are sped up instead of every other branch being raised to them, and balancing again on the extracted tree in the ECO stage. Neither is in the flow yet.
+Balancing on the extracted tree (``flow/eco_clocks.tcl``, since commit a0de791). Each ECO round reads every branch's insertion at slow on sign-off's extraction of the database before it, and moves each branch toward the median of the branches' latest registers: a branch early by more than 0.03 ns gets sg13g2_buf_2 stages in front of its gate (or its leaf buffer), at the delay that the existing chain stages give (median 0.112 ns on run 017's routed database) and then at what its own stages gave; a late branch loses chain stages that drive nothing else, nearest its gate first, as long as the removal does not overshoot. The moved clocks are then routed globally, and the round's repairs time against them. The median, not the latest branch, is the target, so that the late branches lose stages instead of every other branch gaining them, which keeps the ungated clock power where it is. On run 017's routed database (run 020, record 'ECO trials on run 017's routed database') the branches' latest registers spread from 3.917 to 4.420 ns before and from 4.029 to 4.200 ns after; 35 stages were added and 29 removed over 53 of the 149 branches, and the skew in the round's own view went from 0.664 to 0.355 ns. The skew on sign-off's extraction of the round's routed result is not yet measured.
+
+The remaining step at the tree stage is compact leaves whose branches need few chain stages; it is not in the flow.
 
 The macros' clock pins are on the same gated branches as their read pipelines and come out ahead of the registers, by at most 0.114 ns on run 013's final database (check-clocks, sign-off's extraction). We keep that lead, because it goes to the 6.56 ns read path, and the write path into the macros has the slack to give. check-clocks holds it to at most 0.60 ns ahead of the registers' earliest arrival and never after their latest.
 

@@ -15,7 +15,10 @@ Release 1.0 is commit bf78ac3 (tag release-1.0), built and checked by run 017 in
 - Rebuild: `make signoff THREADS=14` from a clean checkout of bf78ac3 rebuilds every result from synthesis to the GDS, and runs sign-off beside our own checks. The figures repeat at the same thread count (runs 016 and 017 gave byte-identical placed and tree databases); another count can give other figures.
 - Check the hand-off items: `make handoff` lists each item with its size and fails if one is missing or empty, `make power-summary` gives each workload's power and static drop, and `make pinout` writes the pinout from the final database.
 
-The commits after the release change the flow, its SDC from placement on and the tree stage, and have not been through a full run: the LLR outputs' setup is left to sign-off in the flow's SDC, which removes the false setup misses that made the tree stage's repairs take 27 of the LLR delay cells down to buffers (the cause of the output-hold miss at llr_data[17]), and clock nets over a fanout of eight are split after the tree (record 'Trials after run 016: LLR delay cells, wide clock nets, long leaf nets and the antenna net').
+The commits after the release change the flow and have not been through a complete run:
+
+- Commits 0223eef to c1da95c: the flow SDC leaves the LLR outputs' setup to sign-off, which removes the false setup misses that made the tree stage's repairs take 27 of the LLR delay cells down to buffers (the cause of the output-hold miss at llr_data[17]), and clock nets over a fanout of eight are split after the tree. Run 019 (commit c7b4933, record 'Run after release 1.0: make signoff of commit c7b4933, to the ECO stage') took them from a clean clone through the ECO round and the final database; it had not ended when this was written, so it gives no sign-off figure. Its tree stage ended at -0.58 ns (run 017: -1.09 ns), with all seven wide clock nets split; check-clocks on its final database read a core_clk skew of 0.592 ns at slow and 335 ps of clock-pin slew at typical (run 017: 0.587 ns and 350 ps); its ECO round's result read -1.0385 ns on sign-off's extraction (run 017: -0.257 ns), because the round's hold repair put a delay cell on a 139 fF net of the TAP-to-register paths under their set_max_delay, and the round times its new cells' nets without wires (1.462 ns where it saw a fraction of that). Timing the round's new nets with estimated wires is the fix at that cause, not yet in the flow.
+- Commit a0de791 and after: the ECO stage balances the core_clk branches again on sign-off's extraction, puts a guard buffer in front of each gate pin that the diode rounds leave over the antenna rule, stops diode rounds that no longer take the count down, and runs up to two rounds. Run 020 tried it on run 017's routed database (record 'ECO trials on run 017's routed database'): the balance added 35 stages and removed 29 over 53 of the 149 branches and took the skew in the round's own view from 0.664 to 0.355 ns; setup repair then reached -0.225 ns in that view (run 017's round: -0.309 ns) with 419 hold buffers (run 017: 559); the diode rounds went from 28 nets to 1, and the guard went in front of the pin of run 017's antenna miss (lag[160] at _84379_/A0). The trial's result on sign-off's extraction, its antenna count after the guard and its skew on the extracted tree were not reached when this was written.
 
 ## Targets against measured results
 
@@ -126,19 +129,19 @@ Every sign-off miss and every own check that fails stands in `signoff/pending` w
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
-| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried |
-| hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped) |
+| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round times its new cells' nets without wires |
+| hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped); up to two ECO rounds, the second repairing hold again on the first one's extraction (in the flow since commit a0de791, not yet measured: run 020 did not reach its second round) |
 | electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage, in the flow after run 017, no full run yet) |
 | clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off) |
-| core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power). Balancing on the extracted tree in the ECO stage is the next step |
-| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule; not yet in the ECO stage) |
+| core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power); balancing on sign-off's extraction in the ECO stage (run 020 on run 017's routed database: 35 stages added and 29 removed, 0.664 to 0.355 ns in the round's own view; not yet measured on the extraction of the result) |
+| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020 put it in front of lag[160]'s pin, and its check after the guard was not reached) |
 
 Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4% and idle at 12.5%, after delay cells took the bulk of each balancing chain (commit 7d9f6cd). The shift-mode hold miss at the tag link's synchronizers (-2.483 ns in run 013) is met since the flow's SDC times it (commit cf991e7).
 
 Other open items:
 
-- The commits after release 1.0 (after bf78ac3) change the flow, its SDC from placement on and the tree stage, and have not been through a full run: the flow SDC's setup cut on the LLR outputs and the split of clock nets over a fanout of eight (record 'Trials after run 016: LLR delay cells, wide clock nets, long leaf nets and the antenna net'). `make signoff` at the current commit can therefore differ from run 017 from placement on.
+- The commits after release 1.0 (after bf78ac3) change the flow from placement on and have not been through a complete run (section Release 1.0): `make signoff` at the current commit can differ from run 017 from placement on. With up to two ECO rounds a full `make signoff` is expected to take about six and a half hours at 14 threads (run 017's 339 minutes with one round, plus about 45 minutes).
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- CI took 34 minutes in a dry run of commit 93ff78e (.ci/run with an empty HOME on a clean clone, 2,021 s, all 4 steps passed), against a goal of about 20. A dry run of commit c1da95c passed all 4 steps in 3,908 s, beside run 017's sign-off and the trials on a shared machine, so that figure says nothing about CI's own time. Global placement with the fitted RC and the repair margins is most of it.
+- CI took 34 minutes in a dry run of commit 93ff78e (.ci/run with an empty HOME on a clean clone, 2,021 s, all 4 steps passed), against a goal of about 20. Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
 - The DRC run leaves out the kit's extra rules, as sign-off does above 10,000 cells.
