@@ -104,9 +104,8 @@ proc antenna_guard {report route_args} {
   return [llength $guards]
 }
 
-# rounds: the most diode rounds. report: the file for the last check's report.
-proc repair_antenna_rounds {rounds route_args report} {
-  set count [check_antennas]
+# rounds: the most diode rounds; count: the nets over the rule before them.
+proc antenna_diode_rounds {rounds route_args count} {
   for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
     remove_fillers
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 20
@@ -122,11 +121,21 @@ proc repair_antenna_rounds {rounds route_args report} {
     }
     set count $next
   }
+  return $count
+}
+
+# The route around a guard can break the rule on neighbouring nets (run 020's trial: lag[160] cleared,
+# three other nets over the rule after the guard's route), so up to two diode rounds follow the guards.
+# report: the file for the last check's report.
+proc repair_antenna_rounds {rounds route_args report} {
+  set count [antenna_diode_rounds $rounds $route_args [check_antennas]]
   if {$count > 0} {
+    # check_antennas keeps writing to the last file that it was given, so this report is read at once.
     check_antennas -report_file $report.before_guard
     set guards [antenna_guard $report.before_guard $route_args]
     set count [check_antennas]
     puts "ANTENNA $guards guard buffers: $count nets after"
+    set count [antenna_diode_rounds 2 $route_args $count]
   }
   check_antennas -report_file $report
   return $count

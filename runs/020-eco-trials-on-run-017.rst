@@ -52,4 +52,4 @@ The diode rounds went on while each took the count down (28 to 4, 2 and 1) and s
 State when the record was written
 ---------------------------------
 
-At 12:25 the guard's detailed route was in its second iteration (200 router violations after the first, in the cells next to the guard), after 3 h 50 min of the round on four threads beside run 019's routing on 14. The round's antenna check after the guard, sign-off's extraction of the round's result, the second round and check-clocks had not run, and the trial was stopped there. The figures of the round's repairs above stand; the result on sign-off's extraction, the antenna count after the guard and the skew on the extracted tree are not measured.
+At 12:26 the guard's detailed route ended without router violations (200 after its first iteration, in the cells next to the guard), and the round's check after it read 3 nets over the rule: lag[160], the guard's net, was cleared, and u_core.u_estimator.lag[162], u_core.u_estimator.lag[164] and tag_data_core[16] were new, rerouted around the guard and the cells that the trial's legalizing had moved. Since then the flow locks the other cells while the guards are legalized and runs up to two more diode rounds after the guards (flow/antenna.tcl). The round's report file shows that check_antennas keeps writing to the last file it was given: the copy taken before the guard holds the later check. Sign-off's extraction of the round's result, the second round and check-clocks had not run after 3 h 55 min of the round on four threads beside run 019's routing on 14, and the trial was stopped there. The figures of the round's repairs above stand; the result on sign-off's extraction and the skew on the extracted tree are not measured.

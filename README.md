@@ -18,7 +18,7 @@ Release 1.0 is commit bf78ac3 (tag release-1.0), built and checked by run 017 in
 The commits after the release change the flow and have not been through a complete run:
 
 - Commits 0223eef to c1da95c: the flow SDC leaves the LLR outputs' setup to sign-off, which removes the false setup misses that made the tree stage's repairs take 27 of the LLR delay cells down to buffers (the cause of the output-hold miss at llr_data[17]), and clock nets over a fanout of eight are split after the tree. Run 019 (commit c7b4933, record 'Run after release 1.0: make signoff of commit c7b4933, to the ECO stage') took them from a clean clone through the ECO round and the final database; it had not ended when this was written, so it gives no sign-off figure. Its tree stage ended at -0.58 ns (run 017: -1.09 ns), with all seven wide clock nets split; check-clocks on its final database read a core_clk skew of 0.592 ns at slow and 335 ps of clock-pin slew at typical (run 017: 0.587 ns and 350 ps); its ECO round's result read -1.0385 ns on sign-off's extraction (run 017: -0.257 ns), because the round's hold repair put a delay cell on a 139 fF net of the TAP-to-register paths under their set_max_delay, and the round times its new cells' nets without wires (1.462 ns where it saw a fraction of that). Timing the round's new nets with estimated wires is the fix at that cause, not yet in the flow.
-- Commit a0de791 and after: the ECO stage balances the core_clk branches again on sign-off's extraction, puts a guard buffer in front of each gate pin that the diode rounds leave over the antenna rule, stops diode rounds that no longer take the count down, and runs up to two rounds. Run 020 tried it on run 017's routed database (record 'ECO trials on run 017's routed database'): the balance added 35 stages and removed 29 over 53 of the 149 branches and took the skew in the round's own view from 0.664 to 0.355 ns; setup repair then reached -0.225 ns in that view (run 017's round: -0.309 ns) with 419 hold buffers (run 017: 559); the diode rounds went from 28 nets to 1, and the guard went in front of the pin of run 017's antenna miss (lag[160] at _84379_/A0). The trial's result on sign-off's extraction, its antenna count after the guard and its skew on the extracted tree were not reached when this was written.
+- Commit a0de791 and after: the ECO stage balances the core_clk branches again on sign-off's extraction, puts a guard buffer in front of each gate pin that the diode rounds leave over the antenna rule, stops diode rounds that no longer take the count down, and runs up to two rounds. Run 020 tried it on run 017's routed database (record 'ECO trials on run 017's routed database'): the balance added 35 stages and removed 29 over 53 of the 149 branches and took the skew in the round's own view from 0.664 to 0.355 ns; setup repair then reached -0.225 ns in that view (run 017's round: -0.309 ns) with 419 hold buffers (run 017: 559); the diode rounds went from 28 nets to 1, and the guard in front of the pin of run 017's antenna miss (lag[160] at _84379_/A0) cleared that net, but the route around it left three other nets over the rule, since the trial legalized the guard with the other cells free to move; the flow now locks them and runs two more diode rounds after the guards, which no run has measured. The trial's result on sign-off's extraction and its skew on the extracted tree were not reached when this was written.
 
 ## Targets against measured results
 
@@ -134,7 +134,7 @@ Every sign-off miss and every own check that fails stands in `signoff/pending` w
 | electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage, in the flow after run 017, no full run yet) |
 | clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off) |
 | core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power); balancing on sign-off's extraction in the ECO stage (run 020 on run 017's routed database: 35 stages added and 29 removed, 0.664 to 0.355 ns in the round's own view; not yet measured on the extraction of the result) |
-| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020 put it in front of lag[160]'s pin, and its check after the guard was not reached) |
+| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020: lag[160] cleared, three other nets over the rule after the route around the guard, with the other cells free to move in that trial; locked since, and two diode rounds after the guards, not yet measured) |
 
 Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4% and idle at 12.5%, after delay cells took the bulk of each balancing chain (commit 7d9f6cd). The shift-mode hold miss at the tag link's synchronizers (-2.483 ns in run 013) is met since the flow's SDC times it (commit cf991e7).
 
