@@ -258,7 +258,7 @@ grt              global route, setup repair on global routes to a 0.1 ns margin,
                  placement parasitics and then on global-route parasitics (GRT_ELECTRICAL), antenna repair,
                  fillers (no decap cells)
 route            detailed route, diode rounds while each takes the antenna count down, then a guard buffer
-                 in front of each gate pin that still breaks the rule
+                 in front of each gate pin that still breaks the rule, and up to two diode rounds after it
 eco              rounds on sign-off's extraction of the stage before (up to two, ECO_ROUNDS), the best as
                  5_3_eco: core_clk branches balanced again on the extraction, tie cells split where still
                  shared, electrical, setup and hold repair, only new and resized cells moving, antenna
