@@ -101,13 +101,10 @@ proc split_group_by_span {items span limit} {
     [split_group_by_span [lrange $sorted $half end] $span $limit]]
 }
 
-proc split_long_leaf_nets {span cell limit} {
-  set block [ord::get_db_block]
-  set span_dbu [expr {int($span * [$block getDbUnitsPerMicron])}]
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} { fail "no cell $cell for the leaf buffers" }
+# Leaf nets of register loads that a buffer drives, each as {net driver loads}.
+proc leaf_nets {} {
   set nets {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
     set driver NULL
     set loads {}
@@ -122,25 +119,41 @@ proc split_long_leaf_nets {span cell limit} {
     }
     if {!$leaf || $driver eq "NULL" || [llength $loads] < 2} continue
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    lappend nets [list $net $loads]
+    lappend nets [list $net $driver $loads]
   }
+  return $nets
+}
+
+proc leaf_groups {loads span_dbu limit} {
+  set items {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+  return [split_group_by_span $items $span_dbu $limit]
+}
+
+proc group_centre {group} {
+  set xs [lmap entry $group {lindex $entry 0}]
+  set ys [lmap entry $group {lindex $entry 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc split_long_leaf_nets {span cell limit} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {int($span * [$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { fail "no cell $cell for the leaf buffers" }
   set split 0
   set added 0
-  foreach item $nets {
-    lassign $item net loads
-    set items {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend items [list $x $y $iterm]
-    }
-    set groups [split_group_by_span $items $span_dbu $limit]
+  foreach item [leaf_nets] {
+    lassign $item net driver loads
+    set groups [leaf_groups $loads $span_dbu $limit]
     if {[llength $groups] < 2} continue
     foreach group $groups {
-      set xs [lmap entry $group {lindex $entry 0}]
-      set ys [lmap entry $group {lindex $entry 1}]
       set inst [odb::dbInst_create $block $master clkbuf_leaf_split_$added]
-      $inst setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      $inst setLocation {*}[group_centre $group]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $net
       set output [odb::dbNet_create $block clknet_leaf_split_$added]
@@ -156,4 +169,53 @@ proc split_long_leaf_nets {span cell limit} {
     incr split
   }
   puts "CLOCK LEAF SPLIT $split leaf nets spanning more than $span um split, $added $cell added"
+}
+
+# LEAF CLONES
+# With CLOCK_LEAF_CLONE, a long leaf net's groups are driven instead by copies of its own driver, which
+# share the driver's input net: the driver moves to the centre of the first group and each other group
+# gets a copy at its centre, so that every register keeps its level in the tree and the branch's
+# registers stay together in insertion. The input net gains a load for each copy and keeps to the fanout
+# limit; a net whose input would exceed it is left as it is and counted. Cause of the clock-pin slew on
+# run 019's final database: all 180 clock pins over 150 ps at typical hang on 42 leaf nets of the tree
+# builder, each an sg13g2_buf_16 driving 5 to 13 registers over 370 to 1,822 um (half-perimeter).
+proc clone_long_leaf_nets {span limit} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {int($span * [$block getDbUnitsPerMicron])}]
+  set cloned 0
+  set added 0
+  set left 0
+  foreach item [leaf_nets] {
+    lassign $item net driver loads
+    set groups [leaf_groups $loads $span_dbu $limit]
+    if {[llength $groups] < 2} continue
+    set input [[$driver findITerm A] getNet]
+    set input_loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} { incr input_loads }
+    }
+    if {$input_loads + [llength $groups] - 1 > $limit} {
+      incr left
+      continue
+    }
+    $driver setLocation {*}[group_centre [lindex $groups 0]]
+    $driver setPlacementStatus PLACED
+    foreach group [lrange $groups 1 end] {
+      set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_clone_$added]
+      $inst setLocation {*}[group_centre $group]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      set output [odb::dbNet_create $block clknet_leaf_clone_$added]
+      $output setSigType CLOCK
+      [$inst findITerm X] connect $output
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added
+    }
+    incr cloned
+  }
+  puts "CLOCK LEAF CLONE $cloned leaf nets spanning more than $span um given $added copies of their driver; $left left, their input net at the fanout limit"
 }

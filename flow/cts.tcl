@@ -21,7 +21,11 @@ report_cts
 source flow/clock_split.tcl
 split_wide_clock_nets $::env(CLOCK_FANOUT_MAX)
 if {$::env(CLOCK_LEAF_SPAN) > 0} {
-  split_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL) $::env(CLOCK_FANOUT_MAX)
+  if {$::env(CLOCK_LEAF_CLONE)} {
+    clone_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_FANOUT_MAX)
+  } else {
+    split_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL) $::env(CLOCK_FANOUT_MAX)
+  }
 }
 
 # TAG CAPTURE BRANCH

@@ -169,6 +169,9 @@ export CLOCK_FANOUT_MAX     := 8
 # antenna net'), so it stays off.
 export CLOCK_LEAF_SPAN      ?= 0
 export CLOCK_LEAF_CELL      := sg13g2_buf_4
+# 1: the long leaf nets' groups are driven by copies of the leaf driver on the same level instead of a
+# new level of CLOCK_LEAF_CELL (flow/clock_split.tcl, clone_long_leaf_nets).
+export CLOCK_LEAF_CLONE     ?= 0
 
 # ROUTING
 export MIN_CLOCK_LAYER := Metal3
