@@ -140,17 +140,45 @@ proc group_centre {group} {
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
-proc split_long_leaf_nets {span cell limit} {
+# With whole_branch (CLOCK_LEAF_BRANCH), every other leaf net below the same gate as a split one gets a
+# CLOCK_LEAF_CELL in front of all its registers, so that the whole branch gains the level and the branch
+# balancing, which moves whole branches, keeps its registers together. Leaves of the tree above the gates
+# are branches of their own and get nothing.
+proc split_long_leaf_nets {span cell limit {whole_branch 0}} {
   set block [ord::get_db_block]
   set span_dbu [expr {int($span * [$block getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { fail "no cell $cell for the leaf buffers" }
   set split 0
   set added 0
-  foreach item [leaf_nets] {
+  set work {}
+  set branches {}
+  set leaves [leaf_nets]
+  foreach item $leaves {
     lassign $item net driver loads
     set groups [leaf_groups $loads $span_dbu $limit]
     if {[llength $groups] < 2} continue
+    lappend work [list $net $groups]
+    set branch [branch_of [lindex $loads 0]]
+    if {$branch ne "root"} { dict set branches $branch 1 }
+  }
+  set whole 0
+  if {$whole_branch} {
+    foreach item $leaves {
+      lassign $item net driver loads
+      if {![dict exists $branches [branch_of [lindex $loads 0]]]} continue
+      if {[llength [leaf_groups $loads $span_dbu $limit]] >= 2} continue
+      set group {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend group [list $x $y $iterm]
+      }
+      lappend work [list $net [list $group]]
+      incr whole
+    }
+  }
+  foreach item $work {
+    lassign $item net groups
     foreach group $groups {
       set inst [odb::dbInst_create $block $master clkbuf_leaf_split_$added]
       $inst setLocation {*}[group_centre $group]
@@ -166,9 +194,9 @@ proc split_long_leaf_nets {span cell limit} {
       }
       incr added
     }
-    incr split
   }
-  puts "CLOCK LEAF SPLIT $split leaf nets spanning more than $span um split, $added $cell added"
+  set split [expr {[llength $work] - $whole}]
+  puts "CLOCK LEAF SPLIT $split leaf nets spanning more than $span um split, $whole more in their [dict size $branches] branches buffered whole, $added $cell added"
 }
 
 # LEAF CLONES

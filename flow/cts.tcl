@@ -24,7 +24,8 @@ if {$::env(CLOCK_LEAF_SPAN) > 0} {
   if {$::env(CLOCK_LEAF_CLONE)} {
     clone_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_FANOUT_MAX)
   } else {
-    split_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL) $::env(CLOCK_FANOUT_MAX)
+    source flow/clock_branches.tcl
+    split_long_leaf_nets $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_LEAF_CELL) $::env(CLOCK_FANOUT_MAX) $::env(CLOCK_LEAF_BRANCH)
   }
 }
 

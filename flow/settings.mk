@@ -172,6 +172,8 @@ export CLOCK_LEAF_CELL      := sg13g2_buf_4
 # 1: the long leaf nets' groups are driven by copies of the leaf driver on the same level instead of a
 # new level of CLOCK_LEAF_CELL (flow/clock_split.tcl, clone_long_leaf_nets).
 export CLOCK_LEAF_CLONE     ?= 0
+# 1: with the new level, every leaf below a gate that has a split leaf gets a CLOCK_LEAF_CELL as well.
+export CLOCK_LEAF_BRANCH    ?= 0
 
 # ROUTING
 export MIN_CLOCK_LAYER := Metal3
