@@ -20,6 +20,14 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
   if {![file exists $spef]} { fail "no parasitics for corner $corner: $spef" }
   read_spef -corner $corner $spef
 }
+# Nets that the round makes or changes are timed on placement estimates (flow/rc.tcl's layer RC), every
+# other net on the extraction. With no estimate source set, the resizer left the nets of its new cells
+# without parasitics, so that they were timed with pin capacitance alone: run 019's round read -0.353 ns
+# where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell whose 139 fF net
+# took 1.462 ns. With the source set, each net that a repair, insert_buffer or remove_buffers changes is
+# estimated again at once (a trial on run 019's routed database: a delay cell inserted 1,000 um from its
+# load got 273 fF of wire at once, and timing with every net extracted read the same -0.8130 ns as before).
+est::set_parasitics_src placement
 proc slack_line {label} {
   puts [format "ECO %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -92,6 +100,7 @@ repair_setup 0
 slack_line "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 slack_line "after hold repair"
+# No estimate command: the estimate source set above renews the nets of each delay cell as it goes in.
 mend_hold 0.0
 slack_line "after hold mend"
 
