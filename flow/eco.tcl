@@ -150,6 +150,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 set route_args [list -output_drc $reports/${out}_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
 detailed_route {*}$route_args
+source flow/open_nets.tcl
+route_open_nets $route_args
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again; diodes go in as after the first detailed route, up to

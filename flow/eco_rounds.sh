@@ -9,9 +9,12 @@ logs=$build/logs
 rounds=${ECO_ROUNDS:-3}
 stage=5_2_route
 
+# Sign-off's parasitics check must pass as well: it fails on a net without parasitics (unrouted or open),
+# which run 022's first round left at two clock-balance stages and whose SPEF files the rounds still read.
 extract() {
   local out=build/signoff/spef_$1
-  signoff run signoff/bulkhead.toml --only parasitics -D stage=$1 --out $out -j $THREADS > $logs/spef_$1.log 2>&1
+  signoff run signoff/bulkhead.toml --only parasitics -D stage=$1 --out $out -j $THREADS > $logs/spef_$1.log 2>&1 \
+    || { grep -E "^(FAIL|  *fail)" $logs/spef_$1.log | head -n 5; echo "sign-off's parasitics check failed on $1"; exit 1; }
   for corner in slow_1p08V_125C fast_1p32V_m40C; do
     test -s $out/parasitics/$corner.spef || { tail -n 20 $logs/spef_$1.log; echo "no $corner SPEF of $1"; exit 1; }
   done
