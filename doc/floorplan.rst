@@ -261,8 +261,9 @@ route            detailed route, diode rounds while each takes the antenna count
                  in front of each gate pin that still breaks the rule, and up to two diode rounds after it
 eco              rounds on sign-off's extraction of the stage before (up to two, ECO_ROUNDS), the best as
                  5_3_eco: core_clk branches balanced again on the extraction, tie cells split where still
-                 shared, electrical, setup and hold repair, only new and resized cells moving, antenna
-                 rounds as in the route stage
+                 shared, electrical, setup and hold repair with the changed nets on placement estimates,
+                 only new and resized cells moving, nets left without wires routed again, antenna rounds
+                 as in the route stage
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
 gds              stream, seal ring and fill; ``make gds-density`` runs the kit's density deck on its own
 ================ ==============================================================================================
@@ -288,7 +289,9 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 
 The tree stage gave 0.236 ns of skew in run 010, 0.405 ns in run 012 (with the fitted RC and the kept carry trees) and 0.382 ns in run 013 (with balancing after repair), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart. Run 013 read 0.382 ns at the end of the tree stage and 0.598 ns on the final database with sign-off's extraction. Per register the extracted insertion is 0.467 ns shorter than the placement estimate, with 0.092 ns of spread, so a tree balanced on placement parasitics does not keep 0.40 ns once routed. The tree builder also clustered some leaf nets across 400 to 750 um (for example the estimator's output gate clone 1), which gives up to 358 ps of clock-pin slew at typical. The run record 'Clock tree trials on the post-freeze placement' traced both causes at the tree stage. TritonCTS takes the root buffer, sg13g2_buf_16, for every buffer of the tree, and its sink clustering made no leaf buffer, so the H-tree's last buffers drive the registers. The clone groups are split by count only, and the tracker's stage registers spread over the whole core (its s2 gate alone drove 67 registers over 1,406 x 1,297 um), so 145 leaf nets reach registers more than 400 um from their buffer, up to 1,041 um. Clone groups held to 300 um took the slow clock pins over 150 ps from 542 to 11 and those leaf nets from 145 to 3, but needed 515 clones and 5,724 chain stages, and the clock cells above the gates then drew 23.7 mW instead of 7.0 mW. That is more than the idle target can carry. The tree stage therefore still builds the run 013 tree with delay cells in its chains.
 
-Balancing on the extracted tree (``flow/eco_clocks.tcl``, since commit a0de791). Each ECO round reads every branch's insertion at slow on sign-off's extraction of the database before it, and moves each branch toward the median of the branches' latest registers: a branch early by more than 0.03 ns gets sg13g2_buf_2 stages in front of its gate (or its leaf buffer), at the delay that the existing chain stages give (median 0.112 ns on run 017's routed database) and then at what its own stages gave; a late branch loses chain stages that drive nothing else, nearest its gate first, as long as the removal does not overshoot. The moved clocks are then routed globally, and the round's repairs time against them. The median, not the latest branch, is the target, so that the late branches lose stages instead of every other branch gaining them, which keeps the ungated clock power where it is. On run 017's routed database (run 020, record 'ECO trials on run 017's routed database') the branches' latest registers spread from 3.917 to 4.420 ns before and from 4.029 to 4.200 ns after; 35 stages were added and 29 removed over 53 of the 149 branches, and the skew in the round's own view went from 0.664 to 0.355 ns. The skew on sign-off's extraction of the round's routed result is not yet measured.
+Two options of ``flow/clock_split.tcl`` take the long leaf nets instead, and both stay off (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch', run 021 on run 019's placement). With CLOCK_LEAF_CLONE, the groups of a leaf net that spreads over more than CLOCK_LEAF_SPAN are driven by copies of the leaf driver on its own input net: the clock pins over 150 ps at typical went from 326 to 169 on placement estimates, but the skew from 0.383 to 0.691 ns, since the wire out to the copies is as long as the leaf wire was. With CLOCK_LEAF_BRANCH, the split's new level of sg13g2_buf_4 goes to every leaf of a gate that has a split leaf, so that the branch gains the level as a whole: 7 pins over 150 ps at typical, the skew at 0.501 ns on estimates (0.379 ns of spread inside one branch, against 0.289 ns), 2.0 mW more clock-cell power below the gates and 0.6 mW above them at slow, and the global-route stage as before. Its power against the partial-load margin and its skew on the extracted tree are not yet measured.
+
+Balancing on the extracted tree (``flow/eco_clocks.tcl``, since commit a0de791). Each ECO round reads every branch's insertion at slow on sign-off's extraction of the database before it, and moves each branch toward the median of the branches' latest registers: a branch early by more than 0.03 ns gets sg13g2_buf_2 stages in front of its gate (or its leaf buffer), at the delay that the existing chain stages give (median 0.112 ns on run 017's routed database) and then at what its own stages gave; a late branch loses chain stages that drive nothing else, nearest its gate first, as long as the removal does not overshoot. The moved clocks are then routed globally, and the round's repairs time against them. The median, not the latest branch, is the target, so that the late branches lose stages instead of every other branch gaining them, which keeps the ungated clock power where it is. On run 017's routed database (run 020, record 'ECO trials on run 017's routed database') the branches' latest registers spread from 3.917 to 4.420 ns before and from 4.029 to 4.200 ns after; 35 stages were added and 29 removed over 53 of the 149 branches, and the skew in the round's own view went from 0.664 to 0.355 ns. On run 019's routed database (run 022) the first round added 28 stages and removed 36 (0.709 to 0.356 ns in its view), the second round read the first one's result at 0.351 ns on its own extraction and took it to 0.268 ns, and check-clocks read 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast on the final database with sign-off's extraction (target 0.40 ns). What is left is the spread inside single branches (0.214 ns at most on run 019's tree), which stages at a gate do not change.
 
 The remaining step at the tree stage is compact leaves whose branches need few chain stages; it is not in the flow.
 
@@ -327,15 +330,16 @@ Where repair_timing gives up on an endpoint (RSZ-0064) that has setup slack to s
 
 The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) against all three pad clocks, so that chain heads and tag capture registers get the hold that the shift mode needs. It also times hold from tck into core_clk at the same edge, as the shift mode does. Since commit cf991e7 it times hold from tag_clk into core_clk in the same way. Run 013 ran before that change, with the mission mode's exception cutting that hold in the flow, and sign-off then found the shift-mode miss at the tag link's synchronizers (section Modes).
 
-Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with. The flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). The round's repair has no parasitics for the nets that it changes, so its own figures are optimistic (-1.05 ns in the round against -1.82 ns at sign-off in run 009, -0.704 against -0.677 ns in run 013). Each round's result is therefore extracted by sign-off again and timed before the next round starts (``flow/eco_rounds.sh``).
+Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with. The flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Up to commit 37257c9 the round's repair had no parasitics for the nets that it changed, so its own figures were optimistic (-1.05 ns in the round against -1.82 ns at sign-off in run 009, -0.704 against -0.677 ns in run 013, -0.353 against -1.0385 ns in run 019, where a hold-repair delay cell drove a 139 fF net). Since that commit the resizer's estimate source is set to the placement estimate once the SPEF files are read, so that every net that the round makes or reconnects is estimated at once with flow/rc.tcl's RC and every other net keeps the extraction. On run 019's routed database (run 022, record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') the first round then read +0.018 ns where sign-off's extraction of its result read -0.292 ns, and the second +0.073 ns against -0.1065 ns. What is left is the estimate itself: over the 2,032 nets that the first round made or changed it was 20 to 25% high on short nets and low on nets of 200 fF and more, by up to three times, as detours round the macro rows would make it. Timing the changed nets on global routes instead stopped at the first net with RSZ-0074 in two attempts (same record). Each round's result is therefore extracted by sign-off again, sign-off's parasitics check must pass on it, and it is timed before the next round starts (``flow/eco_rounds.sh``).
 
-The Makefile sets ``ECO_ROUNDS ?= 1``, so make signoff runs one round by default and ends within about five hours. With ECO_ROUNDS=N it runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 10 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1). The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
+The Makefile sets ``ECO_ROUNDS ?= 2`` (1 up to commit a0de791). With ECO_ROUNDS=N the stage runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 1 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1); run 022's two rounds took 68 and 37 minutes on eight threads, with 6 and 4.5 minutes for each extraction and measurement, beside other runs. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
 
 In each round:
 
 - Tie cells that still drive more than one load are split. Synthesis leaves one tie cell for each constant, and the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. Run 007, whose floorplan stage did not, split 10,822 in its ECO stage.
 - Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering.
 - Unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
+- A net with two or more cell pins, no port and no wire after detailed routing gets a guide from a full global route and is routed again, and one still open stops the stage (``flow/open_nets.tcl``, since commit 4824f7a). Run 022's first round left two clock-balance stage nets (clock_delay_net_443633 and clock_delay_net_1643645, 2.4 and 3.8 um long) without guides and wires, which sign-off's parasitics check found; the step routed both on its second round's result with no router violation and no antenna net.
 
 The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers:
 

@@ -6,7 +6,7 @@ Run: ``make signoff THREADS=14`` in a clean clone of commit bf78ac3, started at 
 - the electrical repair on global-route parasitics is on again (GRT_ELECTRICAL, commit 93ff78e), with a second legalizing pass of a 1,000 x 500 um search for a buffer that the repair's own legalizing cannot place; run 017 did not need it
 - the hold fix of the ECO stage reads the numbers of earlier delay cells as decimal (commit 1687671), which the resumed part of run 016 had already used
 
-Synthesis, placement and the tree stage gave databases identical to run 016's, byte for byte (3_place.odb and 4_cts.odb have the same checksums). The committed routed picture (runs/routed.png) is this run's final database. The placement picture (runs/units.png) and the table of clock branches (runs/016-clock-branches.txt) are run 016's, which this run repeats.
+Synthesis, placement and the tree stage gave databases identical to run 016's, byte for byte (3_place.odb and 4_cts.odb have the same checksums). The committed routed picture (runs/routed.png) was this run's final database until run 022's replaced it. The placement picture (runs/units.png) and the table of clock branches (runs/016-clock-branches.txt) are run 016's, which this run repeats.
 
 Stages
 ------
