@@ -72,7 +72,7 @@ The first attempt at the final stage's views stopped in sign-off's extraction of
 
 Commit 4824f7a adds the step (flow/open_nets.tcl, route_open_nets) and makes flow/eco_rounds.sh stop when sign-off's parasitics check fails. The step ran on the second round's result as a scripted stage on the routed database, on eight threads:
 
-``OPEN NETS 2 without wires after detailed routing: clock_delay_net_443633 clock_delay_net_1643645``, ``OPEN NETS guides after a full global route: 5 5``, then the detailed router with ``Number of violations = 0``, ``OPEN NETS routed`` and ``Found 0 net violations`` in the antenna check. Its database became 5_3_eco.odb for everything below.
+``OPEN NETS 2 without wires after detailed routing: clock_delay_net_443633 clock_delay_net_1643645``, ``OPEN NETS guides after a full global route: 5 5``, then the detailed router with ``Number of violations = 0``, ``OPEN NETS routed`` and ``Found 0 net violations`` in the antenna check. Its database became 5_3_eco.odb for everything below. The new stop in flow/eco_rounds.sh was run once on the first round's result, which still holds the two open nets: its extract() printed the three ``fail`` lines of sign-off's parasitics check and ``sign-off's parasitics check failed on 5_3_eco_1``, and returned 1.
 
 Sign-off and own checks of the result
 -------------------------------------
