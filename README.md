@@ -126,7 +126,7 @@ The engineering notes are under doc/ and the run records under runs/:
 
 ## Open items
 
-Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 017. The table gives each open class with its figure, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
+Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 022, the latest sign-off (run 017's where run 022 gives none). The table gives each open class with its figure in run 017, the last complete run, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
