@@ -337,7 +337,7 @@ The Makefile sets ``ECO_ROUNDS ?= 2`` (1 up to commit a0de791). With ECO_ROUNDS=
 In each round:
 
 - Tie cells that still drive more than one load are split. Synthesis leaves one tie cell for each constant, and the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. Run 007, whose floorplan stage did not, split 10,822 in its ECO stage.
-- Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering.
+- Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. In the ECO round setup repair swaps no pins (since the commit after 4824f7a): a swap reconnects a net, which then loses its extracted wire for the placement estimate, and run 023, one round without swaps on run 019's routed database, read -0.1032 ns on sign-off's extraction where the same round with swaps read -0.292 ns (record 'ECO round without pin swaps on run 019's routed database').
 - Unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
 - A net with two or more cell pins, no port and no wire after detailed routing gets a guide from a full global route and is routed again, and one still open stops the stage (``flow/open_nets.tcl``, since commit 4824f7a). Run 022's first round left two clock-balance stage nets (clock_delay_net_443633 and clock_delay_net_1643645, 2.4 and 3.8 um long) without guides and wires, which sign-off's parasitics check found; the step routed both on its second round's result with no router violation and no antenna net.
 

@@ -96,7 +96,11 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 }
 repair_electrical
 slack_line "after repair_design"
-repair_setup 0
+# No pin swaps: a swap reconnects a net, which then loses its extracted wire for the placement estimate,
+# and the long nets that the swaps reach read up to three times low there (run 022's first round swapped
+# the load pins of _27266_, 184 fF extracted, and read +0.018 ns where sign-off's extraction of its result
+# read -0.292 ns on that net's path). Run 023, the same round with -skip_pin_swap, read -0.1032 ns.
+repair_setup 0 "" -skip_pin_swap
 slack_line "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 slack_line "after hold repair"

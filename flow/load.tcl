@@ -63,9 +63,10 @@ proc rebuffer_chain_links {} {
 }
 
 # estimate is the command that renews the parasitics after the removal; empty leaves that to the resizer,
-# which renews the nets that it changed (global routes and the ECO's extracted parasitics).
-proc repair_setup {margin {estimate ""}} {
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES)
+# which renews the nets that it changed (global routes and the ECO's extracted parasitics). options go to
+# both repair_timing calls (the ECO round gives -skip_pin_swap).
+proc repair_setup {margin {estimate ""} {options {}}} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) {*}$options
   set links [rebuffer_chain_links]
   puts "REBUFFER [llength $links] chain links removed"
   if {[llength $links]} {
@@ -74,7 +75,7 @@ proc repair_setup {margin {estimate ""}} {
     if {[llength $cells] != [llength $links]} { fail "[llength $links] rebuffer links, [llength $cells] found by name" }
     remove_buffers {*}$cells
     if {$estimate ne ""} { {*}$estimate }
-    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -skip_buffering
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) -skip_buffering {*}$options
   }
 }
 

@@ -19,7 +19,7 @@ The commits after the release change the flow and have not been through a comple
 
 - Commits 0223eef to c1da95c: the flow SDC leaves the LLR outputs' setup to sign-off, which removes the false setup misses that made the tree stage's repairs take 27 of the LLR delay cells down to buffers (the cause of the output-hold miss at llr_data[17]), and clock nets over a fanout of eight are split after the tree. Run 019 (commit c7b4933, record 'Run after release 1.0: make signoff of commit c7b4933, to the ECO stage') took them from a clean clone through the ECO round and the final database; it was stopped while sign-off ran, so it gives no sign-off figure. Its tree stage ended at -0.58 ns (run 017: -1.09 ns), with all seven wide clock nets split; check-clocks on its final database read a core_clk skew of 0.592 ns at slow and 335 ps of clock-pin slew at typical (run 017: 0.587 ns and 350 ps); its ECO round's result read -1.0385 ns on sign-off's extraction (run 017: -0.257 ns), because the round's hold repair put a delay cell on a 139 fF net of the TAP-to-register paths under their set_max_delay, and the round times its new cells' nets without wires (1.462 ns where it saw a fraction of that). Timing the round's new nets with estimated wires is the fix at that cause, not yet in the flow.
 - Commit a0de791 and after: the ECO stage balances the core_clk branches again on sign-off's extraction, puts a guard buffer in front of each gate pin that the diode rounds leave over the antenna rule, stops diode rounds that no longer take the count down, and runs up to two rounds. Run 020 tried it on run 017's routed database (record 'ECO trials on run 017's routed database'): the balance added 35 stages and removed 29 over 53 of the 149 branches and took the skew in the round's own view from 0.664 to 0.355 ns; setup repair then reached -0.225 ns in that view (run 017's round: -0.309 ns) with 419 hold buffers (run 017: 559); the diode rounds went from 28 nets to 1, and the guard in front of the pin of run 017's antenna miss (lag[160] at _84379_/A0) cleared that net, but the route around it left three other nets over the rule, since the trial legalized the guard with the other cells free to move; the flow now locks them and runs two more diode rounds after the guards, which no run has measured. The trial's result on sign-off's extraction and its skew on the extracted tree were not reached when this was written.
-- Commits f471f45 to 4824f7a: the ECO stage times the nets that a round makes or reconnects on placement estimates and every other net on sign-off's extraction (37257c9), routes any net that detailed routing leaves without a wire and stops on one still open, and stops its rounds when sign-off's parasitics check fails on a round's extraction (4824f7a); two tree-stage options for the long leaf nets stay off (f471f45, d0072a0). Run 022 (record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') ran the ECO stage on run 019's routed database, the new open-net step on its result as a scripted stage, and the final stage, GDS, sign-off and our own checks of the commits after it: the two rounds read -0.292 and -0.1065 ns of setup and -0.132 and -0.130 ns of hold on sign-off's extraction of their results (run 019's round: -1.0385 and -0.0417 ns), and check-clocks on the final database read a core_clk skew of 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast (target 0.40 ns; run 017: 0.587 ns), with the clock-pin slew still 334 ps at typical. Sign-off on that database: SIGNOFF FAIL, 25 passed (LVS and DRC among them); failed: antenna, only because signoff/pending still held run 017's antenna row with no net over the rule, and record, on run 017's figures; open: slack, clocks and electrical (4 slew pins on one net at slow). It is not a run of one commit from a clean checkout: its stages up to routing are run 019's (commit c7b4933). Run 021 (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch') tried two changes for the clock-pin slew on run 019's placement: copies of the leaf driver took the pins over 150 ps at typical from 326 to 169 on estimates but the skew from 0.383 to 0.691 ns; a new leaf level for every leaf of a branch that has a long leaf (CLOCK_LEAF_BRANCH) took them to 7, with the skew at 0.501 ns on estimates and 2.6 mW more clock-cell power at slow, and the global-route stage as before. It stays off until a full run measures its power against the partial-load margin (39.4% against 40% in run 017) and its skew on the extracted tree.
+- Commits f471f45 to 4824f7a: the ECO stage times the nets that a round makes or reconnects on placement estimates and every other net on sign-off's extraction (37257c9), routes any net that detailed routing leaves without a wire and stops on one still open, and stops its rounds when sign-off's parasitics check fails on a round's extraction (4824f7a); two tree-stage options for the long leaf nets stay off (f471f45, d0072a0). Run 022 (record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') ran the ECO stage on run 019's routed database, the new open-net step on its result as a scripted stage, and the final stage, GDS, sign-off and our own checks of the commits after it: the two rounds read -0.292 and -0.1065 ns of setup and -0.132 and -0.130 ns of hold on sign-off's extraction of their results (run 019's round: -1.0385 and -0.0417 ns), and check-clocks on the final database read a core_clk skew of 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast (target 0.40 ns; run 017: 0.587 ns), with the clock-pin slew still 334 ps at typical. Sign-off on that database: SIGNOFF FAIL, 25 passed (LVS and DRC among them); failed: antenna, only because signoff/pending still held run 017's antenna row with no net over the rule, and record, on run 017's figures; open: slack, clocks and electrical (4 slew pins on one net at slow). It is not a run of one commit from a clean checkout: its stages up to routing are run 019's (commit c7b4933). Since then the ECO round's setup repair swaps no pins, because a swap makes the round estimate an extracted net again: run 023 (record 'ECO round without pin swaps on run 019's routed database'), one round so on run 019's routed database, read -0.1032 ns of setup and -0.1319 ns of hold on sign-off's extraction, against run 022's first round's -0.292 and -0.1319 ns; its second round, sign-off and check-clocks were not run. Run 021 (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch') tried two changes for the clock-pin slew on run 019's placement: copies of the leaf driver took the pins over 150 ps at typical from 326 to 169 on estimates but the skew from 0.383 to 0.691 ns; a new leaf level for every leaf of a branch that has a long leaf (CLOCK_LEAF_BRANCH) took them to 7, with the skew at 0.501 ns on estimates and 2.6 mW more clock-cell power at slow, and the global-route stage as before. It stays off until a full run measures its power against the partial-load margin (39.4% against 40% in run 017) and its skew on the extracted tree.
 
 ## Targets against measured results
 
