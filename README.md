@@ -130,7 +130,7 @@ Every sign-off miss and every own check that fails stands in `signoff/pending` w
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
-| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round timed its new cells' nets without wires; placement estimates for the round's changed nets (commit 37257c9; run 022 on run 019's routed database: -0.292 ns after one round, -0.1065 ns after two, on sign-off's extraction), where the estimate still reads long nets up to three times low, as detours round the macro rows would make it; global-route parasitics for those nets stopped on RSZ-0074 in two attempts (run 022) |
+| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round timed its new cells' nets without wires; placement estimates for the round's changed nets (commit 37257c9; run 022 on run 019's routed database: -0.292 ns after one round, -0.1065 ns after two, on sign-off's extraction), where the estimate still reads long nets up to three times low, as detours round the macro rows would make it; global-route parasitics for those nets stopped on RSZ-0074 in two attempts (run 022); setup repair without pin swaps in the ECO round, which keeps swapped nets on their extraction (run 023: -0.1032 ns after one round, against -0.292 ns with swaps; in the flow since) |
 | hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped); up to two ECO rounds, the second repairing hold again on the first one's extraction (in the flow since commit a0de791; run 022: -0.132 ns after the first round, -0.130 ns at one endpoint after the second, on sign-off's extraction: tag_data[21] to u_core.u_link.capture_data[21] in shift mode, the one tag capture register without a delay cell, where the second round's hold repair read +0.050 ns but the written database holds no cell in front of that pin; not traced) |
 | electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage; run 022: no fanout item at sign-off); run 022 leaves 4 slew pins at slow on one net, _44005_ (an sg13g2_nor3_2 over 259 fF of extracted wire), which both ECO rounds' electrical repair saw and left (cause not traced) |
 | clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off); copies of the leaf driver on the same level (run 021: 326 to 169 pins at typical on estimates, skew 0.383 to 0.691 ns, off); a new leaf level for every leaf of a branch with a long leaf (run 021: 326 to 7 pins at typical on estimates, skew 0.501 ns on estimates, 2.6 mW more clock-cell power at slow, off until a full run measures its power and its extracted skew) |
