@@ -11,7 +11,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 Release 1.0 is commit bf78ac3 (tag release-1.0), built and checked by run 017 in one uninterrupted `make signoff THREADS=14` from a clean clone (339 minutes, build/signoff/duration.txt). Since sign-off leaves items open, `signoff run signoff/bulkhead.toml --release` was not run.
 
 - Signed off: nothing, since sign-off's verdict is not SIGNOFF PASS. On run 017's final database these sign-off checks pass: lock, design, size, structure, placement, bench, grid, macros, crossings, parasitics, coverage, corners, constrained, exceptions, sdc, gatesim, power, equiv, mutants, routing, rtl, ir, drc, lvs and goals.
-- Not signed off: setup and hold (slack), slew, capacitance and fanout (electrical), clock-pin slew (clocks), one antenna net, and our own check-clocks (core_clk skew and clock-pin slew). The record check failed only because runs/signoff.csv held run 016's figures (setup -0.796 ns recorded, -0.257 ns measured); run 017's figures replaced them, and runs/signoff.csv now holds run 022's (written by sign-off's --record on run 022's final database). Each is a row of signoff/pending with its figure and cause.
+- Not signed off: setup and hold (slack), slew, capacitance and fanout (electrical), clock-pin slew (clocks), one antenna net, and our own check-clocks (core_clk skew and clock-pin slew). The record check failed only because runs/signoff.csv held run 016's figures (setup -0.796 ns recorded, -0.257 ns measured); run 017's figures replaced them, and runs/signoff.csv now holds run 022's (written by sign-off's --record on run 022's final database). Each was a row of signoff/pending with run 017's figure and cause; the rows now carry run 022's figures, and the antenna row is gone, since run 022's sign-off found no net over the rule.
 - Rebuild: `make signoff THREADS=14` from a clean checkout of bf78ac3 rebuilds every result from synthesis to the GDS, and runs sign-off beside our own checks. The figures repeat at the same thread count (runs 016 and 017 gave byte-identical placed and tree databases); another count can give other figures.
 - Check the hand-off items: `make handoff` lists each item with its size and fails if one is missing or empty, `make power-summary` gives each workload's power and static drop, and `make pinout` writes the pinout from the final database.
 
