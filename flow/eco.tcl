@@ -25,8 +25,8 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 # without parasitics, so that they were timed with pin capacitance alone: run 019's round read -0.353 ns
 # where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell whose 139 fF net
 # took 1.462 ns. With the source set, each net that a repair, insert_buffer or remove_buffers changes is
-# estimated again at once (a trial on run 019's routed database: a delay cell inserted 1,000 um from its
-# load got 273 fF of wire at once, and timing with every net extracted read the same -0.8130 ns as before).
+# estimated again at once (a trial on run 019's routed database: a delay cell inserted about 1,000 um from
+# its load got 273 fF of wire at once, and timing with every net extracted read the same -0.8130 ns as before).
 est::set_parasitics_src placement
 proc slack_line {label} {
   puts [format "ECO %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label \

@@ -6,7 +6,7 @@ Run 022 ran the ECO stage of commit 37257c9 (flow/eco_rounds.sh with ECO_ROUNDS=
 What changed in the ECO stage
 -----------------------------
 
-Run 019's round repaired on sign-off's extraction but timed the nets of its own new cells with pin capacitance alone, because no estimate source was set: it read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net. Commit 37257c9 sets the placement estimate as the resizer's source after reading the SPEF files (``est::set_parasitics_src placement``), so that every net that a repair, insert_buffer or remove_buffers makes or reconnects is estimated at once with flow/rc.tcl's RC, and every other net keeps the extraction. Two probes on run 019's routed database showed it before the run: timing with the source set read the same -0.8130 ns as the SPEF files alone, a resize kept the extracted net (183.7 fF before and after), and a delay cell inserted 1,000 um from its load got 273 fF of wire at once.
+Run 019's round repaired on sign-off's extraction but timed the nets of its own new cells with pin capacitance alone, because no estimate source was set: it read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net. Commit 37257c9 sets the placement estimate as the resizer's source after reading the SPEF files (``est::set_parasitics_src placement``), so that every net that a repair, insert_buffer or remove_buffers makes or reconnects is estimated at once with flow/rc.tcl's RC, and every other net keeps the extraction. Probes on run 019's routed database showed it: timing with the source set read the same -0.8130 ns as the SPEF files alone, a resize kept the extracted net (183.7 fF before and after), and a delay cell inserted about 1,000 um from its load got 273 fF of wire at once.
 
 The rounds
 ----------
