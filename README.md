@@ -143,6 +143,6 @@ Other open items:
 
 - The commits after release 1.0 (after bf78ac3) change the flow from placement on and have not been through a complete run (section Release 1.0): `make signoff` at the current commit can differ from run 017 from placement on. With up to two ECO rounds a full `make signoff` is expected to take about six and a half hours at 14 threads (run 017's 339 minutes with one round, plus about 45 minutes); run 022's two rounds took 2 h 01 min with their extractions on eight threads, beside other runs. No run of the current commit from a clean checkout exists: run 022 is the nearest, with run 019's stages up to routing.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- CI took 34 minutes in a dry run of commit 93ff78e (.ci/run with an empty HOME on a clean clone, 2,021 s, all 4 steps passed), against a goal of about 20. Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
+- CI took 28 minutes in a dry run of commit f27199c (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,672 s, all 4 steps passed), against a goal of about 20; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
 - The DRC run leaves out the kit's extra rules, as sign-off does above 10,000 cells.
