@@ -105,8 +105,8 @@ check-tm2                    PASS (256 TopMetal2 shapes wider than 5 um)
 check-power                  PASS: idle 12.5%, partial 39.4%
 check-ir                     PASS: worst static drop 0.318% (workload VDD) at 1.25 times power,
                              against 2.0% (the check rejects a limit of 0%)
-check-floorplan-final        PASS (run by hand, below); the check rejects a planted TopMetal1 clock
+check-floorplan-final        PASS (its recipe run as separate commands, below); the check rejects a planted TopMetal1 clock
                              wire (3 segments found)
 ============================ ========================================================================
 
-The first pass of check-floorplan-final was stopped by hand: its recipe runs check-floorplan in a make of its own, which the ``-o`` flag does not reach, and that make began to build the tree stage again, since the tree stage's inputs changed after run 019. A second attempt to run it with another thread count made the final stage start again and was stopped as well, and make deleted the final database; the final stage then ran again on the same 5_3_eco.odb (THREADS=14, the same ``FINAL`` line), and check-floorplan on the final database and the planted-wire case ran by hand from the target's recipe, with make's settings, before the record run above.
+The first pass of check-floorplan-final was stopped: its recipe runs check-floorplan in a make of its own, which the ``-o`` flag does not reach, and that make began to build the tree stage again, since the tree stage's inputs changed after run 019. A second attempt to run it with another thread count made the final stage start again and was stopped as well, and make deleted the final database; the final stage then ran again on the same 5_3_eco.odb (THREADS=14, the same ``FINAL`` line), and check-floorplan on the final database and the planted-wire case ran as the target's recipe commands, with make's settings, before the record run above.
