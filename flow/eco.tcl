@@ -95,18 +95,46 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
   if {$shared} { repair_tie_fanout -separation 2 [join $tie /] }
 }
 repair_electrical
+# After each repair the nets that it left as they were are timed on the extraction again, and the ones
+# that it changed on estimates (flow/eco_restore.tcl).
+source flow/eco_restore.tcl
+restore_extraction "after repair_design"
+mend_electrical
 slack_line "after repair_design"
 # No pin swaps: a swap reconnects a net, which then loses its extracted wire for the placement estimate,
 # and the long nets that the swaps reach read up to three times low there (run 022's first round swapped
 # the load pins of _27266_, 184 fF extracted, and read +0.018 ns where sign-off's extraction of its result
 # read -0.292 ns on that net's path). Run 023, the same round with -skip_pin_swap, read -0.1032 ns.
-repair_setup 0 "" -skip_pin_swap
+# With the extraction restored, a pass's result can read worse than the pass saw it; a further pass then
+# repairs on the restored view, up to ECO_SETUP_PASSES passes, while each raises the worst setup slack.
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
+  repair_setup 0 "" -skip_pin_swap
+  restore_extraction "after setup repair pass $pass"
+  set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  slack_line "after setup repair pass $pass"
+  if {$setup_now >= 0 || $setup_now <= $setup_before + 0.001} break
+  set setup_before $setup_now
+}
 slack_line "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-slack_line "after hold repair"
+# Hold repair the same way, up to ECO_HOLD_PASSES passes while each raises the worst hold slack on the
+# restored view: run 025's first pass read +0.050 ns in its own view and -0.108 ns once restored.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  slack_line "after hold repair pass $pass"
+  restore_extraction "after hold repair pass $pass"
+  set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  slack_line "after hold repair pass $pass, extraction restored"
+  if {$hold_now >= 0 || $hold_now <= $hold_before + 0.001} break
+  set hold_before $hold_now
+}
 # No estimate command: the estimate source set above renews the nets of each delay cell as it goes in.
+# With the extraction restored, the mend sees the endpoints that hold repair left on a wrong estimate.
 mend_hold 0.0
 slack_line "after hold mend"
+restore_extraction "after hold mend"
+slack_line "after hold mend, extraction restored"
 
 # Only new and resized cells move: every other cell is locked while the placer legalizes.
 foreach inst [$block getInsts] {

@@ -118,6 +118,14 @@ export HOLD_MARGIN   := 0.05
 export HOLD_MEND_CELL   := sg13g2_dlygate4sd3_1
 export HOLD_MEND_SETUP  := 1.5
 export HOLD_MEND_PASSES := 6
+# The ECO round repairs setup in up to ECO_SETUP_PASSES passes, each on the view with the extraction
+# restored on the nets that the passes before left as they were (flow/eco.tcl).
+export ECO_SETUP_PASSES := 3
+# Hold repair in the same way, in up to ECO_HOLD_PASSES passes.
+export ECO_HOLD_PASSES  := 3
+# A net that still has a pin over its slew or capacitance limit after the ECO round's electrical repair,
+# on its extraction, gets this buffer beside its driver (flow/eco_restore.tcl, mend_electrical).
+export ELECTRICAL_MEND_CELL := sg13g2_buf_8
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
