@@ -171,17 +171,22 @@ export CTS_BUFFER_DISTANCE  := 100
 # Clock nets that the tree builder leaves with more loads than this are split (flow/clock_split.tcl).
 export CLOCK_FANOUT_MAX     := 8
 # Leaf nets whose registers spread over more than CLOCK_LEAF_SPAN um are split behind CLOCK_LEAF_CELL
-# buffers (flow/clock_split.tcl; 0: off). At 200 um a trial on run 016's placement took the slow clock pins
-# over 150 ps from 542 to 314 but the skew from 0.394 to 0.616 ns, since only the split leaves of a branch
-# gain a level (record 'Trials after run 016: LLR delay cells, wide clock nets, long leaf nets and the
-# antenna net'), so it stays off.
-export CLOCK_LEAF_SPAN      ?= 0
+# buffers (flow/clock_split.tcl; 0: off). At 200 um alone, a trial on run 016's placement took the slow clock
+# pins over 150 ps from 542 to 314 but the skew from 0.394 to 0.616 ns, since only the split leaves of a
+# branch gained a level (record 'Trials after run 016: LLR delay cells, wide clock nets, long leaf nets and
+# the antenna net'); with CLOCK_LEAF_BRANCH below, the whole branch gains it.
+export CLOCK_LEAF_SPAN      ?= 200
 export CLOCK_LEAF_CELL      := sg13g2_buf_4
 # 1: the long leaf nets' groups are driven by copies of the leaf driver on the same level instead of a
-# new level of CLOCK_LEAF_CELL (flow/clock_split.tcl, clone_long_leaf_nets).
+# new level of CLOCK_LEAF_CELL (flow/clock_split.tcl, clone_long_leaf_nets). Off: the copies' input wire is
+# as long as the leaf was, and the skew went from 0.383 to 0.691 ns (record 'Tree-stage trials: long leaf
+# nets, by copies of their driver and by a level for the whole branch').
 export CLOCK_LEAF_CLONE     ?= 0
-# 1: with the new level, every leaf below a gate that has a split leaf gets a CLOCK_LEAF_CELL as well.
-export CLOCK_LEAF_BRANCH    ?= 0
+# 1: with the new level, every leaf below a gate that has a split leaf gets a CLOCK_LEAF_CELL as well, so
+# that the branch gains the level as a whole. On run 019's placement that left 7 clock pins over 150 ps at
+# typical on estimates, against 326 (same record), for 0.24 points more of the partial-load share on the
+# tree-stage databases (record 'Power of the leaf level for the whole branch, on the tree-stage databases').
+export CLOCK_LEAF_BRANCH    ?= 1
 
 # ROUTING
 export MIN_CLOCK_LAYER := Metal3
