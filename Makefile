@@ -43,7 +43,7 @@ VARS_cts       := CLOCK_FANOUT_MAX CLOCK_LEAF_SPAN CLOCK_LEAF_CELL CLOCK_LEAF_CL
 VARS_grt       := GRT_ELECTRICAL GRT_SLEW_MARGIN GRT_CAP_MARGIN SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC GRT_ADJUSTMENTS MIN_CLOCK_LAYER ANTENNA_CELL ANTENNA_ROUNDS FILL_CELLS SETUP_MARGIN \
                   HOLD_MARGIN REPAIR_PASSES
 VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK FILL_CELLS MIN_CLOCK_LAYER
-VARS_eco       := ECO_ROUNDS ECO_SETUP_PASSES ECO_HOLD_PASSES ELECTRICAL_MEND_CELL GRT_ADJUSTMENTS ECO_CLOCK_BALANCE ECO_CLOCK_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_DELAY_CELL CLOCK_GATE_CELL SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
+VARS_eco       := ECO_ROUNDS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_HOLD_MEND_SETUP ELECTRICAL_MEND_CELL GRT_ADJUSTMENTS ECO_CLOCK_BALANCE ECO_CLOCK_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_DELAY_CELL CLOCK_GATE_CELL SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
 VARS_final     := FLOW_SDC RCX_RULES
 
 COMMON   := flow/load.tcl flow/rc.tcl
@@ -92,11 +92,13 @@ $(BUILD_DIR)/5_2_route.odb: $(HASH)/vars/route $(call hashed,$(BUILD_DIR)/5_1_gr
 # ECO ROUNDS
 # flow/eco_rounds.sh repairs the routed database against sign-off's own extraction, one SPEF per corner,
 # which signoff's parasitics group writes, and extracts and times each round's result the same way.
-# Two rounds by default, the second only where the first leaves a miss: run 017's one round (73 minutes at
+# Rounds after the first run only where one leaves a miss: run 017's one round (73 minutes at
 # 14 threads, four of its routes for antenna rounds that no longer took the count down) left setup at
 # -0.257 ns and the shift hold at -0.0067 ns. The antenna rounds now stop when a round does not take the
-# count down (flow/antenna.tcl). ECO_ROUNDS=N allows up to N rounds; they stop when one no longer improves.
-ECO_ROUNDS ?= 2
+# count down (flow/antenna.tcl). ECO_ROUNDS=N allows up to N rounds; they stop when one no longer improves
+# or when setup and hold are met. Up to three since run 025, whose third round closed the last hold miss
+# (u_core.u_regs.reg_hold[2]) on its second round's result.
+ECO_ROUNDS ?= 3
 $(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.odb $(COMMON) $(SDC_DEPS) flow/eco.tcl flow/eco_rounds.sh flow/eco_tag_hold.tcl flow/antenna.tcl flow/clock_branches.tcl flow/eco_clocks.tcl flow/open_nets.tcl flow/eco_restore.tcl flow/spef_subset.py)
 	@mkdir -p $(LOGS)
 	@BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD="$(OPENROAD)" ECO_ROUNDS=$(ECO_ROUNDS) flow/eco_rounds.sh 2>&1 | tee $(LOGS)/5_3_eco_rounds.log

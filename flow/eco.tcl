@@ -130,7 +130,12 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
   set hold_before $hold_now
 }
 # No estimate command: the estimate source set above renews the nets of each delay cell as it goes in.
-# With the extraction restored, the mend sees the endpoints that hold repair left on a wrong estimate.
+# With the extraction restored, the mend sees the endpoints that hold repair left on a wrong estimate. On
+# the extraction the round's setup figure is close to sign-off's (run 025: +0.024 ns in the round, +0.0296
+# ns on the extraction of its result), so the mend here asks ECO_HOLD_MEND_SETUP ns of setup slack at a
+# pin, less than the tree stage's HOLD_MEND_SETUP on estimates: run 025's first round left
+# u_core.u_regs.reg_hold[2]/D at -0.061 ns of hold with 1.491 ns of setup slack, which 1.5 ns refused.
+set ::env(HOLD_MEND_SETUP) $::env(ECO_HOLD_MEND_SETUP)
 mend_hold 0.0
 slack_line "after hold mend"
 restore_extraction "after hold mend"

@@ -118,6 +118,9 @@ export HOLD_MARGIN   := 0.05
 export HOLD_MEND_CELL   := sg13g2_dlygate4sd3_1
 export HOLD_MEND_SETUP  := 1.5
 export HOLD_MEND_PASSES := 6
+# The ECO round's mend asks less: there the setup figure is read on the extraction, and the cell's own delay
+# is about 0.62 to 0.64 ns at slow (run 022's paths), so 1.0 ns keeps about 0.35 ns after it.
+export ECO_HOLD_MEND_SETUP := 1.0
 # The ECO round repairs setup in up to ECO_SETUP_PASSES passes, each on the view with the extraction
 # restored on the nets that the passes before left as they were (flow/eco.tcl).
 export ECO_SETUP_PASSES := 3
