@@ -65,7 +65,10 @@ proc restore_extraction {label} {
 # 2.67 ns at slow against 2.51 ns in both rounds, and sign-off found it at four pins. Each net that still
 # has a pin over its slew or capacitance limit on the round's view, with the extraction restored, gets a
 # buffer (ELECTRICAL_MEND_CELL) beside its driver that takes every load, so that the long wire hangs on
-# the buffer. The kit's pad cells, whose limits sign-off does not count, are left alone.
+# the buffer. Pins on the board side of the pads (nets with a port), whose slew sign-off does not judge,
+# are left alone; a core-side pad pin is not: u_pad_test_mode/p2c reads 1.264 ns against the pad's 1.2 ns
+# (the fourth of the four pins of runs 022 and 024, and the one left in run 025's sign-off). A buffer for a
+# net that a pad drives stands at the nearest point of the core.
 proc mend_electrical {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -78,15 +81,15 @@ proc mend_electrical {} {
     if {[llength $pin] != 1} { fail "electrical mend: pin $name of the report not found" }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
-    if {[[$iterm getInst] isPad]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
     dict set nets [$net getName] $net
   }
+  set core [[ord::get_db_block] getCoreArea]
   set index 0
   foreach {name net} $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isPad]} continue
+    if {$driver eq "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -95,6 +98,8 @@ proc mend_electrical {} {
     }
     if {![llength $loads]} continue
     lassign [[$driver getInst] getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
     insert_buffer -buffer_cell $::env(ELECTRICAL_MEND_CELL) -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name electrical_mend_$::env(ECO_OUT)_$index -net_name electrical_mend_$::env(ECO_OUT)_${index}_net
