@@ -146,6 +146,6 @@ Other open items:
 
 - No run of the current commit from a clean checkout exists. Run 024 ran commit c9e8eb6 in one piece in 252 minutes at 14 threads (two ECO rounds, beside trials); the commits after it change the ECO stage (measured by run 025 on the same routed database, all but commit 3d1eb75) and the tree stage (CLOCK_LEAF_BRANCH, not yet routed), so a complete run is expected to take about 4.5 to 5 hours with up to three ECO rounds.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- CI took 28 minutes in a dry run of commit f27199c (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,672 s, all 4 steps passed), against a goal of about 20; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
+- CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
 - The DRC run leaves out the kit's extra rules, as sign-off does above 10,000 cells.
