@@ -289,7 +289,7 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 
 The tree stage gave 0.236 ns of skew in run 010, 0.405 ns in run 012 (with the fitted RC and the kept carry trees) and 0.382 ns in run 013 (with balancing after repair), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart. Run 013 read 0.382 ns at the end of the tree stage and 0.598 ns on the final database with sign-off's extraction. Per register the extracted insertion is 0.467 ns shorter than the placement estimate, with 0.092 ns of spread, so a tree balanced on placement parasitics does not keep 0.40 ns once routed. The tree builder also clustered some leaf nets across 400 to 750 um (for example the estimator's output gate clone 1), which gives up to 358 ps of clock-pin slew at typical. The run record 'Clock tree trials on the post-freeze placement' traced both causes at the tree stage. TritonCTS takes the root buffer, sg13g2_buf_16, for every buffer of the tree, and its sink clustering made no leaf buffer, so the H-tree's last buffers drive the registers. The clone groups are split by count only, and the tracker's stage registers spread over the whole core (its s2 gate alone drove 67 registers over 1,406 x 1,297 um), so 145 leaf nets reach registers more than 400 um from their buffer, up to 1,041 um. Clone groups held to 300 um took the slow clock pins over 150 ps from 542 to 11 and those leaf nets from 145 to 3, but needed 515 clones and 5,724 chain stages, and the clock cells above the gates then drew 23.7 mW instead of 7.0 mW. That is more than the idle target can carry. The tree stage therefore still builds the run 013 tree with delay cells in its chains.
 
-Two options of ``flow/clock_split.tcl`` take the long leaf nets instead (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch', run 021 on run 019's placement). With CLOCK_LEAF_CLONE, the groups of a leaf net that spreads over more than CLOCK_LEAF_SPAN are driven by copies of the leaf driver on its own input net: the clock pins over 150 ps at typical went from 326 to 169 on placement estimates, but the skew from 0.383 to 0.691 ns, since the wire out to the copies is as long as the leaf wire was. With CLOCK_LEAF_BRANCH, the split's new level of sg13g2_buf_4 goes to every leaf of a gate that has a split leaf, so that the branch gains the level as a whole: 7 pins over 150 ps at typical, the skew at 0.501 ns on estimates (0.379 ns of spread inside one branch, against 0.289 ns), 2.0 mW more clock-cell power below the gates and 0.6 mW above them at slow, and the global-route stage as before. CLOCK_LEAF_CLONE stays off. CLOCK_LEAF_BRANCH is on, with CLOCK_LEAF_SPAN at 200 um, since check-power's recipe on the two tree-stage databases (run 026, record 'Power of the leaf level for the whole branch, on the tree-stage databases'; placement estimates) put the partial-load share at 38.74% with it against 38.50% without it, 3.7 mW more clock-network power at full load and 1.7 mW at partial load at typical; on run 017's final database (39.4%) the same rise would give about 39.6%, under the 40% target. No full run has used it yet, so its clock-pin slew and skew on sign-off's extraction and its partial-load share on a final database are not measured.
+Two options of ``flow/clock_split.tcl`` take the long leaf nets instead (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch', run 021 on run 019's placement). With CLOCK_LEAF_CLONE, the groups of a leaf net that spreads over more than CLOCK_LEAF_SPAN are driven by copies of the leaf driver on its own input net: the clock pins over 150 ps at typical went from 326 to 169 on placement estimates, but the skew from 0.383 to 0.691 ns, since the wire out to the copies is as long as the leaf wire was. With CLOCK_LEAF_BRANCH, the split's new level of sg13g2_buf_4 goes to every leaf of a gate that has a split leaf, so that the branch gains the level as a whole: 7 pins over 150 ps at typical, the skew at 0.501 ns on estimates (0.379 ns of spread inside one branch, against 0.289 ns), 2.0 mW more clock-cell power below the gates and 0.6 mW above them at slow, and the global-route stage as before. CLOCK_LEAF_CLONE stays off. CLOCK_LEAF_BRANCH is on, with CLOCK_LEAF_SPAN at 200 um, since check-power's recipe on the two tree-stage databases (run 026, record 'Power of the leaf level for the whole branch, on the tree-stage databases'; placement estimates) put the partial-load share at 38.74% with it against 38.50% without it, 3.7 mW more clock-network power at full load and 1.7 mW at partial load at typical; on run 017's final database (39.4%) the same rise would give about 39.6%, under the 40% target. Run 027 (record 'Make signoff of commit 9cca12c from a clean clone') is the first complete run with it: 1,008 sg13g2_buf_4 at the tree stage; on the final database with sign-off's extraction the clock-pin slew is 182 ps at typical at 12 pins (run 025 without it: 333.6 ps at 180 pins), on two leaf nets of about 500 um that the level left whole, but the core_clk skew is 0.530 ns at slow (run 025: 0.350 ns), since the level's leaves spread one branch's registers by up to 0.384 ns (run 024: 0.212 ns at most) and the ECO balance works in front of the gates; the utilization is 62.4% of the core outside the keep-out (run 025: 61.8%; check-floorplan's bound 62%), the full-load power 121.00 mW (115.65 mW) and the partial-load share 39.6%. Keeping the level needs a balance of the leaves inside each branch, or stronger and evenly loaded leaves; turning it off gives back run 025's skew and slew. The choice is open.
 
 Balancing on the extracted tree (``flow/eco_clocks.tcl``, since commit a0de791). Each ECO round reads every branch's insertion at slow on sign-off's extraction of the database before it, and moves each branch toward the median of the branches' latest registers: a branch early by more than 0.03 ns gets sg13g2_buf_2 stages in front of its gate (or its leaf buffer), at the delay that the existing chain stages give (median 0.112 ns on run 017's routed database) and then at what its own stages gave; a late branch loses chain stages that drive nothing else, nearest its gate first, as long as the removal does not overshoot. The moved clocks are then routed globally, and the round's repairs time against them. The median, not the latest branch, is the target, so that the late branches lose stages instead of every other branch gaining them, which keeps the ungated clock power where it is. On run 017's routed database (run 020, record 'ECO trials on run 017's routed database') the branches' latest registers spread from 3.917 to 4.420 ns before and from 4.029 to 4.200 ns after; 35 stages were added and 29 removed over 53 of the 149 branches, and the skew in the round's own view went from 0.664 to 0.355 ns. On run 019's routed database (run 022) the first round added 28 stages and removed 36 (0.709 to 0.356 ns in its view), the second round read the first one's result at 0.351 ns on its own extraction and took it to 0.268 ns, and check-clocks read 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast on the final database with sign-off's extraction (target 0.40 ns). What is left is the spread inside single branches (0.214 ns at most on run 019's tree), which stages at a gate do not change.
 
@@ -332,14 +332,14 @@ The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) a
 
 Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with. The flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Up to commit 37257c9 the round's repair had no parasitics for the nets that it changed, so its own figures were optimistic (-1.05 ns in the round against -1.82 ns at sign-off in run 009, -0.704 against -0.677 ns in run 013, -0.353 against -1.0385 ns in run 019, where a hold-repair delay cell drove a 139 fF net). Since that commit the resizer's estimate source is set to the placement estimate once the SPEF files are read, so that every net that the round makes or reconnects is estimated at once with flow/rc.tcl's RC and every other net keeps the extraction. On run 019's routed database (run 022, record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') the first round then read +0.018 ns where sign-off's extraction of its result read -0.292 ns, and the second +0.073 ns against -0.1065 ns. What is left is the estimate itself: over the 2,032 nets that the first round made or changed it was 20 to 25% high on short nets and low on nets of 200 fF and more, by up to three times, as detours round the macro rows would make it. Timing the changed nets on global routes instead stopped at the first net with RSZ-0074 in two attempts (same record). Each round's result is therefore extracted by sign-off again, sign-off's parasitics check must pass on it, and it is timed before the next round starts (``flow/eco_rounds.sh``).
 
-The Makefile sets ``ECO_ROUNDS ?= 3`` (1 up to commit a0de791, 2 up to commit 53d36a9). With ECO_ROUNDS=N the stage runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 1 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1); run 022's two rounds took 68 and 37 minutes on eight threads, with 6 and 4.5 minutes for each extraction and measurement, beside other runs. Run 024's two rounds took 27 and 23 minutes at 14 threads with about 3 minutes for each extraction and measurement; run 025's three rounds with the restore took 54, 38 and 47 minutes on six threads beside run 024, with about 4 minutes each for extraction and measurement. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
+The Makefile sets ``ECO_ROUNDS ?= 3`` (1 up to commit a0de791, 2 up to commit 53d36a9). With ECO_ROUNDS=N the stage runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 1 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1); run 022's two rounds took 68 and 37 minutes on eight threads, with 6 and 4.5 minutes for each extraction and measurement, beside other runs. Run 024's two rounds took 27 and 23 minutes at 14 threads with about 3 minutes for each extraction and measurement; run 025's three rounds with the restore took 54, 38 and 47 minutes on six threads beside run 024, with about 4 minutes each for extraction and measurement; run 027's two rounds took 44 and 24 minutes at 14 threads, with about 4 minutes each for extraction and measurement, and round 2, which read -0.0565 ns of setup and +0.0168 ns of hold against round 1's -0.0109 and -0.0213 ns on sign-off's extraction, was not kept. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
 
 In each round:
 
 - Tie cells that still drive more than one load are split. Synthesis leaves one tie cell for each constant, and the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. Run 007, whose floorplan stage did not, split 10,822 in its ECO stage.
 - Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. In the ECO round setup repair swaps no pins (since the commit after 4824f7a): a swap reconnects a net, which then loses its extracted wire for the placement estimate, and run 023, one round without swaps on run 019's routed database, read -0.1032 ns on sign-off's extraction where the same round with swaps read -0.292 ns (record 'ECO round without pin swaps on run 019's routed database').
 - After electrical repair, after each setup-repair pass, after each hold-repair pass and after the hold mend, every net whose pins and cells are still those of the round's start is read from sign-off's SPEF again, and every other net is estimated again (``flow/eco_restore.tcl``, ``flow/spef_subset.py``). A repair that tries a change and takes it back leaves the net estimated with its pins as before, and the estimate can be far off: the pad net of tag_data[21], about 1,000 um from its pad to u_core.u_link.capture_data[21], extracts at 0.131 pF and read 0.260 pF once hold repair had tried a cell on it, so that the register's hold read +0.121 ns at fast and hold repair left it; sign-off read -0.1298 ns there on run 022's result. Setup and hold repair run in passes (ECO_SETUP_PASSES, ECO_HOLD_PASSES, three each), each on the restored view, while each raises the worst slack, and the hold mend then works on the restored view. On run 019's routed database (run 025, record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') the first round's own view read +0.024 ns of setup and -0.043 ns of hold, and sign-off's extraction of its result +0.0296 and -0.0614 ns (run 023's round without the restore: +0.031 ns in its view, -0.1032 ns on the extraction); the second round's view read +0.030 and -0.010 ns, the extraction of its result +0.0316 and -0.0148 ns. The ECO round's hold mend asks 1.0 ns of setup slack at a pin (ECO_HOLD_MEND_SETUP) instead of the tree stage's 1.5 ns, since the round's figures now stand within a few picoseconds of sign-off's, and the first round left u_core.u_regs.reg_hold[2]/D at -0.061 ns of hold with 1.491 ns of setup slack.
-- A net that still has a pin over its slew or capacitance limit after electrical repair, on the restored view, gets an sg13g2_buf_8 beside its driver that takes every load (``mend_electrical``). repair_design judges a net on its Steiner estimate, and _44005_ (sg13g2_nor3_2, two loads about 350 um south) extracts at 0.269 pF of wire, about three times that, so that both of run 022's rounds left it at 2.67 ns of slew against 2.51 ns and sign-off found it at four pins. In run 025's first round it buffered _44005_ and _12182_. The fourth of the slew pins of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns; 434 fF of wire to 12 loads 1,400 um apart), which the mend skipped as a pad pin; since commit 3d1eb75 it leaves out only nets with a port (the pads' board side, which sign-off does not judge) and puts a pad-driven net's buffer at the nearest point of the core (a probe on run 025's final database; no round has run it).
+- A net that still has a pin over its slew or capacitance limit after electrical repair, on the restored view, gets an sg13g2_buf_8 beside its driver that takes every load (``mend_electrical``). repair_design judges a net on its Steiner estimate, and _44005_ (sg13g2_nor3_2, two loads about 350 um south) extracts at 0.269 pF of wire, about three times that, so that both of run 022's rounds left it at 2.67 ns of slew against 2.51 ns and sign-off found it at four pins. In run 025's first round it buffered _44005_ and _12182_. The fourth of the slew pins of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns; 434 fF of wire to 12 loads 1,400 um apart), which the mend skipped as a pad pin; since commit 3d1eb75 it leaves out only nets with a port (the pads' board side, which sign-off does not judge) and puts a pad-driven net's buffer at the nearest point of the core (run 027's first round buffered test_mode_core with four other nets, and sign-off passed that pin). The mend runs once in a round, after electrical repair: a net that setup or hold repair changes afterwards can be left over its limit, as _59264_ was in run 027 (2.643 ns against 2.507 ns at slow).
 - Unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
 - A net with two or more cell pins, no port and no wire after detailed routing gets a guide from a full global route and is routed again, and one still open stops the stage (``flow/open_nets.tcl``, since commit 4824f7a). Run 022's first round left two clock-balance stage nets (clock_delay_net_443633 and clock_delay_net_1643645, 2.4 and 3.8 um long) without guides and wires, which sign-off's parasitics check found; the step routed both on its second round's result with no router violation and no antenna net.
 

@@ -2,61 +2,62 @@
 
 Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep-space optical ground receiver. It takes 24-bit photon time tags (8 ps LSB) from an external time-to-digital converter over a 96 MHz source-synchronous link, locks a slot grid to them with a photon-driven delay-locked loop, folds the tags into ping-pong histograms, estimates signal and background flux per window, and writes a 3-bit log-likelihood ratio for every data slot to a 57.6 MHz decoder link. It is one flat chip in IHP SG13G2 at 115.2 MHz, with 81 pads and eight RM_IHPSG13_2P_512x32_c2_bm_bist macros.
 
-![Final layout of run 022](runs/routed.png)
+![Final layout of run 027](runs/routed.png)
 
-**The design is not signed off.** Run 024 took commit c9e8eb6 from a clean clone through `make signoff` in one uninterrupted run of 252 minutes (record 'Make signoff of commit c9e8eb6 from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: record, only on its setup figure; open: slack, clocks and electrical. Setup is met in every mode and corner for the first time at sign-off (+0.0798 ns), hold misses at one shift-mode endpoint (-0.1226 ns at tag_data[21] into u_core.u_link.capture_data[21]), four pins are over their slew limit (three on net _44005_ and u_pad_test_mode/p2c), and the clock-pin slew is 325 ps at typical against 150 ps. The commits after c9e8eb6 change the ECO stage at the causes of the hold and slew misses, and turn on the leaf level for the whole branch for the clock-pin slew. Run 025 (record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') ran the new ECO stage on the same routed database, byte-identical in runs 019 and 024, and the final stage and sign-off on its result: SIGNOFF FAIL, 27 passed (LVS and DRC among them); failed: slack, only because signoff/pending still held a slack row with nothing failing under it (setup +0.0360 ns and hold +0.0018 ns, every mode and corner met); open: clocks (clock-pin slew 333.6 ps at typical) and electrical (one pad pin, u_pad_test_mode/p2c, 1.264 ns against 1.2 ns, which commit 3d1eb75 takes up). No run has taken the current commit from a clean checkout; that is the next step.
+**The design is not signed off.** Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin, and runs once per round, before the repairs that changed the net left over.
 
 ## Release 1.0
 
 Release 1.0 is commit bf78ac3 (tag release-1.0), built and checked by run 017 in one uninterrupted `make signoff THREADS=14` from a clean clone (339 minutes, build/signoff/duration.txt). Since sign-off leaves items open, `signoff run signoff/bulkhead.toml --release` was not run.
 
 - Signed off: nothing, since sign-off's verdict is not SIGNOFF PASS. On run 017's final database these sign-off checks pass: lock, design, size, structure, placement, bench, grid, macros, crossings, parasitics, coverage, corners, constrained, exceptions, sdc, gatesim, power, equiv, mutants, routing, rtl, ir, drc, lvs and goals.
-- Not signed off: setup and hold (slack), slew, capacitance and fanout (electrical), clock-pin slew (clocks), one antenna net, and our own check-clocks (core_clk skew and clock-pin slew). The record check failed only because runs/signoff.csv held run 016's figures (setup -0.796 ns recorded, -0.257 ns measured); runs/signoff.csv now holds run 025's figures (written by sign-off's --record on run 025's final database). Each was a row of signoff/pending with run 017's figure and cause; the rows now carry run 025's figures, and the antenna and slack rows are gone, since the sign-off of runs 022 and 025 found nothing failing under them.
+- Not signed off: setup and hold (slack), slew, capacitance and fanout (electrical), clock-pin slew (clocks), one antenna net, and our own check-clocks (core_clk skew and clock-pin slew). The record check failed only because runs/signoff.csv held run 016's figures (setup -0.796 ns recorded, -0.257 ns measured); runs/signoff.csv now holds run 027's figures (written by sign-off's --record on run 027's final database). Each was a row of signoff/pending with run 017's figure and cause; the rows now carry run 027's figures; the antenna row is gone, since no sign-off since run 022 found a net over the rule, and the slack row is back for run 027's two small misses.
 - Rebuild: `make signoff THREADS=14` from a clean checkout of bf78ac3 rebuilds every result from synthesis to the GDS, and runs sign-off beside our own checks. The figures repeat at the same thread count (runs 016 and 017 gave byte-identical placed and tree databases); another count can give other figures.
 - Check the hand-off items: `make handoff` lists each item with its size and fails if one is missing or empty, `make power-summary` gives each workload's power and static drop, and `make pinout` writes the pinout from the final database.
 
-The commits after the release change the flow. Commit c9e8eb6 has been through a complete run (run 024); the commits after it have not:
+The commits after the release change the flow. Commit 9cca12c, which holds all of them, has been through a complete run (run 027, the last bullet):
 
 - Commits 0223eef to c1da95c: the flow SDC leaves the LLR outputs' setup to sign-off, which removes the false setup misses that made the tree stage's repairs take 27 of the LLR delay cells down to buffers (the cause of the output-hold miss at llr_data[17]), and clock nets over a fanout of eight are split after the tree. Run 019 (commit c7b4933, record 'Run after release 1.0: make signoff of commit c7b4933, to the ECO stage') took them from a clean clone through the ECO round and the final database; it was stopped while sign-off ran, so it gives no sign-off figure. Its tree stage ended at -0.58 ns (run 017: -1.09 ns), with all seven wide clock nets split; check-clocks on its final database read a core_clk skew of 0.592 ns at slow and 335 ps of clock-pin slew at typical (run 017: 0.587 ns and 350 ps); its ECO round's result read -1.0385 ns on sign-off's extraction (run 017: -0.257 ns), because the round's hold repair put a delay cell on a 139 fF net of the TAP-to-register paths under their set_max_delay, and the round times its new cells' nets without wires (1.462 ns where it saw a fraction of that). Timing the round's new nets with estimated wires is the fix at that cause, not yet in the flow.
 - Commit a0de791 and after: the ECO stage balances the core_clk branches again on sign-off's extraction, puts a guard buffer in front of each gate pin that the diode rounds leave over the antenna rule, stops diode rounds that no longer take the count down, and runs up to two rounds. Run 020 tried it on run 017's routed database (record 'ECO trials on run 017's routed database'): the balance added 35 stages and removed 29 over 53 of the 149 branches and took the skew in the round's own view from 0.664 to 0.355 ns; setup repair then reached -0.225 ns in that view (run 017's round: -0.309 ns) with 419 hold buffers (run 017: 559); the diode rounds went from 28 nets to 1, and the guard in front of the pin of run 017's antenna miss (lag[160] at _84379_/A0) cleared that net, but the route around it left three other nets over the rule, since the trial legalized the guard with the other cells free to move; the flow now locks them and runs two more diode rounds after the guards, which no run has measured. The trial's result on sign-off's extraction and its skew on the extracted tree were not reached when this was written.
 - Commits f471f45 to 4824f7a: the ECO stage times the nets that a round makes or reconnects on placement estimates and every other net on sign-off's extraction (37257c9), routes any net that detailed routing leaves without a wire and stops on one still open, and stops its rounds when sign-off's parasitics check fails on a round's extraction (4824f7a); two tree-stage options for the long leaf nets stay off (f471f45, d0072a0). Run 022 (record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') ran the ECO stage on run 019's routed database, the new open-net step on its result as a scripted stage, and the final stage, GDS, sign-off and our own checks of the commits after it: the two rounds read -0.292 and -0.1065 ns of setup and -0.132 and -0.130 ns of hold on sign-off's extraction of their results (run 019's round: -1.0385 and -0.0417 ns), and check-clocks on the final database read a core_clk skew of 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast (target 0.40 ns; run 017: 0.587 ns), with the clock-pin slew still 334 ps at typical. Sign-off on that database: SIGNOFF FAIL, 25 passed (LVS and DRC among them); failed: antenna, only because signoff/pending still held run 017's antenna row with no net over the rule, and record, on run 017's figures; open: slack, clocks and electrical (4 slew pins on one net at slow). It is not a run of one commit from a clean checkout: its stages up to routing are run 019's (commit c7b4933). Since then the ECO round's setup repair swaps no pins, because a swap makes the round estimate an extracted net again: run 023 (record 'ECO round without pin swaps on run 019's routed database'), one round so on run 019's routed database, read -0.1032 ns of setup and -0.1319 ns of hold on sign-off's extraction, against run 022's first round's -0.292 and -0.1319 ns; its second round, sign-off and check-clocks were not run. Run 021 (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch') tried two changes for the clock-pin slew on run 019's placement: copies of the leaf driver took the pins over 150 ps at typical from 326 to 169 on estimates but the skew from 0.383 to 0.691 ns; a new leaf level for every leaf of a branch that has a long leaf (CLOCK_LEAF_BRANCH) took them to 7, with the skew at 0.501 ns on estimates and 2.6 mW more clock-cell power at slow, and the global-route stage as before; it is on since commit 54dcc7b (below). Run 022's "4 slew pins on one net" were three pins on _44005_ and u_pad_test_mode/p2c: run 024's sign-off report lists those four, and the ECO view of run 022's result read u_pad_test_mode/p2c at 1.26 ns.
 - Commit c9e8eb6 through `make signoff` from a clean clone (run 024, 252 minutes at 14 threads beside trials): its databases up to routing are byte-identical to run 019's; the ECO stage's two rounds read -0.1032 ns and +0.0798 ns of setup and -0.1319 and -0.1226 ns of hold on sign-off's extraction of their results, and sign-off of the final database read setup met, hold -0.12256 ns at one shift-mode endpoint, four slew pins and 325 ps of clock-pin slew (figures in the targets table).
-- Commits 8e8538f, 53d36a9 and 3d1eb75: after each repair the ECO round reads sign-off's SPEF again for the nets whose pins and cells it left as they were and estimates the others again (a repair that tried a change and took it back had left the net estimated: the pad net of tag_data[21] read 0.260 pF against 0.131 pF extracted, so hold repair saw capture_data[21] met); setup and hold repair run in up to three passes each on that view; nets still over a slew or capacitance limit get a buffer beside the driver, core-side pad pins included; the round's hold mend asks 1.0 ns of setup slack instead of 1.5 ns; up to three rounds. Run 025 ran the first two commits' ECO stage on run 019's routed database: the rounds read +0.0296, +0.0316 and +0.0360 ns of setup and -0.0614, -0.0148 and +0.0018 ns of hold on sign-off's extraction of their results, each within a few picoseconds of the round's own view (run 023: 0.134 ns apart). Commit 3d1eb75 came after that run (a probe on its final database only).
-- Commit 54dcc7b turns on CLOCK_LEAF_BRANCH with CLOCK_LEAF_SPAN at 200 um: run 026 (record 'Power of the leaf level for the whole branch, on the tree-stage databases') put the partial-load share at 38.74% with it against 38.50% without it on the tree-stage databases with placement estimates; run 024's final database read 39.5% without it, so about 39.7% is expected against the 40% target. No run has routed it.
+- Commits 8e8538f, 53d36a9 and 3d1eb75: after each repair the ECO round reads sign-off's SPEF again for the nets whose pins and cells it left as they were and estimates the others again (a repair that tried a change and took it back had left the net estimated: the pad net of tag_data[21] read 0.260 pF against 0.131 pF extracted, so hold repair saw capture_data[21] met); setup and hold repair run in up to three passes each on that view; nets still over a slew or capacitance limit get a buffer beside the driver, core-side pad pins included; the round's hold mend asks 1.0 ns of setup slack instead of 1.5 ns; up to three rounds. Run 025 ran the first two commits' ECO stage on run 019's routed database: the rounds read +0.0296, +0.0316 and +0.0360 ns of setup and -0.0614, -0.0148 and +0.0018 ns of hold on sign-off's extraction of their results, each within a few picoseconds of the round's own view (run 023: 0.134 ns apart). Commit 3d1eb75 came after that run (a probe on its final database only); run 027 ran all three from a clean clone.
+- Commit 54dcc7b turns on CLOCK_LEAF_BRANCH with CLOCK_LEAF_SPAN at 200 um: run 026 (record 'Power of the leaf level for the whole branch, on the tree-stage databases') put the partial-load share at 38.74% with it against 38.50% without it on the tree-stage databases with placement estimates; run 024's final database read 39.5% without it, so about 39.7% was expected against the 40% target; run 027 measured 39.6%.
+- Commit 9cca12c through `make signoff` from a clean clone (run 027, 269 minutes at 14 threads, 3 h 42 min to the filled GDS): its placed database repeats run 024's timing; the tree stage ended at -0.53 ns (run 024: -0.58 ns) with 1,008 sg13g2_buf_4 of the leaf level, global routing at -0.47 ns without overflow, the routed database at -0.7005 ns and -1.0931 ns of hold on sign-off's extraction; ECO round 1 read -0.0109 ns of setup and -0.0213 ns of hold on sign-off's extraction (its own view +0.003 and +0.013 ns) and round 2 -0.0565 and +0.0168 ns, so round 1's database went to the final stage. Against run 025 (same flow without the leaf level, on run 019's routed database): clock-pin slew 182.0 against 333.6 ps at typical, core_clk skew 0.530 against 0.350 ns at slow, utilization 62.4% against 61.8%, full-load power 121.00 against 115.65 mW, partial-load share 39.6% against 39.4%. A trial third ECO round on round 2's result stopped with GRT-0703 in setup repair (record 027).
 
 ## Targets against measured results
 
-A row's run names its record under runs/. Run 024 ran commit c9e8eb6 from a clean clone in one piece (record 'Make signoff of commit c9e8eb6 from a clean clone'); its databases up to routing are byte-identical to run 019's (commit c7b4933). Run 025 (record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') is the latest sign-off: the ECO stage of commits 8e8538f and 53d36a9 on that same routed database, then the final stage and sign-off. Run 017 ran commit bf78ac3, release 1.0, from a clean clone in one piece (record 'Release run: make signoff of commit bf78ac3'); rows that name only run 017 were not read again from a later run's reports, although sign-off's check for each passed again in run 024.
+A row's run names its record under runs/. Run 027 ran commit 9cca12c, the current flow, from a clean clone in one piece (record 'Make signoff of commit 9cca12c from a clean clone') and is the latest sign-off; where a row names it first, the figure is its own. Run 024 ran commit c9e8eb6 from a clean clone in one piece (record 'Make signoff of commit c9e8eb6 from a clean clone'); its databases up to routing are byte-identical to run 019's (commit c7b4933). Run 025 (record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') is the latest sign-off: the ECO stage of commits 8e8538f and 53d36a9 on that same routed database, then the final stage and sign-off. Run 017 ran commit bf78ac3, release 1.0, from a clean clone in one piece (record 'Release run: make signoff of commit bf78ac3'); rows that name only run 017 were not read again from a later run's reports, although sign-off's check for each passed again in run 024.
 
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | fails as the flow measures it: -5.06 ns unsized after placement (TNS -4,111.0 ns), since placement repairs only slew and capacitance and leaves setup to the tree stage; -1.09 ns after the tree stage's repair; -0.28 ns after repair at global placement in a separate OpenROAD run on the RTL of commit 5873bd4 (run 005) | run 017; run 005 |
-| setup met at slow after the tree and after routing | met at sign-off in run 024: +0.0798 ns at slow in every mode (func and mbist the worst; the flow read -0.58 ns after the tree, -0.35 ns on global routes, -0.813 ns on sign-off's extraction of the routed database, -0.1032 and +0.0798 ns after the two ECO rounds). Run 025, the newer ECO stage on the same routed database: +0.0360 ns on sign-off's extraction of its third round, sign-off's own slack items all met (+0.0360 ns at slow, a TAP-to-register path under its set_max_delay; record 025 and runs/025-signoff-excerpts.txt). Run 017 read -0.257 ns | run 024; run 025; run 017 |
-| hold met at slow and fast | fails in run 024 at one endpoint: shift hold -0.12256 ns at slow, -0.10994 ns at typical, -0.0897 ns at fast at tag_data[21] to u_core.u_link.capture_data[21]/D (3 endpoints at fast), which the ECO rounds' hold repair left on an estimate of the pad net (record 025); met in run 025, whose ECO rounds restore the extraction after each repair: +0.0018 ns on sign-off's extraction of its third round, and no slack item of sign-off's below 0 (+0.0018 ns at fast in shift mode) | run 024; run 025 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 017 |
-| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 017 |
-| every bench run passes on the RTL | 17 of 17 items | signoff bench, run 017 |
-| coverage of lines and branches >= 90% | 97.5% of lines, 95.4% of branches (3 of 3 items) | signoff coverage, run 017 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30 that can be caught, all; 1 more proved equivalent), 85.0% (17 of 20, control); the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, run 017 |
-| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 017 |
-| at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 017 |
-| starting utilization 52% | 53.9% at the floorplan with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); 60.4% of the whole core on the final database (2,531,471 of 4,188,013 um2) | run 017 floorplan, check-clocks |
-| die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings) | run 017, check-floorplan-final |
-| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 56,715 synthesized with the kept carry trees, as sign-off counts them (size passes, 2 of 2 items) | run 017 |
-| static IR drop within 2% per rail at 1.25 x full-load power | passes: VDD 0.318%, VSS 0.265% at full load; partial 0.163% and 0.132%; idle 0.074% and 0.062%; sign-off's ir check passes | check-ir and signoff ir, run 024 |
-| idle standard-cell power <= 15% of full load | passes: 12.5%, every SRAM deselected (10.18 mW of cells, 8.49 mW of it the clock network) | check-power, run 024 |
-| partial-load power <= 40% of full load | passes: 39.5%, one event bank selected (35.27 of 89.40 mW of core; clock network 21.78 mW); sign-off's power check passes; run 025: 39.4%. With the leaf level for the whole branch (on since commit 54dcc7b, not yet routed) about 39.7% is expected (record 026) | check-power, run 024; run 025; run 026 |
-| scan shift through every chain | passes: 24 chains, 8,124 flops, 756 shift cycles on the final netlist | check-scan, run 017 |
-| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 017 |
-| core_clk skew at most 0.40 ns at slow across every register (own target) | passes in run 024: 0.348 ns at slow on the final database with sign-off's extraction (3.757 to 4.105 ns), 0.207 ns at typical and 0.224 ns at fast, after the ECO stage's balancing on sign-off's extraction (run 017: 0.587 ns). Run 025: 0.350 ns at slow, 0.208 ns at typical, 0.221 ns at fast. | check-clocks, run 024; run 025 |
-| clock-pin slew at most 150 ps at typical | fails: 325 ps at 182 of 8,124 pins in run 024 (u_core.u_estimator.acq_a16[8]/CLK; leaf nets of the tree builder reach sparse registers up to 1,822 um of half-perimeter from their sg13g2_buf_16), 333.6 ps at 180 pins in run 025; the leaf level for the whole branch took the pins over 150 ps at typical from 326 to 7 on placement estimates at the tree stage (run 021), on since commit 54dcc7b, not yet routed | signoff clocks and check-clocks, run 024; run 025; run 021 |
-| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.372 ns below the pad at slow, extracted | check-clocks, run 017 |
-| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 017 |
-| signal and clock wires on Metal1 to Metal5 | passes: no routed segment above Metal5 in the final database (the check rejects a planted TopMetal1 wire) | check-floorplan-final, run 017 |
-| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes); run 017 compared 182,856 instances, 77,082 nets and 67 ports. Run 025: passes, 25 of 25. | signoff lvs, run 024; run 025 |
-| DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells. Run 025: passes, 3 of 3. | signoff drc, run 024; run 025 |
-| antenna rule on every net | passes in runs 024 and 025: no net over the rule (diode rounds 18, 0 and 7, 0 in run 024's ECO rounds); run 017 left 1 net (u_core.u_estimator.lag[160], ratio 297.10 against 200) | signoff antenna, run 024; run 025; run 017 |
-| slew, capacitance and fanout (electrical) | fails: 4 slew pins at slow in run 024, three on net _44005_ (worst _61467_/B_N, 2.674 ns against 2.507 ns) and u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns); no capacitance or fanout item. Run 025's ECO mended _44005_, and u_pad_test_mode/p2c is the one pin left (1.264 ns); the mend takes core-side pad pins as well since commit 3d1eb75 (a probe on run 025's final database: a buffer in front of the 12 loads of test_mode_core, no pin left over its limit but the board side of u_pad_tdo), not yet through an ECO round | signoff electrical, run 024; run 025 |
+| setup met at slow after the tree and after routing | fails in run 027 by 0.0109 ns at one endpoint at slow in func and mbist (u_core.u_link.read_pointer[1] to u_core.u_link.cfg_data[10], whose last stretch carries five hold delay cells, 3.71 ns; the flow read -0.53 ns after the tree, -0.47 ns on global routes, -0.7005 ns on sign-off's extraction of the routed database, -0.0109 ns after ECO round 1, which went to the final stage; record 027 and runs/027-signoff-excerpts.txt); met at sign-off in run 024 (+0.0798 ns at slow in every mode) and run 025 (+0.0360 ns, a TAP-to-register path under its set_max_delay). Run 017 read -0.257 ns | signoff slack, run 027; run 024; run 025; run 017 |
+| hold met at slow and fast | fails in run 027 by 0.0213 ns at fast at two scan-data endpoints in func, shift and mbist (u_core.u_tracker.s7_start[5] to u_core.u_estimator.acq_a16[4]/SCD, whose capturing leaf arrives 0.397 ns after the launching one); met at slow and typical in every mode. Met in run 025 (+0.0018 ns at fast in shift mode, the ECO rounds restoring the extraction after each repair); run 024: -0.12256 ns at tag_data[21] to u_core.u_link.capture_data[21]/D, which those rounds took up | signoff slack, run 027; run 025; run 024 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 027; run 017 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 027; run 017 |
+| every bench run passes on the RTL | 17 of 17 items | signoff bench, run 027; run 017 |
+| coverage of lines and branches >= 90% | 97.5% of lines, 95.4% of branches (3 of 3 items) | signoff coverage, run 027; run 017 |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30 that can be caught, all; 1 more proved equivalent), 85.0% (17 of 20, control); the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, run 027; run 017 |
+| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 027; run 017 |
+| at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 027; run 017 |
+| starting utilization 52% | 53.9% at the floorplan with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on the final database 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | run 017 floorplan; check-clocks and check-floorplan-final, run 027 |
+| die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings) | run 027, check-floorplan-final; run 017 |
+| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 56,715 synthesized with the kept carry trees, as sign-off counts them (size passes, 2 of 2 items) | signoff size, run 027; run 017 |
+| static IR drop within 2% per rail at 1.25 x full-load power | passes: VDD 0.326%, VSS 0.287% at full load; partial 0.166% and 0.136%; idle 0.072% and 0.067%; sign-off's ir check passes (run 024: 0.318%) | check-ir and signoff ir, run 027; run 024 |
+| idle standard-cell power <= 15% of full load | passes: 12.8%, every SRAM deselected (11.05 mW of cells, 9.36 mW of it the clock network; run 024: 12.5%) | check-power, run 027; run 024 |
+| partial-load power <= 40% of full load | passes: 39.6%, one event bank selected (37.42 of 94.40 mW of core; clock network 23.88 mW); sign-off's power check passes. Runs 024 and 025, without the leaf level for the whole branch: 39.5% and 39.4% | check-power, run 027; run 024; run 025 |
+| scan shift through every chain | passes: 24 chains, 8,124 flops, 756 shift cycles on the final netlist | check-scan, run 027; run 017 |
+| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 027; run 017 |
+| core_clk skew at most 0.40 ns at slow across every register (own target) | fails in run 027: 0.530 ns at slow on the final database with sign-off's extraction (0.395 ns at typical, 0.385 ns at fast); the leaf level's sg13g2_buf_4 spread the registers of one branch by up to 0.384 ns, which the ECO balance in front of the gates does not reach. Passed in run 024 (0.348 ns at slow, 0.207 typical, 0.224 fast) and run 025 (0.350, 0.208, 0.221 ns), without the leaf level; run 017: 0.587 ns | check-clocks, run 027; run 024; run 025 |
+| clock-pin slew at most 150 ps at typical | fails: 182 ps at 12 of 8,124 pins in run 027 (u_core.u_expander.entry_counts[239]/CLK), on two leaf nets of about 500 um that the leaf level for the whole branch left whole; 325 ps at 182 pins in run 024 and 333.6 ps at 180 pins in run 025 without that level | signoff clocks and check-clocks, run 027; run 024; run 025 |
+| tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.383 ns below the pad at slow, extracted (run 017: 0.372 ns) | check-clocks, run 027; run 017 |
+| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 027; run 017 |
+| signal and clock wires on Metal1 to Metal5 | passes: no routed segment above Metal5 in the final database (the check rejects a planted TopMetal1 wire) | check-floorplan-final, run 027; run 017 |
+| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes); run 017 compared 182,856 instances, 77,082 nets and 67 ports. Runs 025 and 027: pass, 25 of 25. | signoff lvs, run 027; run 024; run 025 |
+| DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells. Runs 025 and 027: pass, 3 of 3. | signoff drc, run 027; run 024; run 025 |
+| antenna rule on every net | passes in runs 024, 025 and 027: no net over the rule (run 027's diode rounds 51, 4, 0 after routing and 27, 2, 0 in ECO round 1); run 017 left 1 net (u_core.u_estimator.lag[160], ratio 297.10 against 200) | signoff antenna, run 027; run 024; run 025; run 017 |
+| slew, capacitance and fanout (electrical) | fails: 2 slew pins at slow in run 027, _59264_/Y 2.637 ns and wire44438/A 2.643 ns against 2.507 ns, on a net that ECO round 1's repairs changed after its electrical mend; no capacitance or fanout item. The mend cleared u_pad_test_mode/p2c (runs 024 and 025: 1.264 ns against 1.2 ns) and _44005_ (run 024: three pins, 2.674 ns) | signoff electrical, run 027; run 024; run 025 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.123e-5 | `make model` at commit 1687671 |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` at commit 1687671 |
 
@@ -129,22 +130,23 @@ The engineering notes are under doc/ and the run records under runs/:
 
 ## Open items
 
-Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 025, the latest sign-off (run 024's where run 025 gives none). The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
+Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 027, the latest sign-off and a clean run of the current commit. The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
-| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round timed its new cells' nets without wires; placement estimates for the round's changed nets (commit 37257c9; run 022 on run 019's routed database: -0.292 ns after one round, -0.1065 ns after two, on sign-off's extraction), where the estimate still reads long nets up to three times low, as detours round the macro rows would make it; global-route parasitics for those nets stopped on RSZ-0074 in two attempts (run 022); setup repair without pin swaps in the ECO round, which keeps swapped nets on their extraction (run 023: -0.1032 ns after one round, against -0.292 ns with swaps; in the flow since); the extraction read again after each repair for the nets that the repair left as they were, with setup repair in passes on that view (commit 8e8538f; run 025: +0.0296 ns after one round on sign-off's extraction, within 0.006 ns of the round's view). Met at sign-off in runs 024 (+0.0798 ns, two rounds) and 025 |
-| hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped); up to two ECO rounds, the second repairing hold again on the first one's extraction (in the flow since commit a0de791; run 022: -0.132 ns after the first round, -0.130 ns at one endpoint after the second, on sign-off's extraction: tag_data[21] to u_core.u_link.capture_data[21] in shift mode, the one tag capture register without a delay cell, where the second round's hold repair read +0.050 ns but the written database holds no cell in front of that pin; not traced). Cause found since: hold repair tried a cell on the pad net of tag_data[21] and took it back, and the resizer then estimated that net at 0.260 pF against 0.131 pF extracted, so the repair and the mend saw the pin met (record 025). The extraction read again after each repair, hold repair in passes and the mend on that view (commit 8e8538f), and the ECO round's mend at 1.0 ns of setup slack for u_core.u_regs.reg_hold[2] (commit 53d36a9): run 025 +0.0018 ns on sign-off's extraction of its third round, and sign-off's hold met in every mode and corner (+0.0018 ns); run 024 (before these commits) -0.12256 ns at that pin |
-| electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage; run 022: no fanout item at sign-off); run 022 leaves 4 slew pins at slow on one net, _44005_ (an sg13g2_nor3_2 over 259 fF of extracted wire), which both ECO rounds' electrical repair saw and left (cause not traced). Cause found since: repair_design judges _44005_ on its Steiner estimate, a third of its 0.269 pF of extracted wire; the fourth pin of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns, 434 fF of wire to loads 1,400 um apart). A buffer beside the driver of each net still over a limit on the restored view (commit 8e8538f; run 025: _44005_ and _12182_ mended, u_pad_test_mode/p2c left, since the mend skipped pad pins); core-side pad pins mended too (commit 3d1eb75, probe only) |
-| clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off); copies of the leaf driver on the same level (run 021: 326 to 169 pins at typical on estimates, skew 0.383 to 0.691 ns, off); a new leaf level for every leaf of a branch with a long leaf (run 021: 326 to 7 pins at typical on estimates, skew 0.501 ns on estimates, 2.6 mW more clock-cell power at slow, on since commit 54dcc7b after check-power's recipe on the tree-stage databases put the partial-load share 0.24 points higher, run 026; not yet routed). Runs 024 and 025 (option off): 325 and 333.6 ps at typical |
-| core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power); balancing on sign-off's extraction in the ECO stage (run 020 on run 017's routed database: 35 stages added and 29 removed, 0.664 to 0.355 ns in the round's own view); the same on run 019's routed database with two rounds (run 022: 0.294 ns at slow on the final database with sign-off's extraction, 0.258 ns at typical, 0.281 ns at fast, within the target); run 024, the clean run: 0.348 ns at slow, within the target |
-| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020: lag[160] cleared, three other nets over the rule after the route around the guard, with the other cells free to move in that trial; locked since, and two diode rounds after the guards; run 022: diode rounds 18, 3, 0 and 6, 0, no net left and no guard needed); run 024: no net over the rule |
+| setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round timed its new cells' nets without wires; placement estimates for the round's changed nets (commit 37257c9; run 022 on run 019's routed database: -0.292 ns after one round, -0.1065 ns after two, on sign-off's extraction), where the estimate still reads long nets up to three times low, as detours round the macro rows would make it; global-route parasitics for those nets stopped on RSZ-0074 in two attempts (run 022); setup repair without pin swaps in the ECO round, which keeps swapped nets on their extraction (run 023: -0.1032 ns after one round, against -0.292 ns with swaps; in the flow since); the extraction read again after each repair for the nets that the repair left as they were, with setup repair in passes on that view (commit 8e8538f; run 025: +0.0296 ns after one round on sign-off's extraction, within 0.006 ns of the round's view). Met at sign-off in runs 024 (+0.0798 ns, two rounds) and 025. Run 027 (with the leaf level for the whole branch): -0.0109 ns at one endpoint, u_core.u_link.cfg_data[10], whose last stretch holds five delay cells that hold repair put there for the tag_clk-to-core_clk crossing into the same register (shift mode, same edge), which the leaf level made about 1.5 ns harder at slow |
+| hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped); up to two ECO rounds, the second repairing hold again on the first one's extraction (in the flow since commit a0de791; run 022: -0.132 ns after the first round, -0.130 ns at one endpoint after the second, on sign-off's extraction: tag_data[21] to u_core.u_link.capture_data[21] in shift mode, the one tag capture register without a delay cell, where the second round's hold repair read +0.050 ns but the written database holds no cell in front of that pin; not traced). Cause found since: hold repair tried a cell on the pad net of tag_data[21] and took it back, and the resizer then estimated that net at 0.260 pF against 0.131 pF extracted, so the repair and the mend saw the pin met (record 025). The extraction read again after each repair, hold repair in passes and the mend on that view (commit 8e8538f), and the ECO round's mend at 1.0 ns of setup slack for u_core.u_regs.reg_hold[2] (commit 53d36a9): run 025 +0.0018 ns on sign-off's extraction of its third round, and sign-off's hold met in every mode and corner (+0.0018 ns); run 024 (before these commits) -0.12256 ns at that pin. Run 027: -0.0213 ns at fast at two scan-data pins (u_core.u_estimator.acq_a16[4]/SCD), whose capturing leaf, an sg13g2_buf_4 of the leaf level, arrives 0.397 ns after the launching one; round 2 met hold (+0.0168 ns) but missed setup by 0.0565 ns and was not kept |
+| electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage; run 022: no fanout item at sign-off); run 022 leaves 4 slew pins at slow on one net, _44005_ (an sg13g2_nor3_2 over 259 fF of extracted wire), which both ECO rounds' electrical repair saw and left (cause not traced). Cause found since: repair_design judges _44005_ on its Steiner estimate, a third of its 0.269 pF of extracted wire; the fourth pin of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns, 434 fF of wire to loads 1,400 um apart). A buffer beside the driver of each net still over a limit on the restored view (commit 8e8538f; run 025: _44005_ and _12182_ mended, u_pad_test_mode/p2c left, since the mend skipped pad pins); core-side pad pins mended too (commit 3d1eb75; run 027: u_pad_test_mode/p2c and four other nets mended in ECO round 1). Run 027 leaves 2 pins on one net, _59264_, which the round's setup and hold repairs changed after the mend; the mend runs once a round, before them |
+| clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off); copies of the leaf driver on the same level (run 021: 326 to 169 pins at typical on estimates, skew 0.383 to 0.691 ns, off); a new leaf level for every leaf of a branch with a long leaf (run 021: 326 to 7 pins at typical on estimates, skew 0.501 ns on estimates, 2.6 mW more clock-cell power at slow, on since commit 54dcc7b after check-power's recipe on the tree-stage databases put the partial-load share 0.24 points higher, run 026; not yet routed). Runs 024 and 025 (option off): 325 and 333.6 ps at typical. Run 027, the level routed and extracted: 182 ps at 12 pins on two leaf nets of about 500 um left whole, with the skew at 0.530 ns at slow, the utilization at 62.4% and the partial-load share at 39.6% |
+| core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power); balancing on sign-off's extraction in the ECO stage (run 020 on run 017's routed database: 35 stages added and 29 removed, 0.664 to 0.355 ns in the round's own view); the same on run 019's routed database with two rounds (run 022: 0.294 ns at slow on the final database with sign-off's extraction, 0.258 ns at typical, 0.281 ns at fast, within the target); run 024, the clean run: 0.348 ns at slow, within the target. Run 027, with the leaf level for the whole branch: 0.530 ns at slow, since the level's sg13g2_buf_4 leaves spread one branch's registers by up to 0.384 ns (run 024: 0.212 ns at most) and the ECO balance works in front of the gates; a balance of the leaves inside a branch, or stronger, evenly loaded leaves, has not been tried |
+| antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020: lag[160] cleared, three other nets over the rule after the route around the guard, with the other cells free to move in that trial; locked since, and two diode rounds after the guards; run 022: diode rounds 18, 3, 0 and 6, 0, no net left and no guard needed); runs 024, 025 and 027: no net over the rule |
 
 Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4% and idle at 12.5%, after delay cells took the bulk of each balancing chain (commit 7d9f6cd). The shift-mode hold miss at the tag link's synchronizers (-2.483 ns in run 013) is met since the flow's SDC times it (commit cf991e7).
 
 Other open items:
 
-- No run of the current commit from a clean checkout exists. Run 024 ran commit c9e8eb6 in one piece in 252 minutes at 14 threads (two ECO rounds, beside trials); the commits after it change the ECO stage (measured by run 025 on the same routed database, all but commit 3d1eb75) and the tree stage (CLOCK_LEAF_BRANCH, not yet routed), so a complete run is expected to take about 4.5 to 5 hours with up to three ECO rounds.
+- Run 027 is a clean run of the current commit (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures, so the next clean run of a commit that leaves the flow as it is would pass that item if it repeats them. No such run has been made.
+- The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns; neither was traced.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
 - CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
