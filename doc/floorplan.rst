@@ -339,7 +339,7 @@ In each round:
 - Tie cells that still drive more than one load are split. Synthesis leaves one tie cell for each constant, and the floorplan stage gives each load a tie cell of its own (7,221 in run 008), which global placement puts beside it. Run 007, whose floorplan stage did not, split 10,822 in its ECO stage.
 - Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. In the ECO round setup repair swaps no pins (since the commit after 4824f7a): a swap reconnects a net, which then loses its extracted wire for the placement estimate, and run 023, one round without swaps on run 019's routed database, read -0.1032 ns on sign-off's extraction where the same round with swaps read -0.292 ns (record 'ECO round without pin swaps on run 019's routed database').
 - After electrical repair, after each setup-repair pass, after each hold-repair pass and after the hold mend, every net whose pins and cells are still those of the round's start is read from sign-off's SPEF again, and every other net is estimated again (``flow/eco_restore.tcl``, ``flow/spef_subset.py``). A repair that tries a change and takes it back leaves the net estimated with its pins as before, and the estimate can be far off: the pad net of tag_data[21], about 1,000 um from its pad to u_core.u_link.capture_data[21], extracts at 0.131 pF and read 0.260 pF once hold repair had tried a cell on it, so that the register's hold read +0.121 ns at fast and hold repair left it; sign-off read -0.1298 ns there on run 022's result. Setup and hold repair run in passes (ECO_SETUP_PASSES, ECO_HOLD_PASSES, three each), each on the restored view, while each raises the worst slack, and the hold mend then works on the restored view. On run 019's routed database (run 025, record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') the first round's own view read +0.024 ns of setup and -0.043 ns of hold, and sign-off's extraction of its result +0.0296 and -0.0614 ns (run 023's round without the restore: +0.031 ns in its view, -0.1032 ns on the extraction); the second round's view read +0.030 and -0.010 ns, the extraction of its result +0.0316 and -0.0148 ns. The ECO round's hold mend asks 1.0 ns of setup slack at a pin (ECO_HOLD_MEND_SETUP) instead of the tree stage's 1.5 ns, since the round's figures now stand within a few picoseconds of sign-off's, and the first round left u_core.u_regs.reg_hold[2]/D at -0.061 ns of hold with 1.491 ns of setup slack.
-- A net that still has a pin over its slew or capacitance limit after electrical repair, on the restored view, gets an sg13g2_buf_8 beside its driver that takes every load (``mend_electrical``). repair_design judges a net on its Steiner estimate, and _44005_ (sg13g2_nor3_2, two loads about 350 um south) extracts at 0.269 pF of wire, about three times that, so that both of run 022's rounds left it at 2.67 ns of slew against 2.51 ns and sign-off found it at four pins. In run 025's first round it buffered _44005_ and _12182_. The fourth of the slew pins of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns; 434 fF of wire to 12 loads 1,400 um apart), which the mend skipped as a pad pin; since commit 3d1eb75 it leaves out only nets with a port (the pads' board side, which sign-off does not judge) and puts a pad-driven net's buffer at the nearest point of the core (run 027's first round buffered test_mode_core with four other nets, and sign-off passed that pin). The mend runs once in a round, after electrical repair: a net that setup or hold repair changes afterwards can be left over its limit, as _59264_ was in run 027 (2.643 ns against 2.507 ns at slow).
+- A net that still has a pin over its slew or capacitance limit after electrical repair, on the restored view, gets an sg13g2_buf_8 beside its driver that takes every load (``mend_electrical``). repair_design judges a net on its Steiner estimate, and _44005_ (sg13g2_nor3_2, two loads about 350 um south) extracts at 0.269 pF of wire, about three times that, so that both of run 022's rounds left it at 2.67 ns of slew against 2.51 ns and sign-off found it at four pins. In run 025's first round it buffered _44005_ and _12182_. The fourth of the slew pins of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns; 434 fF of wire to 12 loads 1,400 um apart), which the mend skipped as a pad pin; since commit 3d1eb75 it leaves out only nets with a port (the pads' board side, which sign-off does not judge) and puts a pad-driven net's buffer at the nearest point of the core (run 027's first round buffered test_mode_core with four other nets, and sign-off passed that pin). A net that repair_design itself buffers anew in the round is judged on its estimate, by repair_design and by the mend alike: in run 027's first round _15590_ (driven by _59264_) got wire44438 in place of wire44294 and read 2.643 ns against 2.507 ns at slow on sign-off's extraction of the result; the second round's repair_design, on that extraction, buffered it again, but the second round was not kept.
 - Unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
 - A net with two or more cell pins, no port and no wire after detailed routing gets a guide from a full global route and is routed again, and one still open stops the stage (``flow/open_nets.tcl``, since commit 4824f7a). Run 022's first round left two clock-balance stage nets (clock_delay_net_443633 and clock_delay_net_1643645, 2.4 and 3.8 um long) without guides and wires, which sign-off's parasitics check found; the step routed both on its second round's result with no router violation and no antenna net.
 

@@ -4,7 +4,7 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Final layout of run 027](runs/routed.png)
 
-**The design is not signed off.** Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin, and runs once per round, before the repairs that changed the net left over.
+**The design is not signed off.** Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
 
 ## Release 1.0
 
@@ -57,7 +57,7 @@ A row's run names its record under runs/. Run 027 ran commit 9cca12c, the curren
 | LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes); run 017 compared 182,856 instances, 77,082 nets and 67 ports. Runs 025 and 027: pass, 25 of 25. | signoff lvs, run 027; run 024; run 025 |
 | DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells. Runs 025 and 027: pass, 3 of 3. | signoff drc, run 027; run 024; run 025 |
 | antenna rule on every net | passes in runs 024, 025 and 027: no net over the rule (run 027's diode rounds 51, 4, 0 after routing and 27, 2, 0 in ECO round 1); run 017 left 1 net (u_core.u_estimator.lag[160], ratio 297.10 against 200) | signoff antenna, run 027; run 024; run 025; run 017 |
-| slew, capacitance and fanout (electrical) | fails: 2 slew pins at slow in run 027, _59264_/Y 2.637 ns and wire44438/A 2.643 ns against 2.507 ns, on a net that ECO round 1's repairs changed after its electrical mend; no capacitance or fanout item. The mend cleared u_pad_test_mode/p2c (runs 024 and 025: 1.264 ns against 1.2 ns) and _44005_ (run 024: three pins, 2.674 ns) | signoff electrical, run 027; run 024; run 025 |
+| slew, capacitance and fanout (electrical) | fails: 2 slew pins at slow in run 027, _59264_/Y 2.637 ns and wire44438/A 2.643 ns against 2.507 ns, on net _15590_, which ECO round 1's repair_design buffered anew (wire44438 in place of the global-route stage's wire44294) and the round then judged on its estimate, so that its mend did not see it; round 2's repair_design, on round 1's extraction, buffered it again, but round 2 was not kept; no capacitance or fanout item. The mend cleared u_pad_test_mode/p2c (runs 024 and 025: 1.264 ns against 1.2 ns) and _44005_ (run 024: three pins, 2.674 ns) | signoff electrical, run 027; run 024; run 025 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.123e-5 | `make model` at commit 1687671 |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` at commit 1687671 |
 
@@ -136,7 +136,7 @@ Every sign-off miss and every own check that fails stands in `signoff/pending` w
 |---|---|---|---|
 | setup at slow | -0.257 ns, 4 endpoints (TNS -0.359 ns) | the tracker's pipeline cones lie on both sides of a macro row, so their nets detour through a channel, and placement parasitics take them straight over the macro | kept carry trees in synthesis (run 012: -0.66 ns at the tree); ECO rounds on sign-off's extraction (run 013: -1.745 to -0.677 ns); a second ECO round (run 013's database: -0.548 ns); electrical repair on global-route parasitics (run 017: -1.20 to -0.29 ns at global route, -2.127 to -0.572 ns routed, -0.796 to -0.257 ns at sign-off against run 016). A region or soft blockages for the tracker has not been tried. Run 019 (commit c7b4933, not complete) found a second cause: its ECO round read -0.353 ns where sign-off's extraction of its result read -1.0385 ns, at a hold-repair delay cell on a 139 fF net of the TAP-to-register paths, since the round timed its new cells' nets without wires; placement estimates for the round's changed nets (commit 37257c9; run 022 on run 019's routed database: -0.292 ns after one round, -0.1065 ns after two, on sign-off's extraction), where the estimate still reads long nets up to three times low, as detours round the macro rows would make it; global-route parasitics for those nets stopped on RSZ-0074 in two attempts (run 022); setup repair without pin swaps in the ECO round, which keeps swapped nets on their extraction (run 023: -0.1032 ns after one round, against -0.292 ns with swaps; in the flow since); the extraction read again after each repair for the nets that the repair left as they were, with setup repair in passes on that view (commit 8e8538f; run 025: +0.0296 ns after one round on sign-off's extraction, within 0.006 ns of the round's view). Met at sign-off in runs 024 (+0.0798 ns, two rounds) and 025. Run 027 (with the leaf level for the whole branch): -0.0109 ns at one endpoint, u_core.u_link.cfg_data[10], whose last stretch holds five delay cells that hold repair put there for the tag_clk-to-core_clk crossing into the same register (shift mode, same edge), which the leaf level made about 1.5 ns harder at slow |
 | hold | -0.025 ns at llr_data[17] (output hold, fast); -0.0067 ns at one TAP-to-register path (shift, fast) | llr_data[17]: the tree stage's repairs took 27 of the 104 LLR delay cells down to buffers against setup misses that only the flow's two-corner session shows (-2.24 ns there, +6.16 ns or more at sign-off); the shift-mode path: the ECO round repaired hold to +0.050 ns on the parasitics before its own rerouting, and the rerouted nets read -0.0067 ns on sign-off's extraction, with one ECO round in the flow (ECO_ROUNDS = 1 since commit 75487ed) | delay cells where hold repair gives up (run 013); shift-mode tag_clk-to-core_clk hold timed in the flow (commit cf991e7: -2.483 ns in run 013, met in runs 016 and 017); ECO hold repair on sign-off's extraction (runs 013, 016, 017); the LLR outputs' setup left to sign-off in the flow SDC (after run 017, trial only: run 018); a dont-touch mark on the delay cells (run 018: kept them, but stopped placement's repair with RSZ-3006 in a CI dry run, dropped); up to two ECO rounds, the second repairing hold again on the first one's extraction (in the flow since commit a0de791; run 022: -0.132 ns after the first round, -0.130 ns at one endpoint after the second, on sign-off's extraction: tag_data[21] to u_core.u_link.capture_data[21] in shift mode, the one tag capture register without a delay cell, where the second round's hold repair read +0.050 ns but the written database holds no cell in front of that pin; not traced). Cause found since: hold repair tried a cell on the pad net of tag_data[21] and took it back, and the resizer then estimated that net at 0.260 pF against 0.131 pF extracted, so the repair and the mend saw the pin met (record 025). The extraction read again after each repair, hold repair in passes and the mend on that view (commit 8e8538f), and the ECO round's mend at 1.0 ns of setup slack for u_core.u_regs.reg_hold[2] (commit 53d36a9): run 025 +0.0018 ns on sign-off's extraction of its third round, and sign-off's hold met in every mode and corner (+0.0018 ns); run 024 (before these commits) -0.12256 ns at that pin. Run 027: -0.0213 ns at fast at two scan-data pins (u_core.u_estimator.acq_a16[4]/SCD), whose capturing leaf, an sg13g2_buf_4 of the leaf level, arrives 0.397 ns after the launching one; round 2 met hold (+0.0168 ns) but missed setup by 0.0565 ns and was not kept |
-| electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage; run 022: no fanout item at sign-off); run 022 leaves 4 slew pins at slow on one net, _44005_ (an sg13g2_nor3_2 over 259 fF of extracted wire), which both ECO rounds' electrical repair saw and left (cause not traced). Cause found since: repair_design judges _44005_ on its Steiner estimate, a third of its 0.269 pF of extracted wire; the fourth pin of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns, 434 fF of wire to loads 1,400 um apart). A buffer beside the driver of each net still over a limit on the restored view (commit 8e8538f; run 025: _44005_ and _12182_ mended, u_pad_test_mode/p2c left, since the mend skipped pad pins); core-side pad pins mended too (commit 3d1eb75; run 027: u_pad_test_mode/p2c and four other nets mended in ECO round 1). Run 027 leaves 2 pins on one net, _59264_, which the round's setup and hold repairs changed after the mend; the mend runs once a round, before them |
+| electrical | 6 slew, 1 capacitance pins; fanout 16 at 7 clone roots | the same long tracker nets across a macro row; the tree builder's root buffer of each of seven estimator clones drives 16 buffers | margins at placement and after the tree (runs 010 to 013: 207 to 7 slew pins); repair after setup repair on global routes (run 013); repair on global-route parasitics (run 017: 10 to 6 slew and 3 to 1 capacitance pins against run 016); wide clock nets split after the tree (run 018 trial: 7 to 0 nets over a fanout of 8 at the tree stage; run 022: no fanout item at sign-off); run 022 leaves 4 slew pins at slow on one net, _44005_ (an sg13g2_nor3_2 over 259 fF of extracted wire), which both ECO rounds' electrical repair saw and left (cause not traced). Cause found since: repair_design judges _44005_ on its Steiner estimate, a third of its 0.269 pF of extracted wire; the fourth pin of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns, 434 fF of wire to loads 1,400 um apart). A buffer beside the driver of each net still over a limit on the restored view (commit 8e8538f; run 025: _44005_ and _12182_ mended, u_pad_test_mode/p2c left, since the mend skipped pad pins); core-side pad pins mended too (commit 3d1eb75; run 027: u_pad_test_mode/p2c and four other nets mended in ECO round 1). Run 027 leaves 2 pins on net _15590_, which ECO round 1's repair_design buffered anew (wire44438 in place of the global-route stage's wire44294) and the round then judged on its estimate, so that its mend did not see it; round 2's repair_design, on round 1's extraction, buffered it again, but round 2 was not kept |
 | clock-pin slew at typical | 350 ps at 199 pins | every tree buffer is sg13g2_buf_16, and the tree builder stops dividing a region at eight sinks however large it is and made no leaf buffer, so leaf nets reach registers up to 1,041 um away | clusters of eight at 60 um (run 010); smaller tree buffers (run 015: worse, 772 pins over 150 ps at slow); clone groups held to 300 um (run 015: 542 to 11 pins at slow, but the ungated clock power tripled); leaf nets split at 200 um (run 018: 542 to 314 pins at slow, but skew 0.394 to 0.616 ns, off); copies of the leaf driver on the same level (run 021: 326 to 169 pins at typical on estimates, skew 0.383 to 0.691 ns, off); a new leaf level for every leaf of a branch with a long leaf (run 021: 326 to 7 pins at typical on estimates, skew 0.501 ns on estimates, 2.6 mW more clock-cell power at slow, on since commit 54dcc7b after check-power's recipe on the tree-stage databases put the partial-load share 0.24 points higher, run 026; not yet routed). Runs 024 and 025 (option off): 325 and 333.6 ps at typical. Run 027, the level routed and extracted: 182 ps at 12 pins on two leaf nets of about 500 um left whole, with the skew at 0.530 ns at slow, the utilization at 62.4% and the partial-load share at 39.6% |
 | core_clk skew at slow | 0.587 ns extracted (0.365 typical, 0.302 fast) | balancing on placement parasitics; the extracted insertion differs per register by 0.092 ns of spread (run 013) | designed tree with gate clones and balancing chains (run 010: 2.165 ns before balancing, 0.264 ns at the tree); clock wire RC fitted to sign-off's extraction (runs 011 and 012); balancing again after repair (run 013: 0.382 ns at the tree, 0.598 ns extracted); compact clone groups (run 015: 0.254 ns at the tree, not taken for power); balancing on sign-off's extraction in the ECO stage (run 020 on run 017's routed database: 35 stages added and 29 removed, 0.664 to 0.355 ns in the round's own view); the same on run 019's routed database with two rounds (run 022: 0.294 ns at slow on the final database with sign-off's extraction, 0.258 ns at typical, 0.281 ns at fast, within the target); run 024, the clean run: 0.348 ns at slow, within the target. Run 027, with the leaf level for the whole branch: 0.530 ns at slow, since the level's sg13g2_buf_4 leaves spread one branch's registers by up to 0.384 ns (run 024: 0.212 ns at most) and the ECO balance works in front of the gates; stronger leaves do not take that spread out (run 028, the tree stage alone with sg13g2_buf_8 for the level: 0.401 ns inside one branch against 0.424 ns, 39 against 235 clock pins over 0.15 ns at slow, 2.3 mW more clock-cell power below the gates at slow and setup -0.67 against -0.53 ns, on estimates); a balance of the leaf buffers inside each branch has not been tried |
 | antenna | 1 net (ratio 297.10 against 200) | a net of the estimator's lag registers (lag[160]; lag[164] in run 016) whose Metal2 piece at a mux input gets none of the diodes that the rounds add | antenna rounds after routing and in the ECO stage (run 013: 42 to 6 to 1 net; run 016: 39, 3, 1, 1; run 017: 33, 3, 3, 1, 1); the net routed again from the start after one more round (run 018: the same piece, ratio 282.51 again); a large-gate buffer (sg13g2_buf_8) in front of the mux input (run 018 trial on run 016's database: no net over the rule); the guard buffer in the route and ECO stages for every net that diodes leave (since commit a0de791; run 020: lag[160] cleared, three other nets over the rule after the route around the guard, with the other cells free to move in that trial; locked since, and two diode rounds after the guards; run 022: diode rounds 18, 3, 0 and 6, 0, no net left and no guard needed); runs 024, 025 and 027: no net over the rule |
