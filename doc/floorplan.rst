@@ -289,7 +289,7 @@ We build the tree in four steps, in the tree stage (``flow/cts.tcl``):
 
 The tree stage gave 0.236 ns of skew in run 010, 0.405 ns in run 012 (with the fitted RC and the kept carry trees) and 0.382 ns in run 013 (with balancing after repair), at slow with placement parasitics. What is left lies mostly inside single branches, whose registers the tree builder's own subtrees put up to 0.3 ns apart. Run 013 read 0.382 ns at the end of the tree stage and 0.598 ns on the final database with sign-off's extraction. Per register the extracted insertion is 0.467 ns shorter than the placement estimate, with 0.092 ns of spread, so a tree balanced on placement parasitics does not keep 0.40 ns once routed. The tree builder also clustered some leaf nets across 400 to 750 um (for example the estimator's output gate clone 1), which gives up to 358 ps of clock-pin slew at typical. The run record 'Clock tree trials on the post-freeze placement' traced both causes at the tree stage. TritonCTS takes the root buffer, sg13g2_buf_16, for every buffer of the tree, and its sink clustering made no leaf buffer, so the H-tree's last buffers drive the registers. The clone groups are split by count only, and the tracker's stage registers spread over the whole core (its s2 gate alone drove 67 registers over 1,406 x 1,297 um), so 145 leaf nets reach registers more than 400 um from their buffer, up to 1,041 um. Clone groups held to 300 um took the slow clock pins over 150 ps from 542 to 11 and those leaf nets from 145 to 3, but needed 515 clones and 5,724 chain stages, and the clock cells above the gates then drew 23.7 mW instead of 7.0 mW. That is more than the idle target can carry. The tree stage therefore still builds the run 013 tree with delay cells in its chains.
 
-Two options of ``flow/clock_split.tcl`` take the long leaf nets instead (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch', run 021 on run 019's placement). With CLOCK_LEAF_CLONE, the groups of a leaf net that spreads over more than CLOCK_LEAF_SPAN are driven by copies of the leaf driver on its own input net: the clock pins over 150 ps at typical went from 326 to 169 on placement estimates, but the skew from 0.383 to 0.691 ns, since the wire out to the copies is as long as the leaf wire was. With CLOCK_LEAF_BRANCH, the split's new level of sg13g2_buf_4 goes to every leaf of a gate that has a split leaf, so that the branch gains the level as a whole: 7 pins over 150 ps at typical, the skew at 0.501 ns on estimates (0.379 ns of spread inside one branch, against 0.289 ns), 2.0 mW more clock-cell power below the gates and 0.6 mW above them at slow, and the global-route stage as before. CLOCK_LEAF_CLONE stays off. CLOCK_LEAF_BRANCH is on, with CLOCK_LEAF_SPAN at 200 um, since check-power's recipe on the two tree-stage databases (run 026, record 'Power of the leaf level for the whole branch, on the tree-stage databases'; placement estimates) put the partial-load share at 38.74% with it against 38.50% without it, 3.7 mW more clock-network power at full load and 1.7 mW at partial load at typical; on run 017's final database (39.4%) the same rise would give about 39.6%, under the 40% target. Run 027 (record 'Make signoff of commit 9cca12c from a clean clone') is the first complete run with it: 1,008 sg13g2_buf_4 at the tree stage; on the final database with sign-off's extraction the clock-pin slew is 182 ps at typical at 12 pins (run 025 without it: 333.6 ps at 180 pins), on two leaf nets of about 500 um that the level left whole, but the core_clk skew is 0.530 ns at slow (run 025: 0.350 ns), since the level's leaves spread one branch's registers by up to 0.384 ns (run 024: 0.212 ns at most) and the ECO balance works in front of the gates; the utilization is 62.4% of the core outside the keep-out (run 025: 61.8%; check-floorplan's bound 62%), the full-load power 121.00 mW (115.65 mW) and the partial-load share 39.6%. Keeping the level needs a balance of the leaves inside each branch, or stronger and evenly loaded leaves; turning it off gives back run 025's skew and slew. The choice is open.
+Two options of ``flow/clock_split.tcl`` take the long leaf nets instead (record 'Tree-stage trials: long leaf nets, by copies of their driver and by a level for the whole branch', run 021 on run 019's placement). With CLOCK_LEAF_CLONE, the groups of a leaf net that spreads over more than CLOCK_LEAF_SPAN are driven by copies of the leaf driver on its own input net: the clock pins over 150 ps at typical went from 326 to 169 on placement estimates, but the skew from 0.383 to 0.691 ns, since the wire out to the copies is as long as the leaf wire was. With CLOCK_LEAF_BRANCH, the split's new level of sg13g2_buf_4 goes to every leaf of a gate that has a split leaf, so that the branch gains the level as a whole: 7 pins over 150 ps at typical, the skew at 0.501 ns on estimates (0.379 ns of spread inside one branch, against 0.289 ns), 2.0 mW more clock-cell power below the gates and 0.6 mW above them at slow, and the global-route stage as before. CLOCK_LEAF_CLONE stays off. CLOCK_LEAF_BRANCH is on, with CLOCK_LEAF_SPAN at 200 um, since check-power's recipe on the two tree-stage databases (run 026, record 'Power of the leaf level for the whole branch, on the tree-stage databases'; placement estimates) put the partial-load share at 38.74% with it against 38.50% without it, 3.7 mW more clock-network power at full load and 1.7 mW at partial load at typical; on run 017's final database (39.4%) the same rise would give about 39.6%, under the 40% target. Run 027 (record 'Make signoff of commit 9cca12c from a clean clone') is the first complete run with it: 1,008 sg13g2_buf_4 at the tree stage; on the final database with sign-off's extraction the clock-pin slew is 182 ps at typical at 12 pins (run 025 without it: 333.6 ps at 180 pins), on two leaf nets of about 500 um that the level left whole, but the core_clk skew is 0.530 ns at slow (run 025: 0.350 ns), since the level's leaves spread one branch's registers by up to 0.384 ns (run 024: 0.212 ns at most) and the ECO balance works in front of the gates; the utilization is 62.4% of the core outside the keep-out (run 025: 61.8%; check-floorplan's bound 62%), the full-load power 121.00 mW (115.65 mW) and the partial-load share 39.6%. Keeping the level needs a balance of the leaves inside each branch (sg13g2_buf_8 for the level left the spread at 0.401 ns at the tree stage, run 028, record 'Tree-stage trial: sg13g2_buf_8 for the leaf level, on run 027's placement'); turning it off gives back run 025's skew and slew. The choice is open.
 
 Balancing on the extracted tree (``flow/eco_clocks.tcl``, since commit a0de791). Each ECO round reads every branch's insertion at slow on sign-off's extraction of the database before it, and moves each branch toward the median of the branches' latest registers: a branch early by more than 0.03 ns gets sg13g2_buf_2 stages in front of its gate (or its leaf buffer), at the delay that the existing chain stages give (median 0.112 ns on run 017's routed database) and then at what its own stages gave; a late branch loses chain stages that drive nothing else, nearest its gate first, as long as the removal does not overshoot. The moved clocks are then routed globally, and the round's repairs time against them. The median, not the latest branch, is the target, so that the late branches lose stages instead of every other branch gaining them, which keeps the ungated clock power where it is. On run 017's routed database (run 020, record 'ECO trials on run 017's routed database') the branches' latest registers spread from 3.917 to 4.420 ns before and from 4.029 to 4.200 ns after; 35 stages were added and 29 removed over 53 of the 149 branches, and the skew in the round's own view went from 0.664 to 0.355 ns. On run 019's routed database (run 022) the first round added 28 stages and removed 36 (0.709 to 0.356 ns in its view), the second round read the first one's result at 0.351 ns on its own extraction and took it to 0.268 ns, and check-clocks read 0.294 ns at slow, 0.258 ns at typical and 0.281 ns at fast on the final database with sign-off's extraction (target 0.40 ns). What is left is the spread inside single branches (0.214 ns at most on run 019's tree), which stages at a gate do not change.
 

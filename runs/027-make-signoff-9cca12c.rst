@@ -71,7 +71,7 @@ full-load power (check-power)            115.65 mW                121.00 mW
 ======================================== ======================== ========================
 
 - Slew: the 12 pins over 150 ps hang on two leaf nets that the leaf level left whole, each from an sg13g2_buf_16 (clkbuf_3_0__f_u_core.u_expander.g_entry[1].entry_clk_clone3: 7 loads, 505 um of half-perimeter, 212 fF, 182 ps; clkbuf_3_3__f_u_core.u_tracker.pace_clk_clone2: 6 loads, 502 um, 196 fF, 155 ps), read with sign-off's typical SPEF.
-- Skew: the ECO balance works per branch, in front of the gates; it brought the branches' highs within 4.27 to 4.44 ns, but inside a branch the leaves now spread up to 0.384 ns (u_core.u_estimator.u_output_gate's first clone, 4.043 to 4.427 ns; u_core.u_tracker.u_s3_gate, 3.914 to 4.285 ns), against 0.212 ns at most in run 024's second round. The new level's sg13g2_buf_4 drive split leaves of unequal load and reach, and nothing balances the leaves of one branch against each other on the extraction. runs/027-clock-branches.txt gives each branch's insertion (min, max) before and after round 1's balance.
+- Skew: the ECO balance works per branch, in front of the gates; it brought the branches' highs within 4.27 to 4.44 ns, but inside a branch the leaves now spread up to 0.384 ns (u_core.u_estimator.u_output_gate's first clone, 4.043 to 4.427 ns; u_core.u_tracker.u_s3_gate, 3.914 to 4.285 ns), against 0.212 ns at most in run 024's second round. Nothing balances the leaves of one branch against each other on the extraction; neither the level's cell nor the kind of leaf (split or whole) explains the spread (record 028). runs/027-clock-branches.txt gives each branch's insertion (min, max) before and after round 1's balance.
 - Utilization: the 1,008 sg13g2_buf_4 and the repairs took the cells to 1,352,428 um2 (macros 1,205,201 um2), 62.4% of the core outside the keep-out, over check-floorplan's bound of 62%, which the check gives as room for the placer and the router. Routing met that room: no overflow, no router violation, DRC and LVS below.
 
 Own checks
@@ -95,7 +95,7 @@ Decision
 
 The run measures the leaf level for the whole branch on a routed and extracted tree, and the ECO stage of commits 8e8538f to 3d1eb75 from its first round, in one clean run of the current commit (269 minutes at 14 threads, with a six-thread trial beside its last 50 minutes):
 
-- The leaf level took the clock-pin slew from 333.6 ps at 180 pins to 182.0 ps at 12 pins, but raised the core_clk skew from 0.350 to 0.530 ns at slow (target 0.40 ns), the utilization from 61.8% to 62.4% (check-floorplan's bound 62%) and the full-load power by 5.4 mW (partial-load share 39.6% against 40%). Its sg13g2_buf_4 leaves spread a branch's registers by up to 0.384 ns, which the ECO balance, working in front of the gates, cannot take out, and the setup and hold misses of this run sit on such leaves. Whether to keep the level, give it stronger and evenly loaded leaves with a balance inside each branch, or turn it off again (run 025's skew and utilization, its slew) is the next decision; it was not taken here, since each choice leaves one of the clock targets open and no complete run of it fits before this record.
+- The leaf level took the clock-pin slew from 333.6 ps at 180 pins to 182.0 ps at 12 pins, but raised the core_clk skew from 0.350 to 0.530 ns at slow (target 0.40 ns), the utilization from 61.8% to 62.4% (check-floorplan's bound 62%) and the full-load power by 5.4 mW (partial-load share 39.6% against 40%). Its sg13g2_buf_4 leaves spread a branch's registers by up to 0.384 ns, which the ECO balance, working in front of the gates, cannot take out, and the setup and hold misses of this run sit on such leaves. Whether to keep the level with a balance of the leaves inside each branch, or turn it off again (run 025's skew and utilization, its slew) is the next decision; it was not taken here, since each choice leaves one of the clock targets open and no complete run of either was made. A stronger cell for the level does not take the spread out (record 028).
 - The ECO stage ran the electrical mend from its first round and cleared run 025's pad pin; a net that the round's own repair_design buffers anew is judged on its estimate, by the repair and the mend alike (here _15590_, driven by _59264_), and only the next round sees it on the extraction. A check of slew and capacitance on the kept round's extraction, with a mend there, would close that gap; it is not in the flow.
 - Round 1's restored view was 14 ps (setup) and 34 ps (hold) from sign-off's extraction; round 2's was 58 ps on setup, over the 50 ps target. A third round, tried on round 2's result, stopped with GRT-0703 in setup repair, so the rounds' stopping rule is not the only thing between this run and timing closure.
 - runs/signoff.csv, signoff/pending and the README carry run 027's figures.

@@ -16,6 +16,6 @@ hold WNS after the stage                  -0.64 ns           -1.48 ns         -1
 design area after the stage               2,513,639 um2      2,537,865 um2    2,541,628 um2
 ========================================= ================== ================ =================
 
-The branch with the largest spread is u_core.u_tracker.u_s3_gate in both runs with the level (the estimator's output gate in run 024). The stronger cell takes the slew down on estimates, but leaves the spread inside the branch within 0.023 ns of what it was, and costs 2.3 mW of clock-cell power below the gates at slow, area and setup. The spread therefore does not come from the drive of the level's cells. Where it comes from was not measured; the likely cause is where the level puts them: each of its buffers stands at the centre of its group of registers (flow/clock_split.tcl), so the wire from the old leaf driver to a split leaf's groups, which lie up to a few hundred um away, is much longer than to a whole leaf's one group, and nothing balances one leaf of a branch against another.
+The branch with the largest spread is u_core.u_tracker.u_s3_gate in both runs with the level (the estimator's output gate in run 024). The stronger cell takes the slew down on estimates, but leaves the spread inside the branch within 0.023 ns of what it was, and costs 2.3 mW of clock-cell power below the gates at slow, area and setup. The spread therefore does not come from the drive of the level's cells. Nor does it come from the kind of leaf, as far as run 027's final database shows: with sign-off's slow extraction, the latest register behind each of the level's 965 buffers that clock registers, grouped by gated branch, puts the buffers of split leaves (441) on average 0.025 ns after those of whole leaves (524) over the 36 branches that have both (from -0.047 to +0.170 ns); in u_core.u_tracker.s3_clk's branch, 0.378 ns from first to last, the two kinds average 4.200 and 4.219 ns. The spread lies between leaves of either kind, and its cause was not found (ad-hoc scripts, not in the repository).
 
-Decision: CLOCK_LEAF_CELL stays sg13g2_buf_4. The fix at that cause is a balance of the leaf buffers inside each branch (the ECO balance adds stages in front of gates only); it is not in the flow and was not tried. Only the tree stage ran; no later stage and no sign-off.
+Decision: CLOCK_LEAF_CELL stays sg13g2_buf_4. A balance of the leaf buffers inside each branch on sign-off's extraction would take the spread out whatever its cause (the ECO balance adds stages in front of gates only); it is not in the flow and was not tried. Only the tree stage ran; no later stage and no sign-off.
