@@ -367,9 +367,19 @@ class Tracker:
     def open_window(self):
         return self.windows[-1]
 
-    def _close_reached(self, cycle):
+    def _close_reached(self, cycle, photon=None):
+        passed = False
         while symbol_difference(self.n_ref, self.open_window.end) >= 0:
+            window = self.open_window
+            passed = passed or (window.photons > 0 and not window.frozen)
             self._close_window(cycle, restart=False)
+
+        # A photon that closes a window with a pass, W/8 or more symbols into
+        # its own window, freezes that window, so the next pass never waits.
+        window = self.open_window
+        if passed and photon is not None:
+            if symbol_difference(photon.fold.symbol, window.start) >= window.length // 8:
+                window.frozen = True
 
     def _close_window(self, cycle, restart):
         window = self.open_window
@@ -467,7 +477,7 @@ class Tracker:
         # windows
         if restart:
             self._close_window(cycle, restart=True)
-        self._close_reached(cycle)
+        self._close_reached(cycle, photon if folded else None)
         if folded:
             self._record(photon)
 
@@ -582,7 +592,7 @@ class Tracker:
             rate_step, restart, folded = self._photon_update(record)
             if restart:
                 self._close_window(None, restart=True)
-            self._close_reached(None)
+            self._close_reached(None, record if folded else None)
             if folded:
                 self._record(record)
             return record

@@ -951,6 +951,45 @@ def test_set_loads_at_window_close():
     assert tracker.windows[0].m == 16
 
 
+def test_set_load_over_several_boundaries():
+    period = 256.0
+    tracker = bm.Tracker(bm.Settings(m=32, window_log2=7, period=period))
+    for symbol in (5, 6, 7):
+        tracker.photon(int((symbol * 40 + 3.5) * period))
+    tracker.apply(bm.Settings(m=64, window_log2=8, period=period))
+    tracker.photon(int((700 * 40 + 3.5) * period))
+    first, *skipped = tracker.closed_windows()
+    assert (first.start, first.m, first.length) == (0, 32, 128)
+    assert [(w.start, w.m, w.length) for w in skipped] == [(128, 64, 256), (384, 64, 256)]
+    window = tracker.open_window
+    assert (window.start, window.m, window.length) == (640, 64, 256)
+
+
+def late_close_tracker(last_symbol):
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST))
+    for symbol in range(128, 132):
+        tracker.photon(int((symbol * 20 + 2.5) * P_SMALLEST))
+    tracker.photon(int((last_symbol * 20 + 2.5) * P_SMALLEST))
+    return tracker
+
+
+def test_late_close_freezes_own_window():
+    tracker = late_close_tracker(256 + 127)
+    closing = tracker.photon(int((384 * 20 + 2.5) * P_SMALLEST))
+    first, passed, frozen = tracker.closed_windows()
+    assert passed.estimate is not None
+    assert frozen.frozen and frozen.photons == 1 and frozen.estimate is None
+    assert frozen.counts.sum() == 0 and frozen.table == tracker.latest_table
+    assert closing.window == 3 and not tracker.open_window.frozen
+
+
+def test_early_close_keeps_own_window():
+    tracker = late_close_tracker(256 + 15)
+    assert not tracker.open_window.frozen and tracker.open_window.counts.sum() == 1
+    tracker = late_close_tracker(256 + 16)
+    assert tracker.open_window.frozen and tracker.open_window.counts.sum() == 0
+
+
 def test_rollover_moves_pacer_estimate():
     control = bm.Control(pacer=True)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST), control)
