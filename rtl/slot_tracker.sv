@@ -128,6 +128,7 @@ module slot_tracker (
   logic        window_acq;
   logic        window_expand;
   logic        window_photons;
+  logic        window_late;         // frozen by a late close
   logic [23:0] window_length;
 
   assign window_length = 24'd128 << set_w_run;
@@ -505,6 +506,9 @@ module slot_tracker (
   logic [23:0] skip_span;
   logic [23:0] skip_windows;
   logic [23:0] crossing_start;
+  logic [1:0]  next_w;
+  logic [23:0] next_length;
+  logic        late_offset;
   logic        loop_on;
   logic        phase_write;
   logic        rate_write;
@@ -518,9 +522,24 @@ module slot_tracker (
   assign accept = is_photon & ~photon_late;
   assign ahead = (to_ref != 24'd0) & ~to_ref[23];
   assign crossing = accept & ~to_end[23];
-  assign skip_span = to_end & ~(window_length - 24'd1);
-  assign skip_windows = skip_span >> (5'd7 + {3'b000, set_w_run});
+
+  // A pending set loads at the first boundary, so every later boundary and
+  // the photon's own window follow its length.
+  assign next_w = pending ? set_w : set_w_run;
+  assign next_length = 24'd128 << next_w;
+  assign skip_span = to_end & ~(next_length - 24'd1);
+  assign skip_windows = skip_span >> (5'd7 + {3'b000, next_w});
   assign crossing_start = window_end + skip_span;
+
+  // photon at W/8 or more into its own window
+  always_comb begin
+    case (next_w)
+      2'd0:    late_offset = |to_end[6:4];
+      2'd1:    late_offset = |to_end[7:5];
+      default: late_offset = |to_end[8:6];
+    endcase
+  end
+
   assign loop_on = accept & ctl_track & s7_data;
   assign phase_write = (loop_on & s7_phase_on) | is_grid;
   assign rate_write = loop_on & s7_rate_on;
@@ -692,6 +711,7 @@ module slot_tracker (
   logic [23:0] close_count_next;
   logic [23:0] next_window_start;
   logic        close_pass_now;
+  logic        late_close;
   logic        searching_next;
   logic        grid_wait_next;
   logic        restart_search;
@@ -699,6 +719,9 @@ module slot_tracker (
 
   assign close_now = crossing | is_restart | (pace_fire & ~earlier(ref_symbol + 24'd1, window_end)) | close_idle;
   assign close_pass_now = window_photons & ~window_frozen;
+  // The photon's own window is frozen when its close takes a pass, so that the
+  // next pass always starts after this one has sent its table.
+  assign late_close = crossing & close_pass_now & late_offset;
   assign restart_search = is_restart & ctl_acquire;
   assign close_count_next = crossing ? skip_windows + 24'd1 : 24'd1;
   assign next_window_start = crossing ? crossing_start : window_end;
@@ -908,6 +931,7 @@ module slot_tracker (
       window_start <= 24'd0;
       window_end <= 24'd0;
       window_frozen <= 1'b0;
+      window_late <= 1'b0;
       window_acq <= 1'b0;
       window_expand <= 1'b0;
       window_photons <= 1'b0;
@@ -968,18 +992,20 @@ module slot_tracker (
         window_start <= 24'd0;
         window_end <= 24'd128 << set_w;
         window_frozen <= ctl_freeze;
+        window_late <= 1'b0;
         window_acq <= ctl_acquire;
         window_expand <= ~ctl_acquire;
         window_photons <= 1'b0;
       end else if (load_set) begin
         window_end <= window_start + (24'd128 << set_w);
-        window_frozen <= ctl_freeze;
+        window_frozen <= ctl_freeze | window_late;
         window_acq <= set_change ? ctl_acquire : (ctl_acquire & searching);
         window_expand <= set_change ? ~ctl_acquire : (~ctl_acquire | locked);
       end else if (close_now) begin
         window_start <= next_window_start;
-        window_end <= next_window_start + window_length;
-        window_frozen <= ctl_freeze;
+        window_end <= next_window_start + next_length;
+        window_frozen <= ctl_freeze | late_close;
+        window_late <= late_close;
         window_acq <= searching_next;
         window_expand <= locked & ~restart_search;
         window_photons <= crossing;
@@ -994,16 +1020,19 @@ module slot_tracker (
     if (advance & close_now) begin
       close_count <= close_count_next;
       fold_close_end <= window_end;
-      fold_close_m <= set_m_run;
-      fold_close_w <= set_w_run;
-      fold_close_scale <= set_scale_run;
+      fold_close_m <= drain ? set_m : set_m_run;
+      fold_close_w <= drain ? set_w : set_w_run;
+      fold_close_scale <= drain ? set_scale : set_scale_run;
       fold_close_expand <= window_expand;
       fold_close_empty <= ~window_photons;
       fold_close_pass <= close_pass_now;
       fold_close_acq <= window_acq;
     end else if (fold_close_taken) begin
       close_count <= close_count - 24'd1;
-      fold_close_end <= fold_close_end + window_length;
+      fold_close_end <= fold_close_end + (drain ? (24'd128 << set_w) : window_length);
+      fold_close_m <= drain ? set_m : set_m_run;
+      fold_close_w <= drain ? set_w : set_w_run;
+      fold_close_scale <= drain ? set_scale : set_scale_run;
       fold_close_expand <= window_expand;
       fold_close_empty <= 1'b1;
       fold_close_pass <= 1'b0;
@@ -1235,7 +1264,7 @@ module slot_tracker (
     fold_slot <= s7_slot;
     fold_bin <= s7_bin;
     fold_event <= s7_data;
-    fold_hist <= crossing ? ~ctl_freeze : ~window_frozen;
+    fold_hist <= crossing ? ~(ctl_freeze | late_close) : ~window_frozen;
   end
 
   // STATUS

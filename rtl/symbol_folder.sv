@@ -107,6 +107,15 @@ module symbol_folder (
   assign ev_slot = fold_slot;
 
   assign fold_close_taken = ev_close & ev_ready;
+
+  // The tracker freezes the window after a late close, so a close that takes
+  // a pass finds the last pass done. The wait in close_ok is only a guard.
+  always_ff @(posedge clk) begin
+    if (rst_n & ~func_hold & fold_close & fold_close_pass & est_ready_close) begin
+      assert (est_ready_pass);
+    end
+  end
+
   assign fold_hold = fold_close | (fold_valid & fold_event & ~ev_ready);
   assign photon_taken = fold_valid & ~fold_close & (~fold_event | ev_ready);
   assign update = photon_taken & fold_hist & ~func_hold;
