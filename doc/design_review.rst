@@ -122,7 +122,7 @@ A second reading of the fixed plan worked six more cases through it. Each is set
    * - DR-18
      - With two tables chosen by window parity, the estimator waits while the expander still reads the table that it would write. At full load the expander lags by a window plus 3.4 us, so the wait can run past the next swap, and the folder then writes into a copy that the pass has not cleared.
      - serious
-     - There is one table per queued window, so the estimator never waits. The copies swap only after a window that received photons. The shortest window (128 symbols at M = 16 and P = 217.016 LSB, 4.44 us) is longer than a pass and its table (390 cycles, 3.4 us), so every pass ends before its copy becomes active again (the specification, section Window sizes).
+     - There is one table per queued window, so the estimator never waits. The copies swap only after a window that received photons. A photon that closes a window with a pass, W/8 or more symbols into its own window, freezes that window, so two passes start at least 7/8 of a window apart. 7/8 of the shortest window (128 symbols at M = 16 and P = 217.016 LSB, 447 cycles) is longer than a pass and its table (390 cycles, 3.4 us), so every pass ends before its copy becomes active again (the specification, section Window sizes).
      - test=histogram, test=config
    * - DR-19
      - The 300 x 300 um keep-out at the core's northeast corner is reserved for the process monitor that wafer test reads on every part, but the monitor is never placed or connected, and metal fill could cover its area.

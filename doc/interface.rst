@@ -162,9 +162,9 @@ Windows
 
 Symbols are numbered from 0 at ORIGIN. A window is W consecutive symbols (W from FORMAT). The first window starts at symbol 0, and each later window starts where the previous one ended. A window closes when the tracker's reference symbol reaches or passes its end (greater-or-equal compare). A window that received photons then swaps the histogram copies, and its closed copy is read and cleared by the flux estimator, starting three cycles after the swap. A window that received no photons does not swap the copies. Each closed window is queued with its own M, length, event end pointer and LLR table, and the LLR expander uses these stored values, so a new set never changes a window that is already closed.
 
-A pending set is loaded at the next window boundary. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
+A pending set is loaded at the next window boundary, and the window that starts there is under the new set. When one photon passes several boundaries, every boundary after the first, the skipped empty windows included, follows the new set's length and M. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
 
-With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
+With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window is frozen in the same way when the photon that closes the window before it lies W/8 or more symbols into it and that close swaps the copies. With ACQUIRE's search running, such a window is not the acquisition window, and the search moves to the next window that takes a pass. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
 With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and moves the slot grid. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
 

@@ -108,7 +108,7 @@ Window sizes
 
 We recomputed the sizes of the specification, section Window sizes, in ``test_window_sizes``:
 
-- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends long before the shortest window, 128 symbols at M = 16 and 217.015625 LSB, which lasts 4.44 us.
+- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends before 7/8 of the shortest window, 128 symbols at M = 16 and 217.015625 LSB, which lasts 3.89 us. That is the least time between two closes that take a pass, since a photon that closes a window with a pass W/8 or more symbols into its own window freezes that window.
 - The fill estimate 96 M/s x 0.8 x (W_time + 3.4 us) reaches 6,144 events at W_time = 76.6 us, or 75.8 us against the admission margin.
 - The longest window at M = 16 lasts 17.8 us. At M = 64 the 512-symbol window lasts 71.1 us and needs about 5,722 events, 358 below the margin.
 

@@ -122,6 +122,6 @@ The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` 
 Window sizes
 ------------
 
-A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.016 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
+A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. When a photon closes a window that takes a pass and lies W/8 or more symbols into its own window (W under that window's set), its own window is frozen as under FREEZE. The next close that takes a pass therefore comes at least 7/8 of a window later, and 7/8 of the shortest window (128 symbols at M = 16 and P = 217.016 LSB) lasts 3.9 us (447 cycles), so a pass always ends before the copy that it reads becomes active again and the tracker never waits for the estimator.
 
 At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x f x (W_time + 3.4 us) events, where f is the share of photons in data slots: 0.8 for background alone and more with signal, since every signal photon lies in a data slot. With f = 0.8, the 6,080 entries below the admission margin allow W_time up to about 76 us, so every window length at M = 16 fits at full load. At M = 64 the 512-symbol window lasts 71 us and fits only while fewer than about a quarter of the photons are signal; the 256-symbol window (35.5 us) fits for any signal share up to f = 1.

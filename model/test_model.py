@@ -887,7 +887,7 @@ def test_window_sizes():
     assert pass_time == pytest.approx(3.4e-6, abs=0.05e-6)
     shortest = 128 * 20 * P_SMALLEST * 8e-12
     assert shortest == pytest.approx(4.44e-6, abs=0.005e-6)
-    assert (3 + 330 + 60) * cycle < shortest
+    assert (3 + 330 + 60) * cycle < shortest * 7 / 8
 
     allowed = 6144 / (96e6 * 0.8) - 3.4e-6
     assert allowed == pytest.approx(76.6e-6, abs=0.1e-6)
