@@ -260,6 +260,7 @@ module bulkhead_core (
   logic        fold_hold;
   logic        fold_close_taken;
   logic        acq_valid;
+  logic        acq_found;
   logic [15:0] acq_a16;
 
   slot_tracker u_tracker (
@@ -306,6 +307,7 @@ module bulkhead_core (
     .fold_hold         (fold_hold),
     .fold_close_taken  (fold_close_taken),
     .acq_valid         (acq_valid),
+    .acq_found         (acq_found),
     .acq_a16           (acq_a16),
     .started           (started),
     .locked            (locked),
@@ -523,6 +525,7 @@ module bulkhead_core (
     .tab_valid        (tab_valid),
     .tab_value        (tab_value),
     .acq_valid        (acq_valid),
+    .acq_found        (acq_found),
     .acq_a16          (acq_a16),
     .table_last       (table_last),
     .acq_guard        (acq_guard),

@@ -33,6 +33,7 @@ module flux_estimator (
 
   // acquisition result
   output logic        acq_valid,
+  output logic        acq_found,
   output logic [15:0] acq_a16,
 
   // status
@@ -141,6 +142,15 @@ module flux_estimator (
   logic        check_valid;         // window_sum holds a candidate to compare
   logic        check_first;
   logic [6:0]  check_start;
+  logic [18:0] check_in;            // Q[s+G-1] of the step into the candidate
+  logic [18:0] check_out;           // Q[s-1], 0 for s = 0
+  logic        check_best;
+  logic [18:0] first_in;            // Q[G-1]
+  logic [18:0] best_in;
+  logic [18:0] best_out;
+  logic [18:0] right_in;            // Q[g+G]
+  logic [18:0] right_out;           // Q[g]
+  logic        right_wait;          // best start seen, step out of it not yet
 
   assign replay = pass_pending & (push_count >= symbol_slots) & (push_count < symbol_slots + guard_slots - 7'd1);
   assign push = slot_push | replay;
@@ -160,6 +170,47 @@ module flux_estimator (
 
   assign window_next = window_sum + {4'd0, entering} - {4'd0, leaving_held};
   assign candidate = push_count >= guard_slots - 7'd1;
+  assign check_best = check_valid & (check_first | (window_sum < best_sum));
+
+  // MARGIN TEST
+  // Each side passes when its neighbouring guard sum exceeds the best by
+  // more than three standard deviations, diff^2 > 9 * (high + low). A diff
+  // of 2^12 or more always passes, so only its low 12 bits are squared,
+  // one bit per cycle, while the table is still forming.
+  logic        margin_run;
+  logic        margin_done;
+  logic        margin_side;         // 0 before the guard, 1 after it
+  logic [3:0]  margin_bit;
+  logic        margin_compare;
+  logic        margin_left;
+  logic        acq_margin;
+  logic [23:0] margin_square;
+  logic [18:0] margin_high;
+  logic [18:0] margin_low;
+  logic [19:0] margin_diff;
+  logic [11:0] margin_part;         // diff below 2^12
+  logic [19:0] margin_total;
+  logic [23:0] margin_nine;
+  logic        margin_pass;
+
+  // After the search, leaving holds lag[G-1], which is Q[S-1]. It closes
+  // the wrap for a best start of 0 or S-1.
+  always_comb begin
+    if (margin_side) begin
+      margin_high = right_wait ? first_in : right_in;
+      margin_low = right_wait ? leaving : right_out;
+    end else begin
+      margin_high = (best_start == 7'd0) ? leaving : best_out;
+      margin_low = best_in;
+    end
+  end
+
+  assign margin_diff = {1'b0, margin_high} - {1'b0, margin_low};
+  assign margin_part = margin_diff[11:0];
+  assign margin_total = {1'b0, margin_high} + {1'b0, margin_low};
+  assign margin_nine = {1'b0, margin_total, 3'b000} + {4'd0, margin_total};
+  assign margin_pass = ~margin_diff[19] & (margin_diff != 20'd0)
+                     & ((margin_diff[18:12] != 7'd0) | (margin_square > margin_nine));
 
   // PEAK BIN
   logic [3:0]  peak_index;
@@ -251,7 +302,7 @@ module flux_estimator (
 
   assign queue_push = fold_close_taken & ~fold_close_pass;
   assign queue_pop = ~pass_pending & (queue_count != 3'd0);
-  assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done;
+  assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done & margin_done;
   assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
   assign est_ready_close = queue_count != 3'd4;
   assign table_last = latest;
@@ -283,6 +334,9 @@ module flux_estimator (
       queue_count <= 3'd0;
       tab_valid <= 1'b0;
       acq_valid <= 1'b0;
+      acq_found <= 1'b0;
+      margin_run <= 1'b0;
+      margin_done <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else if (flush) begin
@@ -304,6 +358,9 @@ module flux_estimator (
       queue_count <= 3'd0;
       tab_valid <= 1'b0;
       acq_valid <= 1'b0;
+      acq_found <= 1'b0;
+      margin_run <= 1'b0;
+      margin_done <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else begin
@@ -337,6 +394,18 @@ module flux_estimator (
         data_done <= 1'b1;
       end
       sums_ready <= last_word;
+
+      // margin test
+      if (pass_start) begin
+        margin_run <= 1'b0;
+        margin_done <= 1'b0;
+      end else if (search_done & ~margin_run & ~margin_done) begin
+        margin_run <= pass_acq;
+        margin_done <= ~pass_acq;
+      end else if (margin_run & margin_compare & margin_side) begin
+        margin_run <= 1'b0;
+        margin_done <= 1'b1;
+      end
 
       // table sequence
       if (sums_ready) begin
@@ -372,7 +441,8 @@ module flux_estimator (
       // table and acquisition outputs
       tab_valid <= pass_send | queue_pop;
       acq_valid <= pass_send & pass_acq;
-      if (pass_send & signal) begin
+      acq_found <= pass_send & pass_acq & acq_margin;
+      if (pass_send & signal & ~pass_fixed) begin
         latest <= table_new;
       end
     end
@@ -405,9 +475,50 @@ module flux_estimator (
       window_sum <= 23'd0;
     end
 
-    if (check_valid & (check_first | (window_sum < best_sum))) begin
+    if (step_valid) begin
+      check_in <= entering;
+      check_out <= leaving_held;
+    end
+    if (check_valid & check_first) begin
+      first_in <= check_in;
+    end
+
+    if (check_best) begin
       best_sum <= window_sum;
       best_start <= check_start;
+      best_in <= check_in;
+      best_out <= check_out;
+    end
+    if (check_valid & ~check_best & right_wait) begin
+      right_in <= check_in;
+      right_out <= check_out;
+    end
+    if (pass_start) begin
+      right_wait <= 1'b0;
+    end else if (check_valid) begin
+      right_wait <= check_best;
+    end
+
+    // margin squares
+    if (search_done & ~margin_run & ~margin_done) begin
+      margin_side <= 1'b0;
+      margin_bit <= 4'd11;
+      margin_compare <= 1'b0;
+      margin_square <= 24'd0;
+    end else if (margin_run & margin_compare) begin
+      if (~margin_side) begin
+        margin_left <= margin_pass;
+        margin_side <= 1'b1;
+        margin_bit <= 4'd11;
+        margin_compare <= 1'b0;
+        margin_square <= 24'd0;
+      end else begin
+        acq_margin <= margin_left & margin_pass;
+      end
+    end else if (margin_run) begin
+      margin_square <= {margin_square[22:0], 1'b0} + (margin_part[margin_bit] ? {12'd0, margin_part} : 24'd0);
+      margin_bit <= margin_bit - 4'd1;
+      margin_compare <= margin_bit == 4'd0;
     end
 
     // peak bin
@@ -561,13 +672,20 @@ module flux_estimator (
     end else if (queue_pop) begin
       tab_value <= queue_fixed[queue_read] ? queue_table[queue_read] : latest;
     end
-    if (pass_send & pass_acq) begin
-      acq_guard <= best_start;
-      acq_bin <= peak_bin;
-    end
     if (queue_push) begin
       queue_fixed[queue_write] <= ctl_fixed;
       queue_table[queue_write] <= table_fixed;
+    end
+  end
+
+  // acquisition result
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_guard <= 7'd0;
+      acq_bin <= 3'd0;
+    end else if (pass_send & pass_acq & acq_margin) begin
+      acq_guard <= best_start;
+      acq_bin <= peak_bin;
     end
   end
 

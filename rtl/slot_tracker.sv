@@ -53,6 +53,7 @@ module slot_tracker (
 
   // acquisition result
   input  logic        acq_valid,
+  input  logic        acq_found,
   input  logic [15:0] acq_a16,
 
   // status
@@ -695,6 +696,7 @@ module slot_tracker (
   logic        searching_next;
   logic        grid_wait_next;
   logic        restart_search;
+  logic        search_retry;
   logic [23:0] close_count;
 
   assign close_now = crossing | is_restart | (pace_fire & ~earlier(ref_symbol + 24'd1, window_end)) | close_idle;
@@ -702,8 +704,12 @@ module slot_tracker (
   assign restart_search = is_restart & ctl_acquire;
   assign close_count_next = crossing ? skip_windows + 24'd1 : 24'd1;
   assign next_window_start = crossing ? crossing_start : window_end;
-  assign searching_next = restart_search | (searching & ~(window_acq & close_pass_now));
-  assign grid_wait_next = ~restart_search & (grid_wait | (window_acq & close_pass_now));
+  // A search that fails its margin test leaves the grid and LOCKED alone and
+  // makes the open window an acquisition window.
+  assign search_retry = acq_valid & ~acq_found & grid_armed & grid_wait & ~restart_search
+                      & ~(load_set & (set_change | ~ctl_acquire));
+  assign searching_next = restart_search | search_retry | (searching & ~(window_acq & close_pass_now));
+  assign grid_wait_next = ~restart_search & ~search_retry & (grid_wait | (window_acq & close_pass_now));
 
   assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew | renew_apply;
 
@@ -799,6 +805,9 @@ module slot_tracker (
         if (restart_search) begin
           locked <= 1'b0;
         end
+      end else if (search_retry) begin
+        searching <= 1'b1;
+        grid_wait <= 1'b0;
       end else if (is_grid) begin
         grid_wait <= 1'b0;
         locked <= 1'b1;
@@ -812,7 +821,7 @@ module slot_tracker (
       end
       if (restart_search | start_set | (load_set & (set_change | ~ctl_acquire))) begin
         grid_pending <= 1'b0;
-      end else if (acq_valid & grid_armed & grid_wait) begin
+      end else if (acq_valid & acq_found & grid_armed & grid_wait) begin
         grid_pending <= 1'b1;
       end else if (grid_insert) begin
         grid_pending <= 1'b0;
@@ -985,6 +994,9 @@ module slot_tracker (
         window_photons <= crossing;
       end else if (accept) begin
         window_photons <= 1'b1;
+      end
+      if (search_retry) begin
+        window_acq <= 1'b1;
       end
     end
   end
