@@ -218,6 +218,7 @@ class Acquisition:
     guard_start: int
     peak_bin: int
     a16: int
+    found: bool = True
 
 
 def acquisition_search(counts, m):
@@ -233,7 +234,19 @@ def acquisition_search(counts, m):
             best_start, best_sum = start, total
     peak = int(np.argmax(bin_sums))
     a16 = ((best_start + guard_slots) % s_total) * 16 + 2 * peak - 7
-    return Acquisition(best_start, peak, a16)
+    return Acquisition(best_start, peak, a16, guard_margin(slot_sums, best_start, guard_slots))
+
+
+def guard_margin(slot_sums, g, guard_slots):
+    """Both neighbouring guard sums exceed the best by more than three standard deviations."""
+    s_total = len(slot_sums)
+    q = [int(value) for value in slot_sums]
+    before, last = q[(g - 1) % s_total], q[(g + guard_slots - 1) % s_total]
+    after, first = q[(g + guard_slots) % s_total], q[g]
+    left = before - last
+    right = after - first
+    return (left > 0 and right > 0 and left * left > 9 * (before + last)
+            and right * right > 9 * (after + first))
 
 
 def grid_move(c, a16, pq):
@@ -379,15 +392,16 @@ class Tracker:
         # table and search
         if window.photons and not window.frozen:
             window.estimate = estimate(window.counts, window.m, window.window_log2, window.scale)
-            if window.estimate.has_signal:
+            if window.estimate.has_signal and not self.control.fixed:
                 self.latest_table = window.estimate.table
         window.table = self.control.table_fixed if self.control.fixed else self.latest_table
         searching = window.acquisition
         if window.acquisition and window.photons and not window.frozen:
             window.acquisition_result = acquisition_search(window.counts, window.m)
-            self._schedule(cycle, self.acquisition_latency - UPDATE_DELAY, "grid",
-                           window.acquisition_result.a16)
-            searching = False
+            if window.acquisition_result.found:
+                self._schedule(cycle, self.acquisition_latency - UPDATE_DELAY, "grid",
+                               window.acquisition_result.a16)
+                searching = False
 
         # set load or reciprocal renewal
         if self.pending_set is not None:

@@ -302,6 +302,7 @@ def test_acquisition_gap_and_peak():
     result = bm.acquisition_search(counts, 16)
     assert (result.guard_start, result.peak_bin) == (7, 5)
     assert result.a16 == 11 * 16 + 10 - 7 == 179
+    assert result.found
 
 
 def test_acquisition_gap_wraps():
@@ -311,6 +312,7 @@ def test_acquisition_gap_wraps():
     result = bm.acquisition_search(counts, 16)
     assert (result.guard_start, result.peak_bin) == (18, 0)
     assert result.a16 == 2 * 16 + 0 - 7 == 25
+    assert result.found
 
 
 def test_acquisition_ties_take_smallest():
@@ -318,6 +320,7 @@ def test_acquisition_ties_take_smallest():
     assert bm.acquisition_search(counts, 32).guard_start == 0
     assert bm.acquisition_search(counts, 32).peak_bin == 0
     assert bm.acquisition_search(counts, 32).a16 == 8 * 16 - 7
+    assert not bm.acquisition_search(counts, 32).found
     counts[:, :] = 5
     counts[3:11, :] = 0
     counts[20:28, :] = 0
@@ -325,6 +328,41 @@ def test_acquisition_ties_take_smallest():
     counts[:, 6] += 1
     result = bm.acquisition_search(counts, 32)
     assert (result.guard_start, result.peak_bin) == (3, 2)
+    assert result.found
+
+
+def margin_counts(data, guard, first_guard=16):
+    """M = 16 slot sums in bin 0, with the four guard slots from first_guard on."""
+    counts = np.zeros((20, 8), dtype=np.int64)
+    counts[:, 0] = data
+    counts[[(first_guard + i) % 20 for i in range(4)], 0] = guard
+    return counts
+
+
+@pytest.mark.parametrize("data,guard,found", [
+    (10, 0, True),       # L = R = 10, 100 > 9 * 10
+    (9, 0, False),       # 81 = 9 * 9 is not enough
+    (25, 5, True),       # 400 > 9 * 30
+    (14, 5, False),      # 81 < 9 * 19
+])
+def test_acquisition_margin(data, guard, found):
+    for first_guard in (16, 18, 0, 1):
+        result = bm.acquisition_search(margin_counts(data, guard, first_guard), 16)
+        assert result.guard_start == first_guard
+        assert result.found == found
+
+
+def test_acquisition_margin_each_side():
+    counts = margin_counts(10, 0)
+    counts[15, 0] = 9                      # before the guard: L = 9
+    assert not bm.acquisition_search(counts, 16).found
+    counts = margin_counts(10, 0)
+    counts[0, 0] = 9                       # after the guard: R = 9
+    assert not bm.acquisition_search(counts, 16).found
+    counts = margin_counts(10, 0)
+    counts[19, 0] = 1                      # last guard slot: L = 9, 81 < 9 * 11
+    result = bm.acquisition_search(counts, 16)
+    assert result.guard_start == 16 and not result.found
 
 
 # PERIOD RANGE
@@ -481,6 +519,27 @@ def test_freeze_and_fixed():
     assert tracker.windows[1].table == 0
 
 
+def test_fixed_window_keeps_latest_table():
+    rng = np.random.default_rng(23)
+    symbol_slots = 20 * P_SMALLEST
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST))
+    first, _ = ppm_stream(rng, 128, 16, P_SMALLEST, 0, 3.0, 0.01)
+    second, _ = ppm_stream(rng, 128, 16, P_SMALLEST, 0, 5.0, 0.0, first=128)
+    for tag, *_ in first + second[:1]:
+        tracker.photon(tag)
+    tracker.write(fixed=True)
+    for tag, *_ in second[1:]:
+        tracker.photon(tag)
+    tracker.photon(int((256 + 0.5) * symbol_slots + 17.5 * P_SMALLEST))   # guard slot only
+    tracker.write(fixed=False)
+    tracker.photon(int((384 + 0.5) * symbol_slots))
+    windows = tracker.closed_windows()
+    assert windows[0].estimate.has_signal and windows[1].estimate.has_signal
+    assert windows[1].estimate.table != windows[0].estimate.table
+    assert not windows[2].estimate.has_signal
+    assert windows[2].table == tracker.latest_table == windows[0].estimate.table
+
+
 def test_late_photon_dropped():
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST))
     tracker.photon(int((128 * 20 + 3.5) * P_SMALLEST))
@@ -606,7 +665,9 @@ def test_restart_steps_back_from_entry_period():
 
 
 def test_grid_move_takes_entry_period():
-    rng = np.random.default_rng(19)
+    # The loop spreads the pulses during this window, so the seed is one
+    # whose histogram passes the margin test.
+    rng = np.random.default_rng(21)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
     truth, _ = ppm_stream(rng, 129, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
@@ -632,6 +693,7 @@ def test_grid_move_takes_entry_period():
     assert pq_land != pq_entry and not tracker.locked
 
     tracker.run_until(land + 1)
+    assert tracker.windows[0].acquisition_result.found
     a16 = tracker.windows[0].acquisition_result.a16
     assert tracker.locked
     assert tracker.c == bm.grid_move(c_before, a16, pq_entry) != bm.grid_move(c_before, a16, pq_land)
@@ -772,7 +834,7 @@ def test_acquisition_moves_grid():
     rng = np.random.default_rng(19)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
-    truth, data = ppm_stream(rng, 5 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
+    truth, data = ppm_stream(rng, 5 * 128, 16, P_SMALLEST, grid, 4.0, 0.01, jitter=0.01)
     control = bm.Control(acquire=True)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          control)
@@ -783,7 +845,7 @@ def test_acquisition_moves_grid():
     assert first.acquisition and not first.expand
     result = first.acquisition_result
     assert (result.guard_start, result.peak_bin) == (19, 5)
-    assert result.a16 == 51
+    assert result.a16 == 51 and result.found
     assert tracker.locked
     assert tracker.c == 45333696           # 51 Pq / 256 = 51 * 13889 * 64
     assert not tracker.windows[1].expand
@@ -795,6 +857,27 @@ def test_acquisition_moves_grid():
     assert [w.index for w, _ in stream] == [2, 3]
     for window, llrs in stream:
         assert decoded_share(llrs, data[window.start:window.start + 128]) > 0.9
+
+
+def test_failed_acquisition_repeats():
+    rng = np.random.default_rng(29)
+    origin = 10_000
+    grid = origin + 3.2 * P_SMALLEST
+    weak, _ = ppm_stream(rng, 128, 16, P_SMALLEST, grid, 0.3, 0.01, jitter=0.01)
+    strong, data = ppm_stream(rng, 4 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01, first=128)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
+                         bm.Control(acquire=True))
+    feed(tracker, [t for t, *_ in weak + strong])
+    tracker.drain()
+    first, second = tracker.windows[0], tracker.windows[1]
+    assert first.acquisition and not first.acquisition_result.found
+    assert second.acquisition and second.acquisition_result.found
+    assert second.acquisition_result.a16 == 51
+    assert tracker.locked
+    assert [w.expand for w in tracker.windows[:4]] == [False, False, False, True]
+    stream = list(tracker.llr_stream())
+    assert [w.index for w, _ in stream] == [3]
+    assert decoded_share(stream[0][1], data[3 * 128 - 128:4 * 128 - 128]) > 0.9
 
 
 def test_open_loop_refuses_tracking():
