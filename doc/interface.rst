@@ -96,7 +96,7 @@ Status registers are read through the TAP (instructions REG_SELECT and REG_READ)
 ======= ============ =====================================================================
 address name         fields
 ======= ============ =====================================================================
-0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: acquisition done, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
+0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: the grid move of a successful acquisition search has landed, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
 0x11    SYMBOL_LO    reference symbol number, bits 15:0
 0x12    SYMBOL_HI    reference symbol number, bits 23:16 in bits 7:0
 0x13    WINDOWS      windows closed
@@ -114,7 +114,7 @@ address name         fields
 0x1F    TRACK_R_0    reciprocal operand R, bits 15:0
 0x20    TRACK_R_1    bits 31:16
 0x21    TRACK_R_2    bits 33:32 in bits 1:0
-0x22    ACQ_RESULT   result of the last acquisition window: bits 6:0 guard start slot g, bits 10:8 peak bin
+0x22    ACQ_RESULT   result of the last successful acquisition search: bits 6:0 guard start slot g, bits 10:8 peak bin (0 after rst_n)
 0x23    LLR_WORDS    LLR words sent, bits 15:0 (wraps)
 0x24    MBIST_MAP    failing macro map: bit 0 hist0, bit 1 hist1, bits 7:2 event0 to event5
 ======= ============ =====================================================================
@@ -166,7 +166,7 @@ A pending set is loaded at the next window boundary. The tracker then takes no p
 
 With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
-With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and moves the slot grid. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
+With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and, when the gap passes the margin test of the specification (section Acquisition search), moves the slot grid. When it fails, the grid does not move, LOCKED stays clear, ACQ_RESULT keeps its value, and the next window that takes a pass is searched again. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
 
 With PACER set, the tracker keeps an estimate of the present time, which is the newest photon's tag plus CYCLE for every core cycle since. When that estimate passes the start of the symbol after the reference symbol by more than 16,384 LSB and no photon is in the fold pipeline, the reference advances by one symbol without a photon. Windows therefore close during photon gaps, and their symbols are expanded with the latest table. A rollover word moves the estimate to the start of the new epoch if the estimate is earlier.
 

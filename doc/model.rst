@@ -25,7 +25,7 @@ The model follows the rules of the specification, section Arithmetic, for the of
 
 - At a window close the tracker latches Pq and Racc after that cycle's update. A close during a running divide starts no new one.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
-- An acquisition window without photons is followed by another acquisition window.
+- An acquisition window without photons, or whose search fails the margin test, is followed by another acquisition window. The RTL learns of the failure when the pass ends and makes the window then open an acquisition window, which is the same window whenever that window takes a pass.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.

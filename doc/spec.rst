@@ -114,10 +114,17 @@ The latest table is that of the last window whose estimate had signal; FIXED win
 Acquisition search
 ~~~~~~~~~~~~~~~~~~
 
-The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. The grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
+The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. When g passes the margin test below, the grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
 
 - ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
 - ``C = sat(C + ((a16 * Pq) >> 8))``
+
+The margin test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than three standard deviations of their difference. With indices modulo S,
+
+- ``L = Q[g-1] - Q[g+G-1]`` and ``R = Q[g+G] - Q[g]``
+- the search succeeds when ``L > 0``, ``R > 0``, ``L^2 > 9 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 9 * (Q[g+G] + Q[g])``
+
+A failed search leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass. A difference of 2\ :sup:`12` or more always passes, so the estimator squares only the low 12 bits of L and R, one bit per cycle while the table forms, and the test adds no time to the pass.
 
 Window sizes
 ------------
