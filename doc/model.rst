@@ -25,7 +25,7 @@ The model follows the rules of the specification, section Arithmetic, for the of
 
 - At a window close the tracker latches Pq and Racc after that cycle's update. A close during a running divide starts no new one.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
-- An acquisition window without photons is followed by another acquisition window.
+- An acquisition window without photons, or whose search fails the margin test, is followed by another acquisition window. The RTL learns of the failure when the pass ends and makes the window then open an acquisition window, which is the same window whenever that window takes a pass.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.
@@ -108,7 +108,7 @@ Window sizes
 
 We recomputed the sizes of the specification, section Window sizes, in ``test_window_sizes``:
 
-- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends long before the shortest window, 128 symbols at M = 16 and 217.015625 LSB, which lasts 4.44 us.
+- A pass and its table take 390 cycles, 3.39 us. With the 3 cycles before the pass it still ends before 7/8 of the shortest window, 128 symbols at M = 16 and 217.015625 LSB, which lasts 3.89 us. That is the least time between two closes that take a pass, since a photon that closes a window with a pass W/8 or more symbols into its own window freezes that window.
 - The fill estimate 96 M/s x 0.8 x (W_time + 3.4 us) reaches 6,144 events at W_time = 76.6 us, or 75.8 us against the admission margin.
 - The longest window at M = 16 lasts 17.8 us. At M = 64 the 512-symbol window lasts 71.1 us and needs about 5,722 events, 358 below the margin.
 

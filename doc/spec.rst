@@ -114,14 +114,21 @@ The latest table is that of the last window whose estimate had signal; FIXED win
 Acquisition search
 ~~~~~~~~~~~~~~~~~~
 
-The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. The grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
+The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. When g passes the margin test below, the grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
 
 - ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
 - ``C = sat(C + ((a16 * Pq) >> 8))``
 
+The margin test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than three standard deviations of their difference. With indices modulo S,
+
+- ``L = Q[g-1] - Q[g+G-1]`` and ``R = Q[g+G] - Q[g]``
+- the search succeeds when ``L > 0``, ``R > 0``, ``L^2 > 9 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 9 * (Q[g+G] + Q[g])``
+
+A failed search leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass. A difference of 2\ :sup:`12` or more always passes, so the estimator squares only the low 12 bits of L and R, one bit per cycle while the table forms, and the test adds no time to the pass.
+
 Window sizes
 ------------
 
-A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.016 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
+A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. When a photon closes a window that takes a pass and lies W/8 or more symbols into its own window (W under that window's set), its own window is frozen as under FREEZE. The next close that takes a pass therefore comes at least 7/8 of a window later, and 7/8 of the shortest window (128 symbols at M = 16 and P = 217.016 LSB) lasts 3.9 us (447 cycles), so a pass always ends before the copy that it reads becomes active again and the tracker never waits for the estimator.
 
 At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x f x (W_time + 3.4 us) events, where f is the share of photons in data slots: 0.8 for background alone and more with signal, since every signal photon lies in a data slot. With f = 0.8, the 6,080 entries below the admission margin allow W_time up to about 76 us, so every window length at M = 16 fits at full load. At M = 64 the 512-symbol window lasts 71 us and fits only while fewer than about a quarter of the photons are signal; the 256-symbol window (35.5 us) fits for any signal share up to f = 1.
