@@ -282,8 +282,8 @@ module slot_tracker (
 
   // STAGE 1: OFFSET AND RANGE CHECK
   logic [32:0] offset;              // off >> 8, low bits
-  logic [57:0] range_sum;
-  logic [57:0] range_carry;
+  logic [55:0] range_sum;
+  logic [55:0] range_carry;
   logic        carry_40;
   logic        carry_39;
   logic        high_zero;
@@ -298,16 +298,18 @@ module slot_tracker (
   // The range check tests the top bits of t * 2^16 + ~B + ~C + 2 in carry-save
   // form, without the full carry chain. A bit pair (a, b) takes the carry
   // a | b towards an all-zero sum and a & b towards an all-one sum, so only
-  // the carries into bits 40 and 39 need an adder.
-  assign range_sum = {2'b00, word_time, 16'h0000} ^ ~{2'b00, ref_start} ^ ~{{18{phase[39]}}, phase};
-  assign range_carry = {({1'b0, word_time, 16'h0000} & ~{1'b0, ref_start})
-                        | ({1'b0, word_time, 16'h0000} & ~{{17{phase[39]}}, phase})
-                        | (~{1'b0, ref_start} & ~{{17{phase[39]}}, phase}), 1'b1};
+  // the carries into bits 40 and 39 need an adder. The sum is kept at 56 bits,
+  // because the offset is taken modulo 2^56 and bits above 55 change with
+  // every wrap of the 40-bit time.
+  assign range_sum = {word_time, 16'h0000} ^ ~ref_start ^ ~{{16{phase[39]}}, phase};
+  assign range_carry = {({word_time[38:0], 16'h0000} & ~ref_start[54:0])
+                        | ({word_time[38:0], 16'h0000} & ~{{15{phase[39]}}, phase})
+                        | (~ref_start[54:0] & ~{{15{phase[39]}}, phase}), 1'b1};
   assign carry_40 = 1'(({1'b0, range_sum[39:0]} + {1'b0, range_carry[39:0]} + 41'd1) >> 40);
   assign carry_39 = 1'(({1'b0, range_sum[38:0]} + {1'b0, range_carry[38:0]} + 40'd1) >> 39);
-  assign high_zero = (&((range_sum[57:41] ^ range_carry[57:41]) ~^ (range_sum[56:40] | range_carry[56:40])))
+  assign high_zero = (&((range_sum[55:41] ^ range_carry[55:41]) ~^ (range_sum[54:40] | range_carry[54:40])))
                    & ((range_sum[40] ^ range_carry[40]) == carry_40);
-  assign high_ones = (&((range_sum[57:40] ^ range_carry[57:40]) ~^ ~(range_sum[56:39] & range_carry[56:39])))
+  assign high_ones = (&((range_sum[55:40] ^ range_carry[55:40]) ~^ ~(range_sum[54:39] & range_carry[54:39])))
                    & ((range_sum[39] ~^ range_carry[39]) == carry_39);
   assign in_range = high_zero | high_ones;
   assign restart_start = {word_time, 16'h0000} - {29'd0, period[31:5]};
@@ -579,14 +581,13 @@ module slot_tracker (
   logic [43:0] present;             // present time, 40.4 LSB
   logic [34:0] symbol_span;         // (S * Pq) >> 4
   logic [55:0] next_start;
-  logic [57:0] pace_target;         // next start, with C and half a slot's margin
-  logic [57:0] pace_sum;
-  logic        span_wrap;
+  logic [55:0] pace_target;         // next start, with C and half a slot's margin
+  logic [55:0] pace_sum;
   logic        pace_ahead;
   logic [1:0]  pace_fresh;
   logic        pace_fire;
   logic [34:0] period5;
-  logic [57:0] pace_diff;
+  logic [55:0] pace_diff;
   logic [43:0] present_step;
   logic [43:0] epoch_start;
   logic [43:0] word_step;
@@ -596,11 +597,11 @@ module slot_tracker (
   logic        present_behind;
 
   assign period5 = {3'b000, period} + {1'b0, period, 2'b00};
-  assign pace_diff = {2'b00, present, 12'h000} - pace_target;
+  // The estimate and the target are compared modulo 2^56, as the fold's
+  // offset is, so that the pacer keeps its place across a wrap of the 40-bit time.
+  assign pace_diff = {present, 12'h000} - pace_target;
 
-  // next_start wraps at 2^56, so its carry is taken off the top bits after one wide add
-  assign pace_sum = {2'b00, ref_start} + {23'd0, symbol_span} + {{18{phase[39]}}, phase} + 58'h0_0000_4000_0000;
-  assign span_wrap = 1'(({1'b0, ref_start} + {22'd0, symbol_span}) >> 56);
+  assign pace_sum = ref_start + {21'd0, symbol_span} + {{16{phase[39]}}, phase} + 56'h00_0000_4000_0000;
   assign epoch_start = {word_time, 4'h0};
   // Both steps and their compares are formed before the late take_photon select.
   assign word_step = epoch_start + {28'd0, cycle_lsb};
@@ -631,7 +632,7 @@ module slot_tracker (
         present <= present_step;
       end
       // The zero test compares the operands, so it runs beside the subtract.
-      pace_ahead <= ~pace_diff[57] & ({2'b00, present, 12'h000} != pace_target);
+      pace_ahead <= ~pace_diff[55] & ({present, 12'h000} != pace_target);
       if (loop_change | pace_fire) begin
         pace_fresh <= 2'd0;
       end else if (pace_fresh != 2'd3) begin
@@ -649,7 +650,7 @@ module slot_tracker (
     next_start <= ref_start + {21'd0, symbol_span};
     // The target holds the C of the cycle before. A change of C is a loop
     // change, and pace_fresh holds the pacer for three cycles after it.
-    pace_target <= {pace_sum[57:56] - {1'b0, span_wrap}, pace_sum[55:0]};
+    pace_target <= pace_sum;
   end
 
   // SET LOAD
