@@ -525,7 +525,9 @@ module slot_tracker (
   assign crossing_start = window_end + skip_span;
   assign loop_on = accept & ctl_track & s7_data;
   assign phase_write = (loop_on & s7_phase_on) | is_grid;
-  assign rate_write = loop_on & s7_rate_on;
+  // While acquisition runs LOCKED is clear and a photon steps C alone, because
+  // rate steps taken on a grid that is not known yet add up and slide it by slots.
+  assign rate_write = loop_on & s7_rate_on & locked;
 
   // phase and rate sums
   logic [40:0] phase_sum;
