@@ -391,7 +391,7 @@ class Tracker:
 
         # set load or reciprocal renewal
         if self.pending_set is not None:
-            searching |= self._load_set()
+            searching = self._load_set(searching)
         elif not self.divide_pending:
             self.divide_pending = True
             self._schedule(cycle, self.divide_latency, "divide", (racc_of(self.pq), self.racc))
@@ -401,7 +401,8 @@ class Tracker:
             searching = True
         self._open_window(window.end, acquisition=searching)
 
-    def _load_set(self):
+    def _load_set(self, searching):
+        """Load the pending set; returns whether the next window searches."""
         settings = self.pending_set
         self.pending_set = None
         changed = settings.m != self.settings.m or settings.pq() != self.settings.pq()
@@ -411,10 +412,18 @@ class Tracker:
         self.scheduled = [item for item in self.scheduled if item[2] != "divide"]
         heapq.heapify(self.scheduled)
         self.divide_pending = False
-        if changed and self.control.acquire:
+
+        # A set that ends or restarts the search cancels a grid move still due.
+        if changed or not self.control.acquire:
+            self.scheduled = [item for item in self.scheduled if item[2] != "grid"]
+            heapq.heapify(self.scheduled)
+        if not self.control.acquire:
+            self.locked = True
+            return False
+        if changed:
             self.locked = False
             return True
-        return False
+        return searching
 
     def _schedule(self, cycle, delay, kind, payload):
         if cycle is None:
@@ -494,6 +503,11 @@ class Tracker:
         rate_step = None
         if self.control.track and result.slot < self.settings.m:
             kp, ki = self._gains()
+
+            # Until the grid move lands, the search runs and LOCKED is clear,
+            # and the update steps C alone.
+            if not self.locked:
+                ki = 0
             self.c, pq, racc = loop_step(self.c, self.pq, self.racc, result.error,
                                          kp, ki, result.pq, result.r)
             photon.gains = (kp, ki)

@@ -506,6 +506,25 @@ def test_range_error_restarts_grid():
     assert (after.fold.symbol, after.fold.slot, after.fold.bin) == (128, 3, 5)
 
 
+def test_fold_across_time_wrap():
+    origin = 0xFF_FFFF_D7FF             # B = 0xFFFF_FFD7_FF0000, 10,241 LSB before the wrap
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
+                         bm.Control())
+    before = tracker.photon(origin + 760)       # 3.5 slots
+    assert (before.status, before.fold.symbol, before.fold.slot) == ("folded", 0, 3)
+
+    # Epoch 0, tag 0x0000CC: 10,445 LSB past B. Without the reduction modulo
+    # 2^56 the offset would lie 2^40 LSB below that, a range error.
+    assert (0xCC << 16) - (origin << 16) < bm.OFFSET_LOW
+    after = tracker.photon(0xCC)
+    assert after.status == "folded" and not tracker.range_flag
+    assert after.fold.offset == 0x28CD_0000
+    assert (after.fold.symbol, after.fold.slot, after.fold.bin) == (2, 8, 1)
+    assert tracker.n_ref == 2 and tracker.b == after.fold.symbol_start
+    assert tracker.b == ((origin << 16) + 2 * 20 * PQ_SMALLEST // 16) % 2 ** 56
+    assert not tracker.closed_windows()
+
+
 # CYCLE-EXACT LOOP
 
 def test_update_reaches_eighth_cycle():
@@ -605,12 +624,12 @@ def test_restart_steps_back_from_entry_period():
     assert tracker.b == (tag << 16) - (pq_start >> 5)
 
 
-def test_grid_move_takes_entry_period():
+def test_grid_move_ends_rate_hold():
     rng = np.random.default_rng(19)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
     truth, _ = ppm_stream(rng, 129, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
-    control = bm.Control(acquire=True, track=True, ki=10)
+    control = bm.Control(acquire=True, track=True, kp=6, ki=10)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          control)
     tags = [t for t, *_ in truth]
@@ -620,21 +639,90 @@ def test_grid_move_takes_entry_period():
     land = close + bm.ACQUISITION_LATENCY
     entry = land - bm.UPDATE_DELAY
 
-    # a data-slot photon whose update lands between the move's entry and its arrival
-    in_flight = tracker.photon(tags[-1] + 2000, cycle=entry - 3)
-    held = tracker.photon(tags[-1] + 2100, cycle=entry)
-    assert held.cycle == entry + 1
-    tracker.run_until(entry + 1)
-    pq_entry = tracker.pq
+    # One data-slot photon lands before the move and one after it. Both fold
+    # on the grid at ORIGIN, 0.9 of a slot in, so both errors are positive.
+    in_flight = tracker.photon(int(grid + (134 * 20 + 3.7) * P_SMALLEST), cycle=entry - 3)
+    behind = tracker.photon(int(grid + (135 * 20 + 3.7) * P_SMALLEST), cycle=entry)
+    assert behind.cycle == entry + 1
+    tracker.run_until(entry - 3 + bm.UPDATE_DELAY)
+    c_ahead, pq_ahead, racc_ahead = tracker.c, tracker.pq, tracker.racc
     tracker.run_until(land)
     assert in_flight.status == "folded" and in_flight.fold.slot < 16
-    c_before, pq_land = tracker.c, tracker.pq
-    assert pq_land != pq_entry and not tracker.locked
+    assert in_flight.gains == (6, 0) and not tracker.locked
+    assert tracker.c != c_ahead
+    assert (tracker.pq, tracker.racc) == (pq_ahead, racc_ahead)
 
+    c_before = tracker.c
     tracker.run_until(land + 1)
     a16 = tracker.windows[0].acquisition_result.a16
     assert tracker.locked
-    assert tracker.c == bm.grid_move(c_before, a16, pq_entry) != bm.grid_move(c_before, a16, pq_land)
+    assert tracker.c == bm.grid_move(c_before, a16, pq_ahead)
+    tracker.run_until(land + 2)
+    assert behind.status == "folded" and behind.fold.slot < 16 and behind.gains == (6, 10)
+    assert tracker.pq != pq_ahead and tracker.racc != racc_ahead
+
+
+def test_rate_held_while_search_runs():
+    rng = np.random.default_rng(23)
+    period = 250.0
+    origin = 10_000
+    grid = origin + 7.6 * period
+    truth, _ = ppm_stream(rng, 2 * 128, 16, period * (1 + 1e-4), grid, 2.9, 0.01, jitter=0.03)
+    control = bm.Control(acquire=True, track=True, kp=6, ki=12)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=period, origin=origin), control)
+    pq_start, racc_start = tracker.pq, tracker.racc
+    tags = [t for t, *_ in truth]
+    last = -1
+    for tag in tags:
+        last = tracker.photon(tag, max(int(tag / CYCLE_LSB), last + 1)).cycle
+        if not tracker.locked:
+            assert (tracker.pq, tracker.racc) == (pq_start, racc_start)
+    tracker.drain()
+    assert tracker.locked and tracker.windows[0].acquisition_result is not None
+    assert tracker.pq != pq_start
+
+    # updates before the move step C alone, those after it the rate too
+    land = tracker.windows[0].close_cycle + bm.ACQUISITION_LATENCY
+    updated = [p for p in tracker.photons if p.gains is not None]
+    held = [p for p in updated if p.cycle + bm.UPDATE_DELAY < land]
+    full = [p for p in updated if p.cycle + bm.UPDATE_DELAY > land]
+    assert len(held) > 200 and all(p.gains == (6, 0) for p in held)
+    assert len(full) > 100 and all(p.gains == (6, 12) for p in full)
+
+    # A range restart with ACQUIRE set holds the rate again until the next move.
+    pq_locked, racc_locked = tracker.pq, tracker.racc
+    last = tracker.photons[-1]
+    restart_tag = tags[-1] + 2 ** 24 + 5000
+    record = tracker.photon(restart_tag, last.cycle + 10)
+    tracker.run_until(last.cycle + 20)
+    assert record.status == "range" and not tracker.locked
+    more = tracker.photon(restart_tag + 3000, last.cycle + 30)
+    tracker.run_until(last.cycle + 40)
+    assert more.status == "folded" and more.fold.slot < 16 and more.gains == (6, 0)
+    assert (tracker.pq, tracker.racc) == (pq_locked, racc_locked)
+
+
+def test_set_load_with_acquire_clear_ends_search():
+    control = bm.Control(acquire=True, track=True, kp=6, ki=12)
+    settings = bm.Settings(m=16, window_log2=7, period=P_SMALLEST)
+    tracker = bm.Tracker(settings, control)
+    for index, symbol in enumerate(range(10, 120, 10)):
+        tracker.photon(int((symbol * 20 + 4.6) * P_SMALLEST), cycle=20 * index)
+    tracker.write(cycle=400, acquire=False)
+    tracker.apply(bm.Settings(m=16, window_log2=7, period=P_SMALLEST))
+    closing = tracker.photon(int((130 * 20 + 4.6) * P_SMALLEST), cycle=410)
+    tracker.run_until(418)
+    assert tracker.windows[0].closed and tracker.windows[0].acquisition_result is not None
+    assert tracker.locked and not tracker.windows[1].acquisition and tracker.windows[1].expand
+    assert closing.gains == (6, 0)
+
+    # the search's grid move is cancelled, and the next photon steps the rate
+    c_loaded = tracker.c
+    tracker.run_until(418 + bm.ACQUISITION_LATENCY)
+    assert tracker.c == c_loaded
+    after = tracker.photon(int((131 * 20 + 4.6) * P_SMALLEST), cycle=420 + bm.ACQUISITION_LATENCY)
+    tracker.drain()
+    assert after.gains == (6, 12)
 
 
 def test_in_flight_photons_advance_once():
