@@ -64,7 +64,7 @@ Configuration words write 16-bit registers. Addresses that the table does not li
 ======= ========== ====== ======== =====================================================================
 address name       reset  kind     fields
 ======= ========== ====== ======== =====================================================================
-0x00    CONTROL    0x0000 live     bit 0 ENABLE (fold photons), bit 1 TRACK (loop filter on), bit 2 ACQUIRE (search the symbol grid before expanding), bit 3 FREEZE (histograms frozen), bit 4 FIXED (use the TABLE register as the LLR table), bit 5 PACER (close symbols during photon gaps)
+0x00    CONTROL    0x0000 live     bit 0 ENABLE (fold photons), bit 1 TRACK (loop filter on, phase term only while LOCKED is clear), bit 2 ACQUIRE (search the symbol grid before expanding), bit 3 FREEZE (histograms frozen), bit 4 FIXED (use the TABLE register as the LLR table), bit 5 PACER (close symbols during photon gaps)
 0x01    FORMAT     0x0000 shadow   bits 1:0 M (0: 16, 1: 32, 2: 64 data slots; 3 is refused), bits 5:4 window length (0: 128, 1: 256, 2: 512 symbols; 3 is refused), bits 10:8 LLR scale s (0 to 7)
 0x02    PERIOD_LO  0x0000 shadow   slot period P, bits 15:0 (P in LSB, unsigned, 12 integer and 20 fraction bits)
 0x03    PERIOD_HI  0x0000 shadow   slot period P, bits 31:16; a set with P below 217.015625 LSB (0x0D90_4000) is refused
@@ -167,6 +167,8 @@ A pending set is loaded at the next window boundary. The tracker then takes no p
 With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
 With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and moves the slot grid. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
+
+With TRACK set, a photon steps only the phase correction while acquisition searches, that is until the grid moves, and the tracked period (TRACK_P) and the reciprocal (TRACK_R) keep their values. This holds from the start, after a range restart and after a set change that restarts acquisition. The full loop runs from the grid move on.
 
 With PACER set, the tracker keeps an estimate of the present time, which is the newest photon's tag plus CYCLE for every core cycle since. When that estimate passes the start of the symbol after the reference symbol by more than 16,384 LSB and no photon is in the fold pipeline, the reference advances by one symbol without a photon. Windows therefore close during photon gaps, and their symbols are expanded with the latest table. A rollover word moves the estimate to the start of the new epoch if the estimate is earlier.
 

@@ -26,7 +26,7 @@ The model follows the rules of the specification, section Arithmetic, for the of
 - At a window close the tracker latches Pq and Racc after that cycle's update. A close during a running divide starts no new one.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
 - An acquisition window without photons is followed by another acquisition window.
-- The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
+- The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 - (B + C + ((S * Pq) >> 4) + 2^30)``, taken modulo 2^56 as a signed number, is above 0, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.
 

@@ -77,9 +77,11 @@ Every photon that is not dropped updates the tracker once, in one cycle. Its ste
 - if TRACK is set and s < M (a data slot), with ``u = e * Pq0``:
 
   - ``C = sat(C + (u >> (20 + KP)))`` when KP is not 0
-  - ``Pq = Pq + (u >> (16 + KI))`` and ``Racc = Racc - ((e * R0) >> KI)`` when KI is not 0, unless the new Pq would leave the range 0x0D90_4000 to 2^32 - 1, in which case neither takes the step
+  - ``Pq = Pq + (u >> (16 + KI))`` and ``Racc = Racc - ((e * R0) >> KI)`` when KI is not 0 and no acquisition search runs, unless the new Pq would leave the range 0x0D90_4000 to 2^32 - 1, in which case neither takes the step
 
 Pq and Racc thus take the same relative step against their entry values, and their product drifts from 2^76 by the square of the step. The updates that land while a photon is in flight add a term of the same order, which averages out when the errors are uncorrelated. At every window close the tracker starts a serial divide outside the loop (as soon as the divider is free), latches Pq and Racc when it starts, and computes ``round(2^76 / Pq)`` from the latched Pq. When the divide ends (50 cycles later) it adds the difference between the quotient and the latched Racc to Racc, together with that cycle's step, so that the steps taken during the divide are kept. The drift within a window grows as the number of updates times 2^(-2 KI), so KI must be at least 12 for the longest windows at full load (8,192 updates).
+
+The acquisition search runs from the start, from a range restart or from a set load that restarts acquisition (each with ACQUIRE set) until the update cycle of its grid move, and LOCKED is clear while it runs. A photon that updates in that time steps C alone, because the rate steps of photons folded on a grid that is not yet known add up and can slide the grid by whole slots before the search reads its window. Pq and Racc step again from the grid move on.
 
 A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 7, so it reaches every photon entering at c + 8 or later, exactly at the 8-cycle requirement. Its steps leave out the updates of cycles c to c + 6, which belong to the photons that entered in cycles c - 7 to c - 1. At full load (0.83 photons per cycle, 0.8 of them in data slots) about five of those updates step Pq and Racc. The error products are formed from cycle c + 3 on, and the gain shifts take the cycle before the update, which leaves the update cycle with only the select and the add of each sum.
 
