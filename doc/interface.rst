@@ -14,7 +14,7 @@ pin            dir   edge  function
 tag_clk        in    west  link clock, 96 MHz, forwarded by the TDC with the tag words
 tag_kind[1:0]  in    west  word kind, sampled on the rising edge of tag_clk
 tag_data[23:0] in    west  word data, sampled with tag_kind; scan input k on tag_data[k]
-llr_clk        out   east  core_clk / 2 (57.6 MHz), forwarded with the LLR words
+llr_clk        out   east  core_clk / 2 (57.6 MHz), forwarded with the LLR words, held high while rst_n is low
 llr_valid      out   east  the LLR word on llr_data is valid
 llr_sof        out   east  the word holds slots 0 to 7 of a symbol
 llr_data[23:0] out   east  eight 3-bit LLRs; scan output k on llr_data[k]
@@ -54,7 +54,7 @@ LLR link
 
 llr_clk is core_clk divided by two. llr_valid, llr_sof and llr_data change only at the core_clk edge at which llr_clk rises, so the decoder samples them with the next rising edge of llr_clk, one llr_clk period later. Each valid word carries eight slots of one symbol: slot 8j + i of the symbol is in llr_data[3i+2:3i] of the symbol's word j, for j = 0 to M/8 - 1. llr_sof is 1 in word 0 of every symbol. The words of a symbol follow each other in order, but llr_valid can be low between any two words. llr_data and llr_sof are 0 while llr_valid is 0.
 
-An LLR is a two's complement value from -4 to +3. Every symbol number from the first expanded window onwards is sent, in order, including symbols without photons and symbols whose events were dropped. The link carries at most 460.8 M slots/s (eight slots per llr_clk period).
+An LLR is a two's complement value from -4 to +3. Every symbol number from the first expanded window onwards is sent, in order, except those of windows that start while LOCKED is clear (acquisition windows and windows in which the grid moves), including symbols without photons and symbols whose events were dropped. The link carries at most 460.8 M slots/s (eight slots per llr_clk period).
 
 Configuration registers
 -----------------------
@@ -64,7 +64,7 @@ Configuration words write 16-bit registers. Addresses that the table does not li
 ======= ========== ====== ======== =====================================================================
 address name       reset  kind     fields
 ======= ========== ====== ======== =====================================================================
-0x00    CONTROL    0x0000 live     bit 0 ENABLE (fold photons), bit 1 TRACK (loop filter on), bit 2 ACQUIRE (search the symbol grid before expanding), bit 3 FREEZE (histograms frozen), bit 4 FIXED (use the TABLE register as the LLR table), bit 5 PACER (close symbols during photon gaps)
+0x00    CONTROL    0x0000 live     bit 0 ENABLE (fold photons, and when it is cleared after the start, photon words are discarded uncounted and the grid and windows are kept), bit 1 TRACK (loop filter on), bit 2 ACQUIRE (search the symbol grid before expanding), bit 3 FREEZE (histograms frozen), bit 4 FIXED (use the TABLE register as the LLR table), bit 5 PACER (close symbols during photon gaps)
 0x01    FORMAT     0x0000 shadow   bits 1:0 M (0: 16, 1: 32, 2: 64 data slots; 3 is refused), bits 5:4 window length (0: 128, 1: 256, 2: 512 symbols; 3 is refused), bits 10:8 LLR scale s (0 to 7)
 0x02    PERIOD_LO  0x0000 shadow   slot period P, bits 15:0 (P in LSB, unsigned, 12 integer and 20 fraction bits)
 0x03    PERIOD_HI  0x0000 shadow   slot period P, bits 31:16; a set with P below 217.015625 LSB (0x0D90_4000) is refused
@@ -86,28 +86,28 @@ A GAIN word that leaves the link FIFO in cycle w is held in the register from cy
 
 The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close, a set load, a range restart or a grid move.
 
-Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set. Writes to the shadow registers after an APPLY do not change the pending set.
+Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. ENABLE set while a set is pending before the start starts the tracker, as APPLY with ENABLE set does. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set, and a refused APPLY leaves a pending set as it is. Writes to the shadow registers after an APPLY do not change the pending set.
 
 Status registers
 ----------------
 
-Status registers are read through the TAP (instructions REG_SELECT and REG_READ). Counters saturate at their largest value and are cleared by rst_n only. Sticky bits are cleared by rst_n only.
+Status registers are read through the TAP (instructions REG_SELECT and REG_READ). Counters saturate at their largest value and are cleared by rst_n only. Sticky bits are cleared by rst_n only. STATUS, SYMBOL, FILL, TABLE, LLR_WORDS and MBIST_MAP read 0 after rst_n, and TRACK_P reads 0x0D90_4000 and TRACK_R 0 until the first set loads.
 
 ======= ============ =====================================================================
 address name         fields
 ======= ============ =====================================================================
-0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: acquisition done, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
+0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: acquisition done, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky: set when a symbol is refused), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
 0x11    SYMBOL_LO    reference symbol number, bits 15:0
 0x12    SYMBOL_HI    reference symbol number, bits 23:16 in bits 7:0
 0x13    WINDOWS      windows closed
-0x14    PHOTONS_LO   photons folded, bits 15:0
+0x14    PHOTONS_LO   photons folded and not dropped (late and range photons are not counted), bits 15:0
 0x15    PHOTONS_HI   photons folded, bits 31:16
 0x16    LATE         photons dropped because their symbol was already closed
 0x17    DROP_EVENTS  events dropped because the event ring was full
-0x18    DROP_SYMBOLS symbols that lost events to a full ring
+0x18    DROP_SYMBOLS symbols refused at their first event because fewer than 64 entries were free
 0x19    LINK_DROP    words discarded by the link receiver after READY (FIFO full)
 0x1A    FILL         events held in the ring
-0x1B    TABLE_LO     LLR table of the last window estimated, bits 15:0
+0x1B    TABLE_LO     the latest table (specification, Flux estimate and LLR table), bits 15:0
 0x1C    TABLE_HI     bits 23:16 in bits 7:0
 0x1D    TRACK_P_LO   tracked slot period, bits 15:0
 0x1E    TRACK_P_HI   tracked slot period, bits 31:16
@@ -137,12 +137,12 @@ code instruction  DR bits  function
 0xF  BYPASS       1        bypass; every code that this table does not list also selects BYPASS
 ==== ============ ======== ===================================================================
 
-A register read needs at least four TCK cycles between Update-DR of REG_SELECT and Capture-DR of REG_READ, because the core copies the register into a holding register through a request and acknowledge across the clocks. The value read is the register's value in one core cycle of that interval. Configuration registers (0x00 to 0x0A) read their live or shadow contents.
+A register read needs at least four TCK cycles between Update-DR of REG_SELECT and Capture-DR of REG_READ, because the core copies the register into a holding register through a request and acknowledge across the clocks. The value read is the register's value in one core cycle of that interval. Configuration registers (0x00 to 0x0A) read their live or shadow contents. Bits that the tables do not define read 0, and so does an address that neither table lists.
 
 Memory BIST
 -----------
 
-A run tests all eight macros in parallel with a March C- sequence (10 N operations) twice, with a solid and then a checkerboard data background, alternating the write and read ports between elements: 10,240 operation cycles at 512 words, and MBIST_BUSY high for 10,246 cycles with the entry and exit sequence. It runs on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. The LLR link finishes the symbol that it is sending when the run starts and then stays invalid, so it never stops inside a symbol. No word with llr_sof set leaves the chip later than 20 core cycles after the rising TCK edge that ends Update-DR of MBIST_START, and symbols that were counted but not started are discarded by the clear after the run. Rollover words are discarded with the rest, so the epoch counter misses those that arrive during the run and its clear. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, as after rst_n. The configuration registers keep their values, and the tracker returns to the not-started state. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. trst_n does not affect a run.
+A run tests all eight macros in parallel with a March C- sequence (10 N operations) twice, with a solid and then a checkerboard data background, alternating the write and read ports between elements: 10,240 operation cycles at 512 words, and MBIST_BUSY high for 10,246 cycles with the entry and exit sequence. It runs on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. The LLR link finishes the symbol that it is sending when the run starts and then stays invalid, so it never stops inside a symbol. No word with llr_sof set leaves the chip later than 20 core cycles after the rising TCK edge that ends Update-DR of MBIST_START, and symbols that were counted but not started are discarded by the clear after the run. Rollover words are discarded with the rest, so the epoch counter misses those that arrive during the run and its clear. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, as after rst_n. The configuration registers keep their values, and the tracker returns to the not-started state. LLR_ON, the counters and the sticky bits keep their values. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. trst_n does not affect a run.
 
 Resets
 ------

@@ -23,7 +23,7 @@ Decisions beyond the specification
 
 The model follows the rules of the specification, section Arithmetic, for the offset, late photons, the rate clamp (0x0D90_4000 to 2^32 - 1, taken by neither Pq nor Racc), the renewal that keeps the steps taken during the divide, the range restart, the pacer's advance, set loads and the latest table. Where the specification leaves a detail open, the model settles it as follows. The RTL must do the same, or the specification must say otherwise.
 
-- At a window close the tracker latches Pq and Racc after that cycle's update. A close during a running divide starts no new one.
+- At a window close the tracker latches Pq and Racc after that cycle's update.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
 - An acquisition window without photons is followed by another acquisition window.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 > B + C + ((S * Pq) >> 4) + 2^30``, where tag and c belong to the newest photon. It advances one symbol per cycle at most.

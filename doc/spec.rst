@@ -74,7 +74,7 @@ Loop update
 Every photon that is not dropped updates the tracker once, in one cycle. Its steps are formed from Pq0 and R0, the Pq and R that its fold used, which are the values held in the cycle in which it entered the fold. The compare with N and the sums take N, C, Pq and Racc as they stand in the update cycle. With ``d = n - N`` modulo 2^24 taken as signed:
 
 - if ``d > 0``: ``N = n`` and ``B = Bs``
-- if TRACK is set and s < M (a data slot), with ``u = e * Pq0``:
+- if TRACK is set and s < M with the M of the photon's fold (a data slot), with ``u = e * Pq0``:
 
   - ``C = sat(C + (u >> (20 + KP)))`` when KP is not 0
   - ``Pq = Pq + (u >> (16 + KI))`` and ``Racc = Racc - ((e * R0) >> KI)`` when KI is not 0, unless the new Pq would leave the range 0x0D90_4000 to 2^32 - 1, in which case neither takes the step
@@ -83,7 +83,7 @@ Pq and Racc thus take the same relative step against their entry values, and the
 
 A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 7, so it reaches every photon entering at c + 8 or later, exactly at the 8-cycle requirement. Its steps leave out the updates of cycles c to c + 6, which belong to the photons that entered in cycles c - 7 to c - 1. At full load (0.83 photons per cycle, 0.8 of them in data slots) about five of those updates step Pq and Racc. The error products are formed from cycle c + 3 on, and the gain shifts take the cycle before the update, which leaves the update cycle with only the select and the add of each sum.
 
-The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The acquisition's grid move (below) passes the fold pipeline as an entry of its own, in a cycle in which no photon enters, and adds its step to C under the same saturation 7 cycles later. Its step is formed from the Pq of its entry cycle, as a photon's is. A range error restarts the grid in the photon's update cycle with ``B = t * 2^16 - (Pq0 >> 5)`` (half a slot before the photon) and ``C = 0``. A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN.
+The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The acquisition's grid move (below) passes the fold pipeline as an entry of its own, in a cycle in which no photon enters, and adds its step to C under the same saturation 7 cycles later. Its step is formed from the Pq of its entry cycle, as a photon's is. A range error restarts the grid in the photon's update cycle with ``B = t * 2^16 - (Pq0 >> 5)`` (half a slot before the photon) and ``C = 0``. The tracker takes no photon from the link between a range error's entry and its restart, so the photons behind it fold on the restarted grid. A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN.
 
 Histogram
 ~~~~~~~~~

@@ -109,13 +109,13 @@ reason = "the register value is held until the next request, and the TAP capture
 scheme = "qualified"
 from = ["u_core.u_tap.reg_addr"]
 to = ["u_core.u_regs.reg_hold"]
-reason = "the register address is held from before the request toggle until the acknowledge, and the core samples it only after the synchronized request toggles"
+reason = "the TAP loads the register address and toggles the request at the same Update-DR edge, and the request passes a two-flop synchronizer, so the core samples the address at least one core_clk period after it changed, and the 8.68 ns bound of the constraints keeps the address path inside that period"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_link.g_entry[*].word"]
 to = ["u_core.u_link.cfg_addr", "u_core.u_link.cfg_data", "u_core.u_link.word_kind"]
-reason = "a FIFO word is written one or more tag_clk edges before the write pointer that covers it, and the read side takes it only once the synchronized pointer shows it"
+reason = "an entry is written at the same tag_clk edge as the write pointer that covers it, and the pointer passes a two-flop synchronizer, so the read side takes the word at least one core_clk period after it changed, and the 8.68 ns bound of the constraints keeps the word path inside that period"
 
 [[crossing]]
 scheme = "other"
