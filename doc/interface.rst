@@ -84,7 +84,7 @@ A GAIN word that leaves the link FIFO in cycle w is held in the register from cy
 - the photons that entered the fold in cycles w - 5 to w - 1, ahead of the word on the link, update with the new gains, and the photon of cycle w - 6 is the last one with the old gains
 - the tracker takes no word from the link FIFO in cycle w + 1, so the first photon behind the word enters the fold in cycle w + 2 at the earliest
 
-The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close, a set load, a range restart or a grid move.
+The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close (1 core cycle for each window closed), a set load (14 cycles, or up to about 90 while the divide for a new period runs), a range restart (8 cycles) or a grid move (1 cycle). A close that finds four windows without a pass queued behind a running pass waits for that pass's table, up to about 400 cycles, which a photon that closes six or more windows at once can cause.
 
 Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. ENABLE set while a set is pending before the start starts the tracker, as APPLY with ENABLE set does. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set, and a refused APPLY leaves a pending set as it is. Writes to the shadow registers after an APPLY do not change the pending set.
 

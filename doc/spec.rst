@@ -124,4 +124,6 @@ Window sizes
 
 A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. The shortest window, 128 symbols at M = 16 and P = 217.016 LSB, lasts 4.44 us, so a pass always ends before the copy that it reads becomes active again.
 
+With the link free, the first LLR word of a window leaves 383 to 392 core cycles after the cycle of its close when the window takes a pass (the upper figure with a dozen events in its first symbol), and 10 to 14 cycles after it when the window takes none.
+
 At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x f x (W_time + 3.4 us) events, where f is the share of photons in data slots: 0.8 for background alone and more with signal, since every signal photon lies in a data slot. With f = 0.8, the 6,080 entries below the admission margin allow W_time up to about 76 us, so every window length at M = 16 fits at full load. At M = 64 the 512-symbol window lasts 71 us and fits only while fewer than about a quarter of the photons are signal; the 256-symbol window (35.5 us) fits for any signal share up to f = 1.
