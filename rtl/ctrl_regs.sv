@@ -234,6 +234,8 @@ module ctrl_regs (
   logic refused_sticky;
   logic overflow_sticky;
   logic range_sticky;
+  logic [1:0] settle;   // cycles since rst_n, up to 3
+  logic settled;
   logic hold_refresh;   // load reg_hold once after reset
   logic control_clk;
 
@@ -245,10 +247,12 @@ module ctrl_regs (
   );
 
   assign request_edge = request_core ^ reg_ack;
+  assign settled = settle == 2'd3;
+  assign hold_refresh = settle == 2'd0;
 
   clock_gate u_control_gate (
     .clk     (clk),
-    .en      (apply_command | apply | request_edge | (status_overflow & !overflow_sticky) | (status_range & !range_sticky) | hold_refresh | !rst_n),
+    .en      (apply_command | apply | request_edge | (status_overflow & !overflow_sticky) | (status_range & !range_sticky) | !settled | !rst_n),
     .test_en (scan_en),
     .gclk    (control_clk)
   );
@@ -260,14 +264,16 @@ module ctrl_regs (
       overflow_sticky <= 1'b0;
       range_sticky <= 1'b0;
       reg_ack <= 1'b0;
-      hold_refresh <= 1'b1;
+      settle <= '0;
     end else begin
       apply <= set_load;
       refused_sticky <= refused_sticky | (apply_command & set_refused);
       overflow_sticky <= overflow_sticky | status_overflow;
       range_sticky <= range_sticky | status_range;
       reg_ack <= request_core;
-      hold_refresh <= 1'b0;
+      if (!settled) begin
+        settle <= settle + 2'd1;
+      end
     end
   end
 
@@ -321,13 +327,14 @@ module ctrl_regs (
   end
 
   // HOLD REGISTER
-  // A request that meets rst_n can find reg_ack equal to it after the reset,
-  // so the hold register also loads once after the reset ends.
+  // A toggle that stands at the release of rst_n reaches reg_ack in the first
+  // three cycles without a read, so it is taken as seen. The hold register
+  // loads once after the release instead.
   logic hold_clk;
 
   clock_gate u_hold_gate (
     .clk     (clk),
-    .en      (request_edge | hold_refresh | !rst_n),
+    .en      ((request_edge & settled) | hold_refresh | !rst_n),
     .test_en (scan_en),
     .gclk    (hold_clk)
   );

@@ -34,8 +34,10 @@ module mbist_seq (
 );
 
   // REQUEST
-  logic req_sync;
-  logic req_seen;
+  logic       req_sync;
+  logic       req_seen;
+  logic [1:0] settle;       // cycles since rst_n, up to 3
+  logic       settled;
 
   sync_2ff u_req_sync (
     .clk   (clk),
@@ -44,13 +46,21 @@ module mbist_seq (
     .q     (req_sync)
   );
 
+  // The TAP can hold its request across rst_n while TCK is stopped. The level that the synchronizer
+  // shows in the first cycles after the release is therefore taken as seen, so it starts no run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_seen <= 1'b0;
+      settle <= '0;
     end else begin
       req_seen <= req_sync;
+      if (!settled) begin
+        settle <= settle + 2'd1;
+      end
     end
   end
+
+  assign settled = settle == 2'd3;
 
   assign tap_ack = req_sync;
 
@@ -70,7 +80,7 @@ module mbist_seq (
   logic       start;
   logic       hold;           // phase != IDLE, from its own flop
 
-  assign start = req_sync & ~req_seen & (phase == IDLE);
+  assign start = req_sync & ~req_seen & settled & (phase == IDLE);
 
   // CLOCK GATE
   logic gclk;
