@@ -104,7 +104,9 @@ module llr_expander #(
   end
 
   // READ RETURN
-  // Bank data is valid two cycles after its MEN, so the select is delayed to match.
+  // Bank data is valid two cycles after its MEN, so the select is delayed to match. A BIST run
+  // removes the banks' select in the cycle in which the hold rises, so the read whose MEN is out
+  // then returns the previous word and is dropped here.
   logic [5:0]  read_stage1;
   logic [5:0]  read_stage2;
   logic [31:0] read_data;
@@ -117,7 +119,7 @@ module llr_expander #(
       read_stage1 <= '0;
       read_stage2 <= '0;
     end else begin
-      read_stage1 <= bank_b_men;
+      read_stage1 <= bank_b_men & {6{~hold}};
       read_stage2 <= read_stage1;
     end
   end
@@ -190,8 +192,8 @@ module llr_expander #(
   assign exhausted = consume_word == win_end_word;
   assign last = symbol_next == win_end_symbol;
   assign can_push = (3'(entries) + 3'(push_valid) + 3'(apply_push)) < 3'(DEPTH);
-  assign walk = win_valid & win_expand & win_table_valid & can_push & ~clear;
-  assign skip = win_valid & ~win_expand & ~clear;
+  assign walk = win_valid & win_expand & win_table_valid & can_push & ~hold & ~clear;
+  assign skip = win_valid & ~win_expand & ~hold & ~clear;
   assign have_word = pair_valid & ~exhausted;
   assign consume_word_next = (consume_word[11:0] == LAST_WORD) ? {~consume_word[12], 12'd0} : consume_word + 13'd1;
 
