@@ -142,7 +142,7 @@ A register read needs at least four TCK cycles between Update-DR of REG_SELECT a
 Memory BIST
 -----------
 
-A run tests all eight macros in parallel with a March C- sequence (10 N operations) twice, with a solid and then a checkerboard data background, alternating the write and read ports between elements: 10,240 operation cycles at 512 words, and MBIST_BUSY high for 10,246 cycles with the entry and exit sequence. It runs on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. The LLR link finishes the symbol that it is sending when the run starts and then stays invalid, so it never stops inside a symbol. No word with llr_sof set leaves the chip later than 20 core cycles after the rising TCK edge that ends Update-DR of MBIST_START, and symbols that were counted but not started are discarded by the clear after the run. Rollover words are discarded with the rest, so the epoch counter misses those that arrive during the run and its clear. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, as after rst_n. The configuration registers keep their values, and the tracker returns to the not-started state. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. trst_n does not affect a run.
+A run tests all eight macros in parallel with a March C- sequence (10 N operations) twice, with a solid and then a checkerboard data background, alternating the write and read ports between elements: 10,240 operation cycles at 512 words, and MBIST_BUSY high for 10,246 cycles with the entry and exit sequence. It runs on core_clk, through the macros' BIST ports, with tag_clk stopped or running. While the run lasts the link receiver discards every word and the functional units are held idle. The expander drops the event read that the start of the run cuts off and walks no further until the clear after the run, so a run adds nothing to LATE. The LLR link finishes the symbol that it is sending when the run starts and then stays invalid, so it never stops inside a symbol. No word with llr_sof set leaves the chip later than 20 core cycles after the rising TCK edge that ends Update-DR of MBIST_START, and symbols that were counted but not started are discarded by the clear after the run. Rollover words are discarded with the rest, so the epoch counter misses those that arrive during the run and its clear. MBIST_BUSY is 1 during the run. At its end MBIST_DONE is set and MBIST_FAIL and MBIST_MAP give the result. After the run both histogram copies are cleared, and the event ring, window queue and tables are reset, as after rst_n. The configuration registers keep their values, and the tracker returns to the not-started state. A new MBIST_START during a run is ignored. rst_n during a run ends it at once, clears BIST_EN through the macros' idle cycle, and leaves MBIST_DONE at 0. No run starts after the release, whether or not TCK runs (section Resets). trst_n does not affect a run.
 
 Resets
 ------
@@ -156,6 +156,8 @@ tag_clk stopped       --         the link domain cannot leave reset; the core ru
 ===================== ========== ======================================================================================
 
 rst_n needs core_clk and tag_clk running during its low time to reach its minimum length of 100 ns; a link domain reset whose tag_clk is stopped completes on the second tag_clk edge after the clock restarts. After rst_n rises, the core clears both histogram copies in 512 cycles. READY rises, and the link accepts its first word, when both domains are out of reset and the clear has finished: at most 560 core cycles (4.9 us) after rst_n rises with both clocks running. A word that arrives before READY is discarded and not counted, configuration words too. The LLR link is invalid from rst_n low until the first expanded window.
+
+A TAP request that stands when rst_n rises is taken by the core as already seen. This covers MBIST_START, which the TAP holds until the core acknowledges it and so keeps across rst_n while TCK is stopped, and a REG_SELECT whose toggle the core has not yet acknowledged. Such a request starts no run and no read of its own, and the TAP completes its handshake once TCK runs. A request made more than four core_clk cycles after rst_n rises is served as usual.
 
 Windows
 -------
