@@ -288,23 +288,40 @@ module flux_estimator (
 
   // OUTPUT QUEUE
   // Windows without a pass wait here behind the pass ahead of them, because
-  // tables leave in close order.
-  logic        queue_fixed [4];
-  logic [23:0] queue_table [4];
+  // tables leave in close order. Consecutive closes that take the same table
+  // share an entry with a repeat count, so that a crossing over many empty
+  // windows never fills the queue. A window that is not FIXED takes the
+  // latest table at its turn, so all such closes are alike.
+  logic        queue_fixed  [4];
+  logic [23:0] queue_table  [4];
+  logic [4:0]  queue_repeat [4];  // windows left in the entry
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
+  logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
+  logic        queue_next;      // the head entry's last window leaves
+  logic        queue_same;      // the close can join the tail entry
+  logic        queue_merge;
+  logic        queue_append;
   logic        pass_send;
   logic [23:0] latest;
   logic [15:1] acq_a16_upper;
 
   assign queue_push = fold_close_taken & ~fold_close_pass;
   assign queue_pop = ~pass_pending & (queue_count != 3'd0);
+  assign queue_next = queue_pop & (queue_repeat[queue_read] == 5'd1);
+  assign queue_tail = queue_write - 2'd1;
+  assign queue_same = (queue_count != 3'd0) & ~((queue_count == 3'd1) & queue_next)
+                    & (queue_fixed[queue_tail] == ctl_fixed)
+                    & (~ctl_fixed | (queue_table[queue_tail] == table_fixed))
+                    & (queue_repeat[queue_tail] != 5'd31);
+  assign queue_merge = queue_push & queue_same;
+  assign queue_append = queue_push & ~queue_same;
   assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done & margin_done;
   assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
-  assign est_ready_close = queue_count != 3'd4;
+  assign est_ready_close = (queue_count != 3'd4) | queue_same;
   assign table_last = latest;
 
   // a16 is always odd, so its low bit is tied rather than held in a flop that synthesis would remove.
@@ -426,15 +443,15 @@ module flux_estimator (
       end
 
       // output queue
-      if (queue_push) begin
+      if (queue_append) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (queue_pop) begin
+      if (queue_next) begin
         queue_read <= queue_read + 2'd1;
       end
-      if (queue_push & ~queue_pop) begin
+      if (queue_append & ~queue_next) begin
         queue_count <= queue_count + 3'd1;
-      end else if (queue_pop & ~queue_push) begin
+      end else if (queue_next & ~queue_append) begin
         queue_count <= queue_count - 3'd1;
       end
 
@@ -672,9 +689,20 @@ module flux_estimator (
     end else if (queue_pop) begin
       tab_value <= queue_fixed[queue_read] ? queue_table[queue_read] : latest;
     end
-    if (queue_push) begin
+    if (queue_append) begin
       queue_fixed[queue_write] <= ctl_fixed;
       queue_table[queue_write] <= table_fixed;
+    end
+
+    // repeat counts
+    for (int i = 0; i < 4; i++) begin
+      if (queue_append & (2'(i) == queue_write)) begin
+        queue_repeat[i] <= 5'd1;
+      end else if (queue_merge & (2'(i) == queue_tail) & ~(queue_pop & (2'(i) == queue_read))) begin
+        queue_repeat[i] <= queue_repeat[i] + 5'd1;
+      end else if (queue_pop & (2'(i) == queue_read) & ~(queue_merge & (2'(i) == queue_tail))) begin
+        queue_repeat[i] <= queue_repeat[i] - 5'd1;
+      end
     end
   end
 
