@@ -136,6 +136,7 @@ module slot_tracker (
 
   // CONTROL STATE
   logic        pending;
+  logic        set_ready;       // pending set with its reciprocal
   logic        drain;
   logic        restart_wait;
   logic        cfg_gap;
@@ -524,9 +525,9 @@ module slot_tracker (
   assign ahead = (to_ref != 24'd0) & ~to_ref[23];
   assign crossing = accept & ~to_end[23];
 
-  // A pending set loads at the first boundary, so every later boundary and
-  // the photon's own window follow its length.
-  assign next_w = pending ? set_w : set_w_run;
+  // A pending set loads at the first boundary once its reciprocal is ready,
+  // so every later boundary and the photon's own window follow its length.
+  assign next_w = set_ready ? set_w : set_w_run;
   assign next_length = 24'd128 << next_w;
   assign skip_span = to_end & ~(next_length - 24'd1);
   assign skip_windows = skip_span >> (5'd7 + {3'b000, next_w});
@@ -688,6 +689,11 @@ module slot_tracker (
   assign close_idle = started & advance & ~flush & ~pipeline_busy & ~pace_fire & ~load_set
                     & ~earlier(ref_symbol, window_end);
 
+  // A set whose reciprocal is still being divided stays pending over the
+  // boundary, so the load never waits for the divider. An APPLY in this cycle
+  // has already replaced the set that pend_done belongs to.
+  assign set_ready = pending & pend_done & ~apply;
+
   // RECIPROCAL DIVIDER
 
   assign div_start = ~div_busy & (pend_req | renew_req);
@@ -800,7 +806,7 @@ module slot_tracker (
       if (start_set) begin
         started <= 1'b1;
       end
-      if (close_now & pending & started) begin
+      if (close_now & set_ready & started) begin
         drain <= 1'b1;
       end else if (load_set) begin
         drain <= 1'b0;
