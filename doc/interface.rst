@@ -84,9 +84,9 @@ A GAIN word that leaves the link FIFO in cycle w is held in the register from cy
 - the photons that entered the fold in cycles w - 5 to w - 1, ahead of the word on the link, update with the new gains, and the photon of cycle w - 6 is the last one with the old gains
 - the tracker takes no word from the link FIFO in cycle w + 1, so the first photon behind the word enters the fold in cycle w + 2 at the earliest
 
-The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close, a set load, a range restart or a grid move.
+The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close, a set load, a range restart or a grid move. None of these waits for the flux estimator or the reciprocal divider.
 
-Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the next window boundary (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set. Writes to the shadow registers after an APPLY do not change the pending set.
+Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the first window boundary that a photon crosses once its reciprocal is ready, at most 100 core cycles after the tracker takes the APPLY word (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set, which then loads once its own reciprocal is ready. Writes to the shadow registers after an APPLY do not change the pending set.
 
 Status registers
 ----------------
@@ -162,7 +162,7 @@ Windows
 
 Symbols are numbered from 0 at ORIGIN. A window is W consecutive symbols (W from FORMAT). The first window starts at symbol 0, and each later window starts where the previous one ended. A window closes when the tracker's reference symbol reaches or passes its end (greater-or-equal compare). A window that received photons then swaps the histogram copies, and its closed copy is read and cleared by the flux estimator, starting three cycles after the swap. A window that received no photons does not swap the copies. Each closed window is queued with its own M, length, event end pointer and LLR table, and the LLR expander uses these stored values, so a new set never changes a window that is already closed.
 
-A pending set is loaded at the next window boundary, and the window that starts there is under the new set. When one photon passes several boundaries, every boundary after the first, the skipped empty windows included, follows the new set's length and M. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
+A pending set is loaded at the first window boundary that a photon crosses once its reciprocal is ready (see Configuration registers), and the window that starts there is under the new set. A boundary crossed before that starts a window under the running set. When one photon passes several boundaries, every boundary after the first, the skipped empty windows included, follows the new set's length and M. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
 
 With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window is frozen in the same way when the photon that closes the window before it lies W/8 or more symbols into it and that close swaps the copies. With ACQUIRE's search running, such a window is not the acquisition window, and the search moves to the next window that takes a pass. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 

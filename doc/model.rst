@@ -30,7 +30,7 @@ The model follows the rules of the specification, section Arithmetic, for the of
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.
 
-The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move. It refuses a period outside 0x0D90_4000 to 2^32 - 1 only in the first set of a ``Tracker``. A set given to ``apply`` is loaded without that check, so a refused APPLY is not modelled.
+The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move. It refuses a period outside 0x0D90_4000 to 2^32 - 1 only in the first set of a ``Tracker``. A set given to ``apply`` is loaded without that check, so a refused APPLY is not modelled. ``apply`` takes no cycle, and the set loads at the next window close. The RTL loads it only once its reciprocal is ready, up to 100 cycles after the APPLY word (Bulkhead-PPM interface, section Configuration registers), so an APPLY closer than that to a boundary loads one window later in the RTL than in the model.
 
 Running it
 ----------
