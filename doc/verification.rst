@@ -15,6 +15,11 @@ Testbench
 
 The testbench (tb/) builds each session from the specification: it plants photons in known symbols, slots and bins with a known grid offset, keeps the settings of every window, and computes the LLR that every data slot must carry. It compares every received symbol with that, reads the status registers through the TAP after the photons stop, and checks the counters. A run is selected by ``test=NAME`` and ends with ``BENCH PASS`` only if it made checks and none failed.
 
+The bench's window bookkeeping follows the specification's rules on closes and acquisition:
+
+- With PACER clear, a photon that closes a window with a pass and lies W/8 or more symbols into its own window freezes its own window, which is then sent with the latest table (or the TABLE register with FIXED).
+- With ACQUIRE set, the search is repeated on every window with a pass until its margin test passes on the bench's own histogram, and the stream starts two windows later. Where the margin lies within five photons of the bar, the bench cannot tell how the chip's grid splits the photons near a slot edge, so the first symbol received decides among the windows that are possible, and the acquisition runs send one more window for each such window.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -22,7 +27,7 @@ The testbench (tb/) builds each session from the specification: it plants photon
    * - run
      - stimulus and checks
    * - test=workload
-     - Full load at M = 16, 128-symbol windows and the fastest slot rate: 96 M photons/s with a random grid offset, acquisition and tracking on, the LLR link saturated, long enough for the ring's fill level to settle. Every symbol of the stream is checked. The run prints ``FIGURE llr_slots_per_cycle`` (at least 3.96, the specification's goal) and ``FIGURE photons_lost`` (0), and checks DROP_SYMBOLS and LINK_DROP at 0, LLR_WORDS against the words seen, and that the data slot holds the largest LLR in at least 95% of the symbols with signal. It gives the full-load activity for power and IR.
+     - Full load at M = 16, 128-symbol windows and the fastest slot rate: 96 M photons/s with a random grid offset, acquisition and tracking on, the LLR link saturated, long enough for the ring's fill level to settle. Every symbol of the stream is checked. The run prints ``FIGURE llr_slots_per_cycle`` (at least 3.96, the specification's goal) and ``FIGURE photons_lost`` (0), and checks DROP_SYMBOLS and LINK_DROP at 0, LLR_WORDS against the words seen, and that the data slot holds the largest LLR in at least 95% of the symbols with signal. It gives the full-load activity for power and IR. The session grows by one window for every acquisition window whose margin test does not clearly pass on the bench's own histogram.
    * - test=full_m64
      - The same at M = 64, where about six photons are in the fold during each symbol advance (96 M/s x 7 cycles x 8.68 ns), about five of them in data slots. The running set is applied again two symbols before a window boundary, and no photon may be lost at that load.
    * - test=partial
@@ -30,19 +35,19 @@ The testbench (tb/) builds each session from the specification: it plants photon
    * - test=idle
      - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power. After rst_n a short tracking session follows at P = 1000.3525 LSB, KP = 0 and KI = 12, with its photons well over 8 cycles apart. The bench folds and steps every photon by the specification's loop update and expects TRACK_P, TRACK_R, SYMBOL and PHOTONS to match bit for bit. Most of the photons are placed where e x R0 ends in 2^12 - 2 or 2^12 - 1, and the last two bring Racc to 0x8000 modulo 2^16, so a Racc step one unit off changes TRACK_R. A GAIN word then arrives among photons that enter the fold in consecutive cycles, and the bench replays the loop for every count of photons ahead of the word on the new gains: only the interface note's count (five on KP, five on KI) may give the read-back TRACK_P and TRACK_R. With the count one higher (the gains read in the update's own cycle) the run fails.
    * - test=exact
-     - M = 32 at P = 230.765625 LSB with random idle words and the pacer. FIXED with a counting table makes every slot's LLR show its photon count, so every photon's symbol, slot and bin is checked, across a table change. A 100-symbol photon gap is followed by twelve photons placed 1/64 LSB after a slot boundary, which land in the right slot only if every pacer step is (S x Pq) >> 4. Then Poisson photons with estimated windows, WINDOWS, and TABLE of the last window against the specification's flux estimate.
+     - M = 32 at P = 230.765625 LSB with random idle words and the pacer. FIXED with a counting table makes every slot's LLR show its photon count, so every photon's symbol, slot and bin is checked, across a table change. A 100-symbol photon gap is followed by twelve photons placed 1/64 LSB after a slot boundary, which land in the right slot only if every pacer step is (S x Pq) >> 4. Then Poisson photons with estimated windows, WINDOWS, and TABLE of the last window against the specification's flux estimate. A FIXED window between an estimated window and an empty one must leave the latest table (LLRs of the empty window and TABLE) at the estimated window's. Last, 65,535 rollover words bring the epoch to 0xFFFF with symbol 0 at 0xFF_FFFF_D7FF, and the photons across the wrap of the 40-bit time must fold normally with RANGE clear.
    * - test=config
-     - FORMAT and APPLY inside a window followed by a shadow write that must not count, two APPLYs with the second a few photons before the swap, refused sets (M code 3, window code 3, P below the smallest period) with REFUSED, live writes of CONTROL (FIXED), TABLE, GAIN and CYCLE, and a change of M, P and ORIGIN behind a photon gap that the pacer closes. Every window is checked under its own settings, and LATE stays at 0.
+     - FORMAT and APPLY inside a window followed by a shadow write that must not count, two APPLYs with the second a few photons before the swap, refused sets (M code 3, window code 3, P below the smallest period) with REFUSED, live writes of CONTROL (FIXED), TABLE, GAIN and CYCLE, and a change of M, P and ORIGIN behind a photon gap that the pacer closes. Every window is checked under its own settings, and LATE stays at 0. Then, with PACER clear, a set of M = 64 and 256-symbol windows is applied in window 0 of an M = 32 session, and the next photon crosses two boundaries of the old length: window 1 must hold symbols 128 to 383 at eight words a symbol.
    * - test=overflow
      - 512-symbol windows at P = 880 LSB with full-rate events, then a set at the fastest slot rate, so the event ring overflows. DROP_SYMBOLS and DROP_EVENTS match the symbols that arrive without their events, OVERFLOW is set, FILL returns to 0, and the stream keeps every symbol in place, empty or dropped.
    * - test=resets
      - rst_n alone in mid-traffic with words before READY discarded, trst_n alone in mid-traffic followed at once by a TAP access, tag_clk stopped, rst_n alone at its minimum length at a random point, trst_n at its minimum length inside a register read, both together at their minimum length, and rst_n swept across a link FIFO write against both clocks. A short session after each is checked slot by slot.
    * - test=mbist
-     - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. The last word with llr_sof must leave within 20 core cycles of that MBIST_START's Update-DR. From 2 us after it to the end of the run the LLR link must carry no word and must not stop inside a symbol, and the session after the run is checked slot by slot. Last, one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both.
+     - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. The last word with llr_sof must leave within 20 core cycles of that MBIST_START's Update-DR. From 2 us after it to the end of the run the LLR link must carry no word and must not stop inside a symbol, and the session after the run is checked slot by slot. Then one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both. rst_n during a run with TCK stopped since MBIST_START must start no new run: READY within 560 cycles, a configuration word sent then is taken, MBIST_DONE stays 0, and the TAP reads a register once TCK runs again. Last, MBIST_START lands while the expander sends a window, in the core cycle at which the run cuts an event bank read, and LATE must stay 0.
    * - test=acquire
-     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the right window, and the tracked period follows the drift.
+     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the first one whose search passes its margin test, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the clean window after it must lock on the sent grid. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
    * - test=gap
-     - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included.
+     - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included. Then, with PACER clear, a photon in the last symbol of a window closes the window before it, a photon 1, 120 or 300 words later closes its own, and 24 photons follow in consecutive words: LINK_DROP stays 0 and every photon's symbol is checked.
    * - test=histogram
      - Windows planned so that each holds D = 4 Gs + Ds photons, at LLR scale 7, where one count more or less anywhere changes llr[0] of every empty slot. Bursts on one word at the end of a window, a photon held past its window's close (LATE = 1), and rst_n during the estimator's pass, followed by a new session whose windows must give the expected estimates. Then 64 short sessions sweep rst_n, one core cycle apart, across the table of a window that the sweep cuts. Each session's first window is planned at scale 0, where llr[1] and llr[2] depend on A, and must estimate exactly, so a state that one cut leaves behind shows in the next session.
 

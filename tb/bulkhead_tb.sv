@@ -134,10 +134,14 @@ module bulkhead_tb;
     end
   end
 
+  // TCK stops low when tck_run is cleared
+  bit tck_run = 1'b1;
+
   initial begin : tck_gen
     forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tck = ~tck;
+      if (tck_run || tck)
+        tck = ~tck;
     end
   end
 
@@ -317,6 +321,8 @@ module bulkhead_tb;
   endfunction
 
   // Signal photons per pulse and background per data and guard slot.
+  string phase_name = "";
+  longint short_until = 0;                      // symbols before it get no pulse in the last data slot
   real flux_ns = 1.0;
   real flux_nbd = 0.02;
   real flux_nbg = 0.02;
@@ -327,7 +333,16 @@ module bulkhead_tb;
     nbd = flux_nbd;
     nbg = flux_nbg;
     k = n / 128;
-    if (test_name == "config") begin
+    if (phase_name == "margin") begin
+      ns = 3.0;
+      nbd = (n < 256) ? 0.0 : 0.01;
+      nbg = (n < 256) ? 0.0 : 0.01;
+    end else if (phase_name == "fixed") begin
+      ns = (k == 0) ? 1.5 : (k == 1) ? 5.0 : 0.0;
+      nbd = (k == 0) ? 0.05 : 0.0;
+      nbg = nbd;
+    end else if (phase_name != "") begin
+    end else if (test_name == "config") begin
       ns = ((n / 64) % 2 == 1) ? 2.5 : 0.8;
     end else if (test_name == "exact") begin
       case (k)
@@ -359,7 +374,7 @@ module bulkhead_tb;
     case (build_mode)
       BUILD_POISSON: begin
         flux_for(n, ns, nbd, nbg);
-        d = $urandom % m;
+        d = (n < short_until) ? $urandom % (m - 1) : $urandom % m;
         sym_data[n] = byte'(d);
         k = poisson(ns);
         for (int i = 0; i < k; i++) begin
@@ -1180,6 +1195,29 @@ module bulkhead_tb;
     gen_on = 1'b1;
   endtask
 
+  // The search repeats until a window passes its margin test, so the
+  // session grows by one window for each one that does not clearly pass.
+  // The control value given is set two windows after the passing one.
+  task automatic follow_acquisition(int w, int later_control, output int added);
+    int verdict;
+    real window_lsb;
+    added = 0;
+    for (int j = 0; j < 12; j++) begin
+      wait_until_ns(ns_of_symbol(longint'(j + 1) * w + 2) + 1000.0);
+      verdict = acq_verdict(longint'(j) * w, longint'(j + 1) * w, seg_m[0]);
+      if (verdict == ACQ_PASS) begin
+        if (later_control >= 0)
+          control_at(sym_start(longint'(j + 2) * w), later_control);
+        break;
+      end
+      window_lsb = sym_start(longint'(j + 1) * w) - sym_start(longint'(j) * w);
+      gen_end_t = gen_end_t + window_lsb;
+      added++;
+      $display("BENCH NOTE %s: acquisition window %0d does not clearly pass its margin test (margin %0.1f photons), one more window is sent",
+               test_name, j, acq_margin);
+    end
+  endtask
+
   function automatic real ns_of_symbol(longint n);
     return tdc_to_ns(sym_start(n));
   endfunction
@@ -1197,6 +1235,68 @@ module bulkhead_tb;
   endtask
 
   // EXPECTED LLR STREAM
+  // Acquisition search of one window on the bench's own counts, which are
+  // kept on the sent grid. The search is the same on a grid rotated by whole
+  // slots, and a margin within a few photons of the bar is marked unsure,
+  // because the chip's grid can split photons near a slot edge differently.
+  localparam int ACQ_FAIL = 0;
+  localparam int ACQ_UNSURE = 1;
+  localparam int ACQ_PASS = 2;
+  localparam real ACQ_SLACK = 5.0;
+
+  int acq_found_guard;
+  real acq_margin;
+
+  function automatic int acq_verdict(longint n, longint e, int m);
+    longint q [SLOTS];
+    longint best;
+    longint sum;
+    longint left;
+    longint right;
+    longint left_sum;
+    longint right_sum;
+    int slots;
+    int guard;
+    int g;
+    real margin;
+    slots = m + m / 4;
+    guard = m / 4;
+    for (int s = 0; s < slots; s++) begin
+      q[s] = 0;
+      for (longint k = n; k < e && k < MAXSYM; k++)
+        q[s] += cnt[k * SLOTS + s];
+    end
+    g = 0;
+    best = -1;
+    for (int s = 0; s < slots; s++) begin
+      sum = 0;
+      for (int j = 0; j < guard; j++)
+        sum += q[(s + j) % slots];
+      if (best < 0 || sum < best) begin
+        best = sum;
+        g = s;
+      end
+    end
+    acq_found_guard = g;
+    left = q[(g + slots - 1) % slots] - q[(g + guard - 1) % slots];
+    right = q[(g + guard) % slots] - q[g];
+    left_sum = q[(g + slots - 1) % slots] + q[(g + guard - 1) % slots];
+    right_sum = q[(g + guard) % slots] + q[g];
+    margin = real'(left) - 3.0 * $sqrt(real'(left_sum));
+    if (real'(right) - 3.0 * $sqrt(real'(right_sum)) < margin)
+      margin = real'(right) - 3.0 * $sqrt(real'(right_sum));
+    acq_margin = margin;
+    if (margin > ACQ_SLACK && g == m)
+      return ACQ_PASS;
+    if (margin < -ACQ_SLACK || (left <= 0 || right <= 0))
+      return ACQ_FAIL;
+    return ACQ_UNSURE;
+  endfunction
+
+  // Window of the first search that passes, or -1 to let the stream decide
+  // among the candidates.
+  int acq_window = -1;
+
   longint wl_start [$];
   longint wl_end [$];
   int wl_seg [$];
@@ -1205,6 +1305,8 @@ module bulkhead_tb;
   bit wl_fixed [$];
   longint wl_d [$];
   longint wl_gs [$];
+  bit wl_pass [$];                              // the window takes a histogram pass
+  bit wl_frozen [$];                            // frozen by a late close
 
   task automatic compute_windows(longint upto);
     logic [23:0] latest;
@@ -1214,11 +1316,15 @@ module bulkhead_tb;
     longint e;
     longint d;
     longint gs;
+    longint q;
+    longint total [$];
     int m;
     int slots;
     int ctl_close;
     int ctl_open;
     int index;
+    bit frozen;
+    longint frozen_start;
     logic [23:0] t;
     latest = 24'd0;
     wl_start.delete();
@@ -1229,6 +1335,9 @@ module bulkhead_tb;
     wl_fixed.delete();
     wl_d.delete();
     wl_gs.delete();
+    wl_pass.delete();
+    wl_frozen.delete();
+    frozen_start = -1;
     for (int g = 0; g < seg_count; g++) begin
       n = seg_n0[g];
       stop = (g + 1 < seg_count) ? seg_n0[g + 1] : upto;
@@ -1239,17 +1348,39 @@ module bulkhead_tb;
         e = n + seg_w[g];
         d = 0;
         gs = 0;
-        for (longint q = n; q < e && q < MAXSYM; q++)
+        for (longint k = n; k < e && k < MAXSYM; k++)
           for (int s = 0; s < slots; s++)
             if (s < m)
-              d += cnt[q * SLOTS + s];
+              d += cnt[k * SLOTS + s];
             else
-              gs += cnt[q * SLOTS + s];
+              gs += cnt[k * SLOTS + s];
         ctl_close = control_at_time(sym_start(e));
         ctl_open = control_at_time(sym_start(n));
+        frozen = (n == frozen_start);
+
+        // A photon that closes a window with a pass and lies W/8 or more
+        // symbols into its own window freezes that window. The pacer closes
+        // a window near its end, so only a window closed with PACER clear is
+        // looked at.
+        if (d + gs > 0 && !frozen && (ctl_open & CTL_FREEZE) == 0 && (ctl_close & CTL_PACER) == 0) begin
+          q = e;
+          while (q < upto && q < MAXSYM) begin
+            int c;
+            c = 0;
+            for (int s = 0; s < seg_slots(seg_of(q)); s++)
+              c += cnt[q * SLOTS + s];
+            if (c > 0)
+              break;
+            q++;
+          end
+          if (q < upto && q < MAXSYM && seg_of(q) == g
+              && (q - e) % seg_w[g] >= seg_w[g] / 8)
+            frozen_start = e + (q - e) / seg_w[g] * seg_w[g];
+        end
+
         if ((ctl_close & CTL_FIXED) != 0) begin
           t = table_at_time(sym_start(e));
-        end else if ((ctl_open & CTL_FREEZE) != 0) begin
+        end else if ((ctl_open & CTL_FREEZE) != 0 || frozen) begin
           t = latest;
         end else begin
           estimate = flux_table(d, gs, m, seg_w[g], seg_scale[g]);
@@ -1260,15 +1391,60 @@ module bulkhead_tb;
         wl_start.push_back(n);
         wl_end.push_back(e);
         wl_seg.push_back(g);
-        wl_expand.push_back(!(seg_acq[g] && index < 2));
+        wl_expand.push_back(!(seg_acq[g] && (acq_window < 0 || index < acq_window + 2)));
         wl_table.push_back(t);
         wl_fixed.push_back((ctl_close & CTL_FIXED) != 0);
         wl_d.push_back(d);
         wl_gs.push_back(gs);
+        wl_pass.push_back(d + gs > 0 && !frozen && (ctl_open & CTL_FREEZE) == 0);
+        wl_frozen.push_back(frozen);
         n = e;
         index++;
       end
     end
+  endtask
+
+  // With ACQUIRE set the search runs on every window that takes a pass until
+  // one passes its margin test. The grid moves in the window after it, and
+  // the window after that is the first one expanded.
+  task automatic settle_acquisition(string what);
+    int verdict;
+    int candidates [$];
+    bit passed;
+    int w;
+    if (!seg_acq[0]) begin
+      acq_window = -1;
+      return;
+    end
+    w = seg_w[0];
+    acq_window = 0;
+    compute_windows((seg_count > 1) ? seg_n0[1] : (gen_n + w - 1) / w * w);
+    passed = 1'b0;
+    for (int i = 0; i < wl_start.size() && wl_seg[i] == 0 && !passed; i++) begin
+      if (!wl_pass[i])
+        continue;
+      verdict = acq_verdict(wl_start[i], wl_end[i], seg_m[0]);
+      if (verdict != ACQ_FAIL)
+        candidates.push_back(i);
+      if (verdict == ACQ_PASS)
+        passed = 1'b1;
+      if (verdict != ACQ_PASS)
+        $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the margin test on the bench's counts (guard found at %0d, margin %0.1f photons)",
+                 what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin);
+    end
+    if (candidates.size() == 0) begin
+      acq_window = wl_start.size() + 1;
+    end else begin
+      acq_window = candidates[0];
+      // the first symbol received tells which candidate the chip took
+      if (candidates.size() > 1 && rx_t0.size() > 0)
+        foreach (candidates[j])
+          if (rx_t0[0] >= ns_of_symbol(longint'(candidates[j] + 3) * w))
+            acq_window = candidates[j];
+    end
+    first_expanded = longint'(acq_window + 2) * w;
+    if (acq_window != 0)
+      $display("BENCH NOTE %s: the search passes in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
   endtask
 
   // Compare every received symbol with the model. With drop_ok a symbol may
@@ -1289,6 +1465,7 @@ module bulkhead_tb;
     int m;
     logic [23:0] t;
     nrx = rx_llr.size();
+    settle_acquisition(what);
     compute_windows(first_expanded + nrx + 1);
     wi = 0;
     bad = 0;
@@ -1593,6 +1770,7 @@ module bulkhead_tb;
     longint from_index;
     longint to_index;
     int control;
+    int added;
     // At M = 64 the guard search needs a strong pulse and 256 symbols to
     // find the gap reliably, so that run sends 8 signal photons per pulse.
     w = (m == 16) ? 128 : 256;
@@ -1626,7 +1804,8 @@ module bulkhead_tb;
       cfg_at(sym_start(4 * w - 2), REG_APPLY, 16'h0000);
     end
     photons_start();
-    needed = longint'((windows - 2) * w);
+    follow_acquisition(w, -1, added);
+    needed = longint'((windows + added - 2) * w);
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 80000.0, test_name);
     #(3000);
     read_counters(1'b1);
@@ -2253,6 +2432,98 @@ module bulkhead_tb;
     expect_equal("TABLE_LO status after the last window", v, last_est[15:0], "interface, Status registers: TABLE is the table of the last window estimated");
     reg_read(REG_STAT_TABLE_HI, v);
     expect_equal("TABLE_HI status after the last window", v, last_est[23:16], "interface, Status registers: TABLE is the table of the last window estimated");
+    exact_fixed_window();
+    exact_time_wrap();
+  endtask
+
+  // FIXED WINDOW AND THE LATEST TABLE
+  // Window 0 is estimated (T0), window 1 is FIXED with five pulse photons a
+  // symbol, and window 2 has no photons, so it must take T0 again.
+  task automatic exact_fixed_window();
+    int control;
+    real origin_true;
+    logic [15:0] lo;
+    logic [15:0] hi;
+    logic [24:0] first_est;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_PACER;
+    session_begin(16, 128, 0, 64'(880) << 20, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    phase_name = "fixed";
+    build_mode = BUILD_POISSON;
+    control_at(sym_start(140), control | CTL_FIXED);
+    control_at(sym_start(270), control);
+    gen_end_t = sym_start(256);
+    photons_start();
+    wait_symbols(384, tdc_to_ns(sym_start(384)) - $realtime + 20000.0, "exact: FIXED window");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE));
+    note_control(link_position_now(), CTL_ENABLE);
+    #(3000);
+    read_counters(1'b0);
+    check_stream("exact: window after a FIXED window", 1'b1, 384, 1'b0, 1'b0);
+    expect_clean_counters("exact: FIXED window");
+    compute_windows(384);
+    first_est = flux_table(wl_d[0], wl_gs[0], 16, 128, 0);
+    reg_read(REG_STAT_TABLE_LO, lo);
+    reg_read(REG_STAT_TABLE_HI, hi);
+    expect_equal("exact: TABLE after a FIXED window and an empty one", {hi[7:0], lo}, first_est[23:0],
+                 "specification, Flux estimate and LLR table: FIXED windows do not change the latest table");
+    phase_name = "";
+  endtask
+
+  // 40-BIT TIME WRAP
+  // 65,535 rollover words bring the epoch to 0xFFFF, symbol 0 starts at
+  // 0xFF_FFFF_D7FF, and the photons cross the wrap of the 40-bit time.
+  task automatic exact_time_wrap();
+    real origin_true;
+    real first_ns;
+    real epoch_now;
+    logic [15:0] st;
+    link_flush();
+    rollover_on = 1'b0;
+    pulse_rst(100.0);
+    for (int i = 0; i < 65535; i++) begin
+      raw_word.push_back({2'd2, 24'd0});
+      raw_after.push_back(ready_bound_ns() + 20.0);
+    end
+    while (raw_word.size() > 0)
+      #(1000);
+
+    // The first word and ORIGIN lie in one TDC epoch, and the chip's epoch
+    // is 0xFFFF there.
+    epoch_now = $floor((tdc_now() + 8.0 * TAG_PERIOD_NS * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
+    origin_true = epoch_now * EPOCH_LSB + real'(24'hFFD7FF);
+    if (origin_true < tdc_now() + 4000.0 * LSB_PER_NS) begin
+      epoch_now = epoch_now + 1.0;
+      origin_true = origin_true + EPOCH_LSB;
+    end
+    first_ns = tdc_to_ns(origin_true) - PHOTON_LEAD_NS;
+    reset_epoch = epoch_now - 65535.0;
+    wait_until_ns(first_ns - 100.0);
+    rollover_on = 1'b1;
+    session_begin(16, 128, 0, PQ_FULL, CTL_ENABLE | CTL_FIXED | CTL_PACER, 0, counting_table(1'b0), origin_true, first_ns);
+    phase_name = "wrap";
+    build_mode = BUILD_POISSON;
+    bin_exact = 1'b1;
+    flux_ns = 1.2;
+    flux_nbd = 0.03;
+    flux_nbg = 0.03;
+    plan_at(2, (epoch_now + 1.0) * EPOCH_LSB + 204.0, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(256);
+    $display("BENCH NOTE exact: ORIGIN 0x%010h, the 40-bit time wraps in symbol 2", origin_reg);
+    photons_start();
+    wait_symbols(256, tdc_to_ns(gen_end_t) - $realtime + 20000.0, "exact: time wrap");
+    cfg_now(REG_CONTROL, 16'(CTL_ENABLE | CTL_FIXED));
+    note_control(link_position_now(), CTL_ENABLE | CTL_FIXED);
+    #(3000);
+    read_counters(1'b0);
+    check_stream("exact: across the 40-bit time wrap", 1'b1, 256, 1'b0, 1'b0);
+    expect_clean_counters("exact: time wrap");
+    expect_status("exact: RANGE across the time wrap", r_status, 16'h0040, 16'h0000);
+    expect_register("exact: WINDOWS across the time wrap", REG_WINDOWS, rx_llr.size() / 128,
+                    "interface, Windows: a window closes when the reference symbol reaches its end");
+    phase_name = "";
   endtask
 
   task automatic test_config();
@@ -2384,6 +2655,55 @@ module bulkhead_tb;
                 $sformatf("bench: the last photon before the gap was sent %0.0f LSB late, against a gap of %0.0f LSB beyond the pacer margin",
                           gap_entry_delay, CONFIG_GAP_SLACK),
                 "interface, Windows: the pacer's present is the newest photon's tag plus CYCLE per core cycle");
+    config_multi_boundary();
+  endtask
+
+  // SET LOAD OVER SEVERAL BOUNDARIES
+  // With PACER clear the first photon after the APPLY lies in symbol 285 as
+  // the running set folds it, past the boundary at 128 and, at the old
+  // length, the one at 256. The set loads at 128, so window 1 holds symbols
+  // 128 to 383 at M = 64.
+  task automatic config_multi_boundary();
+    int control;
+    real origin_true;
+    real t285;
+    longint pq;
+    pq = 64'h1000_0000;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED;
+    session_begin(32, 128, 0, pq, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    plan_at(5, sym_start(5) + 3.5 * 256.0, 0.0, 0, 1'b1);
+    plan_at(6, sym_start(6) + 10.5 * 256.0, 0.0, 0, 1'b1);
+    plan_at(7, sym_start(7) + 20.5 * 256.0, 0.0, 0, 1'b1);
+    cfg_at(sym_start(8), REG_FORMAT, 16'h0012);
+    cfg_at(sym_start(8), REG_APPLY, 16'h0000);
+
+    // The symbols from 128 on keep the spacing of the new set from the
+    // start of symbol 285 as the old set places it.
+    t285 = sym_start(285);
+    seg_count = 2;
+    seg_n0[1] = 128;
+    seg_m[1] = 64;
+    seg_w[1] = 256;
+    seg_scale[1] = 0;
+    seg_pq[1] = pq;
+    seg_p[1] = 256.0;
+    seg_acq[1] = 1'b0;
+    seg_t0[1] = t285 - real'(285 - 128) * 80.0 * 256.0;
+    plan_at(285, t285 + 12.5 * 256.0, 0.0, 0, 1'b1);
+    plan_at(300, sym_start(300) + 40.5 * 256.0, 0.0, 0, 1'b1);
+    plan_at(390, sym_start(390) + 50.5 * 256.0, 0.0, 0, 1'b1);
+    plan_at(395, sym_start(395) + 63.5 * 256.0, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(400);
+    photons_start();
+    flush_session(control, 640, tdc_to_ns(sym_start(640)) - $realtime + 20000.0, "config: set load over several boundaries");
+    #(3000);
+    read_counters(1'b0);
+    check_stream("config: set load over several boundaries", 1'b1, 640, 1'b0, 1'b0);
+    expect_clean_counters("config: set load over several boundaries");
   endtask
 
   task automatic test_overflow();
@@ -2708,6 +3028,97 @@ module bulkhead_tb;
     // stuck read bit in one macro, then a clean run
     link_flush();
     mbist_stuck_bit(march_ns);
+
+    mbist_reset_tck_stopped(march_ns);
+    mbist_during_expansion(march_ns);
+  endtask
+
+  // rst_n during a run while TCK has stopped since MBIST_START
+  task automatic mbist_reset_tck_stopped(real march_ns);
+    logic [15:0] st;
+    logic [9:0] ms;
+    int wait_cycles;
+    link_flush();
+    mbist_start();
+    tck_run = 1'b0;
+    wait_cycles = 50 + $urandom % 8950;
+    #(real'(wait_cycles) * core_period);
+    pulse_rst(150.0);
+    $display("BENCH NOTE mbist: rst_n %0d core cycles into a run with TCK stopped", wait_cycles);
+    cfg_now(REG_TABLE_LO, 16'h2468, ready_bound_ns());
+    wait_until_ns(ready_bound_ns() + 1000.0);
+    tck_run = 1'b1;
+    read_status(st);
+    expect_status("after rst_n during a run with TCK stopped", st, 16'h0381, 16'h0001);
+    expect_register("TABLE_LO sent 560 cycles after rst_n during a run with TCK stopped", REG_TABLE_LO, 16'h2468,
+                    "interface, Resets: READY rises at most 560 core cycles after rst_n rises");
+    wait_until_ns(rst_rise_ns + march_ns + 2000.0);
+    mbist_status(ms);
+    expect_equal("MBIST_STATUS a run's length after rst_n during a run with TCK stopped", ms, 10'h000,
+                 "interface, Memory BIST: rst_n during a run ends it and leaves MBIST_DONE at 0, and no run starts after the release");
+    expect_register("IDCODE-free register read with TCK running again", REG_CYCLE, 16'h43D1,
+                    "interface, Test access port: register reads through REG_SELECT and REG_READ");
+  endtask
+
+  // MBIST_START while the expander sends a window. The run is cut into the
+  // first reads of window 1's events, where a read that the run's start cuts
+  // off returns the bank's previous word. The traffic is shifted against the
+  // start one core cycle at a time over ten attempts, and every attempt but
+  // the one with the full run is ended by rst_n during its run. Offsets -48
+  // and -43 cut such a read in this run (test=mbist_late sweeps them).
+  localparam int LATE_FIRST_OFFSET = -50;
+  localparam int LATE_FULL_RUN = 2;             // attempt that runs to the end
+  int start_offset = 0;
+  int late_attempts = 10;
+
+  task automatic mbist_late_attempt(int offset, bit full_run, real march_ns);
+    logic [9:0] ms;
+    logic [15:0] v;
+    real origin_true;
+    real first_ns;
+    real call_ns;
+    link_flush();
+    pulse_rst(100.0);
+    void'($urandom(32'd4099));
+    first_ns = $ceil((ready_bound_ns() + 100.0) / 1000.0) * 1000.0;
+    origin_true = tdc_offset + (first_ns + PHOTON_LEAD_NS + real'(offset) * core_period) * LSB_PER_NS;
+    session_begin(16, 128, 0, PQ_FULL, CTL_ENABLE | CTL_FIXED | CTL_PACER, 0, counting_table(1'b0), origin_true, first_ns);
+    build_mode = BUILD_POISSON;
+    bin_exact = 1'b1;
+    flux_ns = 2.5;
+    flux_nbd = 0.04;
+    flux_nbg = 0.04;
+    gen_end_t = sym_start(384);
+    photons_start();
+
+    // Update-DR about 16 TCK periods after the call
+    call_ns = first_ns + PHOTON_LEAD_NS + 256.0 * 20.0 * P_FULL / LSB_PER_NS + 390.0 * core_period - 1600.0;
+    wait_until_ns(call_ns);
+    mbist_start();
+    if (full_run) begin
+      mbist_quiet_check("mbist: run at the start of a window's expansion", march_ns);
+      mbist_status(ms);
+      expect_equal("MBIST_STATUS after a run at the start of a window's expansion", ms, 10'h001,
+                   "interface, Memory BIST: MBIST_DONE is set at the end of the run");
+    end
+    reg_read(REG_LATE, v);
+    $display("BENCH NOTE mbist: LATE %0d after MBIST_START with the traffic %0d core cycles later", v, offset);
+    expect_equal($sformatf("LATE after MBIST_START at the start of a window's expansion (traffic offset %0d cycles)", offset), v, 0,
+                 "interface, Status registers: LATE counts photons dropped because their symbol was already closed");
+  endtask
+
+  task automatic mbist_during_expansion(real march_ns);
+    for (int i = 0; i < late_attempts; i++)
+      mbist_late_attempt(LATE_FIRST_OFFSET + start_offset + i, i == LATE_FULL_RUN, march_ns);
+  endtask
+
+  task automatic test_mbist_late();
+    tdc_offset = 4000000.0;
+    start_up();
+    for (int i = -120; i < 120; i++)
+      mbist_late_attempt(start_offset + i, 1'b0, 0.0);
+    link_flush();
+    pulse_rst(100.0);
   endtask
 
   // One bit of one macro's read data is held at a random value for a whole
@@ -2827,6 +3238,7 @@ module bulkhead_tb;
     longint pq;
     int g;
     int h;
+    int added;
     real pulse_lo;
     real best_overlap;
     pq = 64'(230) << 20;
@@ -2836,23 +3248,26 @@ module bulkhead_tb;
     flux_nbg = flux_nbd;
     tdc_offset = 7000000.0;
     start_up();
+    wait_until_ns(ready_bound_ns());
+    expect_register("ACQ_RESULT after rst_n, before any acquisition", REG_ACQ_RESULT, 0,
+                    "interface, Resets: rst_n resets all registers, and ACQ_RESULT resets to 0");
     delta = real'(2 + $urandom % 36) + 0.05 + 0.1 * urand();
-    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    origin_true = tdc_offset + ($realtime + 50.0 + PHOTON_LEAD_NS) * LSB_PER_NS;
 
     // The loop stays off until the grid has moved, so that the pulses keep
     // their place in the initial grid and the peak bin is known.
     control = CTL_ENABLE | CTL_ACQUIRE;
-    session_begin(32, 128, 3, pq, control, 16'hF6, 24'd0, origin_true, ready_bound_ns(), delta * 230.0);
+    session_begin(32, 128, 3, pq, control, 16'hF6, 24'd0, origin_true, $realtime + 50.0, delta * 230.0);
     drift_per_symbol = 4.0e-6 / 768.0;
     $display("BENCH NOTE acquire: grid offset %0.3f slots, drift to +4 ppm over 768 symbols", delta);
     gen_end_t = sym_start(768);
     control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
-    control_at(sym_start(256), control);
     photons_start();
-    flush_session(control, 512, tdc_to_ns(sym_start(768)) - $realtime + 40000.0, "acquire");
+    follow_acquisition(128, control, added);
+    flush_session(control, 512 + 128 * added, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire");
     #(3000);
     read_counters(1'b0);
-    check_stream("acquire", 1'b1, 512, 1'b0, 1'b0);
+    check_stream("acquire", 1'b1, 512 + 128 * added, 1'b0, 1'b0);
     expect_clean_counters("acquire");
     expect_status("acquire", r_status, 16'h000E, 16'h000E);
     reg_read(REG_ACQ_RESULT, v);
@@ -2872,7 +3287,99 @@ module bulkhead_tb;
     reg_read(REG_LLR_WORDS, v);
     expect_equal("LLR_WORDS against words seen", v, rx_words_session & 16'hFFFF,
                  "interface, Status registers: LLR_WORDS counts LLR words sent");
-    check_track_registers("acquire", period_of(767), 60.0);
+    check_track_registers("acquire", period_of(767 + 128 * added), 60.0);
+    acquire_margin();
+    acquire_tracking();
+  endtask
+
+  // ACQUISITION MARGIN
+  // Window 0 has no pulse in the last data slot and two photons in the last
+  // guard slot, so the smallest guard sum starts one slot early and the
+  // margin test must fail. Window 1 is clean and must lock on the sent grid.
+  task automatic acquire_margin();
+    int control;
+    real delta;
+    real origin_true;
+    logic [15:0] v;
+    logic [15:0] st;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    delta = real'(3 + $urandom % 12) + 0.05 + 0.1 * urand();
+    control = CTL_ENABLE | CTL_ACQUIRE;
+    session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
+    phase_name = "margin";
+    short_until = 256;
+    first_expanded = 3 * 256;
+    build_mode = BUILD_POISSON;
+    plan_entry(100, 19, 0.5, 0.0, 0, 1'b1);
+    plan_entry(180, 19, 0.5, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(5 * 256);
+    $display("BENCH NOTE acquire margin: grid offset %0.3f slots, window 0 without pulses in slot 15", delta);
+    photons_start();
+
+    // window 0's search has ended, window 1's has not
+    wait_until_ns(tdc_to_ns(sym_start(370)));
+    read_status(st);
+    expect_status("acquire margin: after a search that fails its margin", st, 16'h000C, 16'h0000);
+    reg_read(REG_ACQ_RESULT, v);
+    expect_equal("acquire margin: ACQ_RESULT after a search that fails its margin", v, 0,
+                 "decisions of the acquisition margin: on failure ACQ_RESULT keeps its value");
+
+    flush_session(control, 512, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire margin");
+    #(3000);
+    read_counters(1'b0);
+    check_stream("acquire margin", 1'b1, 512, 1'b0, 1'b0);
+    expect_clean_counters("acquire margin");
+    expect_status("acquire margin: after the clean window", r_status, 16'h000C, 16'h000C);
+    reg_read(REG_ACQ_RESULT, v);
+    expect_equal("acquire margin: ACQ_RESULT slot after the guard gap", (v[6:0] + 4) % 20, int'($floor(delta)),
+                 "specification, Acquisition search: the slot after the guard gap becomes slot 0");
+    phase_name = "";
+    short_until = 0;
+  endtask
+
+  // ACQUISITION WITH TRACK AT FULL LOAD
+  // The integration notes' start-up gains (KP 6, KI 12) with the pulses
+  // first near a slot edge of the chip's grid, 90% of the photons signal.
+  int track_case = 7;
+
+  task automatic acquire_tracking();
+    int control;
+    int windows;
+    real delta;
+    real origin_true;
+    real symbol_lsb;
+    longint needed;
+    link_flush();
+    pulse_rst(100.0);
+    symbol_lsb = 20.0 * P_FULL;
+    windows = 6;
+    void'($urandom(32'd7919 * track_case + 32'd1));
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    delta = real'(2 + track_case % 15) + 0.45;
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE | CTL_PACER;
+    session_begin(16, 128, 3, PQ_FULL, control, 16'h00C6, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
+    stream_share = 0.9;
+    stream_lag = symbol_lsb;
+    stream_on = 1'b1;
+    gen_end_t = origin_true + real'(windows * 128) * symbol_lsb;
+    $display("BENCH NOTE acquire tracking: case %0d, grid offset %0.3f slots, signal share %0.2f", track_case, delta, stream_share);
+    photons_start();
+    needed = longint'((windows - 2) * 128);
+    flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire tracking");
+    cfg_now(REG_CONTROL, 16'(control & ~CTL_PACER));
+    note_control(link_position_now(), control & ~CTL_PACER);
+    #(6000);
+    read_counters(1'b0);
+    check_stream("acquire tracking", 1'b1, needed, 1'b0, 1'b0);
+    expect_true(decoded_checked > 0 && real'(decoded_right) >= 0.95 * real'(decoded_checked),
+                $sformatf("acquire tracking: the sent data slot holds the largest LLR in %0d of %0d symbols with signal",
+                          decoded_right, decoded_checked),
+                "interface, Windows: after the grid move the output is on the sent slot grid");
+    expect_equal("acquire tracking: LINK_DROP", r_link_drop, 0, "interface, Status registers: LINK_DROP");
+    expect_status("acquire tracking", r_status, 16'h000C, 16'h000C);
+    stream_on = 1'b0;
   endtask
 
   task automatic test_gap();
@@ -2899,6 +3406,47 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("gap", 1'b1, 2304, 1'b0, 1'b1);
     expect_clean_counters("gap");
+    gap_quick_closes();
+  endtask
+
+  // TWO CLOSES WITHIN ONE PASS
+  // With PACER clear a photon in the last symbol of window k + 1 closes
+  // window k, and D words later a photon in the first symbol of window k + 2
+  // closes window k + 1. A burst of 24 photons in consecutive words follows.
+  // The late photon freezes window k + 1, so the second close needs no pass
+  // and the link FIFO never fills.
+  task automatic gap_quick_closes();
+    int control;
+    int spacing [3];
+    real origin_true;
+    real release_at;
+    longint a;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED;
+    session_begin(16, 128, 0, PQ_FULL, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    bin_exact = 1'b1;
+    spacing = '{1, 120, 300};
+    for (int j = 0; j < 3; j++) begin
+      a = 384 * j;
+      for (int i = 0; i < 4; i++)
+        plan_entry(a + 1 + i, 5 + i, bin_centre(3), 0.0, 12, 1'b1);
+      release_at = sym_start(a + 256) + (13.0 + bin_centre(7)) * P_FULL + 400.0;
+      plan_entry(a + 255, 3, bin_centre(2), release_at, 0, 1'b1);
+      plan_entry(a + 256, 1, bin_centre(1), release_at, spacing[j] - 1, 1'b1);
+      for (int i = 0; i < 24; i++)
+        plan_entry(a + 256, 2 + i / 2, bin_centre(2 * (i % 2) + 1 + (i % 4) / 2), release_at, 0, 1'b1);
+    end
+    plan_entry(3 * 384 + 2, 4, bin_centre(4), 0.0, 0, 1'b1);
+    gen_end_t = sym_start(3 * 384 + 3);
+    photons_start();
+    flush_session(control, 3 * 384 + 128, tdc_to_ns(sym_start(3 * 384 + 128)) - $realtime + 20000.0, "gap: two closes within one pass");
+    #(3000);
+    read_counters(1'b0);
+    check_stream("gap: two closes within one pass", 1'b1, 3 * 384 + 128, 1'b0, 1'b0);
+    expect_clean_counters("gap: two closes within one pass");
   endtask
 
   // HISTOGRAM PLANS
@@ -3123,6 +3671,9 @@ module bulkhead_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("dump=%d", dump_symbols));
+    void'($value$plusargs("track_case=%d", track_case));
+    void'($value$plusargs("start_offset=%d", start_offset));
+    void'($value$plusargs("late_attempts=%d", late_attempts));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -3146,6 +3697,12 @@ module bulkhead_tb;
       "gap": test_gap();
       "histogram": test_histogram();
       "mbist_expand": test_mbist_expand();
+      "mbist_late": test_mbist_late();
+      "acquire_tracking": begin
+        tdc_offset = 7000000.0;
+        start_up();
+        acquire_tracking();
+      end
       "gain": test_gain();
       default: fail({"unknown test ", test_name}, "bench");
     endcase
