@@ -51,7 +51,7 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - test=histogram
      - Windows planned so that each holds D = 4 Gs + Ds photons, at LLR scale 7, where one count more or less anywhere changes llr[0] of every empty slot. Bursts on one word at the end of a window, a photon held past its window's close (LATE = 1), and rst_n during the estimator's pass, followed by a new session whose windows must give the expected estimates. Then 64 short sessions sweep rst_n, one core cycle apart, across the table of a window that the sweep cuts. Each session's first window is planned at scale 0, where llr[1] and llr[2] depend on A, and must estimate exactly, so a state that one cut leaves behind shows in the next session.
 
-test=mbist also closes three empty windows of 256 symbols at M = 64 at once behind a photon gap and starts MBIST while the expander sends them. The expander needs no event reads for empty windows, and before the fix it kept sending LLR words through the whole run (about 5,000 words after the first 2 us), and the clear at the end of the run could stop the link inside a symbol. The run now checks that the last word with llr_sof leaves within 20 core cycles of the Update-DR that starts MBIST, that no word follows, and that rollover words discarded during the run are left out of the epoch. The same case also stands alone as test=mbist_expand, outside the sign-off list.
+test=mbist also closes three empty windows of 256 symbols at M = 64 at once behind a photon gap and starts MBIST while the expander sends them. The expander needs no event reads for empty windows, and before the fix it kept sending LLR words through the whole run (about 5,000 words after the first 2 us), and the clear at the end of the run could stop the link inside a symbol. The run now checks that the last word with llr_sof leaves within 20 core cycles of the Update-DR that starts MBIST, that no word follows, and that rollover words discarded during the run are left out of the epoch. The same case also stands alone as test=mbist_expand, outside the sign-off list. Two more runs outside the list serve the placement of phases of test=mbist and test=acquire: test=mbist_late sweeps MBIST_START over 240 core cycles around the first reads of a window, and test=acquire_tracking runs the full-load acquisition with TRACK alone (plusargs track_case and track_window).
 
 Macro model
 ~~~~~~~~~~~

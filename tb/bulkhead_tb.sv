@@ -308,10 +308,12 @@ module bulkhead_tb;
     sp_sig.push_back(signal);
   endfunction
 
+  real pulse_width = 0.20;                      // slots
+
   function automatic real signal_position();
     if (bin_exact)
       return (real'(2 + $urandom % 4) + 0.2 + 0.6 * urand()) / 8.0;
-    return 0.40 + 0.20 * urand();
+    return 0.5 - pulse_width / 2.0 + pulse_width * urand();
   endfunction
 
   function automatic real background_position();
@@ -3056,7 +3058,7 @@ module bulkhead_tb;
     mbist_status(ms);
     expect_equal("MBIST_STATUS a run's length after rst_n during a run with TCK stopped", ms, 10'h000,
                  "interface, Memory BIST: rst_n during a run ends it and leaves MBIST_DONE at 0, and no run starts after the release");
-    expect_register("IDCODE-free register read with TCK running again", REG_CYCLE, 16'h43D1,
+    expect_register("CYCLE read with TCK running again", REG_CYCLE, 16'h43D1,
                     "interface, Test access port: register reads through REG_SELECT and REG_READ");
   endtask
 
@@ -3304,10 +3306,15 @@ module bulkhead_tb;
     logic [15:0] st;
     link_flush();
     pulse_rst(100.0);
-    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+
+    // the acquisition before this rst_n left a result other than 0
+    wait_until_ns(rst_rise_ns + 200.0);
+    expect_register("ACQ_RESULT after rst_n that follows an acquisition", REG_ACQ_RESULT, 0,
+                    "interface, Resets: rst_n resets all registers, and ACQ_RESULT resets to 0");
+    origin_true = tdc_offset + ($realtime + 50.0 + PHOTON_LEAD_NS) * LSB_PER_NS;
     delta = real'(3 + $urandom % 12) + 0.05 + 0.1 * urand();
     control = CTL_ENABLE | CTL_ACQUIRE;
-    session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
+    session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, $realtime + 50.0, delta * P_FULL);
     phase_name = "margin";
     short_until = 256;
     first_expanded = 3 * 256;
@@ -3324,7 +3331,7 @@ module bulkhead_tb;
     expect_status("acquire margin: after a search that fails its margin", st, 16'h000C, 16'h0000);
     reg_read(REG_ACQ_RESULT, v);
     expect_equal("acquire margin: ACQ_RESULT after a search that fails its margin", v, 0,
-                 "decisions of the acquisition margin: on failure ACQ_RESULT keeps its value");
+                 "specification, Acquisition search: a search that fails its margin test leaves ACQ_RESULT and LOCKED as they are");
 
     flush_session(control, 512, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire margin");
     #(3000);
@@ -3343,6 +3350,7 @@ module bulkhead_tb;
   // The integration notes' start-up gains (KP 6, KI 12) with the pulses
   // first near a slot edge of the chip's grid, 90% of the photons signal.
   int track_case = 7;
+  int track_window = 128;
 
   task automatic acquire_tracking();
     int control;
@@ -3359,14 +3367,15 @@ module bulkhead_tb;
     origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     delta = real'(2 + track_case % 15) + 0.45;
     control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE | CTL_PACER;
-    session_begin(16, 128, 3, PQ_FULL, control, 16'h00C6, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
+    session_begin(16, track_window, 3, PQ_FULL, control, 16'h00C6, 24'd0, origin_true, ready_bound_ns(), delta * P_FULL);
     stream_share = 0.9;
+    pulse_width = 0.02;
     stream_lag = symbol_lsb;
     stream_on = 1'b1;
-    gen_end_t = origin_true + real'(windows * 128) * symbol_lsb;
+    gen_end_t = origin_true + real'(windows * track_window) * symbol_lsb;
     $display("BENCH NOTE acquire tracking: case %0d, grid offset %0.3f slots, signal share %0.2f", track_case, delta, stream_share);
     photons_start();
-    needed = longint'((windows - 2) * 128);
+    needed = longint'((windows - 2) * track_window);
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire tracking");
     cfg_now(REG_CONTROL, 16'(control & ~CTL_PACER));
     note_control(link_position_now(), control & ~CTL_PACER);
@@ -3379,7 +3388,9 @@ module bulkhead_tb;
                 "interface, Windows: after the grid move the output is on the sent slot grid");
     expect_equal("acquire tracking: LINK_DROP", r_link_drop, 0, "interface, Status registers: LINK_DROP");
     expect_status("acquire tracking", r_status, 16'h000C, 16'h000C);
+    check_track_registers("acquire tracking", P_FULL, 1000.0);
     stream_on = 1'b0;
+    pulse_width = 0.20;
   endtask
 
   task automatic test_gap();
@@ -3672,6 +3683,7 @@ module bulkhead_tb;
       test_name = "workload";
     void'($value$plusargs("dump=%d", dump_symbols));
     void'($value$plusargs("track_case=%d", track_case));
+    void'($value$plusargs("track_window=%d", track_window));
     void'($value$plusargs("start_offset=%d", start_offset));
     void'($value$plusargs("late_attempts=%d", late_attempts));
     if (!$value$plusargs("seed=%d", seed))
