@@ -1375,9 +1375,14 @@ module bulkhead_tb;
               break;
             q++;
           end
-          if (q < upto && q < MAXSYM && seg_of(q) == g
-              && (q - e) % seg_w[g] >= seg_w[g] / 8)
-            frozen_start = e + (q - e) / seg_w[g] * seg_w[g];
+          if (q < upto && q < MAXSYM) begin
+            int gq;
+            longint own;
+            gq = seg_of(q);
+            own = seg_n0[gq] + (q - seg_n0[gq]) / seg_w[gq] * seg_w[gq];
+            if (q - own >= seg_w[gq] / 8)
+              frozen_start = own;
+          end
         end
 
         if ((ctl_close & CTL_FIXED) != 0) begin
