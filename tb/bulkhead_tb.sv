@@ -2706,7 +2706,7 @@ module bulkhead_tb;
     plan_at(395, sym_start(395) + 63.5 * 256.0, 0.0, 0, 1'b1);
     gen_end_t = sym_start(400);
     photons_start();
-    flush_session(control, 640, tdc_to_ns(sym_start(640)) - $realtime + 20000.0, "config: set load over several boundaries");
+    flush_session(control, 640, tdc_to_ns(sym_start(640)) - $realtime + 60000.0, "config: set load over several boundaries");
     #(3000);
     read_counters(1'b0);
     check_stream("config: set load over several boundaries", 1'b1, 640, 1'b0, 1'b0);
@@ -3296,6 +3296,7 @@ module bulkhead_tb;
                  "interface, Status registers: LLR_WORDS counts LLR words sent");
     check_track_registers("acquire", period_of(767 + 128 * added), 60.0);
     acquire_margin();
+    acquire_rate_hold();
     acquire_tracking();
   endtask
 
@@ -3349,6 +3350,33 @@ module bulkhead_tb;
                  "specification, Acquisition search: the slot after the guard gap becomes slot 0");
     phase_name = "";
     short_until = 0;
+  endtask
+
+  // RATE HELD DURING THE SEARCH
+  // Twenty photons at 0.95 of slot 3 of the chip's grid, with TRACK and
+  // ACQUIRE set and the window still open. Their early-late errors all agree,
+  // so a rate step taken before the grid move would show in TRACK_P.
+  task automatic acquire_rate_hold();
+    int control;
+    real origin_true;
+    logic [31:0] p;
+    logic [15:0] st;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
+    session_begin(16, 128, 3, PQ_FULL, control, 16'h00C6, 24'd0, origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    for (int k = 1; k <= 20; k++)
+      plan_entry(k, 3, 0.95, 0.0, 12, 1'b1);
+    gen_end_t = sym_start(21);
+    photons_start();
+    wait_until_ns(tdc_to_ns(sym_start(60)));
+    read_status(st);
+    expect_status("acquire rate hold: window 0 still open", st, 16'h0004, 16'h0000);
+    reg_read32(REG_TRACK_P_LO, p);
+    expect_equal("acquire rate hold: TRACK_P while the search runs", p, PQ_FULL,
+                 "specification, Loop update: a photon that updates while the acquisition search runs steps C alone");
   endtask
 
   // ACQUISITION WITH TRACK AT FULL LOAD
