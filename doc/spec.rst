@@ -137,4 +137,6 @@ Closes that take no pass wait in the estimator's output queue behind a running p
 
 A pending set with a new P needs its reciprocal, a divide of 48 cycles that may wait behind a running renewal divide of the same length. The set is loaded at the first window boundary that a photon crosses once the reciprocal is ready, at most 100 cycles after the tracker takes the APPLY word, so the set load never waits for the divider.
 
+With the link free, the first LLR word of a window leaves 383 to 392 core cycles after the cycle of its close when the window takes a pass (the upper figure with a dozen events in its first symbol), and 10 to 14 cycles after it when the window takes none.
+
 At full load the event ring holds a window's events until its table is ready while the next window fills, and the expander sends a window at the rate at which it was received. The expander lags by a window plus the estimate time, so the ring holds about 96 M/s x f x (W_time + 3.4 us) events, where f is the share of photons in data slots: 0.8 for background alone and more with signal, since every signal photon lies in a data slot. With f = 0.8, the 6,080 entries below the admission margin allow W_time up to about 76 us, so every window length at M = 16 fits at full load. At M = 64 the 512-symbol window lasts 71 us and fits only while fewer than about a quarter of the photons are signal; the 256-symbol window (35.5 us) fits for any signal share up to f = 1.
