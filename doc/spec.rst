@@ -133,7 +133,7 @@ Window sizes
 
 A pass reads and clears 320 words and takes 330 cycles, and the table takes a further 60 cycles, so a pass and its table need 3.4 us. When a photon closes a window that takes a pass and lies W/8 or more symbols into its own window (W under that window's set), its own window is frozen as under FREEZE. The next close that takes a pass therefore comes at least 7/8 of a window later, and 7/8 of the shortest window (128 symbols at M = 16 and P = 217.016 LSB) lasts 3.9 us (447 cycles), so a pass always ends before the copy that it reads becomes active again and the tracker never waits for the estimator.
 
-Closes that take no pass wait in the estimator's output queue behind a running pass, because tables leave in close order. A photon can close up to 16 windows at once (a gap of more than 2^23 LSB is a range error, and the shortest window spans about 555,000 LSB), and the late close above adds one frozen window. The queue therefore holds four entries, each with a repeat count of up to 31 windows, and consecutive closes that take the same table share an entry. A window that is not FIXED takes the latest table at its turn, so all such closes are alike, and a FIXED window takes the TABLE value of its close. A close waits for the queue only when FIXED or TABLE has changed four times within one pass.
+Closes that take no pass wait in the estimator's output queue behind a running pass, because tables leave in close order. A photon can close up to 16 windows at once (a gap of more than 2^23 LSB is a range error, and the shortest window spans about 555,000 LSB), and the late close above adds one frozen window. The queue therefore holds four entries, each with a repeat count of up to 31 windows, and consecutive closes that take the same table share an entry. A window that is not FIXED takes the latest table at its turn, so all such closes are alike, and a FIXED window takes the TABLE value of its close. A close waits for the queue only when its four entries are taken, which needs FIXED or TABLE to change three times within one pass.
 
 A pending set with a new P needs its reciprocal, a divide of 48 cycles that may wait behind a running renewal divide of the same length. The set is loaded at the first window boundary that a photon crosses once the reciprocal is ready, at most 100 cycles after the tracker takes the APPLY word, so the set load never waits for the divider.
 

@@ -192,6 +192,9 @@ module flux_estimator (
   logic [19:0] margin_total;
   logic [23:0] margin_nine;
   logic        margin_pass;
+  logic        margin_load;         // operands of one side being registered
+  logic [19:0] margin_diff_held;
+  logic [23:0] margin_nine_held;
 
   // After the search, leaving holds lag[G-1], which is Q[S-1]. It closes
   // the wrap for a best start of 0 or S-1.
@@ -206,11 +209,11 @@ module flux_estimator (
   end
 
   assign margin_diff = {1'b0, margin_high} - {1'b0, margin_low};
-  assign margin_part = margin_diff[11:0];
+  assign margin_part = margin_diff_held[11:0];
   assign margin_total = {1'b0, margin_high} + {1'b0, margin_low};
   assign margin_nine = {1'b0, margin_total, 3'b000} + {4'd0, margin_total};
-  assign margin_pass = ~margin_diff[19] & (margin_diff != 20'd0)
-                     & ((margin_diff[18:12] != 7'd0) | (margin_square > margin_nine));
+  assign margin_pass = ~margin_diff_held[19] & (margin_diff_held != 20'd0)
+                     & ((margin_diff_held[18:12] != 7'd0) | (margin_square > margin_nine_held));
 
   // PEAK BIN
   logic [3:0]  peak_index;
@@ -321,7 +324,10 @@ module flux_estimator (
   assign queue_append = queue_push & ~queue_same;
   assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done & margin_done;
   assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
-  assign est_ready_close = (queue_count != 3'd4) | queue_same;
+  // Ready comes from the count alone, because the tail compare would put the
+  // queue's table compare in front of the tracker's close. A close that could
+  // join the tail of a full queue waits for a free entry.
+  assign est_ready_close = queue_count != 3'd4;
   assign table_last = latest;
 
   // a16 is always odd, so its low bit is tied rather than held in a flop that synthesis would remove.
@@ -517,11 +523,18 @@ module flux_estimator (
     end
 
     // margin squares
+    // Each side's difference and bound are registered in a cycle of their
+    // own, so that no subtract or add lies in front of the square's adder.
     if (search_done & ~margin_run & ~margin_done) begin
       margin_side <= 1'b0;
       margin_bit <= 4'd11;
       margin_compare <= 1'b0;
       margin_square <= 24'd0;
+      margin_load <= 1'b1;
+    end else if (margin_run & margin_load) begin
+      margin_diff_held <= margin_diff;
+      margin_nine_held <= margin_nine;
+      margin_load <= 1'b0;
     end else if (margin_run & margin_compare) begin
       if (~margin_side) begin
         margin_left <= margin_pass;
@@ -529,6 +542,7 @@ module flux_estimator (
         margin_bit <= 4'd11;
         margin_compare <= 1'b0;
         margin_square <= 24'd0;
+        margin_load <= 1'b1;
       end else begin
         acq_margin <= margin_left & margin_pass;
       end

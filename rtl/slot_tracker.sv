@@ -606,6 +606,10 @@ module slot_tracker (
   logic [55:0] next_start;
   logic [55:0] pace_target;         // next start, with C and half a slot's margin
   logic [55:0] pace_sum;
+  logic [55:0] start_span;
+  logic [55:0] phase_wide;
+  logic [55:0] pace_save;
+  logic [55:0] pace_carry;
   logic        pace_ahead;
   logic [1:0]  pace_fresh;
   logic        pace_fire;
@@ -624,7 +628,14 @@ module slot_tracker (
   // offset is, so that the pacer keeps its place across a wrap of the 40-bit time.
   assign pace_diff = {present, 12'h000} - pace_target;
 
-  assign pace_sum = ref_start + {21'd0, symbol_span} + {{16{phase[39]}}, phase} + 56'h00_0000_4000_0000;
+  assign start_span = ref_start + {21'd0, symbol_span};
+
+  // The three terms are reduced in carry-save form first, so that the target
+  // takes a single carry chain.
+  assign phase_wide = {{16{phase[39]}}, phase};
+  assign pace_save = ref_start ^ {21'd0, symbol_span} ^ phase_wide;
+  assign pace_carry = (ref_start & {21'd0, symbol_span}) | (ref_start & phase_wide) | ({21'd0, symbol_span} & phase_wide);
+  assign pace_sum = pace_save + {pace_carry[54:0], 1'b0} + 56'h00_0000_4000_0000;
   assign epoch_start = {word_time, 4'h0};
   // Both steps and their compares are formed before the late take_photon select.
   assign word_step = epoch_start + {28'd0, cycle_lsb};
@@ -670,7 +681,7 @@ module slot_tracker (
       2'd1:    symbol_span <= {1'b0, period5[34:1]};
       default: symbol_span <= period5;
     endcase
-    next_start <= ref_start + {21'd0, symbol_span};
+    next_start <= start_span;
     // The target holds the C of the cycle before. A change of C is a loop
     // change, and pace_fresh holds the pacer for three cycles after it.
     pace_target <= pace_sum;
