@@ -190,7 +190,7 @@ an event whose symbol precedes the expander's         dropped by the expander, c
 configuration word against the loop's own update      GAIN sets the gains of the updates from the second cycle after its word (section Configuration registers); PERIOD changes only through APPLY, and the loaded P replaces the tracked one
 TABLE written while FIXED is set                      each window uses the TABLE value present when the window closes
 event ring full                                       a symbol's events are stored only if, at its first event, 64 entries are free; otherwise all its events are dropped (DROP_SYMBOLS, DROP_EVENTS, OVERFLOW); events beyond a full ring inside an admitted symbol are dropped (DROP_EVENTS)
-window queue full (four windows)                      events that arrive while four closed windows wait are dropped and counted in LATE; a window that closes then is merged into the newest queued window, whose M and table its symbols use
+window queue full (four entries)                      events that arrive while four entries wait are dropped and counted in LATE; a window that closes then is merged into the newest entry, whose M and table its symbols use. The empty windows that one photon closes after its first share one entry, so the closes of one photon take at most two entries
 memory BIST against functional access                 the functional units are idle during a run; a run ends with the clear after rst_n
 register read against a register update               the value of one core cycle, never a mix of two
 two configuration words in one link word period       impossible: one word per tag_clk edge

@@ -257,6 +257,7 @@ module bulkhead_core (
   logic        fold_close_empty;
   logic        fold_close_pass;
   logic        fold_close_acq;
+  logic        fold_close_repeat;
   logic        fold_hold;
   logic        fold_close_taken;
   logic        acq_valid;
@@ -304,6 +305,7 @@ module bulkhead_core (
     .fold_close_empty  (fold_close_empty),
     .fold_close_pass   (fold_close_pass),
     .fold_close_acq    (fold_close_acq),
+    .fold_close_repeat (fold_close_repeat),
     .fold_hold         (fold_hold),
     .fold_close_taken  (fold_close_taken),
     .acq_valid         (acq_valid),
@@ -427,6 +429,7 @@ module bulkhead_core (
   logic [23:0] ev_close_end;
   logic [1:0]  ev_close_m;
   logic        ev_close_expand;
+  logic        ev_close_repeat;
   logic        ev_ready;
 
   symbol_folder u_folder (
@@ -450,6 +453,7 @@ module bulkhead_core (
     .fold_close_expand (fold_close_expand),
     .fold_close_empty  (fold_close_empty),
     .fold_close_pass   (fold_close_pass),
+    .fold_close_repeat (fold_close_repeat),
     .fold_hold         (fold_hold),
     .fold_close_taken  (fold_close_taken),
     .est_ready_pass    (est_ready_pass),
@@ -468,6 +472,7 @@ module bulkhead_core (
     .ev_close_m        (ev_close_m),
     .ev_close_expand   (ev_close_expand),
     .ev_close_empty    (),
+    .ev_close_repeat   (ev_close_repeat),
     .ev_ready          (ev_ready),
     .hist0_clk_en      (hist0_clk_en),
     .hist0_gclk        (hist0_gclk),
@@ -564,6 +569,7 @@ module bulkhead_core (
     .ev_close_end    (ev_close_end),
     .ev_close_m      (ev_close_m),
     .ev_close_expand (ev_close_expand),
+    .ev_close_repeat (ev_close_repeat),
     .ev_ready        (ev_ready),
     .tab_valid       (tab_valid),
     .tab_value       (tab_value),

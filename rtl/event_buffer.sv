@@ -14,6 +14,7 @@ module event_buffer (
   input  logic [23:0] ev_close_end,
   input  logic [1:0]  ev_close_m,
   input  logic        ev_close_expand,
+  input  logic        ev_close_repeat,  // a further window closed by the same photon
   output logic        ev_ready,
   input  logic        tab_valid,
   input  logic [23:0] tab_value,
@@ -242,7 +243,7 @@ module event_buffer (
   logic        queue_expand     [QUEUE];
   logic [23:0] queue_table      [QUEUE];
   logic        queue_has_table  [QUEUE];
-  logic [2:0]  queue_owed       [QUEUE];  // tables still to come
+  logic [4:0]  queue_owed       [QUEUE];  // tables still to come
 
   logic [23:0] next_end_symbol [QUEUE];
   logic [9:0]  next_event_end  [QUEUE];
@@ -251,15 +252,24 @@ module event_buffer (
   logic        next_expand     [QUEUE];
   logic [23:0] next_table      [QUEUE];
   logic        next_has_table  [QUEUE];
-  logic [2:0]  next_owed       [QUEUE];
+  logic [4:0]  next_owed       [QUEUE];
   logic [2:0]  next_count;
 
+  logic        newest_repeat;
+  logic        merge_full;
+  logic        merge_repeat;
   logic        merge;
   logic        push;
   logic        table_taken;
   logic [12:0] close_word;
 
-  assign merge = take_close & (queue_count == 3'(QUEUE)) & ~win_pop;
+  // The empty windows that one photon closes after its first share one entry,
+  // because they take the same table and an entry each would fill the queue
+  // and drop the photon's own events as late.
+  assign merge_full = (queue_count == 3'(QUEUE)) & ~win_pop;
+  assign merge_repeat = ev_close_repeat & newest_repeat & (queue_count != 3'd0)
+                      & ~(win_pop & (queue_count == 3'd1));
+  assign merge = take_close & (merge_full | merge_repeat);
   assign push = take_close & ~merge;
   assign close_word = filler ? write_word_next : write_word;
 
@@ -277,17 +287,19 @@ module event_buffer (
     next_count = queue_count;
 
     // merge into the newest
-    if (merge) begin
-      next_end_symbol[QUEUE-1] = ev_close_end;
-      next_owed[QUEUE-1] = (queue_owed[QUEUE-1] == 3'd7) ? 3'd7 : queue_owed[QUEUE-1] + 3'd1;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (merge & (3'(i) == queue_count - 3'd1)) begin
+        next_end_symbol[i] = ev_close_end;
+        next_owed[i] = (queue_owed[i] == 5'd31) ? 5'd31 : queue_owed[i] + 5'd1;
+      end
     end
 
     // table to the oldest window that waits for one
     table_taken = 1'b0;
     for (int i = 0; i < QUEUE; i++) begin
-      if (tab_valid & ~table_taken & (3'(i) < queue_count) & (next_owed[i] != 3'd0)) begin
+      if (tab_valid & ~table_taken & (3'(i) < queue_count) & (next_owed[i] != 5'd0)) begin
         table_taken = 1'b1;
-        next_owed[i] = next_owed[i] - 3'd1;
+        next_owed[i] = next_owed[i] - 5'd1;
         if (!queue_has_table[i]) begin
           next_table[i] = tab_value;
           next_has_table[i] = 1'b1;
@@ -321,7 +333,7 @@ module event_buffer (
           next_expand[i] = ev_close_expand;
           next_table[i] = tab_value;
           next_has_table[i] = tab_valid & ~table_taken;
-          next_owed[i] = (tab_valid & ~table_taken) ? 3'd0 : 3'd1;
+          next_owed[i] = (tab_valid & ~table_taken) ? 5'd0 : 5'd1;
         end
       end
       next_count = next_count + 3'd1;
@@ -341,13 +353,16 @@ module event_buffer (
     if (!rst_n) begin
       queue_count <= '0;
       closed_end_word <= '0;
+      newest_repeat <= 1'b0;
     end else if (clear) begin
       queue_count <= '0;
       closed_end_word <= '0;
+      newest_repeat <= 1'b0;
     end else begin
       queue_count <= next_count;
       if (push) begin
         closed_end_word <= close_word;
+        newest_repeat <= ev_close_repeat;
       end
     end
   end
@@ -379,7 +394,7 @@ module event_buffer (
 
   // HEAD
   assign win_valid = queue_count != 3'd0;
-  assign win_table_valid = queue_owed[0] == 3'd0;
+  assign win_table_valid = queue_owed[0] == 5'd0;
   assign win_expand = queue_expand[0];
   assign win_m = queue_m[0];
   assign win_end_symbol = queue_end_symbol[0];

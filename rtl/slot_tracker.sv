@@ -48,6 +48,7 @@ module slot_tracker (
   output logic        fold_close_empty,
   output logic        fold_close_pass,
   output logic        fold_close_acq,
+  output logic        fold_close_repeat,
   input  logic        fold_hold,
   input  logic        fold_close_taken,
 
@@ -1048,6 +1049,7 @@ module slot_tracker (
       fold_close_empty <= ~window_photons;
       fold_close_pass <= close_pass_now;
       fold_close_acq <= window_acq;
+      fold_close_repeat <= 1'b0;
     end else if (fold_close_taken) begin
       close_count <= close_count - 24'd1;
       fold_close_end <= fold_close_end + (drain ? (24'd128 << set_w) : window_length);
@@ -1058,6 +1060,7 @@ module slot_tracker (
       fold_close_empty <= 1'b1;
       fold_close_pass <= 1'b0;
       fold_close_acq <= window_acq;
+      fold_close_repeat <= 1'b1;
     end
   end
 

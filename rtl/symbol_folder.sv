@@ -24,6 +24,7 @@ module symbol_folder (
   input  logic        fold_close_expand,
   input  logic        fold_close_empty,
   input  logic        fold_close_pass,
+  input  logic        fold_close_repeat,
   output logic        fold_hold,
   output logic        fold_close_taken,
 
@@ -46,6 +47,7 @@ module symbol_folder (
   output logic [1:0]  ev_close_m,
   output logic        ev_close_expand,
   output logic        ev_close_empty,
+  output logic        ev_close_repeat,
   input  logic        ev_ready,
 
   // histogram copy 0
@@ -102,6 +104,7 @@ module symbol_folder (
   assign ev_close_m = fold_close_m;
   assign ev_close_expand = fold_close_expand;
   assign ev_close_empty = fold_close_empty;
+  assign ev_close_repeat = fold_close_repeat;
   assign ev_valid = fold_valid & fold_event & ~fold_close;
   assign ev_symbol = fold_symbol;
   assign ev_slot = fold_slot;
