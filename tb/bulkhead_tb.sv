@@ -3451,6 +3451,7 @@ module bulkhead_tb;
     check_stream("gap", 1'b1, 2304, 1'b0, 1'b1);
     expect_clean_counters("gap");
     gap_quick_closes();
+    gap_skipped_windows();
   endtask
 
   // TWO CLOSES WITHIN ONE PASS
@@ -3491,6 +3492,46 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("gap: two closes within one pass", 1'b1, 3 * 384 + 128, 1'b0, 1'b0);
     expect_clean_counters("gap: two closes within one pass");
+  endtask
+
+  // EMPTY WINDOWS BEHIND A PASS
+  // With PACER clear one photon closes window 0, which takes a pass, and the
+  // eight empty windows after it. Their closes share one entry in the
+  // estimator's queue and one in the event buffer's window queue, so the
+  // tracker never waits for the pass and the 40-word burst behind the photon
+  // is neither dropped nor late. TABLE changes in window 9, so a wrong repeat
+  // count gives window 8 or 9 the wrong table.
+  task automatic gap_skipped_windows();
+    int control;
+    real origin_true;
+    real release_at;
+    longint a;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED;
+    session_begin(16, 128, 0, PQ_FULL, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    bin_exact = 1'b1;
+    for (int i = 0; i < 4; i++)
+      plan_entry(1 + i, 5 + i, bin_centre(3), 0.0, 12, 1'b1);
+
+    a = 9 * 128;
+    release_at = sym_start(a + 3) + (12.0 + bin_centre(7)) * P_FULL + 400.0;
+    plan_entry(a + 2, 1, bin_centre(1), release_at, 0, 1'b1);
+    for (int i = 0; i < 40; i++)
+      plan_entry(a + 2 + i / 20, 2 + (i % 20) / 2, bin_centre(2 * (i % 2) + 1), release_at, 0, 1'b1);
+    table_at(sym_start(a + 40), counting_table(1'b1));
+    plan_entry(10 * 128 + 2, 4, bin_centre(4), 0.0, 0, 1'b1);
+    gen_end_t = sym_start(10 * 128 + 3);
+    photons_start();
+    // The eight empty windows leave together after the photon, about 4.4 us
+    // each, so the stream runs that far behind the tags.
+    flush_session(control, 11 * 128, tdc_to_ns(sym_start(11 * 128)) - $realtime + 60000.0, "gap: empty windows behind a pass");
+    #(50000);
+    read_counters(1'b0);
+    check_stream("gap: empty windows behind a pass", 1'b1, 11 * 128, 1'b0, 1'b0);
+    expect_clean_counters("gap: empty windows behind a pass");
   endtask
 
   // HISTOGRAM PLANS
