@@ -45,9 +45,9 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - test=mbist
      - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. The last word with llr_sof must leave within 20 core cycles of that MBIST_START's Update-DR. From 2 us after it to the end of the run the LLR link must carry no word and must not stop inside a symbol, and the session after the run is checked slot by slot. Then one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both. rst_n during a run with TCK stopped since MBIST_START must start no new run: READY within 560 cycles, a configuration word sent then is taken, MBIST_DONE stays 0, and the TAP reads a register once TCK runs again. Last, MBIST_START lands while the expander sends a window, in the core cycle at which the run cuts an event bank read, and LATE must stay 0.
    * - test=acquire
-     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the first one whose search passes its margin test, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the clean window after it must lock on the sent grid. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
+     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the first one whose search passes its margin test, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the clean window after it must lock on the sent grid. Then twenty photons at 0.95 of a slot with TRACK and ACQUIRE set, while the search runs: TRACK_P must still read the set's period. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
    * - test=gap
-     - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included. Then, with PACER clear, a photon in the last symbol of a window closes the window before it, a photon 1, 120 or 300 words later closes its own, and 24 photons follow in consecutive words: LINK_DROP stays 0 and every photon's symbol is checked.
+     - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included. Then, with PACER clear, a photon in the last symbol of a window closes the window before it, a photon 1, 120 or 300 words later closes its own, and 24 photons follow in consecutive words: LINK_DROP stays 0 and every photon's symbol is checked. Last, one photon closes a window with a pass and the eight empty windows after it, 40 photons follow in consecutive words and TABLE changes inside the photon's window: LINK_DROP and LATE stay 0 and every window leaves with its own table.
    * - test=histogram
      - Windows planned so that each holds D = 4 Gs + Ds photons, at LLR scale 7, where one count more or less anywhere changes llr[0] of every empty slot. Bursts on one word at the end of a window, a photon held past its window's close (LATE = 1), and rst_n during the estimator's pass, followed by a new session whose windows must give the expected estimates. Then 64 short sessions sweep rst_n, one core cycle apart, across the table of a window that the sweep cuts. Each session's first window is planned at scale 0, where llr[1] and llr[2] depend on A, and must estimate exactly, so a state that one cut leaves behind shows in the next session.
 
