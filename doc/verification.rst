@@ -105,7 +105,7 @@ An earlier draw of the mutant check, before run 006 and in no run record, left s
      - 2 is added to e x R0 before the shift by KI, so Racc steps one unit too far after a photon whose e x R0 ends in 2^KI - 2 or 2^KI - 1
      - test=idle, the loop read-back with Racc brought to 0x8000 modulo 2^16
 
-With the last of these, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The others change nothing that the pins show within a short run, or nothing that the specification fixes. Each is given below with its reason. Four of them are in the draw over all modules and four in control logic.
+With the last of these, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit d082ec4 (``signoff run --only lock,design,bench,coverage,mutants`` on a clean clone) caught 27 of the 30 that can be caught (90%, 1 more equivalent) and 17 of 20 in control logic (85%). Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
 
 Ring queue flag without reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,7 @@ The commits after the release change the flow. Commit 9cca12c, which holds all o
 - Commits 8e8538f, 53d36a9 and 3d1eb75: after each repair the ECO round reads sign-off's SPEF again for the nets whose pins and cells it left as they were and estimates the others again (a repair that tried a change and took it back had left the net estimated: the pad net of tag_data[21] read 0.260 pF against 0.131 pF extracted, so hold repair saw capture_data[21] met); setup and hold repair run in up to three passes each on that view; nets still over a slew or capacitance limit get a buffer beside the driver, core-side pad pins included; the round's hold mend asks 1.0 ns of setup slack instead of 1.5 ns; up to three rounds. Run 025 ran the first two commits' ECO stage on run 019's routed database: the rounds read +0.0296, +0.0316 and +0.0360 ns of setup and -0.0614, -0.0148 and +0.0018 ns of hold on sign-off's extraction of their results, each within a few picoseconds of the round's own view (run 023: 0.134 ns apart). Commit 3d1eb75 came after that run (a probe on its final database only); run 027 ran all three from a clean clone.
 - Commit 54dcc7b turns on CLOCK_LEAF_BRANCH with CLOCK_LEAF_SPAN at 200 um: run 026 (record 'Power of the leaf level for the whole branch, on the tree-stage databases') put the partial-load share at 38.74% with it against 38.50% without it on the tree-stage databases with placement estimates; run 024's final database read 39.5% without it, so about 39.7% was expected against the 40% target; run 027 measured 39.6%.
 - Commit 9cca12c through `make signoff` from a clean clone (run 027, 269 minutes at 14 threads, 3 h 42 min to the filled GDS): its placed database repeats run 024's timing; the tree stage ended at -0.53 ns (run 024: -0.58 ns) with 1,008 sg13g2_buf_4 of the leaf level, global routing at -0.47 ns without overflow, the routed database at -0.7005 ns and -1.0931 ns of hold on sign-off's extraction; ECO round 1 read -0.0109 ns of setup and -0.0213 ns of hold on sign-off's extraction (its own view +0.003 and +0.013 ns) and round 2 -0.0565 and +0.0168 ns, so round 1's database went to the final stage. Against run 025 (same flow without the leaf level, on run 019's routed database): clock-pin slew 182.0 against 333.6 ps at typical, core_clk skew 0.530 against 0.350 ns at slow, utilization 62.4% against 61.8%, full-load power 121.00 against 115.65 mW, partial-load share 39.6% against 39.4%. A trial third ECO round on round 2's result stopped with GRT-0703 in setup repair (record 027).
+- Commits 9db3a6c to d082ec4 change the RTL, the bench, the reference model and the documents, not the flow. Each mend comes with a bench phase that fails on the RTL before it: two windows that close within one pass no longer lose photons at the link, since the window in which a late close's photon lies is frozen (96d096b); a pending set that a photon loads across several boundaries frames every later window with the new set (96d096b); rst_n during a memory BIST run no longer starts a new run when TCK has stopped, and a register-read request that stands at the release is not taken as new (27394e7); the range check and the pacer work modulo 2^56 across the 40-bit time wrap (9db3a6c); the acquisition search accepts a guard position only with a margin of three standard deviations on each side and repeats on the next window otherwise (0ae3bc0); Pq and Racc take no step until the search's grid move lands (aa95a4b); ACQ_RESULT resets to 0, a FIXED window's estimate does not become the latest table (0ae3bc0), and an MBIST start does not add to LATE (82ea237); closes without a pass share entries with repeat counts in the estimator's queue (5143701) and in the event buffer's window queue (9d57bf9), so a photon behind a long gap neither waits for the pass nor is counted late; a set with a new period loads at the first boundary after its reciprocal is ready (f39d210). Run 029 (record 'Make signoff of commit cfe9fe9, stopped after the tree stage') took all of these but the event buffer's repeat entries (9d57bf9) from a clean clone and was stopped after its tree stage read -3.62 ns on paths of the new logic; commit d4bce2a takes them off those paths (on the synthesized netlists without wires, every one of them has more slack than at commit 9cca12c).
 
 ## Targets against measured results
 
@@ -36,9 +37,9 @@ A row's run names its record under runs/. Run 027 ran commit 9cca12c, the curren
 | hold met at slow and fast | fails in run 027 by 0.0213 ns at fast at two scan-data endpoints in func, shift and mbist (u_core.u_tracker.s7_start[5] to u_core.u_estimator.acq_a16[4]/SCD, whose capturing leaf arrives 0.397 ns after the launching one); met at slow and typical in every mode. Met in run 025 (+0.0018 ns at fast in shift mode, the ECO rounds restoring the extraction after each repair); run 024: -0.12256 ns at tag_data[21] to u_core.u_link.capture_data[21]/D, which those rounds took up | signoff slack, run 027; run 025; run 024 |
 | LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 027; run 017 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 027; run 017 |
-| every bench run passes on the RTL | 17 of 17 items | signoff bench, run 027; run 017 |
-| coverage of lines and branches >= 90% | 97.5% of lines, 95.4% of branches (3 of 3 items) | signoff coverage, run 027; run 017 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30 that can be caught, all; 1 more proved equivalent), 85.0% (17 of 20, control); the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, run 027; run 017 |
+| every bench run passes on the RTL | 17 of 17 items on the RTL of commit d082ec4, with the phases for the design-defect mends (17 of 17 in run 027 on commit 9cca12c's bench) | signoff bench, `make bench THREADS=2` on a clean clone of d082ec4; run 027 |
+| coverage of lines and branches >= 90% | 97.8% of lines, 95.7% of branches (3 of 3 items) on commit d082ec4; run 027: 97.5% and 95.4% | signoff coverage, `make bench` of d082ec4; run 027 |
+| mutants caught >= 85% (all), >= 70% (control) | 90.0% (27 of 30 that can be caught, all; 1 more proved equivalent), 85.0% (17 of 20, control) on commit d082ec4; run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, `make bench` of d082ec4; run 027 |
 | gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 027; run 017 |
 | at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 027; run 017 |
 | starting utilization 52% | 53.9% at the floorplan with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on the final database 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | run 017 floorplan; check-clocks and check-floorplan-final, run 027 |
@@ -63,7 +64,7 @@ A row's run names its record under runs/. Run 027 ran commit 9cca12c, the curren
 
 ## RTL freeze
 
-The RTL is frozen at commit 5873bd4. From there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since freeze, commits 54a21de and 6dc8c7c add clock gates to the tracker's stage registers and the estimator's register groups, with the own power check's partial-load miss on run 009 (and run 007) as their reason. The outline at freeze comes from the synthesized and scan-replaced netlist of that commit (floorplan stage, `OUTLINE` line of its log), at the starting utilization of 52% with the 300 x 300 um keep-out left out of the free area:
+The RTL is frozen at commit 5873bd4. From there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Since freeze, commits 54a21de and 6dc8c7c add clock gates to the tracker's stage registers and the estimator's register groups, with the own power check's partial-load miss on run 009 (and run 007) as their reason. Commits 9db3a6c to d4bce2a (listed under the release notes below) mend design defects, each with a bench phase that fails on the RTL before the mend as their reason, and take the new logic off the paths that run 029's tree stage reported. The outline at freeze comes from the synthesized and scan-replaced netlist of that commit (floorplan stage, `OUTLINE` line of its log), at the starting utilization of 52% with the 300 x 300 um keep-out left out of the free area:
 
 | item | width (um) | height (um) | area (mm2) |
 |---|---|---|---|
