@@ -620,9 +620,9 @@ module slot_tracker (
   logic [43:0] epoch_start;
   logic [43:0] word_step;
   logic [43:0] hold_step;
-  logic        hold_wrap;
-  logic [1:0]  hold_lead;           // top of present + cycle - epoch start
+  logic [43:0] hold_lead;           // present + cycle - epoch start
   logic        present_behind;
+  logic        present_valid;       // a photon or rollover since the start
 
   assign period5 = {3'b000, period} + {1'b0, period, 2'b00};
   // The estimate and the target are compared modulo 2^56, as the fold's
@@ -638,13 +638,14 @@ module slot_tracker (
   assign pace_carry = (ref_start & {21'd0, symbol_span}) | (ref_start & phase_wide) | ({21'd0, symbol_span} & phase_wide);
   assign pace_sum = pace_save + {pace_carry[54:0], 1'b0} + 56'h00_0000_4000_0000;
   assign epoch_start = {word_time, 4'h0};
-  // Both steps and their compares are formed before the late take_photon select.
+  // Both steps and the compare are formed before the late take_photon select.
+  // Earlier is the sign of the difference modulo 2^44, as in the rest of the
+  // pacer, and a photon's own estimate is never behind its epoch.
   assign word_step = epoch_start + {28'd0, cycle_lsb};
-  assign {hold_wrap, hold_step} = {1'b0, present} + {29'd0, cycle_lsb};
-  assign hold_lead = 2'(({2'b00, present} + {30'd0, cycle_lsb} - {2'b00, epoch_start}) >> 44);
+  assign hold_step = present + {28'd0, cycle_lsb};
+  assign hold_lead = present + {28'd0, cycle_lsb} - epoch_start;
   assign present_step = take_photon ? word_step : hold_step;
-  assign present_behind = take_photon ? (word_step < epoch_start)
-                                      : (hold_wrap ? (hold_lead[1] | ~hold_lead[0]) : hold_lead[1]);
+  assign present_behind = ~take_photon & hold_lead[43];
   assign pace_fire = started & ctl_pacer & pace_ahead & (pace_fresh == 2'd3) & advance & ~flush
                    & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait;
   // The estimate runs from the start with PACER clear too, so that it is
@@ -656,18 +657,30 @@ module slot_tracker (
       pace_ahead <= 1'b0;
       pace_fresh <= 2'd0;
       present <= 44'd0;
+      present_valid <= 1'b0;
     end else if (flush) begin
       pace_ahead <= 1'b0;
       pace_fresh <= 2'd0;
       present <= 44'd0;
+      present_valid <= 1'b0;
     end else begin
-      if (rollover & present_behind) begin
+      if (rollover & (present_behind | ~present_valid)) begin
         present <= epoch_start;
       end else begin
         present <= present_step;
       end
+
+      // estimate set since the start
+      if (is_restart) begin
+        present_valid <= 1'b0;
+      end else if (take_photon | rollover) begin
+        present_valid <= 1'b1;
+      end
+
       // The zero test compares the operands, so it runs beside the subtract.
-      pace_ahead <= ~pace_diff[55] & ({present, 12'h000} != pace_target);
+      // The pacer holds until a photon or rollover has set the estimate,
+      // because the value held before that is no time at all.
+      pace_ahead <= present_valid & ~pace_diff[55] & ({present, 12'h000} != pace_target);
       if (loop_change | pace_fire) begin
         pace_fresh <= 2'd0;
       end else if (pace_fresh != 2'd3) begin
