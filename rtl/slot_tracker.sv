@@ -190,6 +190,7 @@ module slot_tracker (
   logic [55:0] s1_start;
   logic [55:0] s1_restart_start;
   logic [31:0] s1_period;
+  logic [3:0]  s1_index;            // replay buffer entry of the word
 
   logic [1:0]  s2_kind;
   logic [66:0] s2_sum;
@@ -199,6 +200,7 @@ module slot_tracker (
   logic [23:0] s2_symbol;
   logic [55:0] s2_start;
   logic [31:0] s2_period;
+  logic [3:0]  s2_index;
 
   logic [1:0]  s3_kind;
   logic [34:0] s3_position;
@@ -207,6 +209,7 @@ module slot_tracker (
   logic [23:0] s3_symbol;
   logic [55:0] s3_start;
   logic [31:0] s3_period;
+  logic [3:0]  s3_index;
 
   logic [1:0]  s4_kind;
   logic [15:0] s4_symbols5;
@@ -221,6 +224,7 @@ module slot_tracker (
   logic [23:0] s4_symbol;
   logic [55:0] s4_start;
   logic [33:0] s4_period;           // Pq * 2^m
+  logic [3:0]  s4_index;
 
   logic [1:0]  s5_kind;
   logic [12:0] s5_symbols;
@@ -238,6 +242,7 @@ module slot_tracker (
   logic [24:0] s5_error_reciprocal_sum;
   logic [24:0] s5_error_reciprocal_carry;
   logic [23:0] s5_symbol;
+  logic [3:0]  s5_index;
 
   logic [1:0]  s6_kind;
   logic [23:0] s6_symbol;
@@ -250,6 +255,7 @@ module slot_tracker (
   logic [27:0] s6_start_carry;
   logic [47:0] s6_error_period;
   logic [49:0] s6_error_reciprocal;
+  logic [3:0]  s6_index;
 
   logic [1:0]  s7_kind;
   logic [23:0] s7_symbol;
@@ -262,6 +268,7 @@ module slot_tracker (
   logic [49:0] s7_racc_step;
   logic        s7_phase_on;
   logic        s7_rate_on;
+  logic [3:0]  s7_index;
 
   logic pipeline_busy;
 
@@ -269,20 +276,46 @@ module slot_tracker (
                        | (s4_kind != EMPTY) | (s5_kind != EMPTY) | (s6_kind != EMPTY)
                        | (s7_kind != EMPTY);
 
+  // REPLAY BUFFER
+  // Every photon word that enters the fold is kept here until seven more
+  // have entered. A set load squashes the photons behind the crossing photon,
+  // and the crossing photon itself, and folds them again from here under the
+  // new set.
+  logic [39:0] replay_time [8];
+  logic [39:0] replay_head;         // entry at replay_index, read a cycle ahead
+  logic [3:0]  entry_index;         // next entry written
+  logic [3:0]  replay_index;        // next entry replayed
+  logic [3:0]  replay_left;
+  logic [3:0]  replay_next;
+  logic        replay_active;
+  logic        replay_take;
+  logic        squash;
+  logic        grid_flight;         // grid move between entry and update
+  logic [39:0] fold_time;
+
+  assign replay_active = replay_left != 4'd0;
+
   // POP CONTROL
   logic pop;
   logic take_photon;
+  logic enter_photon;
   logic grid_insert;
   logic start_wait;
 
   // Before the start only configuration words wait for the first set. Photon
   // words are taken and dropped, so the link FIFO never fills during the divide.
   assign start_wait = ~started & pending & ctl_enable & (word_kind == 2'd3);
+  // No word is taken while a grid move is in the fold, so that the photons
+  // behind it fold on the moved grid.
   assign pop_ready = fold_ready & advance & ~flush & ~cfg_gap & ~drain & ~restart_wait
-                   & ~grid_pending & ~start_wait;
+                   & ~grid_pending & ~grid_flight & ~replay_active & ~start_wait;
   assign pop = word_valid & pop_ready;
   assign take_photon = pop & (word_kind == 2'd1) & started & ctl_enable;
-  assign grid_insert = grid_pending & advance & fold_ready & ~flush & ~drain & ~restart_wait;
+  assign replay_take = replay_active & advance & fold_ready & ~flush & ~drain & ~restart_wait;
+  assign enter_photon = take_photon | replay_take;
+  assign grid_insert = grid_pending & advance & fold_ready & ~flush & ~drain & ~restart_wait
+                     & ~grid_flight & ~replay_active;
+  assign fold_time = replay_active ? replay_head : word_time;
 
   // STAGE 1: OFFSET AND RANGE CHECK
   logic [32:0] offset;              // off >> 8, low bits
@@ -296,7 +329,7 @@ module slot_tracker (
   logic [55:0] restart_start;
   logic [1:0]  s1_kind_next;
 
-  assign offset = 33'(($signed({2'b00, word_time, 16'h0000}) - $signed({2'b00, ref_start})
+  assign offset = 33'(($signed({2'b00, fold_time, 16'h0000}) - $signed({2'b00, ref_start})
                      - $signed({{18{phase[39]}}, phase})) >>> 8);
 
   // The range check tests the top bits of t * 2^16 + ~B + ~C + 2 in carry-save
@@ -305,9 +338,9 @@ module slot_tracker (
   // the carries into bits 40 and 39 need an adder. The sum is kept at 56 bits,
   // because the offset is taken modulo 2^56 and bits above 55 change with
   // every wrap of the 40-bit time.
-  assign range_sum = {word_time, 16'h0000} ^ ~ref_start ^ ~{{16{phase[39]}}, phase};
-  assign range_carry = {({word_time[38:0], 16'h0000} & ~ref_start[54:0])
-                        | ({word_time[38:0], 16'h0000} & ~{{15{phase[39]}}, phase})
+  assign range_sum = {fold_time, 16'h0000} ^ ~ref_start ^ ~{{16{phase[39]}}, phase};
+  assign range_carry = {({fold_time[38:0], 16'h0000} & ~ref_start[54:0])
+                        | ({fold_time[38:0], 16'h0000} & ~{{15{phase[39]}}, phase})
                         | (~ref_start[54:0] & ~{{15{phase[39]}}, phase}), 1'b1};
   assign carry_40 = 1'(({1'b0, range_sum[39:0]} + {1'b0, range_carry[39:0]} + 41'd1) >> 40);
   assign carry_39 = 1'(({1'b0, range_sum[38:0]} + {1'b0, range_carry[38:0]} + 40'd1) >> 39);
@@ -316,13 +349,13 @@ module slot_tracker (
   assign high_ones = (&((range_sum[55:40] ^ range_carry[55:40]) ~^ ~(range_sum[54:39] & range_carry[54:39])))
                    & ((range_sum[39] ~^ range_carry[39]) == carry_39);
   assign in_range = high_zero | high_ones;
-  assign restart_start = {word_time, 16'h0000} - {29'd0, period[31:5]};
+  assign restart_start = {fold_time, 16'h0000} - {29'd0, period[31:5]};
 
   always_comb begin
     s1_kind_next = EMPTY;
     if (grid_insert) begin
       s1_kind_next = GRID;
-    end else if (take_photon) begin
+    end else if (enter_photon) begin
       s1_kind_next = in_range ? PHOTON : RESTART;
     end
   end
@@ -527,6 +560,9 @@ module slot_tracker (
   assign accept = is_photon & ~photon_late;
   assign ahead = (to_ref != 24'd0) & ~to_ref[23];
   assign crossing = accept & ~to_end[23];
+  // A crossing that loads the set closes the window and moves N and B, and
+  // leaves the fold, C and the counts to the photon's replay under the new set.
+  assign squash = crossing & set_ready & started;
 
   // A pending set loads at the first boundary once its reciprocal is ready,
   // so every later boundary and the photon's own window follow its length.
@@ -546,7 +582,9 @@ module slot_tracker (
   end
 
   assign loop_on = accept & ctl_track & s7_data;
-  assign phase_write = (loop_on & s7_phase_on) | is_grid;
+  // Pq and Racc need no squash term, because the set load that follows
+  // replaces them.
+  assign phase_write = (loop_on & s7_phase_on & ~squash) | is_grid;
   // While acquisition runs LOCKED is clear and a photon steps C alone, because
   // rate steps taken on a grid that is not known yet add up and slide it by slots.
   assign rate_write = loop_on & s7_rate_on & locked;
@@ -647,7 +685,7 @@ module slot_tracker (
   assign present_step = take_photon ? word_step : hold_step;
   assign present_behind = ~take_photon & hold_lead[43];
   assign pace_fire = started & ctl_pacer & pace_ahead & (pace_fresh == 2'd3) & advance & ~flush
-                   & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait;
+                   & ~pipeline_busy & ~take_photon & ~grid_insert & ~drain & ~restart_wait & ~replay_active;
   // The estimate runs from the start with PACER clear too, so that it is
   // right when PACER is set after the photons stop.
   assign pace_en = flush | started;
@@ -771,12 +809,13 @@ module slot_tracker (
   assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew | renew_apply;
 
   // CONTROL GATE ENABLE
-  assign ctrl_en = flush | apply | pending | drain | restart_wait | cfg_gap | grid_pending | acq_valid
+  assign ctrl_en = flush | apply | pending | drain | restart_wait | cfg_gap | grid_pending | grid_flight
+                 | replay_active | acq_valid
                  | div_busy | div_done | renew_req | renew_apply | pend_req | fold_close | pipeline_busy | late | photon
                  | (word_valid & fold_ready) | (started & ctl_pacer) | status_stale;
 
   // PIPELINE GATE ENABLE
-  assign pipe_en = flush | (advance & (take_photon | grid_insert | pipeline_busy | fold_valid));
+  assign pipe_en = flush | (advance & (enter_photon | grid_insert | pipeline_busy | fold_valid));
 
   // CONTROL REGISTERS
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
@@ -800,6 +839,8 @@ module slot_tracker (
       racc_kept <= 1'b0;
       late <= 1'b0;
       photon <= 1'b0;
+      grid_flight <= 1'b0;
+      replay_left <= 4'd0;
     end else if (flush) begin
       started <= 1'b0;
       locked <= 1'b0;
@@ -820,10 +861,26 @@ module slot_tracker (
       racc_kept <= 1'b0;
       late <= 1'b0;
       photon <= 1'b0;
+      grid_flight <= 1'b0;
+      replay_left <= 4'd0;
     end else begin
       cfg_gap <= pop & (word_kind == 2'd3);
       late <= is_photon & photon_late;
-      photon <= accept;
+      photon <= accept & ~squash;
+
+      // replay
+      if (squash) begin
+        replay_left <= entry_index + {3'd0, take_photon} - s7_index;
+      end else if (replay_take) begin
+        replay_left <= replay_left - 4'd1;
+      end
+      if (squash) begin
+        grid_flight <= 1'b0;
+      end else if (grid_insert) begin
+        grid_flight <= 1'b1;
+      end else if (is_grid) begin
+        grid_flight <= 1'b0;
+      end
 
       // pending set
       if (apply) begin
@@ -841,7 +898,9 @@ module slot_tracker (
       end
 
       // range restart
-      if (take_photon & ~in_range) begin
+      if (squash) begin
+        restart_wait <= 1'b0;
+      end else if (enter_photon & ~in_range) begin
         restart_wait <= 1'b1;
       end else if (is_restart) begin
         restart_wait <= 1'b0;
@@ -879,6 +938,8 @@ module slot_tracker (
       if (restart_search | start_set | (load_set & (set_change | ~ctl_acquire))) begin
         grid_pending <= 1'b0;
       end else if (acq_valid & acq_found & grid_armed & grid_wait) begin
+        grid_pending <= 1'b1;
+      end else if (squash & (grid_flight | grid_insert)) begin
         grid_pending <= 1'b1;
       end else if (grid_insert) begin
         grid_pending <= 1'b0;
@@ -983,7 +1044,7 @@ module slot_tracker (
       renew_apply <= racc_renew & ~load_set & ~start_set;
       status_stale <= start_set | load_set | rate_take | renew_apply;
       track_r <= reciprocal;
-      if (take_photon & ~in_range) begin
+      if (is_restart) begin
         range <= 1'b1;
       end
 
@@ -1051,7 +1112,7 @@ module slot_tracker (
         window_late <= late_close;
         window_acq <= searching_next;
         window_expand <= locked & ~restart_search;
-        window_photons <= crossing;
+        window_photons <= crossing & ~squash;
       end else if (accept) begin
         window_photons <= 1'b1;
       end
@@ -1108,7 +1169,7 @@ module slot_tracker (
   logic s7_en;
   logic fold_en;
 
-  assign s1_en = take_photon | grid_insert;
+  assign s1_en = enter_photon | grid_insert;
   assign s2_en = advance & (s1_kind != EMPTY);
   assign s3_en = advance & (s2_kind != EMPTY);
   assign s4_en = advance & (s3_kind != EMPTY);
@@ -1195,6 +1256,15 @@ module slot_tracker (
       s6_kind <= EMPTY;
       s7_kind <= EMPTY;
       fold_valid <= 1'b0;
+    end else if (squash) begin
+      s1_kind <= EMPTY;
+      s2_kind <= EMPTY;
+      s3_kind <= EMPTY;
+      s4_kind <= EMPTY;
+      s5_kind <= EMPTY;
+      s6_kind <= EMPTY;
+      s7_kind <= EMPTY;
+      fold_valid <= 1'b0;
     end else begin
       s1_kind <= s1_kind_next;
       s2_kind <= s1_kind;
@@ -1207,6 +1277,44 @@ module slot_tracker (
     end
   end
 
+  // replay buffer entries
+  logic replay_clk;
+
+  clock_gate u_replay_gate (
+    .clk     (clk),
+    .en      (take_photon),
+    .test_en (scan_en),
+    .gclk    (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_time[entry_index[2:0]] <= word_time;
+  end
+
+  // The head is read from the registered index, so the buffer's read mux
+  // stays off the offset path.
+  assign replay_next = replay_index + {3'd0, replay_take};
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= 4'd0;
+      replay_index <= 4'd0;
+    end else begin
+      if (take_photon) begin
+        entry_index <= entry_index + 4'd1;
+      end
+      if (squash) begin
+        replay_index <= s7_index;
+      end else begin
+        replay_index <= replay_next;
+      end
+    end
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    replay_head <= replay_time[replay_next[2:0]];
+  end
+
   // stage 1
   always_ff @(posedge s1_clk) begin
     s1_offset <= offset;
@@ -1216,6 +1324,7 @@ module slot_tracker (
     s1_start <= ref_start;
     s1_restart_start <= restart_start;
     s1_period <= period;
+    s1_index <= replay_take ? replay_index : entry_index;
   end
 
   // stage 2
@@ -1227,6 +1336,7 @@ module slot_tracker (
     s2_symbol <= s1_symbol;
     s2_start <= (s1_kind == RESTART) ? s1_restart_start : s1_start;
     s2_period <= s1_period;
+    s2_index <= s1_index;
   end
 
   // stage 3
@@ -1237,6 +1347,7 @@ module slot_tracker (
     s3_symbol <= s2_symbol;
     s3_start <= s2_start;
     s3_period <= s2_period;
+    s3_index <= s2_index;
   end
 
   // stage 4
@@ -1253,6 +1364,7 @@ module slot_tracker (
     s4_symbol <= s3_symbol;
     s4_start <= s3_start;
     s4_period <= {2'b00, s3_period} << set_m_run;
+    s4_index <= s3_index;
   end
 
   // stage 5
@@ -1274,6 +1386,7 @@ module slot_tracker (
     s5_error_reciprocal_sum <= s4_error_reciprocal_sum[49:25];
     s5_error_reciprocal_carry <= s4_error_reciprocal_carry[49:25];
     s5_symbol <= s4_symbol;
+    s5_index <= s4_index;
   end
 
   // stage 6
@@ -1290,6 +1403,7 @@ module slot_tracker (
                         s5_error_period_low};
     s6_error_reciprocal <= {s5_error_reciprocal_sum + s5_error_reciprocal_carry + {24'd0, s5_error_reciprocal_cin},
                             s5_error_reciprocal_low};
+    s6_index <= s5_index;
   end
 
   // stage 7
@@ -1304,6 +1418,7 @@ module slot_tracker (
     s7_racc_step <= racc_shifted;
     s7_phase_on <= (s6_kind == GRID) | (gain_kp != 4'd0);
     s7_rate_on <= (s6_kind == PHOTON) & (gain_ki != 4'd0);
+    s7_index <= s6_index;
   end
 
   // folder input
