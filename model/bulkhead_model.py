@@ -18,9 +18,11 @@ PAD_EVENT = 0xFFFF
 
 # TIMING IN CORE CYCLES
 UPDATE_DELAY = 7          # fold entry to loop update
+REPLAY_DELAY = 3          # crossing photon's update to its fold under a loaded set
 DIVIDE_LATENCY = 50       # window close to the reciprocal write
 ACQUISITION_LATENCY = 333  # window close to the grid move: 3 + 330
 PACER_MARGIN = 16384 << 16
+ESTIMATE_BITS = 44        # the pacer's estimate, 40.4 LSB
 
 LOG2 = (0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244)
 
@@ -359,6 +361,8 @@ class Tracker:
         self.cycle_mode = None
         self.current_cycle = 0
         self.last_entry = None
+        self.last_given = None
+        self.replay_end = None
         self.word_cycle = None      # cycle of the newest configuration word
         self.gain_history = [(None, self.control.kp, self.control.ki)]   # (first cycle held, KP, KI)
         self.newest_tag = None
@@ -437,9 +441,10 @@ class Tracker:
         heapq.heapify(self.scheduled)
         self.divide_pending = False
 
-        # A set that ends or restarts the search cancels a grid move still due.
+        # A set that ends or restarts the search cancels a grid move still due,
+        # and one that entered the fold after the crossing photon.
         if changed or not self.control.acquire:
-            self.scheduled = [item for item in self.scheduled if item[2] != "grid"]
+            self.scheduled = [item for item in self.scheduled if item[2] not in ("grid", "move")]
             heapq.heapify(self.scheduled)
         if not self.control.acquire:
             self.locked = True
@@ -470,9 +475,9 @@ class Tracker:
         while self.scheduled and self.scheduled[0][0] == cycle:
             _, _, kind, payload = heapq.heappop(self.scheduled)
             if kind == "grid":
-                self._schedule(cycle, UPDATE_DELAY, "move", (payload * self.pq) >> 8)
+                self._schedule(cycle, UPDATE_DELAY, "move", (payload, (payload * self.pq) >> 8))
             elif kind == "move":
-                grid_step += payload
+                grid_step += payload[1]
                 moved = True
             else:
                 divide = payload
@@ -480,6 +485,8 @@ class Tracker:
         rate_step = None
         restart = False
         folded = False
+        c_entry = self.c
+        loading = self.pending_set is not None
         if photon is not None:
             rate_step, restart, folded = self._photon_update(photon)
         elif pacer_due:
@@ -501,8 +508,44 @@ class Tracker:
         if restart:
             self._close_window(cycle, restart=True)
         self._close_reached(cycle, photon if folded else None)
-        if folded:
+        if folded and loading and self.pending_set is None:
+            self._replay(cycle, photon, c_entry)
+        elif folded:
             self._record(photon)
+
+    def _replay(self, cycle, photon, c_entry):
+        """A photon whose crossing loaded the set keeps its close and its move
+        of N and B, and folds again under the new set with every photon that
+        entered after it. The grid move that entered behind them enters again
+        after them."""
+        self.c = c_entry
+        self.photon_count -= 1
+        photon.status = None
+        photon.gains = None
+        replayed = [photon] + [item[1] for item in self.pending_updates]
+        self.pending_updates = []
+        entry = cycle + REPLAY_DELAY
+        for record in replayed:
+            record.cycle = entry
+            record.fold = self._fold_now(record.tag)
+            self.pending_updates.append((entry + UPDATE_DELAY, record))
+            entry += 1
+        moves = [item for item in self.scheduled if item[2] == "move"]
+        if moves:
+            self.scheduled = [item for item in self.scheduled if item[2] != "move"]
+            for move in moves:
+                self._schedule(entry, UPDATE_DELAY, "move", (move[3][0], (move[3][0] * self.pq) >> 8))
+                entry += 1
+            heapq.heapify(self.scheduled)
+        grids = [item for item in self.scheduled if item[2] == "grid" and item[0] < entry]
+        if grids:
+            self.scheduled = [item for item in self.scheduled if item not in grids]
+            for grid in grids:
+                self._schedule(entry, 0, "grid", grid[3])
+                entry += 1
+            heapq.heapify(self.scheduled)
+        self.replay_end = entry - 1
+        self.last_entry = max(self.last_entry, self.replay_end)
 
     def _photon_update(self, photon):
         result = photon.fold
@@ -512,6 +555,8 @@ class Tracker:
             self.b = ((photon.tag << 16) - (result.pq >> 5)) & ((1 << B_BITS) - 1)
             self.c = 0
             self.n_ref = self.open_window.end
+            self.newest_tag = None
+            self.newest_cycle = None
             return None, True, False
 
         if 0 < (self.open_window.start - result.symbol) % SYMBOL_MODULUS <= (1 << 23):
@@ -570,6 +615,8 @@ class Tracker:
         threshold = self.b + self.c + ((s_total * self.pq) >> 4) + PACER_MARGIN
         base = wrap_signed(((self.newest_tag * 16) << 12) - threshold, B_BITS)
         step = self.control.cycle_lsb << 12
+        if base <= 0 and step == 0:
+            return None
         first = self.newest_cycle if base > 0 else self.newest_cycle + (-base) // step + 1
         return max(first, self.last_entry + UPDATE_DELAY + 1, self.current_cycle)
 
@@ -601,7 +648,8 @@ class Tracker:
         """Feed one photon tag (40 bits) that enters the fold in the given cycle.
 
         A photon given the entry cycle of a grid move enters one cycle later,
-        and the record holds the cycle in which it entered."""
+        one given a cycle taken by a set load's replay enters after it, and
+        the record holds the cycle in which it entered."""
         tag &= (1 << TAG_BITS) - 1
         if self.cycle_mode is None:
             self.cycle_mode = cycle is not None
@@ -625,11 +673,17 @@ class Tracker:
                 self._record(record)
             return record
 
-        if self.last_entry is not None and cycle <= self.last_entry:
+        if self.last_given is not None and cycle <= self.last_given:
             raise ValueError("at most one photon per cycle, in cycle order")
         if self.word_cycle is not None and cycle <= self.word_cycle + 1:
             raise ValueError("no photon enters in the cycle of a configuration word or the one after it")
+        self.last_given = cycle
         self._run_until(cycle)
+
+        # Photons wait in the link FIFO while a set load replays the fold.
+        if self.last_entry is not None and cycle <= self.last_entry:
+            cycle = self.last_entry + 1
+            self._run_until(cycle)
 
         # The grid move takes the fold entry of its cycle, and the photon
         # waits in the link FIFO for the next one.
@@ -658,12 +712,16 @@ class Tracker:
         """A rollover word reaching the tracker in the given cycle."""
         self._run_until(cycle)
         start = (epoch & 0xFFFF) << 24
-        if self.newest_cycle is None:
-            return
-        estimate16 = self.newest_tag * 16 + self.control.cycle_lsb * (cycle - self.newest_cycle)
-        if estimate16 < start * 16:
-            self.newest_tag = start
-            self.newest_cycle = cycle
+
+        # Earlier is decided modulo 2^44, so a rollover at the wrap of the
+        # 40-bit time moves an estimate in the old epoch. With no estimate set
+        # since the start, the rollover sets it.
+        if self.newest_cycle is not None:
+            estimate16 = self.newest_tag * 16 + self.control.cycle_lsb * (cycle - self.newest_cycle)
+            if wrap_signed(estimate16 - start * 16, ESTIMATE_BITS) >= 0:
+                return
+        self.newest_tag = start
+        self.newest_cycle = cycle
 
     def write(self, cycle=None, **fields):
         """Live control write by a configuration word that leaves the link FIFO

@@ -775,7 +775,10 @@ def test_set_load_with_acquire_clear_ends_search():
     tracker.run_until(418)
     assert tracker.windows[0].closed and tracker.windows[0].acquisition_result is not None
     assert tracker.locked and not tracker.windows[1].acquisition and tracker.windows[1].expand
-    assert closing.gains == (6, 0)
+
+    # The closing photon folds again under the loaded set, after the search ended.
+    tracker.run_until(440)
+    assert closing.cycle == 417 + bm.REPLAY_DELAY and closing.gains == (6, 12)
 
     # the search's grid move is cancelled, and the next photon steps the rate
     c_loaded = tracker.c
@@ -1168,3 +1171,52 @@ def test_rollover_moves_pacer_estimate():
     assert (tracker.newest_tag, tracker.newest_cycle) == (2 ** 24, 2)
     tracker.rollover(1, cycle=100)
     assert tracker.newest_cycle == 2
+
+
+def test_set_load_folds_crossing_and_later_photons_under_new_set():
+    old_period = 0x1F4E99EC / 2 ** 20
+    new_period = 0x146EA400 / 2 ** 20
+    tracker = bm.Tracker(bm.Settings(m=32, window_log2=7, period=old_period), bm.Control(fixed=True))
+    for index, symbol in enumerate((10, 20, 30)):
+        tracker.photon(int((symbol * 40 + 3.5) * old_period), cycle=10 * index)
+    tracker.apply(bm.Settings(m=64, window_log2=7, period=new_period))
+    start = int(128 * 40 * old_period) + 1
+    crossing = tracker.photon(start + int(1.5 * new_period), cycle=200)
+    later = [tracker.photon(start + int((slot + 0.5) * new_period), cycle=200 + slot // 2)
+             for slot in range(2, 78, 2)]
+    tracker.drain()
+    window = tracker.windows[1]
+    assert window.m == 64 and tracker.pq == bm.period_to_pq(new_period)
+    assert crossing.cycle == 207 + bm.REPLAY_DELAY and crossing.status == "folded"
+    assert (crossing.fold.symbol, crossing.fold.slot) == (128, 1)
+    assert [(p.fold.symbol, p.fold.slot) for p in later] == [(128, slot) for slot in range(2, 78, 2)]
+    assert all(p.status == "folded" and p.window == 1 for p in later)
+    assert window.photons == 1 + len(later) and tracker.late_count == 0
+    assert later[-1].cycle > later[6].cycle >= crossing.cycle + 7
+
+
+def test_rollover_at_time_wrap_moves_estimate():
+    control = bm.Control(pacer=True, cycle_lsb=0)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST,
+                                     origin=2 ** 40 - 2 ** 20), control)
+    tracker.photon(2 ** 40 - 2 ** 20 + 1000, cycle=0)
+    tracker.rollover(0, cycle=20)
+    assert (tracker.newest_tag, tracker.newest_cycle) == (0, 20)
+    tracker.run_until(2000)
+    assert tracker.n_ref == 237
+
+
+def test_estimate_waits_for_photon_or_rollover():
+    control = bm.Control(pacer=True, cycle_lsb=17361)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=2 ** 39 + 5000), control)
+    tracker.run_until(1000)
+    assert tracker.n_ref == 0 and tracker.newest_cycle is None
+    tracker.rollover(0x8001, cycle=1000)
+    assert (tracker.newest_tag, tracker.newest_cycle) == (0x8001 << 24, 1000)
+
+    # a range restart clears the estimate until the next photon
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST), control)
+    tracker.photon(1000, cycle=0)
+    record = tracker.photon(1000 + 2 ** 24, cycle=5)
+    tracker.run_until(13)
+    assert record.status == "range" and tracker.newest_cycle is None
