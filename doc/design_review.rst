@@ -42,7 +42,7 @@ DR-1 to DR-10 are serious and DR-11 to DR-15 are minor.
    * - DR-5
      - M changed from 64 to 16 at symbol 100 of a window left words 80 to 319 uncleared, put data slots into the words of the old guard slots and moved the reference by 80-slot symbols. At M = 64 a window shortened from 512 to 128 symbols at symbol 200 waited for its counter to wrap and closed at symbol 640 (89 us), longer than the ring holds at full load.
      - serious
-     - P, M and the window length load as one set from shadow registers after APPLY, at a window boundary, once the fold and histogram pipelines are empty. A change of M or P restarts acquisition. Every pass clears words 0 to 319 whatever M is, and a window closes on a greater-or-equal compare.
+     - P, M and the window length load as one set from shadow registers after APPLY, at a window boundary, once the histogram pipeline is empty. The crossing photon and the words behind it then fold again under the new set from a replay buffer. A change of M or P restarts acquisition. Every pass clears words 0 to 319 whatever M is, and a window closes on a greater-or-equal compare.
      - test=config
    * - DR-6
      - On a tester the tag link is idle, and with BIST_CLK behind the unit clock gates the macros saw no clock edge during MBIST. BIST_EN held in the TAP stayed set after rst_n alone, which made every functional access a no-operation. trst_n during a March changed BIST_EN while BIST_MEN was high.
@@ -112,7 +112,7 @@ A second reading of the fixed plan worked six more cases through it. Each is set
    * - DR-16
      - At M = 16 and the full slot rate a symbol lasts 34.7 ns and a 256-symbol window 8.9 us. During a 40 us photon gap the reference does not move, so no window closes for 4.5 window times, the LLR stream stops, and the next photon carries the reference across four window ends at once.
      - serious
-     - With PACER set the tracker advances the reference by one symbol without a photon once its estimate of the present time passes the next symbol's start by 16,384 LSB (131 ns). Windows close during the gap and are expanded with the latest table (the interface note, section Windows). The pacer can advance one symbol per cycle, and the fastest symbol lasts four cycles.
+     - With PACER set the tracker advances the reference by one symbol without a photon once its estimate of the present time passes the next symbol's start by 16,384 LSB (131 ns). Windows close during the gap and are expanded with the latest table (the interface note, section Windows). The pacer can advance one symbol per cycle, and the fastest symbol lasts four cycles. It waits for an estimate set by a photon or a rollover word since the start.
      - test=gap
    * - DR-17
      - After APPLY changes M from 64 to 16 at a window boundary, the window before it may still be in the estimator's pass or waiting in the ring. Read with the new M, it would be estimated with 20-slot symbols and expanded as 2 link words per symbol instead of 8.

@@ -84,7 +84,7 @@ A GAIN word that leaves the link FIFO in cycle w is held in the register from cy
 - the photons that entered the fold in cycles w - 5 to w - 1, ahead of the word on the link, update with the new gains, and the photon of cycle w - 6 is the last one with the old gains
 - the tracker takes no word from the link FIFO in cycle w + 1, so the first photon behind the word enters the fold in cycle w + 2 at the earliest
 
-The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close (1 core cycle for each window closed), a set load (up to 15 cycles), a range restart (8 cycles) or a grid move (1 cycle). None of these waits for the flux estimator or the reciprocal divider.
+The free cycle follows every configuration word. Apart from it, the tracker takes a word from the link FIFO in every cycle in which the FIFO holds one, except around a window close (1 core cycle for each window closed), a set load (up to 15 cycles), a range restart (8 cycles) or a grid move (8 cycles). None of these waits for the flux estimator or the reciprocal divider.
 
 Before the tracker has started, APPLY with ENABLE set loads the pending set as soon as its reciprocal is computed (at most 64 core cycles) and starts symbol 0 at ORIGIN. ENABLE set while a set is pending before the start starts the tracker, as APPLY with ENABLE set does. Photon words that reach the tracker before it has started are taken from the link FIFO and discarded without being counted, so ORIGIN should lie at least 1 us after the APPLY word. Afterwards a pending set is loaded at the first window boundary that a photon crosses once its reciprocal is ready, at most 100 core cycles after the tracker takes the APPLY word (see Windows). A refused set is not loaded, sets REFUSED in STATUS, and leaves the running set as it is. A second APPLY before the load replaces the pending set, which then loads once its own reciprocal is ready, and a refused APPLY leaves a pending set as it is. Writes to the shadow registers after an APPLY do not change the pending set.
 
@@ -164,7 +164,7 @@ Windows
 
 Symbols are numbered from 0 at ORIGIN. A window is W consecutive symbols (W from FORMAT). The first window starts at symbol 0, and each later window starts where the previous one ended. A window closes when the tracker's reference symbol reaches or passes its end (greater-or-equal compare). A window that received photons then swaps the histogram copies, and its closed copy is read and cleared by the flux estimator, starting three cycles after the swap. A window that received no photons does not swap the copies. Each closed window is queued with its own M, length, event end pointer and LLR table, and the LLR expander uses these stored values, so a new set never changes a window that is already closed.
 
-A pending set is loaded at the first window boundary that a photon crosses once its reciprocal is ready (see Configuration registers), and the window that starts there is under the new set. A boundary crossed before that starts a window under the running set. When one photon passes several boundaries, every boundary after the first, the skipped empty windows included, follows the new set's length and M. The tracker then takes no photons from the link FIFO until its pipeline and the histogram pipeline are empty, and starts the next window under the new set. With ACQUIRE set, a change of M or of P restarts acquisition.
+A pending set is loaded at the first window boundary that a photon crosses once its reciprocal is ready (see Configuration registers), and the window that starts there is under the new set. A boundary crossed before that starts a window under the running set. When one photon passes several boundaries, every boundary after the first, the skipped empty windows included, follows the new set's length and M. The tracker then takes no words from the link FIFO until the histogram pipeline is empty, loads the set, and folds the crossing photon and every photon taken after it under the new set (new period, reciprocal, rate accumulator, M and window length), so none of them is folded on the old grid or dropped. With ACQUIRE set, a change of M or of P restarts acquisition.
 
 With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window is frozen in the same way when the photon that closes the window before it lies W/8 or more symbols into it and that close swaps the copies. With ACQUIRE's search running, such a window is not the acquisition window, and the search moves to the next window that takes a pass. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
@@ -172,7 +172,9 @@ With ACQUIRE set, the first window of a set is an acquisition window. Its pass f
 
 With TRACK set, a photon steps only the phase correction while acquisition searches, that is until the grid moves, and the tracked period (TRACK_P) and the reciprocal (TRACK_R) keep their values. This holds from the start, after a range restart and after a set change that restarts acquisition. The full loop runs from the grid move on.
 
-With PACER set, the tracker keeps an estimate of the present time, which is the newest photon's tag plus CYCLE for every core cycle since. When that estimate passes the start of the symbol after the reference symbol by more than 16,384 LSB and no photon is in the fold pipeline, the reference advances by one symbol without a photon. Windows therefore close during photon gaps, and their symbols are expanded with the latest table. A rollover word moves the estimate to the start of the new epoch if the estimate is earlier.
+With PACER set, the tracker keeps an estimate of the present time, which is the newest photon's tag plus CYCLE for every core cycle since. When that estimate passes the start of the symbol after the reference symbol by more than 16,384 LSB and no photon is in the fold pipeline, the reference advances by one symbol without a photon. Windows therefore close during photon gaps, and their symbols are expanded with the latest table. A rollover word moves the estimate to the start of the new epoch if the estimate is earlier, modulo 2\ :sup:`40` LSB, so at the wrap of the 40-bit time a rollover to epoch 0 moves an estimate in epoch 0xFFFF.
+
+The estimate exists only after a photon or a rollover word has been taken since the start (the start with ENABLE, and every range restart), and the reference does not advance until then, whatever the TDC's time. A rollover word taken before any photon sets the estimate to its epoch's start.
 
 A photon whose offset from the reference is outside -2\ :sup:`23` to 2\ :sup:`24` - 1 LSB is dropped and sets RANGE. The tracker then closes the current window, starts the next window with the photon's tag minus half a slot as the start of its first symbol, clears the phase correction and, with ACQUIRE set, restarts acquisition. With PACER set this happens only after a gap of more than 2\ :sup:`23` LSB that no rollover word covers.
 

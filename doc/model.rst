@@ -26,11 +26,13 @@ The model follows the rules of the specification, section Arithmetic, for the of
 - At a window close the tracker latches Pq and Racc after that cycle's update.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
 - An acquisition window without photons, or whose search fails the margin test, is followed by another acquisition window. The RTL learns of the failure when the pass ends and makes the window then open an acquisition window, which is the same window whenever that window takes a pass.
+- A set that a photon's crossing loads takes effect in that photon's update. The photon keeps its close and its move of N and B, drops its C step, and enters the fold again 3 cycles later under the new set, followed in consecutive cycles by every photon that entered after it and then by a grid move that entered behind them. A photon given a cycle taken by this replay enters after it, as it would wait in the link FIFO.
+- The pacer's estimate exists once a photon or rollover word has been given since the start or the last range restart. A rollover moves it to the epoch start when there is none or when the estimate lies behind, modulo 2^44 in units of 1/16 LSB.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 - (B + C + ((S * Pq) >> 4) + 2^30)``, taken modulo 2^56 as a signed number, is above 0, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.
 
-The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move. It refuses a period outside 0x0D90_4000 to 2^32 - 1 only in the first set of a ``Tracker``. A set given to ``apply`` is loaded without that check, so a refused APPLY is not modelled. ``apply`` takes no cycle, and the set loads at the next window close. The RTL loads it only once its reciprocal is ready, up to 100 cycles after the APPLY word (Bulkhead-PPM interface, section Configuration registers), so an APPLY closer than that to a boundary loads one window later in the RTL than in the model.
+The model does not cover the link receiver, the event ring's admission and drop counters, the window queue limit, MBIST, or the cycle timing of the estimator beyond the grid move. It refuses a period outside 0x0D90_4000 to 2^32 - 1 only in the first set of a ``Tracker``. A set given to ``apply`` is loaded without that check, so a refused APPLY is not modelled. ``apply`` takes no cycle, and the set loads at the next window close. The replay starts 3 cycles after the update as in the RTL with the folder idle, and later while the histogram pipeline is busy. The RTL loads it only once its reciprocal is ready, up to 100 cycles after the APPLY word (Bulkhead-PPM interface, section Configuration registers), so an APPLY closer than that to a boundary loads one window later in the RTL than in the model.
 
 Running it
 ----------

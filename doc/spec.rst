@@ -85,7 +85,11 @@ The acquisition search runs from the start, from a range restart or from a set l
 
 A photon whose fold starts in cycle c sees the updates of every photon whose update was in cycle c - 1 or earlier. The update of a photon that entered in cycle c is in cycle c + 7, so it reaches every photon entering at c + 8 or later, exactly at the 8-cycle requirement. Its steps leave out the updates of cycles c to c + 6, which belong to the photons that entered in cycles c - 7 to c - 1. At full load (0.83 photons per cycle, 0.8 of them in data slots) about five of those updates step Pq and Racc. The error products are formed from cycle c + 3 on, and the gain shifts take the cycle before the update, which leaves the update cycle with only the select and the add of each sum.
 
-The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The acquisition's grid move (below) passes the fold pipeline as an entry of its own, in a cycle in which no photon enters, and adds its step to C under the same saturation 7 cycles later. Its step is formed from the Pq of its entry cycle, as a photon's is. A range error restarts the grid in the photon's update cycle with ``B = t * 2^16 - (Pq0 >> 5)`` (half a slot before the photon) and ``C = 0``. The tracker takes no photon from the link between a range error's entry and its restart, so the photons behind it fold on the restarted grid. A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN.
+The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B + ((S * Pq) >> 4)``, taken in a cycle in which no photon is in the fold pipeline. The pacer's estimate is 44 bits (40.4 LSB) and is compared with the next symbol's start modulo 2\ :sup:`56` in the units of B. It exists only once a photon or a rollover word has been taken since the tracker started, and a range restart counts as a start. Until then the pacer takes no advance. A rollover word moves the estimate to its epoch's start when there is no estimate yet, or when the estimate plus CYCLE minus the epoch start, taken modulo 2\ :sup:`44`, is negative.
+
+The acquisition's grid move (below) passes the fold pipeline as an entry of its own, in a cycle in which no photon enters, and adds its step to C under the same saturation 7 cycles later. Its step is formed from the Pq of its entry cycle, as a photon's is. The tracker takes no word from the link between the move's entry and its update, so the photons behind it fold on the moved grid. A range error restarts the grid in the photon's update cycle with ``B = t * 2^16 - (Pq0 >> 5)`` (half a slot before the photon) and ``C = 0``. The tracker takes no photon from the link between a range error's entry and its restart, so the photons behind it fold on the restarted grid.
+
+A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN. It loads in the update of the photon that crosses the boundary. That update closes the window and moves N and B as above, but takes no C step and adds no count. The tracker then empties its pipeline, takes no word from the link, and loads the set once the histogram pipeline is empty. The crossing photon and every word taken after it, at most eight, are kept in a replay buffer and enter the fold again under the new set before the next word is taken from the link. Each is then folded and updated as a photon entering in its replay cycle, so the crossing photon and every later photon fold with the new Pq, R and M.
 
 Histogram
 ~~~~~~~~~
@@ -135,7 +139,7 @@ A pass reads and clears 320 words and takes 330 cycles, and the table takes a fu
 
 Closes that take no pass wait in the estimator's output queue behind a running pass, because tables leave in close order. A photon can close up to 16 windows at once (a gap of more than 2^23 LSB is a range error, and the shortest window spans about 555,000 LSB), and the late close above adds one frozen window. The queue therefore holds four entries, each with a repeat count of up to 31 windows, and consecutive closes that take the same table share an entry. A window that is not FIXED takes the latest table at its turn, so all such closes are alike, and a FIXED window takes the TABLE value of its close. A close waits for the queue only when its four entries are taken, which needs FIXED or TABLE to change three times within one pass.
 
-A pending set with a new P needs its reciprocal, a divide of 48 cycles that may wait behind a running renewal divide of the same length. The set is loaded at the first window boundary that a photon crosses once the reciprocal is ready, at most 100 cycles after the tracker takes the APPLY word, so the set load never waits for the divider.
+A pending set with a new P needs its reciprocal, a divide of 48 cycles that may wait behind a running renewal divide of the same length. The set is loaded at the first window boundary that a photon crosses once the reciprocal is ready, at most 100 cycles after the tracker takes the APPLY word, so the set load never waits for the divider. The load stops the link while the crossing photon and the words behind it fold again (Loop update). With the folder idle and eight words behind the crossing photon, the tracker takes no word for 10 cycles, which the 16-entry link FIFO holds at one photon per tag word.
 
 With the link free, the first LLR word of a window leaves 383 to 392 core cycles after the cycle of its close when the window takes a pass (the upper figure with a dozen events in its first symbol), and 10 to 14 cycles after it when the window takes none.
 
