@@ -290,6 +290,8 @@ module slot_tracker (
   logic        replay_active;
   logic        replay_take;
   logic        squash;
+  logic        load_stop;           // a close that starts a set load
+  logic [3:0]  replay_first;
   logic        grid_flight;         // grid move between entry and update
   logic [39:0] fold_time;
 
@@ -562,7 +564,10 @@ module slot_tracker (
   assign crossing = accept & ~to_end[23];
   // A crossing that loads the set closes the window and moves N and B, and
   // leaves the fold, C and the counts to the photon's replay under the new set.
+  // Any close that starts a load replays the word that enters with it.
   assign squash = crossing & set_ready & started;
+  assign load_stop = advance & close_now & set_ready & started;
+  assign replay_first = squash ? s7_index : entry_index;
 
   // A pending set loads at the first boundary once its reciprocal is ready,
   // so every later boundary and the photon's own window follow its length.
@@ -747,7 +752,10 @@ module slot_tracker (
   logic period_same;
   logic close_idle;
 
-  assign all_empty = ~pipeline_busy & ~fold_valid & ~fold_close & ~restart_wait & pipe_empty;
+  // A word in stage 1 during a drain is dropped by the load's own clock edge.
+  assign all_empty = ~((s1_kind != EMPTY) & ~drain) & (s2_kind == EMPTY) & (s3_kind == EMPTY)
+                   & (s4_kind == EMPTY) & (s5_kind == EMPTY) & (s6_kind == EMPTY) & (s7_kind == EMPTY)
+                   & ~fold_valid & ~fold_close & ~restart_wait & pipe_empty;
   assign load_set = started & drain & all_empty & pend_done & advance & ~flush;
   assign start_set = ~started & pending & ctl_enable & all_empty & pend_done & advance & ~flush;
   assign period_same = set_period == set_period_run;
@@ -869,12 +877,12 @@ module slot_tracker (
       photon <= accept & ~squash;
 
       // replay
-      if (squash) begin
-        replay_left <= entry_index + {3'd0, take_photon} - s7_index;
+      if (load_stop) begin
+        replay_left <= entry_index + {3'd0, take_photon} - replay_first;
       end else if (replay_take) begin
         replay_left <= replay_left - 4'd1;
       end
-      if (squash) begin
+      if (load_stop) begin
         grid_flight <= 1'b0;
       end else if (grid_insert) begin
         grid_flight <= 1'b1;
@@ -898,11 +906,10 @@ module slot_tracker (
       end
 
       // range restart
-      if (squash) begin
-        restart_wait <= 1'b0;
-      end else if (enter_photon & ~in_range) begin
+      // A range error in the fold during a drain was squashed and folds again.
+      if (enter_photon & ~in_range) begin
         restart_wait <= 1'b1;
-      end else if (is_restart) begin
+      end else if (is_restart | drain) begin
         restart_wait <= 1'b0;
       end
 
@@ -939,7 +946,7 @@ module slot_tracker (
         grid_pending <= 1'b0;
       end else if (acq_valid & acq_found & grid_armed & grid_wait) begin
         grid_pending <= 1'b1;
-      end else if (squash & (grid_flight | grid_insert)) begin
+      end else if (load_stop & (grid_flight | grid_insert)) begin
         grid_pending <= 1'b1;
       end else if (grid_insert) begin
         grid_pending <= 1'b0;
@@ -1256,24 +1263,18 @@ module slot_tracker (
       s6_kind <= EMPTY;
       s7_kind <= EMPTY;
       fold_valid <= 1'b0;
-    end else if (squash) begin
-      s1_kind <= EMPTY;
-      s2_kind <= EMPTY;
-      s3_kind <= EMPTY;
-      s4_kind <= EMPTY;
-      s5_kind <= EMPTY;
-      s6_kind <= EMPTY;
-      s7_kind <= EMPTY;
-      fold_valid <= 1'b0;
     end else begin
+      // A word in stage 1 during a drain entered with the close that started
+      // it and folds again, so it is dropped on its way to stage 2. This keeps
+      // the squash off the range check.
       s1_kind <= s1_kind_next;
-      s2_kind <= s1_kind;
-      s3_kind <= s2_kind;
-      s4_kind <= s3_kind;
-      s5_kind <= s4_kind;
-      s6_kind <= s5_kind;
-      s7_kind <= s6_kind;
-      fold_valid <= accept;
+      s2_kind <= (squash | drain) ? EMPTY : s1_kind;
+      s3_kind <= squash ? EMPTY : s2_kind;
+      s4_kind <= squash ? EMPTY : s3_kind;
+      s5_kind <= squash ? EMPTY : s4_kind;
+      s6_kind <= squash ? EMPTY : s5_kind;
+      s7_kind <= squash ? EMPTY : s6_kind;
+      fold_valid <= accept & ~squash;
     end
   end
 
@@ -1303,15 +1304,24 @@ module slot_tracker (
       if (take_photon) begin
         entry_index <= entry_index + 4'd1;
       end
-      if (squash) begin
-        replay_index <= s7_index;
+      if (load_stop) begin
+        replay_index <= replay_first;
       end else begin
         replay_index <= replay_next;
       end
     end
   end
 
-  always_ff @(posedge ctrl_clk) begin
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (drain | replay_active),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     replay_head <= replay_time[replay_next[2:0]];
   end
 
