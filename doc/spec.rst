@@ -89,7 +89,7 @@ The pacer's advance (interface note, section Windows) is ``N = N + 1``, ``B = B 
 
 The acquisition's grid move (below) passes the fold pipeline as an entry of its own, in a cycle in which no photon enters, and adds its step to C under the same saturation 7 cycles later. Its step is formed from the Pq of its entry cycle, as a photon's is. The tracker takes no word from the link between the move's entry and its update, so the photons behind it fold on the moved grid. A range error restarts the grid in the photon's update cycle with ``B = t * 2^16 - (Pq0 >> 5)`` (half a slot before the photon) and ``C = 0``. The tracker takes no photon from the link between a range error's entry and its restart, so the photons behind it fold on the restarted grid.
 
-A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN. It loads in the update of the photon that crosses the boundary. That update closes the window and moves N and B as above, but takes no C step and adds no count. The tracker then empties its pipeline, takes no word from the link, and loads the set once the histogram pipeline is empty. The crossing photon and every word taken after it, at most eight, are kept in a replay buffer and enter the fold again under the new set before the next word is taken from the link. Each is then folded and updated as a photon entering in its replay cycle, so the crossing photon and every later photon fold with the new Pq, R and M.
+A set loaded after the start keeps N, B and C, sets Pq and Racc from the set and ignores ORIGIN. It loads in the update of the photon that crosses the boundary. That update closes the window and moves N and B as above, but takes no C step and adds no count. The tracker then empties its pipeline, takes no word from the link, and loads the set once the histogram pipeline is empty. The crossing photon and every word taken after it, at most eight, are kept in a replay buffer and enter the fold again under the new set before the next word is taken from the link. A word that enters in the cycle of another close that starts a load (the pacer's or one with the pipeline empty) folds again in the same way. Each is then folded and updated as a photon entering in its replay cycle, so the crossing photon and every later photon fold with the new Pq, R and M.
 
 Histogram
 ~~~~~~~~~

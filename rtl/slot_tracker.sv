@@ -277,10 +277,9 @@ module slot_tracker (
                        | (s7_kind != EMPTY);
 
   // REPLAY BUFFER
-  // Every photon word that enters the fold is kept here until seven more
-  // have entered. A set load squashes the photons behind the crossing photon,
-  // and the crossing photon itself, and folds them again from here under the
-  // new set.
+  // Each photon word taken from the link is kept until eight more are taken.
+  // A set load squashes the crossing photon and every word behind it, and
+  // they enter the fold again from here under the new set.
   logic [39:0] replay_time [8];
   logic [39:0] replay_head;         // entry at replay_index, read a cycle ahead
   logic [3:0]  entry_index;         // next entry written
