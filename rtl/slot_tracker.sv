@@ -290,6 +290,7 @@ module slot_tracker (
   logic        replay_take;
   logic        squash;
   logic        load_stop;           // a close that starts a set load
+  logic        close_now;
   logic [3:0]  replay_first;
   logic        grid_flight;         // grid move between entry and update
   logic [39:0] fold_time;
@@ -787,7 +788,6 @@ module slot_tracker (
   assign period_kept = started & racc_kept & period_same & ~(div_done & div_done_job);
 
   // WINDOW CLOSE
-  logic        close_now;
   logic [23:0] close_count_next;
   logic [23:0] next_window_start;
   logic        close_pass_now;
