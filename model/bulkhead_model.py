@@ -15,6 +15,7 @@ OFFSET_HIGH = 1 << 40
 COUNT_MAX = 65535
 HISTOGRAM_WORDS = 320
 PAD_EVENT = 0xFFFF
+CONTRAST_LIMIT = 1 << 17   # a contrast difference this large always passes
 
 # TIMING IN CORE CYCLES
 UPDATE_DELAY = 7          # fold entry to loop update
@@ -218,7 +219,56 @@ class Acquisition:
     guard_start: int
     peak_bin: int
     a16: int
-    found: bool = True
+    margin: bool
+    contrast: bool
+    locks: bool = False
+
+    @property
+    def passed(self):
+        return self.margin and self.contrast
+
+
+def guard_sums(slot_sums, guard_slots):
+    """Sum of the G slots from every start s (indices modulo S), along the last axis."""
+    q = np.asarray(slot_sums, dtype=np.int64)
+    s_total = q.shape[-1]
+    extended = np.concatenate([q, q[..., :guard_slots]], axis=-1)
+    running = np.cumsum(extended, axis=-1)
+    running = np.concatenate([np.zeros(q.shape[:-1] + (1,), dtype=np.int64), running], axis=-1)
+    return running[..., guard_slots:guard_slots + s_total] - running[..., :s_total]
+
+
+def guard_start(slot_sums, guard_slots):
+    """Start of the smallest guard sum, the smallest start on a tie."""
+    return np.argmin(guard_sums(slot_sums, guard_slots), axis=-1)
+
+
+def _slot_at(q, index):
+    return np.take_along_axis(q, (index % q.shape[-1])[..., None], axis=-1)[..., 0]
+
+
+def guard_margin(slot_sums, g, guard_slots):
+    """Both neighbouring guard sums exceed the best by more than three standard deviations."""
+    q = np.asarray(slot_sums, dtype=np.int64)
+    g = np.asarray(g, dtype=np.int64)
+    before, last = _slot_at(q, g - 1), _slot_at(q, g + guard_slots - 1)
+    after, first = _slot_at(q, g + guard_slots), _slot_at(q, g)
+    left = before - last
+    right = after - first
+    return ((left > 0) & (right > 0) & (left * left > 9 * (before + last))
+            & (right * right > 9 * (after + first)))
+
+
+def guard_contrast(slot_sums, g, guard_slots):
+    """The slots outside the gap exceed those in it by more than five standard deviations."""
+    q = np.asarray(slot_sums, dtype=np.int64)
+    g = np.asarray(g, dtype=np.int64)
+    total = q.sum(axis=-1)
+    smallest = _slot_at(guard_sums(q, guard_slots), g)
+    difference = total - 5 * smallest
+    variance = total + 15 * smallest
+    return (difference > 0) & ((difference >= CONTRAST_LIMIT)
+                               | (difference * difference > 25 * variance))
 
 
 def acquisition_search(counts, m):
@@ -227,26 +277,12 @@ def acquisition_search(counts, m):
     guard_slots = m // 4
     slot_sums = counts[:s_total].sum(axis=1)
     bin_sums = counts[:s_total].sum(axis=0)
-    best_start, best_sum = 0, None
-    for start in range(s_total):
-        total = sum(int(slot_sums[(start + i) % s_total]) for i in range(guard_slots))
-        if best_sum is None or total < best_sum:
-            best_start, best_sum = start, total
+    best_start = int(guard_start(slot_sums, guard_slots))
     peak = int(np.argmax(bin_sums))
     a16 = ((best_start + guard_slots) % s_total) * 16 + 2 * peak - 7
-    return Acquisition(best_start, peak, a16, guard_margin(slot_sums, best_start, guard_slots))
-
-
-def guard_margin(slot_sums, g, guard_slots):
-    """Both neighbouring guard sums exceed the best by more than three standard deviations."""
-    s_total = len(slot_sums)
-    q = [int(value) for value in slot_sums]
-    before, last = q[(g - 1) % s_total], q[(g + guard_slots - 1) % s_total]
-    after, first = q[(g + guard_slots) % s_total], q[g]
-    left = before - last
-    right = after - first
-    return (left > 0 and right > 0 and left * left > 9 * (before + last)
-            and right * right > 9 * (after + first))
+    return Acquisition(best_start, peak, a16,
+                       bool(guard_margin(slot_sums, best_start, guard_slots)),
+                       bool(guard_contrast(slot_sums, best_start, guard_slots)))
 
 
 def grid_move(c, a16, pq):
@@ -345,6 +381,7 @@ class Tracker:
         self.racc = racc_of(self.pq)
         self.latest_table = 0
         self.locked = not self.control.acquire
+        self.candidate = None       # (g, M) of the last passing search
         self.range_flag = False
         self.photon_count = 0
         self.late_count = 0
@@ -405,13 +442,20 @@ class Tracker:
             if window.estimate.has_signal and not self.control.fixed:
                 self.latest_table = window.estimate.table
         window.table = self.control.table_fixed if self.control.fixed else self.latest_table
+        # A restart, or a set load that restarts or ends the search, discards this window's result.
         searching = window.acquisition
+        discarded = (restart and self.control.acquire) or (
+            self.pending_set is not None and (self._set_changes(self.pending_set) or not self.control.acquire))
         if window.acquisition and window.photons and not window.frozen:
-            window.acquisition_result = acquisition_search(window.counts, window.m)
-            if window.acquisition_result.found:
-                self._schedule(cycle, self.acquisition_latency - UPDATE_DELAY, "grid",
-                               window.acquisition_result.a16)
-                searching = False
+            result = acquisition_search(window.counts, window.m)
+            window.acquisition_result = result
+            if result.passed and not discarded:
+                if self.candidate == (result.guard_start, window.m):
+                    result.locks = True
+                    self._schedule(cycle, self.acquisition_latency - UPDATE_DELAY, "grid", result.a16)
+                    searching = False
+                else:
+                    self.candidate = (result.guard_start, window.m)
 
         # set load or reciprocal renewal
         if self.pending_set is not None:
@@ -422,6 +466,7 @@ class Tracker:
 
         if restart and self.control.acquire:
             self.locked = False
+            self.candidate = None
             searching = True
         self._open_window(window.end, acquisition=searching)
 
@@ -429,7 +474,9 @@ class Tracker:
         """Load the pending set; returns whether the next window searches."""
         settings = self.pending_set
         self.pending_set = None
-        changed = settings.m != self.settings.m or settings.pq() != self.settings.pq()
+        changed = self._set_changes(settings)
+        if settings.m != self.settings.m:
+            self.candidate = None
         self.settings = settings
         self.pq = settings.pq()
         self.racc = racc_of(self.pq)
@@ -448,6 +495,9 @@ class Tracker:
             self.locked = False
             return True
         return searching
+
+    def _set_changes(self, settings):
+        return settings.m != self.settings.m or settings.pq() != self.settings.pq()
 
     def _schedule(self, cycle, delay, kind, payload):
         if cycle is None:

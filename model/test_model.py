@@ -302,7 +302,7 @@ def test_acquisition_gap_and_peak():
     result = bm.acquisition_search(counts, 16)
     assert (result.guard_start, result.peak_bin) == (7, 5)
     assert result.a16 == 11 * 16 + 10 - 7 == 179
-    assert result.found
+    assert result.passed
 
 
 def test_acquisition_gap_wraps():
@@ -312,7 +312,7 @@ def test_acquisition_gap_wraps():
     result = bm.acquisition_search(counts, 16)
     assert (result.guard_start, result.peak_bin) == (18, 0)
     assert result.a16 == 2 * 16 + 0 - 7 == 25
-    assert result.found
+    assert result.passed
 
 
 def test_acquisition_ties_take_smallest():
@@ -320,7 +320,7 @@ def test_acquisition_ties_take_smallest():
     assert bm.acquisition_search(counts, 32).guard_start == 0
     assert bm.acquisition_search(counts, 32).peak_bin == 0
     assert bm.acquisition_search(counts, 32).a16 == 8 * 16 - 7
-    assert not bm.acquisition_search(counts, 32).found
+    assert not bm.acquisition_search(counts, 32).passed
     counts[:, :] = 5
     counts[3:11, :] = 0
     counts[20:28, :] = 0
@@ -328,7 +328,7 @@ def test_acquisition_ties_take_smallest():
     counts[:, 6] += 1
     result = bm.acquisition_search(counts, 32)
     assert (result.guard_start, result.peak_bin) == (3, 2)
-    assert result.found
+    assert result.passed
 
 
 def margin_counts(data, guard, first_guard=16):
@@ -349,20 +349,124 @@ def test_acquisition_margin(data, guard, found):
     for first_guard in (16, 18, 0, 1):
         result = bm.acquisition_search(margin_counts(data, guard, first_guard), 16)
         assert result.guard_start == first_guard
-        assert result.found == found
+        assert result.margin == found
 
 
 def test_acquisition_margin_each_side():
     counts = margin_counts(10, 0)
     counts[15, 0] = 9                      # before the guard: L = 9
-    assert not bm.acquisition_search(counts, 16).found
+    assert not bm.acquisition_search(counts, 16).margin
     counts = margin_counts(10, 0)
     counts[0, 0] = 9                       # after the guard: R = 9
-    assert not bm.acquisition_search(counts, 16).found
+    assert not bm.acquisition_search(counts, 16).margin
     counts = margin_counts(10, 0)
     counts[19, 0] = 1                      # last guard slot: L = 9, 81 < 9 * 11
     result = bm.acquisition_search(counts, 16)
-    assert result.guard_start == 16 and not result.found
+    assert result.guard_start == 16 and not result.margin
+
+
+def contrast_counts(ones):
+    """M = 16 with an empty guard, both neighbours at 10 and single counts in data slots."""
+    counts = np.zeros((20, 8), dtype=np.int64)
+    counts[[15, 0], 0] = 10
+    counts[list(ones), 0] = 1
+    return counts
+
+
+def test_acquisition_contrast_bound():
+    # Gs = 0, so X = V = T, and the test asks T^2 > 25 T.
+    failing = bm.acquisition_search(contrast_counts((3, 6, 9, 12, 14)), 16)
+    assert failing.guard_start == 16 and failing.margin and not failing.contrast
+    passing = bm.acquisition_search(contrast_counts((1, 3, 6, 9, 12, 14)), 16)
+    assert passing.guard_start == 16 and passing.margin and passing.contrast and passing.passed
+
+
+def test_acquisition_contrast_with_guard_counts():
+    # T = 16 * 12 + 4 * 2 = 200, Gs = 8: X = 160, V = 320, 25600 > 8000
+    slot_sums = np.array([12] * 16 + [2] * 4)
+    assert bm.guard_contrast(slot_sums, 16, 4)
+    # T = 16 * 4 + 4 * 2 = 72, Gs = 8: X = 32, V = 192, 1024 < 4800
+    slot_sums = np.array([4] * 16 + [2] * 4)
+    assert not bm.guard_contrast(slot_sums, 16, 4)
+
+
+def test_acquisition_contrast_limit():
+    # Far above any count that a window holds: X = 16 (d - a) and V = 16 d + 64 a,
+    # so 25 V exceeds X^2, and only the limit at 2^17 passes the first case.
+    guard = 11_000_000
+    slot_sums = np.array([guard + 8192] * 16 + [guard] * 4)
+    assert bm.guard_contrast(slot_sums, 16, 4)
+    slot_sums = np.array([guard + 8191] * 16 + [guard] * 4)
+    assert not bm.guard_contrast(slot_sums, 16, 4)
+
+
+def test_acquisition_batch_matches_single():
+    rng = np.random.default_rng(3)
+    slot_sums = rng.poisson(np.r_[np.full(16, 9.0), np.full(4, 2.0)], size=(200, 20))
+    g = bm.guard_start(slot_sums, 4)
+    margin = bm.guard_margin(slot_sums, g, 4)
+    contrast = bm.guard_contrast(slot_sums, g, 4)
+    for row in range(200):
+        counts = np.zeros((20, 8), dtype=np.int64)
+        counts[:, 0] = slot_sums[row]
+        result = bm.acquisition_search(counts, 16)
+        assert (result.guard_start, result.margin, result.contrast) == (g[row], margin[row], contrast[row])
+
+
+# CONFIRMATION
+
+def strong_windows(rng, first, windows, grid):
+    truth, _ = ppm_stream(rng, 128 * windows, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01,
+                          first=128 * first)
+    return truth
+
+
+def test_lock_needs_the_same_guard_twice():
+    # Window 1 moves the transmitter's grid by one slot, so its g differs from
+    # window 0's, and window 2 confirms window 1.
+    rng = np.random.default_rng(31)
+    origin = 10_000
+    grid = origin + 3.2 * P_SMALLEST
+    truth = strong_windows(rng, 0, 1, grid) + strong_windows(rng, 1, 3, grid + P_SMALLEST)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
+                         bm.Control(acquire=True))
+    feed(tracker, [t for t, *_ in truth])
+    tracker.drain()
+    results = [w.acquisition_result for w in tracker.windows[:3]]
+    assert all(result.passed for result in results)
+    assert [result.guard_start for result in results] == [19, 0, 0]
+    assert [result.locks for result in results] == [False, False, True]
+    assert tracker.locked and tracker.windows[3].acquisition_result is None
+
+
+def test_candidate_cleared_by_restart_and_new_m():
+    rng = np.random.default_rng(37)
+    origin = 10_000
+    grid = origin + 3.2 * P_SMALLEST
+    truth = strong_windows(rng, 0, 1, grid)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
+                         bm.Control(acquire=True))
+    last = feed(tracker, [t for t, *_ in truth] + [int(grid + 128 * 20.5 * P_SMALLEST)])
+    tracker.run_until(last + 8)
+    assert tracker.windows[0].acquisition_result.passed and tracker.candidate == (19, 16)
+
+    # a set with a new period and the same M keeps the candidate
+    tracker.apply(bm.Settings(m=16, window_log2=7, period=P_SMALLEST + 1, origin=origin))
+    last = tracker.photon(int(grid + 256 * 20.5 * P_SMALLEST), last + 20).cycle
+    tracker.run_until(last + 8)
+    assert tracker.candidate == (19, 16)
+
+    # a set with a new M clears it
+    tracker.apply(bm.Settings(m=32, window_log2=7, period=P_SMALLEST + 1, origin=origin))
+    last = tracker.photon(int(grid + 384 * 20.5 * P_SMALLEST), last + 20).cycle
+    tracker.run_until(last + 8)
+    assert tracker.settings.m == 32 and tracker.candidate is None
+
+    # so does a range restart with ACQUIRE set
+    tracker.candidate = (3, 32)
+    record = tracker.photon(int(grid + 384 * 20.5 * P_SMALLEST) + 2 ** 24 + 5000, last + 20)
+    tracker.run_until(last + 30)
+    assert record.status == "range" and tracker.candidate is None
 
 
 # PERIOD RANGE
@@ -684,25 +788,27 @@ def test_restart_steps_back_from_entry_period():
 
 
 def test_grid_move_ends_rate_hold():
-    # A seed whose first window passes the search's margin test.
-    rng = np.random.default_rng(21)
+    # A seed whose first two windows pass the search with the same g.
+    rng = np.random.default_rng(22)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
-    truth, _ = ppm_stream(rng, 129, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
+    truth, _ = ppm_stream(rng, 257, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
     control = bm.Control(acquire=True, track=True, kp=6, ki=10)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          control)
     tags = [t for t, *_ in truth]
     last = feed(tracker, tags)
     tracker.run_until(last + bm.UPDATE_DELAY + 1)
-    close = tracker.windows[0].close_cycle
+    assert tracker.windows[0].acquisition_result.passed
+    assert not tracker.windows[0].acquisition_result.locks
+    close = tracker.windows[1].close_cycle
     land = close + bm.ACQUISITION_LATENCY
     entry = land - bm.UPDATE_DELAY
 
     # One data-slot photon lands before the move and one after it. Both fold
     # on the grid at ORIGIN, 0.9 of a slot in, so both errors are positive.
-    in_flight = tracker.photon(int(grid + (134 * 20 + 3.7) * P_SMALLEST), cycle=entry - 3)
-    behind = tracker.photon(int(grid + (135 * 20 + 3.7) * P_SMALLEST), cycle=entry)
+    in_flight = tracker.photon(int(grid + (262 * 20 + 3.7) * P_SMALLEST), cycle=entry - 3)
+    behind = tracker.photon(int(grid + (263 * 20 + 3.7) * P_SMALLEST), cycle=entry)
     assert behind.cycle == entry + 1
     tracker.run_until(entry - 3 + bm.UPDATE_DELAY)
     c_ahead, pq_ahead, racc_ahead = tracker.c, tracker.pq, tracker.racc
@@ -714,8 +820,8 @@ def test_grid_move_ends_rate_hold():
 
     c_before = tracker.c
     tracker.run_until(land + 1)
-    assert tracker.windows[0].acquisition_result.found
-    a16 = tracker.windows[0].acquisition_result.a16
+    assert tracker.windows[1].acquisition_result.locks
+    a16 = tracker.windows[1].acquisition_result.a16
     assert tracker.locked
     assert tracker.c == bm.grid_move(c_before, a16, pq_ahead)
     tracker.run_until(land + 2)
@@ -728,7 +834,7 @@ def test_rate_held_while_search_runs():
     period = 250.0
     origin = 10_000
     grid = origin + 7.6 * period
-    truth, _ = ppm_stream(rng, 2 * 128, 16, period * (1 + 1e-4), grid, 2.9, 0.01, jitter=0.03)
+    truth, _ = ppm_stream(rng, 3 * 128, 16, period * (1 + 1e-4), grid, 2.9, 0.01, jitter=0.03)
     control = bm.Control(acquire=True, track=True, kp=6, ki=12)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=period, origin=origin), control)
     pq_start, racc_start = tracker.pq, tracker.racc
@@ -739,11 +845,11 @@ def test_rate_held_while_search_runs():
         if not tracker.locked:
             assert (tracker.pq, tracker.racc) == (pq_start, racc_start)
     tracker.drain()
-    assert tracker.locked and tracker.windows[0].acquisition_result is not None
+    assert tracker.locked and tracker.windows[1].acquisition_result.locks
     assert tracker.pq != pq_start
 
     # updates before the move step C alone, those after it the rate too
-    land = tracker.windows[0].close_cycle + bm.ACQUISITION_LATENCY
+    land = tracker.windows[1].close_cycle + bm.ACQUISITION_LATENCY
     updated = [p for p in tracker.photons if p.gains is not None]
     held = [p for p in updated if p.cycle + bm.UPDATE_DELAY < land]
     full = [p for p in updated if p.cycle + bm.UPDATE_DELAY > land]
@@ -928,20 +1034,21 @@ def test_acquisition_moves_grid():
     assert not tracker.locked
     feed(tracker, [t for t, *_ in truth])
     tracker.drain()
-    first = tracker.windows[0]
-    assert first.acquisition and not first.expand
-    result = first.acquisition_result
-    assert (result.guard_start, result.peak_bin) == (19, 5)
-    assert result.a16 == 51 and result.found
+    first, second = tracker.windows[0], tracker.windows[1]
+    assert first.acquisition and second.acquisition and not first.expand and not second.expand
+    for window, locks in ((first, False), (second, True)):
+        result = window.acquisition_result
+        assert (result.guard_start, result.peak_bin) == (19, 5)
+        assert result.a16 == 51 and result.passed and result.locks == locks
     assert tracker.locked
     assert tracker.c == 45333696           # 51 Pq / 256 = 51 * 13889 * 64
-    assert not tracker.windows[1].expand
-    assert tracker.windows[2].expand
+    assert not tracker.windows[2].expand
+    assert tracker.windows[3].expand
     for record, (_, symbol, slot, _) in zip(tracker.photons, truth):
-        if record.window >= 2 and record.status == "folded":
+        if record.window >= 3 and record.status == "folded":
             assert (record.fold.symbol, record.fold.slot) == (symbol, slot)
     stream = list(tracker.llr_stream())
-    assert [w.index for w, _ in stream] == [2, 3]
+    assert [w.index for w, _ in stream] == [3]
     for window, llrs in stream:
         assert decoded_share(llrs, data[window.start:window.start + 128]) > 0.9
 
@@ -951,20 +1058,22 @@ def test_failed_acquisition_repeats():
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
     weak, _ = ppm_stream(rng, 128, 16, P_SMALLEST, grid, 0.3, 0.01, jitter=0.01)
-    strong, data = ppm_stream(rng, 4 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01, first=128)
+    strong, data = ppm_stream(rng, 5 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01, first=128)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          bm.Control(acquire=True))
     feed(tracker, [t for t, *_ in weak + strong])
     tracker.drain()
-    first, second = tracker.windows[0], tracker.windows[1]
-    assert first.acquisition and not first.acquisition_result.found
-    assert second.acquisition and second.acquisition_result.found
-    assert second.acquisition_result.a16 == 51
+    first, second, third = tracker.windows[:3]
+    assert first.acquisition and not first.acquisition_result.passed
+    assert second.acquisition and second.acquisition_result.passed
+    assert not second.acquisition_result.locks
+    assert third.acquisition and third.acquisition_result.locks
+    assert third.acquisition_result.a16 == 51
     assert tracker.locked
-    assert [w.expand for w in tracker.windows[:4]] == [False, False, False, True]
+    assert [w.expand for w in tracker.windows[:5]] == [False, False, False, False, True]
     stream = list(tracker.llr_stream())
-    assert [w.index for w, _ in stream] == [3]
-    assert decoded_share(stream[0][1], data[3 * 128 - 128:4 * 128 - 128]) > 0.9
+    assert [w.index for w, _ in stream] == [4]
+    assert decoded_share(stream[0][1], data[4 * 128 - 128:5 * 128 - 128]) > 0.9
 
 
 def test_open_loop_refuses_tracking():
