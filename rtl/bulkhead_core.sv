@@ -263,6 +263,8 @@ module bulkhead_core (
   logic        acq_valid;
   logic        acq_found;
   logic [15:0] acq_a16;
+  logic        acq_fresh;
+  logic        acq_armed;
 
   slot_tracker u_tracker (
     .clk               (core_clk),
@@ -311,6 +313,8 @@ module bulkhead_core (
     .acq_valid         (acq_valid),
     .acq_found         (acq_found),
     .acq_a16           (acq_a16),
+    .acq_fresh         (acq_fresh),
+    .acq_armed         (acq_armed),
     .started           (started),
     .locked            (locked),
     .range             (range),
@@ -532,6 +536,8 @@ module bulkhead_core (
     .acq_valid        (acq_valid),
     .acq_found        (acq_found),
     .acq_a16          (acq_a16),
+    .acq_fresh        (acq_fresh),
+    .acq_armed        (acq_armed),
     .table_last       (table_last),
     .acq_guard        (acq_guard),
     .acq_bin          (acq_bin),

@@ -35,6 +35,8 @@ module flux_estimator (
   output logic        acq_valid,
   output logic        acq_found,
   output logic [15:0] acq_a16,
+  input  logic        acq_fresh,
+  input  logic        acq_armed,
 
   // status
   output logic [23:0] table_last,
@@ -225,6 +227,41 @@ module flux_estimator (
 
   assign peak_done = peak_index == 4'd8;
 
+  // CONTRAST TEST
+  // X = T - 5 Gs must exceed five standard deviations, X^2 > 25 (T + 15 Gs).
+  // An X of 2^17 or more always passes, so only its low 17 bits are squared,
+  // one bit per cycle, while the bound forms beside the square.
+  logic        contrast_run;
+  logic        contrast_done;
+  logic        contrast_start;
+  logic [4:0]  contrast_step;
+  logic [4:0]  contrast_bit;
+  logic [25:0] contrast_total;      // T
+  logic [25:0] contrast_five;       // 5 Gs
+  logic [26:0] contrast_difference; // X
+  logic        contrast_positive;
+  logic        contrast_large;      // X of 2^17 or more
+  logic [16:0] contrast_part;       // X below 2^17
+  logic [33:0] contrast_bound;      // T + 10 Gs, V, 5 V, then 25 V
+  logic [33:0] contrast_square;
+  logic        contrast_pass;
+
+  assign contrast_start = search_done & data_done & ~contrast_run & ~contrast_done;
+  assign contrast_difference = {1'b0, contrast_total} - {1'b0, contrast_five};
+
+  // CANDIDATE
+  // A passing search locks only when it repeats the g and M of the previous
+  // passing search that the tracker took as a result.
+  logic        candidate_valid;
+  logic [6:0]  candidate_guard;
+  logic [1:0]  candidate_m;
+  logic        candidate_match;
+  logic        acq_pass;            // the result's search passed
+  logic        candidate_take;
+
+  assign candidate_match = candidate_valid & (candidate_guard == best_start) & (candidate_m == pass_m);
+  assign candidate_take = acq_valid & acq_armed & acq_pass & ~acq_found & ~acq_fresh;
+
   // RHO DIVIDE
   logic [22:0] guard_floor;         // Gp
   logic [25:0] signal_sum;          // Ds
@@ -322,7 +359,7 @@ module flux_estimator (
                     & (queue_repeat[queue_tail] != 5'd31);
   assign queue_merge = queue_push & queue_same;
   assign queue_append = queue_push & ~queue_same;
-  assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done & margin_done;
+  assign pass_send = pass_pending & (table_step == 3'd4) & search_done & peak_done & margin_done & contrast_done;
   assign est_ready_pass = ~pass_pending & (queue_count == 3'd0);
   // Ready comes from the count alone, because the tail compare would put the
   // queue's table compare in front of the tracker's close. A close that could
@@ -334,7 +371,7 @@ module flux_estimator (
   assign acq_a16 = {acq_a16_upper, 1'b1};
 
   assign est_en = flush | pass_pending | (queue_count != 3'd0) | fold_close_taken | tab_valid | acq_valid
-                | window_closed;
+                | window_closed | acq_fresh;
 
   // CONTROL REGISTERS
   always_ff @(posedge est_clk or negedge rst_n) begin
@@ -360,6 +397,10 @@ module flux_estimator (
       acq_found <= 1'b0;
       margin_run <= 1'b0;
       margin_done <= 1'b0;
+      contrast_run <= 1'b0;
+      contrast_done <= 1'b0;
+      acq_pass <= 1'b0;
+      candidate_valid <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else if (flush) begin
@@ -384,6 +425,10 @@ module flux_estimator (
       acq_found <= 1'b0;
       margin_run <= 1'b0;
       margin_done <= 1'b0;
+      contrast_run <= 1'b0;
+      contrast_done <= 1'b0;
+      acq_pass <= 1'b0;
+      candidate_valid <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else begin
@@ -430,6 +475,25 @@ module flux_estimator (
         margin_done <= 1'b1;
       end
 
+      // contrast test
+      if (pass_start) begin
+        contrast_run <= 1'b0;
+        contrast_done <= 1'b0;
+      end else if (contrast_start) begin
+        contrast_run <= pass_acq;
+        contrast_done <= ~pass_acq;
+      end else if (contrast_run & (contrast_step == 5'd19)) begin
+        contrast_run <= 1'b0;
+        contrast_done <= 1'b1;
+      end
+
+      // candidate
+      if (acq_fresh) begin
+        candidate_valid <= 1'b0;
+      end else if (candidate_take) begin
+        candidate_valid <= 1'b1;
+      end
+
       // table sequence
       if (sums_ready) begin
         dividing <= 1'b1;
@@ -464,7 +528,8 @@ module flux_estimator (
       // table and acquisition outputs
       tab_valid <= pass_send | queue_pop;
       acq_valid <= pass_send & pass_acq;
-      acq_found <= pass_send & pass_acq & acq_margin;
+      acq_pass <= pass_send & pass_acq & acq_margin & contrast_pass;
+      acq_found <= pass_send & pass_acq & acq_margin & contrast_pass & candidate_match;
       if (pass_send & signal & ~pass_fixed) begin
         latest <= table_new;
       end
@@ -550,6 +615,49 @@ module flux_estimator (
       margin_square <= {margin_square[22:0], 1'b0} + (margin_part[margin_bit] ? {12'd0, margin_part} : 24'd0);
       margin_bit <= margin_bit - 4'd1;
       margin_compare <= margin_bit == 4'd0;
+    end
+
+    // contrast steps
+    // Step 0 registers T and 5 Gs, step 1 forms X and T + 10 Gs, step 2 V.
+    // Steps 3 and 4 multiply the bound by 5 twice, beside the square, which
+    // takes steps 2 to 18, and step 19 compares.
+    if (contrast_start) begin
+      contrast_step <= 5'd0;
+    end else if (contrast_run) begin
+      contrast_step <= contrast_step + 5'd1;
+      case (contrast_step)
+        5'd0: begin
+          contrast_total <= {1'b0, data_sum} + {3'd0, guard_sum};
+          contrast_five <= {1'b0, best_sum, 2'b00} + {3'd0, best_sum};
+        end
+        5'd1: begin
+          contrast_positive <= ~contrast_difference[26] & (contrast_difference != 27'd0);
+          contrast_large <= contrast_difference[25:17] != 9'd0;
+          contrast_part <= contrast_difference[16:0];
+          contrast_bound <= {8'd0, contrast_total} + {7'd0, contrast_five, 1'b0};
+          contrast_bit <= 5'd16;
+          contrast_square <= 34'd0;
+        end
+        5'd19: begin
+          contrast_pass <= contrast_positive & (contrast_large | (contrast_square > contrast_bound));
+        end
+        default: begin
+          if (contrast_step == 5'd2) begin
+            contrast_bound <= contrast_bound + {8'd0, contrast_five};
+          end else if ((contrast_step == 5'd3) | (contrast_step == 5'd4)) begin
+            contrast_bound <= contrast_bound + {contrast_bound[31:0], 2'b00};
+          end
+          contrast_square <= {contrast_square[32:0], 1'b0}
+                           + (contrast_part[contrast_bit] ? {17'd0, contrast_part} : 34'd0);
+          contrast_bit <= contrast_bit - 5'd1;
+        end
+      endcase
+    end
+
+    // candidate
+    if (candidate_take) begin
+      candidate_guard <= best_start;
+      candidate_m <= pass_m;
     end
 
     // peak bin
@@ -725,7 +833,7 @@ module flux_estimator (
     if (!rst_n) begin
       acq_guard <= 7'd0;
       acq_bin <= 3'd0;
-    end else if (pass_send & pass_acq & acq_margin) begin
+    end else if (pass_send & pass_acq & acq_margin & contrast_pass & candidate_match) begin
       acq_guard <= best_start;
       acq_bin <= peak_bin;
     end

@@ -56,6 +56,8 @@ module slot_tracker (
   input  logic        acq_valid,
   input  logic        acq_found,
   input  logic [15:0] acq_a16,
+  output logic        acq_fresh,        // the search starts afresh
+  output logic        acq_armed,        // the tracker acts on the next result
 
   // status
   output logic        started,
@@ -753,6 +755,8 @@ module slot_tracker (
   assign search_retry = acq_valid & ~acq_found & grid_armed & grid_wait & ~restart_search
                       & ~(load_set & (set_change | ~ctl_acquire));
   assign searching_next = restart_search | search_retry | (searching & ~(window_acq & close_pass_now));
+  assign acq_fresh = restart_search | (start_set & ctl_acquire) | (load_set & (set_m != set_m_run));
+  assign acq_armed = grid_armed & grid_wait;
   assign grid_wait_next = ~restart_search & ~search_retry & (grid_wait | (window_acq & close_pass_now));
 
   assign loop_change = accept | is_grid | is_restart | load_set | start_set | racc_renew | renew_apply;
