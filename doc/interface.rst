@@ -96,7 +96,7 @@ Status registers are read through the TAP (instructions REG_SELECT and REG_READ)
 ======= ============ =====================================================================
 address name         fields
 ======= ============ =====================================================================
-0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: the grid move of a successful acquisition search has landed, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky: set when a symbol is refused), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
+0x10    STATUS       bit 0 READY (link accepts words), bit 1 STARTED, bit 2 LOCKED (grid known: the grid move of an acquisition search that locked has landed, or ACQUIRE off), bit 3 LLR_ON (LLR output has started), bit 4 REFUSED (sticky), bit 5 OVERFLOW (sticky: set when a symbol is refused), bit 6 RANGE (sticky: a photon beyond the offset range), bit 7 MBIST_BUSY, bit 8 MBIST_DONE, bit 9 MBIST_FAIL
 0x11    SYMBOL_LO    reference symbol number, bits 15:0
 0x12    SYMBOL_HI    reference symbol number, bits 23:16 in bits 7:0
 0x13    WINDOWS      windows closed
@@ -114,7 +114,7 @@ address name         fields
 0x1F    TRACK_R_0    reciprocal operand R, bits 15:0
 0x20    TRACK_R_1    bits 31:16
 0x21    TRACK_R_2    bits 33:32 in bits 1:0
-0x22    ACQ_RESULT   result of the last successful acquisition search: bits 6:0 guard start slot g, bits 10:8 peak bin (0 after rst_n)
+0x22    ACQ_RESULT   result of the last acquisition search that locked: bits 6:0 guard start slot g, bits 10:8 peak bin (0 after rst_n)
 0x23    LLR_WORDS    LLR words sent, bits 15:0 (wraps)
 0x24    MBIST_MAP    failing macro map: bit 0 hist0, bit 1 hist1, bits 7:2 event0 to event5
 ======= ============ =====================================================================
@@ -168,7 +168,9 @@ A pending set is loaded at the first window boundary that a photon crosses once 
 
 With FREEZE set at a window's start, that window's histogram is not written, the copies do not swap at its close, no copy is read, and the window is released to the expander with the latest table. A window is frozen in the same way when the photon that closes the window before it lies W/8 or more symbols into it and that close swaps the copies. With ACQUIRE's search running, such a window is not the acquisition window, and the search moves to the next window that takes a pass. A window whose estimate has no signal (see the specification, section Arithmetic) also takes the latest table. The latest table after rst_n is all zeros.
 
-With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and, when the gap passes the margin test of the specification (section Acquisition search), moves the slot grid. When it fails, the grid does not move, LOCKED stays clear, ACQ_RESULT keeps its value, and the next window that takes a pass is searched again. The acquisition window and the window in which the grid moves are not expanded; LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
+With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and applies the neighbour and contrast tests of the specification (section Acquisition search). The grid moves only after two passing searches that agree: a search locks when it passes with the same guard start g and M as the previous passing search. Otherwise the grid does not move, LOCKED stays clear, ACQ_RESULT keeps its value, and the next window that takes a pass is searched again. A passing search that does not lock becomes the one that the next must agree with, and a failed search leaves it as it is. The start and a range restart with ACQUIRE set, a set load that changes M, and rst_n begin the search afresh, with no passing search to agree with. The acquisition windows and the window in which the grid moves are not expanded. LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
+
+ACQUIRE is specified for mu >= 0.8, where ``mu = s / sqrt(2 * b + s)`` with s and b the expected signal and background photons per slot over one window. There at most 0.03% of locks land off the sent grid, and a lock takes up to about 44,000 windows at mu = 0.8. Below that range a lock is rare and can be off grid. On background alone (M = 16, 128-symbol windows, 0.16 photons per slot) a false lock comes about 8e-8 times per window, which at the smallest slot period (225,000 windows/s) is about one every 55 s.
 
 With TRACK set, a photon steps only the phase correction while acquisition searches, that is until the grid moves, and the tracked period (TRACK_P) and the reciprocal (TRACK_R) keep their values. This holds from the start, after a range restart and after a set change that restarts acquisition. The full loop runs from the grid move on.
 

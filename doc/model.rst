@@ -7,6 +7,7 @@ The reference model computes every figure of the specification, section Arithmet
 - ``test_model.py``: pytest tests of the model and of the two long checks
 - ``rp_drift.c``: the R x P drift check
 - ``ring_fill.py``: the event ring fill at full load
+- ``acquisition_odds.py``: the acquisition search's pass and lock odds on Poisson-drawn windows
 - ``model.mk``: the ``model`` target, included by the top Makefile
 
 Using the model
@@ -25,7 +26,7 @@ The model follows the rules of the specification, section Arithmetic, for the of
 
 - At a window close the tracker latches Pq and Racc after that cycle's update.
 - The grid move arrives 333 cycles after the close of the acquisition window (3 cycles to the pass, 330 for the pass), so it enters the fold 326 cycles after the close.
-- An acquisition window without photons, or whose search fails the margin test, is followed by another acquisition window. The RTL learns of the failure when the pass ends and makes the window then open an acquisition window, which is the same window whenever that window takes a pass.
+- An acquisition window without photons, or whose search fails or passes without locking, is followed by another acquisition window. A search in a window that a range restart closes, or that a set load restarting or ending the search closes, neither locks nor becomes the candidate, because the tracker drops that result. The RTL learns of the failure when the pass ends and makes the window then open an acquisition window, which is the same window whenever that window takes a pass.
 - The pacer advances in cycle X when no photon entered the fold in cycles X - 6 to X and ``(tag * 16 + CYCLE * (X - c)) * 2^12 - (B + C + ((S * Pq) >> 4) + 2^30)``, taken modulo 2^56 as a signed number, is above 0, where tag and c belong to the newest photon. It advances one symbol per cycle at most.
 - Acquisition windows with signal count for the latest table.
 - A set that loads after the start cancels a running divide.
@@ -102,6 +103,51 @@ The last five rows are ``make model`` output, as measured when this section was 
 The rows at 217.0 LSB come from ``python3 model/ring_fill.py --period 217.0``, which is not part of the target.
 
 At 217.0 LSB the data slots arrive at 460.83 M slots/s, 64 ppm above the link's 460.8 M, so the expander falls behind by 64 us every second and the ring never settles. The window queue passes four windows after about 0.15 s and the ring passes the admission margin after about one second. The link rate is matched at 217.0139 LSB (``--rate-excess 0``), the reference run. The specification therefore sets 0x0D90_4000 (217.015625 LSB) as the smallest period that a set may load. There the data slots arrive 8 ppm below the link rate, and the fill stays near one window plus the estimate time. ``RING_PERIOD`` in ``model.mk`` is that period, and the run at 217.0 LSB is kept in the table only as the case that led to it.
+
+Acquisition odds
+----------------
+
+``acquisition_odds.py`` draws the slot sums of whole windows as Poisson counts, with the signal spread evenly over the data slots and the transmitter's slot 0 at a random slot, and runs them through the model's own ``guard_start``, ``guard_margin`` and ``guard_contrast``. For each point it gives the passes per window, the share of first locks off the true gap and the mean windows to the first lock. N is the neighbour test alone with a lock on every pass, N+C adds the contrast test, and "confirmed" adds the two agreeing passing searches. With q_o the share of passing searches at offset o from the true gap, the confirmed rule's first lock lands at o with probability proportional to ``q_o^2 / (1 + q_o)`` and comes after ``1 / (1 - sum(q_o / (1 + q_o)))`` passing searches. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. Pulse is signal photons per pulse and b background photons per slot. The columns after mu give the passes per window (N, N+C), the share of first locks off grid in percent (N, N+C, confirmed) and the mean windows to the first lock (N, confirmed). The table is the output of::
+
+    python3 model/acquisition_odds.py --windows 2000000
+
+======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
+point   M  W   pulse  b     mu   N        N+C      N     N+C  confirmed N      confirmed
+======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
+a       64 128 1.29   0.145 0.41 3.30e-05 0.00e+00 54.55 --   --        30,300 --
+b       64 128 2.59   0.129 0.84 1.79e-04 1.27e-04 1.12  1.19 0.01      5,590  16,100
+c       16 512 0.3225 0.145 0.82 2.22e-04 4.35e-05 5.63  0.00 0.00      4,500  46,000
+d       16 128 0.645  0.129 0.84 1.61e-04 4.65e-05 5.28  1.08 0.02      6,210  43,700
+e       64 512 2.59   0.129 1.68 8.13e-03 8.13e-03 0.00  0.00 0.00      123    246
+f       16 512 0.645  0.129 1.67 7.95e-03 6.75e-03 0.03  0.01 0.00      126    296
+g       64 256 1.29   0.145 0.58 6.80e-05 1.45e-05 26.47 6.90 0.51      14,700 153,000
+h       16 256 0.3225 0.145 0.58 6.15e-05 6.50e-06 26.02 0.00 0.00      16,300 308,000
+s16-0.4 16 128 0.2975 0.129 0.40 2.70e-05 2.00e-06 46.30 0.00 0.00      37,000 1,000,000
+s64-0.4 64 512 0.5848 0.129 0.40 4.35e-05 0.00e+00 62.07 --   --        23,000 --
+s16-0.6 16 128 0.4541 0.129 0.60 5.55e-05 1.35e-05 21.62 3.70 0.28      18,000 156,000
+s64-0.6 64 512 0.8848 0.129 0.60 8.55e-05 2.10e-05 20.47 2.38 0.11      11,700 98,600
+s16-0.8 16 128 0.6161 0.129 0.80 1.51e-04 4.60e-05 7.97  1.09 0.02      6,640  44,200
+s64-0.8 64 512 1.19   0.129 0.80 1.81e-04 1.00e-04 3.58  1.99 0.03      5,510  20,500
+s16-1.0 16 128 0.7835 0.129 1.00 4.09e-04 1.79e-04 2.44  0.28 0.00      2,440  11,300
+s64-1.0 64 512 1.5005 0.129 1.00 4.80e-04 4.25e-04 0.94  0.82 0.00      2,080  4,760
+s16-1.2 16 128 0.9567 0.129 1.20 9.93e-04 6.25e-04 0.55  0.00 0.00      1,010  3,200
+s64-1.2 64 512 1.8163 0.129 1.20 1.24e-03 1.22e-03 0.36  0.37 0.00      804    1,640
+s16-1.5 16 128 1.2273 0.129 1.50 3.56e-03 2.97e-03 0.06  0.00 0.00      281    674
+s64-1.5 64 512 2.3002 0.129 1.50 4.20e-03 4.20e-03 0.01  0.01 0.00      238    476
+======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
+
+On background alone every pass is off grid, and the table gives locks per window. A confirmed lock is a pass that repeats the previous pass's g, so its rate is ``sum(p_o^2) / sum(p_o)`` over the offsets. The rows are the output of::
+
+    python3 model/acquisition_odds.py --windows 20000000 --points z16 z64
+
+===== == === ==== ======== ======== =========
+point M  W   b    N        N+C      confirmed
+===== == === ==== ======== ======== =========
+z16   16 128 0.16 2.12e-05 5.00e-07 8.00e-08
+z64   64 512 0.16 4.19e-05 0.00e+00 0.00e+00
+===== == === ==== ======== ======== =========
+
+The confirmed figure at M = 16 rests on 10 passes in 20 million windows. The default of 100,000 windows per point runs in about 13 s.
 
 Window sizes
 ------------

@@ -116,17 +116,37 @@ The latest table is that of the last window whose estimate had signal; FIXED win
 Acquisition search
 ~~~~~~~~~~~~~~~~~~
 
-The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie. The peak bin h is the b with the largest Z[b], the smallest on a tie. When g passes the margin test below, the grid moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
+The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie, and Gs is that smallest sum. The peak bin h is the b with the largest Z[b], the smallest on a tie. A search passes when g passes both tests below, and the search locks when it passes and its g and M equal those of the previous passing search (the candidate). The grid then moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
 
 - ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
 - ``C = sat(C + ((a16 * Pq) >> 8))``
 
-The margin test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than three standard deviations of their difference. With indices modulo S,
+The neighbour test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than three standard deviations of their difference. With indices modulo S,
 
 - ``L = Q[g-1] - Q[g+G-1]`` and ``R = Q[g+G] - Q[g]``
-- the search succeeds when ``L > 0``, ``R > 0``, ``L^2 > 9 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 9 * (Q[g+G] + Q[g])``
+- the test passes when ``L > 0``, ``R > 0``, ``L^2 > 9 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 9 * (Q[g+G] + Q[g])``
 
-A failed search leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass. A difference of 2\ :sup:`12` or more always passes, so the estimator squares only the low 12 bits of L and R, one bit per cycle while the table forms, and the test adds no time to the pass.
+The contrast test asks that the mean count of the M slots outside the gap exceed that of the G slots in it by more than five standard deviations. With T the sum of all S slot sums (D + Gs of the flux estimate), ``X = T - 5 * Gs`` is M times that difference and ``V = T + 15 * Gs`` its variance, and the test passes when ``X > 0`` and ``X^2 > 25 * V``.
+
+A search that passes without locking makes its g and M the candidate. It leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass, as after a failed search. A failed search leaves the candidate as it is. The candidate is cleared by rst_n and whenever the search starts afresh: the tracker's start and a range restart, each with ACQUIRE set, and a set load that changes M. A set load that changes P alone restarts the search and keeps the candidate.
+
+A difference of 2\ :sup:`12` or more passes the neighbour test and an X of 2\ :sup:`17` or more passes the contrast test, whatever the bound. The estimator therefore squares only the low 12 bits of L and R and the low 17 bits of X, one bit per cycle while the table forms, so the tests add no time to the pass.
+
+The contrast test removes the misplaced gaps far from the true one and nearly every pass on background alone, and the confirmation squares the odds of a gap one slot off. We specify ACQUIRE for mu >= 0.8, with ``mu = s / sqrt(2 * b + s)``, where s and b are the expected signal and background photons per slot over one window. A Monte Carlo of 2 million Poisson-drawn windows per point through the model's search functions gives these figures (Bulkhead-PPM reference model, section Acquisition odds, holds the full table and the command):
+
+=================================== ===== ================== ============================ ================
+point (M, W, photons/pulse, b/slot)  mu   passes per window  first locks off grid, one    windows to lock
+                                          (both tests)       test / both tests, confirmed  (confirmed)
+=================================== ===== ================== ============================ ================
+16, 128, 0.616, 0.129                0.80  4.6e-5             7.97% / 0.02%                44,200
+64, 512, 1.19, 0.129                 0.80  1.0e-4             3.58% / 0.03%                20,500
+16, 128, 0.645, 0.129                0.84  4.7e-5             5.28% / 0.02%                43,700
+64, 128, 2.59, 0.129                 0.84  1.3e-4             1.12% / 0.01%                16,100
+16, 128, 0.784, 0.129                1.00  1.8e-4             2.44% / 0.00%                11,300
+64, 512, 2.59, 0.129                 1.68  8.1e-3             0.00% / 0.00%                246
+=================================== ===== ================== ============================ ================
+
+At mu >= 0.8 at most 0.03% of first locks land off the true grid. Below mu = 0.8 a lock is rare and can be off grid (0.5% at mu = 0.58, M = 64, 256-symbol windows). A lock takes two passing searches, and the contrast test passes fewer windows than the neighbour test alone at low signal, so acquisition takes 2 to 10 times as many windows as a lock on the first pass of the neighbour test would. On background alone the neighbour test would lock about once in 47,000 windows at M = 16 and once in 24,000 at M = 64. With the contrast test 10 windows of 20 million passed at M = 16 (none at M = 64), and the locks that need a second pass at the same g are estimated at 8e-8 per window.
 
 Window sizes
 ------------

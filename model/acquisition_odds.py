@@ -112,6 +112,10 @@ def percent(value):
     return "--" if math.isnan(value) else f"{100 * value:.2f}"
 
 
+def count(value):
+    return "--" if math.isnan(value) else f"{value:.3g}"
+
+
 def main(arguments):
     parser = argparse.ArgumentParser()
     parser.add_argument("--windows", type=int, default=100_000, help="windows drawn per point")
@@ -137,7 +141,7 @@ def main(arguments):
               f"{neighbour.sum():.2e} {contrast.sum():.2e}      "
               f"{percent(off_grid_single(neighbour))} {percent(off_grid_single(contrast))} "
               f"{percent(off_grid_confirmed(contrast))}  "
-              f"{windows_to_lock(neighbour, False):.3g} {windows_to_lock(contrast, True):.3g}")
+              f"{count(windows_to_lock(neighbour, False))} {count(windows_to_lock(contrast, True))}")
 
     print()
     print("background alone: locks per window (N, N+C, N+C+confirm)")
