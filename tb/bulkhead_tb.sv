@@ -1197,26 +1197,31 @@ module bulkhead_tb;
     gen_on = 1'b1;
   endtask
 
-  // The search repeats until a window passes its margin test, so the
-  // session grows by one window for each one that does not clearly pass.
-  // The control value given is set two windows after the passing one.
+  // The search repeats until a passing search agrees on the guard with the
+  // passing search before it, and a failed one between them changes nothing, so the session grows by one window for each one that is not the
+  // second of two clear passes. The control value given is set two windows
+  // after the locking one.
   task automatic follow_acquisition(int w, int later_control, output int added);
     int verdict;
+    bit passed_before;
     real window_lsb;
     added = 0;
+    passed_before = 1'b0;
     for (int j = 0; j < 12; j++) begin
       wait_until_ns(ns_of_symbol(longint'(j + 1) * w + 2) + 1000.0);
       verdict = acq_verdict(longint'(j) * w, longint'(j + 1) * w, seg_m[0]);
-      if (verdict == ACQ_PASS) begin
+      if (verdict == ACQ_PASS && passed_before) begin
         if (later_control >= 0)
           control_at(sym_start(longint'(j + 2) * w), later_control);
         break;
       end
+      if (verdict == ACQ_PASS)
+        passed_before = 1'b1;
       window_lsb = sym_start(longint'(j + 1) * w) - sym_start(longint'(j) * w);
       gen_end_t = gen_end_t + window_lsb;
       added++;
-      $display("BENCH NOTE %s: acquisition window %0d does not clearly pass its margin test (margin %0.1f photons), one more window is sent",
-               test_name, j, acq_margin);
+      $display("BENCH NOTE %s: acquisition window %0d does not clearly lock (margin %0.1f, contrast %0.1f photons), one more window is sent",
+               test_name, j, acq_margin, acq_contrast);
     end
   endtask
 
@@ -1248,6 +1253,7 @@ module bulkhead_tb;
 
   int acq_found_guard;
   real acq_margin;
+  real acq_contrast;
 
   function automatic int acq_verdict(longint n, longint e, int m);
     longint q [SLOTS];
@@ -1261,6 +1267,8 @@ module bulkhead_tb;
     int guard;
     int g;
     real margin;
+    longint total;
+    real contrast;
     slots = m + m / 4;
     guard = m / 4;
     for (int s = 0; s < slots; s++) begin
@@ -1288,9 +1296,16 @@ module bulkhead_tb;
     if (real'(right) - 3.0 * $sqrt(real'(right_sum)) < margin)
       margin = real'(right) - 3.0 * $sqrt(real'(right_sum));
     acq_margin = margin;
-    if (margin > ACQ_SLACK && g == m)
+
+    // contrast of the gap against the rest, five standard deviations
+    total = 0;
+    for (int s = 0; s < slots; s++)
+      total += q[s];
+    contrast = real'(total - 5 * best) - 5.0 * $sqrt(real'(total + 15 * best));
+    acq_contrast = contrast;
+    if (margin > ACQ_SLACK && contrast > ACQ_SLACK && g == m)
       return ACQ_PASS;
-    if (margin < -ACQ_SLACK || (left <= 0 || right <= 0))
+    if (margin < -ACQ_SLACK || (left <= 0 || right <= 0) || contrast < -ACQ_SLACK || total <= 5 * best)
       return ACQ_FAIL;
     return ACQ_UNSURE;
   endfunction
@@ -1412,12 +1427,16 @@ module bulkhead_tb;
   endtask
 
   // With ACQUIRE set the search runs on every window that takes a pass until
-  // one passes its margin test. The grid moves in the window after it, and
-  // the window after that is the first one expanded.
+  // a passing search agrees on the guard with the passing one before it. The
+  // grid moves in the window after that one, and the window after the move is
+  // the first one expanded. A bench PASS always has the sent guard, so any
+  // two of them agree.
   task automatic settle_acquisition(string what);
     int verdict;
     int candidates [$];
     bit passed;
+    int passes;
+    int possible;
     int w;
     if (!seg_acq[0]) begin
       acq_window = -1;
@@ -1427,17 +1446,23 @@ module bulkhead_tb;
     acq_window = 0;
     compute_windows((seg_count > 1) ? seg_n0[1] : (gen_n + w - 1) / w * w);
     passed = 1'b0;
+    passes = 0;
+    possible = 0;
     for (int i = 0; i < wl_start.size() && wl_seg[i] == 0 && !passed; i++) begin
       if (!wl_pass[i])
         continue;
       verdict = acq_verdict(wl_start[i], wl_end[i], seg_m[0]);
-      if (verdict != ACQ_FAIL)
+      if (verdict != ACQ_FAIL && possible > 0)
         candidates.push_back(i);
+      if (verdict != ACQ_FAIL)
+        possible++;
       if (verdict == ACQ_PASS)
+        passes++;
+      if (passes == 2)
         passed = 1'b1;
       if (verdict != ACQ_PASS)
-        $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the margin test on the bench's counts (guard found at %0d, margin %0.1f photons)",
-                 what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin);
+        $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the search's tests on the bench's counts (guard found at %0d, margin %0.1f, contrast %0.1f photons)",
+                 what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin, acq_contrast);
     end
     if (candidates.size() == 0) begin
       acq_window = wl_start.size() + 1;
@@ -1450,8 +1475,8 @@ module bulkhead_tb;
             acq_window = candidates[j];
     end
     first_expanded = longint'(acq_window + 2) * w;
-    if (acq_window != 0)
-      $display("BENCH NOTE %s: the search passes in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
+    if (acq_window != 1)
+      $display("BENCH NOTE %s: the search locks in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
   endtask
 
   // Compare every received symbol with the model. With drop_ok a symbol may
@@ -3295,6 +3320,8 @@ module bulkhead_tb;
     expect_equal("LLR_WORDS against words seen", v, rx_words_session & 16'hFFFF,
                  "interface, Status registers: LLR_WORDS counts LLR words sent");
     check_track_registers("acquire", period_of(767 + 128 * added), 60.0);
+    acquire_contrast();
+    acquire_confirm();
     acquire_margin();
     acquire_rate_hold();
     acquire_tracking();
@@ -3303,7 +3330,8 @@ module bulkhead_tb;
   // ACQUISITION MARGIN
   // Window 0 has no pulse in the last data slot and two photons in the last
   // guard slot, so the smallest guard sum starts one slot early and the
-  // margin test must fail. Window 1 is clean and must lock on the sent grid.
+  // margin test must fail. Windows 1 and 2 are clean and must lock on the
+  // sent grid.
   task automatic acquire_margin();
     int control;
     real delta;
@@ -3323,11 +3351,11 @@ module bulkhead_tb;
     session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, $realtime + 50.0, delta * P_FULL);
     phase_name = "margin";
     short_until = 256;
-    first_expanded = 3 * 256;
+    first_expanded = 4 * 256;
     build_mode = BUILD_POISSON;
     plan_entry(100, 19, 0.5, 0.0, 0, 1'b1);
     plan_entry(180, 19, 0.5, 0.0, 0, 1'b1);
-    gen_end_t = sym_start(5 * 256);
+    gen_end_t = sym_start(6 * 256);
     $display("BENCH NOTE acquire margin: grid offset %0.3f slots, window 0 without pulses in slot 15", delta);
     photons_start();
 
@@ -3344,12 +3372,100 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("acquire margin", 1'b1, 512, 1'b0, 1'b0);
     expect_clean_counters("acquire margin");
-    expect_status("acquire margin: after the clean window", r_status, 16'h000C, 16'h000C);
+    expect_status("acquire margin: after the clean windows", r_status, 16'h000C, 16'h000C);
     reg_read(REG_ACQ_RESULT, v);
     expect_equal("acquire margin: ACQ_RESULT slot after the guard gap", (v[6:0] + 4) % 20, int'($floor(delta)),
                  "specification, Acquisition search: the slot after the guard gap becomes slot 0");
     phase_name = "";
     short_until = 0;
+  endtask
+
+  // PLANNED ACQUISITION WINDOWS
+  // Slot sums of one window at M = 16, two photons a symbol from its first
+  // symbol on, each at the centre of bin 3 of its slot.
+  localparam real ACQ_PLAN_P = 1200.0;
+
+  task automatic plan_acquisition_window(longint first, int counts [20]);
+    int j;
+    j = 0;
+    for (int slot = 0; slot < 20; slot++)
+      for (int i = 0; i < counts[slot]; i++) begin
+        plan_at(first + j / 2, sym_start(first + j / 2) + (real'(slot) + bin_centre(3)) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+        j++;
+      end
+  endtask
+
+  task automatic acquisition_session();
+    real origin_true;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    session_begin(16, 128, 3, 64'(1200) << 20, CTL_ENABLE | CTL_ACQUIRE, 0, 24'd0, origin_true, ready_bound_ns());
+    first_expanded = 4 * 128;
+    build_mode = BUILD_PLAN;
+  endtask
+
+  // STATUS and ACQ_RESULT after the search of window k, which the first
+  // photon of window k + 1 closes.
+  task automatic expect_search_result(string what, longint k, bit locked, logic [15:0] result, string rule);
+    logic [15:0] st;
+    logic [15:0] v;
+    wait_until_ns(ns_of_symbol((k + 1) * 128) + 6000.0);
+    read_status(st);
+    checks++;
+    if (st[2] != locked || (!locked && st[3]))
+      fail($sformatf("%s: LOCKED %0d and LLR_ON %0d after the search of window %0d, expected LOCKED %0d (STATUS 0x%04h)",
+                     what, st[2], st[3], k, locked, st), rule);
+    reg_read(REG_ACQ_RESULT, v);
+    expect_equal($sformatf("%s: ACQ_RESULT after the search of window %0d", what, k), v, result, rule);
+  endtask
+
+  // ACQUISITION CONTRAST
+  // Windows 0 and 1 have their smallest guard sum (1) at slots 4 to 7 of the
+  // sent data, with 12 photons in slots 3 and 8 beside it and one in every
+  // other slot from 9 to 1, so the true gap at 16 to 19 sums to 2. The
+  // margin test passes there (L = R = 12, 144 > 108), but T = 32 gives
+  // X = 27 against 5 sqrt(47), so no search may pass and nothing may lock.
+  task automatic acquire_contrast();
+    int counts [20];
+    acquisition_session();
+    counts = '{0, 1, 0, 12, 0, 1, 0, 0, 12, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+    plan_acquisition_window(0, counts);
+    plan_acquisition_window(128, counts);
+    plan_at(256, sym_start(256) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(257);
+    $display("BENCH NOTE acquire contrast: two windows whose smallest guard sum lies in the data, at low contrast");
+    photons_start();
+    for (longint k = 0; k < 2; k++)
+      expect_search_result("acquire contrast", k, 1'b0, 16'h0000,
+                           "specification, Acquisition search: a search passes only when its margin and contrast tests both hold");
+  endtask
+
+  // ACQUISITION CONFIRMED
+  // Clean windows with 12 photons in every data slot: window 0 with its gap
+  // at slots 16 to 19, windows 1 and 2 with the gap at 1 to 4. The first
+  // pass and the pass with a different guard must not lock, and window 2
+  // must lock with g = 1 and peak bin 3.
+  task automatic acquire_confirm();
+    int counts [20];
+    acquisition_session();
+    for (int slot = 0; slot < 20; slot++)
+      counts[slot] = (slot < 16) ? 12 : 0;
+    plan_acquisition_window(0, counts);
+    for (int slot = 0; slot < 20; slot++)
+      counts[slot] = (slot >= 1 && slot <= 4) ? 0 : 12;
+    plan_acquisition_window(128, counts);
+    plan_acquisition_window(256, counts);
+    plan_at(384, sym_start(384) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(385);
+    $display("BENCH NOTE acquire confirm: clean windows with the gap at slot 16, then twice at slot 1");
+    photons_start();
+    expect_search_result("acquire confirm", 0, 1'b0, 16'h0000,
+                         "specification, Acquisition search: the first passing search makes a candidate and does not lock");
+    expect_search_result("acquire confirm", 1, 1'b0, 16'h0000,
+                         "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock");
+    expect_search_result("acquire confirm", 2, 1'b1, 16'h0301,
+                         "specification, Acquisition search: a passing search whose g equals the candidate's locks, and ACQ_RESULT takes its g and h");
   endtask
 
   // RATE HELD DURING THE SEARCH
@@ -3395,7 +3511,7 @@ module bulkhead_tb;
     link_flush();
     pulse_rst(100.0);
     symbol_lsb = 20.0 * P_FULL;
-    windows = 6;
+    windows = 7;
     void'($urandom(32'd7919 * track_case + 32'd1));
     origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     delta = real'(2 + track_case % 15) + 0.45;
@@ -3408,7 +3524,7 @@ module bulkhead_tb;
     gen_end_t = origin_true + real'(windows * track_window) * symbol_lsb;
     $display("BENCH NOTE acquire tracking: case %0d, grid offset %0.3f slots, signal share %0.2f", track_case, delta, stream_share);
     photons_start();
-    needed = longint'((windows - 2) * track_window);
+    needed = longint'((windows - 3) * track_window);
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire tracking");
     cfg_now(REG_CONTROL, 16'(control & ~CTL_PACER));
     note_control(link_position_now(), control & ~CTL_PACER);
