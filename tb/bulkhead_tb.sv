@@ -2688,6 +2688,7 @@ module bulkhead_tb;
                           gap_entry_delay, CONFIG_GAP_SLACK),
                 "interface, Windows: the pacer's present is the newest photon's tag plus CYCLE per core cycle");
     config_multi_boundary();
+    config_load_behind_photon();
   endtask
 
   // SET LOAD OVER SEVERAL BOUNDARIES
@@ -2736,6 +2737,98 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("config: set load over several boundaries", 1'b1, 640, 1'b0, 1'b0);
     expect_clean_counters("config: set load over several boundaries");
+  endtask
+
+  // PHOTONS BEHIND A SET LOAD
+  // An M = 32 session with FIXED and a counting table gets a set of M = 64
+  // and a shorter period about 105 words before the first photon of window 1,
+  // whose update loads it. The next 40 words carry photons in slot 2 and the
+  // odd slots 3 to 79 of symbol 128 under the new set, so a photon folded
+  // with the old period lands in another slot.
+  task automatic config_load_behind_photon();
+    int control;
+    real origin_true;
+    real p_new;
+    real release_at;
+    real x;
+    longint pq_old;
+    longint pq_new;
+    int slot;
+    int index;
+    int seen [64];
+    int due [64];
+    string line_seen;
+    string line_due;
+    bit differ;
+    pq_old = 64'h1F4E_99EC;
+    pq_new = 64'h146E_A400;
+    p_new = real'(pq_new) / 1048576.0;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED;
+    session_begin(32, 128, 0, pq_old, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    for (int i = 0; i < 4; i++)
+      plan_at(2 + i, sym_start(2 + i) + (real'(3 + 5 * i) + 0.5) * seg_p[0], 0.0, 0, 1'b1);
+
+    seg_t0[1] = sym_start(128);
+    seg_count = 2;
+    seg_n0[1] = 128;
+    seg_m[1] = 64;
+    seg_w[1] = 128;
+    seg_scale[1] = 0;
+    seg_pq[1] = pq_new;
+    seg_p[1] = p_new;
+    seg_acq[1] = 1'b0;
+
+    release_at = seg_t0[1] + 80.0 * p_new + 400.0;
+    plan_at(128, seg_t0[1] + 1.5 * p_new, release_at, 0, 1'b1);
+    for (int i = 0; i < 40; i++) begin
+      slot = (i == 0) ? 2 : 2 * i + 1;
+      plan_at(128, seg_t0[1] + (real'(slot) + 0.5) * p_new, release_at, 0, 1'b1);
+    end
+    x = release_at - 109.0 * TAG_PERIOD_NS * LSB_PER_NS;
+    cfg_at(x, REG_FORMAT, 16'h0002);
+    cfg_at(x, REG_PERIOD_LO, pq_new[15:0]);
+    cfg_at(x, REG_PERIOD_HI, pq_new[31:16]);
+    cfg_at(x, REG_APPLY, 16'h0000);
+    plan_at(140, seg_t0[1] + 12.0 * 80.0 * p_new + 20.5 * p_new, 0.0, 0, 1'b1);
+    gen_end_t = seg_t0[1] + 13.0 * 80.0 * p_new;
+    photons_start();
+    flush_session(control, 256, tdc_to_ns(gen_end_t) - $realtime + 60000.0, "config: photons behind a set load");
+    #(3000);
+    read_counters(1'b0);
+
+    // symbol 128 on its own, slot by slot
+    index = 128 - int'(first_expanded);
+    checks++;
+    if (index < 0 || index >= rx_llr.size() || rx_nw[index] != 8) begin
+      fail($sformatf("config: photons behind a set load: symbol 128 not received at eight words (%0d symbols received)", rx_llr.size()),
+           "interface, Windows: the window that starts at the load is under the new set");
+    end else begin
+      line_seen = "";
+      line_due = "";
+      differ = 1'b0;
+      for (int s = 0; s < 64; s++) begin
+        logic [2:0] raw;
+        raw = rx_llr[index][s * 3 +: 3];
+        seen[s] = (raw[2] ? int'(raw) - 8 : int'(raw)) + 4;
+        due[s] = cnt[128 * SLOTS + s];
+        if (seen[s] != due[s])
+          differ = 1'b1;
+        if (s < 24) begin
+          line_seen = {line_seen, $sformatf(" %0d", seen[s])};
+          line_due = {line_due, $sformatf(" %0d", due[s])};
+        end
+      end
+      if (differ)
+        fail($sformatf("config: photons behind a set load: symbol 128 slots 0 to 23 expected counts%s, seen%s",
+                       line_due, line_seen),
+             "interface, Windows: a pending set loads at the first boundary that a photon crosses, and every photon from that one on folds under the new set");
+    end
+    check_stream("config: photons behind a set load", 1'b1, 256, 1'b0, 1'b0);
+    expect_clean_counters("config: photons behind a set load");
   endtask
 
   task automatic test_overflow();
