@@ -821,6 +821,7 @@ module bulkhead_tb;
 
   bit session_open = 1'b0;
   int stray_words = 0;
+  int stray_symbols = 0;
 
   // The first expanded window closes at the earliest at its end.
   function automatic bit window_can_close();
@@ -844,8 +845,13 @@ module bulkhead_tb;
         rx_words_total++;
         rx_words_session++;
         if (cap_sof && cur_words == 0 && rx_llr.size() == 0 && !window_can_close()) begin
-          fail($sformatf("LLR word (sof) at %0.1f ns before the first expanded window of the session could close", $realtime),
-               "interface, Resets: the LLR link is invalid from rst_n low until the first expanded window");
+          // one line a session, every stray symbol counted
+          if (stray_symbols == 0)
+            fail($sformatf("LLR word (sof) at %0.1f ns before the first expanded window of the session could close", $realtime),
+                 "interface, Resets: the LLR link is invalid from rst_n low until the first expanded window");
+          else
+            errors++;
+          stray_symbols++;
           stray_words = 1;
         end else if (stray_words > 0 && !cap_sof) begin
           stray_words++;
@@ -1153,6 +1159,7 @@ module bulkhead_tb;
     mon_on = 1'b1;
     session_open = 1'b1;
     stray_words = 0;
+    stray_symbols = 0;
   endtask
 
   event session_request;
@@ -2466,6 +2473,7 @@ module bulkhead_tb;
     expect_equal("TABLE_HI status after the last window", v, last_est[23:16], "interface, Status registers: TABLE is the table of the last window estimated");
     exact_fixed_window();
     exact_time_wrap();
+    exact_pacer_epochs();
   endtask
 
   // FIXED WINDOW AND THE LATEST TABLE
@@ -2555,6 +2563,93 @@ module bulkhead_tb;
     expect_status("exact: RANGE across the time wrap", r_status, 16'h0040, 16'h0000);
     expect_register("exact: WINDOWS across the time wrap", REG_WINDOWS, rx_llr.size() / 128,
                     "interface, Windows: a window closes when the reference symbol reaches its end");
+    phase_name = "";
+  endtask
+
+  // PACER START AND THE ROLLOVER AT THE WRAP
+  // 65,535 rollover words put the 40-bit time above 2^39 LSB. A session with
+  // PACER starts there with ORIGIN about 22 us after APPLY, so the reference
+  // must stay at symbol 0 until the first photon. CYCLE 0 from symbol 380 on
+  // holds the estimate at the newest photon through the gap to the end of
+  // epoch 0xFFFF. The rollover word to epoch 0 must then move the estimate
+  // to 2^40, and the pacer must close the windows up to it.
+  task automatic exact_pacer_epochs();
+    real origin_true;
+    real first_ns;
+    real epoch_now;
+    real place;
+    real epoch_end;
+    real symbol_lsb;
+    longint expected_symbol;
+    longint seen_symbol;
+    logic [15:0] lo;
+    logic [15:0] hi;
+    logic [15:0] windows;
+    link_flush();
+    rollover_on = 1'b0;
+    pulse_rst(100.0);
+    for (int i = 0; i < 65535; i++) begin
+      raw_word.push_back({2'd2, 24'd0});
+      raw_after.push_back(ready_bound_ns() + 20.0);
+    end
+    while (raw_word.size() > 0)
+      #(1000);
+
+    // The session lies early in one TDC epoch, which the chip counts as 0xFFFF.
+    first_ns = $realtime + 2000.0;
+    epoch_now = $floor((tdc_offset + first_ns * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
+    place = tdc_offset + first_ns * LSB_PER_NS - TDC_LATENCY - epoch_now * EPOCH_LSB;
+    if (place > 40000.0 * LSB_PER_NS) begin
+      epoch_now = epoch_now + 1.0;
+      first_ns = tdc_to_ns(epoch_now * EPOCH_LSB + TDC_LATENCY) + 1000.0;
+    end
+    reset_epoch = epoch_now - 65535.0;
+    origin_true = $floor(tdc_offset + (first_ns + 22000.0) * LSB_PER_NS);
+    epoch_end = (epoch_now + 1.0) * EPOCH_LSB;
+    symbol_lsb = 20.0 * 880.0;
+    wait_until_ns(first_ns - 100.0);
+    rollover_on = 1'b1;
+    session_begin(16, 128, 0, 64'(880) << 20, CTL_ENABLE | CTL_FIXED | CTL_PACER, 0, counting_table(1'b0), origin_true, first_ns);
+    phase_name = "pacer";
+    build_mode = BUILD_POISSON;
+    bin_exact = 1'b1;
+    flux_ns = 0.5;
+    flux_nbd = 0.03;
+    flux_nbg = 0.03;
+    cfg_at(sym_start(380), REG_CYCLE, 16'h0000);
+    gen_end_t = sym_start(384);
+    $display("BENCH NOTE exact: pacer session in epoch 0xFFFF, ORIGIN 0x%010h, epoch end %0.1f ns", origin_reg, tdc_to_ns(epoch_end));
+    photons_start();
+
+    // no estimate before the first photon
+    wait_until_ns(first_ns + 4000.0);
+    expect_register("exact: SYMBOL_LO with PACER set, before the first photon", REG_SYMBOL_LO, 0,
+                    "interface, Windows: the pacer advances no symbol until a photon or rollover word after the start has set its estimate");
+    expect_register("exact: WINDOWS with PACER set, before the first photon", REG_WINDOWS, 0,
+                    "interface, Windows: the pacer closes no window until a photon or rollover word after the start has set its estimate");
+    wait_until_ns(tdc_to_ns(sym_start(384)) + 8000.0);
+    expect_register("exact: LATE with PACER set from the start", REG_LATE, 0,
+                    "interface, Windows: a window closes when the reference reaches its end, and the pacer's estimate starts at the first photon");
+    expect_register("exact: WINDOWS at the last photon before the gap", REG_WINDOWS, 2,
+                    "interface, Windows: with CYCLE 0 the estimate stays at the newest photon's tag");
+
+    // the rollover word to epoch 0
+    wait_until_ns(tdc_to_ns(epoch_end + TDC_LATENCY) + 40000.0);
+    expected_symbol = longint'($ceil((epoch_end - origin_true - real'(PACER_MARGIN_LSB)) / symbol_lsb)) - 1;
+    reg_read(REG_SYMBOL_LO, lo);
+    reg_read(REG_SYMBOL_HI, hi);
+    reg_read(REG_WINDOWS, windows);
+    seen_symbol = longint'({hi[7:0], lo});
+    checks++;
+    if (seen_symbol < expected_symbol - 1 || seen_symbol > expected_symbol + 1)
+      fail($sformatf("exact: reference symbol after the rollover word to epoch 0: expected %0d (the start of the new epoch less the pacer margin), seen %0d",
+                     expected_symbol, seen_symbol),
+           "interface, Windows: a rollover word moves the estimate to the start of the new epoch if the estimate is earlier, modulo 2^44");
+    expect_equal("exact: WINDOWS after the rollover word to epoch 0", windows, expected_symbol / 128,
+                 "interface, Windows: a rollover word moves the estimate to the start of the new epoch, and the pacer closes the windows up to it");
+    read_counters(1'b0);
+    check_stream("exact: pacer across epochs 0xFFFF and 0", 1'b1, (expected_symbol - 1) / 128 * 128, 1'b0, 1'b0);
+    expect_clean_counters("exact: pacer across epochs 0xFFFF and 0");
     phase_name = "";
   endtask
 
