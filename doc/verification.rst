@@ -18,7 +18,7 @@ The testbench (tb/) builds each session from the specification: it plants photon
 The bench's window bookkeeping follows the specification's rules on closes and acquisition:
 
 - With PACER clear, a photon that closes a window with a pass and lies W/8 or more symbols into its own window freezes its own window, which is then sent with the latest table (or the TABLE register with FIXED).
-- With ACQUIRE set, the search is repeated on every window with a pass until its margin test passes on the bench's own histogram, and the stream starts two windows later. Where the margin lies within five photons of the bar, the bench cannot tell how the chip's grid splits the photons near a slot edge, so the first symbol received decides among the windows that are possible, and the acquisition runs send one more window for each such window.
+- With ACQUIRE set, the search is repeated on every window with a pass. A search passes on the bench's own histogram when its margin and contrast tests both hold, and the chip locks on the second passing search, whose guard agrees with the first. The stream starts two windows after the locking one. Where the margin or the contrast lies within five photons of its bar, the bench cannot tell how the chip's grid splits the photons near a slot edge, so the first symbol received decides among the windows that are possible, and the acquisition runs send one more window for each window that is not the second clear pass.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +45,45 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - test=mbist
      - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. The last word with llr_sof must leave within 20 core cycles of that MBIST_START's Update-DR. From 2 us after it to the end of the run the LLR link must carry no word and must not stop inside a symbol, and the session after the run is checked slot by slot. Then one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both. rst_n during a run with TCK stopped since MBIST_START must start no new run: READY within 560 cycles, a configuration word sent then is taken, MBIST_DONE stays 0, and the TAP reads a register once TCK runs again. Last, MBIST_START lands while the expander sends a window, in the core cycle at which the run cuts an event bank read, and LATE must stay 0.
    * - test=acquire
-     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the first one whose search passes its margin test, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the clean window after it must lock on the sent grid. Then twenty photons at 0.95 of a slot with TRACK and ACQUIRE set, while the search runs: TRACK_P must still read the set's period. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
+     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the locking one, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the two clean windows after it must lock on the sent grid. Then twenty photons at 0.95 of a slot with TRACK and ACQUIRE set, while the search runs: TRACK_P must still read the set's period. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
    * - test=gap
      - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included. Then, with PACER clear, a photon in the last symbol of a window closes the window before it, a photon 1, 120 or 300 words later closes its own, and 24 photons follow in consecutive words: LINK_DROP stays 0 and every photon's symbol is checked. Last, one photon closes a window with a pass and the eight empty windows after it, 40 photons follow in consecutive words and TABLE changes inside the photon's window: LINK_DROP and LATE stay 0 and every window leaves with its own table.
    * - test=histogram
      - Windows planned so that each holds D = 4 Gs + Ds photons, at LLR scale 7, where one count more or less anywhere changes llr[0] of every empty slot. Bursts on one word at the end of a window, a photon held past its window's close (LATE = 1), and rst_n during the estimator's pass, followed by a new session whose windows must give the expected estimates. Then 64 short sessions sweep rst_n, one core cycle apart, across the table of a window that the sweep cuts. Each session's first window is planned at scale 0, where llr[1] and llr[2] depend on A, and must estimate exactly, so a state that one cut leaves behind shows in the next session.
+
+Directed checks
+~~~~~~~~~~~~~~~
+
+Some phases of the runs above each pin one rule with a planned input and a failing line of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 26 20
+
+   * - check
+     - drive
+     - expect
+     - rule
+   * - acquire contrast (test=acquire)
+     - M = 16, P = 1200 LSB, ACQUIRE alone. Two windows with slot sums 12 at slots 3 and 8, 1 at slot 5 and 1 at every odd slot from 9 to 1, so the smallest guard sum (1) lies at slots 4 to 7 of the data and the true gap sums to 2. The margin test passes there, the contrast test does not (X = 27, V = 47).
+     - LOCKED and LLR_ON clear and ACQ_RESULT 0 after each search
+     - specification, Acquisition search (contrast test)
+   * - acquire confirm (test=acquire)
+     - The same settings. Clean windows with 12 photons in every data slot at bin 3, the gap at slots 16 to 19 in window 0 and at slots 1 to 4 in windows 1 and 2.
+     - LOCKED clear and ACQ_RESULT 0 after windows 0 and 1, LOCKED set and ACQ_RESULT 0x0301 after window 2
+     - specification, Acquisition search (lock on two passing searches that agree on g)
+   * - photons behind a set load (test=config)
+     - M = 32, 128-symbol windows, P = 0x1F4E_99EC, FIXED with a counting table. FORMAT 0x0002, PERIOD 0x146E_A400 and APPLY about 105 words before a photon in slot 1 of symbol 128, then 40 photons in consecutive words in slot 2 and the odd slots 3 to 79 of the new grid.
+     - every slot of symbol 128 shows its count under the new set, all symbols checked, LATE and LINK_DROP 0
+     - interface, Windows (a set loads at the first boundary that a photon crosses)
+   * - pacer start (test=exact)
+     - 65,535 rollover words after rst_n, so the 40-bit time lies above 2^39 LSB. M = 16, P = 880 LSB, ENABLE, FIXED and PACER, ORIGIN about 22 us after APPLY, Poisson photons from ORIGIN on.
+     - SYMBOL and WINDOWS 0 before the first photon, LATE 0, every symbol with its photons
+     - interface, Windows (the pacer's estimate starts with a photon or rollover word)
+   * - rollover at the 40-bit wrap (test=exact)
+     - The same session. CYCLE 0 from symbol 380, a gap to the end of epoch 0xFFFF, then the rollover word to epoch 0.
+     - SYMBOL within one of the new epoch's start less 16,384 LSB, WINDOWS up to it, the windows of the gap expanded
+     - interface, Windows (a rollover word moves an earlier estimate, modulo 2^44)
 
 test=mbist also closes three empty windows of 256 symbols at M = 64 at once behind a photon gap and starts MBIST while the expander sends them. The expander needs no event reads for empty windows, and before the fix it kept sending LLR words through the whole run (about 5,000 words after the first 2 us), and the clear at the end of the run could stop the link inside a symbol. The run now checks that the last word with llr_sof leaves within 20 core cycles of the Update-DR that starts MBIST, that no word follows, and that rollover words discarded during the run are left out of the epoch. The same case also stands alone as test=mbist_expand, outside the sign-off list. Two more runs outside the list serve the placement of phases of test=mbist and test=acquire: test=mbist_late sweeps MBIST_START over 240 core cycles around the first reads of a window, and test=acquire_tracking runs the full-load acquisition with TRACK alone (plusargs track_case and track_window).
 
