@@ -821,6 +821,7 @@ module bulkhead_tb;
 
   bit session_open = 1'b0;
   int stray_words = 0;
+  int stray_symbols = 0;
 
   // The first expanded window closes at the earliest at its end.
   function automatic bit window_can_close();
@@ -844,8 +845,13 @@ module bulkhead_tb;
         rx_words_total++;
         rx_words_session++;
         if (cap_sof && cur_words == 0 && rx_llr.size() == 0 && !window_can_close()) begin
-          fail($sformatf("LLR word (sof) at %0.1f ns before the first expanded window of the session could close", $realtime),
-               "interface, Resets: the LLR link is invalid from rst_n low until the first expanded window");
+          // one line a session, every stray symbol counted
+          if (stray_symbols == 0)
+            fail($sformatf("LLR word (sof) at %0.1f ns before the first expanded window of the session could close", $realtime),
+                 "interface, Resets: the LLR link is invalid from rst_n low until the first expanded window");
+          else
+            errors++;
+          stray_symbols++;
           stray_words = 1;
         end else if (stray_words > 0 && !cap_sof) begin
           stray_words++;
@@ -1153,6 +1159,7 @@ module bulkhead_tb;
     mon_on = 1'b1;
     session_open = 1'b1;
     stray_words = 0;
+    stray_symbols = 0;
   endtask
 
   event session_request;
@@ -1197,26 +1204,31 @@ module bulkhead_tb;
     gen_on = 1'b1;
   endtask
 
-  // The search repeats until a window passes its margin test, so the
-  // session grows by one window for each one that does not clearly pass.
-  // The control value given is set two windows after the passing one.
+  // The search repeats until a passing search agrees on the guard with the
+  // passing search before it, and a failed one between them changes nothing, so the session grows by one window for each one that is not the
+  // second of two clear passes. The control value given is set two windows
+  // after the locking one.
   task automatic follow_acquisition(int w, int later_control, output int added);
     int verdict;
+    bit passed_before;
     real window_lsb;
     added = 0;
+    passed_before = 1'b0;
     for (int j = 0; j < 12; j++) begin
       wait_until_ns(ns_of_symbol(longint'(j + 1) * w + 2) + 1000.0);
       verdict = acq_verdict(longint'(j) * w, longint'(j + 1) * w, seg_m[0]);
-      if (verdict == ACQ_PASS) begin
+      if (verdict == ACQ_PASS && passed_before) begin
         if (later_control >= 0)
           control_at(sym_start(longint'(j + 2) * w), later_control);
         break;
       end
+      if (verdict == ACQ_PASS)
+        passed_before = 1'b1;
       window_lsb = sym_start(longint'(j + 1) * w) - sym_start(longint'(j) * w);
       gen_end_t = gen_end_t + window_lsb;
       added++;
-      $display("BENCH NOTE %s: acquisition window %0d does not clearly pass its margin test (margin %0.1f photons), one more window is sent",
-               test_name, j, acq_margin);
+      $display("BENCH NOTE %s: acquisition window %0d does not clearly lock (margin %0.1f, contrast %0.1f photons), one more window is sent",
+               test_name, j, acq_margin, acq_contrast);
     end
   endtask
 
@@ -1248,6 +1260,7 @@ module bulkhead_tb;
 
   int acq_found_guard;
   real acq_margin;
+  real acq_contrast;
 
   function automatic int acq_verdict(longint n, longint e, int m);
     longint q [SLOTS];
@@ -1261,6 +1274,8 @@ module bulkhead_tb;
     int guard;
     int g;
     real margin;
+    longint total;
+    real contrast;
     slots = m + m / 4;
     guard = m / 4;
     for (int s = 0; s < slots; s++) begin
@@ -1288,9 +1303,16 @@ module bulkhead_tb;
     if (real'(right) - 3.0 * $sqrt(real'(right_sum)) < margin)
       margin = real'(right) - 3.0 * $sqrt(real'(right_sum));
     acq_margin = margin;
-    if (margin > ACQ_SLACK && g == m)
+
+    // contrast of the gap against the rest, five standard deviations
+    total = 0;
+    for (int s = 0; s < slots; s++)
+      total += q[s];
+    contrast = real'(total - 5 * best) - 5.0 * $sqrt(real'(total + 15 * best));
+    acq_contrast = contrast;
+    if (margin > ACQ_SLACK && contrast > ACQ_SLACK && g == m)
       return ACQ_PASS;
-    if (margin < -ACQ_SLACK || (left <= 0 || right <= 0))
+    if (margin < -ACQ_SLACK || (left <= 0 || right <= 0) || contrast < -ACQ_SLACK || total <= 5 * best)
       return ACQ_FAIL;
     return ACQ_UNSURE;
   endfunction
@@ -1412,12 +1434,16 @@ module bulkhead_tb;
   endtask
 
   // With ACQUIRE set the search runs on every window that takes a pass until
-  // one passes its margin test. The grid moves in the window after it, and
-  // the window after that is the first one expanded.
+  // a passing search agrees on the guard with the passing one before it. The
+  // grid moves in the window after that one, and the window after the move is
+  // the first one expanded. A bench PASS always has the sent guard, so any
+  // two of them agree.
   task automatic settle_acquisition(string what);
     int verdict;
     int candidates [$];
     bit passed;
+    int passes;
+    int possible;
     int w;
     if (!seg_acq[0]) begin
       acq_window = -1;
@@ -1427,17 +1453,23 @@ module bulkhead_tb;
     acq_window = 0;
     compute_windows((seg_count > 1) ? seg_n0[1] : (gen_n + w - 1) / w * w);
     passed = 1'b0;
+    passes = 0;
+    possible = 0;
     for (int i = 0; i < wl_start.size() && wl_seg[i] == 0 && !passed; i++) begin
       if (!wl_pass[i])
         continue;
       verdict = acq_verdict(wl_start[i], wl_end[i], seg_m[0]);
-      if (verdict != ACQ_FAIL)
+      if (verdict != ACQ_FAIL && possible > 0)
         candidates.push_back(i);
+      if (verdict != ACQ_FAIL)
+        possible++;
       if (verdict == ACQ_PASS)
+        passes++;
+      if (passes == 2)
         passed = 1'b1;
       if (verdict != ACQ_PASS)
-        $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the margin test on the bench's counts (guard found at %0d, margin %0.1f photons)",
-                 what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin);
+        $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the search's tests on the bench's counts (guard found at %0d, margin %0.1f, contrast %0.1f photons)",
+                 what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin, acq_contrast);
     end
     if (candidates.size() == 0) begin
       acq_window = wl_start.size() + 1;
@@ -1450,8 +1482,8 @@ module bulkhead_tb;
             acq_window = candidates[j];
     end
     first_expanded = longint'(acq_window + 2) * w;
-    if (acq_window != 0)
-      $display("BENCH NOTE %s: the search passes in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
+    if (acq_window != 1)
+      $display("BENCH NOTE %s: the search locks in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
   endtask
 
   // Compare every received symbol with the model. With drop_ok a symbol may
@@ -2441,6 +2473,7 @@ module bulkhead_tb;
     expect_equal("TABLE_HI status after the last window", v, last_est[23:16], "interface, Status registers: TABLE is the table of the last window estimated");
     exact_fixed_window();
     exact_time_wrap();
+    exact_pacer_epochs();
   endtask
 
   // FIXED WINDOW AND THE LATEST TABLE
@@ -2530,6 +2563,93 @@ module bulkhead_tb;
     expect_status("exact: RANGE across the time wrap", r_status, 16'h0040, 16'h0000);
     expect_register("exact: WINDOWS across the time wrap", REG_WINDOWS, rx_llr.size() / 128,
                     "interface, Windows: a window closes when the reference symbol reaches its end");
+    phase_name = "";
+  endtask
+
+  // PACER START AND THE ROLLOVER AT THE WRAP
+  // 65,535 rollover words put the 40-bit time above 2^39 LSB. A session with
+  // PACER starts there with ORIGIN about 22 us after APPLY, so the reference
+  // must stay at symbol 0 until the first photon. CYCLE 0 from symbol 380 on
+  // holds the estimate at the newest photon through the gap to the end of
+  // epoch 0xFFFF. The rollover word to epoch 0 must then move the estimate
+  // to 2^40, and the pacer must close the windows up to it.
+  task automatic exact_pacer_epochs();
+    real origin_true;
+    real first_ns;
+    real epoch_now;
+    real place;
+    real epoch_end;
+    real symbol_lsb;
+    longint expected_symbol;
+    longint seen_symbol;
+    logic [15:0] lo;
+    logic [15:0] hi;
+    logic [15:0] windows;
+    link_flush();
+    rollover_on = 1'b0;
+    pulse_rst(100.0);
+    for (int i = 0; i < 65535; i++) begin
+      raw_word.push_back({2'd2, 24'd0});
+      raw_after.push_back(ready_bound_ns() + 20.0);
+    end
+    while (raw_word.size() > 0)
+      #(1000);
+
+    // The session lies early in one TDC epoch, which the chip counts as 0xFFFF.
+    first_ns = $realtime + 2000.0;
+    epoch_now = $floor((tdc_offset + first_ns * LSB_PER_NS - TDC_LATENCY) / EPOCH_LSB);
+    place = tdc_offset + first_ns * LSB_PER_NS - TDC_LATENCY - epoch_now * EPOCH_LSB;
+    if (place > 40000.0 * LSB_PER_NS) begin
+      epoch_now = epoch_now + 1.0;
+      first_ns = tdc_to_ns(epoch_now * EPOCH_LSB + TDC_LATENCY) + 1000.0;
+    end
+    reset_epoch = epoch_now - 65535.0;
+    origin_true = $floor(tdc_offset + (first_ns + 22000.0) * LSB_PER_NS);
+    epoch_end = (epoch_now + 1.0) * EPOCH_LSB;
+    symbol_lsb = 20.0 * 880.0;
+    wait_until_ns(first_ns - 100.0);
+    rollover_on = 1'b1;
+    session_begin(16, 128, 0, 64'(880) << 20, CTL_ENABLE | CTL_FIXED | CTL_PACER, 0, counting_table(1'b0), origin_true, first_ns);
+    phase_name = "pacer";
+    build_mode = BUILD_POISSON;
+    bin_exact = 1'b1;
+    flux_ns = 0.5;
+    flux_nbd = 0.03;
+    flux_nbg = 0.03;
+    cfg_at(sym_start(380), REG_CYCLE, 16'h0000);
+    gen_end_t = sym_start(384);
+    $display("BENCH NOTE exact: pacer session in epoch 0xFFFF, ORIGIN 0x%010h, epoch end %0.1f ns", origin_reg, tdc_to_ns(epoch_end));
+    photons_start();
+
+    // no estimate before the first photon
+    wait_until_ns(first_ns + 4000.0);
+    expect_register("exact: SYMBOL_LO with PACER set, before the first photon", REG_SYMBOL_LO, 0,
+                    "interface, Windows: the pacer advances no symbol until a photon or rollover word after the start has set its estimate");
+    expect_register("exact: WINDOWS with PACER set, before the first photon", REG_WINDOWS, 0,
+                    "interface, Windows: the pacer closes no window until a photon or rollover word after the start has set its estimate");
+    wait_until_ns(tdc_to_ns(sym_start(384)) + 8000.0);
+    expect_register("exact: LATE with PACER set from the start", REG_LATE, 0,
+                    "interface, Windows: a window closes when the reference reaches its end, and the pacer's estimate starts at the first photon");
+    expect_register("exact: WINDOWS at the last photon before the gap", REG_WINDOWS, 2,
+                    "interface, Windows: with CYCLE 0 the estimate stays at the newest photon's tag");
+
+    // the rollover word to epoch 0
+    wait_until_ns(tdc_to_ns(epoch_end + TDC_LATENCY) + 40000.0);
+    expected_symbol = longint'($ceil((epoch_end - origin_true - real'(PACER_MARGIN_LSB)) / symbol_lsb)) - 1;
+    reg_read(REG_SYMBOL_LO, lo);
+    reg_read(REG_SYMBOL_HI, hi);
+    reg_read(REG_WINDOWS, windows);
+    seen_symbol = longint'({hi[7:0], lo});
+    checks++;
+    if (seen_symbol < expected_symbol - 1 || seen_symbol > expected_symbol + 1)
+      fail($sformatf("exact: reference symbol after the rollover word to epoch 0: expected %0d (the start of the new epoch less the pacer margin), seen %0d",
+                     expected_symbol, seen_symbol),
+           "interface, Windows: a rollover word moves the estimate to the start of the new epoch if the estimate is earlier, modulo 2^44");
+    expect_equal("exact: WINDOWS after the rollover word to epoch 0", windows, expected_symbol / 128,
+                 "interface, Windows: a rollover word moves the estimate to the start of the new epoch, and the pacer closes the windows up to it");
+    read_counters(1'b0);
+    check_stream("exact: pacer across epochs 0xFFFF and 0", 1'b1, (expected_symbol - 1) / 128 * 128, 1'b0, 1'b0);
+    expect_clean_counters("exact: pacer across epochs 0xFFFF and 0");
     phase_name = "";
   endtask
 
@@ -2663,6 +2783,7 @@ module bulkhead_tb;
                           gap_entry_delay, CONFIG_GAP_SLACK),
                 "interface, Windows: the pacer's present is the newest photon's tag plus CYCLE per core cycle");
     config_multi_boundary();
+    config_load_behind_photon();
   endtask
 
   // SET LOAD OVER SEVERAL BOUNDARIES
@@ -2711,6 +2832,98 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("config: set load over several boundaries", 1'b1, 640, 1'b0, 1'b0);
     expect_clean_counters("config: set load over several boundaries");
+  endtask
+
+  // PHOTONS BEHIND A SET LOAD
+  // An M = 32 session with FIXED and a counting table gets a set of M = 64
+  // and a shorter period about 105 words before the first photon of window 1,
+  // whose update loads it. The next 40 words carry photons in slot 2 and the
+  // odd slots 3 to 79 of symbol 128 under the new set, so a photon folded
+  // with the old period lands in another slot.
+  task automatic config_load_behind_photon();
+    int control;
+    real origin_true;
+    real p_new;
+    real release_at;
+    real x;
+    longint pq_old;
+    longint pq_new;
+    int slot;
+    int index;
+    int seen [64];
+    int due [64];
+    string line_seen;
+    string line_due;
+    bit differ;
+    pq_old = 64'h1F4E_99EC;
+    pq_new = 64'h146E_A400;
+    p_new = real'(pq_new) / 1048576.0;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    control = CTL_ENABLE | CTL_FIXED;
+    session_begin(32, 128, 0, pq_old, control, 0, counting_table(1'b0), origin_true, ready_bound_ns());
+    build_mode = BUILD_PLAN;
+    for (int i = 0; i < 4; i++)
+      plan_at(2 + i, sym_start(2 + i) + (real'(3 + 5 * i) + 0.5) * seg_p[0], 0.0, 0, 1'b1);
+
+    seg_t0[1] = sym_start(128);
+    seg_count = 2;
+    seg_n0[1] = 128;
+    seg_m[1] = 64;
+    seg_w[1] = 128;
+    seg_scale[1] = 0;
+    seg_pq[1] = pq_new;
+    seg_p[1] = p_new;
+    seg_acq[1] = 1'b0;
+
+    release_at = seg_t0[1] + 80.0 * p_new + 400.0;
+    plan_at(128, seg_t0[1] + 1.5 * p_new, release_at, 0, 1'b1);
+    for (int i = 0; i < 40; i++) begin
+      slot = (i == 0) ? 2 : 2 * i + 1;
+      plan_at(128, seg_t0[1] + (real'(slot) + 0.5) * p_new, release_at, 0, 1'b1);
+    end
+    x = release_at - 109.0 * TAG_PERIOD_NS * LSB_PER_NS;
+    cfg_at(x, REG_FORMAT, 16'h0002);
+    cfg_at(x, REG_PERIOD_LO, pq_new[15:0]);
+    cfg_at(x, REG_PERIOD_HI, pq_new[31:16]);
+    cfg_at(x, REG_APPLY, 16'h0000);
+    plan_at(140, seg_t0[1] + 12.0 * 80.0 * p_new + 20.5 * p_new, 0.0, 0, 1'b1);
+    gen_end_t = seg_t0[1] + 13.0 * 80.0 * p_new;
+    photons_start();
+    flush_session(control, 256, tdc_to_ns(gen_end_t) - $realtime + 60000.0, "config: photons behind a set load");
+    #(3000);
+    read_counters(1'b0);
+
+    // symbol 128 on its own, slot by slot
+    index = 128 - int'(first_expanded);
+    checks++;
+    if (index < 0 || index >= rx_llr.size() || rx_nw[index] != 8) begin
+      fail($sformatf("config: photons behind a set load: symbol 128 not received at eight words (%0d symbols received)", rx_llr.size()),
+           "interface, Windows: the window that starts at the load is under the new set");
+    end else begin
+      line_seen = "";
+      line_due = "";
+      differ = 1'b0;
+      for (int s = 0; s < 64; s++) begin
+        logic [2:0] raw;
+        raw = rx_llr[index][s * 3 +: 3];
+        seen[s] = (raw[2] ? int'(raw) - 8 : int'(raw)) + 4;
+        due[s] = cnt[128 * SLOTS + s];
+        if (seen[s] != due[s])
+          differ = 1'b1;
+        if (s < 24) begin
+          line_seen = {line_seen, $sformatf(" %0d", seen[s])};
+          line_due = {line_due, $sformatf(" %0d", due[s])};
+        end
+      end
+      if (differ)
+        fail($sformatf("config: photons behind a set load: symbol 128 slots 0 to 23 expected counts%s, seen%s",
+                       line_due, line_seen),
+             "interface, Windows: a pending set loads at the first boundary that a photon crosses, and every photon from that one on folds under the new set");
+    end
+    check_stream("config: photons behind a set load", 1'b1, 256, 1'b0, 1'b0);
+    expect_clean_counters("config: photons behind a set load");
   endtask
 
   task automatic test_overflow();
@@ -3295,6 +3508,8 @@ module bulkhead_tb;
     expect_equal("LLR_WORDS against words seen", v, rx_words_session & 16'hFFFF,
                  "interface, Status registers: LLR_WORDS counts LLR words sent");
     check_track_registers("acquire", period_of(767 + 128 * added), 60.0);
+    acquire_contrast();
+    acquire_confirm();
     acquire_margin();
     acquire_rate_hold();
     acquire_tracking();
@@ -3303,7 +3518,8 @@ module bulkhead_tb;
   // ACQUISITION MARGIN
   // Window 0 has no pulse in the last data slot and two photons in the last
   // guard slot, so the smallest guard sum starts one slot early and the
-  // margin test must fail. Window 1 is clean and must lock on the sent grid.
+  // margin test must fail. Windows 1 and 2 are clean and must lock on the
+  // sent grid.
   task automatic acquire_margin();
     int control;
     real delta;
@@ -3323,11 +3539,11 @@ module bulkhead_tb;
     session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, $realtime + 50.0, delta * P_FULL);
     phase_name = "margin";
     short_until = 256;
-    first_expanded = 3 * 256;
+    first_expanded = 4 * 256;
     build_mode = BUILD_POISSON;
     plan_entry(100, 19, 0.5, 0.0, 0, 1'b1);
     plan_entry(180, 19, 0.5, 0.0, 0, 1'b1);
-    gen_end_t = sym_start(5 * 256);
+    gen_end_t = sym_start(6 * 256);
     $display("BENCH NOTE acquire margin: grid offset %0.3f slots, window 0 without pulses in slot 15", delta);
     photons_start();
 
@@ -3344,12 +3560,100 @@ module bulkhead_tb;
     read_counters(1'b0);
     check_stream("acquire margin", 1'b1, 512, 1'b0, 1'b0);
     expect_clean_counters("acquire margin");
-    expect_status("acquire margin: after the clean window", r_status, 16'h000C, 16'h000C);
+    expect_status("acquire margin: after the clean windows", r_status, 16'h000C, 16'h000C);
     reg_read(REG_ACQ_RESULT, v);
     expect_equal("acquire margin: ACQ_RESULT slot after the guard gap", (v[6:0] + 4) % 20, int'($floor(delta)),
                  "specification, Acquisition search: the slot after the guard gap becomes slot 0");
     phase_name = "";
     short_until = 0;
+  endtask
+
+  // PLANNED ACQUISITION WINDOWS
+  // Slot sums of one window at M = 16, two photons a symbol from its first
+  // symbol on, each at the centre of bin 3 of its slot.
+  localparam real ACQ_PLAN_P = 1200.0;
+
+  task automatic plan_acquisition_window(longint first, int counts [20]);
+    int j;
+    j = 0;
+    for (int slot = 0; slot < 20; slot++)
+      for (int i = 0; i < counts[slot]; i++) begin
+        plan_at(first + j / 2, sym_start(first + j / 2) + (real'(slot) + bin_centre(3)) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+        j++;
+      end
+  endtask
+
+  task automatic acquisition_session();
+    real origin_true;
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
+    session_begin(16, 128, 3, 64'(1200) << 20, CTL_ENABLE | CTL_ACQUIRE, 0, 24'd0, origin_true, ready_bound_ns());
+    first_expanded = 4 * 128;
+    build_mode = BUILD_PLAN;
+  endtask
+
+  // STATUS and ACQ_RESULT after the search of window k, which the first
+  // photon of window k + 1 closes.
+  task automatic expect_search_result(string what, longint k, bit locked, logic [15:0] result, string rule);
+    logic [15:0] st;
+    logic [15:0] v;
+    wait_until_ns(ns_of_symbol((k + 1) * 128) + 6000.0);
+    read_status(st);
+    checks++;
+    if (st[2] != locked || (!locked && st[3]))
+      fail($sformatf("%s: LOCKED %0d and LLR_ON %0d after the search of window %0d, expected LOCKED %0d (STATUS 0x%04h)",
+                     what, st[2], st[3], k, locked, st), rule);
+    reg_read(REG_ACQ_RESULT, v);
+    expect_equal($sformatf("%s: ACQ_RESULT after the search of window %0d", what, k), v, result, rule);
+  endtask
+
+  // ACQUISITION CONTRAST
+  // Windows 0 and 1 have their smallest guard sum (1) at slots 4 to 7 of the
+  // sent data, with 12 photons in slots 3 and 8 beside it and one in every
+  // other slot from 9 to 1, so the true gap at 16 to 19 sums to 2. The
+  // margin test passes there (L = R = 12, 144 > 108), but T = 32 gives
+  // X = 27 against 5 sqrt(47), so no search may pass and nothing may lock.
+  task automatic acquire_contrast();
+    int counts [20];
+    acquisition_session();
+    counts = '{0, 1, 0, 12, 0, 1, 0, 0, 12, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+    plan_acquisition_window(0, counts);
+    plan_acquisition_window(128, counts);
+    plan_at(256, sym_start(256) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(257);
+    $display("BENCH NOTE acquire contrast: two windows whose smallest guard sum lies in the data, at low contrast");
+    photons_start();
+    for (longint k = 0; k < 2; k++)
+      expect_search_result("acquire contrast", k, 1'b0, 16'h0000,
+                           "specification, Acquisition search: a search passes only when its margin and contrast tests both hold");
+  endtask
+
+  // ACQUISITION CONFIRMED
+  // Clean windows with 12 photons in every data slot: window 0 with its gap
+  // at slots 16 to 19, windows 1 and 2 with the gap at 1 to 4. The first
+  // pass and the pass with a different guard must not lock, and window 2
+  // must lock with g = 1 and peak bin 3.
+  task automatic acquire_confirm();
+    int counts [20];
+    acquisition_session();
+    for (int slot = 0; slot < 20; slot++)
+      counts[slot] = (slot < 16) ? 12 : 0;
+    plan_acquisition_window(0, counts);
+    for (int slot = 0; slot < 20; slot++)
+      counts[slot] = (slot >= 1 && slot <= 4) ? 0 : 12;
+    plan_acquisition_window(128, counts);
+    plan_acquisition_window(256, counts);
+    plan_at(384, sym_start(384) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(385);
+    $display("BENCH NOTE acquire confirm: clean windows with the gap at slot 16, then twice at slot 1");
+    photons_start();
+    expect_search_result("acquire confirm", 0, 1'b0, 16'h0000,
+                         "specification, Acquisition search: the first passing search makes a candidate and does not lock");
+    expect_search_result("acquire confirm", 1, 1'b0, 16'h0000,
+                         "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock");
+    expect_search_result("acquire confirm", 2, 1'b1, 16'h0301,
+                         "specification, Acquisition search: a passing search whose g equals the candidate's locks, and ACQ_RESULT takes its g and h");
   endtask
 
   // RATE HELD DURING THE SEARCH
@@ -3395,7 +3699,7 @@ module bulkhead_tb;
     link_flush();
     pulse_rst(100.0);
     symbol_lsb = 20.0 * P_FULL;
-    windows = 6;
+    windows = 7;
     void'($urandom(32'd7919 * track_case + 32'd1));
     origin_true = tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS;
     delta = real'(2 + track_case % 15) + 0.45;
@@ -3408,7 +3712,7 @@ module bulkhead_tb;
     gen_end_t = origin_true + real'(windows * track_window) * symbol_lsb;
     $display("BENCH NOTE acquire tracking: case %0d, grid offset %0.3f slots, signal share %0.2f", track_case, delta, stream_share);
     photons_start();
-    needed = longint'((windows - 2) * track_window);
+    needed = longint'((windows - 3) * track_window);
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire tracking");
     cfg_now(REG_CONTROL, 16'(control & ~CTL_PACER));
     note_control(link_position_now(), control & ~CTL_PACER);
