@@ -73,6 +73,7 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 }
 
 global_route -start_incremental
+set grt_session 1
 # Delay cells that an earlier round put on a tag input for hold, where the capture register now misses
 # setup, come out before repair, which places them again against the constraints as they are now.
 source flow/eco_tag_hold.tcl
@@ -109,7 +110,7 @@ slack_line "after repair_design"
 # repairs on the restored view, up to ECO_SETUP_PASSES passes, while each raises the worst setup slack.
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
-  repair_setup 0 "" -skip_pin_swap
+  repair_setup 0 "" {-skip_pin_swap -skip_buffer_removal}
   restore_extraction "after setup repair pass $pass"
   set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
   slack_line "after setup repair pass $pass"
@@ -182,6 +183,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO $changed cells new, resized or moved; $touched nets rerouted"
+set grt_session 0
 global_route -end_incremental -congestion_report_file $reports/congestion_$out.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -64,10 +64,18 @@ proc rebuffer_chain_links {} {
 
 # estimate is the command that renews the parasitics after the removal; empty leaves that to the resizer,
 # which renews the nets that it changed (global routes and the ECO's extracted parasitics). options go to
-# both repair_timing calls (the ECO round gives -skip_pin_swap).
+# both repair_timing calls (the ECO round gives -skip_pin_swap and -skip_buffer_removal).
+set grt_session 0
 proc repair_setup {margin {estimate ""} {options {}}} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) {*}$options
   set links [rebuffer_chain_links]
+  # Inside an incremental global route (the ECO round) no buffer comes out: the router merges the routes
+  # of the two nets, and where a net has none that reaches the pin (a rebuffer that the same repair made,
+  # or a cell that the removal's legalizing moved) it stops with GRT-0703, as in run 030's first round.
+  if {$::grt_session} {
+    puts "REBUFFER [llength $links] chain links kept inside the incremental global route"
+    return
+  }
   puts "REBUFFER [llength $links] chain links removed"
   if {[llength $links]} {
     # remove_buffers with an empty or unmatched list strips every buffer, the clock tree too.
