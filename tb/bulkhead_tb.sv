@@ -310,6 +310,28 @@ module bulkhead_tb;
 
   real pulse_width = 0.20;                      // slots
 
+  // Data slots are dealt from a shuffled deck of all M, so that every
+  // acquisition window has pulses in every data slot. With random data a
+  // window can miss the last data slot, and the guard search then rightly
+  // finds a gap one slot early.
+  bit deal_on = 1'b0;                           // random data from the deck
+
+  function automatic int deal_data(int m);
+    if (data_deck.size() == 0) begin
+      for (int i = 0; i < m; i++)
+        data_deck.push_back(i);
+      for (int i = m - 1; i > 0; i--) begin
+        int j;
+        int v;
+        j = $urandom % (i + 1);
+        v = data_deck[i];
+        data_deck[i] = data_deck[j];
+        data_deck[j] = v;
+      end
+    end
+    return data_deck.pop_front();
+  endfunction
+
   function automatic real signal_position();
     if (bin_exact)
       return (real'(2 + $urandom % 4) + 0.2 + 0.6 * urand()) / 8.0;
@@ -376,7 +398,7 @@ module bulkhead_tb;
     case (build_mode)
       BUILD_POISSON: begin
         flux_for(n, ns, nbd, nbg);
-        d = (n < short_until) ? $urandom % (m - 1) : $urandom % m;
+        d = (n < short_until) ? $urandom % (m - 1) : deal_on ? deal_data(m) : $urandom % m;
         sym_data[n] = byte'(d);
         k = poisson(ns);
         for (int i = 0; i < k; i++) begin
@@ -516,23 +538,7 @@ module bulkhead_tb;
     t1 = t0 + real'(slots) * p;
     sym_t[gen_n] = t0;
 
-    // Data slots are dealt from a shuffled deck of all M, so that every
-    // acquisition window has pulses in every data slot. With random data a
-    // window can miss the last data slot, and the guard search then rightly
-    // finds a gap one slot early.
-    if (data_deck.size() == 0) begin
-      for (int i = 0; i < m; i++)
-        data_deck.push_back(i);
-      for (int i = m - 1; i > 0; i--) begin
-        int j;
-        int v;
-        j = $urandom % (i + 1);
-        v = data_deck[i];
-        data_deck[i] = data_deck[j];
-        data_deck[j] = v;
-      end
-    end
-    d = data_deck.pop_front();
+    d = deal_data(m);
     sym_data[gen_n] = byte'(d);
     tw = TAG_PERIOD_NS * LSB_PER_NS;
     words = (x < t1) ? int'($ceil((t1 - x) / tw)) : 0;
@@ -1112,7 +1118,9 @@ module bulkhead_tb;
     tab_v.delete();
     note_control(-1.0e30, control);
     note_table(-1.0e30, table_value);
-    first_expanded = seg_acq[0] ? 2 * w : 0;
+    first_expanded = seg_acq[0] ? 3 * w : 0;
+    data_deck.delete();
+    deal_on = 1'b0;
     gap_lo.delete();
     gap_hi.delete();
     drift_per_symbol = 0.0;
@@ -1204,30 +1212,30 @@ module bulkhead_tb;
     gen_on = 1'b1;
   endtask
 
-  // The search repeats until a passing search agrees on the guard with the
-  // passing search before it, and a failed one between them changes nothing, so the session grows by one window for each one that is not the
-  // second of two clear passes. The control value given is set two windows
-  // after the locking one.
+  // The session grows by one window for each window after which a lock is
+  // not yet certain on the bench's verdicts, so the stream keeps its length
+  // whichever of the possible windows locks. The control value given is set
+  // two windows after the window by which the lock is certain.
   task automatic follow_acquisition(int w, int later_control, output int added);
     int verdict;
-    bit passed_before;
+    bit lock_here;
     real window_lsb;
     added = 0;
-    passed_before = 1'b0;
+    acq_paths.delete();
+    acq_paths.push_back(-1);
     for (int j = 0; j < 12; j++) begin
       wait_until_ns(ns_of_symbol(longint'(j + 1) * w + 2) + 1000.0);
       verdict = acq_verdict(longint'(j) * w, longint'(j + 1) * w, seg_m[0]);
-      if (verdict == ACQ_PASS && passed_before) begin
+      acq_step(verdict, acq_found_guard, seg_m[0], lock_here);
+      if (acq_paths.size() == 0) begin
         if (later_control >= 0)
           control_at(sym_start(longint'(j + 2) * w), later_control);
         break;
       end
-      if (verdict == ACQ_PASS)
-        passed_before = 1'b1;
       window_lsb = sym_start(longint'(j + 1) * w) - sym_start(longint'(j) * w);
       gen_end_t = gen_end_t + window_lsb;
       added++;
-      $display("BENCH NOTE %s: acquisition window %0d does not clearly lock (margin %0.1f, contrast %0.1f photons), one more window is sent",
+      $display("BENCH NOTE %s: acquisition window %0d leaves the lock uncertain (margin %0.1f, contrast %0.1f photons), one more window is sent",
                test_name, j, acq_margin, acq_contrast);
     end
   endtask
@@ -1317,8 +1325,7 @@ module bulkhead_tb;
     return ACQ_UNSURE;
   endfunction
 
-  // Window of the first search that passes, or -1 to let the stream decide
-  // among the candidates.
+  // Window of the search that locks, or -1 without acquisition
   int acq_window = -1;
 
   longint wl_start [$];
@@ -1433,18 +1440,40 @@ module bulkhead_tb;
     end
   endtask
 
-  // With ACQUIRE set the search runs on every window that takes a pass until
-  // a passing search agrees on the guard with the passing one before it. The
-  // grid moves in the window after that one, and the window after the move is
-  // the first one expanded. A bench PASS always has the sent guard, so any
-  // two of them agree.
+  // LOCK WINDOW
+  // Every resolution of the near verdicts is followed at once. A path holds
+  // the candidate guard (-1 for none) and ends when it locks, so the windows
+  // where some path locks on the sent guard are those where the chip may lock.
+  // A near window can pass with a guard other than the sent one, and a path
+  // that locks there leaves the sent grid, which the stream check then fails.
+  int acq_paths [$];
+  int acq_possible [$];
+
+  task automatic acq_step(int verdict, int g, int m, output bit lock_here);
+    int next [$];
+    lock_here = 1'b0;
+    foreach (acq_paths[j]) begin
+      if (verdict != ACQ_PASS)
+        next.push_back(acq_paths[j]);
+      if (verdict != ACQ_FAIL) begin
+        if (acq_paths[j] == g)
+          lock_here = lock_here | (g == m);
+        else
+          next.push_back(g);
+      end
+    end
+    acq_paths = next.unique();
+  endtask
+
+  // The window after the locking one moves the grid, and the window after
+  // that is the first one expanded. The chip's lock window is taken from the
+  // arrival of its first symbol and must be one of the possible windows.
   task automatic settle_acquisition(string what);
     int verdict;
-    int candidates [$];
-    bit passed;
-    int passes;
-    int possible;
+    bit lock_here;
+    int chip_window;
     int w;
+    string list;
     if (!seg_acq[0]) begin
       acq_window = -1;
       return;
@@ -1452,38 +1481,46 @@ module bulkhead_tb;
     w = seg_w[0];
     acq_window = 0;
     compute_windows((seg_count > 1) ? seg_n0[1] : (gen_n + w - 1) / w * w);
-    passed = 1'b0;
-    passes = 0;
-    possible = 0;
-    for (int i = 0; i < wl_start.size() && wl_seg[i] == 0 && !passed; i++) begin
+    acq_paths.delete();
+    acq_paths.push_back(-1);
+    acq_possible.delete();
+    for (int i = 0; i < wl_start.size() && wl_seg[i] == 0 && acq_paths.size() > 0; i++) begin
       if (!wl_pass[i])
         continue;
       verdict = acq_verdict(wl_start[i], wl_end[i], seg_m[0]);
-      if (verdict != ACQ_FAIL && possible > 0)
-        candidates.push_back(i);
-      if (verdict != ACQ_FAIL)
-        possible++;
-      if (verdict == ACQ_PASS)
-        passes++;
-      if (passes == 2)
-        passed = 1'b1;
+      acq_step(verdict, acq_found_guard, seg_m[0], lock_here);
+      if (lock_here)
+        acq_possible.push_back(i);
       if (verdict != ACQ_PASS)
         $display("BENCH NOTE %s: acquisition window %0d (symbols %0d..%0d) %s the search's tests on the bench's counts (guard found at %0d, margin %0.1f, contrast %0.1f photons)",
                  what, i, wl_start[i], wl_end[i] - 1, (verdict == ACQ_FAIL) ? "fails" : "is near", acq_found_guard, acq_margin, acq_contrast);
     end
-    if (candidates.size() == 0) begin
-      acq_window = wl_start.size() + 1;
+    list = "";
+    foreach (acq_possible[j])
+      list = {list, $sformatf(" %0d", acq_possible[j])};
+    if (acq_paths.size() > 0)
+      list = {list, " or none"};
+
+    // The first word of a window that takes a pass leaves at least 383 core
+    // cycles after its close, so a later lock cannot be read for this one.
+    chip_window = -1;
+    if (rx_t0.size() > 0)
+      for (int j = 0; j < wl_start.size() && wl_seg[j] == 0; j++)
+        if (rx_t0[0] >= ns_of_symbol(longint'(j + 3) * w) + 380.0 * core_period)
+          chip_window = j;
+    if (chip_window < 0) begin
+      acq_window = (acq_possible.size() > 0) ? acq_possible[0] : wl_start.size() + 1;
     end else begin
-      acq_window = candidates[0];
-      // the first symbol received tells which candidate the chip took
-      if (candidates.size() > 1 && rx_t0.size() > 0)
-        foreach (candidates[j])
-          if (rx_t0[0] >= ns_of_symbol(longint'(candidates[j] + 3) * w))
-            acq_window = candidates[j];
+      acq_window = chip_window;
+      checks++;
+      if (!(chip_window inside {acq_possible}))
+        fail($sformatf("%s: the stream shows a lock in window %0d, and a lock is possible on the bench's verdicts only in window(s)%s",
+                       what, chip_window, list),
+             "specification, Acquisition search: a search locks when it passes and its g and M equal those of the previous passing search");
     end
     first_expanded = longint'(acq_window + 2) * w;
-    if (acq_window != 1)
-      $display("BENCH NOTE %s: the search locks in window %0d, so the stream starts at symbol %0d", what, acq_window, first_expanded);
+    $display("BENCH NOTE %s: a lock is possible in window(s)%s, the search locks in window %0d, so the stream starts at symbol %0d",
+             what, list, acq_window, first_expanded);
   endtask
 
   // Compare every received symbol with the model. With drop_ok a symbol may
@@ -1810,13 +1847,13 @@ module bulkhead_tb;
     longint to_index;
     int control;
     int added;
-    // At M = 64 the guard search needs a strong pulse and 256 symbols to
-    // find the gap reliably, so that run sends 8 signal photons per pulse.
+    // Nearly every photon is signal, so that the margin test of every
+    // acquisition window clearly passes and the lock window is known.
     w = (m == 16) ? 128 : 256;
     slots = m + m / 4;
     windows = (m == 16) ? 22 : 5;
     symbol_lsb = real'(slots) * P_FULL;
-    flux_ns = (m == 16) ? 2.5 : 8.0;
+    flux_ns = (m == 16) ? 3.15 : 12.0;
     flux_nbd = (symbol_lsb / (TAG_PERIOD_NS * LSB_PER_NS) - flux_ns) / real'(slots);
     flux_nbg = flux_nbd;
     tdc_offset = EPOCH_LSB - 45000.0 * LSB_PER_NS;
@@ -1844,7 +1881,7 @@ module bulkhead_tb;
     end
     photons_start();
     follow_acquisition(w, -1, added);
-    needed = longint'((windows + added - 2) * w);
+    needed = longint'((windows - 2) * w);
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 80000.0, test_name);
     #(3000);
     read_counters(1'b1);
@@ -3463,7 +3500,7 @@ module bulkhead_tb;
     real best_overlap;
     pq = 64'(230) << 20;
     symbol_lsb = 40.0 * 230.0;
-    flux_ns = 3.5;
+    flux_ns = 4.2;
     flux_nbd = (60.0e6 * symbol_lsb * 8.0e-12 - flux_ns) / 40.0;
     flux_nbg = flux_nbd;
     tdc_offset = 7000000.0;
@@ -3477,17 +3514,18 @@ module bulkhead_tb;
     // The loop stays off until the grid has moved, so that the pulses keep
     // their place in the initial grid and the peak bin is known.
     control = CTL_ENABLE | CTL_ACQUIRE;
-    session_begin(32, 128, 3, pq, control, 16'hF6, 24'd0, origin_true, $realtime + 50.0, delta * 230.0);
+    session_begin(32, 256, 3, pq, control, 16'hF6, 24'd0, origin_true, $realtime + 50.0, delta * 230.0);
+    deal_on = 1'b1;
     drift_per_symbol = 4.0e-6 / 768.0;
-    $display("BENCH NOTE acquire: grid offset %0.3f slots, drift to +4 ppm over 768 symbols", delta);
-    gen_end_t = sym_start(768);
+    $display("BENCH NOTE acquire: grid offset %0.3f slots, drift of 4 ppm per 768 symbols", delta);
+    gen_end_t = sym_start(1280);
     control = CTL_ENABLE | CTL_TRACK | CTL_ACQUIRE;
     photons_start();
-    follow_acquisition(128, control, added);
-    flush_session(control, 512 + 128 * added, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire");
+    follow_acquisition(256, control, added);
+    flush_session(control, 768, tdc_to_ns(gen_end_t) - $realtime + 40000.0, "acquire");
     #(3000);
     read_counters(1'b0);
-    check_stream("acquire", 1'b1, 512 + 128 * added, 1'b0, 1'b0);
+    check_stream("acquire", 1'b1, 768, 1'b0, 1'b0);
     expect_clean_counters("acquire");
     expect_status("acquire", r_status, 16'h000E, 16'h000E);
     reg_read(REG_ACQ_RESULT, v);
@@ -3507,7 +3545,7 @@ module bulkhead_tb;
     reg_read(REG_LLR_WORDS, v);
     expect_equal("LLR_WORDS against words seen", v, rx_words_session & 16'hFFFF,
                  "interface, Status registers: LLR_WORDS counts LLR words sent");
-    check_track_registers("acquire", period_of(767 + 128 * added), 60.0);
+    check_track_registers("acquire", period_of(1279 + 256 * added), 60.0);
     acquire_contrast();
     acquire_confirm();
     acquire_margin();
