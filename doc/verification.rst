@@ -18,7 +18,8 @@ The testbench (tb/) builds each session from the specification: it plants photon
 The bench's window bookkeeping follows the specification's rules on closes and acquisition:
 
 - With PACER clear, a photon that closes a window with a pass and lies W/8 or more symbols into its own window freezes its own window, which is then sent with the latest table (or the TABLE register with FIXED).
-- With ACQUIRE set, the search is repeated on every window with a pass. A search passes on the bench's own histogram when its margin and contrast tests both hold, and the chip locks on the second passing search, whose guard agrees with the first. The stream starts two windows after the locking one. Where the margin or the contrast lies within five photons of its bar, the bench cannot tell how the chip's grid splits the photons near a slot edge, so the first symbol received decides among the windows that are possible, and the acquisition runs send one more window for each window that is not the second clear pass.
+- With ACQUIRE set, the search is repeated on every window with a pass. On the bench's own histogram each search is a clear pass, a clear fail, or near, where the margin or the contrast lies within five photons of its bar, because the bench cannot tell how the chip's grid splits the photons near a slot edge. A near search is taken as either outcome, with the guard that the bench finds. Over every such resolution the bench follows the candidate guard as the specification gives it (cleared at the start of the search, kept by a failed search) and lists the windows in which a search can pass with the candidate's guard, which is the sent one. The stream starts two windows after the locking one. The lock window that the chip shows by its first symbol must be in that list, and every symbol after it is checked against that window. The acquisition runs send one more window for each window after which a lock is not yet certain.
+- The inputs of the acquisition runs make nearly every search a clear pass, so the list normally holds window 1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +28,9 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - run
      - stimulus and checks
    * - test=workload
-     - Full load at M = 16, 128-symbol windows and the fastest slot rate: 96 M photons/s with a random grid offset, acquisition and tracking on, the LLR link saturated, long enough for the ring's fill level to settle. Every symbol of the stream is checked. The run prints ``FIGURE llr_slots_per_cycle`` (at least 3.96, the specification's goal) and ``FIGURE photons_lost`` (0), and checks DROP_SYMBOLS and LINK_DROP at 0, LLR_WORDS against the words seen, and that the data slot holds the largest LLR in at least 95% of the symbols with signal. It gives the full-load activity for power and IR. The session grows by one window for every acquisition window whose margin test does not clearly pass on the bench's own histogram.
+     - Full load at M = 16, 128-symbol windows and the fastest slot rate: 96 M photons/s with a random grid offset, acquisition and tracking on, the LLR link saturated, long enough for the ring's fill level to settle. Every symbol of the stream is checked. The run prints ``FIGURE llr_slots_per_cycle`` (at least 3.96, the specification's goal) and ``FIGURE photons_lost`` (0), and checks DROP_SYMBOLS and LINK_DROP at 0, LLR_WORDS against the words seen, and that the data slot holds the largest LLR in at least 95% of the symbols with signal. It gives the full-load activity for power and IR. Of the photons, 94.5% are signal, with the data slots dealt from a shuffled deck of all 16, so every acquisition window clearly passes the margin test.
    * - test=full_m64
-     - The same at M = 64, where about six photons are in the fold during each symbol advance (96 M/s x 7 cycles x 8.68 ns), about five of them in data slots. The running set is applied again two symbols before a window boundary, and no photon may be lost at that load.
+     - The same at M = 64 and 256-symbol windows with 90% signal, where about six photons are in the fold during each symbol advance (96 M/s x 7 cycles x 8.68 ns), nearly all of them in data slots. The running set is applied again two symbols before a window boundary, and no photon may be lost at that load.
    * - test=partial
      - 10 M photons/s at M = 16 with tracking and the pacer, FREEZE from symbol 192 on, and photon gaps of 0.5, 1, 2 and 60 symbols and of 200 us. Frozen windows still close and are sent with the latest table. It gives the partial-load activity for power.
    * - test=idle
@@ -45,7 +46,7 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - test=mbist
      - The TAP (IDCODE after Test-Logic-Reset, BYPASS and unlisted codes, tdo released outside Shift-IR and Shift-DR) and MBIST through it: the configuration kept over a run, a run with tag_clk stopped, trst_n and a second MBIST_START during the March, traffic after the run, rst_n alone after MBIST followed by traffic, rst_n during a run, which leaves MBIST_DONE at 0, and MBIST_START in mid-traffic. The last word with llr_sof must leave within 20 core cycles of that MBIST_START's Update-DR. From 2 us after it to the end of the run the LLR link must carry no word and must not stop inside a symbol, and the session after the run is checked slot by slot. Then one read bit of a random macro and port is held at a random value for a whole run, which must set MBIST_FAIL and that macro's bit alone in MBIST_MAP, and a clean run after it must clear both. rst_n during a run with TCK stopped since MBIST_START must start no new run: READY within 560 cycles, a configuration word sent then is taken, MBIST_DONE stays 0, and the TAP reads a register once TCK runs again. Last, MBIST_START lands while the expander sends a window, in the core cycle at which the run cuts an event bank read, and LATE must stay 0.
    * - test=acquire
-     - M = 32 at P = 230 LSB and 40 M photons/s, with a random grid offset and a drift to +4 ppm over 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the locking one, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the two clean windows after it must lock on the sent grid. Then twenty photons at 0.95 of a slot with TRACK and ACQUIRE set, while the search runs: TRACK_P must still read the set's period. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
+     - M = 32 and 256-symbol windows at P = 230 LSB and 60 M photons/s, 4.2 signal photons per pulse, with the data slots dealt from a shuffled deck of all 32, a random grid offset and a drift of 4 ppm per 768 symbols. ACQ_RESULT reads 0 after rst_n, before any acquisition, and again after an rst_n that follows one. ACQ_RESULT gives the slot after the guard gap and the peak bin, LOCKED is set, the stream starts with the window two after the locking one, and the tracked period follows the drift. A window without pulses in the last data slot, whose smallest guard sum starts one slot early, must fail the margin test (LOCKED clear, ACQ_RESULT kept, nothing expanded), and the two clean windows after it must lock on the sent grid. Then twenty photons at 0.95 of a slot with TRACK and ACQUIRE set, while the search runs: TRACK_P must still read the set's period. Last, full load at M = 16 with TRACK, ACQUIRE and the start-up gains (GAIN 0x00C6), 90% signal and the pulses first at 0.95 of a slot of the chip's grid, must give the output on the sent slot grid.
    * - test=gap
      - M = 16, 256-symbol windows at the fastest slot rate, tracking and the pacer at 50 M photons/s, with a 40 us photon gap. All 2,304 symbols are checked, those of the gap included. Then, with PACER clear, a photon in the last symbol of a window closes the window before it, a photon 1, 120 or 300 words later closes its own, and 24 photons follow in consecutive words: LINK_DROP stays 0 and every photon's symbol is checked. Last, one photon closes a window with a pass and the eight empty windows after it, 40 photons follow in consecutive words and TABLE changes inside the photon's window: LINK_DROP and LATE stay 0 and every window leaves with its own table.
    * - test=histogram
