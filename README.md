@@ -4,7 +4,9 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 ![Final layout of run 027](runs/routed.png)
 
-**The design is not signed off.** Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
+**The design is not signed off, and the current RTL has no complete layout.** Commits 9db3a6c to 9ae564a mend design defects in the RTL (the last two bullets below), and no run has yet taken them through routing and sign-off. Run 029 (commit cfe9fe9) was stopped after its tree stage. Run 030 (commit d082ec4) stopped in its first ECO round on an error of the incremental global router, which commit dfe33d0 mends; the mended round then completed on run 030's routed database and read -0.3002 ns of setup and -0.0457 ns of hold on sign-off's extraction of its result (record 030). Run 031 (commit dfe33d0, the current RTL and flow) failed in global routing with 289 overflowed edges in one area of the core, after its tree stage read -3.97 ns on a clock-domain crossing that the tree stage's hold repair had loaded with delay cells, on the fold's first stage and on the estimator's neighbour test (record 031). The layout picture and the sign-off figures below and in the targets table are run 027's, of commit 9cca12c's RTL, unless a row names a later run.
+
+Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
 
 ## Release 1.0
 
@@ -25,6 +27,7 @@ The commits after the release change the flow. Commit 9cca12c, which holds all o
 - Commit 54dcc7b turns on CLOCK_LEAF_BRANCH with CLOCK_LEAF_SPAN at 200 um: run 026 (record 'Power of the leaf level for the whole branch, on the tree-stage databases') put the partial-load share at 38.74% with it against 38.50% without it on the tree-stage databases with placement estimates; run 024's final database read 39.5% without it, so about 39.7% was expected against the 40% target; run 027 measured 39.6%.
 - Commit 9cca12c through `make signoff` from a clean clone (run 027, 269 minutes at 14 threads, 3 h 42 min to the filled GDS): its placed database repeats run 024's timing; the tree stage ended at -0.53 ns (run 024: -0.58 ns) with 1,008 sg13g2_buf_4 of the leaf level, global routing at -0.47 ns without overflow, the routed database at -0.7005 ns and -1.0931 ns of hold on sign-off's extraction; ECO round 1 read -0.0109 ns of setup and -0.0213 ns of hold on sign-off's extraction (its own view +0.003 and +0.013 ns) and round 2 -0.0565 and +0.0168 ns, so round 1's database went to the final stage. Against run 025 (same flow without the leaf level, on run 019's routed database): clock-pin slew 182.0 against 333.6 ps at typical, core_clk skew 0.530 against 0.350 ns at slow, utilization 62.4% against 61.8%, full-load power 121.00 against 115.65 mW, partial-load share 39.6% against 39.4%. A trial third ECO round on round 2's result stopped with GRT-0703 in setup repair (record 027).
 - Commits 9db3a6c to d082ec4 change the RTL, the bench, the reference model and the documents, not the flow. Each mend comes with a bench phase that fails on the RTL before it: two windows that close within one pass no longer lose photons at the link, since the window in which a late close's photon lies is frozen (96d096b); a pending set that a photon loads across several boundaries frames every later window with the new set (96d096b); rst_n during a memory BIST run no longer starts a new run when TCK has stopped, and a register-read request that stands at the release is not taken as new (27394e7); the range check and the pacer work modulo 2^56 across the 40-bit time wrap (9db3a6c); the acquisition search accepts a guard position only with a margin of three standard deviations on each side and repeats on the next window otherwise (0ae3bc0); Pq and Racc take no step until the search's grid move lands (aa95a4b); ACQ_RESULT resets to 0, a FIXED window's estimate does not become the latest table (0ae3bc0), and an MBIST start does not add to LATE (82ea237); closes without a pass share entries with repeat counts in the estimator's queue (5143701) and in the event buffer's window queue (9d57bf9), so a photon behind a long gap neither waits for the pass nor is counted late; a set with a new period loads at the first boundary after its reciprocal is ready (f39d210). Run 029 (record 'Make signoff of commit cfe9fe9, stopped after the tree stage') took all of these but the event buffer's repeat entries (9d57bf9) from a clean clone and was stopped after its tree stage read -3.62 ns on paths of the new logic; commit d4bce2a takes them off those paths (on the synthesized netlists without wires, every one of them has more slack than at commit 9cca12c).
+- Commits ade308c to 9ae564a mend four more design defects in the RTL, the bench, the reference model and the documents, each with a bench check that fails on commit 61cfb53: the acquisition search locks only when a passing search repeats the guard start of the previous passing search, and a search passes only if the gap's contrast with the rest of the symbol exceeds five standard deviations as well as the neighbour test (3c70f7f, 459d9c1; checks acquire_contrast and acquire_confirm); the pacer waits for an estimate set by a photon or a rollover word since the start (ade308c; exact_pacer_epochs); the crossing photon of a set load and every word behind it fold again under the new set from an eight-entry replay buffer, and no word enters behind a grid move until the move lands (8ecbff7, c1c152c; config_load_behind_photon); a rollover decides 'earlier' modulo 2^44 at the wrap of the 40-bit time (ade308c; exact_pacer_epochs). The bench predicts the lock window over every resolution of the acquisition windows whose verdict is near its bound (b2c4aaa), and the full-load, workload and acquire runs send more signal so that their windows pass or fail clearly. Commit dfe33d0 keeps every buffer in place inside the ECO round's incremental global route (record 030). Run 031 took commit dfe33d0 from a clean clone and failed in global routing (record 031); the layout of this RTL is open.
 
 ## Targets against measured results
 
@@ -42,9 +45,9 @@ A row's run names its record under runs/. Run 027 ran commit 9cca12c, the curren
 | mutants caught >= 85% (all), >= 70% (control) | 90.0% (27 of 30 that can be caught, all; 1 more proved equivalent), 85.0% (17 of 20, control) on commit d082ec4; run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, `make bench` of d082ec4; run 027 |
 | gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 027; run 017 |
 | at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 027; run 017 |
-| starting utilization 52% | 53.9% at the floorplan with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on the final database 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | run 017 floorplan; check-clocks and check-floorplan-final, run 027 |
+| starting utilization 52% | 56.6% at the floorplan with the RTL of commit dfe33d0 (run 031; run 030, commit d082ec4: 54.7%); 53.9% with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on the final database 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | floorplan logs of runs 031, 030 and 017; check-clocks and check-floorplan-final, run 027 |
 | die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings) | run 027, check-floorplan-final; run 017 |
-| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 56,715 synthesized with the kept carry trees, as sign-off counts them (size passes, 2 of 2 items) | signoff size, run 027; run 017 |
+| about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 63,369 synthesized from the RTL of commit dfe33d0, as sign-off counts them (size passes, 2 of 2 items, run 031); 56,715 in run 027 | signoff size, run 031; run 027; run 017 |
 | static IR drop within 2% per rail at 1.25 x full-load power | passes: VDD 0.326%, VSS 0.287% at full load; partial 0.166% and 0.136%; idle 0.072% and 0.067%; sign-off's ir check passes (run 024: 0.318%) | check-ir and signoff ir, run 027; run 024 |
 | idle standard-cell power <= 15% of full load | passes: 12.8%, every SRAM deselected (11.05 mW of cells, 9.36 mW of it the clock network; run 024: 12.5%) | check-power, run 027; run 024 |
 | partial-load power <= 40% of full load | passes: 39.6%, one event bank selected (37.42 of 94.40 mW of core; clock network 23.88 mW); sign-off's power check passes. Runs 024 and 025, without the leaf level for the whole branch: 39.5% and 39.4% | check-power, run 027; run 024; run 025 |
@@ -131,7 +134,7 @@ The engineering notes are under doc/ and the run records under runs/:
 
 ## Open items
 
-Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 027, the latest sign-off and a clean run of the current commit. The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
+Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 027, the latest sign-off, a clean run of commit 9cca12c; the current RTL has no sign-off yet (see the top of this file). The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
@@ -146,8 +149,11 @@ Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4
 
 Other open items:
 
-- Run 027 is a clean run of the current commit (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures, so the next clean run of a commit that leaves the flow as it is would pass that item if it repeats them. No such run has been made.
-- The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns; neither was traced.
+- Run 027 is a clean run of commit 9cca12c (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures. The RTL has changed since, so the next clean run will read other figures and fail that item once more, after which `signoff --record` takes them.
+- The layout of the current RTL (commit dfe33d0 and later) is open. Run 031 failed in global routing with 289 overflowed edges in one area (x 400 to 800 um, y 1,000 to 1,400 um) after its tree stage read -3.97 ns, on the link's configuration registers behind up to six hold delay cells of the tree stage's hold repair on the tag_clk-to-core_clk crossing, the fold's first stage (-1.55 ns, the replay buffer's select) and the estimator's neighbour test (-1.31 ns). The cells grew by 7.2% at synthesis and the floorplan's utilization to 56.6% (record 031).
+- The set-load pause of the interface's Configuration registers (up to 15 cycles) was measured before the replay buffer; with the replay, a load with eight words behind the crossing photon paused the link 10 cycles in a directed simulation of the tracker, and a range error among the replayed words would add the restart's 8 cycles (up to about 18), which needs a gap of 2^23 LSB between two words taken within eight cycles. Neither bound is proven.
+- ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model), and on background alone the model's estimate is one false lock in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows.
+- The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns, as run 030's first round did on its rebuffer links; commit dfe33d0 keeps every buffer in place inside the round's incremental route, and the mended round completed on run 030's routed database, reading -0.061 ns of setup in its own view and -0.3002 ns on sign-off's extraction of its result (record 030). That 0.24 ns gap was not traced.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
 - CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
