@@ -1831,6 +1831,31 @@ module bulkhead_tb;
     macro_checks_on = 1'b1;
   endtask
 
+  // LLR_WORDS read while the stream runs: the count must lie between the words
+  // that the receiver has seen before and after the read.
+  task automatic check_llr_words_running();
+    longint words_first;
+    longint words_last;
+    logic [15:0] v;
+    fork
+      wait (rx_words_session >= 2304);
+      #(400000);
+    join_any
+    disable fork;
+    words_first = rx_words_session;
+    if (words_first < 2304) begin
+      expect_true(1'b0, $sformatf("LLR_WORDS while the stream runs: %0d words after 400 us, fewer than 2304", words_first),
+                  "interface, Status registers: LLR_WORDS counts LLR words sent");
+      return;
+    end
+    reg_read(REG_LLR_WORDS, v);
+    words_last = rx_words_session;
+    // The chip counts a word a few cycles before it reaches the pins.
+    expect_true(longint'(v) >= (words_first & 16'hFFFF) && longint'(v) <= (words_last & 16'hFFFF) + 8,
+                $sformatf("LLR_WORDS while the stream runs: %0d, words seen %0d to %0d during the read", v, words_first, words_last),
+                "interface, Status registers: LLR_WORDS counts LLR words sent");
+  endtask
+
   // Full load with acquisition and tracking at the fastest slot rate that a set may load.
   task automatic test_full_load(int m);
     int w;
@@ -1882,6 +1907,11 @@ module bulkhead_tb;
     photons_start();
     follow_acquisition(w, -1, added);
     needed = longint'((windows - 2) * w);
+    // LLR_WORDS read while the stream runs, once the count has bit 11 set, so
+    // that a fault in the counter's upper bits shows before it wraps back.
+    fork
+      check_llr_words_running();
+    join_none
     flush_session(control, needed, tdc_to_ns(gen_end_t) - $realtime + 80000.0, test_name);
     #(3000);
     read_counters(1'b1);
