@@ -103,6 +103,19 @@ if {$sdc_mode ne "shift"} {
   set_output_delay -clock tck -clock_fall -max 20.0 [get_ports {llr_data[23]}]
   set_output_delay -clock tck -clock_fall -min 0.0 [get_ports {llr_data[23]}]
 
+  # FUNCTIONAL DATA PINS OF CROSSING REGISTERS
+  # Every scan flop takes its scan input while the chains shift (scan_en is 1 by case analysis), so the
+  # value at its functional data pin is not captured in this mode; the timer still checks that pin's hold.
+  # The link FIFO's read registers take tag_clk words and the register-read hold takes tck's address, and
+  # tag_clk and tck reach their launching flops about 1.6 ns (fast) before core_clk reaches these, so the
+  # same-edge hold of this mode asked for delay cells there that the crossings' one-period bound cannot
+  # carry (run 031's tree stage: -3.97 ns into cfg_data with six of them). Their hold is not timed here;
+  # the synchronizers' first stages, plain flops that capture in every mode, keep theirs.
+  set_false_path -hold -from [get_clocks tag_clk] \
+    -to [get_pins {u_core.u_link.cfg_data*/D u_core.u_link.cfg_addr*/D u_core.u_link.word_kind*/D}]
+  # The register-read hold, for the same reason.
+  set_false_path -hold -from [get_clocks tck] -to [get_pins {u_core.u_regs.reg_hold*/D}]
+
   # JTAG IN SHIFT
   set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
   set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]

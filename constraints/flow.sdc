@@ -53,3 +53,11 @@ unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks core_clk]
 # well. Against the mission-mode periods (10.4167 and 8.68 ns, a common period of 52.08 ns) the
 # tightest hold requirement is again the same-edge one.
 unset_path_exceptions -hold -from [get_clocks tag_clk] -to [get_clocks core_clk]
+# The shift mode does not time hold at the functional data pins of the scan flops that these crossings
+# reach, since every scan flop takes its scan input there (constraints/common.tcl, functional data pins
+# of crossing registers); the flow leaves them alone as well, so that hold repair puts no delay cells on
+# the crossings' bounded paths. The synchronizers' first stages keep their hold.
+set_false_path -hold -from [get_clocks tag_clk] \
+  -to [get_pins {u_core.u_link.cfg_data*/D u_core.u_link.cfg_addr*/D u_core.u_link.word_kind*/D}]
+# The register-read hold, for the same reason.
+set_false_path -hold -from [get_clocks tck] -to [get_pins {u_core.u_regs.reg_hold*/D}]

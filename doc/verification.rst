@@ -140,7 +140,7 @@ An earlier draw of the mutant check, before run 006 and in no run record, left s
      - 2 is added to e x R0 before the shift by KI, so Racc steps one unit too far after a photon whose e x R0 ends in 2^KI - 2 or 2^KI - 1
      - test=idle, the loop read-back with Racc brought to 0x8000 modulo 2^16
 
-With the last of these, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit d082ec4 (``signoff run --only lock,design,bench,coverage,mutants`` on a clean clone) caught 27 of the 30 that can be caught (90%, 1 more equivalent) and 17 of 20 in control logic (85%). Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
+With the last of these, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit 3a678d6 (``signoff run --only mutants`` on a clone of it, eight threads) caught 26 of the 30 that can be caught (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85%). Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the load step of the contrast flag, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
 
 Ring queue flag without reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,6 +161,11 @@ Link running synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 sync_2ff.sv in link_rx, ``u_running_sync.stage1`` stuck at 1. The link FIFO's write pointers are then not cleared during a link reset, and the write side becomes alive one tag_clk edge after the link domain leaves reset instead of three. The read side follows the write pointer while it is closed, so no word is lost or repeated. READY can rise two tag_clk periods earlier, and only when tag_clk restarts after the histogram clear has finished. After such a restart the interface note (section Resets) fixes only the earliest point, the second tag_clk edge, before which the link accepts no word. Its bound of 560 core cycles holds for rst_n with both clocks running, where the clear ends last and READY is the same in both versions. The note gives no exact time for the first word after a restart, so we add no check that would need one.
+
+Contrast flag load step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flux_estimator.sv, the load of ``contrast_positive`` at step 1 of the contrast test inverted, so that the flag is loaded at every other step of a running test instead. The flag is the sign test of X = T - 5 Gs, whose operands ``contrast_total`` and ``contrast_five`` are registered at step 0 and held to step 19, and it is read only at step 19. Loaded at steps 2 to 18, it holds the same value at step 19 as when loaded at step 1, so the verdict ``contrast_pass`` is the same in every search. The mutant check did not decide it equivalent within its proof budget; by this reasoning no stimulus tells the two apart.
 
 Close count above 256
 ~~~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,14 @@ if {$::env(GRT_ELECTRICAL)} {
     puts "GRT ELECTRICAL legalizing of the repair failed ($message); again with a search of 1,000 x 500 um"
     detailed_placement -max_displacement {1000 500}
   }
-  detailed_placement
+  # The legalizing after it can fail in the same way: in the trial of run 031's commit with
+  # routability-driven placement it found no site for one repair buffer (wire50083) within the default
+  # search, so it gets the same wider pass.
+  if {[catch {detailed_placement} message]} {
+    if {![string match DPL-* $message]} { error $message }
+    puts "GRT ELECTRICAL legalizing failed ($message); again with a search of 1,000 x 500 um"
+    detailed_placement -max_displacement {1000 500}
+  }
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 }
 
