@@ -109,8 +109,9 @@ if {$sdc_mode ne "shift"} {
   # The link FIFO's read registers take tag_clk words and the register-read hold takes tck's address, and
   # tag_clk and tck reach their launching flops about 1.6 ns (fast) before core_clk reaches these, so the
   # same-edge hold of this mode asked for delay cells there that the crossings' one-period bound cannot
-  # carry (run 031's tree stage: -3.97 ns into cfg_data with six of them). Their hold is not timed here;
-  # the synchronizers' first stages, plain flops that capture in every mode, keep theirs.
+  # carry (run 031's tree stage: -3.97 ns into cfg_data with six of them). Their hold is not timed here.
+  # The synchronizers' first stages keep theirs: each takes one flop's output with no logic between, so
+  # its delay cells fit within the bound.
   set_false_path -hold -from [get_clocks tag_clk] \
     -to [get_pins {u_core.u_link.cfg_data*/D u_core.u_link.cfg_addr*/D u_core.u_link.word_kind*/D}]
   # The register-read hold, for the same reason.
