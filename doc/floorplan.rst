@@ -332,7 +332,7 @@ The flow's SDC gives the tag inputs the shift mode's lowest input delay (0 ns) a
 
 Each ECO round reads sign-off's own extraction of the stage before, one SPEF per corner, because that is what sign-off times with. The flow's extraction, never read back into the timer, had shown +1.32 ns where sign-off read -2.22 ns (run 006). Up to commit 37257c9 the round's repair had no parasitics for the nets that it changed, so its own figures were optimistic (-1.05 ns in the round against -1.82 ns at sign-off in run 009, -0.704 against -0.677 ns in run 013, -0.353 against -1.0385 ns in run 019, where a hold-repair delay cell drove a 139 fF net). Since that commit the resizer's estimate source is set to the placement estimate once the SPEF files are read, so that every net that the round makes or reconnects is estimated at once with flow/rc.tcl's RC and every other net keeps the extraction. On run 019's routed database (run 022, record 'ECO stage of commit 37257c9 on run 019's routed database, and sign-off of its result') the first round then read +0.018 ns where sign-off's extraction of its result read -0.292 ns, and the second +0.073 ns against -0.1065 ns. What is left is the estimate itself: over the 2,032 nets that the first round made or changed it was 20 to 25% high on short nets and low on nets of 200 fF and more, by up to three times, as detours round the macro rows would make it. Timing the changed nets on global routes instead stopped at the first net with RSZ-0074 in two attempts (same record). Each round's result is therefore extracted by sign-off again, sign-off's parasitics check must pass on it, and it is timed before the next round starts (``flow/eco_rounds.sh``).
 
-The Makefile sets ``ECO_ROUNDS ?= 3`` (1 up to commit a0de791, 2 up to commit 53d36a9). With ECO_ROUNDS=N the stage runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 1 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1); run 022's two rounds took 68 and 37 minutes on eight threads, with 6 and 4.5 minutes for each extraction and measurement, beside other runs. Run 024's two rounds took 27 and 23 minutes at 14 threads with about 3 minutes for each extraction and measurement; run 025's three rounds with the restore took 54, 38 and 47 minutes on six threads beside run 024, with about 4 minutes each for extraction and measurement; run 027's two rounds took 44 and 24 minutes at 14 threads, with about 4 minutes each for extraction and measurement, and round 2, which read -0.0565 ns of setup and +0.0168 ns of hold against round 1's -0.0109 and -0.0213 ns on sign-off's extraction, was not kept. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
+The Makefile sets ``ECO_ROUNDS ?= 3`` (1 up to commit a0de791, 2 up to commit 53d36a9). With ECO_ROUNDS=N the stage runs up to N rounds and stops when a round no longer raises the worst setup slack plus the worst hold slack by 1 ps. A round took about 45 minutes with its extractions at 14 threads in run 013 (43 minutes for round 1); run 022's two rounds took 68 and 37 minutes on eight threads, with 6 and 4.5 minutes for each extraction and measurement, beside other runs. Run 024's two rounds took 27 and 23 minutes at 14 threads with about 3 minutes for each extraction and measurement; run 025's three rounds with the restore took 54, 38 and 47 minutes on six threads beside run 024, with about 4 minutes each for extraction and measurement; run 027's two rounds took 44 and 24 minutes at 14 threads, with about 4 minutes each for extraction and measurement, and round 2, which read -0.0565 ns of setup and +0.0168 ns of hold against round 1's -0.0109 and -0.0213 ns on sign-off's extraction, was not kept. Run 033's three rounds took 44, 41 and 31 minutes at 12 threads with their extractions and measurements; round 3 read -2.4390 ns of setup against round 2's -2.0100 ns on sign-off's extraction and was not kept. The best stage becomes 5_3_eco, so the ECO stage's last figure is read on the same parasitics as sign-off's.
 
 In each round:
 

@@ -2,11 +2,11 @@
 
 Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep-space optical ground receiver. It takes 24-bit photon time tags (8 ps LSB) from an external time-to-digital converter over a 96 MHz source-synchronous link, locks a slot grid to them with a photon-driven delay-locked loop, folds the tags into ping-pong histograms, estimates signal and background flux per window, and writes a 3-bit log-likelihood ratio for every data slot to a 57.6 MHz decoder link. It is one flat chip in IHP SG13G2 at 115.2 MHz, with 81 pads and eight RM_IHPSG13_2P_512x32_c2_bm_bist macros.
 
-![Final layout of run 027](runs/routed.png)
+![Final layout of run 033](runs/routed.png)
 
-**The design is not signed off, and the current RTL has no complete layout.** Commits 9db3a6c to 9ae564a mend design defects in the RTL (the last two bullets below), and no run has yet taken them through routing and sign-off. Run 029 (commit cfe9fe9) was stopped after its tree stage. Run 030 (commit d082ec4) stopped in its first ECO round on an error of the incremental global router, which commit dfe33d0 mends; the mended round then completed on run 030's routed database and read -0.3002 ns of setup and -0.0457 ns of hold on sign-off's extraction of its result (record 030). Run 031 (commit dfe33d0, the current RTL and flow) failed in global routing with 289 overflowed edges in one area of the core, after its tree stage read -3.97 ns on a clock-domain crossing that the tree stage's hold repair had loaded with delay cells, on the fold's first stage and on the estimator's neighbour test (record 031). The layout picture and the sign-off figures below and in the targets table are run 027's, of commit 9cca12c's RTL, unless a row names a later run.
+**The design is not signed off.** Run 033 took commit 4d58008, the current RTL with both rounds of design-defect mends (commits 9db3a6c to 9ae564a) and the current flow, from a clean clone through `make signoff THREADS=12` in one uninterrupted run of 278 minutes (record 'Make signoff of commit 4d58008 from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack, clocks, electrical and record. Setup misses by 2.01 ns at slow at 35 endpoints, the worst in the fold's first stage, whose 33 x 34 Booth multiplier holds about 9.5 ns of data path at slow against the 8.68 ns period; output hold misses by 0.048 ns at llr_data[15] at fast. Clocks and electrical fail only on pending rows of run 027 under which nothing fails any more (the clock-pin slew is 109 ps at typical, and no pin is over an electrical limit); those rows are removed. Record fails because runs/signoff.csv still holds run 027's figures, which the new RTL moved; it was not written again. Our own check-clocks fails on the core_clk skew (0.494 ns at slow against 0.40 ns), check-floorplan-final on utilization (65.6% against its bound of 62%) and check-power on the partial load (40.1% against 40%); every other own check passes. Run 033's flow adds routability-driven placement, which took out run 031's 289 overflowed global-route edges (record 032), and leaves the same-edge shift-mode hold at the link FIFO's read registers and the register-read hold untimed, since shift mode does not capture their data pins; that removed the delay cells that put run 031's tree at -3.97 ns. The layout picture is run 033's final database.
 
-Run 027 took commit 9cca12c, the current flow, from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
+Before the design-defect mends, run 027 took commit 9cca12c from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
 
 ## Release 1.0
 
@@ -27,41 +27,42 @@ The commits after the release change the flow. Commit 9cca12c, which holds all o
 - Commit 54dcc7b turns on CLOCK_LEAF_BRANCH with CLOCK_LEAF_SPAN at 200 um: run 026 (record 'Power of the leaf level for the whole branch, on the tree-stage databases') put the partial-load share at 38.74% with it against 38.50% without it on the tree-stage databases with placement estimates; run 024's final database read 39.5% without it, so about 39.7% was expected against the 40% target; run 027 measured 39.6%.
 - Commit 9cca12c through `make signoff` from a clean clone (run 027, 269 minutes at 14 threads, 3 h 42 min to the filled GDS): its placed database repeats run 024's timing; the tree stage ended at -0.53 ns (run 024: -0.58 ns) with 1,008 sg13g2_buf_4 of the leaf level, global routing at -0.47 ns without overflow, the routed database at -0.7005 ns and -1.0931 ns of hold on sign-off's extraction; ECO round 1 read -0.0109 ns of setup and -0.0213 ns of hold on sign-off's extraction (its own view +0.003 and +0.013 ns) and round 2 -0.0565 and +0.0168 ns, so round 1's database went to the final stage. Against run 025 (same flow without the leaf level, on run 019's routed database): clock-pin slew 182.0 against 333.6 ps at typical, core_clk skew 0.530 against 0.350 ns at slow, utilization 62.4% against 61.8%, full-load power 121.00 against 115.65 mW, partial-load share 39.6% against 39.4%. A trial third ECO round on round 2's result stopped with GRT-0703 in setup repair (record 027).
 - Commits 9db3a6c to d082ec4 change the RTL, the bench, the reference model and the documents, not the flow. Each mend comes with a bench phase that fails on the RTL before it: two windows that close within one pass no longer lose photons at the link, since the window in which a late close's photon lies is frozen (96d096b); a pending set that a photon loads across several boundaries frames every later window with the new set (96d096b); rst_n during a memory BIST run no longer starts a new run when TCK has stopped, and a register-read request that stands at the release is not taken as new (27394e7); the range check and the pacer work modulo 2^56 across the 40-bit time wrap (9db3a6c); the acquisition search accepts a guard position only with a margin of three standard deviations on each side and repeats on the next window otherwise (0ae3bc0); Pq and Racc take no step until the search's grid move lands (aa95a4b); ACQ_RESULT resets to 0, a FIXED window's estimate does not become the latest table (0ae3bc0), and an MBIST start does not add to LATE (82ea237); closes without a pass share entries with repeat counts in the estimator's queue (5143701) and in the event buffer's window queue (9d57bf9), so a photon behind a long gap neither waits for the pass nor is counted late; a set with a new period loads at the first boundary after its reciprocal is ready (f39d210). Run 029 (record 'Make signoff of commit cfe9fe9, stopped after the tree stage') took all of these but the event buffer's repeat entries (9d57bf9) from a clean clone and was stopped after its tree stage read -3.62 ns on paths of the new logic; commit d4bce2a takes them off those paths (on the synthesized netlists without wires, every one of them has more slack than at commit 9cca12c).
-- Commits ade308c to 9ae564a mend four more design defects in the RTL, the bench, the reference model and the documents, each with a bench check that fails on commit 61cfb53: the acquisition search locks only when a passing search repeats the guard start of the previous passing search, and a search passes only if the gap's contrast with the rest of the symbol exceeds five standard deviations as well as the neighbour test (3c70f7f, 459d9c1; checks acquire_contrast and acquire_confirm); the pacer waits for an estimate set by a photon or a rollover word since the start (ade308c; exact_pacer_epochs); the crossing photon of a set load and every word behind it fold again under the new set from an eight-entry replay buffer, and no word enters behind a grid move until the move lands (8ecbff7, c1c152c; config_load_behind_photon); a rollover decides 'earlier' modulo 2^44 at the wrap of the 40-bit time (ade308c; exact_pacer_epochs). The bench predicts the lock window over every resolution of the acquisition windows whose verdict is near its bound (b2c4aaa), and the full-load, workload and acquire runs send more signal so that their windows pass or fail clearly. Commit dfe33d0 keeps every buffer in place inside the ECO round's incremental global route (record 030). Run 031 took commit dfe33d0 from a clean clone and failed in global routing (record 031); the layout of this RTL is open.
+- Commits ade308c to 9ae564a mend four more design defects in the RTL, the bench, the reference model and the documents, each with a bench check that fails on commit 61cfb53: the acquisition search locks only when a passing search repeats the guard start of the previous passing search, and a search passes only if the gap's contrast with the rest of the symbol exceeds five standard deviations as well as the neighbour test (3c70f7f, 459d9c1; checks acquire_contrast and acquire_confirm); the pacer waits for an estimate set by a photon or a rollover word since the start (ade308c; exact_pacer_epochs); the crossing photon of a set load and every word behind it fold again under the new set from an eight-entry replay buffer, and no word enters behind a grid move until the move lands (8ecbff7, c1c152c; config_load_behind_photon); a rollover decides 'earlier' modulo 2^44 at the wrap of the 40-bit time (ade308c; exact_pacer_epochs). The bench predicts the lock window over every resolution of the acquisition windows whose verdict is near its bound (b2c4aaa), and the full-load, workload and acquire runs send more signal so that their windows pass or fail clearly. Commit dfe33d0 keeps every buffer in place inside the ECO round's incremental global route (record 030). Run 031 took commit dfe33d0 from a clean clone and failed in global routing (record 031).
+- Commits 3a678d6 to 4d58008: the bench reads LLR_WORDS while the full-load stream runs (3a678d6), which catches a fault in the counter's upper bits; the flow places with routability-driven global placement, gives the legalizing after the global-route electrical repair the same wider second search as the repair's own, and no longer times shift-mode hold at the data pins of the link FIFO's read registers (cfg_data, cfg_addr, word_kind) and the register-read hold (reg_hold), which shift mode does not capture (d64db12, 4d58008). Trial 032 (record 032) showed the placement change on run 031's commit. Run 033 took commit 4d58008 from a clean clone through `make signoff` (record 'Make signoff of commit 4d58008 from a clean clone'): no overflow at global routing, 0 router violations, DRC and LVS clean, -2.01 ns of setup in the fold's multiplier (see the top of this file). Every ECO step of the tree is a stage of the flow that each run takes; there is no one-off ECO or metal patch of an earlier layout.
 
 ## Targets against measured results
 
-A row's run names its record under runs/. Run 027 ran commit 9cca12c, the current flow, from a clean clone in one piece (record 'Make signoff of commit 9cca12c from a clean clone') and is the latest sign-off; where a row names it first, the figure is its own. Run 024 ran commit c9e8eb6 from a clean clone in one piece (record 'Make signoff of commit c9e8eb6 from a clean clone'); its databases up to routing are byte-identical to run 019's (commit c7b4933). Run 025 (record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') is the latest sign-off: the ECO stage of commits 8e8538f and 53d36a9 on that same routed database, then the final stage and sign-off. Run 017 ran commit bf78ac3, release 1.0, from a clean clone in one piece (record 'Release run: make signoff of commit bf78ac3'); rows that name only run 017 were not read again from a later run's reports, although sign-off's check for each passed again in run 024.
+A row's run names its record under runs/. Run 033 ran commit 4d58008, the current RTL and flow, from a clean clone in one piece (record 'Make signoff of commit 4d58008 from a clean clone') and is the latest sign-off; where a row names it first, the figure is its own, and a row that names only earlier runs holds figures of the RTL before the design-defect mends. Run 027 ran commit 9cca12c from a clean clone in one piece (record 'Make signoff of commit 9cca12c from a clean clone') and is the latest sign-off of the RTL before the mends. Run 024 ran commit c9e8eb6 from a clean clone in one piece (record 'Make signoff of commit c9e8eb6 from a clean clone'); its databases up to routing are byte-identical to run 019's (commit c7b4933). Run 025 (record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') is a sign-off: the ECO stage of commits 8e8538f and 53d36a9 on that same routed database, then the final stage and sign-off. Run 017 ran commit bf78ac3, release 1.0, from a clean clone in one piece (record 'Release run: make signoff of commit bf78ac3'); rows that name only run 017 were not read again from a later run's reports, although sign-off's check for each passed again in run 024.
 
 | target (specification) | measured | run |
 |---|---|---|
 | core clock 115.2 MHz at slow 1.08 V 125 C, placed setup within 5% of the period (WNS >= -0.43 ns) | fails as the flow measures it: -5.06 ns unsized after placement (TNS -4,111.0 ns), since placement repairs only slew and capacitance and leaves setup to the tree stage; -1.09 ns after the tree stage's repair; -0.28 ns after repair at global placement in a separate OpenROAD run on the RTL of commit 5873bd4 (run 005) | run 017; run 005 |
-| setup met at slow after the tree and after routing | fails in run 027 by 0.0109 ns at one endpoint at slow in func and mbist (u_core.u_link.read_pointer[1] to u_core.u_link.cfg_data[10], whose last stretch carries five hold delay cells, 3.71 ns; the flow read -0.53 ns after the tree, -0.47 ns on global routes, -0.7005 ns on sign-off's extraction of the routed database, -0.0109 ns after ECO round 1, which went to the final stage; record 027 and runs/027-signoff-excerpts.txt); met at sign-off in run 024 (+0.0798 ns at slow in every mode) and run 025 (+0.0360 ns, a TAP-to-register path under its set_max_delay). Run 017 read -0.257 ns | signoff slack, run 027; run 024; run 025; run 017 |
-| hold met at slow and fast | fails in run 027 by 0.0213 ns at fast at two scan-data endpoints in func, shift and mbist (u_core.u_tracker.s7_start[5] to u_core.u_estimator.acq_a16[4]/SCD, whose capturing leaf arrives 0.397 ns after the launching one); met at slow and typical in every mode. Met in run 025 (+0.0018 ns at fast in shift mode, the ECO rounds restoring the extraction after each repair); run 024: -0.12256 ns at tag_data[21] to u_core.u_link.capture_data[21]/D, which those rounds took up | signoff slack, run 027; run 025; run 024 |
-| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 027; run 017 |
-| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 027; run 017 |
+| setup met at slow after the tree and after routing | fails in run 033 by 2.01 ns at 35 endpoints at slow in func and mbist (-17.76 ns in all; u_core.u_tracker.s1_offset[11] to u_core.u_tracker.s2_carry[31], the fold's first stage, a 33 x 34 Booth multiplier in carry-save form); the flow read -2.54 ns after the tree, -1.91 ns on global routes, -2.5837 ns on sign-off's extraction of the routed database and -2.0100 ns after ECO round 2. Run 027, with the RTL before the design-defect mends: -0.0109 ns at one endpoint | signoff slack, run 033; run 027 |
+| hold met at slow and fast | fails in run 033 by 0.048 ns at fast in func and mbist at one output, llr_data[15], whose hold the flow leaves to sign-off; every register endpoint meets hold in every mode and corner (shift +0.0305 ns at fast). Run 027: -0.0213 ns at two scan-data endpoints | signoff slack, run 033; run 027 |
+| LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 033; run 027 |
+| photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 033; run 027 |
 | every bench run passes on the RTL | 17 of 17 items on commit d64db12 (CI dry run: `.ci/run` on a clean clone with an empty HOME, two threads each for the bench and the flow), with the phases for the design-defect mends (17 of 17 in run 027 on commit 9cca12c's bench) | signoff bench, CI dry run of d64db12; run 027 |
 | coverage of lines and branches >= 90% | 97.9% of lines (1,713 of 1,750), 96.1% of branches (768 of 799), 3 of 3 items, on commit d64db12; run 027: 97.5% and 95.4% | signoff coverage, CI dry run of d64db12; run 027 |
 | mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30 that can be caught, all; 2 more proved equivalent), 85.0% (17 of 20, control) on commit d64db12; run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, CI dry run of d64db12; run 027 |
-| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 027; run 017 |
-| at least 90% of flops behind clock gates | 98.3% (7,989 of 8,124 behind 87 gates) | check-gating, run 027; run 017 |
-| starting utilization 52% | 56.6% at the floorplan with the RTL of commit dfe33d0 (run 031; run 030, commit d082ec4: 54.7%); 53.9% with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on the final database 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | floorplan logs of runs 031, 030 and 017; check-clocks and check-floorplan-final, run 027 |
+| gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 033; run 027 |
+| at least 90% of flops behind clock gates | 98.5% (8,798 of 8,935 behind 89 gates; run 027: 98.3%) | check-gating, run 033; run 027 |
+| starting utilization 52% | 56.6% at the floorplan with the RTL of commit dfe33d0 (run 031; run 030, commit d082ec4: 54.7%); 53.9% with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on run 033's final database 64.1% of the whole core (2,684,888 of 4,188,013 um2, check-clocks), 65.6% by check-floorplan-final's count, over its bound of 62%; run 027's final database: 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | floorplan logs of runs 031, 030 and 017; check-clocks and check-floorplan-final, run 027 |
 | die area at most 8,009,040 um2 (locked goal: the outline at RTL freeze) | 8,009,040 um2 (die 2,652 x 3,020 um, core 1,871.52 x 2,237.76 um, fixed in the settings) | run 027, check-floorplan-final; run 017 |
 | about 31,000 cells (locked size limit 62,000, 1.5 times for synthesis) | 63,369 synthesized from the RTL of commit dfe33d0, as sign-off counts them (size passes, 2 of 2 items, run 031); 56,715 in run 027 | signoff size, run 031; run 027; run 017 |
-| static IR drop within 2% per rail at 1.25 x full-load power | passes: VDD 0.326%, VSS 0.287% at full load; partial 0.166% and 0.136%; idle 0.072% and 0.067%; sign-off's ir check passes (run 024: 0.318%) | check-ir and signoff ir, run 027; run 024 |
-| idle standard-cell power <= 15% of full load | passes: 12.8%, every SRAM deselected (11.05 mW of cells, 9.36 mW of it the clock network; run 024: 12.5%) | check-power, run 027; run 024 |
-| partial-load power <= 40% of full load | passes: 39.6%, one event bank selected (37.42 of 94.40 mW of core; clock network 23.88 mW); sign-off's power check passes. Runs 024 and 025, without the leaf level for the whole branch: 39.5% and 39.4% | check-power, run 027; run 024; run 025 |
-| scan shift through every chain | passes: 24 chains, 8,124 flops, 756 shift cycles on the final netlist | check-scan, run 027; run 017 |
-| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 027; run 017 |
-| core_clk skew at most 0.40 ns at slow across every register (own target) | fails in run 027: 0.530 ns at slow on the final database with sign-off's extraction (0.395 ns at typical, 0.385 ns at fast); the leaf level's sg13g2_buf_4 spread the registers of one branch by up to 0.384 ns, which the ECO balance in front of the gates does not reach. Passed in run 024 (0.348 ns at slow, 0.207 typical, 0.224 fast) and run 025 (0.350, 0.208, 0.221 ns), without the leaf level; run 017: 0.587 ns | check-clocks, run 027; run 024; run 025 |
-| clock-pin slew at most 150 ps at typical | fails: 182 ps at 12 of 8,124 pins in run 027 (u_core.u_expander.entry_counts[239]/CLK), on two leaf nets of about 500 um that the leaf level for the whole branch left whole; 325 ps at 182 pins in run 024 and 333.6 ps at 180 pins in run 025 without that level | signoff clocks and check-clocks, run 027; run 024; run 025 |
+| static IR drop within 2% per rail at 1.25 x full-load power | passes: 0.356% worst of both rails and three workloads; sign-off's ir check passes (0.315%). Run 027: VDD 0.326%, VSS 0.287% | check-ir and signoff ir, run 033; run 027 |
+| idle standard-cell power <= 15% of full load | passes: 12.2%, every SRAM deselected (11.33 mW of cells, 9.66 mW of it the clock network; run 027: 12.8%) | check-power, run 033; run 027 |
+| partial-load power <= 40% of full load | fails by 0.1 point: 40.1%, one event bank selected (40.39 of 100.80 mW of core; clock network 25.61 mW); sign-off's power check passes (122.6 mW on the workload). Run 027: 39.6% | check-power, run 033; run 027 |
+| scan shift through every chain | passes: 24 chains, 8,935 flops, 838 shift cycles on the final netlist (run 027: 8,124 flops) | check-scan, run 033; run 027 |
+| no LLR or TAP output unknown after reset (four-state) | passes on the RTL and on the final netlist | check-xreset, run 033; run 027 |
+| core_clk skew at most 0.40 ns at slow across every register (own target) | fails in run 033: 0.494 ns at slow on the final database with sign-off's extraction (0.382 ns at typical, 0.340 ns at fast; insertion 3.801 to 4.294 ns at slow). Run 027: 0.530 ns | check-clocks, run 033; run 027 |
+| clock-pin slew at most 150 ps at typical | passes: 109 ps at typical (worst u_core.u_tracker.s6_error_reciprocal[23]/CLK; 167 ps at slow); run 027: 182 ps at 12 pins | signoff clocks and check-clocks, run 033; run 027 |
 | tag capture branch of at most two levels, insertion under 0.6 ns below the pad | 2 buffers; 0.383 ns below the pad at slow, extracted (run 017: 0.372 ns) | check-clocks, run 027; run 017 |
-| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 027; run 017 |
+| TopMetal2 spacing of 5 um beside wide lines (TM2.bR) | passes on the final GDS (256 shapes wider than 5 um) | check-tm2, run 033; run 027 |
 | signal and clock wires on Metal1 to Metal5 | passes: no routed segment above Metal5 in the final database (the check rejects a planted TopMetal1 wire) | check-floorplan-final, run 027; run 017 |
-| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes); run 017 compared 182,856 instances, 77,082 nets and 67 ports. Runs 025 and 027: pass, 25 of 25. | signoff lvs, run 027; run 024; run 025 |
-| DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells. Runs 025 and 027: pass, 3 of 3. | signoff drc, run 027; run 024; run 025 |
-| antenna rule on every net | passes in runs 024, 025 and 027: no net over the rule (run 027's diode rounds 51, 4, 0 after routing and 27, 2, 0 in ECO round 1); run 017 left 1 net (u_core.u_estimator.lag[160], ratio 297.10 against 200) | signoff antenna, run 027; run 024; run 025; run 017 |
-| slew, capacitance and fanout (electrical) | fails: 2 slew pins at slow in run 027, _59264_/Y 2.637 ns and wire44438/A 2.643 ns against 2.507 ns, on net _15590_, which ECO round 1's repair_design buffered anew (wire44438 in place of the global-route stage's wire44294) and the round then judged on its estimate, so that its mend did not see it; round 2's repair_design, on round 1's extraction, buffered it again, but round 2 was not kept; no capacitance or fanout item. The mend cleared u_pad_test_mode/p2c (runs 024 and 025: 1.264 ns against 1.2 ns) and _44005_ (run 024: three pins, 2.674 ns) | signoff electrical, run 027; run 024; run 025 |
+| LVS of the final GDS against the final netlist | passes (25 of 25 items; macros, pads and fillers as black boxes); runs 025 and 027: pass, 25 of 25 | signoff lvs, run 033; run 027 |
+| DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells | signoff drc, run 033; run 027 |
+| antenna rule on every net | passes: no net over the rule (run 033's diode rounds 59, 7, 1, 0 after routing and 32, 2, 0 in ECO round 1); also in runs 024, 025 and 027 | signoff antenna, run 033; run 027 |
+| slew, capacitance and fanout (electrical) | passes in run 033: no pin over its slew, capacitance or fanout limit (sign-off fails the check only on run 027's pending row, which is removed); run 027: 2 slew pins at slow | signoff electrical, run 033; run 027 |
 | R x P within 1e-4 over 10^10 updates (model) | 7.123e-5 | `make model` at commit 1687671 |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` at commit 1687671 |
 
@@ -134,7 +135,7 @@ The engineering notes are under doc/ and the run records under runs/:
 
 ## Open items
 
-Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 027, the latest sign-off, a clean run of commit 9cca12c; the current RTL has no sign-off yet (see the top of this file). The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
+Every sign-off miss and every own check that fails stands in `signoff/pending` with its figure from run 033, the latest sign-off, a clean run of commit 4d58008 (see the top of this file). The table gives each class that was open in run 017, the last release, with its figure there, its cause as far as the reports show it, and the attempts made at that cause, each with the run that measured it.
 
 | class | run 017 | cause | attempts, with their runs |
 |---|---|---|---|
@@ -150,7 +151,7 @@ Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4
 Other open items:
 
 - Run 027 is a clean run of commit 9cca12c (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures. The RTL has changed since, so the next clean run will read other figures and fail that item once more, after which `signoff --record` takes them.
-- The layout of the current RTL (commit dfe33d0 and later) is open. Run 031 failed in global routing with 289 overflowed edges in one area (x 400 to 800 um, y 1,000 to 1,400 um) after its tree stage read -3.97 ns, on the link's configuration registers behind up to six hold delay cells of the tree stage's hold repair on the tag_clk-to-core_clk crossing, the fold's first stage (-1.55 ns, the replay buffer's select) and the estimator's neighbour test (-1.31 ns). The cells grew by 7.2% at synthesis and the floorplan's utilization to 56.6% (record 031).
+- The fold's first stage misses setup by up to 2.01 ns at slow in run 033 (35 endpoints, 17.76 ns in all): the 33 x 34 Booth multiplier from s1_offset and s1_reciprocal to the carry-save s2_sum and s2_carry holds about 9.5 ns of data path at slow, its sg13g2_xnor2_1 gates (the kit's only size) drive 100 to 250 fF, and the capturing branch arrives up to 0.76 ns before the launching one. The ECO rounds' own view and sign-off's extraction part on the nets that a round buffers (round 1: -0.909 ns in its view, -2.8315 ns extracted). The fix at the cause is a pipeline cut inside the multiplier, an RTL change that moves the loop latency which the specification states, or a compact placement of the multiplier; neither is done. The same run leaves output hold at llr_data[15] 0.048 ns short at fast, the core_clk skew at 0.494 ns, utilization at 65.6% and the partial load at 40.1% (signoff/pending); runs/signoff.csv still holds run 027's figures, since sign-off's --record needs a whole sign-off run on run 033's database.
 - The set-load pause of the interface's Configuration registers (up to 15 cycles) was measured before the replay buffer; with the replay, a load with eight words behind the crossing photon paused the link 10 cycles in a directed simulation of the tracker, and a range error among the replayed words would add the restart's 8 cycles (up to about 18), which needs a gap of 2^23 LSB between two words taken within eight cycles. Neither bound is proven.
 - ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model), and on background alone the model's estimate is one false lock in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows.
 - The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns, as run 030's first round did on its rebuffer links; commit dfe33d0 keeps every buffer in place inside the round's incremental route, and the mended round completed on run 030's routed database, reading -0.061 ns of setup in its own view and -0.3002 ns on sign-off's extraction of its result (record 030). That 0.24 ns gap was not traced.
