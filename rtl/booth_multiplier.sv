@@ -2,13 +2,13 @@
 module booth_multiplier #(
   parameter int AW = 16,            // signed multiplier a
   parameter int BW = 32,            // unsigned multiplicand b
-  parameter int PW = 48             // result width, at least AW + BW
+  parameter int PW = 48,            // result width, at least AW + BW
+  parameter int LEFT = 2            // rows left unreduced, sum row first
 ) (
-  input  logic [AW-1:0] a,
-  input  logic [BW-1:0] b,
-  input  logic [PW-1:0] addend,
-  output logic [PW-1:0] sum,
-  output logic [PW-1:0] carry
+  input  logic [AW-1:0]      a,
+  input  logic [BW-1:0]      b,
+  input  logic [PW-1:0]      addend,
+  output logic [LEFT*PW-1:0] reduced
 );
 
   localparam int DIGITS = (AW + 1) / 2;
@@ -66,12 +66,12 @@ module booth_multiplier #(
 
   // REDUCTION
   csa_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (PW)
+    .ROWS    (ROWS),
+    .WIDTH   (PW),
+    .LEFT    (LEFT)
   ) u_tree (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (rows),
+    .reduced (reduced)
   );
 
 endmodule

@@ -1,16 +1,17 @@
 // Carry-save adder tree that reduces a set of rows to a sum and a carry row.
 module csa_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int LEFT = 2            // rows left unreduced, sum row first
 ) (
   input  logic [ROWS*WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]      sum,
-  output logic [WIDTH-1:0]      carry
+  output logic [LEFT*WIDTH-1:0] reduced
 );
 
   // Rows are taken three at a time in order of creation and each step appends
   // its sum and carry, so the steps form a balanced tree of full adders.
-  localparam int ITEMS = 3 * ROWS - 4;
+  localparam int STEPS = ROWS - LEFT;
+  localparam int ITEMS = ROWS + 2 * STEPS;
 
   logic [WIDTH-1:0] item [ITEMS];
 
@@ -20,7 +21,7 @@ module csa_tree #(
   end
 
   // FULL ADDER STEPS
-  for (genvar i = 0; i < ROWS - 2; i++) begin : g_step
+  for (genvar i = 0; i < STEPS; i++) begin : g_step
     logic [WIDTH-2:0] x;
     logic [WIDTH-2:0] y;
     logic [WIDTH-2:0] z;
@@ -33,7 +34,9 @@ module csa_tree #(
     assign item[ROWS+2*i+1] = {majority, 1'b0};
   end
 
-  assign sum = item[ITEMS-2];
-  assign carry = item[ITEMS-1];
+  // OUTPUT ROWS
+  for (genvar i = 0; i < LEFT; i++) begin : g_left
+    assign reduced[i*WIDTH +: WIDTH] = item[3*STEPS+i];
+  end
 
 endmodule

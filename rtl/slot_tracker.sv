@@ -195,8 +195,7 @@ module slot_tracker (
   logic [3:0]  s1_index;            // replay buffer entry of the word
 
   logic [1:0]  s2_kind;
-  logic [66:0] s2_sum;
-  logic [66:0] s2_carry;
+  logic [267:0] s2_rows;            // fold product, four rows in carry-save form
   logic [33:0] s2_reciprocal;
   logic        s2_round;
   logic [23:0] s2_symbol;
@@ -365,32 +364,43 @@ module slot_tracker (
   end
 
   // STAGE 2: PARTIAL PRODUCTS AND COMPRESSION
-  logic [66:0] fold_sum;
-  logic [66:0] fold_carry;
+  // The product leaves this stage as four rows, and stage 3 takes the last two
+  // full adder levels, which it has time for beside its final add.
+  logic [267:0] fold_rows;
 
   booth_multiplier #(
-    .AW (33),
-    .BW (34),
-    .PW (67)
+    .AW   (33),
+    .BW   (34),
+    .PW   (67),
+    .LEFT (4)
   ) u_fold_multiplier (
     .a      (s1_offset),
     .b      (s1_reciprocal),
     .addend (s1_round ? 67'($signed(s1_offset)) : 67'd0),
-    .sum    (fold_sum),
-    .carry  (fold_carry)
+    .reduced (fold_rows)
   );
 
   // STAGE 3: FINAL ADD
+  logic [66:0] fold_sum;
+  logic [66:0] fold_carry;
   logic [34:0] fold_position;
   logic        position_carry;      // carry into bit 32
   logic [34:0] position_plain;
   logic [34:0] position_carried;
 
+  csa_tree #(
+    .ROWS    (4),
+    .WIDTH   (67)
+  ) u_fold_final (
+    .rows    (s2_rows),
+    .reduced ({fold_carry, fold_sum})
+  );
+
   // Carry select: the upper sum is formed for both carries while the low
   // 32 bits resolve theirs, which halves the longest carry path.
-  assign position_carry = 1'(({1'b0, s2_sum[31:0]} + {1'b0, s2_carry[31:0]}) >> 32);
-  assign position_plain = s2_sum[66:32] + s2_carry[66:32];
-  assign position_carried = s2_sum[66:32] + s2_carry[66:32] + 35'd1;
+  assign position_carry = 1'(({1'b0, fold_sum[31:0]} + {1'b0, fold_carry[31:0]}) >> 32);
+  assign position_plain = fold_sum[66:32] + fold_carry[66:32];
+  assign position_carried = fold_sum[66:32] + fold_carry[66:32] + 35'd1;
   assign fold_position = position_carry ? position_carried : position_plain;
 
   // STAGE 4: SLOT SPLIT AND ERROR PRODUCTS
@@ -457,8 +467,7 @@ module slot_tracker (
     .a      (period_factor),
     .b      (s3_period),
     .addend (48'd0),
-    .sum    (error_period_sum),
-    .carry  (error_period_carry)
+    .reduced ({error_period_carry, error_period_sum})
   );
 
   booth_multiplier #(
@@ -469,8 +478,7 @@ module slot_tracker (
     .a      (error),
     .b      (s3_reciprocal),
     .addend (s3_round ? 50'($signed(error)) : 50'd0),
-    .sum    (error_reciprocal_sum),
-    .carry  (error_reciprocal_carry)
+    .reduced ({error_reciprocal_carry, error_reciprocal_sum})
   );
 
   // STAGE 5: SYMBOL START, SYMBOL COUNT AND ERROR ADDS
@@ -493,8 +501,7 @@ module slot_tracker (
     .a      (s4_symbols5),
     .b      (s4_period),
     .addend (start_addend),
-    .sum    (start_sum),
-    .carry  (start_carry)
+    .reduced ({start_carry, start_sum})
   );
 
 
@@ -507,8 +514,7 @@ module slot_tracker (
     .rows  ({30'(s4_biased) << 14, 30'(s4_biased) << 13, 30'(s4_biased) << 10,
              30'(s4_biased) << 9, 30'(s4_biased) << 6, 30'(s4_biased) << 5,
              30'(s4_biased) << 2, 30'(s4_biased) << 1, 30'(s4_biased)}),
-    .sum   (fifth_sum),
-    .carry (fifth_carry)
+    .reduced ({fifth_carry, fifth_sum})
   );
 
   assign symbols = 13'((fifth_sum + fifth_carry) >> 17) - 13'd2048;
@@ -620,8 +626,7 @@ module slot_tracker (
     .WIDTH (34)
   ) u_period_floor (
     .rows  ({34'd0 - {2'b00, PERIOD_MIN}, {{2{s7_period_step[31]}}, s7_period_step}, {2'b00, period}}),
-    .sum   (floor_sum),
-    .carry (floor_carry)
+    .reduced ({floor_carry, floor_sum})
   );
 
   assign floor_margin = floor_sum + floor_carry;
@@ -1342,8 +1347,7 @@ module slot_tracker (
 
   // stage 2
   always_ff @(posedge s2_clk) begin
-    s2_sum <= fold_sum;
-    s2_carry <= fold_carry;
+    s2_rows <= fold_rows;
     s2_reciprocal <= s1_reciprocal;
     s2_round <= s1_round;
     s2_symbol <= s1_symbol;
