@@ -250,16 +250,22 @@ module flux_estimator (
   assign contrast_difference = {1'b0, contrast_total} - {1'b0, contrast_five};
 
   // CANDIDATE
-  // A passing search locks only when it repeats the g and M of the previous
-  // passing search that the tracker took as a result.
+  // A passing search locks only when the two previous passing searches that
+  // the tracker took as results had its g and M. With PPM signals a data slot
+  // with no pulse beside the gap looks like a guard slot, so one repeat is not
+  // enough to keep off-grid locks rare.
   logic        candidate_valid;
   logic [6:0]  candidate_guard;
   logic [1:0]  candidate_m;
+  logic        candidate_repeat;    // two passing searches agree on the candidate
   logic        candidate_match;
+  logic        candidate_confirm;
   logic        acq_pass;            // the result's search passed
+  logic        acq_match;           // the result's search matched the candidate
   logic        candidate_take;
 
   assign candidate_match = candidate_valid & (candidate_guard == best_start) & (candidate_m == pass_m);
+  assign candidate_confirm = candidate_match & candidate_repeat;
   assign candidate_take = acq_valid & acq_armed & acq_pass & ~acq_found & ~acq_fresh;
 
   // RHO DIVIDE
@@ -400,7 +406,9 @@ module flux_estimator (
       contrast_run <= 1'b0;
       contrast_done <= 1'b0;
       acq_pass <= 1'b0;
+      acq_match <= 1'b0;
       candidate_valid <= 1'b0;
+      candidate_repeat <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else if (flush) begin
@@ -428,7 +436,9 @@ module flux_estimator (
       contrast_run <= 1'b0;
       contrast_done <= 1'b0;
       acq_pass <= 1'b0;
+      acq_match <= 1'b0;
       candidate_valid <= 1'b0;
+      candidate_repeat <= 1'b0;
       window_closed <= 1'b0;
       latest <= 24'd0;
     end else begin
@@ -490,8 +500,10 @@ module flux_estimator (
       // candidate
       if (acq_fresh) begin
         candidate_valid <= 1'b0;
+        candidate_repeat <= 1'b0;
       end else if (candidate_take) begin
         candidate_valid <= 1'b1;
+        candidate_repeat <= acq_match;
       end
 
       // table sequence
@@ -529,7 +541,8 @@ module flux_estimator (
       tab_valid <= pass_send | queue_pop;
       acq_valid <= pass_send & pass_acq;
       acq_pass <= pass_send & pass_acq & acq_margin & contrast_pass;
-      acq_found <= pass_send & pass_acq & acq_margin & contrast_pass & candidate_match;
+      acq_match <= candidate_match;
+      acq_found <= pass_send & pass_acq & acq_margin & contrast_pass & candidate_confirm;
       if (pass_send & signal & ~pass_fixed) begin
         latest <= table_new;
       end
@@ -833,7 +846,7 @@ module flux_estimator (
     if (!rst_n) begin
       acq_guard <= 7'd0;
       acq_bin <= 3'd0;
-    end else if (pass_send & pass_acq & acq_margin & contrast_pass & candidate_match) begin
+    end else if (pass_send & pass_acq & acq_margin & contrast_pass & candidate_confirm) begin
       acq_guard <= best_start;
       acq_bin <= peak_bin;
     end
