@@ -384,6 +384,7 @@ class Tracker:
         self.latest_table = 0
         self.locked = not self.control.acquire
         self.candidate = None       # (g, M) of the last passing search
+        self.confirmed = False      # the passing search before it had the same g and M
         self.range_flag = False
         self.photon_count = 0
         self.late_count = 0
@@ -454,12 +455,14 @@ class Tracker:
             result = acquisition_search(window.counts, window.m)
             window.acquisition_result = result
             if result.passed and not discarded:
-                if self.candidate == (result.guard_start, window.m):
+                repeat = self.candidate == (result.guard_start, window.m)
+                if repeat and self.confirmed:
                     result.locks = True
                     self._schedule(cycle, self.acquisition_latency - UPDATE_DELAY, "grid", result.a16)
                     searching = False
                 else:
                     self.candidate = (result.guard_start, window.m)
+                    self.confirmed = repeat
 
         # set load or reciprocal renewal
         if self.pending_set is not None:
@@ -471,6 +474,7 @@ class Tracker:
         if restart and self.control.acquire:
             self.locked = False
             self.candidate = None
+            self.confirmed = False
             searching = True
         self._open_window(window.end, acquisition=searching)
 
@@ -481,6 +485,7 @@ class Tracker:
         changed = self._set_changes(settings)
         if settings.m != self.settings.m:
             self.candidate = None
+            self.confirmed = False
         self.settings = settings
         self.pq = settings.pq()
         self.racc = racc_of(self.pq)

@@ -421,22 +421,39 @@ def strong_windows(rng, first, windows, grid):
     return truth
 
 
-def test_lock_needs_the_same_guard_twice():
+def test_lock_needs_the_same_guard_three_times():
     # Window 1 moves the transmitter's grid by one slot, so its g differs from
-    # window 0's, and window 2 confirms window 1.
+    # window 0's, window 2 confirms window 1 and window 3 locks.
     rng = np.random.default_rng(31)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
-    truth = strong_windows(rng, 0, 1, grid) + strong_windows(rng, 1, 3, grid + P_SMALLEST)
+    truth = strong_windows(rng, 0, 1, grid) + strong_windows(rng, 1, 4, grid + P_SMALLEST)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          bm.Control(acquire=True))
     feed(tracker, [t for t, *_ in truth])
     tracker.drain()
-    results = [w.acquisition_result for w in tracker.windows[:3]]
+    results = [w.acquisition_result for w in tracker.windows[:4]]
     assert all(result.passed for result in results)
-    assert [result.guard_start for result in results] == [19, 0, 0]
-    assert [result.locks for result in results] == [False, False, True]
-    assert tracker.locked and tracker.windows[3].acquisition_result is None
+    assert [result.guard_start for result in results] == [19, 0, 0, 0]
+    assert [result.locks for result in results] == [False, False, False, True]
+    assert tracker.locked and tracker.windows[4].acquisition_result is None
+
+
+def test_differing_pass_restarts_confirmation():
+    # g goes 19, 19, 0, 0, 0: the third pass differs and takes the candidate
+    # unconfirmed, so the lock comes with the fifth.
+    rng = np.random.default_rng(44)
+    origin = 10_000
+    grid = origin + 3.2 * P_SMALLEST
+    truth = strong_windows(rng, 0, 2, grid) + strong_windows(rng, 2, 4, grid + P_SMALLEST)
+    tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
+                         bm.Control(acquire=True))
+    feed(tracker, [t for t, *_ in truth])
+    tracker.drain()
+    results = [w.acquisition_result for w in tracker.windows[:5]]
+    assert all(result.passed for result in results)
+    assert [result.guard_start for result in results] == [19, 19, 0, 0, 0]
+    assert [result.locks for result in results] == [False, False, False, False, True]
 
 
 def test_candidate_cleared_by_restart_and_new_m():
@@ -449,24 +466,26 @@ def test_candidate_cleared_by_restart_and_new_m():
     last = feed(tracker, [t for t, *_ in truth] + [int(grid + 128 * 20.5 * P_SMALLEST)])
     tracker.run_until(last + 8)
     assert tracker.windows[0].acquisition_result.passed and tracker.candidate == (19, 16)
+    tracker.confirmed = True
 
-    # a set with a new period and the same M keeps the candidate
+    # a set with a new period and the same M keeps the candidate and its confirmation
     tracker.apply(bm.Settings(m=16, window_log2=7, period=P_SMALLEST + 1, origin=origin))
     last = tracker.photon(int(grid + 256 * 20.5 * P_SMALLEST), last + 20).cycle
     tracker.run_until(last + 8)
-    assert tracker.candidate == (19, 16)
+    assert tracker.candidate == (19, 16) and tracker.confirmed
 
     # a set with a new M clears it
     tracker.apply(bm.Settings(m=32, window_log2=7, period=P_SMALLEST + 1, origin=origin))
     last = tracker.photon(int(grid + 384 * 20.5 * P_SMALLEST), last + 20).cycle
     tracker.run_until(last + 8)
-    assert tracker.settings.m == 32 and tracker.candidate is None
+    assert tracker.settings.m == 32 and tracker.candidate is None and not tracker.confirmed
 
     # so does a range restart with ACQUIRE set
     tracker.candidate = (3, 32)
+    tracker.confirmed = True
     record = tracker.photon(int(grid + 384 * 20.5 * P_SMALLEST) + 2 ** 24 + 5000, last + 20)
     tracker.run_until(last + 30)
-    assert record.status == "range" and tracker.candidate is None
+    assert record.status == "range" and tracker.candidate is None and not tracker.confirmed
 
 
 # PERIOD RANGE
@@ -788,11 +807,11 @@ def test_restart_steps_back_from_entry_period():
 
 
 def test_grid_move_ends_rate_hold():
-    # A seed whose first two windows pass the search with the same g.
-    rng = np.random.default_rng(22)
+    # A seed whose first three windows pass the search with the same g.
+    rng = np.random.default_rng(23)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
-    truth, _ = ppm_stream(rng, 257, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
+    truth, _ = ppm_stream(rng, 385, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01)
     control = bm.Control(acquire=True, track=True, kp=6, ki=10)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          control)
@@ -801,14 +820,15 @@ def test_grid_move_ends_rate_hold():
     tracker.run_until(last + bm.UPDATE_DELAY + 1)
     assert tracker.windows[0].acquisition_result.passed
     assert not tracker.windows[0].acquisition_result.locks
-    close = tracker.windows[1].close_cycle
+    assert not tracker.windows[1].acquisition_result.locks
+    close = tracker.windows[2].close_cycle
     land = close + bm.ACQUISITION_LATENCY
     entry = land - bm.UPDATE_DELAY
 
     # One data-slot photon lands before the move and one after it. Both fold
     # on the grid at ORIGIN, 0.9 of a slot in, so both errors are positive.
-    in_flight = tracker.photon(int(grid + (262 * 20 + 3.7) * P_SMALLEST), cycle=entry - 3)
-    behind = tracker.photon(int(grid + (263 * 20 + 3.7) * P_SMALLEST), cycle=entry)
+    in_flight = tracker.photon(int(grid + (390 * 20 + 3.7) * P_SMALLEST), cycle=entry - 3)
+    behind = tracker.photon(int(grid + (391 * 20 + 3.7) * P_SMALLEST), cycle=entry)
     assert behind.cycle == entry + 1
     tracker.run_until(entry - 3 + bm.UPDATE_DELAY)
     c_ahead, pq_ahead, racc_ahead = tracker.c, tracker.pq, tracker.racc
@@ -820,8 +840,8 @@ def test_grid_move_ends_rate_hold():
 
     c_before = tracker.c
     tracker.run_until(land + 1)
-    assert tracker.windows[1].acquisition_result.locks
-    a16 = tracker.windows[1].acquisition_result.a16
+    assert tracker.windows[2].acquisition_result.locks
+    a16 = tracker.windows[2].acquisition_result.a16
     assert tracker.locked
     assert tracker.c == bm.grid_move(c_before, a16, pq_ahead)
     tracker.run_until(land + 2)
@@ -834,7 +854,7 @@ def test_rate_held_while_search_runs():
     period = 250.0
     origin = 10_000
     grid = origin + 7.6 * period
-    truth, _ = ppm_stream(rng, 3 * 128, 16, period * (1 + 1e-4), grid, 2.9, 0.01, jitter=0.03)
+    truth, _ = ppm_stream(rng, 4 * 128, 16, period * (1 + 1e-4), grid, 2.9, 0.01, jitter=0.03)
     control = bm.Control(acquire=True, track=True, kp=6, ki=12)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=period, origin=origin), control)
     pq_start, racc_start = tracker.pq, tracker.racc
@@ -845,11 +865,11 @@ def test_rate_held_while_search_runs():
         if not tracker.locked:
             assert (tracker.pq, tracker.racc) == (pq_start, racc_start)
     tracker.drain()
-    assert tracker.locked and tracker.windows[1].acquisition_result.locks
+    assert tracker.locked and tracker.windows[2].acquisition_result.locks
     assert tracker.pq != pq_start
 
     # updates before the move step C alone, those after it the rate too
-    land = tracker.windows[1].close_cycle + bm.ACQUISITION_LATENCY
+    land = tracker.windows[2].close_cycle + bm.ACQUISITION_LATENCY
     updated = [p for p in tracker.photons if p.gains is not None]
     held = [p for p in updated if p.cycle + bm.UPDATE_DELAY < land]
     full = [p for p in updated if p.cycle + bm.UPDATE_DELAY > land]
@@ -1027,31 +1047,32 @@ def test_pacer_waits_for_margin():
 
 
 def test_acquisition_moves_grid():
-    rng = np.random.default_rng(19)
+    rng = np.random.default_rng(21)
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
-    truth, data = ppm_stream(rng, 5 * 128, 16, P_SMALLEST, grid, 4.0, 0.01, jitter=0.01)
+    truth, data = ppm_stream(rng, 6 * 128, 16, P_SMALLEST, grid, 4.0, 0.01, jitter=0.01)
     control = bm.Control(acquire=True)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          control)
     assert not tracker.locked
     feed(tracker, [t for t, *_ in truth])
     tracker.drain()
-    first, second = tracker.windows[0], tracker.windows[1]
-    assert first.acquisition and second.acquisition and not first.expand and not second.expand
-    for window, locks in ((first, False), (second, True)):
+    first, second, third = tracker.windows[:3]
+    assert first.acquisition and second.acquisition and third.acquisition
+    assert not first.expand and not second.expand and not third.expand
+    for window, locks in ((first, False), (second, False), (third, True)):
         result = window.acquisition_result
         assert (result.guard_start, result.peak_bin) == (19, 5)
         assert result.a16 == 51 and result.passed and result.locks == locks
     assert tracker.locked
     assert tracker.c == 45333696           # 51 Pq / 256 = 51 * 13889 * 64
-    assert not tracker.windows[2].expand
-    assert tracker.windows[3].expand
+    assert not tracker.windows[3].expand
+    assert tracker.windows[4].expand
     for record, (_, symbol, slot, _) in zip(tracker.photons, truth):
-        if record.window >= 3 and record.status == "folded":
+        if record.window >= 4 and record.status == "folded":
             assert (record.fold.symbol, record.fold.slot) == (symbol, slot)
     stream = list(tracker.llr_stream())
-    assert [w.index for w, _ in stream] == [3]
+    assert [w.index for w, _ in stream] == [4]
     for window, llrs in stream:
         assert decoded_share(llrs, data[window.start:window.start + 128]) > 0.9
 
@@ -1061,22 +1082,23 @@ def test_failed_acquisition_repeats():
     origin = 10_000
     grid = origin + 3.2 * P_SMALLEST
     weak, _ = ppm_stream(rng, 128, 16, P_SMALLEST, grid, 0.3, 0.01, jitter=0.01)
-    strong, data = ppm_stream(rng, 5 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01, first=128)
+    strong, data = ppm_stream(rng, 6 * 128, 16, P_SMALLEST, grid, 3.0, 0.01, jitter=0.01, first=128)
     tracker = bm.Tracker(bm.Settings(m=16, window_log2=7, period=P_SMALLEST, origin=origin),
                          bm.Control(acquire=True))
     feed(tracker, [t for t, *_ in weak + strong])
     tracker.drain()
-    first, second, third = tracker.windows[:3]
+    first, second, third, fourth = tracker.windows[:4]
     assert first.acquisition and not first.acquisition_result.passed
     assert second.acquisition and second.acquisition_result.passed
-    assert not second.acquisition_result.locks
-    assert third.acquisition and third.acquisition_result.locks
-    assert third.acquisition_result.a16 == 51
+    assert third.acquisition and third.acquisition_result.passed
+    assert not second.acquisition_result.locks and not third.acquisition_result.locks
+    assert fourth.acquisition and fourth.acquisition_result.locks
+    assert fourth.acquisition_result.a16 == 51
     assert tracker.locked
-    assert [w.expand for w in tracker.windows[:5]] == [False, False, False, False, True]
+    assert [w.expand for w in tracker.windows[:6]] == [False] * 5 + [True]
     stream = list(tracker.llr_stream())
-    assert [w.index for w, _ in stream] == [4]
-    assert decoded_share(stream[0][1], data[4 * 128 - 128:5 * 128 - 128]) > 0.9
+    assert [w.index for w, _ in stream] == [5]
+    assert decoded_share(stream[0][1], data[5 * 128 - 128:6 * 128 - 128]) > 0.9
 
 
 def test_open_loop_refuses_tracking():
