@@ -29,12 +29,18 @@ POINTS = [
     ("f", 16, 512, 0.645, 0.129),
     ("g", 64, 256, 1.29, 0.145),
     ("h", 16, 256, 0.3225, 0.145),
+    ("i", 32, 128, 1.3, 0.129),
+    ("j", 64, 128, 1.6, 0.05),
     ("z16", 16, 128, 0.0, 0.16),
     ("z64", 64, 512, 0.0, 0.16),
 ]
 for mu in (0.4, 0.6, 0.8, 1.0, 1.2, 1.5):
     POINTS.append((f"s16-{mu}", 16, 128, round(sweep_pulse(mu, 16, 128, 0.129), 4), 0.129))
     POINTS.append((f"s64-{mu}", 64, 512, round(sweep_pulse(mu, 64, 512, 0.129), 4), 0.129))
+
+# The specification's table at mu >= 0.8, and the PPM points i and j.
+CHECK_POINTS = ["s16-0.8", "s64-0.8", "d", "b", "s16-1.0", "e", "i", "j"]
+CHECK_LIMIT = 0.0003
 
 
 def signal_to_noise(m, window, pulse, background):
@@ -47,15 +53,17 @@ def draw_passes(m, window, pulse, background, windows, seed):
     """Passes per guard offset from the true gap: neighbour test alone, and with the contrast test."""
     s_total = symbol_slots(m)
     guard_slots = m // 4
-    rate = np.full(s_total, window * background)
-    rate[:m] += window * pulse / m
     rng = np.random.default_rng(seed)
     margin_only = np.zeros(s_total, dtype=np.int64)
     both = np.zeros(s_total, dtype=np.int64)
     done = 0
     while done < windows:
         count = min(CHUNK, windows - done)
-        slot_sums = rng.poisson(rate, size=(count, s_total)).astype(np.int64)
+
+        # one pulse per symbol in a random data slot, background in every slot
+        pulses = rng.multinomial(window, np.full(m, 1 / m), size=count)
+        slot_sums = rng.poisson(window * background, size=(count, s_total)).astype(np.int64)
+        slot_sums[:, :m] += rng.poisson(pulse * pulses)
 
         # transmitter's slot 0 at a random slot of the grid
         shift = rng.integers(0, s_total, size=count)
@@ -70,7 +78,7 @@ def draw_passes(m, window, pulse, background, windows, seed):
         margin_only += np.bincount(offset[margin], minlength=s_total)
         both += np.bincount(offset[margin & contrast], minlength=s_total)
         done += count
-    return margin_only / windows, both / windows
+    return margin_only, both
 
 
 def off_grid_single(per_window):
@@ -78,78 +86,119 @@ def off_grid_single(per_window):
     return (total - per_window[0]) / total if total else math.nan
 
 
-def off_grid_confirmed(per_window):
-    """Off-grid share of first locks when two consecutive passing searches must agree.
+def first_lock_weights(share, searches):
+    """First locks per offset when `searches` agreeing passing searches in a row must agree.
 
-    With q the share of passing searches at each offset, the first lock lands
-    at offset o with probability proportional to q_o^2 / (1 + q_o)."""
+    With passing searches drawn independently over the offsets, a run of k
+    equal offsets o first completes at o in proportion to
+    q_o^k / (1 + q_o + ... + q_o^(k-1))."""
+    weight = share ** searches
+    return weight / sum(share ** power for power in range(searches))
+
+
+def off_grid_confirmed(per_window, searches):
     total = per_window.sum()
     if not total:
         return math.nan
-    share = per_window / total
-    first = share * share / (1 + share)
+    first = first_lock_weights(per_window / total, searches)
     return 1 - first[0] / first.sum()
 
 
-def windows_to_lock(per_window, confirmed):
-    """Mean windows to the first lock; with confirmation, 1 / (1 - sum q / (1 + q)) passing searches."""
+def windows_to_lock(per_window, searches):
+    """Mean windows to the first lock: 1 / sum(first-lock weights) passing searches."""
     total = per_window.sum()
     if not total:
         return math.nan
-    if not confirmed:
-        return 1 / total
-    share = per_window / total
-    return 1 / ((1 - (share / (1 + share)).sum()) * total)
+    return 1 / (first_lock_weights(per_window / total, searches).sum() * total)
 
 
-def confirmed_locks(per_window):
-    """Locks per window on background alone: a pass that repeats the last pass's g."""
-    total = per_window.sum()
-    return (per_window * per_window).sum() / total if total else 0.0
+def off_grid_bound(passes, searches, rng, draws=2000):
+    """95th percentile of the off-grid share with the pass counts redrawn as Poisson."""
+    redrawn = rng.poisson(passes, size=(draws, passes.size)).astype(float)
+    total = redrawn.sum(axis=1, keepdims=True)
+    first = first_lock_weights(redrawn / np.maximum(total, 1), searches)
+    share = 1 - first[:, 0] / np.maximum(first.sum(axis=1), 1e-300)
+    return float(np.percentile(share, 95))
 
 
-def percent(value):
-    return "--" if math.isnan(value) else f"{100 * value:.2f}"
+def confirmed_locks(passes, windows, searches):
+    """Locks per window on background alone, where every pass is off grid."""
+    total = passes.sum()
+    if not total:
+        return 0.0
+    share = passes / total
+    return (total / windows) * (share ** (searches - 1) * share).sum()
+
+
+def percent(value, places=3):
+    return "--" if math.isnan(value) else f"{100 * value:.{places}f}"
 
 
 def count(value):
-    return "--" if math.isnan(value) else f"{value:.3g}"
+    return "--" if math.isnan(value) else f"{value:,.0f}"
 
 
 def main(arguments):
     parser = argparse.ArgumentParser()
     parser.add_argument("--windows", type=int, default=100_000, help="windows drawn per point")
     parser.add_argument("--points", nargs="*", help="names of the points to run (default all)")
+    parser.add_argument("--check", action="store_true",
+                        help="run the points at mu >= 0.8 and fail when one is over the limit")
+    parser.add_argument("--confirm", type=int, choices=(2, 3), default=3,
+                        help="agreeing passing searches that a lock needs, for --check")
     options = parser.parse_args(arguments)
+    names = CHECK_POINTS if options.check else options.points
+    bound_rng = np.random.default_rng(7)
 
     rows = []
     for number, (name, m, window, pulse, background) in enumerate(POINTS):
-        if options.points and name not in options.points:
+        if names and name not in names:
             continue
         neighbour, contrast = draw_passes(m, window, pulse, background, options.windows, [2029, number])
         rows.append((name, m, window, pulse, background, neighbour, contrast))
 
-    print(f"{options.windows} windows per point")
+    print(f"{options.windows} PPM windows per point")
     print()
-    print("point  M   W    photons/pulse  background/slot  mu    passes/window (N, N+C)  "
-          "off grid % (N, N+C, N+C+confirm)  windows to lock (N, N+C+confirm)")
+    print("point    M  W   pulse   b      mu    passes/window   passes  off grid % (N; N+C with 1, 2, 3 searches)"
+          "  95% bound (2, 3)  windows to lock (N; 2, 3)")
+    over = []
     for name, m, window, pulse, background, neighbour, contrast in rows:
         if pulse == 0:
             continue
         mu = signal_to_noise(m, window, pulse, background)
-        print(f"{name:6} {m:<3} {window:<4} {pulse:<14} {background:<16} {mu:<5.2f} "
-              f"{neighbour.sum():.2e} {contrast.sum():.2e}      "
-              f"{percent(off_grid_single(neighbour))} {percent(off_grid_single(contrast))} "
-              f"{percent(off_grid_confirmed(contrast))}  "
-              f"{count(windows_to_lock(neighbour, False))} {count(windows_to_lock(contrast, True))}")
+        shares = [off_grid_confirmed(contrast, k) for k in (1, 2, 3)]
+        bounds = [off_grid_bound(contrast, k, bound_rng) if contrast.sum() else math.nan for k in (2, 3)]
+        print(f"{name:8} {m:<2} {window:<3} {pulse:<7} {background:<6} {mu:<5.2f} "
+              f"{neighbour.sum() / options.windows:.2e} {contrast.sum() / options.windows:.2e} {contrast.sum():7} "
+              f"{percent(off_grid_confirmed(neighbour, 1), 2)}; "
+              f"{percent(shares[0], 2)} {percent(shares[1])} {percent(shares[2], 4)}  "
+              f"{percent(bounds[0])} {percent(bounds[1], 4)}  "
+              f"{count(windows_to_lock(neighbour / options.windows, 1))}; "
+              f"{count(windows_to_lock(contrast / options.windows, 2))} "
+              f"{count(windows_to_lock(contrast / options.windows, 3))}")
+        share = shares[options.confirm - 1]
+        if options.check and mu >= 0.8 and not share <= CHECK_LIMIT:
+            over.append(f"{name} ({percent(share)}%)")
+
+    if not options.check:
+        print()
+        print("background alone: locks per window (N; N+C with 1, 2, 3 searches)")
+        for name, m, window, pulse, background, neighbour, contrast in rows:
+            if pulse != 0:
+                continue
+            print(f"{name:6} {m:<3} {window:<4} {background:<6} "
+                  f"{neighbour.sum() / options.windows:.2e}; {contrast.sum() / options.windows:.2e} "
+                  f"{confirmed_locks(contrast, options.windows, 2):.2e} "
+                  f"{confirmed_locks(contrast, options.windows, 3):.2e}")
+        return 0
 
     print()
-    print("background alone: locks per window (N, N+C, N+C+confirm)")
-    for name, m, window, pulse, background, neighbour, contrast in rows:
-        if pulse != 0:
-            continue
-        print(f"{name:6} {m:<3} {window:<4} {background:<6} "
-              f"{neighbour.sum():.2e} {contrast.sum():.2e} {confirmed_locks(contrast):.2e}")
+    if over:
+        print(f"acquisition odds: FAIL with {options.confirm} agreeing searches, "
+              f"over {100 * CHECK_LIMIT:.2f}% of first locks off grid at " + ", ".join(over))
+        return 1
+    print(f"acquisition odds: PASS with {options.confirm} agreeing searches, "
+          f"every point at mu >= 0.8 at or below {100 * CHECK_LIMIT:.2f}% of first locks off grid")
     return 0
 
 

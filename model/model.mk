@@ -4,7 +4,7 @@ MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -Wall -Wextra
 RING_PERIOD ?= 217.015625
 
-.PHONY: model model-test model-drift model-ring
+.PHONY: model model-test model-drift model-ring model-odds
 
 model: model-test model-drift model-ring
 
@@ -49,3 +49,16 @@ model-ring: | $(MODEL_BUILD)
 		> $(MODEL_BUILD)/ring_matched.log; status=$$?; cat $(MODEL_BUILD)/ring_matched.log; exit $$status
 	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/ring_fill.py --period $(RING_PERIOD) \
 		> $(MODEL_BUILD)/ring.log; status=$$?; cat $(MODEL_BUILD)/ring.log; exit $$status
+
+# ACQUISITION ODDS
+# PPM windows through the search at every point at mu >= 0.8. The run with
+# the rule of two agreeing searches must fail, so that the check is seen to
+# fail; the run with three decides. About 3.5 minutes each at one thread.
+ODDS_WINDOWS ?= 2000000
+
+model-odds: | $(MODEL_BUILD)
+	status=0; PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/acquisition_odds.py --check --confirm 2 \
+		--windows $(ODDS_WINDOWS) > $(MODEL_BUILD)/odds_two.log || status=$$?; cat $(MODEL_BUILD)/odds_two.log; \
+		if [ $$status -ne 1 ]; then echo "model: the odds check must fail with two agreeing searches"; exit 1; fi
+	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/acquisition_odds.py --check --confirm 3 \
+		--windows $(ODDS_WINDOWS) > $(MODEL_BUILD)/odds_three.log; status=$$?; cat $(MODEL_BUILD)/odds_three.log; exit $$status
