@@ -160,6 +160,26 @@ The core_clk tree was changed after RTL freeze, and that change has not had a re
      - Delay cells for the bulk of each chain (commit 7d9f6cd, runs 016 and 017: 118 delay cells and 832 sg13g2_buf_2 stages). Leaf nets split at 200 um took the slow clock pins over 150 ps from 542 to 314 in a trial but raised the skew to 0.616 ns, since only the split leaves gain a level (record 'Trials after run 016: LLR delay cells, wide clock nets, long leaf nets and the antenna net'). Balancing at the leaf nets and again on the extracted tree in the ECO stage are the next steps. Neither is in the flow.
      - open. Run 017: core_clk skew 0.587 ns at slow against 0.40 ns (check-clocks, extracted), clock-pin slew 350 ps at typical at 199 of 8,124 pins against 150 ps; partial-load power 39.4% against 40% and idle 12.5% against 15% pass (clock network 21.80 of 34.59 mW and 8.51 of 10.20 mW of cells), where run 013 had 40.5% and 14.1%
 
+Acquisition with PPM signals
+----------------------------
+
+The acquisition search was changed after RTL freeze. The row below records the failing case and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 34 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - PPM windows at M = 64, 128-symbol windows, 2.59 photons per pulse and 0.129 background photons per slot (mu 0.84). With two symbols per data slot, about one data slot in seven gets no pulse in a window, and beside the gap it looks like a guard slot. About 6% of the passing searches then lie 1 to 8 slots off the gap, and with two agreeing passing searches 0.08% to 0.14% of first locks land off grid, against 0.03% in the specification, section Acquisition search.
+     - serious
+     - A search locks only on the third agreeing passing search in a row. The candidate keeps a confirmation bit, which a failed search leaves as it is and the search's fresh start clears.
+     - ``make model-odds`` (fails with two searches, passes with three), test=acquire (acquire confirm)
+
 Open items
 ----------
 

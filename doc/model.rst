@@ -109,47 +109,32 @@ At 217.0 LSB the data slots arrive at 460.83 M slots/s, 64 ppm above the link's 
 Acquisition odds
 ----------------
 
-``acquisition_odds.py`` draws the slot sums of whole windows as Poisson counts, with the signal spread evenly over the data slots and the transmitter's slot 0 at a random slot, and runs them through the model's own ``guard_start``, ``guard_margin`` and ``guard_contrast``. For each point it gives the passes per window, the share of first locks off the true gap and the mean windows to the first lock. N is the neighbour test alone with a lock on every pass, N+C adds the contrast test, and "confirmed" adds the two agreeing passing searches. With q_o the share of passing searches at offset o from the true gap, the confirmed rule's first lock lands at o with probability proportional to ``q_o^2 / (1 + q_o)`` and comes after ``1 / (1 - sum(q_o / (1 + q_o)))`` passing searches. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. Pulse is signal photons per pulse and b background photons per slot. The columns after mu give the passes per window (N, N+C), the share of first locks off grid in percent (N, N+C, confirmed) and the mean windows to the first lock (N, confirmed). The table is the output of::
+``acquisition_odds.py`` draws the slot sums of whole windows the way a PPM transmitter sends them. Every symbol carries one pulse in a random data slot, so the pulses per data slot are a multinomial draw of W symbols over M slots, and each pulse adds a Poisson count of mean ``pulse`` to its slot. Every slot adds a Poisson background count of mean ``W * b``, and the transmitter's slot 0 lies at a random slot of the grid. The sums run through the model's own ``guard_start``, ``guard_margin`` and ``guard_contrast``, and the script counts the passing searches at each offset o from the true gap.
 
-    python3 model/acquisition_odds.py --windows 2000000
+With q_o the share of passing searches at offset o and passes drawn independently, a rule of k agreeing passing searches in a row first locks at o in proportion to ``q_o^k / (1 + q_o + ... + q_o^(k-1))``, after ``1 / sum(q_o^k / (1 + q_o + ... + q_o^(k-1)))`` passing searches. The chip uses k = 3. The 95% bound redraws the pass count of every offset as a Poisson count 2,000 times and takes the 95th percentile of the off-grid share. An offset with no pass in the run adds nothing to the bound.
 
-======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
-point   M  W   pulse  b     mu   N        N+C      N     N+C  confirmed N      confirmed
-======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
-a       64 128 1.29   0.145 0.41 3.30e-05 0.00e+00 54.55 --   --        30,300 --
-b       64 128 2.59   0.129 0.84 1.79e-04 1.27e-04 1.12  1.19 0.01      5,590  16,100
-c       16 512 0.3225 0.145 0.82 2.22e-04 4.35e-05 5.63  0.00 0.00      4,500  46,000
-d       16 128 0.645  0.129 0.84 1.61e-04 4.65e-05 5.28  1.08 0.02      6,210  43,700
-e       64 512 2.59   0.129 1.68 8.13e-03 8.13e-03 0.00  0.00 0.00      123    246
-f       16 512 0.645  0.129 1.67 7.95e-03 6.75e-03 0.03  0.01 0.00      126    296
-g       64 256 1.29   0.145 0.58 6.80e-05 1.45e-05 26.47 6.90 0.51      14,700 153,000
-h       16 256 0.3225 0.145 0.58 6.15e-05 6.50e-06 26.02 0.00 0.00      16,300 308,000
-s16-0.4 16 128 0.2975 0.129 0.40 2.70e-05 2.00e-06 46.30 0.00 0.00      37,000 1,000,000
-s64-0.4 64 512 0.5848 0.129 0.40 4.35e-05 0.00e+00 62.07 --   --        23,000 --
-s16-0.6 16 128 0.4541 0.129 0.60 5.55e-05 1.35e-05 21.62 3.70 0.28      18,000 156,000
-s64-0.6 64 512 0.8848 0.129 0.60 8.55e-05 2.10e-05 20.47 2.38 0.11      11,700 98,600
-s16-0.8 16 128 0.6161 0.129 0.80 1.51e-04 4.60e-05 7.97  1.09 0.02      6,640  44,200
-s64-0.8 64 512 1.19   0.129 0.80 1.81e-04 1.00e-04 3.58  1.99 0.03      5,510  20,500
-s16-1.0 16 128 0.7835 0.129 1.00 4.09e-04 1.79e-04 2.44  0.28 0.00      2,440  11,300
-s64-1.0 64 512 1.5005 0.129 1.00 4.80e-04 4.25e-04 0.94  0.82 0.00      2,080  4,760
-s16-1.2 16 128 0.9567 0.129 1.20 9.93e-04 6.25e-04 0.55  0.00 0.00      1,010  3,200
-s64-1.2 64 512 1.8163 0.129 1.20 1.24e-03 1.22e-03 0.36  0.37 0.00      804    1,640
-s16-1.5 16 128 1.2273 0.129 1.50 3.56e-03 2.97e-03 0.06  0.00 0.00      281    674
-s64-1.5 64 512 2.3002 0.129 1.50 4.20e-03 4.20e-03 0.01  0.01 0.00      238    476
-======= == === ====== ===== ==== ======== ======== ===== ==== ========= ====== =========
+``make model-odds`` runs the specification's points at mu >= 0.8 and fails when one has over 0.03% of first locks off grid. It runs the check with ``--confirm 2``, which must fail, and then with ``--confirm 3``, which decides. Each run takes about 3 minutes at one thread. The table is the output of::
 
-On background alone every pass is off grid, and the table gives locks per window. A confirmed lock is a pass that repeats the previous pass's g, so its rate is ``sum(p_o^2) / sum(p_o)`` over the offsets. The rows are the output of::
+    python3 model/acquisition_odds.py --check --windows 2000000
 
-    python3 model/acquisition_odds.py --windows 20000000 --points z16 z64
+Pulse is signal photons per pulse and b background photons per slot, and passes count windows that pass both tests. The off-grid shares are in percent. N is the neighbour test alone with a lock on every pass, and columns 1, 2 and 3 take both tests with that many agreeing passing searches. The lock columns give the mean windows to the first lock.
 
-===== == === ==== ======== ======== =========
-point M  W   b    N        N+C      confirmed
-===== == === ==== ======== ======== =========
-z16   16 128 0.16 2.12e-05 5.00e-07 8.00e-08
-z64   64 512 0.16 4.19e-05 0.00e+00 0.00e+00
-===== == === ==== ======== ======== =========
+======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
+point   M  W   pulse  b     mu   passes/window passes N     1    2     3      bound 2 bound 3 lock N lock 2 lock 3
+======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
+b       64 128 2.59   0.129 0.84 4.02e-04      804    10.15 7.59 0.145 0.0024 0.247   0.0064  1,472  5,596  8,756
+d       16 128 0.645  0.129 0.84 8.10e-05      162    12.32 1.85 0.069 0.0019 0.286   0.0164  3,676  25,377 38,452
+e       64 512 2.59   0.129 1.68 1.40e-02      27922  0.05  0.05 0.000 0.0000 0.000   0.0000  72     143    215
+i       32 128 1.3    0.129 0.84 1.33e-04      267    11.95 2.25 0.023 0.0002 0.096   0.0023  2,571  15,498 23,521
+j       64 128 1.6    0.05  0.80 1.49e-04      297    12.33 7.41 0.141 0.0025 0.362   0.0116  3,976  15,106 23,610
+s16-0.8 16 128 0.6161 0.129 0.80 5.40e-05      108    14.42 1.85 0.035 0.0005 0.248   0.0111  4,651  38,079 57,678
+s64-0.8 64 512 1.19   0.129 0.80 1.61e-04      323    5.19  2.79 0.081 0.0021 0.228   0.0098  3,578  12,911 19,661
+s16-1.0 16 128 0.7835 0.129 1.00 2.27e-04      454    5.54  0.66 0.003 0.0000 0.017   0.0002  1,654  8,898  13,392
+======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
 
-The confirmed figure at M = 16 rests on 10 passes in 20 million windows. The default of 100,000 windows per point runs in about 13 s.
+With two agreeing searches points b and j exceed 0.03%, and the check fails. With three, the largest share is 0.0025% and the largest 95% bound 0.0164% (point d, 162 passes). The three-search shares rest on the few passes off the gap, 2 to 61 per point.
+
+Without ``--check`` the script runs every point of its list, or those named with ``--points``, and prints the same columns. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. On background alone (points z16 and z64) every pass is off grid, and the script gives the locks per window. With the contrast test 10 windows of 20 million passed at M = 16 and none at M = 64, so a lock on background alone, which needs three such passes at the same g, was not seen. The default of 100,000 windows per point runs in about 10 s for the points of the check.
 
 Window sizes
 ------------

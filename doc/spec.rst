@@ -120,7 +120,7 @@ The latest table is that of the last window whose estimate had signal; FIXED win
 Acquisition search
 ~~~~~~~~~~~~~~~~~~
 
-The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie, and Gs is that smallest sum. The peak bin h is the b with the largest Z[b], the smallest on a tie. A search passes when g passes both tests below, and the search locks when it passes and its g and M equal those of the previous passing search (the candidate). The grid then moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
+The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` (the sum of bin b over all S slots). The guard start g is the s from 0 to S - 1 that gives the smallest ``Q[s] + Q[s+1] + ... + Q[s+G-1]`` (indices modulo S), the smallest such s on a tie, and Gs is that smallest sum. The peak bin h is the b with the largest Z[b], the smallest on a tie. A search passes when g passes both tests below. The search locks when it passes, its g and M equal those of the previous passing search (the candidate), and the candidate is confirmed, that is, the passing search before the candidate had the same g and M as well. The first lock therefore needs three agreeing passing searches in a row. The grid then moves so that the slot after the guard gap becomes slot 0 and the peak bin's centre becomes the slot's centre:
 
 - ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
 - ``C = sat(C + ((a16 * Pq) >> 8))``
@@ -132,25 +132,27 @@ The neighbour test asks that the guard sum one slot earlier and one slot later e
 
 The contrast test asks that the mean count of the M slots outside the gap exceed that of the G slots in it by more than five standard deviations. With T the sum of all S slot sums (D + Gs of the flux estimate), ``X = T - 5 * Gs`` is M times that difference and ``V = T + 15 * Gs`` its variance, and the test passes when ``X > 0`` and ``X^2 > 25 * V``.
 
-A search that passes without locking makes its g and M the candidate. It leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass, as after a failed search. A failed search leaves the candidate as it is. The candidate is cleared by rst_n and whenever the search starts afresh: the tracker's start and a range restart, each with ACQUIRE set, and a set load that changes M. A set load that changes P alone restarts the search and keeps the candidate.
+A search that passes without locking updates the candidate. If its g and M equal the candidate's, the candidate stays and becomes confirmed. Otherwise its g and M become the candidate, not confirmed. It leaves the grid, LOCKED and ACQ_RESULT as they are, nothing of its window is expanded, and the search repeats on the next window that takes a pass, as after a failed search. A failed search leaves the candidate and its confirmation as they are. Only passing searches that the tracker takes as results count. The candidate and its confirmation are cleared by rst_n and whenever the search starts afresh: the tracker's start and a range restart, each with ACQUIRE set, and a set load that changes M. A set load that changes P alone restarts the search and keeps the candidate and its confirmation.
 
 A difference of 2\ :sup:`12` or more passes the neighbour test and an X of 2\ :sup:`17` or more passes the contrast test, whatever the bound. The estimator therefore squares only the low 12 bits of L and R and the low 17 bits of X, one bit per cycle while the table forms, so the tests add no time to the pass.
 
-The contrast test removes the misplaced gaps far from the true one and nearly every pass on background alone, and the confirmation squares the odds of a gap one slot off. We specify ACQUIRE for mu >= 0.8, with ``mu = s / sqrt(2 * b + s)``, where s and b are the expected signal and background photons per slot over one window. A Monte Carlo of 2 million Poisson-drawn windows per point through the model's search functions gives these figures (Bulkhead-PPM reference model, section Acquisition odds, holds the full table and the command):
+The contrast test removes the misplaced gaps far from the true one and nearly every pass on background alone, and the confirmation raises the odds of a gap a few slots off to the third power. We specify ACQUIRE for mu >= 0.8, with ``mu = s / sqrt(2 * b + s)``, where s and b are the expected signal and background photons per slot over one window. A Monte Carlo of 2 million PPM windows per point through the model's search functions gives these figures. Every symbol carries one pulse in a random data slot, so some data slots of a window get no pulse, and the transmitter's slot 0 lies at a random slot of the grid (Bulkhead-PPM reference model, section Acquisition odds, holds the full table and the command). One test is the neighbour test alone with a lock on every pass, and confirmed is the rule of three agreeing passing searches:
 
 =================================== ===== ================== ============================ ================
 point (M, W, photons/pulse, b/slot)  mu   passes per window  first locks off grid, one    windows to lock
                                           (both tests)       test / both tests, confirmed  (confirmed)
 =================================== ===== ================== ============================ ================
-16, 128, 0.616, 0.129                0.80  4.6e-5             7.97% / 0.02%                44,200
-64, 512, 1.19, 0.129                 0.80  1.0e-4             3.58% / 0.03%                20,500
-16, 128, 0.645, 0.129                0.84  4.7e-5             5.28% / 0.02%                43,700
-64, 128, 2.59, 0.129                 0.84  1.3e-4             1.12% / 0.01%                16,100
-16, 128, 0.784, 0.129                1.00  1.8e-4             2.44% / 0.00%                11,300
-64, 512, 2.59, 0.129                 1.68  8.1e-3             0.00% / 0.00%                246
+16, 128, 0.616, 0.129                0.80  5.4e-5             14.4% / 0.0005%              57,700
+64, 512, 1.19, 0.129                 0.80  1.6e-4             5.19% / 0.0021%              19,700
+64, 128, 1.6, 0.05                   0.80  1.5e-4             12.3% / 0.0025%              23,600
+16, 128, 0.645, 0.129                0.84  8.1e-5             12.3% / 0.0019%              38,500
+32, 128, 1.3, 0.129                  0.84  1.3e-4             12.0% / 0.0002%              23,500
+64, 128, 2.59, 0.129                 0.84  4.0e-4             10.2% / 0.0024%              8,760
+16, 128, 0.784, 0.129                1.00  2.3e-4             5.54% / 0.0000%              13,400
+64, 512, 2.59, 0.129                 1.68  1.4e-2             0.05% / 0.0000%              215
 =================================== ===== ================== ============================ ================
 
-At mu >= 0.8 at most 0.03% of first locks land off the true grid. Below mu = 0.8 a lock is rare and can be off grid (0.5% at mu = 0.58, M = 64, 256-symbol windows). A lock takes two passing searches, and the contrast test passes fewer windows than the neighbour test alone at low signal, so acquisition takes 2 to 10 times as many windows as a lock on the first pass of the neighbour test would. On background alone the neighbour test would lock about once in 47,000 windows at M = 16 and once in 24,000 at M = 64. With the contrast test 10 windows of 20 million passed at M = 16 (none at M = 64), and the locks that need a second pass at the same g are estimated at 8e-8 per window.
+At mu >= 0.8 at most 0.03% of first locks land off the true grid. A data slot with no pulse beside the gap looks like a guard slot, so up to 8% of the passing searches lie a few slots off the gap at these points, and with only two agreeing searches up to 0.15% of first locks would land off grid. Below mu = 0.8 a lock is rare and can be off grid. A lock takes three passing searches, and the contrast test passes fewer windows than the neighbour test alone at low signal, so acquisition takes 3 to 13 times as many windows as a lock on the first pass of the neighbour test would. On background alone the neighbour test would lock about once in 47,000 windows at M = 16 and once in 24,000 at M = 64. With the contrast test 10 windows of 20 million passed at M = 16 (none at M = 64), so no lock on background alone, which needs three such passes at the same g, was seen.
 
 Window sizes
 ------------

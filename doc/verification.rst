@@ -18,7 +18,7 @@ The testbench (tb/) builds each session from the specification: it plants photon
 The bench's window bookkeeping follows the specification's rules on closes and acquisition:
 
 - With PACER clear, a photon that closes a window with a pass and lies W/8 or more symbols into its own window freezes its own window, which is then sent with the latest table (or the TABLE register with FIXED).
-- With ACQUIRE set, the search is repeated on every window with a pass. On the bench's own histogram each search is a clear pass, a clear fail, or near, where the margin or the contrast lies within five photons of its bar, because the bench cannot tell how the chip's grid splits the photons near a slot edge. A near search is taken as either outcome, with the guard that the bench finds. Over every such resolution the bench follows the candidate guard as the specification gives it (cleared at the start of the search, kept by a failed search) and lists the windows in which a search can pass with the candidate's guard, which is the sent one. The stream starts two windows after the locking one. The lock window that the chip shows by its first symbol must be in that list, and every symbol after it is checked against that window. The acquisition runs send one more window for each window after which a lock is not yet certain.
+- With ACQUIRE set, the search is repeated on every window with a pass. On the bench's own histogram each search is a clear pass, a clear fail, or near, where the margin or the contrast lies within five photons of its bar, because the bench cannot tell how the chip's grid splits the photons near a slot edge. A near search is taken as either outcome, with the guard that the bench finds. Over every such resolution the bench follows the candidate guard and its confirmation as the specification gives them (cleared at the start of the search, kept by a failed search, confirmed by a second agreeing pass, replaced unconfirmed by a pass with another guard) and lists the windows in which a search can pass with the confirmed candidate's guard, which is the sent one. The stream starts two windows after the locking one. The lock window that the chip shows by its first symbol must be in that list, and every symbol after it is checked against that window. The acquisition runs send one more window for each window after which a lock is not yet certain.
 - The inputs of the acquisition runs make nearly every search a clear pass, so the list normally holds window 1 alone.
 
 .. list-table::
@@ -70,9 +70,9 @@ Some phases of the runs above each pin one rule with a planned input and a faili
      - LOCKED and LLR_ON clear and ACQ_RESULT 0 after each search
      - specification, Acquisition search (contrast test)
    * - acquire confirm (test=acquire)
-     - The same settings. Clean windows with 12 photons in every data slot at bin 3, the gap at slots 16 to 19 in window 0 and at slots 1 to 4 in windows 1 and 2.
-     - LOCKED clear and ACQ_RESULT 0 after windows 0 and 1, LOCKED set and ACQ_RESULT 0x0301 after window 2
-     - specification, Acquisition search (lock on two passing searches that agree on g)
+     - The same settings. Clean windows with 12 photons in every data slot at bin 3 and the gap at slots 16 to 19 (g = 16) or 1 to 4 (g = 1), in the order 16, 1, 1, 16, 1, 1, then a window with the slot sums of acquire contrast, then 1.
+     - LOCKED clear and ACQ_RESULT 0 after windows 0 to 6, LOCKED set and ACQ_RESULT 0x0301 after window 7. The first pass, a second agreeing pass and a pass that differs never lock, and the failed search in window 6 keeps the confirmation of windows 4 and 5.
+     - specification, Acquisition search (lock on three passing searches that agree on g)
    * - photons behind a set load (test=config)
      - M = 32, 128-symbol windows, P = 0x1F4E_99EC, FIXED with a counting table. FORMAT 0x0002, PERIOD 0x146E_A400 and APPLY about 105 words before a photon in slot 1 of symbol 128, then 40 photons in consecutive words in slot 2 and the odd slots 3 to 79 of the new grid.
      - every slot of symbol 128 shows its count under the new set, all symbols checked, LATE and LINK_DROP 0
