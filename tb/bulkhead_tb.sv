@@ -1118,7 +1118,7 @@ module bulkhead_tb;
     tab_v.delete();
     note_control(-1.0e30, control);
     note_table(-1.0e30, table_value);
-    first_expanded = seg_acq[0] ? 3 * w : 0;
+    first_expanded = seg_acq[0] ? 4 * w : 0;
     data_deck.delete();
     deal_on = 1'b0;
     gap_lo.delete();
@@ -1442,10 +1442,11 @@ module bulkhead_tb;
 
   // LOCK WINDOW
   // Every resolution of the near verdicts is followed at once. A path holds
-  // the candidate guard (-1 for none) and ends when it locks, so the windows
-  // where some path locks on the sent guard are those where the chip may lock.
-  // A near window can pass with a guard other than the sent one, and a path
-  // that locks there leaves the sent grid, which the stream check then fails.
+  // the candidate guard and its confirmation as 2 * g + confirmed (-1 for no
+  // candidate) and ends when it locks, so the windows where some path locks
+  // on the sent guard are those where the chip may lock. A near window can
+  // pass with a guard other than the sent one, and a path that locks there
+  // leaves the sent grid, which the stream check then fails.
   int acq_paths [$];
   int acq_possible [$];
 
@@ -1456,10 +1457,12 @@ module bulkhead_tb;
       if (verdict != ACQ_PASS)
         next.push_back(acq_paths[j]);
       if (verdict != ACQ_FAIL) begin
-        if (acq_paths[j] == g)
+        if (acq_paths[j] == 2 * g + 1)
           lock_here = lock_here | (g == m);
+        else if (acq_paths[j] == 2 * g)
+          next.push_back(2 * g + 1);
         else
-          next.push_back(g);
+          next.push_back(2 * g);
       end
     end
     acq_paths = next.unique();
@@ -1516,7 +1519,7 @@ module bulkhead_tb;
       if (!(chip_window inside {acq_possible}))
         fail($sformatf("%s: the stream shows a lock in window %0d, and a lock is possible on the bench's verdicts only in window(s)%s",
                        what, chip_window, list),
-             "specification, Acquisition search: a search locks when it passes and its g and M equal those of the previous passing search");
+             "specification, Acquisition search: a search locks when it passes and the two previous passing searches had its g and M");
     end
     first_expanded = longint'(acq_window + 2) * w;
     $display("BENCH NOTE %s: a lock is possible in window(s)%s, the search locks in window %0d, so the stream starts at symbol %0d",
@@ -3586,7 +3589,7 @@ module bulkhead_tb;
   // ACQUISITION MARGIN
   // Window 0 has no pulse in the last data slot and two photons in the last
   // guard slot, so the smallest guard sum starts one slot early and the
-  // margin test must fail. Windows 1 and 2 are clean and must lock on the
+  // margin test must fail. Windows 1 to 3 are clean and must lock on the
   // sent grid.
   task automatic acquire_margin();
     int control;
@@ -3607,11 +3610,11 @@ module bulkhead_tb;
     session_begin(16, 256, 3, PQ_FULL, control, 0, 24'd0, origin_true, $realtime + 50.0, delta * P_FULL);
     phase_name = "margin";
     short_until = 256;
-    first_expanded = 4 * 256;
+    first_expanded = 5 * 256;
     build_mode = BUILD_POISSON;
     plan_entry(100, 19, 0.5, 0.0, 0, 1'b1);
     plan_entry(180, 19, 0.5, 0.0, 0, 1'b1);
-    gen_end_t = sym_start(6 * 256);
+    gen_end_t = sym_start(7 * 256);
     $display("BENCH NOTE acquire margin: grid offset %0.3f slots, window 0 without pulses in slot 15", delta);
     photons_start();
 
@@ -3698,30 +3701,40 @@ module bulkhead_tb;
   endtask
 
   // ACQUISITION CONFIRMED
-  // Clean windows with 12 photons in every data slot: window 0 with its gap
-  // at slots 16 to 19, windows 1 and 2 with the gap at 1 to 4. The first
-  // pass and the pass with a different guard must not lock, and window 2
-  // must lock with g = 1 and peak bin 3.
+  // Clean windows with 12 photons in every data slot and the gap at slots
+  // 16 to 19 (g = 16) or 1 to 4 (g = 1), in the order 16, 1, 1, 16, 1, 1,
+  // then the low-contrast window of the case above (a failed search), then
+  // 1 again. Only that last window finds the candidate confirmed, so it alone
+  // locks, with g = 1 and peak bin 3.
   task automatic acquire_confirm();
     int counts [20];
+    int sent [8];
+    string rule [8];
     acquisition_session();
-    for (int slot = 0; slot < 20; slot++)
-      counts[slot] = (slot < 16) ? 12 : 0;
-    plan_acquisition_window(0, counts);
-    for (int slot = 0; slot < 20; slot++)
-      counts[slot] = (slot >= 1 && slot <= 4) ? 0 : 12;
-    plan_acquisition_window(128, counts);
-    plan_acquisition_window(256, counts);
-    plan_at(384, sym_start(384) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
-    gen_end_t = sym_start(385);
-    $display("BENCH NOTE acquire confirm: clean windows with the gap at slot 16, then twice at slot 1");
+    sent = '{16, 1, 1, 16, 1, 1, -1, 1};
+    rule[0] = "specification, Acquisition search: the first passing search makes a candidate and does not lock";
+    rule[1] = "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock";
+    rule[2] = "specification, Acquisition search: a second agreeing passing search confirms the candidate and does not lock";
+    rule[3] = "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock and clears the confirmation";
+    rule[4] = "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock";
+    rule[5] = "specification, Acquisition search: a second agreeing passing search confirms the candidate and does not lock";
+    rule[6] = "specification, Acquisition search: a search passes only when its margin and contrast tests both hold";
+    rule[7] = "specification, Acquisition search: the third agreeing passing search locks, a failed search between them leaves the confirmation, and ACQ_RESULT takes its g and h";
+    for (int k = 0; k < 8; k++) begin
+      if (sent[k] < 0)
+        counts = '{0, 1, 0, 12, 0, 1, 0, 0, 12, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+      else
+        for (int slot = 0; slot < 20; slot++)
+          counts[slot] = ((slot - sent[k] + 20) % 20 < 4) ? 0 : 12;
+      plan_acquisition_window(longint'(k) * 128, counts);
+    end
+    plan_at(1024, sym_start(1024) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(1025);
+    $display("BENCH NOTE acquire confirm: clean windows with the gap at slot 16, 1, 1, 16, 1, 1, a failing window, then 1");
     photons_start();
-    expect_search_result("acquire confirm", 0, 1'b0, 16'h0000,
-                         "specification, Acquisition search: the first passing search makes a candidate and does not lock");
-    expect_search_result("acquire confirm", 1, 1'b0, 16'h0000,
-                         "specification, Acquisition search: a passing search whose g differs from the candidate's does not lock");
-    expect_search_result("acquire confirm", 2, 1'b1, 16'h0301,
-                         "specification, Acquisition search: a passing search whose g equals the candidate's locks, and ACQ_RESULT takes its g and h");
+    for (longint k = 0; k < 7; k++)
+      expect_search_result("acquire confirm", k, 1'b0, 16'h0000, rule[k]);
+    expect_search_result("acquire confirm", 7, 1'b1, 16'h0301, rule[7]);
   endtask
 
   // RATE HELD DURING THE SEARCH
