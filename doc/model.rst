@@ -113,7 +113,7 @@ Acquisition odds
 
 With q_o the share of passing searches at offset o and passes drawn independently, a rule of k agreeing passing searches in a row first locks at o in proportion to ``q_o^k / (1 + q_o + ... + q_o^(k-1))``, after ``1 / sum(q_o^k / (1 + q_o + ... + q_o^(k-1)))`` passing searches. The chip uses k = 3. The 95% bound redraws the pass count of every offset as a Poisson count 2,000 times and takes the 95th percentile of the off-grid share. An offset with no pass in the run adds nothing to the bound.
 
-``make model-odds`` runs the specification's points at mu >= 0.8 and fails when one has over 0.03% of first locks off grid. It runs the check with ``--confirm 2``, which must fail, and then with ``--confirm 3``, which decides. Each run takes about 3 minutes at one thread. The table is the output of::
+``make model-odds`` runs the specification's points at mu >= 0.8 and fails when one has over 0.03% of first locks off grid. It runs the check with ``--confirm 2``, which must fail, and then with ``--confirm 3``, which decides. Each run takes about 4 minutes at one thread. The table is the output of::
 
     python3 model/acquisition_odds.py --check --windows 2000000
 
@@ -132,7 +132,7 @@ s64-0.8 64 512 1.19   0.129 0.80 1.61e-04      323    5.19  2.79 0.081 0.0021 0.
 s16-1.0 16 128 0.7835 0.129 1.00 2.27e-04      454    5.54  0.66 0.003 0.0000 0.017   0.0002  1,654  8,898  13,392
 ======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
 
-With two agreeing searches points b and j exceed 0.03%, and the check fails. With three, the largest share is 0.0025% and the largest 95% bound 0.0164% (point d, 162 passes). The three-search shares rest on the few passes off the gap, 2 to 61 per point.
+With two agreeing searches points b, d, j and s16-0.8 exceed 0.03%, and the check fails. With three, the largest share is 0.0025% and the largest 95% bound 0.0164% (point d, 162 passes). The three-search shares rest on the few passes off the gap, 2 to 61 per point.
 
 Without ``--check`` the script runs every point of its list, or those named with ``--points``, and prints the same columns. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. On background alone (points z16 and z64) every pass is off grid, and the script gives the locks per window. With the contrast test 10 windows of 20 million passed at M = 16 and none at M = 64, so a lock on background alone, which needs three such passes at the same g, was not seen. The default of 100,000 windows per point runs in about 10 s for the points of the check.
 

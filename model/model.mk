@@ -53,7 +53,7 @@ model-ring: | $(MODEL_BUILD)
 # ACQUISITION ODDS
 # PPM windows through the search at every point at mu >= 0.8. The run with
 # the rule of two agreeing searches must fail, so that the check is seen to
-# fail; the run with three decides. About 3.5 minutes each at one thread.
+# fail; the run with three decides. About 4 minutes each at one thread.
 ODDS_WINDOWS ?= 2000000
 
 model-odds: | $(MODEL_BUILD)
