@@ -6,6 +6,8 @@ Bulkhead-PPM is the photon time-tag slot synchronizer and PPM demapper of a deep
 
 **The design is not signed off.** Run 033 took commit 4d58008, the current RTL with both rounds of design-defect mends (commits 9db3a6c to 9ae564a) and the current flow, from a clean clone through `make signoff THREADS=12` in one uninterrupted run of 278 minutes (record 'Make signoff of commit 4d58008 from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack, clocks, electrical and record. Setup misses by 2.01 ns at slow at 35 endpoints, the worst in the fold's first stage, whose 33 x 34 Booth multiplier holds about 9.5 ns of data path at slow against the 8.68 ns period; output hold misses by 0.048 ns at llr_data[15] at fast. Clocks and electrical fail only on pending rows of run 027 under which nothing fails any more (the clock-pin slew is 109 ps at typical, and no pin is over an electrical limit); those rows are removed. Record fails because runs/signoff.csv still holds run 027's figures, which the new RTL moved; it was not written again. Our own check-clocks fails on the core_clk skew (0.494 ns at slow against 0.40 ns), check-floorplan-final on utilization (65.6% against its bound of 62%) and check-power on the partial load (40.1% against 40%); every other own check passes. Run 033's flow adds routability-driven placement, which took out run 031's 289 overflowed global-route edges (record 032), and leaves the same-edge shift-mode hold at the link FIFO's read registers and the register-read hold untimed, since shift mode does not capture their data pins; that removed the delay cells that put run 031's tree at -3.97 ns. The layout picture is run 033's final database.
 
+The commits after run 033 change the RTL, and no complete run of them exists yet, so the figures below are run 033's. The fold's multiplier now leaves stage 2 as four carry-save rows and stage 3 takes the last two adder levels before its final add (0754358), with the loop latency unchanged; a passing acquisition search now locks only on the third agreeing passing search (18d99b3, with the bench, the reference model, `make model-odds` and the documents). Trial 034 took commit 18d99b3 through global routing (record 'Fold multiplier split over stages 2 and 3, to global route'): at the tree stage the fold's stage 2 reads -0.89 ns on estimates (run 033: -2.54 ns) and its stage 3 -0.60 ns, the worst of the design is -1.93 ns at the event buffer's queue table and the loop update's symbol start, and global routing has no overflow.
+
 Before the design-defect mends, run 027 took commit 9cca12c from a clean clone through `make signoff` in one uninterrupted run of 269 minutes at 14 threads (record 'Make signoff of commit 9cca12c from a clean clone'): SIGNOFF FAIL, 26 passed (LVS, DRC, antenna, IR drop, power, the bench, coverage, mutants, gate-level simulation and equivalence among them); failed: slack and record; open: clocks and electrical. Setup misses by 0.0109 ns at one endpoint at slow (u_core.u_link.read_pointer[1] into u_core.u_link.cfg_data[10]) and hold by 0.0213 ns at two scan-data endpoints at fast (u_core.u_tracker.s7_start[5] into u_core.u_estimator.acq_a16[4]); two pins of one net are over their slew limit at slow (2.643 ns against 2.507 ns); the clock-pin slew is 182 ps at typical at 12 pins against 150 ps (run 025: 333.6 ps at 180 pins); record fails because runs/signoff.csv held run 025's figures (power 115.19 mW recorded, 120.19 mW measured), and now holds run 027's. Our own check-clocks fails on the core_clk skew (0.530 ns at slow against 0.40 ns) and the clock-pin slew, and check-floorplan-final on utilization (62.4% against its bound of 62%); every other own check passes (check-power: idle 12.8%, partial 39.6%). The leaf level for the whole branch (commit 54dcc7b) is the cause of most of what changed from run 025: it took the clock-pin slew down, and its sg13g2_buf_4 leaves spread each branch's registers by up to 0.384 ns, which raised the skew and sits under both timing misses; the choice between that level, a better one and none is open. The electrical mend of the ECO stage cleared run 025's pad pin; the net left over is one that the round's repair_design buffered anew and judged on its estimate, which round 2 repaired on the extraction but was not kept.
 
 ## Release 1.0
@@ -29,6 +31,7 @@ The commits after the release change the flow. Commit 9cca12c, which holds all o
 - Commits 9db3a6c to d082ec4 change the RTL, the bench, the reference model and the documents, not the flow. Each mend comes with a bench phase that fails on the RTL before it: two windows that close within one pass no longer lose photons at the link, since the window in which a late close's photon lies is frozen (96d096b); a pending set that a photon loads across several boundaries frames every later window with the new set (96d096b); rst_n during a memory BIST run no longer starts a new run when TCK has stopped, and a register-read request that stands at the release is not taken as new (27394e7); the range check and the pacer work modulo 2^56 across the 40-bit time wrap (9db3a6c); the acquisition search accepts a guard position only with a margin of three standard deviations on each side and repeats on the next window otherwise (0ae3bc0); Pq and Racc take no step until the search's grid move lands (aa95a4b); ACQ_RESULT resets to 0, a FIXED window's estimate does not become the latest table (0ae3bc0), and an MBIST start does not add to LATE (82ea237); closes without a pass share entries with repeat counts in the estimator's queue (5143701) and in the event buffer's window queue (9d57bf9), so a photon behind a long gap neither waits for the pass nor is counted late; a set with a new period loads at the first boundary after its reciprocal is ready (f39d210). Run 029 (record 'Make signoff of commit cfe9fe9, stopped after the tree stage') took all of these but the event buffer's repeat entries (9d57bf9) from a clean clone and was stopped after its tree stage read -3.62 ns on paths of the new logic; commit d4bce2a takes them off those paths (on the synthesized netlists without wires, every one of them has more slack than at commit 9cca12c).
 - Commits ade308c to 9ae564a mend four more design defects in the RTL, the bench, the reference model and the documents, each with a bench check that fails on commit 61cfb53: the acquisition search locks only when a passing search repeats the guard start of the previous passing search, and a search passes only if the gap's contrast with the rest of the symbol exceeds five standard deviations as well as the neighbour test (3c70f7f, 459d9c1; checks acquire_contrast and acquire_confirm); the pacer waits for an estimate set by a photon or a rollover word since the start (ade308c; exact_pacer_epochs); the crossing photon of a set load and every word behind it fold again under the new set from an eight-entry replay buffer, and no word enters behind a grid move until the move lands (8ecbff7, c1c152c; config_load_behind_photon); a rollover decides 'earlier' modulo 2^44 at the wrap of the 40-bit time (ade308c; exact_pacer_epochs). The bench predicts the lock window over every resolution of the acquisition windows whose verdict is near its bound (b2c4aaa), and the full-load, workload and acquire runs send more signal so that their windows pass or fail clearly. Commit dfe33d0 keeps every buffer in place inside the ECO round's incremental global route (record 030). Run 031 took commit dfe33d0 from a clean clone and failed in global routing (record 031).
 - Commits 3a678d6 to 4d58008: the bench reads LLR_WORDS while the full-load stream runs (3a678d6), which catches a fault in the counter's upper bits; the flow places with routability-driven global placement, gives the legalizing after the global-route electrical repair the same wider second search as the repair's own, and no longer times shift-mode hold at the data pins of the link FIFO's read registers (cfg_data, cfg_addr, word_kind) and the register-read hold (reg_hold), which shift mode does not capture (d64db12, 4d58008). Trial 032 (record 032) showed the placement change on run 031's commit. Run 033 took commit 4d58008 from a clean clone through `make signoff` (record 'Make signoff of commit 4d58008 from a clean clone'): no overflow at global routing, 0 router violations, DRC and LVS clean, -2.01 ns of setup in the fold's multiplier (see the top of this file). Every ECO step of the tree is a stage of the flow that each run takes; there is no one-off ECO or metal patch of an earlier layout.
+- Commits 0754358 to 9a292be: the fold's multiplier split over stages 2 and 3 (0754358), the lock on the third agreeing passing search with its bench checks (acquire_confirm, acquire_margin), reference model, odds check on PPM-drawn windows and documents (18d99b3 to 01bd3dd), and record 034. Trial 034 (commit 18d99b3) reached global routing only; routing, the ECO stage and sign-off of these commits have not run.
 
 ## Targets against measured results
 
@@ -151,7 +154,7 @@ Partial-load power, open in run 013 at 40.5%, passes in runs 016 and 017 at 39.4
 Other open items:
 
 - Run 027 is a clean run of commit 9cca12c (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures. The RTL has changed since, so the next clean run will read other figures and fail that item once more, after which `signoff --record` takes them.
-- The fold's first stage misses setup by up to 2.01 ns at slow in run 033 (35 endpoints, 17.76 ns in all): the 33 x 34 Booth multiplier from s1_offset and s1_reciprocal to the carry-save s2_sum and s2_carry holds about 9.5 ns of data path at slow, its sg13g2_xnor2_1 gates (the kit's only size) drive 100 to 250 fF, and the capturing branch arrives up to 0.76 ns before the launching one. The ECO rounds' own view and sign-off's extraction part on the nets that a round buffers (round 1: -0.909 ns in its view, -2.8315 ns extracted). The fix at the cause is a pipeline cut inside the multiplier, an RTL change that moves the loop latency which the specification states, or a compact placement of the multiplier; neither is done. The same run leaves output hold at llr_data[15] 0.048 ns short at fast, the core_clk skew at 0.494 ns, utilization at 65.6% and the partial load at 40.1% (signoff/pending); runs/signoff.csv still holds run 027's figures, since sign-off's --record needs a whole sign-off run on run 033's database.
+- The fold's first stage misses setup by up to 2.01 ns at slow in run 033 (35 endpoints, 17.76 ns in all): the 33 x 34 Booth multiplier from s1_offset and s1_reciprocal to the carry-save s2_sum and s2_carry holds about 9.5 ns of data path at slow, its sg13g2_xnor2_1 gates (the kit's only size) drive 100 to 250 fF, and the capturing branch arrives up to 0.76 ns before the launching one. The ECO rounds' own view and sign-off's extraction part on the nets that a round buffers (round 1: -0.909 ns in its view, -2.8315 ns extracted). Commit 0754358 moves the multiplier's last two adder levels into stage 3 without moving the loop latency; trial 034 put stage 2 at -0.89 ns and stage 3 at -0.60 ns at the tree stage on estimates (run 033: -2.54 and +0.20 ns), but the global route's own parasitics still read -6.63 ns at the stage-2 register after repair (run 033: -3.19 ns), since the multiplier's cells spread over about 1 mm (run 033: s2 registers from y = 1,546 to 2,623 um, s1_offset from y = 1,463 to 2,188 um). A compact placement of the fold has not been tried. In trial 034 the worst tree-stage paths are the event buffer's queue table, launched from u_core.u_mbist.step[0] through the memory select, and the loop update's symbol start, both at -1.9 ns with single-drive gates over 0.13 to 0.15 pF; neither is mended. The same run leaves output hold at llr_data[15] 0.048 ns short at fast, the core_clk skew at 0.494 ns, utilization at 65.6% and the partial load at 40.1% (signoff/pending); runs/signoff.csv still holds run 027's figures, since sign-off's --record needs a whole sign-off run on run 033's database.
 - The set-load pause of the interface's Configuration registers (up to 15 cycles) was measured before the replay buffer; with the replay, a load with eight words behind the crossing photon paused the link 10 cycles in a directed simulation of the tracker, and a range error among the replayed words would add the restart's 8 cycles (up to about 18), which needs a gap of 2^23 LSB between two words taken within eight cycles. Neither bound is proven.
 - ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model), and on background alone the model's estimate is one false lock in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows.
 - The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns, as run 030's first round did on its rebuffer links; commit dfe33d0 keeps every buffer in place inside the round's incremental route, and the mended round completed on run 030's routed database, reading -0.061 ns of setup in its own view and -0.3002 ns on sign-off's extraction of its result (record 030). That 0.24 ns gap was not traced.
