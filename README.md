@@ -44,9 +44,9 @@ A row's run names its record under runs/. Run 033 ran commit 4d58008, the curren
 | hold met at slow and fast | fails in run 033 by 0.048 ns at fast in func and mbist at one output, llr_data[15], whose hold the flow leaves to sign-off; every register endpoint meets hold in every mode and corner (shift +0.0305 ns at fast). Run 027: -0.0213 ns at two scan-data endpoints | signoff slack, run 033; run 027 |
 | LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 033; run 027 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 033; run 027 |
-| every bench run passes on the RTL | 17 of 17 items on commit d64db12 (CI dry run: `.ci/run` on a clean clone with an empty HOME, two threads each for the bench and the flow), with the phases for the design-defect mends (17 of 17 in run 027 on commit 9cca12c's bench) | signoff bench, CI dry run of d64db12; run 027 |
-| coverage of lines and branches >= 90% | 97.9% of lines (1,713 of 1,750), 96.1% of branches (768 of 799), 3 of 3 items, on commit d64db12; run 027: 97.5% and 95.4% | signoff coverage, CI dry run of d64db12; run 027 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (26 of 30 that can be caught, all; 2 more proved equivalent), 85.0% (17 of 20, control) on commit d64db12; run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, CI dry run of d64db12; run 027 |
+| every bench run passes on the RTL | 17 of 17 items on commit 362d18b (CI dry run: `.ci/run` on a clean clone with an empty HOME, default threads, 1,829 s), with the acquisition's three-search checks and the phases for the design-defect mends; 17 of 17 on commit d64db12 and in run 027 | signoff bench, CI dry run of 362d18b; run 027 |
+| coverage of lines and branches >= 90% | 97.9% of lines, 96.1% of branches, 3 of 3 items, on commit 362d18b; commit d64db12: 97.9% (1,713 of 1,750) and 96.1% (768 of 799); run 027: 97.5% and 95.4% | signoff coverage, CI dry run of 362d18b; run 027 |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (all) and 85.0% (control) on commit 362d18b, with the same seven survivors as on commit d64db12 (26 of 30 that can be caught, 2 more proved equivalent; 17 of 20 in control); run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan | signoff mutants, CI dry run of 362d18b; run 027 |
 | gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 033; run 027 |
 | at least 90% of flops behind clock gates | 98.5% (8,798 of 8,935 behind 89 gates; run 027: 98.3%) | check-gating, run 033; run 027 |
 | starting utilization 52% | 56.6% at the floorplan with the RTL of commit dfe33d0 (run 031; run 030, commit d082ec4: 54.7%); 53.9% with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on run 033's final database 64.1% of the whole core (2,684,888 of 4,188,013 um2, check-clocks), 65.6% by check-floorplan-final's count, over its bound of 62%; run 027's final database: 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | floorplan logs of runs 031, 030 and 017; check-clocks and check-floorplan-final, run 027 |
@@ -161,6 +161,6 @@ Other open items:
 - ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model), and on background alone the model's estimate is one false lock in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows.
 - The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns, as run 030's first round did on its rebuffer links; commit dfe33d0 keeps every buffer in place inside the round's incremental route, and the mended round completed on run 030's routed database, reading -0.061 ns of setup in its own view and -0.3002 ns on sign-off's extraction of its result (record 030). That 0.24 ns gap was not traced.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
-- CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. A dry run of commit d64db12 with two threads each for the bench and the flow, beside a layout run of twelve threads, passed all 4 steps in 1,932 s, which again says nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
+- A CI dry run of commit 362d18b (.ci/run with an empty HOME on a clean clone, default threads, beside a model run and timing reads of up to five threads) passed all 4 steps in 1,829 s (30 minutes), against a goal of about 20. CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. A dry run of commit d64db12 with two threads each for the bench and the flow, beside a layout run of twelve threads, passed all 4 steps in 1,932 s, which again says nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
 - The rtl check passes, but 63 of its 27,017 compare points rest on 20,000 random cycles, not on a proof (runs 016 and 017).
 - The DRC run leaves out the kit's extra rules, as sign-off does above 10,000 cells.
