@@ -158,7 +158,7 @@ Other open items:
 - Run 027 is a clean run of commit 9cca12c (269 minutes at 14 threads, two ECO rounds). Its sign-off failed the record item on figures that the leaf level moved (power 120.19 mW against 115.19 mW recorded); runs/signoff.csv now holds run 027's figures. The RTL has changed since, so the next clean run will read other figures and fail that item once more, after which `signoff --record` takes them.
 - The fold's first stage misses setup by up to 2.01 ns at slow in run 033 (35 endpoints, 17.76 ns in all): the 33 x 34 Booth multiplier from s1_offset and s1_reciprocal to the carry-save s2_sum and s2_carry holds about 9.5 ns of data path at slow, its sg13g2_xnor2_1 gates (the kit's only size) drive 100 to 250 fF, and the capturing branch arrives up to 0.76 ns before the launching one. The ECO rounds' own view and sign-off's extraction part on the nets that a round buffers (round 1: -0.909 ns in its view, -2.8315 ns extracted). Commit 0754358 moves the multiplier's last two adder levels into stage 3 without moving the loop latency; trial 034 put stage 2 at -0.89 ns and stage 3 at -0.60 ns at the tree stage on estimates (run 033: -2.54 and +0.20 ns), but the global route's own parasitics still read -6.63 ns at the stage-2 register after repair (run 033: -3.19 ns), since the multiplier's cells spread over about 1 mm (run 033: s2 registers from y = 1,546 to 2,623 um, s1_offset from y = 1,463 to 2,188 um). A compact placement of the fold has not been tried. In trial 034 the worst tree-stage paths are the event buffer's queue table, launched from u_core.u_mbist.step[0] through the memory select, and the loop update's symbol start, both at -1.9 ns with single-drive gates over 0.13 to 0.15 pF; neither is mended. The same run leaves output hold at llr_data[15] 0.048 ns short at fast, the core_clk skew at 0.494 ns, utilization at 65.6% and the partial load at 40.1% (signoff/pending); runs/signoff.csv still holds run 027's figures, since sign-off's --record needs a whole sign-off run on run 033's database.
 - The set-load pause of the interface's Configuration registers (up to 15 cycles) was measured before the replay buffer; with the replay, a load with eight words behind the crossing photon paused the link 10 cycles in a directed simulation of the tracker, and a range error among the replayed words would add the restart's 8 cycles (up to about 18), which needs a gap of 2^23 LSB between two words taken within eight cycles. Neither bound is proven.
-- ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model), and on background alone the model's estimate is one false lock in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows.
+- ACQUIRE is specified for mu >= 0.8 (specification, Acquisition search). Below it a lock is rare and can land off grid (0.51% of first locks at mu = 0.58 in the model with two agreeing searches, on windows without PPM drawing; not measured with three). On background alone the model's estimate for a lock on two agreeing searches is one in about 12 million windows at M = 16 with 128-symbol windows (about one every 55 s at the smallest slot period), based on 10 passes in 20 million windows; a lock now needs a third agreeing search, so that is an upper bound, and the rate with three has not been measured.
 - The ECO stage's rounds stop when a round does not improve on the best: in run 027 round 2 met hold but missed setup by 0.0565 ns, 58 ps below its own view (target 50 ps). A third round, tried on round 2's result, stopped with GRT-0703 in setup repair after repair_design's restored view read -0.947 ns, as run 030's first round did on its rebuffer links; commit dfe33d0 keeps every buffer in place inside the round's incremental route, and the mended round completed on run 030's routed database, reading -0.061 ns of setup in its own view and -0.3002 ns on sign-off's extraction of its result (record 030). That 0.24 ns gap was not traced.
 - The process monitor in the northeast keep-out is not placed, because its layout and connection details are not available to the project. The keep-out is held free of cells, routing, grid and fill.
 - A CI dry run of commit 362d18b (.ci/run with an empty HOME on a clean clone, default threads, beside a model run and timing reads of up to five threads) passed all 4 steps in 1,829 s (30 minutes), against a goal of about 20. CI took 27 minutes in a dry run of commit 63c3def (.ci/run with an empty HOME on a clean clone, default threads, nothing else running: 1,631 s, all 4 steps passed), against a goal of about 20; commit f27199c's took 1,672 s the same way; commit 93ff78e's took 34 minutes (2,021 s). Dry runs of commits c1da95c and a0de791 passed all 4 steps in 3,908 s and 3,220 s, and one of commit 4824f7a with four threads for the flow and three for the bench (CI_FLOW_THREADS, CI_BENCH_THREADS) in 1,918 s, beside full runs and trials on a shared machine, so those figures say nothing about CI's own time. A dry run of commit d64db12 with two threads each for the bench and the flow, beside a layout run of twelve threads, passed all 4 steps in 1,932 s, which again says nothing about CI's own time. Global placement with its two timing-driven repairs and the electrical repair after it is most of it (about 47 minutes of run 019's placement stage on 14 threads, beside other work).
