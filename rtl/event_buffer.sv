@@ -71,9 +71,12 @@ module event_buffer (
   logic take_event;
   logic take_close;
 
+  // The sequencer raises hold before its clear and drops it a cycle after,
+  // so hold alone masks the inputs during the clear, and the clear's decode
+  // stays off the queue's next-state logic.
   assign ev_ready = ~hold;
-  assign take_event = ev_valid & ~hold & ~clear;
-  assign take_close = ev_close & ~hold & ~clear;
+  assign take_event = ev_valid & ~hold;
+  assign take_close = ev_close & ~hold;
 
   // ADMISSION
   logic [23:0] last_symbol;

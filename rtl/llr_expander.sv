@@ -71,7 +71,8 @@ module llr_expander #(
   logic        word_done;
   logic [5:0]  issue_bank;
 
-  assign issue = ~hold & ~clear & (issue_word != closed_end_word) & (outstanding != 3'd4);
+  // hold covers the post-run clear (the sequencer raises it first and drops it a cycle after)
+  assign issue = ~hold & (issue_word != closed_end_word) & (outstanding != 3'd4);
   assign issue_word_next = (issue_word[11:0] == LAST_WORD) ? {~issue_word[12], 12'd0} : issue_word + 13'd1;
 
   always_comb begin
@@ -192,8 +193,8 @@ module llr_expander #(
   assign exhausted = consume_word == win_end_word;
   assign last = symbol_next == win_end_symbol;
   assign can_push = (3'(entries) + 3'(push_valid) + 3'(apply_push)) < 3'(DEPTH);
-  assign walk = win_valid & win_expand & win_table_valid & can_push & ~hold & ~clear;
-  assign skip = win_valid & ~win_expand & ~hold & ~clear;
+  assign walk = win_valid & win_expand & win_table_valid & can_push & ~hold;
+  assign skip = win_valid & ~win_expand & ~hold;
   assign have_word = pair_valid & ~exhausted;
   assign consume_word_next = (consume_word[11:0] == LAST_WORD) ? {~consume_word[12], 12'd0} : consume_word + 13'd1;
 
