@@ -4,6 +4,7 @@ import sys
 
 import numpy as np
 
+import bulkhead_model
 from bulkhead_model import guard_contrast, guard_margin, guard_start, symbol_slots
 
 CHUNK = 50_000
@@ -37,10 +38,18 @@ POINTS = [
 for mu in (0.4, 0.6, 0.8, 1.0, 1.2, 1.5):
     POINTS.append((f"s16-{mu}", 16, 128, round(sweep_pulse(mu, 16, 128, 0.129), 4), 0.129))
     POINTS.append((f"s64-{mu}", 64, 512, round(sweep_pulse(mu, 64, 512, 0.129), 4), 0.129))
+# mu = 0.8 at lower background, where a search passes less often
+for m, window, background in ((16, 128, 0.05), (16, 128, 0.02), (32, 128, 0.05), (32, 128, 0.02)):
+    POINTS.append((f"l{m}-{window}-{background}", m, window,
+                   round(sweep_pulse(0.8, m, window, background), 4), background))
 
-# The specification's table at mu >= 0.8, and the PPM points i and j.
-CHECK_POINTS = ["s16-0.8", "s64-0.8", "d", "b", "s16-1.0", "e", "i", "j"]
+# The specification's table at mu >= 0.8, the PPM points i and j, and mu = 0.8 at lower background.
+CHECK_POINTS = ["s16-0.8", "s64-0.8", "d", "b", "s16-1.0", "e", "i", "j",
+                "l16-128-0.05", "l16-128-0.02", "l32-128-0.05", "l32-128-0.02"]
 CHECK_LIMIT = 0.0003
+# Windows to the first lock at M = 16, 128-symbol windows, mu = 0.8, 0.129 background photons per slot.
+LOCK_POINT = "s16-0.8"
+LOCK_LIMIT = 44_000
 
 
 def signal_to_noise(m, window, pulse, background):
@@ -146,8 +155,11 @@ def main(arguments):
                         help="run the points at mu >= 0.8 and fail when one is over the limit")
     parser.add_argument("--confirm", type=int, choices=(2, 3), default=3,
                         help="agreeing passing searches that a lock needs, for --check")
+    parser.add_argument("--bound", type=int, default=bulkhead_model.NEIGHBOUR_BOUND,
+                        help="neighbour test: squared difference over its variance (the chip's is the default)")
     options = parser.parse_args(arguments)
-    names = CHECK_POINTS if options.check else options.points
+    bulkhead_model.NEIGHBOUR_BOUND = options.bound
+    names = (options.points or CHECK_POINTS) if options.check else options.points
     bound_rng = np.random.default_rng(7)
 
     rows = []
@@ -157,7 +169,7 @@ def main(arguments):
         neighbour, contrast = draw_passes(m, window, pulse, background, options.windows, [2029, number])
         rows.append((name, m, window, pulse, background, neighbour, contrast))
 
-    print(f"{options.windows} PPM windows per point")
+    print(f"{options.windows} PPM windows per point, neighbour bound {options.bound}")
     print()
     print("point    M  W   pulse   b      mu    passes/window   passes  off grid % (N; N+C with 1, 2, 3 searches)"
           "  95% bound (2, 3)  windows to lock (N; 2, 3)")
@@ -178,7 +190,11 @@ def main(arguments):
               f"{count(windows_to_lock(contrast / options.windows, 3))}")
         share = shares[options.confirm - 1]
         if options.check and mu >= 0.8 and not share <= CHECK_LIMIT:
-            over.append(f"{name} ({percent(share)}%)")
+            over.append(f"{name} ({percent(share)}% off grid)")
+        if options.check and name == LOCK_POINT:
+            lock = windows_to_lock(contrast / options.windows, options.confirm)
+            if not lock <= LOCK_LIMIT:
+                over.append(f"{name} ({count(lock)} windows to lock, over {LOCK_LIMIT:,})")
 
     if not options.check:
         print()
@@ -194,11 +210,13 @@ def main(arguments):
 
     print()
     if over:
-        print(f"acquisition odds: FAIL with {options.confirm} agreeing searches, "
-              f"over {100 * CHECK_LIMIT:.2f}% of first locks off grid at " + ", ".join(over))
+        print(f"acquisition odds: FAIL with {options.confirm} agreeing searches and neighbour bound "
+              f"{options.bound}, over {100 * CHECK_LIMIT:.2f}% of first locks off grid or over "
+              f"{LOCK_LIMIT:,} windows to lock at " + ", ".join(over))
         return 1
-    print(f"acquisition odds: PASS with {options.confirm} agreeing searches, "
-          f"every point at mu >= 0.8 at or below {100 * CHECK_LIMIT:.2f}% of first locks off grid")
+    print(f"acquisition odds: PASS with {options.confirm} agreeing searches and neighbour bound {options.bound}, "
+          f"every point at mu >= 0.8 at or below {100 * CHECK_LIMIT:.2f}% of first locks off grid, "
+          f"and {LOCK_POINT} within {LOCK_LIMIT:,} windows to lock")
     return 0
 
 

@@ -249,16 +249,19 @@ def _slot_at(q, index):
     return np.take_along_axis(q, (index % q.shape[-1])[..., None], axis=-1)[..., 0]
 
 
+NEIGHBOUR_BOUND = 8   # squared difference over its variance
+
+
 def guard_margin(slot_sums, g, guard_slots):
-    """Both neighbouring guard sums exceed the best by more than three standard deviations."""
+    """Each neighbouring guard sum's excess over the best squares to more than 8 times its variance."""
     q = np.asarray(slot_sums, dtype=np.int64)
     g = np.asarray(g, dtype=np.int64)
     before, last = _slot_at(q, g - 1), _slot_at(q, g + guard_slots - 1)
     after, first = _slot_at(q, g + guard_slots), _slot_at(q, g)
     left = before - last
     right = after - first
-    return ((left > 0) & (right > 0) & (left * left > 9 * (before + last))
-            & (right * right > 9 * (after + first)))
+    return ((left > 0) & (right > 0) & (left * left > NEIGHBOUR_BOUND * (before + last))
+            & (right * right > NEIGHBOUR_BOUND * (after + first)))
 
 
 def guard_contrast(slot_sums, g, guard_slots):

@@ -51,14 +51,23 @@ model-ring: | $(MODEL_BUILD)
 		> $(MODEL_BUILD)/ring.log; status=$$?; cat $(MODEL_BUILD)/ring.log; exit $$status
 
 # ACQUISITION ODDS
-# PPM windows through the search at every point at mu >= 0.8. The run with
-# the rule of two agreeing searches must fail, so that the check is seen to
-# fail; the run with three decides. About 4 minutes each at one thread.
-ODDS_WINDOWS ?= 2000000
+# PPM windows through the search at every point at mu >= 0.8: at most 0.03%
+# of first locks off grid, and at most 44,000 windows to the first lock at
+# M = 16, 128-symbol windows, mu = 0.8, 0.129 background photons per slot.
+# The run with two agreeing searches (too many off grid) and the run with
+# the neighbour bound of 9 (too slow) must fail, so that the check is seen
+# to fail on each item; the run with the chip's rule decides. About 12
+# minutes in all at one thread.
+ODDS_WINDOWS    ?= 2000000
+ODDS_LOCK_POINT := s16-0.8
 
 model-odds: | $(MODEL_BUILD)
 	status=0; PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/acquisition_odds.py --check --confirm 2 \
 		--windows $(ODDS_WINDOWS) > $(MODEL_BUILD)/odds_two.log || status=$$?; cat $(MODEL_BUILD)/odds_two.log; \
 		if [ $$status -ne 1 ]; then echo "model: the odds check must fail with two agreeing searches"; exit 1; fi
+	status=0; PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/acquisition_odds.py --check --confirm 3 --bound 9 \
+		--points $(ODDS_LOCK_POINT) --windows $(ODDS_WINDOWS) > $(MODEL_BUILD)/odds_bound9.log || status=$$?; \
+		cat $(MODEL_BUILD)/odds_bound9.log; \
+		if [ $$status -ne 1 ]; then echo "model: the odds check must fail with a neighbour bound of 9"; exit 1; fi
 	PYTHONDONTWRITEBYTECODE=1 $(MODEL_PYTHON) model/acquisition_odds.py --check --confirm 3 \
 		--windows $(ODDS_WINDOWS) > $(MODEL_BUILD)/odds_three.log; status=$$?; cat $(MODEL_BUILD)/odds_three.log; exit $$status

@@ -340,10 +340,11 @@ def margin_counts(data, guard, first_guard=16):
 
 
 @pytest.mark.parametrize("data,guard,found", [
-    (10, 0, True),       # L = R = 10, 100 > 9 * 10
-    (9, 0, False),       # 81 = 9 * 9 is not enough
-    (25, 5, True),       # 400 > 9 * 30
-    (14, 5, False),      # 81 < 9 * 19
+    (10, 0, True),       # L = R = 10, 100 > 8 * 10
+    (9, 0, True),        # 81 > 8 * 9, which a bound of 9 would refuse
+    (8, 0, False),       # 64 = 8 * 8 is not enough
+    (25, 5, True),       # 400 > 8 * 30
+    (14, 5, False),      # 81 < 8 * 19
 ])
 def test_acquisition_margin(data, guard, found):
     for first_guard in (16, 18, 0, 1):
@@ -354,13 +355,13 @@ def test_acquisition_margin(data, guard, found):
 
 def test_acquisition_margin_each_side():
     counts = margin_counts(10, 0)
-    counts[15, 0] = 9                      # before the guard: L = 9
+    counts[15, 0] = 8                      # before the guard: L = 8, 64 = 8 * 8
     assert not bm.acquisition_search(counts, 16).margin
     counts = margin_counts(10, 0)
-    counts[0, 0] = 9                       # after the guard: R = 9
+    counts[0, 0] = 8                       # after the guard: R = 8
     assert not bm.acquisition_search(counts, 16).margin
     counts = margin_counts(10, 0)
-    counts[19, 0] = 1                      # last guard slot: L = 9, 81 < 9 * 11
+    counts[19, 0] = 1                      # last guard slot: L = 9, 81 < 8 * 11
     result = bm.acquisition_search(counts, 16)
     assert result.guard_start == 16 and not result.margin
 

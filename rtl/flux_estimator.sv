@@ -175,9 +175,9 @@ module flux_estimator (
   assign check_best = check_valid & (check_first | (window_sum < best_sum));
 
   // MARGIN TEST
-  // Each side passes when its neighbouring guard sum exceeds the best by
-  // more than three standard deviations, diff^2 > 9 * (high + low). A diff
-  // of 2^12 or more always passes, so only its low 12 bits are squared,
+  // Each side passes when the square of its neighbouring guard sum's excess
+  // over the best is more than eight times its variance, diff^2 > 8 * (high + low).
+  // A diff of 2^12 or more always passes, so only its low 12 bits are squared,
   // one bit per cycle, while the table is still forming.
   logic        margin_run;
   logic        margin_done;
@@ -192,11 +192,11 @@ module flux_estimator (
   logic [19:0] margin_diff;
   logic [11:0] margin_part;         // diff below 2^12
   logic [19:0] margin_total;
-  logic [23:0] margin_nine;
+  logic [23:0] margin_eight;
   logic        margin_pass;
   logic        margin_load;         // operands of one side being registered
   logic [19:0] margin_diff_held;
-  logic [23:0] margin_nine_held;
+  logic [23:0] margin_eight_held;
 
   // After the search, leaving holds lag[G-1], which is Q[S-1]. It closes
   // the wrap for a best start of 0 or S-1.
@@ -213,9 +213,9 @@ module flux_estimator (
   assign margin_diff = {1'b0, margin_high} - {1'b0, margin_low};
   assign margin_part = margin_diff_held[11:0];
   assign margin_total = {1'b0, margin_high} + {1'b0, margin_low};
-  assign margin_nine = {1'b0, margin_total, 3'b000} + {4'd0, margin_total};
+  assign margin_eight = {1'b0, margin_total, 3'b000};
   assign margin_pass = ~margin_diff_held[19] & (margin_diff_held != 20'd0)
-                     & ((margin_diff_held[18:12] != 7'd0) | (margin_square > margin_nine_held));
+                     & ((margin_diff_held[18:12] != 7'd0) | (margin_square > margin_eight_held));
 
   // PEAK BIN
   logic [3:0]  peak_index;
@@ -611,7 +611,7 @@ module flux_estimator (
       margin_load <= 1'b1;
     end else if (margin_run & margin_load) begin
       margin_diff_held <= margin_diff;
-      margin_nine_held <= margin_nine;
+      margin_eight_held <= margin_eight;
       margin_load <= 1'b0;
     end else if (margin_run & margin_compare) begin
       if (~margin_side) begin

@@ -1307,9 +1307,10 @@ module bulkhead_tb;
     right = q[(g + guard) % slots] - q[g];
     left_sum = q[(g + slots - 1) % slots] + q[(g + guard - 1) % slots];
     right_sum = q[(g + guard) % slots] + q[g];
-    margin = real'(left) - 3.0 * $sqrt(real'(left_sum));
-    if (real'(right) - 3.0 * $sqrt(real'(right_sum)) < margin)
-      margin = real'(right) - 3.0 * $sqrt(real'(right_sum));
+    // neighbour test: diff^2 > 8 * variance, a bar of sqrt(8) standard deviations
+    margin = real'(left) - $sqrt(8.0 * real'(left_sum));
+    if (real'(right) - $sqrt(8.0 * real'(right_sum)) < margin)
+      margin = real'(right) - $sqrt(8.0 * real'(right_sum));
     acq_margin = margin;
 
     // contrast of the gap against the rest, five standard deviations
@@ -3581,6 +3582,7 @@ module bulkhead_tb;
     check_track_registers("acquire", period_of(1279 + 256 * added), 60.0);
     acquire_contrast();
     acquire_confirm();
+    acquire_bound();
     acquire_margin();
     acquire_rate_hold();
     acquire_tracking();
@@ -3683,7 +3685,7 @@ module bulkhead_tb;
   // Windows 0 and 1 have their smallest guard sum (1) at slots 4 to 7 of the
   // sent data, with 12 photons in slots 3 and 8 beside it and one in every
   // other slot from 9 to 1, so the true gap at 16 to 19 sums to 2. The
-  // margin test passes there (L = R = 12, 144 > 108), but T = 32 gives
+  // margin test passes there (L = R = 12, 144 > 96), but T = 32 gives
   // X = 27 against 5 sqrt(47), so no search may pass and nothing may lock.
   task automatic acquire_contrast();
     int counts [20];
@@ -3735,6 +3737,30 @@ module bulkhead_tb;
     for (longint k = 0; k < 7; k++)
       expect_search_result("acquire confirm", k, 1'b0, 16'h0000, rule[k]);
     expect_search_result("acquire confirm", 7, 1'b1, 16'h0301, rule[7]);
+  endtask
+
+  // NEIGHBOUR BOUND
+  // Three clean windows with the gap at slots 16 to 19 (no photon), 9 photons
+  // in slots 15 and 0 beside it and 12 in every other data slot. Each side
+  // has L = R = 9 over a variance of 9, so L^2 = 81 lies between 8 and 9
+  // times the variance: the neighbour test passes, the contrast test passes
+  // (T = 186, Gs = 0), and the third window locks with g = 16 and peak bin 3.
+  task automatic acquire_bound();
+    int counts [20];
+    acquisition_session();
+    for (int slot = 0; slot < 20; slot++)
+      counts[slot] = (slot >= 16) ? 0 : ((slot == 0 || slot == 15) ? 9 : 12);
+    for (int k = 0; k < 3; k++)
+      plan_acquisition_window(longint'(k) * 128, counts);
+    plan_at(384, sym_start(384) + bin_centre(3) * ACQ_PLAN_P, 0.0, 0, 1'b1);
+    gen_end_t = sym_start(385);
+    $display("BENCH NOTE acquire bound: three windows whose neighbour differences square to 9 times their variance");
+    photons_start();
+    for (longint k = 0; k < 2; k++)
+      expect_search_result("acquire bound", k, 1'b0, 16'h0000,
+                           "specification, Acquisition search: a passing search locks only on the third that agrees");
+    expect_search_result("acquire bound", 2, 1'b1, 16'h0310,
+                         "specification, Acquisition search: the neighbour test passes when each side's squared difference exceeds 8 times its variance");
   endtask
 
   // RATE HELD DURING THE SEARCH
