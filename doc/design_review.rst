@@ -163,7 +163,7 @@ The core_clk tree was changed after RTL freeze, and that change has not had a re
 Acquisition with PPM signals
 ----------------------------
 
-The acquisition search was changed after RTL freeze. The row below records the failing case and the change.
+The acquisition search was changed after RTL freeze. The rows below record the failing cases and the changes.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,11 @@ The acquisition search was changed after RTL freeze. The row below records the f
      - serious
      - A search locks only on the third agreeing passing search in a row. The candidate keeps a confirmation bit, which a failed search leaves as it is and the search's fresh start clears.
      - ``make model-odds`` (fails with two searches, passes with three), test=acquire (acquire confirm)
+   * - DR-24
+     - The same PPM windows at M = 16, 128-symbol windows, 0.616 photons per pulse and 0.129 background photons per slot (mu 0.80). A search passes both tests in about one window of 19,000 there, so the third agreeing search of DR-23 takes a first lock from about 38,000 to about 58,000 to 62,000 windows, and at 0.05 background photons per slot to about 88,000 to 101,000.
+     - serious
+     - The neighbour test passes at a squared difference over 8 times its variance (was 9). About twice as many windows pass both tests, a first lock at that point takes about 29,000 windows (about 29,000 at 0.05 and 118,000 at 0.02 background photons per slot), and at most 0.005% of first locks land off grid at the points of the check.
+     - ``make model-odds`` (fails with two searches and with the bound of 9, passes with the chip's rule), test=acquire (acquire bound)
 
 Open items
 ----------

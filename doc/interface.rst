@@ -170,7 +170,7 @@ With FREEZE set at a window's start, that window's histogram is not written, the
 
 With ACQUIRE set, the first window of a set is an acquisition window. Its pass finds the guard gap and the peak bin and applies the neighbour and contrast tests of the specification (section Acquisition search). The grid moves only after three passing searches in a row that agree: a search locks when it passes with the same guard start g and M as the two previous passing searches. Otherwise the grid does not move, LOCKED stays clear, ACQ_RESULT keeps its value, and the next window that takes a pass is searched again. A passing search with another g or M starts the count again from itself, and a failed search leaves the count as it is. The start and a range restart with ACQUIRE set, a set load that changes M, and rst_n begin the search afresh, with no passing search to agree with. A set load that changes P alone keeps the count. The acquisition windows and the window in which the grid moves are not expanded. LOCKED is set when the grid moves, and expansion starts with the first window that starts after that. With ACQUIRE clear, LOCKED is set when the set loads, and window 0 is the first one expanded.
 
-ACQUIRE is specified for mu >= 0.8, where ``mu = s / sqrt(2 * b + s)`` with s and b the expected signal and background photons per slot over one window. There at most 0.03% of locks land off the sent grid, and a lock takes up to about 58,000 windows at mu = 0.8. Below that range a lock is rare and can be off grid. On background alone (M = 16, 128-symbol windows, 0.16 photons per slot) a lock on two agreeing searches was estimated at about 8e-8 per window, which at the smallest slot period (225,000 windows/s) is about one every 55 s. A lock now needs a third agreeing search, so that figure is an upper bound; the rate itself has not been measured.
+ACQUIRE is specified for mu >= 0.8, where ``mu = s / sqrt(2 * b + s)`` with s and b the expected signal and background photons per slot over one window. There at most 0.03% of locks land off the sent grid. At mu = 0.8 with M = 16 and 128-symbol windows a lock takes about 29,000 windows at 0.129 background photons per slot and about as many at 0.05, and more at lower background: about 118,000 windows at 0.02 per slot (specification, section Acquisition search, gives other points). Below that range a lock is rare and can be off grid. On background alone (M = 16, 128-symbol windows, and M = 64, 512-symbol windows, 0.16 photons per slot) no search of 2 million windows passed both tests, so no lock on background alone, which needs three such passes, was seen; its rate has not been measured beyond that.
 
 With TRACK set, a photon steps only the phase correction while acquisition searches, that is until the grid moves, and the tracked period (TRACK_P) and the reciprocal (TRACK_R) keep their values. This holds from the start, after a range restart and after a set change that restarts acquisition. The full loop runs from the grid move on.
 

@@ -113,28 +113,32 @@ Acquisition odds
 
 With q_o the share of passing searches at offset o and passes drawn independently, a rule of k agreeing passing searches in a row first locks at o in proportion to ``q_o^k / (1 + q_o + ... + q_o^(k-1))``, after ``1 / sum(q_o^k / (1 + q_o + ... + q_o^(k-1)))`` passing searches. The chip uses k = 3. The 95% bound redraws the pass count of every offset as a Poisson count 2,000 times and takes the 95th percentile of the off-grid share. An offset with no pass in the run adds nothing to the bound.
 
-``make model-odds`` runs the specification's points at mu >= 0.8 and fails when one has over 0.03% of first locks off grid. It runs the check with ``--confirm 2``, which must fail, and then with ``--confirm 3``, which decides. Each run takes about 4 minutes at one thread. The table is the output of::
+``make model-odds`` runs the specification's points at mu >= 0.8 and fails when one has over 0.03% of first locks off grid, or when a first lock at M = 16, 128-symbol windows, mu = 0.8 and 0.129 background photons per slot (point s16-0.8) takes over 44,000 windows on average. It runs the check with ``--confirm 2``, which must fail on the off-grid share, then with ``--bound 9`` at point s16-0.8 alone, which must fail on the windows to lock, and then with the chip's rule (three agreeing searches, the neighbour bound of 8), which decides. The three runs take about 8 minutes at one thread. The table is the output of::
 
     python3 model/acquisition_odds.py --check --windows 2000000
 
-Pulse is signal photons per pulse and b background photons per slot, and passes count windows that pass both tests. The off-grid shares are in percent. N is the neighbour test alone with a lock on every pass, and columns 1, 2 and 3 take both tests with that many agreeing passing searches. The lock columns give the mean windows to the first lock.
+Pulse is signal photons per pulse and b background photons per slot, and passes count windows that pass both tests. The off-grid shares are in percent. N is the neighbour test alone with a lock on every pass, and columns 1, 2 and 3 take both tests with that many agreeing passing searches. The lock columns give the mean windows to the first lock. The l rows hold mu = 0.8 at lower background.
 
-======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
-point   M  W   pulse  b     mu   passes/window passes N     1    2     3      bound 2 bound 3 lock N lock 2 lock 3
-======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
-b       64 128 2.59   0.129 0.84 4.02e-04      804    10.15 7.59 0.145 0.0024 0.247   0.0064  1,472  5,596  8,756
-d       16 128 0.645  0.129 0.84 8.10e-05      162    12.32 1.85 0.069 0.0019 0.286   0.0164  3,676  25,377 38,452
-e       64 512 2.59   0.129 1.68 1.40e-02      27922  0.05  0.05 0.000 0.0000 0.000   0.0000  72     143    215
-i       32 128 1.3    0.129 0.84 1.33e-04      267    11.95 2.25 0.023 0.0002 0.096   0.0023  2,571  15,498 23,521
-j       64 128 1.6    0.05  0.80 1.49e-04      297    12.33 7.41 0.141 0.0025 0.362   0.0116  3,976  15,106 23,610
-s16-0.8 16 128 0.6161 0.129 0.80 5.40e-05      108    14.42 1.85 0.035 0.0005 0.248   0.0111  4,651  38,079 57,678
-s64-0.8 64 512 1.19   0.129 0.80 1.61e-04      323    5.19  2.79 0.081 0.0021 0.228   0.0098  3,578  12,911 19,661
-s16-1.0 16 128 0.7835 0.129 1.00 2.27e-04      454    5.54  0.66 0.003 0.0000 0.017   0.0002  1,654  8,898  13,392
-======= == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== ======
+============ == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== =======
+point        M  W   pulse  b     mu   passes/window passes N     1    2     3      bound 2 bound 3 lock N lock 2 lock 3
+============ == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== =======
+b            64 128 2.59   0.129 0.84 8.47e-04      1695   11.72 8.61 0.184 0.0034 0.257   0.0061  685    2,699  4,250
+d            16 128 0.645  0.129 0.84 1.54e-04      309    13.11 1.94 0.038 0.0007 0.130   0.0046  1,542  13,327 20,197
+e            64 512 2.59   0.129 1.68 2.30e-02      46038  0.07  0.07 0.000 0.0000 0.000   0.0000  43     87     131
+i            32 128 1.3    0.129 0.84 2.93e-04      586    13.45 3.24 0.038 0.0004 0.095   0.0021  1,039  7,170  10,941
+j            64 128 1.6    0.05  0.80 5.03e-04      1006   14.54 8.65 0.191 0.0037 0.302   0.0080  1,132  4,550  7,166
+s16-0.8      16 128 0.6161 0.129 0.80 1.13e-04      227    17.42 3.96 0.078 0.0012 0.260   0.0090  1,833  18,713 28,674
+s64-0.8      64 512 1.19   0.129 0.80 3.51e-04      702    6.76  4.56 0.054 0.0005 0.109   0.0019  1,519  6,109  9,390
+s16-1.0      16 128 0.7835 0.129 1.00 4.69e-04      939    6.41  0.75 0.003 0.0000 0.012   0.0001  704    4,308  6,486
+l16-128-0.05 16 128 0.4    0.05  0.80 1.16e-04      233    16.74 6.01 0.167 0.0043 0.452   0.0219  2,342  18,817 29,185
+l16-128-0.02 16 128 0.2698 0.02  0.80 2.55e-05      51     17.22 0.00 0.000 0.0000 0.000   0.0000  13,245 78,431 117,647
+l32-128-0.05 32 128 0.8    0.05  0.80 1.64e-04      329    16.96 7.29 0.200 0.0047 0.446   0.0174  1,854  13,604 21,260
+l32-128-0.02 32 128 0.5396 0.02  0.80 3.95e-05      79     10.04 3.80 0.101 0.0019 0.574   0.0364  8,734  53,616 82,103
+============ == === ====== ===== ==== ============= ====== ===== ==== ===== ====== ======= ======= ====== ====== =======
 
-With two agreeing searches points b, d, j and s16-0.8 exceed 0.03%, and the check fails. With three, the largest share is 0.0025% and the largest 95% bound 0.0164% (point d, 162 passes). The three-search shares rest on the few passes off the gap, 2 to 61 per point.
+With two agreeing searches eight of the twelve points exceed 0.03% (up to 0.200% at l32-128-0.05), and the check fails. With three, the largest share is 0.0047% (l32-128-0.05) and s16-0.8 locks after 28,674 windows; with the neighbour bound of 9 the same point takes 57,678 windows, and the check fails. The three-search shares rest on the few passes off the gap, 0 to 146 per point. Two 95% bounds are wide: l32-128-0.02 reaches 0.0364%, over the limit, on 79 passes, and l16-128-0.02 rests on 51 passes, none off the gap, so its share of 0 and its 117,647 windows to lock are rough figures.
 
-Without ``--check`` the script runs every point of its list, or those named with ``--points``, and prints the same columns. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. On background alone (points z16 and z64) every pass is off grid, and the script gives the locks per window. With the contrast test 10 windows of 20 million passed at M = 16 and none at M = 64, so a lock on background alone, which needs three such passes at the same g, was not seen. The default of 100,000 windows per point runs in about 10 s for the points of the check.
+Without ``--check`` the script runs every point of its list, or those named with ``--points``, and prints the same columns. Points a to h are full-load points with a tenth or a fifth of the photons as signal, and the s rows sweep mu at 0.129 background photons per slot. On background alone (points z16 and z64) every pass is off grid, and the script gives the locks per window. The neighbour test alone passed 6.2e-5 of the windows at M = 16 and 1.15e-4 at M = 64; with the contrast test no window of 2 million passed at either, so a lock on background alone, which needs three such passes at the same g, was not seen. The default of 100,000 windows per point runs in about 10 s for the points of the check.
 
 Window sizes
 ------------

@@ -125,10 +125,10 @@ The same pass forms ``Q[s]`` (the sum of the eight bins of slot s) and ``Z[b]`` 
 - ``a16 = ((g + G) mod S) * 16 + 2 * h - 7`` (sixteenths of a slot, signed)
 - ``C = sat(C + ((a16 * Pq) >> 8))``
 
-The neighbour test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than three standard deviations of their difference. With indices modulo S,
+The neighbour test asks that the guard sum one slot earlier and one slot later each exceed the smallest by more than sqrt(8), about 2.83, standard deviations of their difference. With indices modulo S,
 
 - ``L = Q[g-1] - Q[g+G-1]`` and ``R = Q[g+G] - Q[g]``
-- the test passes when ``L > 0``, ``R > 0``, ``L^2 > 9 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 9 * (Q[g+G] + Q[g])``
+- the test passes when ``L > 0``, ``R > 0``, ``L^2 > 8 * (Q[g-1] + Q[g+G-1])`` and ``R^2 > 8 * (Q[g+G] + Q[g])``
 
 The contrast test asks that the mean count of the M slots outside the gap exceed that of the G slots in it by more than five standard deviations. With T the sum of all S slot sums (D + Gs of the flux estimate), ``X = T - 5 * Gs`` is M times that difference and ``V = T + 15 * Gs`` its variance, and the test passes when ``X > 0`` and ``X^2 > 25 * V``.
 
@@ -142,17 +142,21 @@ The contrast test removes the misplaced gaps far from the true one and nearly ev
 point (M, W, photons/pulse, b/slot)  mu   passes per window  first locks off grid, one    windows to lock
                                           (both tests)       test / both tests, confirmed  (confirmed)
 =================================== ===== ================== ============================ ================
-16, 128, 0.616, 0.129                0.80  5.4e-5             14.4% / 0.0005%              57,700
-64, 512, 1.19, 0.129                 0.80  1.6e-4             5.19% / 0.0021%              19,700
-64, 128, 1.6, 0.05                   0.80  1.5e-4             12.3% / 0.0025%              23,600
-16, 128, 0.645, 0.129                0.84  8.1e-5             12.3% / 0.0019%              38,500
-32, 128, 1.3, 0.129                  0.84  1.3e-4             12.0% / 0.0002%              23,500
-64, 128, 2.59, 0.129                 0.84  4.0e-4             10.2% / 0.0024%              8,760
-16, 128, 0.784, 0.129                1.00  2.3e-4             5.54% / 0.0000%              13,400
-64, 512, 2.59, 0.129                 1.68  1.4e-2             0.05% / 0.0000%              215
+16, 128, 0.616, 0.129                0.80  1.1e-4             17.4% / 0.0012%              28,700
+16, 128, 0.400, 0.05                 0.80  1.2e-4             16.7% / 0.0043%              29,200
+16, 128, 0.270, 0.02                 0.80  2.6e-5             17.2% / 0.0000%              118,000
+32, 128, 0.800, 0.05                 0.80  1.6e-4             17.0% / 0.0047%              21,300
+32, 128, 0.540, 0.02                 0.80  4.0e-5             10.0% / 0.0019%              82,100
+64, 512, 1.19, 0.129                 0.80  3.5e-4             6.76% / 0.0005%              9,390
+64, 128, 1.6, 0.05                   0.80  5.0e-4             14.5% / 0.0037%              7,170
+16, 128, 0.645, 0.129                0.84  1.5e-4             13.1% / 0.0007%              20,200
+32, 128, 1.3, 0.129                  0.84  2.9e-4             13.5% / 0.0004%              10,900
+64, 128, 2.59, 0.129                 0.84  8.5e-4             11.7% / 0.0034%              4,250
+16, 128, 0.784, 0.129                1.00  4.7e-4             6.41% / 0.0000%              6,490
+64, 512, 2.59, 0.129                 1.68  2.3e-2             0.07% / 0.0000%              131
 =================================== ===== ================== ============================ ================
 
-At mu >= 0.8 at most 0.03% of first locks land off the true grid. A data slot with no pulse beside the gap looks like a guard slot, so up to 8% of the passing searches lie a few slots off the gap at these points, and with only two agreeing searches up to 0.15% of first locks would land off grid. Below mu = 0.8 a lock is rare and can be off grid. A lock takes three passing searches, and the contrast test passes fewer windows than the neighbour test alone at low signal, so acquisition takes 3 to 13 times as many windows as a lock on the first pass of the neighbour test would. On background alone the neighbour test would lock about once in 47,000 windows at M = 16 and once in 24,000 at M = 64. With the contrast test 10 windows of 20 million passed at M = 16 (none at M = 64), so no lock on background alone, which needs three such passes at the same g, was seen.
+At mu >= 0.8 at most 0.03% of first locks land off the true grid. A data slot with no pulse beside the gap looks like a guard slot, so up to 9% of the passing searches lie a few slots off the gap at these points, and with only two agreeing searches up to 0.2% of first locks would land off grid. Below mu = 0.8 a lock is rare and can be off grid. At mu = 0.8 with M = 16 and 128-symbol windows a lock takes about 29,000 windows at 0.129 and at 0.05 background photons per slot, and more at lower background, about 118,000 at 0.02, since fewer windows pass both tests there. A lock takes three passing searches, and the contrast test passes fewer windows than the neighbour test alone at low signal, so acquisition takes 3 to 16 times as many windows as a lock on the first pass of the neighbour test would. On background alone the neighbour test would lock about once in 16,000 windows at M = 16 and once in 8,700 at M = 64. With the contrast test no window of 2 million passed at M = 16 or at M = 64, so no lock on background alone, which needs three such passes at the same g, was seen.
 
 Window sizes
 ------------

@@ -73,6 +73,10 @@ Some phases of the runs above each pin one rule with a planned input and a faili
      - The same settings. Clean windows with 12 photons in every data slot at bin 3 and the gap at slots 16 to 19 (g = 16) or 1 to 4 (g = 1), in the order 16, 1, 1, 16, 1, 1, then a window with the slot sums of acquire contrast, then 1.
      - LOCKED clear and ACQ_RESULT 0 after windows 0 to 6, LOCKED set and ACQ_RESULT 0x0301 after window 7. The first pass, a second agreeing pass and a pass that differs never lock, and the failed search in window 6 keeps the confirmation of windows 4 and 5.
      - specification, Acquisition search (lock on three passing searches that agree on g)
+   * - acquire bound (test=acquire)
+     - The same settings. Three clean windows with the gap at slots 16 to 19 (no photon), 9 photons at bin 3 in slots 15 and 0 beside it and 12 in every other data slot, so L = R = 9 over a variance of 9 (81 lies between 8 x 9 and 9 x 9).
+     - LOCKED clear and ACQ_RESULT 0 after windows 0 and 1, LOCKED set and ACQ_RESULT 0x0310 after window 2
+     - specification, Acquisition search (neighbour test at 8 times the variance)
    * - photons behind a set load (test=config)
      - M = 32, 128-symbol windows, P = 0x1F4E_99EC, FIXED with a counting table. FORMAT 0x0002, PERIOD 0x146E_A400 and APPLY about 105 words before a photon in slot 1 of symbol 128, then 40 photons in consecutive words in slot 2 and the odd slots 3 to 79 of the new grid.
      - every slot of symbol 128 shows its count under the new set, all symbols checked, LATE and LINK_DROP 0

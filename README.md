@@ -66,7 +66,8 @@ A row's run names its record under runs/. Run 033 ran commit 4d58008, the curren
 | DRC of the final GDS | passes (3 of 3 items): the front-end, back-end, well and density decks find nothing but the pads' recommended exit lengths (Pad.fR, 957 markers inside the kit's pad cells), which sign-off does not count; the kit's extra rules are not run, as sign-off leaves them out above 10,000 cells | signoff drc, run 033; run 027 |
 | antenna rule on every net | passes: no net over the rule (run 033's diode rounds 59, 7, 1, 0 after routing and 32, 2, 0 in ECO round 1); also in runs 024, 025 and 027 | signoff antenna, run 033; run 027 |
 | slew, capacitance and fanout (electrical) | passes in run 033: no pin over its slew, capacitance or fanout limit (sign-off fails the check only on run 027's pending row, which is removed); run 027: 2 slew pins at slow | signoff electrical, run 033; run 027 |
-| first locks off the true grid at mu >= 0.8 at most 0.03% (specification, Acquisition search), on PPM-drawn windows | passes with the lock on the third agreeing search: at most 0.0025% at the eight points (95% bound at most 0.0164%, point M = 16, 128-symbol windows, mu 0.84); the check fails with two agreeing searches (0.145%, 0.069%, 0.141% and 0.035% at four points) | `make model-odds` at commit 9a292be, 2 million windows per point |
+| first locks off the true grid at mu >= 0.8 at most 0.03% (specification, Acquisition search), on PPM-drawn windows | passes with the chip's rule (three agreeing passing searches, neighbour bound 8): at most 0.0047% at the twelve points (point M = 32, 128-symbol windows, 0.05 background photons per slot); the 95% bound is 0.0364% at M = 32, 0.02 background per slot (79 passes), over the limit; the check fails with two agreeing searches (eight points over, up to 0.200%) | `make model-odds` at commit 41920b2, 2 million windows per point |
+| first lock at mu = 0.8 (M = 16, 128-symbol windows, 0.129 background photons per slot) within 44,000 windows (interface, Windows, as stated before the third search) | passes: 28,674 windows on average (29,185 at 0.05 and 117,647 at 0.02 background photons per slot, the last on 51 passes); with the neighbour bound of 9 the check fails at 57,678 windows | `make model-odds` at commit 41920b2, 2 million windows per point |
 | R x P within 1e-4 over 10^10 updates (model) | 7.123e-5 | `make model` at commit 1687671 |
 | event ring at full load, one second, M = 16 (model) | largest fill 1,097 of 6,080 | `make model` at commit 1687671 |
 
@@ -118,7 +119,7 @@ Each prints one PASS or FAIL line, fails when its input is missing, and its make
 | `make check-xreset` | `scripts/check_xreset.py` | four-state Icarus simulation of the RTL and the final netlist: no LLR or TAP output unknown after reset | the llr_clk divider's reset removed |
 | `make check-tm2` | `scripts/check_tm2.py` | TopMetal2 spacing of 5 um beside lines wider than 5 um over 50 um (TM2.bR), rings included | two wide lines 3 um apart |
 | `make check-power` | `scripts/power_*.{tcl,py,sv}` | power of the idle, partial and full workloads, with the activity of every net from the bench run on the final netlist (Verilator, cell models generated from the Liberty); idle cell power at most 15% of full load with every SRAM deselected; partial at most 40%; at least 99% of pins annotated | every SRAM selected in idle |
-| `make model-odds` | `model/acquisition_odds.py` | share of first locks off the true grid at every point with mu >= 0.8, at most 0.03%, on windows with one pulse in a random data slot of each symbol | the rule of two agreeing searches (`--confirm 2`), which must fail |
+| `make model-odds` | `model/acquisition_odds.py` | share of first locks off the true grid at every point with mu >= 0.8, at most 0.03%, and the mean windows to the first lock at M = 16, 128-symbol windows, mu = 0.8, 0.129 background photons per slot, at most 44,000, on windows with one pulse in a random data slot of each symbol | the rule of two agreeing searches (`--confirm 2`) and the neighbour bound of 9 (`--bound 9`), each of which must fail |
 | `make check-ir` | `scripts/ir_report.tcl` | static IR drop of VDD and VSS at 1.25 times each workload's power, fed at the supply pads, within 2% | a limit of 0% |
 
 The requirements route signals on Metal1 to Metal5. signoff's routing check counts ports, and the signal ports of this chip are the kit's bond pads on TopMetal2, so the floorplan check on the final database, not signoff, holds every routed signal and clock wire of the core to Metal5 and below.
