@@ -2046,6 +2046,7 @@ module bulkhead_tb;
     expect_equal("LLR words while idle", rx_words_session, 0, "interface, LLR link: the link is invalid until the first expanded window");
     loop_readback();
     gain_in_flight();
+    loop_phase_reach();
   endtask
 
   task automatic test_gain();
@@ -2085,14 +2086,14 @@ module bulkhead_tb;
   longint loop_racc;
   int loop_picked;
 
-  function automatic void loop_start(longint origin_chip);
+  function automatic void loop_start(longint origin_chip, longint pq = LOOP_PQ);
     logic [127:0] dividend;
     dividend = 128'd1 << 76;
     loop_n = 0;
     loop_b = origin_chip <<< 16;
     loop_c = 0;
-    loop_pq = LOOP_PQ;
-    loop_racc = longint'((dividend + 128'(LOOP_PQ / 2)) / 128'(LOOP_PQ));
+    loop_pq = pq;
+    loop_racc = longint'((dividend + 128'(pq / 2)) / 128'(pq));
   endfunction
 
   function automatic longint loop_reciprocal();
@@ -2278,6 +2279,104 @@ module bulkhead_tb;
     reg_read32(REG_PHOTONS_LO, r_photons);
     expect_equal("loop read-back: PHOTONS", r_photons, tags.size(), "interface, Status registers: PHOTONS counts photons folded");
     expect_register("loop read-back: WINDOWS", REG_WINDOWS, 0, "interface, Windows: a window closes when the reference symbol reaches its end");
+  endtask
+
+  // PHASE BEYOND HALF ITS RANGE
+  // KP is 1 and KI 0, and the bench places every photon in a data slot where
+  // its own fold gives e >= 0.45 slot, so that each photon steps C by about a
+  // quarter of a slot at a period of 4,095 LSB. Each photon chases its slot as
+  // the grid moves later, and every REACH_HOP photons the next goes on to the
+  // next data slot, so that N and B move as well. About 4,500 photons take C
+  // past 2^22 LSB (2^38 units of 2^-16, where its two top bits first differ)
+  // and REACH_PAST more take it on, within its saturation at 2^23 LSB. Every
+  // photon must fold in its planned symbol: none is late, none is out of
+  // range, and SYMBOL follows the bench's N. Photons enter REACH_GAP idle
+  // words apart, far more than 8 cycles, so each one folds against the
+  // updates of all earlier ones, and the grid stays inside the first window.
+  localparam longint REACH_PQ = 64'hFFF0_0000;  // 4095 LSB
+  localparam int REACH_KP = 1;
+  localparam longint REACH_ERROR = 29491;       // 0.45 slot, in units of 2^-16 slot
+  localparam longint REACH_C = 64'sd1 <<< 38;   // 2^22 LSB, in units of 2^-16 LSB
+  localparam int REACH_PAST = 100;
+  localparam int REACH_GAP = 12;
+  localparam int REACH_HOP = 16;
+  localparam int REACH_MAX = 6000;
+
+  int reach_crossing;
+
+  function automatic bit reach_plan(longint first, ref longint tags [$]);
+    loop_fold_t f;
+    longint t;
+    longint step;
+    int left;
+    t = first;
+    reach_crossing = -1;
+    left = -1;
+    while (left != 0) begin
+      f = loop_fold(t);
+      while (!(loop_steps(f) && f.error >= REACH_ERROR)) begin
+        if (!f.in_range || f.k < 0)
+          return 1'b0;
+        // forward to the next slot, or to the first point at REACH_ERROR in this one
+        if (f.slot >= LOOP_M || f.error >= REACH_ERROR)
+          step = (((64'sd32768 - f.error) * f.pq) >>> 36) + 1;
+        else
+          step = ((REACH_ERROR - f.error) * f.pq) >>> 36;
+        t = t + ((step > 0) ? step : 1);
+        f = loop_fold(t);
+      end
+      tags.push_back(t);
+      loop_update(f, REACH_KP, 0);
+      // every REACH_HOP photons, on to the next slot, so that N and B move too
+      if (tags.size() % REACH_HOP == 0) begin
+        f = loop_fold(t);
+        t = t + (((64'sd32768 - f.error) * f.pq) >>> 36) + 1;
+      end
+      if (reach_crossing < 0 && loop_c >= REACH_C) begin
+        reach_crossing = tags.size();
+        left = REACH_PAST;
+      end
+      if (left > 0)
+        left--;
+      if (tags.size() >= REACH_MAX)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic loop_phase_reach();
+    real origin_true;
+    longint origin_chip;
+    longint epoch_lsb;
+    longint tags [$];
+    link_flush();
+    pulse_rst(100.0);
+    origin_true = $floor(tdc_offset + (ready_bound_ns() + PHOTON_LEAD_NS) * LSB_PER_NS);
+    session_begin(LOOP_M, 128, 0, REACH_PQ, CTL_ENABLE | CTL_TRACK, REACH_KP, 24'd0, origin_true, ready_bound_ns());
+    epoch_lsb = longint'(epoch_base) * 64'sd16777216;
+    origin_chip = longint'(origin_true) - epoch_lsb;
+    loop_start(origin_chip, REACH_PQ);
+    checks++;
+    if (!reach_plan(origin_chip + 2 * LOOP_SLOTS * (REACH_PQ >>> 20), tags))
+      fail($sformatf("bench: no photon sequence takes C past 2^22 LSB within %0d photons", REACH_MAX), "bench");
+    checks++;
+    if (loop_n >= 120)
+      fail($sformatf("bench: phase-reach photons reach symbol %0d", loop_n), "bench");
+    $display("BENCH NOTE phase reach: %0d photons, C passes 2^22 LSB at photon %0d and ends at %0.1f LSB, N ends at %0d",
+             tags.size(), reach_crossing, real'(loop_c) / 65536.0, loop_n);
+    foreach (tags[i]) begin
+      ph_tag.push_back(tags[i] + epoch_lsb);
+      ph_rel.push_back(real'(tags[i] + epoch_lsb));
+      ph_gap.push_back(REACH_GAP);
+    end
+    while (ph_tag.size() > 0)
+      #(500);
+    #(2000);
+    read_counters(1'b0);
+    expect_clean_counters("phase reach");
+    expect_register("phase reach: SYMBOL_LO", REG_SYMBOL_LO, loop_n,
+                    "specification, Fold: off = t x 2^16 - B - C with C signed over its whole range, and N = n when the photon's symbol is after N");
+    expect_register("phase reach: WINDOWS", REG_WINDOWS, 0, "interface, Windows: a window closes when the reference symbol reaches its end");
   endtask
 
   // GAIN IN FLIGHT
