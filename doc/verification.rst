@@ -34,7 +34,7 @@ The bench's window bookkeeping follows the specification's rules on closes and a
    * - test=partial
      - 10 M photons/s at M = 16 with tracking and the pacer, FREEZE from symbol 192 on, and photon gaps of 0.5, 1, 2 and 60 symbols and of 200 us. Frozen windows still close and are sent with the latest table. It gives the partial-load activity for power.
    * - test=idle
-     - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power. After rst_n a short tracking session follows at P = 1000.3525 LSB, KP = 0 and KI = 12, with its photons well over 8 cycles apart. The bench folds and steps every photon by the specification's loop update and expects TRACK_P, TRACK_R, SYMBOL and PHOTONS to match bit for bit. Most of the photons are placed where e x R0 ends in 2^12 - 2 or 2^12 - 1, and the last two bring Racc to 0x8000 modulo 2^16, so a Racc step one unit off changes TRACK_R. A GAIN word then arrives among photons that enter the fold in consecutive cycles, and the bench replays the loop for every count of photons ahead of the word on the new gains: only the interface note's count (five on KP, five on KI) may give the read-back TRACK_P and TRACK_R. With the count one higher (the gains read in the update's own cycle) the run fails.
+     - A configured session with clocks running and no photons for 25 us. No window closes, every counter and FILL stay at 0, no LLR word is sent, and CYCLE, FORMAT and the tracked period read back as configured. It gives the idle activity for power. After rst_n a short tracking session follows at P = 1000.3525 LSB, KP = 0 and KI = 12, with its photons well over 8 cycles apart. The bench folds and steps every photon by the specification's loop update and expects TRACK_P, TRACK_R, SYMBOL and PHOTONS to match bit for bit. Most of the photons are placed where e x R0 ends in 2^12 - 2 or 2^12 - 1, and the last two bring Racc to 0x8000 modulo 2^16, so a Racc step one unit off changes TRACK_R. A GAIN word then arrives among photons that enter the fold in consecutive cycles, and the bench replays the loop for every count of photons ahead of the word on the new gains: only the interface note's count (five on KP, five on KI) may give the read-back TRACK_P and TRACK_R. With the count one higher (the gains read in the update's own cycle) the run fails. A last session after rst_n takes the phase correction C past 2^22 LSB, where its two top bits first differ: at P = 4,095 LSB, KP = 1 and KI = 0, the bench places each of about 4,650 photons, 13 words apart, in a data slot where its own fold gives e of at least 0.45 slot, chasing the slot as the grid moves and going on to the next every 16 photons, so that C passes 2^22 LSB at about the 4,550th photon and ends near 4.29 x 10^6 LSB, within its saturation at 2^23 LSB. No photon may be late, PHOTONS must equal the words sent and SYMBOL the bench's N. With the fold's offset taking C's sign extension from bit 38 instead of bit 39, the last 99 photons fold about 2^24 LSB away and are late, and the run fails.
    * - test=exact
      - M = 32 at P = 230.765625 LSB with random idle words and the pacer. FIXED with a counting table makes every slot's LLR show its photon count, so every photon's symbol, slot and bin is checked, across a table change. A 100-symbol photon gap is followed by twelve photons placed 1/64 LSB after a slot boundary, which land in the right slot only if every pacer step is (S x Pq) >> 4. Then Poisson photons with estimated windows, WINDOWS, and TABLE of the last window against the specification's flux estimate. A FIXED window between an estimated window and an empty one must leave the latest table (LLRs of the empty window and TABLE) at the estimated window's. Last, 65,535 rollover words bring the epoch to 0xFFFF with symbol 0 at 0xFF_FFFF_D7FF, and the photons across the wrap of the 40-bit time must fold normally with RANGE clear.
    * - test=config
@@ -144,7 +144,9 @@ An earlier draw of the mutant check, before run 006 and in no run record, left s
      - 2 is added to e x R0 before the shift by KI, so Racc steps one unit too far after a photon whose e x R0 ends in 2^KI - 2 or 2^KI - 1
      - test=idle, the loop read-back with Racc brought to 0x8000 modulo 2^16
 
-With the last of these, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit 3a678d6 (``signoff run --only mutants`` on a clone of it, eight threads) caught 26 of the 30 that can be caught (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85%). Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the load step of the contrast flag, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
+One more fault, outside the check's draws, passed every run up to commit 8d9c30e: slot_tracker.sv, the fold's offset with C sign-extended from bit 38 instead of bit 39 (``{{18{phase[38]}}, phase}``). The two bits differ only when C is at least 2^22 LSB in size, which no run reached. test=idle's phase reach takes C past 2^22 LSB and catches it: the bench built with that line changed fails with 99 photons late, PHOTONS 4,552 against 4,651 words sent and SYMBOL 19 against 20, and passes on the RTL (commit 112a245, the bench built as sign-off builds it and run by hand with +test=idle).
+
+With the last of the four in the table, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit 3a678d6 (``signoff run --only mutants`` on a clone of it, eight threads) caught 26 of the 30 that can be caught (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85%). The same draw on commit 112a245 (``signoff run --only bench,coverage,mutants``, twelve threads) caught 26 of 30 (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85.0%), with the same seven survivors; it holds no mutant of the offset's sign extension. Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the load step of the contrast flag, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
 
 Ring queue flag without reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
