@@ -144,7 +144,7 @@ An earlier draw of the mutant check, before run 006 and in no run record, left s
      - 2 is added to e x R0 before the shift by KI, so Racc steps one unit too far after a photon whose e x R0 ends in 2^KI - 2 or 2^KI - 1
      - test=idle, the loop read-back with Racc brought to 0x8000 modulo 2^16
 
-One more fault, outside the check's draws, passed every run up to commit 8d9c30e: slot_tracker.sv, the fold's offset with C sign-extended from bit 38 instead of bit 39 (``{{18{phase[38]}}, phase}``). The two bits differ only when C is at least 2^22 LSB in size, which no run reached. test=idle's phase reach takes C past 2^22 LSB and catches it: the bench built with that line changed fails with 99 photons late, PHOTONS 4,552 against 4,651 words sent and SYMBOL 19 against 20, and passes on the RTL (commit 112a245, the bench built as sign-off builds it and run by hand with +test=idle).
+One more fault, outside the check's draws, passed every run up to commit 8d9c30e: slot_tracker.sv, the fold's offset with C sign-extended from bit 38 instead of bit 39 (``{{18{phase[38]}}, phase}``). The two bits differ only when C is at least 2^22 LSB in size, which no run reached. test=idle's phase reach takes C past 2^22 LSB and catches it: the bench built with that line changed fails with 99 photons late, PHOTONS 4,552 against 4,651 words sent and SYMBOL 19 against 20, and passes on the RTL (commit 112a245, the bench built as sign-off builds it and run by hand with +test=idle). Two probes of the same kind, built and run the same way: C's sign extension from bit 38 in the range check (``range_sum``) fails test=idle too (RANGE set, SYMBOL 128 against 20, one window closed), but C's sign extension from bit 38 in the pacer's target (``phase_wide``) passes test=idle, exact, workload, gap and config. No run turns PACER on while C is past 2^22 LSB, so the pacer's target with so large a C is untested.
 
 With the last of the four in the table, the Racc step carry, the draw over all modules reached its bar in run 007's sign-off (26 of 30 caught, 1 more proved equivalent), with 16 of 20 caught in control logic. Run 009's sign-off gave the same (86.7% and 80%). Runs 013, 016 and 017 passed the mutant check; the draw of runs 016 and 017 caught 26 of the 30 mutants that can be caught (86.7%, 1 more equivalent) and 17 of 20 in control logic (85.0%). The draw on the RTL of commit 3a678d6 (``signoff run --only mutants`` on a clone of it, eight threads) caught 26 of the 30 that can be caught (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85%). The same draw on commit 112a245 (``signoff run --only bench,coverage,mutants``, twelve threads) caught 26 of 30 (86.7%, 2 more proved equivalent) and 17 of 20 in control logic (85.0%), with the same seven survivors; it holds no mutant of the offset's sign extension. Its survivors are the expander's late events (in both draws), the clock request of histogram copy 1, the link's running synchronizer, the load step of the contrast flag, the close count above 256 and the expander's push after the BIST clear. The others below come from earlier draws. They change nothing that the pins show within a short run, or nothing that the specification fixes, and each is given with its reason.
 

@@ -44,9 +44,9 @@ A row's run names its record under runs/. Run 033 ran commit 4d58008, the curren
 | hold met at slow and fast | fails in run 033 by 0.048 ns at fast in func and mbist at one output, llr_data[15], whose hold the flow leaves to sign-off; every register endpoint meets hold in every mode and corner (shift +0.0305 ns at fast). Run 027: -0.0213 ns at two scan-data endpoints | signoff slack, run 033; run 027 |
 | LLR slots per core cycle at full load >= 3.96 (locked goal) | 4.0000 (goals pass) | bench test=workload, signoff of run 033; run 027 |
 | photons lost at full load = 0 (locked goal) | 0 | bench test=workload, signoff of run 033; run 027 |
-| every bench run passes on the RTL | 17 of 17 items on commit 112a245 (`signoff run --only bench,coverage,mutants`, twelve threads, 300 s for the bench), with the acquisition's three-search checks, the phases for the design-defect mends and test=idle's phase reach (C past 2^22 LSB); 17 of 17 on commit 362d18b (CI dry run: `.ci/run` on a clean clone with an empty HOME, default threads, 1,829 s) and in run 027 | signoff bench, commit 112a245; CI dry run of 362d18b; run 027 |
+| every bench run passes on the RTL | 17 of 17 items on commit 112a245 (`signoff run --only bench,coverage,mutants`, twelve threads, 300 s for the bench; also in the CI dry run of commit 6e4b37c, `.ci/run` on a clean clone with an empty HOME, 1,281 s in all), with the acquisition's three-search checks, the phases for the design-defect mends and test=idle's phase reach (C past 2^22 LSB); 17 of 17 on commit 362d18b (CI dry run: `.ci/run` on a clean clone with an empty HOME, default threads, 1,829 s) and in run 027 | signoff bench, commit 112a245; CI dry run of 362d18b; run 027 |
 | coverage of lines and branches >= 90% | 97.9% of lines, 96.1% of branches, 3 of 3 items, on commit 112a245 and on commit 362d18b; commit d64db12: 97.9% (1,713 of 1,750) and 96.1% (768 of 799); run 027: 97.5% and 95.4% | signoff coverage, commit 112a245; CI dry run of 362d18b; run 027 |
-| mutants caught >= 85% (all), >= 70% (control) | 86.7% (all) and 85.0% (control) on commit 112a245 and on commit 362d18b, with the same seven survivors as on commit d64db12 (26 of 30 that can be caught, 2 more proved equivalent; 17 of 20 in control); run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan. One fault outside the draw, C's sign extension in the fold's offset taken from bit 38 instead of bit 39, passed every run up to commit 8d9c30e; test=idle fails with it since commit 112a245 (the verification plan, Surviving mutants) | signoff mutants, commit 112a245; CI dry run of 362d18b; run 027 |
+| mutants caught >= 85% (all), >= 70% (control) | 86.7% (all) and 85.0% (control) on commit 112a245 and on commit 362d18b, with the same seven survivors as on commit d64db12 (26 of 30 that can be caught, 2 more proved equivalent; 17 of 20 in control); run 027: 86.7% and 85.0%; the survivors are listed in sign-off's log and discussed in the verification plan. One fault outside the draw, C's sign extension in the fold's offset taken from bit 38 instead of bit 39, passed every run up to commit 8d9c30e; test=idle fails with it since commit 112a245 (the verification plan, Surviving mutants). The same change in the pacer's target passes every run tried: no run turns PACER on with C past 2^22 LSB, and that path is untested | signoff mutants, commit 112a245; CI dry run of 362d18b; run 027 |
 | gate-level simulation, memory BIST and TAP on the final netlist | 24 of 24 | signoff gatesim, run 033; run 027 |
 | at least 90% of flops behind clock gates | 98.5% (8,798 of 8,935 behind 89 gates; run 027: 98.3%) | check-gating, run 033; run 027 |
 | starting utilization 52% | 56.6% at the floorplan with the RTL of commit dfe33d0 (run 031; run 030, commit d082ec4: 54.7%); 53.9% with the post-freeze RTL and the kept carry trees (the outline is fixed at freeze, from 52.0% of the frozen RTL); on run 033's final database 64.1% of the whole core (2,684,888 of 4,188,013 um2, check-clocks), 65.6% by check-floorplan-final's count, over its bound of 62%; run 027's final database: 61.0% of the whole core (2,553,961 of 4,188,013 um2, check-clocks) and 62.4% of the core outside the keep-out (check-floorplan-final, which fails against its own bound of 62%: the leaf level's 1,008 sg13g2_buf_4; run 025: 61.8%) | floorplan logs of runs 031, 030 and 017; check-clocks and check-floorplan-final, run 027 |
