@@ -11,7 +11,7 @@ OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 # Run a tool with its output in a log, and show the end of the log when it fails.
 logged = ($(1)) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 
-.PHONY: synth floorplan pdn place cts grt route eco final views timing check-place check-floorplan flow-ci clean-flow model bench signoff
+.PHONY: synth floorplan pdn place cts grt route eco llr-hold final views timing check-place check-floorplan flow-ci clean-flow model bench signoff
 
 # CONTENT HASHES
 # A stage reruns when the content of an input changes, not its date: each input has a hash file that is
@@ -44,6 +44,8 @@ VARS_grt       := GRT_ELECTRICAL GRT_SLEW_MARGIN GRT_CAP_MARGIN SLEW_MARGIN CAP_
                   HOLD_MARGIN REPAIR_PASSES
 VARS_route     := FLOW_SDC DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK FILL_CELLS MIN_CLOCK_LAYER
 VARS_eco       := ECO_ROUNDS ECO_SETUP_PASSES ECO_HOLD_PASSES ECO_HOLD_MEND_SETUP ELECTRICAL_MEND_CELL GRT_ADJUSTMENTS ECO_CLOCK_BALANCE ECO_CLOCK_TOLERANCE CLOCK_BALANCE_ROUNDS CLOCK_DELAY_CELL CLOCK_GATE_CELL SLEW_MARGIN CAP_MARGIN DONT_USE_CELLS FLOW_SDC HOLD_MARGIN REPAIR_PASSES FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK MIN_CLOCK_LAYER TIE_HI TIE_LO TAG_CAPTURE_FLOPS HOLD_MEND_CELL HOLD_MEND_SETUP HOLD_MEND_PASSES
+VARS_llr_hold  := LLR_HOLD_MARGIN LLR_HOLD_CELL FILL_CELLS DRT_END_ITER ANTENNA_CELL ANTENNA_GUARD_CELL ANTENNA_GUARD_SLACK \
+                  MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS
 VARS_final     := FLOW_SDC RCX_RULES
 
 COMMON   := flow/load.tcl flow/rc.tcl
@@ -58,6 +60,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
+llr-hold: $(BUILD_DIR)/5_4_llr_hold.odb
 final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/1_synth.v: $(HASH)/vars/synth $(call hashed,flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON))
@@ -103,9 +106,21 @@ $(BUILD_DIR)/5_3_eco.odb: $(HASH)/vars/eco $(call hashed,$(BUILD_DIR)/5_2_route.
 	@mkdir -p $(LOGS)
 	@BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD="$(OPENROAD)" ECO_ROUNDS=$(ECO_ROUNDS) flow/eco_rounds.sh 2>&1 | tee $(LOGS)/5_3_eco_rounds.log
 
+# LLR OUTPUT HOLD
+# The LLR outputs' hold at the fast corner alone, on sign-off's extraction of the ECO stage's database, with
+# a delay cell in front of each output's path that is short of LLR_HOLD_MARGIN (flow/llr_hold.tcl); the
+# flow's two-corner sessions cannot time it, and run 033's sign-off read -0.048 ns at llr_data[15].
+LLR_HOLD_SPEF := build/signoff/spef_5_3_eco
+$(BUILD_DIR)/5_4_llr_hold.odb: $(HASH)/vars/llr_hold $(call hashed,$(BUILD_DIR)/5_3_eco.odb constraints/func.sdc constraints/common.tcl $(RC_TCL) flow/llr_hold.tcl flow/antenna.tcl flow/open_nets.tcl)
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@$(call logged,signoff run signoff/bulkhead.toml --only parasitics -D stage=5_3_eco --out $(LLR_HOLD_SPEF) -j $(THREADS),$(LOGS)/spef_5_3_eco.log)
+	@$(call logged,LLR_HOLD_IN=5_3_eco LLR_HOLD_OUT=5_4_llr_hold LLR_HOLD_SPEF=$(LLR_HOLD_SPEF)/parasitics/fast_1p32V_m40C.spef \
+	  LLR_HOLD_REPORT=$(BUILD_DIR)/reports/llr_hold.txt $(OPENROAD) flow/llr_hold.tcl,$(LOGS)/5_4_llr_hold.log)
+	@grep "^LLR HOLD" $(LOGS)/5_4_llr_hold.log
+
 # FINAL DATABASE AND HAND-OFF VIEWS
-$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_3_eco.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
-	@$(call logged,FINAL_IN=5_3_eco $(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
+$(BUILD_DIR)/final.odb: $(HASH)/vars/final $(call hashed,$(BUILD_DIR)/5_4_llr_hold.odb $(COMMON) $(SDC_DEPS) flow/final.tcl)
+	@$(call logged,FINAL_IN=5_4_llr_hold $(OPENROAD) flow/final.tcl,$(LOGS)/6_final.log)
 	@grep "^FINAL" $(LOGS)/6_final.log
 
 VIEW_CORNERS := slow fast

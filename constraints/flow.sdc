@@ -25,7 +25,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks tag_clk]
 # LLR OUTPUT HOLD AND SETUP
 # With both corners loaded in one session, the forwarded llr_clk takes slow-corner delays up to its
 # divider at the fast corner too, which makes the LLR outputs' hold look several nanoseconds worse than
-# it is. Their hold is judged by sign-off one corner at a time, so the flow leaves it to that check.
+# it is. The flow's sessions leave their hold out; the llr-hold stage after the ECO stage times it with the
+# fast corner alone, as sign-off does, and adds delay where it is short (flow/llr_hold.tcl).
 set_false_path -hold -to $llr_outputs
 # Setup is mixed the other way: at the slow corner the capturing llr_clk edge took fast-corner delays
 # through the core_clk tree, the divider and the llr_clk pad (4.19 ns from the core_clk port to the

@@ -239,7 +239,7 @@ The flow repairs timing with scan_en free, so that the shift paths get hold repa
 Implementation
 --------------
 
-The flow is a sequence of OpenROAD stages under flow/, each saving a database under build/flow/ and rerun by make only when the content of an input or of the settings it reads changes. Every stage loads the slow and the fast corner, so that setup and hold are repaired at both. Thread counts are pinned (4 by default, THREADS on make's command line), since the placer and router repeat exactly only at a fixed count.
+The flow is a sequence of OpenROAD stages under flow/, each saving a database under build/flow/ and rerun by make only when the content of an input or of the settings it reads changes. Every stage but llr-hold loads the slow and the fast corner, so that setup and hold are repaired at both; with both loaded, the forwarded llr_clk takes slow delays up to its divider at the fast corner too, so the flow SDC leaves the LLR outputs' hold out and llr-hold times it with the fast corner alone. Thread counts are pinned (4 by default, THREADS on make's command line), since the placer and router repeat exactly only at a fixed count.
 
 ================ ==============================================================================================
 stage            what it does
@@ -259,11 +259,15 @@ grt              global route, setup repair on global routes to a 0.1 ns margin,
                  fillers (no decap cells)
 route            detailed route, diode rounds while each takes the antenna count down, then a guard buffer
                  in front of each gate pin that still breaks the rule, and up to two diode rounds after it
-eco              rounds on sign-off's extraction of the stage before (up to two, ECO_ROUNDS), the best as
+eco              rounds on sign-off's extraction of the stage before (up to three, ECO_ROUNDS), the best as
                  5_3_eco: core_clk branches balanced again on the extraction, tie cells split where still
                  shared, electrical, setup and hold repair with the changed nets on placement estimates,
                  only new and resized cells moving, nets left without wires routed again, antenna rounds
                  as in the route stage
+llr-hold         the LLR outputs' hold at the fast corner alone on sign-off's extraction of 5_3_eco, with
+                 sign-off's mission-mode SDC and 5% derating; a delay cell in front of the path of each
+                 output short of 0.10 ns (LLR_HOLD_MARGIN), legalized with every other cell locked, its nets
+                 routed again and antenna rounds as in the route stage; 5_4_llr_hold
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
 gds              stream, seal ring and fill; ``make gds-density`` runs the kit's density deck on its own
 ================ ==============================================================================================

@@ -129,6 +129,11 @@ export ECO_HOLD_PASSES  := 3
 # A net that still has a pin over its slew or capacitance limit after the ECO round's electrical repair,
 # on its extraction, gets this buffer beside its driver (flow/eco_restore.tcl, mend_electrical).
 export ELECTRICAL_MEND_CELL := sg13g2_buf_8
+# LLR outputs short of this hold slack at fast on sign-off's extraction get a delay cell in front of their
+# path (flow/llr_hold.tcl). The outputs' setup, timed against the next llr_clk rise, read +6.16 to +7.25 ns
+# at slow on run 016's final database, one corner at a time, against about 0.6 ns that one such cell adds.
+export LLR_HOLD_MARGIN := 0.10
+export LLR_HOLD_CELL   := sg13g2_dlygate4sd3_1
 # Margins of electrical repair, in percent of each pin's slew and capacitance limit.
 export SLEW_MARGIN   := 25
 export CAP_MARGIN    := 20
