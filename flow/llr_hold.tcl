@@ -22,6 +22,8 @@ proc fail {message} {
 }
 set build $::env(BUILD_DIR)
 read_db $build/$::env(LLR_HOLD_IN).odb
+# The tree is built, so the SDC propagates every clock (constraints/common.tcl).
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -76,6 +78,19 @@ foreach port $ports {
 set worst [tcl::mathfunc::min {*}[dict values $before]]
 puts [format "LLR HOLD %s worst %.4f ns at fast" $::env(LLR_HOLD_IN) $worst]
 
+if {$worst >= $margin} {
+  close $report
+  puts "LLR HOLD 0 delay cells"
+  write_db $build/$::env(LLR_HOLD_OUT).odb
+  write_verilog $build/$::env(LLR_HOLD_OUT).v
+  exit 0
+}
+
+# The incremental global route starts before the first change, so that it follows every net that the
+# delay cells split.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 set index 0
 set moved {}
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -106,17 +121,9 @@ foreach port $ports {
 close $report
 puts "LLR HOLD [llength $moved] delay cells"
 
-if {![llength $moved]} {
-  write_db $build/$::env(LLR_HOLD_OUT).odb
-  write_verilog $build/$::env(LLR_HOLD_OUT).v
-  exit 0
-}
-
 # PLACEMENT AND ROUTES
 # The new cells are legalized with every other cell locked, and the nets that they split lose their wires
 # and are routed again, as in the ECO round.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach inst [$block getInsts] {
   if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -125,7 +132,6 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} { $inst setPlacementStatus PLACED }
 }
-global_route -start_incremental
 set touched 0
 foreach name $moved {
   foreach iterm [[$block findInst $name] getITerms] {
