@@ -90,9 +90,12 @@ if {$worst >= $margin} {
 # delay cells split.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Fillers come out first, as in the ECO round; locked, they stayed and left no site for the new cells.
+remove_fillers
 global_route -start_incremental
+set old_insts [dict create]
+foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
 set index 0
-set moved {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set short {}
   foreach port $ports {
@@ -107,18 +110,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     insert_buffer -buffer_cell $::env(LLR_HOLD_CELL) -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name llr_hold_$index -net_name llr_hold_${index}_net
-    lappend moved llr_hold_$index
     puts $report [format "pass %d: %s at %s" $pass $::env(LLR_HOLD_CELL) [get_full_name $pin]]
     incr index
   }
 }
-puts $report "after [llength $moved] delay cells:"
+puts $report "after $index delay cells:"
 foreach port $ports {
   set slack [port_slack $port]
   puts $report [format "%-14s %8.4f ns" $port $slack]
   if {$slack < $margin} { fail "$port still at $slack ns of hold after four passes" }
 }
 close $report
+# insert_buffer appends a number of its own to each name, so the new cells are the ones that were not there.
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts [$inst getName]]} { lappend moved [$inst getName] }
+}
+if {[llength $moved] != $index} { fail "$index delay cells inserted, [llength $moved] new cells found" }
 puts "LLR HOLD [llength $moved] delay cells"
 
 # PLACEMENT AND ROUTES
@@ -127,7 +135,6 @@ puts "LLR HOLD [llength $moved] delay cells"
 foreach inst [$block getInsts] {
   if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-remove_fillers
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} { $inst setPlacementStatus PLACED }
