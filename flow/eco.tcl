@@ -150,12 +150,19 @@ foreach inst [$block getInsts] {
 }
 # With every other cell locked, the default search (500 sites across, 100 rows up and down) can find no
 # free site: run 035's first round stopped with DPL-0036 on 13 of its 866 new and resized cells (rebuffer
-# cells of its setup repair among them). A failure is taken up by a pass with a search of 1,000 x 500 um,
-# as after the global-route stage's electrical repair; any other failure stops the round.
+# cells of its setup repair among them). A search of 1,000 x 500 um then moved one cell 784 um, and the
+# incremental global route stopped with GRT-0183 (heap underflow in the maze route). A failure is
+# therefore taken up by a pass with the other standard cells free to move as well, within the default
+# search; the cells that it moves lose their wires below like the new ones. Any other failure stops the round.
 if {[catch {detailed_placement} message]} {
   if {![string match DPL-* $message]} { error $message }
-  puts "ECO legalizing failed ($message); again with a search of 1,000 x 500 um"
-  detailed_placement -max_displacement {1000 500}
+  puts "ECO legalizing failed ($message); again with the other standard cells free to move"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} {

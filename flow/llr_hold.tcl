@@ -135,11 +135,15 @@ puts "LLR HOLD [llength $moved] delay cells"
 foreach inst [$block getInsts] {
   if {[$inst getName] ni $moved && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# A cell with no free site in the default search gets the ECO round's wider pass (flow/eco.tcl).
+# A cell with no free site in the default search is placed again with the other standard cells free to
+# move, as in the ECO round (flow/eco.tcl).
 if {[catch {detailed_placement} message]} {
   if {![string match DPL-* $message]} { error $message }
-  puts "LLR HOLD legalizing failed ($message); again with a search of 1,000 x 500 um"
-  detailed_placement -max_displacement {1000 500}
+  puts "LLR HOLD legalizing failed ($message); again with the other standard cells free to move"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} { $inst setPlacementStatus PLACED }
+  }
+  detailed_placement
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && ![$inst isPad]} { $inst setPlacementStatus PLACED }
