@@ -106,11 +106,17 @@ slack_line "after repair_design"
 # and the long nets that the swaps reach read up to three times low there (run 022's first round swapped
 # the load pins of _27266_, 184 fF extracted, and read +0.018 ns where sign-off's extraction of its result
 # read -0.292 ns on that net's path). Run 023, the same round with -skip_pin_swap, read -0.1032 ns.
+# Nor does it add cells: on run 035's routed database the first round's setup repair took the worst slack
+# from -1.812 to -1.538 ns with new buffers, 13 of which (rebuffer cells among them) found no free site with
+# the cells around them locked. A wider search then stopped the incremental global route with GRT-0183 on a
+# net in the event buffer's queue logic (x 1,815 to 1,915 um, y 737 to 1,164 um), and with the cells around
+# them free to move, the incremental global route of the 1,560 nets touched ran over 30 minutes in maze
+# routing and was stopped. Setup repair here therefore only sizes cells (no buffering, no gate cloning).
 # With the extraction restored, a pass's result can read worse than the pass saw it; a further pass then
 # repairs on the restored view, up to ECO_SETUP_PASSES passes, while each raises the worst setup slack.
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
-  repair_setup 0 "" {-skip_pin_swap -skip_buffer_removal}
+  repair_setup 0 "" {-skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning}
   restore_extraction "after setup repair pass $pass"
   set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
   slack_line "after setup repair pass $pass"
