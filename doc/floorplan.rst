@@ -261,13 +261,14 @@ route            detailed route, diode rounds while each takes the antenna count
                  in front of each gate pin that still breaks the rule, and up to two diode rounds after it
 eco              rounds on sign-off's extraction of the stage before (up to three, ECO_ROUNDS), the best as
                  5_3_eco: core_clk branches balanced again on the extraction, tie cells split where still
-                 shared, electrical, setup and hold repair with the changed nets on placement estimates,
-                 only new and resized cells moving, nets left without wires routed again, antenna rounds
-                 as in the route stage
+                 shared, electrical repair, setup repair by sizing alone and hold repair with the changed
+                 nets on placement estimates, only new and resized cells moving (the others too where they
+                 find no site), nets left without wires routed again, antenna rounds as in the route stage
 llr-hold         the LLR outputs' hold at the fast corner alone on sign-off's extraction of 5_3_eco, with
                  sign-off's mission-mode SDC and 5% derating; a delay cell in front of the path of each
-                 output short of 0.10 ns (LLR_HOLD_MARGIN), legalized with every other cell locked, its nets
-                 routed again and antenna rounds as in the route stage; 5_4_llr_hold
+                 output short of 0.10 ns (LLR_HOLD_MARGIN), legalized with every other cell locked (with
+                 the others free where that fails, as in the ECO round), its nets routed again and antenna
+                 rounds as in the route stage; 5_4_llr_hold
 final            database, DEF, netlist, abstract LEF, SPEF; the timing views and the SDC of each mode follow
 gds              stream, seal ring and fill; ``make gds-density`` runs the kit's density deck on its own
 ================ ==============================================================================================
@@ -344,7 +345,8 @@ In each round:
 - Electrical repair, setup repair and hold repair at both corners follow. Setup repair at every stage removes the chains of rebuffer cells that repair_timing strings in series (325 links after the tree in run 008, 65 on one path) and repairs once more without buffering. In the ECO round setup repair swaps no pins (since the commit after 4824f7a): a swap reconnects a net, which then loses its extracted wire for the placement estimate, and run 023, one round without swaps on run 019's routed database, read -0.1032 ns on sign-off's extraction where the same round with swaps read -0.292 ns (record 'ECO round without pin swaps on run 019's routed database').
 - After electrical repair, after each setup-repair pass, after each hold-repair pass and after the hold mend, every net whose pins and cells are still those of the round's start is read from sign-off's SPEF again, and every other net is estimated again (``flow/eco_restore.tcl``, ``flow/spef_subset.py``). A repair that tries a change and takes it back leaves the net estimated with its pins as before, and the estimate can be far off: the pad net of tag_data[21], about 1,000 um from its pad to u_core.u_link.capture_data[21], extracts at 0.131 pF and read 0.260 pF once hold repair had tried a cell on it, so that the register's hold read +0.121 ns at fast and hold repair left it; sign-off read -0.1298 ns there on run 022's result. Setup and hold repair run in passes (ECO_SETUP_PASSES, ECO_HOLD_PASSES, three each), each on the restored view, while each raises the worst slack, and the hold mend then works on the restored view. On run 019's routed database (run 025, record 'ECO rounds with the extraction restored on unchanged nets, on run 019's routed database') the first round's own view read +0.024 ns of setup and -0.043 ns of hold, and sign-off's extraction of its result +0.0296 and -0.0614 ns (run 023's round without the restore: +0.031 ns in its view, -0.1032 ns on the extraction); the second round's view read +0.030 and -0.010 ns, the extraction of its result +0.0316 and -0.0148 ns. The ECO round's hold mend asks 1.0 ns of setup slack at a pin (ECO_HOLD_MEND_SETUP) instead of the tree stage's 1.5 ns, since the round's figures now stand within a few picoseconds of sign-off's, and the first round left u_core.u_regs.reg_hold[2]/D at -0.061 ns of hold with 1.491 ns of setup slack.
 - A net that still has a pin over its slew or capacitance limit after electrical repair, on the restored view, gets an sg13g2_buf_8 beside its driver that takes every load (``mend_electrical``). repair_design judges a net on its Steiner estimate, and _44005_ (sg13g2_nor3_2, two loads about 350 um south) extracts at 0.269 pF of wire, about three times that, so that both of run 022's rounds left it at 2.67 ns of slew against 2.51 ns and sign-off found it at four pins. In run 025's first round it buffered _44005_ and _12182_. The fourth of the slew pins of runs 022 and 024 is u_pad_test_mode/p2c (1.264 ns against the pad's 1.2 ns; 434 fF of wire to 12 loads 1,400 um apart), which the mend skipped as a pad pin; since commit 3d1eb75 it leaves out only nets with a port (the pads' board side, which sign-off does not judge) and puts a pad-driven net's buffer at the nearest point of the core (run 027's first round buffered test_mode_core with four other nets, and sign-off passed that pin). A net that repair_design itself buffers anew in the round is judged on its estimate, by repair_design and by the mend alike: in run 027's first round _15590_ (driven by _59264_) got wire44438 in place of wire44294 and read 2.643 ns against 2.507 ns at slow on sign-off's extraction of the result; the second round's repair_design, on that extraction, buffered it again, but the second round was not kept.
-- Unchanged cells are locked while the new and resized ones are legalized, every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
+- Setup repair in the round only sizes cells: it adds no buffer, clones no gate, swaps no pin and removes no buffer. On this outline, with the cell area of the design-defect mends, the round's new buffers found no free site beside the locked cells, and the ways of making room for them stopped the incremental global route (record 'Make signoff of commit 3224aab, stopped in the ECO stage').
+- Unchanged cells are locked while the new and resized ones are legalized. Where a cell finds no free site in the default search (DPL-0036), the other standard cells are unlocked and detailed placement runs again with the default search; the cells that it moves lose their wires like the new ones. Every net whose pins changed is rerouted, and antenna rounds follow detailed routing.
 - A net with two or more cell pins, no port and no wire after detailed routing gets a guide from a full global route and is routed again, and one still open stops the stage (``flow/open_nets.tcl``, since commit 4824f7a). Run 022's first round left two clock-balance stage nets (clock_delay_net_443633 and clock_delay_net_1643645, 2.4 and 3.8 um long) without guides and wires, which sign-off's parasitics check found; the step routed both on its second round's result with no router violation and no antenna net.
 
 The GDS stage streams the DEF with the kit's cell layouts, adds the kit's seal ring at the die edge and fills every layer for the density rules in the top cell, outside the keep-out, the pads and the macros' routing layers:
