@@ -115,6 +115,16 @@ run   stage reached            commit    WNS (ns)   TNS (ns)   hold (ns)  overfl
 035   routed (sign-off)        3224aab   -1.8119    -166.71    -0.2444    0        0     --
 035   ECO round 1 (sign-off)   7adca5c   -1.8080    -163.45    -0.0270    0        0     --
 035   ECO round 2 (sign-off)   7adca5c   -1.8172    -160.38    +0.0195    0        0     --
+036   placement                7adca5c   -6.09      -5538.54   --         --       --    2,462,618
+036   tree                     7adca5c   -2.14      -155.82    0.00       --       --    2,662,620
+036   global route             7adca5c   -1.54      -132.30    -0.26      0        --    2,676,658
+036   routed (sign-off)        7adca5c   -1.8119    -166.71    -0.2444    0        0     --
+036   ECO round 1 (sign-off)   7adca5c   -1.8080    -163.45    -0.0270    0        0     --
+036   ECO round 2 (sign-off)   7adca5c   -1.8172    -160.38    +0.0195    0        0     --
+036   final (sign-off)         7adca5c   -1.8091    -163.5     -0.0279    0        0     2,680,510
+037   placement (trial)        none      -7.78      -7841.35   --         --       --    2,465,447
+037   tree (trial)             none      -1.27      -23.65     0.00       --       --    2,666,056
+037   global route (trial)     none      -2.19      -3.12      -0.72      0        --    2,677,077
 ===== ======================== ========= ========== ========== ========== ======== ===== ============
 
-Area is the core's cells and macros as the flow reports them (run 007: as check-clocks reports them). Run 007's rows are sign-off's own timing of the routed databases (extracted, one mode and corner per session), func at slow; its DRC column counts router violations, and its final row's hold is func at slow. Runs 005 and 006 give global-route parasitics and propagated clocks; run 005's netlist belongs to no commit, and run 006's hold is before hold repair on routed parasitics. Run 008's tree row has placement parasitics and propagated clocks, its global-route row global-route parasitics, before the ECO stage's hold repair. Run 009's rows are as run 008's up to global routing, then sign-off's timing of the routed and the final database, whose hold is the worst of every mode and corner. Run 010's rows are as run 009's, on the post-freeze RTL of commit 6dc8c7c, with the balanced tree; its skew is in its record. Runs 011 and 012 estimate with the RC fitted to sign-off's extraction (flow/rc.tcl) and share one record. Run 013's rows are as run 009's; its routed and ECO rows are timed by the flow on sign-off's extraction (flow SDC), and its final row's hold is the worst of every mode and corner in sign-off (shift mode, which the flow's SDC did not time from tag_clk into core_clk). Run 014's tree row is as run 013's, with the flow's SDC timing tag_clk-to-core_clk hold in shift mode (commit cf991e7); its global-route row is after setup repair on global-route parasitics, where the stage then failed. Run 015 ran the tree stage alone on run 013's placement with eight sets of tree settings; the row gives the one that run 016 took, and the record gives all eight. Run 016's rows are as run 013's; its ECO stage ran at commit 1687671 after the first attempt stopped on a Tcl error, and its final row's hold is the worst of every mode and corner in sign-off (output hold at llr_data[17], fast). Run 017, the release run of release 1.0, ran in one piece; its rows are as run 016's, and its ECO row's hold is the flow SDC's worst on sign-off's extraction (shift mode, u_core.u_regs.reg_hold[5]). Run 018's rows are trials on run 016's placement on one thread, the first three in the working tree after commit bf78ac3 (no commit of their own): the tree stage with the wide clock nets split and the LLR delay cells marked dont-touch, whose WNS is llr_data[23] against the flow's two-corner llr_clk; the same with leaf nets split at 200 um and the flow SDC's setup cut on the LLR outputs; the global-route stage on the first; and the tree stage of commit c1da95c's flow (split and SDC cut, no mark). Run 019 ran commit c7b4933 from a clean clone; its rows are as run 017's, and it was stopped while sign-off ran. Run 020's row is the ECO stage of commit a0de791 on run 017's routed database, on four threads: the round's own view after its repairs (sign-off's extraction of its routed result was not reached). Run 021's rows are tree-stage trials on run 019's placement on six threads, with copies of the leaf driver (f471f45) and with a leaf level for the whole branch (d0072a0), and the second one's global-route stage. Run 022's rows are the ECO stage of commit 37257c9 on run 019's routed database on eight threads, each round's result on sign-off's extraction (flow SDC), and its final row sign-off's own timing after the open-net step of commit 4824f7a (hold: the worst of every mode and corner, shift at slow; area as check-clocks reports it). Run 023's row is one ECO round of commit 4824f7a's flow with setup repair's pin swaps off (as the flow does since), on run 019's routed database, its result on sign-off's extraction. Run 024 ran commit c9e8eb6 from a clean clone in one piece; its databases up to routing are byte-identical to run 019's, its ECO rows are each round's result on sign-off's extraction (flow SDC), and its final row is sign-off's own timing (hold: the worst of every mode and corner, shift at slow). Run 025's rows are the ECO stage of commit 8e8538f on run 019's routed database on six threads (rounds 1 and 2) and a third round with commit 53d36a9's mend threshold, each on sign-off's extraction, and its final row sign-off's own timing of the final stage of that result. Run 026 is check-power's recipe on two tree-stage databases with placement estimates (record 'Power of the leaf level for the whole branch, on the tree-stage databases'); it has no timing figure. Run 027 ran commit 9cca12c from a clean clone in one piece, with the leaf level for the whole branch and the ECO stage of commits 8e8538f to 3d1eb75; its rows are as run 024's, its final database is ECO round 1's (round 2 did not improve on it), and its final row's hold is the worst of every mode and corner (fast). Run 028 is the tree stage alone on run 027's placement, eight threads, with CLOCK_LEAF_CELL set to sg13g2_buf_8 on make's command line; its row is as run 027's tree row. Run 029 ran commit cfe9fe9, the RTL with the design-defect mends, from a clean clone and was stopped in global routing once its tree row (as run 027's) showed paths of the new logic that the flow could not repair. Run 030 ran commit d082ec4 from a clean clone; its rows are as run 027's up to the routed database, where its first ECO round stopped on GRT-0703, and its ECO row is one round of commit dfe33d0's mended ECO stage on that routed database (eight threads), on sign-off's extraction of its result. Run 031 ran commit dfe33d0, the RTL with the second round of design-defect mends, from a clean clone at 12 threads; its rows are as run 027's, and global routing failed with 289 overflowed edges. Run 032 is a trial of run 031's commit with routability-driven global placement (eight threads); its global-route row is after setup repair on global-route parasitics, where the stage then failed in legalizing. Run 033 ran commit 4d58008 (the RTL of run 031 with routability-driven placement and the shift-mode hold exceptions at the crossing registers' data pins) from a clean clone at 12 threads in one piece; its rows are as run 027's, round 3 was not kept, and its final row's hold is the worst of every mode and corner (output hold at llr_data[15], fast). Run 034 is a trial of commit 18d99b3 (the fold's multiplier split over stages 2 and 3, and the acquisition's lock on the third agreeing search) from a clean clone through global routing at 12 threads; its rows are as run 027's, and its global-route row is the stage's closing report. Run 035 ran commit 3224aab (the RTL of commit bf94bd4 and the llr-hold stage) from a clean clone at 12 threads; its rows are as run 027's up to the routed database, its ECO rows are rounds of commit 7adca5c's ECO stage (setup repair by sizing alone) on that routed database, each on sign-off's extraction of its result, and it ended in the third round without a final database; its areas were not kept. Each run has a record of its own beside this table, under the same number.
+Area is the core's cells and macros as the flow reports them (run 007: as check-clocks reports them). Run 007's rows are sign-off's own timing of the routed databases (extracted, one mode and corner per session), func at slow; its DRC column counts router violations, and its final row's hold is func at slow. Runs 005 and 006 give global-route parasitics and propagated clocks; run 005's netlist belongs to no commit, and run 006's hold is before hold repair on routed parasitics. Run 008's tree row has placement parasitics and propagated clocks, its global-route row global-route parasitics, before the ECO stage's hold repair. Run 009's rows are as run 008's up to global routing, then sign-off's timing of the routed and the final database, whose hold is the worst of every mode and corner. Run 010's rows are as run 009's, on the post-freeze RTL of commit 6dc8c7c, with the balanced tree; its skew is in its record. Runs 011 and 012 estimate with the RC fitted to sign-off's extraction (flow/rc.tcl) and share one record. Run 013's rows are as run 009's; its routed and ECO rows are timed by the flow on sign-off's extraction (flow SDC), and its final row's hold is the worst of every mode and corner in sign-off (shift mode, which the flow's SDC did not time from tag_clk into core_clk). Run 014's tree row is as run 013's, with the flow's SDC timing tag_clk-to-core_clk hold in shift mode (commit cf991e7); its global-route row is after setup repair on global-route parasitics, where the stage then failed. Run 015 ran the tree stage alone on run 013's placement with eight sets of tree settings; the row gives the one that run 016 took, and the record gives all eight. Run 016's rows are as run 013's; its ECO stage ran at commit 1687671 after the first attempt stopped on a Tcl error, and its final row's hold is the worst of every mode and corner in sign-off (output hold at llr_data[17], fast). Run 017, the release run of release 1.0, ran in one piece; its rows are as run 016's, and its ECO row's hold is the flow SDC's worst on sign-off's extraction (shift mode, u_core.u_regs.reg_hold[5]). Run 018's rows are trials on run 016's placement on one thread, the first three in the working tree after commit bf78ac3 (no commit of their own): the tree stage with the wide clock nets split and the LLR delay cells marked dont-touch, whose WNS is llr_data[23] against the flow's two-corner llr_clk; the same with leaf nets split at 200 um and the flow SDC's setup cut on the LLR outputs; the global-route stage on the first; and the tree stage of commit c1da95c's flow (split and SDC cut, no mark). Run 019 ran commit c7b4933 from a clean clone; its rows are as run 017's, and it was stopped while sign-off ran. Run 020's row is the ECO stage of commit a0de791 on run 017's routed database, on four threads: the round's own view after its repairs (sign-off's extraction of its routed result was not reached). Run 021's rows are tree-stage trials on run 019's placement on six threads, with copies of the leaf driver (f471f45) and with a leaf level for the whole branch (d0072a0), and the second one's global-route stage. Run 022's rows are the ECO stage of commit 37257c9 on run 019's routed database on eight threads, each round's result on sign-off's extraction (flow SDC), and its final row sign-off's own timing after the open-net step of commit 4824f7a (hold: the worst of every mode and corner, shift at slow; area as check-clocks reports it). Run 023's row is one ECO round of commit 4824f7a's flow with setup repair's pin swaps off (as the flow does since), on run 019's routed database, its result on sign-off's extraction. Run 024 ran commit c9e8eb6 from a clean clone in one piece; its databases up to routing are byte-identical to run 019's, its ECO rows are each round's result on sign-off's extraction (flow SDC), and its final row is sign-off's own timing (hold: the worst of every mode and corner, shift at slow). Run 025's rows are the ECO stage of commit 8e8538f on run 019's routed database on six threads (rounds 1 and 2) and a third round with commit 53d36a9's mend threshold, each on sign-off's extraction, and its final row sign-off's own timing of the final stage of that result. Run 026 is check-power's recipe on two tree-stage databases with placement estimates (record 'Power of the leaf level for the whole branch, on the tree-stage databases'); it has no timing figure. Run 027 ran commit 9cca12c from a clean clone in one piece, with the leaf level for the whole branch and the ECO stage of commits 8e8538f to 3d1eb75; its rows are as run 024's, its final database is ECO round 1's (round 2 did not improve on it), and its final row's hold is the worst of every mode and corner (fast). Run 028 is the tree stage alone on run 027's placement, eight threads, with CLOCK_LEAF_CELL set to sg13g2_buf_8 on make's command line; its row is as run 027's tree row. Run 029 ran commit cfe9fe9, the RTL with the design-defect mends, from a clean clone and was stopped in global routing once its tree row (as run 027's) showed paths of the new logic that the flow could not repair. Run 030 ran commit d082ec4 from a clean clone; its rows are as run 027's up to the routed database, where its first ECO round stopped on GRT-0703, and its ECO row is one round of commit dfe33d0's mended ECO stage on that routed database (eight threads), on sign-off's extraction of its result. Run 031 ran commit dfe33d0, the RTL with the second round of design-defect mends, from a clean clone at 12 threads; its rows are as run 027's, and global routing failed with 289 overflowed edges. Run 032 is a trial of run 031's commit with routability-driven global placement (eight threads); its global-route row is after setup repair on global-route parasitics, where the stage then failed in legalizing. Run 033 ran commit 4d58008 (the RTL of run 031 with routability-driven placement and the shift-mode hold exceptions at the crossing registers' data pins) from a clean clone at 12 threads in one piece; its rows are as run 027's, round 3 was not kept, and its final row's hold is the worst of every mode and corner (output hold at llr_data[15], fast). Run 034 is a trial of commit 18d99b3 (the fold's multiplier split over stages 2 and 3, and the acquisition's lock on the third agreeing search) from a clean clone through global routing at 12 threads; its rows are as run 027's, and its global-route row is the stage's closing report. Run 035 ran commit 3224aab (the RTL of commit bf94bd4 and the llr-hold stage) from a clean clone at 12 threads; its rows are as run 027's up to the routed database, its ECO rows are rounds of commit 7adca5c's ECO stage (setup repair by sizing alone) on that routed database, each on sign-off's extraction of its result, and it ended in the third round without a final database; its areas were not kept. Run 036 ran commit 7adca5c from a clean clone at 12 threads; its rows are as run 035's and repeat them. It was stopped in its third ECO round. Its final row is sign-off's own timing of ECO round 1's result after the llr-hold and final stages, run in a copy of its build folder; that is not the flow's choice of round. Hold in that row is the worst of every mode and corner (slow, at an SRAM data pin), and area is as check-clocks reports it. Run 037 is a trial of an RTL change that belongs to no commit (the fold's Booth digit selects registered in stage 1; the patch is in its record) on commit 7adca5c at 12 threads through global routing; its rows are as run 027's, and its global-route row is the stage's closing report. Each run has a record of its own beside this table, under the same number.
