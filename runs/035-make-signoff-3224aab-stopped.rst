@@ -1,7 +1,7 @@
 Make signoff of commit 3224aab, stopped in the ECO stage
 ========================================================
 
-Run 035 took commit 3224aab from a clean clone (build folder a link to an empty folder of its own) into ``make signoff THREADS=12`` on 2026-12-31 at 02:44. The commit holds the RTL of commit bf94bd4: both rounds of design-defect mends, the fold's multiplier split over stages 2 and 3 (commit 0754358), the lock on the third agreeing passing search with the neighbour bound of 8 (commits 18d99b3 and 41920b2) and the post-run clear taken off the event buffer's queue table and the expander's next-state terms (commit 9882737). Its flow is run 033's with one new stage, llr-hold, after the ECO stage. The run reached a routed database in 2 h 12 min, stopped in its first ECO round, and went on there with the flow commits c416476 to 7adca5c on the same routed database. It ended in the third ECO round when the working session ended; the machine was replaced afterwards and none of its databases is left. It gives no final database and no sign-off figure.
+Run 035 took commit 3224aab from a clean clone (build folder a link to an empty folder of its own) into ``make signoff THREADS=12`` on 2026-12-31 at 02:44. The commit holds the RTL of commit bf94bd4: both rounds of design-defect mends, the fold's multiplier split over stages 2 and 3 (commit 0754358), the lock on the third agreeing passing search with the neighbour bound of 8 (commits 18d99b3 and 41920b2) and the post-run clear taken off the event buffer's queue table and the expander's next-state terms (commit 9882737). Its flow is run 033's with one new stage, llr-hold, after the ECO stage. The run reached a routed database in 2 h 12 min, stopped in its first ECO round, and went on there with the flow commits c416476 to 7adca5c on the same routed database. It ended in the third ECO round, when every process of the run was stopped; the machine was replaced afterwards and none of its databases is left. It gives no final database and no sign-off figure.
 
 Stages
 ------
