@@ -35,7 +35,7 @@ Each of the three is bound by weak gates driving long wires, not by the number o
 Later stages on ECO round 1's result
 ------------------------------------
 
-When round 1's measurement was written (5 h 21 min), the build folder was copied to a folder of its own, round 1's database and netlist were put in place as the ECO stage's result (5_3_eco, as the ECO stage writes its best round), and ``make signoff THREADS=12`` ran in a second clean clone of commit 7adca5c on that folder. Make took every stage up to the ECO stage as done, since their inputs' content was unchanged, and ran the llr-hold, final, views and GDS stages, then sign-off beside the own checks. Round 2 and later rounds of run 036 went on beside it.
+When round 1's measurement was written (5 h 21 min), the build folder was copied to a folder of its own, round 1's database and netlist were put in place as the ECO stage's result (5_3_eco, as the ECO stage writes its best round), and ``make signoff THREADS=12`` ran in a second clean clone of commit 7adca5c on that folder. Make took every stage up to the ECO stage as done, since their inputs' content was unchanged, and ran the llr-hold, final, views and GDS stages, then sign-off beside the own checks; that took 105 minutes (build/signoff/duration.txt: failed check-floorplan-final, check-clocks, check-power and signoff). Round 2 and later rounds of run 036 went on beside it.
 
 The result is a layout of the current RTL made by the stages of the current flow, but not the flow's own result: the ECO stage goes on to round 2 when a round improves (run 035's round 2 read -1.8172 ns of setup and +0.0195 ns of hold on the same database), and keeps the best. Its figures below are those of round 1's database after the llr-hold stage.
 
